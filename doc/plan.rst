@@ -1,0 +1,384 @@
+Fyne-EQ specification
+=====================
+
+Fyne-EQ is the adaptive equalizer and carrier recovery of one polarization of a dual-polarization
+microwave backhaul modem. It takes the front end's 12-bit I/Q samples at two samples per symbol,
+equalizes them with a 16-tap fractionally spaced filter, cancels the other polarization's leakage with
+an 8-tap canceller fed from the twin instance, removes the carrier's phase and frequency offset, and
+hands each symbol with its 1024-QAM decision to the demapper. It runs on the modem clock ``mclk``
+(137.5 MHz) in IHP SG13G2. A 32-bit AHB-Lite slave on the fabric clock ``hclk`` (100 MHz) holds the
+registers. The ports and registers are specified in the interface description (doc/interface.rst);
+this document covers the function, the pipeline, the memories, the clocking and the floorplan.
+
+The block is laid out flat as one level, ``fyne_eq``. Flat timing across a hierarchy therefore does not
+arise. The metal-only respin is a second level, ``fyne_eq_a1``.
+
+Sizing
+------
+
+The parameter ``LANES`` (3 or 4) sets the number of MAC lanes. Each lane serves
+``TAPS_PER_LANE = 24 / LANES`` taps, and a symbol slot lasts ``TAPS_PER_LANE`` cycles, so one symbol
+takes 6 cycles at four lanes (22.9 Mbaud) and 8 cycles at three. Both values build and meet both loop
+bounds. The value chosen at the first synthesis is given in the section on synthesis below.
+
+Data flow
+---------
+
+Symbol slots
+~~~~~~~~~~~~
+
+Each stream (own front end and twin) enters its own staging logic, which holds one half pair and a
+queue of two complete pairs. A sample arrives with its stream's ``valid`` and ``sof`` flags.
+
+- A sample with ``sof`` set always starts a new pair. A half pair that it replaces is discarded and
+  counted in ``MISALIGN_COUNT`` (own stream only).
+- Otherwise the sample starts a pair if no half pair is held, and completes the held half pair if one
+  is. The first sample of a pair is the older one.
+- A completed pair joins the queue. If the queue already holds two pairs, the new pair is dropped whole,
+  the own stream's ``DROP_COUNT`` (or the twin's ``TWIN_DROP_COUNT``) counts it and the sticky flag
+  ``STATUS.OVERFLOW`` (own stream) is set. Dropping whole pairs keeps the pairing of later samples.
+- A pair remembers whether its first sample carried ``sof``.
+
+A slot starts in a cycle in which the own queue holds a pair and at least ``TAPS_PER_LANE`` cycles have
+passed since the previous slot started. The slot takes the oldest own pair and, if the twin queue
+holds one, the oldest twin pair. If the twin queue is empty the slot uses a pair of zeros and counts
+it in ``TWIN_MISS_COUNT``, so a twin in reset degrades the cancellation without stopping the block.
+While ``EQ_CFG.ENABLE`` is 0 no slot starts, both stagings are held empty and arriving samples are
+discarded without being counted.
+
+Exact cycle behaviour of the staging (needed only where pairs are dropped): every input is registered
+at the port. A sample presented in cycle ``t`` is in the port register in cycle ``t+1`` and changes
+the staging at the clock edge that ends cycle ``t+1``. The slot decision in cycle ``t+1`` sees the queue
+as it was at the start of that cycle, so a pair completed in cycle ``t+1`` can start a slot in cycle
+``t+2`` at the earliest. When the queue holds two pairs, one leaves for a slot in the same cycle and a
+new pair completes, the new pair is kept.
+
+The front end must space own pairs at least ``TAPS_PER_LANE`` cycles apart on average. At full rate
+(one sample every three cycles at four lanes) the queue never holds more than one pair.
+
+Delay lines
+~~~~~~~~~~~
+
+The main line holds 16 samples ``x[0..15]`` at half-symbol spacing, ``x[0]`` the newest. The cross-polar
+line holds 8 twin samples ``c[0..7]``. At the start of every slot both lines shift by two: the pair's
+second sample becomes ``x[0]``, its first ``x[1]``, and ``x[k+2]`` takes the old ``x[k]``. The twin
+line shifts alike with the twin pair (or zeros). All taps of a slot see one line state. Reset clears
+both lines to zero.
+
+Taps are numbered 0 to 23. Tap ``k < 16`` multiplies ``x[k]`` and tap ``16 + j`` multiplies ``c[j]``. The
+filter output of slot ``m`` is
+
+``y(m) = sum over k of w_k(m) * s_k(m)``
+
+where ``s_k`` is the complex sample at tap ``k`` and ``w_k(m)`` the complex tap value used in slot ``m``.
+
+Lanes
+~~~~~
+
+Lane ``L`` serves taps ``L + LANES * c`` for ``c = 0 .. TAPS_PER_LANE - 1``, one per cycle of the slot,
+in order of ``c``. At four lanes lane 0 has taps 0, 4, 8, 12, 16 and 20. The delay lines select each
+lane's sample for each cycle and register it, so each lane receives one complex sample per cycle.
+Local index ``c`` is also the tap's word address in the lane's tap bank.
+
+Each lane keeps a copy of its taps in registers (the tap file), one 32-bit word per local tap with a
+valid bit. In cycle ``c`` of every slot port B of the bank reads active word ``c``. The lane takes the
+tap file entry if it is valid and the bank word otherwise, adds the pending LMS step for that tap (see
+below), uses the sum as ``w_k(m)`` and writes it back to the tap file (valid) and, through port A, to
+active word ``c``. A window write to an active word clears that entry's valid bit, so the next slot
+takes the bank's value. Reset clears every valid bit.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are two's complement. ``>>>`` is an arithmetic right shift (floor). ``sat_N(v)`` clamps
+``v`` to the range of an N-bit signed number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - rule
+   * - sample ``s``
+     - 12-bit I and Q
+     - as received
+   * - tap ``w``
+     - 16-bit I (word bits 31:16) and Q (15:0), 14 fraction bits
+     - 16384 is 1.0
+   * - products
+     - 28 bits, exact
+     - ``si*wi``, ``sq*wq``, ``si*wq``, ``sq*wi``
+   * - lane sum
+     - 33 bits, exact
+     - ``acc_i += si*wi - sq*wq``, ``acc_q += si*wq + sq*wi`` over the lane's taps
+   * - filter output ``y``
+     - 18 bits
+     - ``y_i = sat_18((sum of lane acc_i + 2**10) >>> 11)``, likewise ``y_q``
+   * - rotation ``r``
+     - 16-bit cosine and sine
+     - from the NCO phase, see below
+   * - symbol ``z``
+     - 14 bits (``sym_i``, ``sym_q``)
+     - ``z_i = sat_14((y_i*cos - y_q*sin + 2**16) >>> 17)``,
+       ``z_q = sat_14((y_i*sin + y_q*cos + 2**16) >>> 17)``
+
+Slicer and error
+~~~~~~~~~~~~~~~~
+
+The constellation has levels ``l = -31, -29, .. 31`` on each axis, at ``l * 128`` in symbol units. The
+decision index on each axis is ``d = clamp(floor(z / 256) + 16, 0, 31)`` and is output as
+``sym_dec_i`` and ``sym_dec_q`` (5-bit unsigned). Its level is ``l = 2*d - 31`` and its ideal value
+``a = l * 128``. The error is ``e = a - z`` on each axis (15 bits).
+
+The lock monitor's measure is ``|e| = max(|e_i|, |e_q|)``.
+
+Error de-rotation and step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error is rotated back by the conjugate of the symbol's own rotation:
+
+``g_i = e_i*cos + e_q*sin``, ``g_q = e_q*cos - e_i*sin`` (32 bits)
+
+and scaled by the step size ``mu = 2**-EQ_CFG.MU_SHIFT``:
+
+``u_i = sat_16((g_i + 2**(14 + MU_SHIFT)) >>> (15 + MU_SHIFT))``, likewise ``u_q``.
+
+The step of slot ``m`` is ``(u_i, u_q)`` if slot ``m`` gave a valid symbol and ``EQ_CFG.ADAPT`` is 1,
+and zero otherwise.
+
+Tap update (delayed sign-data LMS)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each tap the lane records the signs of the sample that the tap multiplied in slot ``m``:
+``p = -1`` if ``s_i < 0`` else ``+1``, and ``q = -1`` if ``s_q < 0`` else ``+1``. The step of slot
+``m`` is applied to tap ``k`` when slot ``m + 3`` reads it:
+
+``w_k(m+3) = sat_16 per half of ( base_k(m+3) + delta )`` with
+``delta_i = u_i*p + u_q*q`` and ``delta_q = u_q*p - u_i*q``,
+
+where ``base_k(m+3)`` is the tap file entry (or the bank word) as described under Lanes, which already
+holds ``w_k(m+2)``. Each half saturates on its own to 16 bits. The rule depends only on slot numbers,
+so any spacing of slots gives the same taps. A symbol's error therefore updates the taps of the third
+symbol after it, which must be ready 18 cycles after that symbol's first tap read at four lanes.
+
+Steps of slots before a restore slot are never applied (see Reacquisition).
+
+Carrier loop
+~~~~~~~~~~~~
+
+The NCO phase ``theta`` is 24 bits (2**24 is a full turn) and the frequency word ``F`` is 24-bit signed
+in the same units. The phase error of a valid symbol with the detector enabled is
+
+``pe = z_q * l_i - z_i * l_q`` (21 bits),
+
+where ``l`` are the decision levels. The detector is enabled for a slot when the symbol is valid and
+``EQ_CFG.CARRIER`` is 1; otherwise ``pe = 0``. The register holding this enable is
+``pd_enable`` in ``eq_phase_detector``; the A1 revision gates it with the outer-ring condition.
+
+The second-order loop filter keeps an integrator ``I`` (32-bit, saturating):
+
+``I(m) = sat_32(I(m-1) + (pe(m) >>> KI_SHIFT))``, ``v(m) = sat_24((pe(m) >>> KP_SHIFT) + I(m))``
+
+and the NCO advances once per slot:
+
+``theta(m+1) = (theta(m) + F(m) - v(m-1)) mod 2**24``, with ``v(-1) = 0``.
+
+Slot ``m`` is rotated by ``theta(m)``, so the correction of slot ``m`` first rotates slot ``m + 2``. At a
+restore slot ``m`` the loop restarts: ``pe(m) = 0``, ``I(m) = 0``, ``v(m) = 0``, and
+``theta(m+1) = theta(m) + F(m)`` without the ``v(m-1)`` term.
+
+The sine table holds a quarter wave, ``T[k] = round(32767 * sin(2*pi*(k + 0.5) / 1024))`` for
+``k = 0 .. 255``. With ``p = theta >> 14`` (10 bits), quadrant ``h = p >> 8`` and ``k = p & 255``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - sin
+     - cos
+   * - 0
+     - ``T[k]``
+     - ``T[255-k]``
+   * - 1
+     - ``T[255-k]``
+     - ``-T[k]``
+   * - 2
+     - ``-T[k]``
+     - ``-T[255-k]``
+   * - 3
+     - ``-T[255-k]``
+     - ``T[k]``
+
+Frequency-locked loop
+~~~~~~~~~~~~~~~~~~~~~
+
+A superframe starts at a slot whose own pair carries ``sof``. Its first ``SF_CFG.PILOT_LEN`` slots
+(2 to 256) carry pilots. The known pilot sequence comes from a 9-bit LFSR ``x^9 + x^5 + 1`` set to all
+ones at each superframe start. Pilot ``i`` takes two output bits of the LFSR, ``b0`` then ``b1``
+(the output bit is the register's bit 8, and the register shifts left taking ``bit8 xor bit4`` into
+bit 0), and its sign pattern is ``c_i = (b0 ? -1 : 1) + j*(b1 ? -1 : 1)``.
+
+Until the first ``sof`` after reset or enable, no slot is a pilot. The FLL writes the rotated symbol of
+each pilot slot into the pilot buffer of the current superframe (I in bits 29:16, Q in 13:0, each sign
+extended to 16 bits), alternating buffers between superframes. After the last pilot it reads the buffer
+back and forms
+
+``q_i = p_i * conj(c_i)`` and ``D = sum over i = 1 .. P-1 of Im(q_i * conj(q_(i-1)))`` (40 bits),
+
+and at the next superframe start, if ``EQ_CFG.FLL`` is 1, updates
+``F = sat_24(F - (D >>> FLL_SHIFT))``. The new ``F`` is first used by that superframe's first slot
+(``theta`` of the following slot). The estimate is discarded when any pilot slot of the superframe was
+not a valid symbol, or when the superframe held fewer than ``PILOT_LEN + 48`` slots, so that the
+correlation (``PILOT_LEN + 8`` cycles at most) always ends first. ``F`` resets to zero and is read as
+``FREQ``.
+
+Lock monitor and reacquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+States are ``ACQUIRE``, ``LOCKED`` and ``REACQUIRE``. The monitor counts, over windows of
+``2**LOCK_CFG.WINDOW`` valid symbols, the symbols with ``|e| < LOCK_CFG.THRESHOLD``. At the end of a
+window:
+
+- in ``ACQUIRE`` or ``REACQUIRE``, a count of at least ``LOCK_LEVEL.LOCK`` moves to ``LOCKED`` and
+  commands a snapshot;
+- in ``LOCKED``, a count below ``LOCK_LEVEL.UNLOCK`` moves to ``REACQUIRE``, counts ``LOCK_LOSS_COUNT``
+  and commands a restore.
+
+The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Commands act only when
+``EQ_CFG.REACQ`` is 1; the states move regardless. A command from the window that ends with slot ``m``
+acts at slot ``m + 4``, whatever the spacing of slots. The window count and position restart at every
+restore slot.
+
+- Snapshot: in that slot each lane writes the taps that it uses in that slot to snapshot words
+  ``8 + c`` through port A, in place of the write-through. The flag ``STATUS.SNAPSHOT`` is set.
+- Restore: that slot is a restore slot. Port B reads snapshot word ``8 + c`` (cold-start word
+  ``16 + c`` if no snapshot was taken since enable), which replaces the tap and is written to active word
+  ``c``. A restore slot gives no symbol (``sym_valid`` stays low), its step and phase error are zero,
+  and steps of earlier slots are dropped.
+
+Enable
+~~~~~~
+
+When ``EQ_CFG.ENABLE`` rises the datapath starts as from reset: staging, delay lines, tap file valid
+bits, pending steps, ``theta``, ``I``, ``v``, the lock monitor (in ``ACQUIRE``, no snapshot taken) and
+the superframe state (no ``sof`` seen) are cleared. ``F`` and the counters keep their values. The first
+slot is a restore slot from the cold-start set (words ``16 + c``). While ``ENABLE`` is 0 no slot starts.
+
+Tap banks and pilot buffers
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - count
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - tap bank, one per lane (``eq_tap_bank``)
+     - LANES
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - pilot buffer (``eq_pilot_buffer``)
+     - 2
+
+Tap bank word map: active taps at words 0 to ``TAPS_PER_LANE - 1``, snapshot at 8 to 15, cold-start
+set at 16 to 23, the rest free to software. Port B reads for the filter in every slot cycle. Port A
+writes the filter's taps (write-through), snapshot and restore words, and serves the AHB window.
+A window access takes port A in place of a write-through in any cycle that is not a snapshot or restore
+write. The tap file holds the newest value, so a skipped write-through changes no symbol. Both ports
+never address one word in one cycle except a window access against a port B read, where port A is
+delayed by one cycle.
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs off, and register every read data bit
+in a flop with no logic before it. At the slow corner the clock-to-output is 5.26 to 5.40 ns of the
+7.27 ns period, which leaves about 1.0 ns after OCV, uncertainty and setup.
+
+Pipeline at four lanes
+----------------------
+
+Edge 0 latches symbol ``n``'s first tap address on port B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - LMS loop
+   * - 0 to 5
+     - tap addresses 0 to 5 on port B
+   * - 1 to 6
+     - bank data in flops at the macro pins
+   * - 2 to 7
+     - tap select and step add, tap file written
+   * - 3 to 9
+     - multiply in two stages
+   * - 5 to 10
+     - accumulate, lane sums complete at edge 10
+   * - 11
+     - lane adder
+   * - 12, 13
+     - rotator
+   * - 14
+     - slicer and error
+   * - 15, 16
+     - de-rotation and step scaling
+   * - 17
+     - step broadcast to the lanes
+   * - 18
+     - port B latches tap 0 of symbol ``n+3``
+   * - 19, 20
+     - step of ``n`` added to tap 0 of ``n+3``
+
+The step is ready at edge 17 for a use at edge 19, one cycle to spare. At three lanes the lane sums end
+at edge 12 and symbol ``n+3`` starts at edge 24, six cycles later than the step.
+
+The phase loop: slot ``n`` leaves the slicer at edge 14, ``pe`` is registered at 15, the loop filter at
+16 and ``theta`` of slot ``n+2`` is formed at 17. Slot ``n+2`` enters the rotator at edge 23 at four
+lanes (27 at three), so the sine table's two stages leave four cycles of margin.
+
+Multipliers take two pipeline stages. At the slow corner a full adder costs about 0.8 ns and a scan
+flop's clock-to-output 0.45 ns, so a 12 x 16 product with its 28-bit adder does not fit one cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``mclk``
+     - 7.272 ns
+     - datapath, loops, lanes, FLL, lock monitor, all SRAMs
+   * - ``hclk``
+     - 10.0 ns
+     - AHB slave and register file
+
+The clocks are asynchronous. Each reset is asserted asynchronously and released through a two-flop
+synchronizer (``eq_reset_sync``) in its own domain. Single-bit crossings use ``eq_sync2``. Clock gates
+(``eq_clock_gate``) have a test enable driven by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - clocks
+     - scan_mode
+     - scan_en
+   * - func
+     - constraints/func.sdc
+     - mclk 7.272 ns, hclk 10.0 ns
+     - 0
+     - 0
+   * - shift
+     - constraints/shift.sdc
+     - both 40 ns
+     - 1
+     - 1
+   * - capture
+     - constraints/capture.sdc
+     - both 40 ns
+     - 1
+     - 0
+
+In both test modes the reset synchronizers are bypassed by ``scan_mode``.
