@@ -1,0 +1,20 @@
+// Behavioural model of the integrated clock gating cell for simulation.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latch;
+
+  // LATCH ON LOW PHASE
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
