@@ -125,7 +125,8 @@ AHB-Lite slave
 
 - A transfer is accepted in a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high.
 - Only word transfers are legal. A transfer with ``hsize`` other than 2, ``haddr[1:0]`` other than 0,
-  or an unmapped address gets the two-cycle ERROR response and changes nothing.
+  or an unmapped address gets the two-cycle ERROR response at once, even while a commit is pending, and
+  changes nothing. Writes to read-only registers complete with OKAY and change nothing.
 - A register read completes with zero wait states, unless it directly follows a write (see below).
 - A register write takes effect at the end of its data phase.
 - A transfer whose address phase overlaps the data phase of a write gets one wait state, so a read
@@ -133,16 +134,21 @@ AHB-Lite slave
 - Writes to the shadow registers and to ``CTRL`` are held with ``hreadyout`` low while a commit is
   pending (``CTRL.COMMIT`` reads 1), and complete once it ends.
 - A window access (tap banks, pilot buffers) holds ``hreadyout`` low until the modem domain answers.
-  It waits at most one slot after its request reaches the modem domain, plus the two synchronizers
-  (under 40 ``hclk`` cycles while symbols flow). It ends with ERROR if the modem domain is in reset
-  or enters reset before answering.
-- ``hreadyout`` is low from ``hresetn`` falling until two ``hclk`` edges after the synchronized reset
-  releases, so no transfer is accepted while the slave is in reset.
+  A tap bank access waits at most one slot after its request reaches the modem domain, plus the
+  synchronizers (under 40 ``hclk`` cycles while symbols flow). A pilot buffer access can also wait for
+  the correlation, which holds the buffer for ``P + 8`` ``mclk`` cycles at most. An access ends with
+  ERROR if the modem domain is in reset or enters reset before its answer has crossed. After an ERROR a
+  window write may or may not have taken place.
+- ``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite requires of a slave in reset. A transfer
+  whose address phase is accepted before the synchronized reset has released waits in its data phase
+  until two ``hclk`` edges after the release, so no transfer completes while the logic behind the port
+  is in reset.
 
 Registers
 ---------
 
-Offsets are from the slave's base. Unlisted addresses below 0x1000 are unmapped. Shadow registers are
+Offsets are from the slave's base. Unlisted addresses below 0x1000, tap bank windows of lanes that
+are not built (0x1C00 at three lanes) and 0x2800 to 0x3FFF are unmapped. Shadow registers are
 written by software and reach the modem domain only through a commit.
 
 .. list-table::
@@ -177,12 +183,12 @@ written by software and reach the modem domain only through a commit.
      - ``SF_CFG``
      - shadow
      - 0x00000040
-     - [8:0] ``PILOT_LEN`` (2 to 256)
+     - [8:0] ``PILOT_LEN``, used clamped to 2 to 256
    * - 0x014
      - ``LOCK_CFG``
      - shadow
      - 0x00000620
-     - [7:0] ``THRESHOLD``, [11:8] ``WINDOW`` (4 to 10)
+     - [7:0] ``THRESHOLD``, [11:8] ``WINDOW``, used clamped to 4 to 10
    * - 0x018
      - ``LOCK_LEVEL``
      - shadow
@@ -239,8 +245,11 @@ written by software and reach the modem domain only through a commit.
 Unused bits read 0 and ignore writes. The counters are 16-bit and saturate, except ``SYMBOL_COUNT``.
 They count in the modem domain, are cleared by the modem reset only, and reach the fabric domain by a
 status handshake that repeats on its own about every ten ``hclk`` cycles, so a read can be that old.
-``STATUS.OVERFLOW``, ``LOCK_LOST``, ``SNAPSHOT`` and ``TWIN_MISSING`` are set when a new status
-capture shows ``DROP_COUNT``, ``LOCK_LOSS_COUNT``, ``SNAPSHOT_COUNT`` or ``TWIN_MISS_COUNT`` changed.
+Each status capture also carries one event bit per cause, set in the modem domain when a pair is
+dropped, lock is lost, a snapshot is taken or a twin pair is missing, and cleared there when that capture
+is acknowledged. ``STATUS.OVERFLOW``, ``LOCK_LOST``, ``SNAPSHOT`` and ``TWIN_MISSING`` are set from these
+bits, never from comparing counts, so a saturated counter or a counter cleared by the modem reset
+neither hides nor invents an event.
 A write of 1 clears a sticky bit. Where a set and a clear meet in one cycle the set wins.
 ``LOCKED`` and ``REACQUIRING`` come from the lock monitor through two-flop synchronizers.
 ``irq`` is high while any sticky bit and its enable are both 1.
@@ -256,17 +265,20 @@ cannot change under the capture. A second ``COMMIT`` written while one is pendin
 new commit.
 
 While ``STATUS.MODEM_RESET`` is 1, ``COMMIT`` writes start nothing and read back 0, and shadow writes
-are not held. When the modem domain leaves reset the fabric domain commits the shadow registers again
+are not held. A commit pending when ``MODEM_RESET`` rises is abandoned and ``COMMIT`` reads 0. When the modem domain leaves reset the fabric domain commits the shadow registers again
 on its own (``CTRL.COMMIT`` reads 1 meanwhile), so the modem returns to the configuration last written.
 The modem acts on a request only after it has seen the request low once since its reset, and only while
-the fabric domain's synchronized reset has been clear for two further cycles.
+the fabric domain's synchronized reset has been clear for two further cycles. The modem reset returns
+the modem's copy of the configuration to the reset values, so the automatic commit after it always
+raises ``ENABLE`` afresh (when software had set it) and starts the datapath with a cold restore.
 
 Window
 ~~~~~~
 
 A window read or write crosses by the same kind of four-phase handshake. In the modem domain it takes
 port A of the tap bank (or the pilot buffer's single port) in the first cycle that is not a snapshot or
-restore write (tap bank) or a FLL access (pilot buffer). Reads of active tap words while adaptation
+restore write (tap bank) or a FLL access (pilot buffer). An access that the modem has not yet carried
+out when it sees the request fall is dropped. Reads of active tap words while adaptation
 runs can be one update old. A write to an active word reaches the filter in a slot that starts after
 the write's ``hreadyout``, and adaptation then overwrites it; software loads taps with ``ENABLE`` or
 ``ADAPT`` at 0. A write to the cold-start or snapshot words changes the taps only at the next restore.
@@ -282,8 +294,8 @@ Resets
      - what it does alone
    * - ``mrst_n``
      - 16 ``mclk`` and 8 ``hclk`` cycles, both clocks running
-     - Stops the datapath, clears the staging, delay lines, tap files, loops, counters and lock monitor,
-       drops ``sym_valid`` and ``fwd_valid``. A window access pending or arriving ends with ERROR. The
+     - Stops the datapath, clears the staging, delay lines, tap files, loops, counters, lock monitor and
+       the modem's copy of the configuration, drops ``sym_valid`` and ``fwd_valid``. A window access pending or arriving ends with ERROR. The
        registers keep their values and are committed again after the reset. Tap bank and pilot buffer
        contents are kept.
    * - ``hresetn``

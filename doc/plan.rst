@@ -44,14 +44,18 @@ passed since the previous slot started. The slot takes the oldest own pair and, 
 holds one, the oldest twin pair. If the twin queue is empty the slot uses a pair of zeros and counts
 it in ``TWIN_MISS_COUNT``, so a twin in reset degrades the cancellation without stopping the block.
 While ``EQ_CFG.ENABLE`` is 0 no slot starts, both stagings are held empty and arriving samples are
-discarded without being counted.
+discarded without being counted. When ``ENABLE`` falls, slots already started complete and give their
+symbols, and nothing else starts.
 
-Exact cycle behaviour of the staging (needed only where pairs are dropped): every input is registered
-at the port. A sample presented in cycle ``t`` is in the port register in cycle ``t+1`` and changes
-the staging at the clock edge that ends cycle ``t+1``. The slot decision in cycle ``t+1`` sees the queue
-as it was at the start of that cycle, so a pair completed in cycle ``t+1`` can start a slot in cycle
-``t+2`` at the earliest. When the queue holds two pairs, one leaves for a slot in the same cycle and a
-new pair completes, the new pair is kept.
+The staging is cycle-exact, and the model follows it cycle by cycle. Every input is registered at the
+port. A twin sample presented in cycle ``t`` is in its port register in cycle ``t+1`` and changes the
+twin staging at the clock edge that ends cycle ``t+1``. The own stream passes two more registers, so an
+own sample presented in cycle ``t`` changes the own staging at the edge that ends cycle ``t+3``. This
+lets a twin stream arrive up to two cycles after its own pair (the twin's forwarding register alone
+costs one). The slot decision in a cycle sees both queues as they were at the start of that cycle, so a
+pair completed at the end of cycle ``u`` can start a slot in cycle ``u+1`` at the earliest. When a
+queue holds two pairs, one leaves for a slot in the same cycle and a new pair completes, the new pair
+is kept.
 
 The front end must space own pairs at least ``TAPS_PER_LANE`` cycles apart on average. At full rate
 (one sample every three cycles at four lanes) the queue never holds more than one pair.
@@ -84,8 +88,9 @@ Each lane keeps a copy of its taps in registers (the tap file), one 32-bit word 
 valid bit. In cycle ``c`` of every slot port B of the bank reads active word ``c``. The lane takes the
 tap file entry if it is valid and the bank word otherwise, adds the pending LMS step for that tap (see
 below), uses the sum as ``w_k(m)`` and writes it back to the tap file (valid) and, through port A, to
-active word ``c``. A window write to an active word clears that entry's valid bit, so the next slot
-takes the bank's value. Reset clears every valid bit.
+active word ``c``. A window write to an active word writes the bank word and the tap file entry. If it
+lands after the slot has read that tap and before the tap's write-back, the write-back of that tap in
+that slot is cancelled, so the window value stands. Reset and ``ENABLE`` rising clear every valid bit.
 
 Arithmetic
 ~~~~~~~~~~
@@ -159,7 +164,8 @@ For each tap the lane records the signs of the sample that the tap multiplied in
 where ``base_k(m+3)`` is the tap file entry (or the bank word) as described under Lanes, which already
 holds ``w_k(m+2)``. Each half saturates on its own to 16 bits. The rule depends only on slot numbers,
 so any spacing of slots gives the same taps. A symbol's error therefore updates the taps of the third
-symbol after it, which must be ready 18 cycles after that symbol's first tap read at four lanes.
+symbol after it. The step leaves the step-scaling register, which feeds the lanes directly, at most 18
+cycles after the symbol's first tap read (edge 16 at four lanes, 18 at three).
 
 Steps of slots before a restore slot are never applied (see Reacquisition).
 
@@ -212,15 +218,16 @@ The sine table holds a quarter wave, ``T[k] = round(32767 * sin(2*pi*(k + 0.5) /
 Frequency-locked loop
 ~~~~~~~~~~~~~~~~~~~~~
 
-A superframe starts at a slot whose own pair carries ``sof``. Its first ``SF_CFG.PILOT_LEN`` slots
-(2 to 256) carry pilots. The known pilot sequence comes from a 9-bit LFSR ``x^9 + x^5 + 1`` set to all
+A superframe starts at a slot whose own pair carries ``sof``. Its first ``P`` slots carry pilots, where
+``P`` is ``SF_CFG.PILOT_LEN`` taken at that slot and clamped to 2 to 256. The known pilot sequence comes from a 9-bit LFSR ``x^9 + x^5 + 1`` set to all
 ones at each superframe start. Pilot ``i`` takes two output bits of the LFSR, ``b0`` then ``b1``
 (the output bit is the register's bit 8, and the register shifts left taking ``bit8 xor bit4`` into
 bit 0), and its sign pattern is ``c_i = (b0 ? -1 : 1) + j*(b1 ? -1 : 1)``.
 
 Until the first ``sof`` after reset or enable, no slot is a pilot. The FLL writes the rotated symbol of
-each pilot slot into the pilot buffer of the current superframe (I in bits 29:16, Q in 13:0, each sign
-extended to 16 bits), alternating buffers between superframes. After the last pilot it reads the buffer
+each pilot slot ``i`` to word ``i`` of the pilot buffer of the current superframe (``z_i`` sign extended
+to 16 bits in bits 31:16, ``z_q`` in 15:0). The first superframe after reset or enable uses buffer 0,
+and the buffers alternate. After the last pilot it reads the buffer
 back and forms
 
 ``q_i = p_i * conj(c_i)`` and ``D = sum over i = 1 .. P-1 of Im(q_i * conj(q_(i-1)))`` (40 bits),
@@ -228,15 +235,16 @@ back and forms
 and at the next superframe start, if ``EQ_CFG.FLL`` is 1, updates
 ``F = sat_24(F - (D >>> FLL_SHIFT))``. The new ``F`` is first used by that superframe's first slot
 (``theta`` of the following slot). The estimate is discarded when any pilot slot of the superframe was
-not a valid symbol, or when the superframe held fewer than ``PILOT_LEN + 48`` slots, so that the
-correlation (``PILOT_LEN + 8`` cycles at most) always ends first. ``F`` resets to zero and is read as
+not a valid symbol, when an own pair was dropped or a half pair discarded between the superframe's
+``sof`` and its last pilot slot, or when the superframe held fewer than ``P + 48`` slots, so that the
+correlation (``P + 8`` cycles at most) always ends first. ``F`` resets to zero and is read as
 ``FREQ``.
 
 Lock monitor and reacquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 States are ``ACQUIRE``, ``LOCKED`` and ``REACQUIRE``. The monitor counts, over windows of
-``2**LOCK_CFG.WINDOW`` valid symbols, the symbols with ``|e| < LOCK_CFG.THRESHOLD``. At the end of a
+``2**W`` valid symbols (``W`` is ``LOCK_CFG.WINDOW`` taken at the window's start and clamped to 4 to 10), the symbols with ``|e| < LOCK_CFG.THRESHOLD``. At the end of a
 window:
 
 - in ``ACQUIRE`` or ``REACQUIRE``, a count of at least ``LOCK_LEVEL.LOCK`` moves to ``LOCKED`` and
@@ -259,9 +267,12 @@ restore slot.
 Enable
 ~~~~~~
 
-When ``EQ_CFG.ENABLE`` rises the datapath starts as from reset: staging, delay lines, tap file valid
+A rise of ``EQ_CFG.ENABLE`` takes effect once the slots of an earlier enable have left the pipeline.
+The datapath then starts as from reset: staging, delay lines, tap file valid
 bits, pending steps, ``theta``, ``I``, ``v``, the lock monitor (in ``ACQUIRE``, no snapshot taken) and
-the superframe state (no ``sof`` seen) are cleared. ``F`` and the counters keep their values. The first
+the superframe state (no ``sof`` seen) are cleared. ``F`` and the counters keep their values. Other
+configuration fields take effect for slots that start after they are captured, and software changes
+them while ``ENABLE`` is 0, or accepts that a slot in flight may use either value. The first
 slot is a restore slot from the cold-start set (words ``16 + c``). While ``ENABLE`` is 0 no slot starts.
 
 Tap banks and pilot buffers
@@ -319,20 +330,20 @@ Edge 0 latches symbol ``n``'s first tap address on port B.
    * - 14
      - slicer and error
    * - 15, 16
-     - de-rotation and step scaling
-   * - 17
-     - step broadcast to the lanes
+     - de-rotation and step scaling, step to the lanes at 16
    * - 18
      - port B latches tap 0 of symbol ``n+3``
    * - 19, 20
      - step of ``n`` added to tap 0 of ``n+3``
 
-The step is ready at edge 17 for a use at edge 19, one cycle to spare. At three lanes the lane sums end
-at edge 12 and symbol ``n+3`` starts at edge 24, six cycles later than the step.
+At four lanes the de-rotation's second stage is also the step register, so the step reaches the lanes
+at edge 16 and is used at edge 19. At three lanes the lane sums end at edge 12, the adder at 13, the
+rotator at 15, the slicer at 16 and the step register at 18, which meets the 18-cycle bound with no
+separate broadcast stage, and symbol ``n+3`` starts at edge 24.
 
 The phase loop: slot ``n`` leaves the slicer at edge 14, ``pe`` is registered at 15, the loop filter at
 16 and ``theta`` of slot ``n+2`` is formed at 17. Slot ``n+2`` enters the rotator at edge 23 at four
-lanes (27 at three), so the sine table's two stages leave four cycles of margin.
+lanes (29 at three), so the sine table's two stages leave four cycles of margin.
 
 Multipliers take two pipeline stages. At the slow corner a full adder costs about 0.8 ns and a scan
 flop's clock-to-output 0.45 ns, so a 12 x 16 product with its 28-bit adder does not fit one cycle.
