@@ -106,3 +106,71 @@ that covers the case.
        Crossing data registers have no reset, and the shadow registers clear four cycles after
        ``hresetn`` falls.
      - testbench reset runs, with the reset asserted in each cycle of a commit and of a window access
+   * - R12
+     - A window write to an active tap that lands between the slot's read of that tap and its write-back
+       is overwritten by the write-back, so the master gets OKAY and the value is lost, even with
+       ``ADAPT`` at 0.
+     - high
+     - The window write also writes the tap file entry, and cancels that tap's write-back in that slot.
+     - testbench run ``window`` (write to an active word with adaptation frozen, read back, symbols)
+   * - R13
+     - After ``mrst_n`` alone the modem's copy of ``ENABLE`` was undefined, so the first slot after the
+       reset could run from stale active words or from a cold restore.
+     - high
+     - The modem reset returns its copy to the reset values, so the automatic commit always starts the
+       datapath with a cold restore.
+     - testbench reset runs (``mrst_n`` alone, then a fresh stream against the model)
+   * - R14
+     - Sticky flags set from "count changed" never set again once a counter saturates, and are set
+       falsely when the modem reset clears a counter.
+     - medium
+     - One event bit per cause travels with each status capture and sets the flag.
+     - testbench runs ``jitter`` and ``reacq`` (flags and counters), reset runs (no flag after a reset)
+   * - R15
+     - A window access to a pilot buffer waits for the whole correlation, far beyond the stated bound.
+     - medium
+     - The interface states the pilot buffer bound of ``P + 8`` ``mclk`` cycles plus the handshake.
+     - testbench run ``window``
+   * - R16
+     - A pair dropped inside the pilots shifts every later pilot against the known sequence, and the FLL
+       updates ``F`` from a meaningless sum.
+     - medium
+     - The estimate is discarded when a pair was dropped or a half pair discarded between ``sof`` and the
+       last pilot.
+     - testbench run ``jitter`` (overflow inside the pilots) against the model
+   * - R17
+     - At three lanes a separate step broadcast stage ends at edge 19, one cycle past the 18-cycle bound.
+     - medium
+     - The step-scaling register feeds the lanes directly: edge 16 at four lanes, 18 at three.
+     - the step assertion in ``eq_mac_lane``; the model check at both ``LANES`` values
+   * - R18
+     - What a falling ``ENABLE`` does to slots in flight, and when a quick second rise takes effect, was
+       not stated.
+     - medium
+     - Slots already started complete; a rise waits until the pipeline is empty and restarts as from
+       reset.
+     - testbench reset runs (commit of ``ENABLE`` 0 then 1)
+   * - R19
+     - A window write answered just before ``mrst_n`` ends with ERROR though the word was written, and a
+       modem could carry out an access after the fabric dropped it.
+     - medium
+     - After ERROR a write may or may not have happened; the modem drops an access not yet done when the
+       request falls.
+     - testbench reset runs with the reset in each cycle of a window access
+   * - R20
+     - Both instances fed in the same cycle: the twin's pair arrives one cycle after the own pair through
+       the twin's forwarding register, so every slot finds the twin queue empty and cancels nothing.
+     - high
+     - The own stream passes two more registers before staging, which allows a twin skew of up to two
+       cycles.
+     - testbench run ``workload`` (stimulus with the twin one cycle behind, ``TWIN_MISS_COUNT`` zero,
+       symbols equal to the model)
+   * - R21
+     - Outcomes left open: out-of-range ``PILOT_LEN`` and ``WINDOW``, changes in mid-window, unmapped
+       ranges, writes to read-only registers, an illegal size during a commit, the pilot word layout, a
+       commit pending at a modem reset, and ``hreadyout`` during reset (AHB-Lite wants it high).
+     - low
+     - Each outcome is now stated: clamping, values taken at the window or superframe start, ERROR at
+       once, OKAY with no effect, I and Q in bits 31:16 and 15:0, the commit abandoned, ``hreadyout``
+       high in reset with a stalled first data phase.
+     - testbench run ``ahb`` and the reset runs
