@@ -1,0 +1,65 @@
+# THREADS
+THREADS ?= 8
+
+# KIT VIEWS FOR THE TOOLS
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_SRAM)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# SYNTHESIS
+# gatesyn with tools/synth.tcl: $(call synthesize,FOLDER,LANES,HIERARCHY) writes FOLDER/fyne_eq.v,
+# its reports and the stages that guide eqcheck. HIERARCHY 1 keeps every module, for cell counts.
+synthesize = mkdir -p $(1) && SYNTH_OUT=$(1) SYNTH_LANES=$(2) SYNTH_HIERARCHY=$(3) SYNTH_FILES=$(RTL_FILES) \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# LAYOUT
+# laypnr runs one Tcl stage of flow/: $(call layout_stage,SCRIPT,LOG).
+layout_stage = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
+	|| { grep -i -B2 -A8 "error" $(2) | tail -30; exit 1; }
+
+# EQUIVALENCE
+# eqcheck proves a synthesized netlist equal to the RTL: $(call equivalence,FOLDER,LANES).
+# It refuses a path through a link and inputs in its working folder, so it runs in the real
+# folder of the build, with the reference and the netlist one folder below.
+define equivalence
+	@set -e; work=$$(readlink -f $(1))/equivalence; rm -rf $$work; mkdir -p $$work/inputs; \
+	gatesyn ref --top fyne_eq -G LANES=$(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		-o $$work/inputs/ref.v --findings $$work/inputs/findings.txt -f $(RTL_FILES); \
+	cp $(1)/fyne_eq.v $$work/inputs/net.v; cp -r $(1)/stages $$work/inputs/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'fyne_eq'"; \
+	  echo "verilog_design2_top: 'fyne_eq'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['mclk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; } > $$work/job.yaml; \
+	cd $$work && eqcheck --config job.yaml
+endef
+comma := ,
+
+# SIMULATION
+# Poppy compiles and runs a testbench in one call: $(call simulate,FILELIST,TOP,SEED).
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# VERSIONS
+.PHONY: tool-versions tools-check
+tools-check: tool-versions
+
+tool-versions:
+	@gatesyn --version
+	@laypnr -version
+	@eqcheck --version
+	@poppy --version
