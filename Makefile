@@ -1,0 +1,97 @@
+# SETTINGS
+LANES ?= 4
+BUILD := build
+RTL_FILES := rtl/files.f
+RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) 2>/dev/null | tr ' ' '\n' | grep -v '^[-+]' | grep .)
+FLOW_SDC := constraints/func.sdc
+SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
+FLOW_DIR := $(BUILD)/flow
+PYTHON ?= python3
+
+include tools/tools.mk
+
+.PHONY: synth synth-counts equivalence flow floorplan macros pins scan pdn place spares stitch \
+	picture check-floorplan clean-flow FORCE
+
+# Content stamps: a stage runs again only when the content of its inputs changes, never for
+# a newer date alone. A stamp file is rewritten only when the hash of its inputs differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "LANES=$(LANES)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/fyne_eq.v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) tools/synth.tcl)
+
+$(SYNTH_DIR)/fyne_eq.v: $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(SYNTH_DIR),$(LANES),0)
+
+# Cells per unit come from a build that keeps the modules apart.
+synth-counts: $(SYNTH_DIR)/hierarchy/inputs.sha
+	$(call synthesize,$(SYNTH_DIR)/hierarchy,$(LANES),1)
+
+$(SYNTH_DIR)/hierarchy/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) tools/synth.tcl)
+
+equivalence: $(SYNTH_DIR)/fyne_eq.v
+	$(call equivalence,$(SYNTH_DIR),$(LANES))
+
+# LAYOUT
+# Each stage reads the database of the one before and writes its own database and DEF.
+STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_pdn 6_place 7_spares 8_stitch
+SCRIPT_1_floorplan := floorplan
+SCRIPT_2_macros := macros
+SCRIPT_3_pins := pins
+SCRIPT_4_scan := scan
+SCRIPT_5_pdn := pdn
+SCRIPT_6_place := place
+SCRIPT_7_spares := spares
+SCRIPT_8_stitch := stitch
+export FLOW_DIR FLOW_SDC
+export FLOW_NETLIST := $(SYNTH_DIR)/fyne_eq.v
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+macros: $(FLOW_DIR)/2_macros.odb
+pins: $(FLOW_DIR)/3_pins.odb
+scan: $(FLOW_DIR)/4_scan.odb
+pdn: $(FLOW_DIR)/5_pdn.odb
+place: $(FLOW_DIR)/6_place.odb
+spares: $(FLOW_DIR)/7_spares.odb
+stitch: $(FLOW_DIR)/8_stitch.odb
+flow: stitch picture check-floorplan
+
+$(FLOW_DIR)/1_floorplan.sha: $(SYNTH_DIR)/fyne_eq.v FORCE
+	$(call stamp,$(SYNTH_DIR)/fyne_eq.v $(FLOW_SDC) flow/settings.tcl flow/floorplan.tcl)
+
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
+	$(call layout_stage,flow/$(SCRIPT_$*).tcl,$(FLOW_DIR)/$*.log)
+
+define later_stage
+$(FLOW_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb FORCE
+	$$(call stamp,$(FLOW_DIR)/$(1).odb $(FLOW_SDC) flow/settings.tcl flow/$(SCRIPT_$(2)).tcl)
+endef
+$(foreach index,2 3 4 5 6 7 8,$(eval $(call later_stage,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
+
+# PICTURE
+picture: $(FLOW_DIR)/fyne_eq.png
+
+$(FLOW_DIR)/fyne_eq.png: $(FLOW_DIR)/8_stitch.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/8_stitch.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# CHECKS
+# The placed layout against the floorplan and scan targets. Each case in tests/cases names the
+# checks that it must fail, and passes only when they do.
+check-floorplan: $(FLOW_DIR)/8_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(FLOW_DIR)/8_stitch.def
+	@for case in tests/cases/floorplan_*.def; do \
+		$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --quiet $$case || exit 1; \
+	done
+
+# CLEAN
+clean-flow:
+	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/*.png $(FLOW_DIR)/*.log $(FLOW_DIR)/scan_chains.txt
