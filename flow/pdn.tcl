@@ -29,17 +29,6 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# CHECKS
-# Every supply pin of every instance is on its net, and each net is one piece with block pins.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
-        }
-    }
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 save_stage 5_pdn

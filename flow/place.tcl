@@ -18,6 +18,7 @@ repair_timing -setup
 # DETAILED PLACEMENT
 detailed_placement
 check_placement
+check_supplies
 check_constraints
 
 estimate_parasitics -placement

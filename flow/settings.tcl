@@ -147,6 +147,20 @@ proc check_constraints {} {
     }
 }
 
+# Every supply pin of every instance on its net, and each supply net in one piece with block pins.
+proc check_supplies {} {
+    global_connect
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+        }
+    }
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
+
 # Setup timing of the stage: WNS and TNS for each clock, the worst paths, and the design rules.
 proc report_stage {stage} {
     global flow_dir

@@ -236,12 +236,12 @@ foreach box $groups domain $domains {
     $high setDoNotTouch 1
     incr index
 }
-global_connect
 puts "spare groups: $index, on hclk: [llength [lsearch -all $domains hclk]]"
 
 # LEGALIZATION
 detailed_placement
 check_placement
+check_supplies
 
 # CHECKS
 # Reach from every core point to the nearest spare cell, and the spare area against the cells.

@@ -199,9 +199,9 @@ foreach chain $chains {
 # The scan ports' long wires and the added loads on flop outputs.
 estimate_parasitics -placement
 repair_design -case_ports
-global_connect
 detailed_placement
 check_placement
+check_supplies
 check_constraints
 
 estimate_parasitics -placement
