@@ -19,11 +19,13 @@ foreach macro $macros {
 }
 
 # CELLS NOT TO USE
-# Scan flops are swapped in after the floorplan and delay cells are left to hold repair.
-# Clock gates come only from the instances in the RTL, and the design has no latch or
-# three-state driver. sg13g2_dfrbp_2 stays barred as in the kit's flow.
+# Scan flops with a clear only are swapped in after the floorplan. The one flop with a set
+# pin, a scan flop, stays usable, so registers that reset to 1 keep their polarity. Delay
+# cells are left to hold repair, and clock gates come only from the instances in the RTL.
+# The design has no latch or three-state driver. sg13g2_dfrbp_2 stays barred as in the
+# kit's flow.
 set_dont_use {
-    sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll*
+    sg13g2_sdfrbp* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll*
     sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
 }
 
