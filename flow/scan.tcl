@@ -33,6 +33,15 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops swapped in: $swapped"
 
+# Flops that synthesis already took as scan cells (those with a set pin) get the scan enable too.
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {[$inst findITerm SCD] ne "NULL" && [$enable getNet] ne $scan_enable} {
+        $enable disconnect
+        $enable connect $scan_enable
+    }
+}
+
 # CHECK
 foreach inst [$block getInsts] {
     if {[dict exists $scan_twins [[$inst getMaster] getName]]} {

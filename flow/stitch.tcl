@@ -103,6 +103,22 @@ foreach {clock count} $scan_chains {
     }
 }
 
+# A tie cell whose net nothing reads any more goes, with its net.
+proc drop_if_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
 # A port buffer beside the pin, between a port and its net.
 proc buffer_port {bterm name} {
     global block port_buffer units
@@ -142,7 +158,13 @@ foreach chain $chains {
     }
     set position 0
     foreach inst $order {
-        [$inst findITerm SCD] connect $net
+        set scan_data [$inst findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} {
+            set tied [$scan_data getNet]
+            $scan_data disconnect
+            drop_if_unread $tied
+        }
+        $scan_data connect $net
         set q [$inst findITerm Q]
         set net [$q getNet]
         if {$net eq "NULL"} {
@@ -152,21 +174,10 @@ foreach chain $chains {
         incr position
     }
 
-    # The RTL ties the scan outputs low until the chains exist: drop the tie and its net.
+    # The RTL ties the scan outputs low until the chains exist.
     set old [$scan_out getNet]
     $scan_out disconnect
-    if {$old ne "NULL"} {
-        set loads 0
-        foreach iterm [$old getITerms] {
-            incr loads [$iterm isInputSignal]
-        }
-        if {!$loads && ![llength [$old getBTerms]]} {
-            foreach iterm [$old getITerms] {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-            odb::dbNet_destroy $old
-        }
-    }
+    drop_if_unread $old
     $scan_out connect $net
     buffer_port $scan_in scan_in_buffer_$index
     buffer_port $scan_out scan_out_buffer_$index
