@@ -95,3 +95,13 @@ check-floorplan: $(FLOW_DIR)/8_stitch.odb
 # CLEAN
 clean-flow:
 	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/*.png $(FLOW_DIR)/*.log $(FLOW_DIR)/scan_chains.txt
+
+# MODEL AND CASES
+# Stimulus and expected symbols in tests/cases come from the bit-exact model.
+.PHONY: cases check-model
+
+cases:
+	$(PYTHON) -m model.make_cases
+
+check-model:
+	$(PYTHON) -m model.check_model

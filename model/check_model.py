@@ -1,0 +1,342 @@
+import math
+import sys
+import tempfile
+from pathlib import Path
+
+from model import make_cases, stimulus
+from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, REGISTER_RESET, SF_CFG, SINE_TABLE,
+                                 ZERO_PAIR, ZERO_SAMPLE, Config, DelayLine, Fll, FyneEq, LockMonitor, MacLane, Pair,
+                                 Sample, Slot, SlotTimer, correlate, cosine_sine, decide, lane_adder, lms_step,
+                                 pack_tap, pilot_patterns, rotate, saturate, wrap)
+
+
+# ARITHMETIC
+
+def check_sine_table():
+    for k in range(256):
+        exact = 32767 * math.sin(2 * math.pi * (k + 0.5) / 1024)
+        assert abs(exact - math.floor(exact) - 0.5) > 1e-6, f"tie at {k}"
+        assert SINE_TABLE[k] == round(exact), k
+
+    # every phase step against the formula, quadrants included
+    for phase in range(1024):
+        angle = 2 * math.pi * (phase + 0.5) / 1024
+        for low_bits in (0, 1 << 13, (1 << 14) - 1):
+            cosine, sine = cosine_sine((phase << 14) | low_bits)
+            assert cosine == round(32767 * math.cos(angle)), (phase, cosine)
+            assert sine == round(32767 * math.sin(angle)), (phase, sine)
+
+
+def check_saturation():
+    assert saturate(32767, 16) == 32767
+    assert saturate(32768, 16) == 32767
+    assert saturate(-32768, 16) == -32768
+    assert saturate(-32769, 16) == -32768
+    assert saturate((1 << 40), 24) == (1 << 23) - 1
+    assert wrap(0xFFFF, 16) == -1
+    assert wrap(0x8000, 16) == -32768
+    assert wrap(0x7FFF, 16) == 32767
+
+    # lane adder rounds half up and saturates to 18 bits
+    assert lane_adder([(1023, -1024)]) == (0, 0)
+    assert lane_adder([(1024, -1025)]) == (1, -1)
+    assert lane_adder([(1 << 31, -(1 << 31))]) == ((1 << 17) - 1, -(1 << 17))
+
+    # rotator saturates to 14 bits
+    assert rotate((1 << 17) - 1, 0, 32767, 0) == (8191, 0)
+    assert rotate(-(1 << 17), 0, 32767, 0) == (-8192, 0)
+    assert rotate(0, 4, 32767, 0) == (0, 1)
+
+    # slicer clamps the index
+    assert decide(-8192) == 0
+    assert decide(8191) == 31
+    assert decide(-1) == 15
+    assert decide(0) == 16
+    assert decide(255) == 16
+    assert decide(256) == 17
+
+    # step rounding and saturation
+    assert lms_step(1, 0, 1 << 14, 0, 0) == (1, 0)
+    assert lms_step(-1, 0, 1 << 14, 0, 0) == (0, 0)
+    assert lms_step(-3, 0, 1 << 14, 0, 0) == (-1, 0)
+    assert lms_step(12160, -12160, 32767, 32767, 0) == (0, -24319)
+    assert lms_step(-12160, 12160, 32767, -32767, 0) == (-24319, 0)
+    assert lms_step(-12160, -12160, 32767, 32767, 0) == (-24319, 0)
+
+    # tap update saturates each half on its own
+    bank = [None] * 256
+    bank[16:22] = [pack_tap(32767, -32768)] * 6
+    lane = MacLane(0, 4, bank)
+    line = DelayLine(16)
+    line.shift(Pair(Sample(0, 5, -5), Sample(0, -5, 5)))
+    cross = DelayLine(8)
+    for index, restore in enumerate((True, False, False, False)):
+        slot = Slot(index, 6 * index, ZERO_PAIR, ZERO_PAIR, False)
+        slot.restore = slot.cold = restore
+        lane.run_slot(slot, line, cross)
+        lane.accept_step(index, (100, -50) if index == 1 else (0, 0))
+    slot = Slot(4, 24, ZERO_PAIR, ZERO_PAIR, False)
+    lane.run_slot(slot, line, cross)
+    # tap 0 saw (-5, 5), so delta (-150, -50); tap 4 saw zeros, so delta (50, -150)
+    assert lane.used[0] == (32767 - 150, -32768), lane.used[0]
+    assert lane.used[1] == (32767, -32768), lane.used[1]
+
+
+# STAGING
+
+def run_timer(lanes, events, cycles):
+    """events: cycle -> (own Sample or None, twin Sample or None)."""
+    timer = SlotTimer(lanes)
+    timer.enabled = True
+    slots = []
+    for cycle in range(cycles):
+        own, twin = events.get(cycle, (None, None))
+        slot = timer.cycle(cycle, own, twin)
+        if slot is not None:
+            slots.append(slot)
+    return timer, slots
+
+
+def check_staging_drop():
+    # eight own samples back to back, twin samples for the first two pairs only
+    events = {}
+    for n in range(8):
+        twin = Sample(0, 0, 0, 100 + n) if n < 4 else None
+        events[n] = (Sample(0, n, 0, n), twin)
+    timer, slots = run_timer(4, events, 40)
+
+    # own pair 0 staged at the end of cycle 4, so its slot starts in cycle 5
+    assert [slot.cycle for slot in slots] == [5, 11, 17], [slot.cycle for slot in slots]
+    assert [slot.own.first.tag for slot in slots] == [0, 2, 4]
+    assert timer.own.drops == 1                         # pair 3 meets a full queue at the end of cycle 10
+    assert timer.own.drop_cycles == [10]
+    assert [slot.twin.first.tag if not slot.twin_missing else None for slot in slots] == [100, 102, None]
+    assert timer.twin_miss_count == 1
+
+    # a pair that completes while a slot takes one from a full queue is kept
+    events = {0: (Sample(0, 0, 0, 0), None), 1: (Sample(0, 0, 0, 1), None)}
+    for n, cycle in enumerate((3, 4, 5, 6, 7, 8)):
+        events[cycle] = (Sample(0, 0, 0, 2 + n), None)
+    timer, slots = run_timer(4, events, 60)
+    assert slots[1].cycle == 11                         # queue [1, 2] at its start, pair 3 staged at its end
+    assert timer.own.drops == 0
+    assert [slot.own.first.tag for slot in slots] == [0, 2, 4, 6]
+
+    # sof replaces a half pair and counts it
+    events = {0: (Sample(0, 0, 0, 0), None), 1: (Sample(1, 0, 0, 1), None), 2: (Sample(0, 0, 0, 2), None)}
+    timer, slots = run_timer(4, events, 20)
+    assert timer.own.misaligned == 1
+    assert len(slots) == 1 and slots[0].own.first.tag == 1 and slots[0].own.sof == 1
+
+    # sof is ignored without valid, so a stray flag on an idle cycle changes nothing
+    timer, slots = run_timer(3, {0: (Sample(0, 0, 0, 0), None), 3: (Sample(0, 0, 0, 1), None)}, 20)
+    assert [slot.cycle for slot in slots] == [7]
+
+    # a twin pair two cycles behind its own pair still joins the same slot
+    events = {}
+    for n in range(4):
+        events.setdefault(3 * n, [None, None])[0] = Sample(0, 0, 0, n)
+        events.setdefault(3 * n + 2, [None, None])[1] = Sample(0, 0, 0, 100 + n)
+    timer, slots = run_timer(4, {cycle: tuple(pair) for cycle, pair in events.items()}, 40)
+    assert [(slot.own.first.tag, slot.twin.first.tag) for slot in slots] == [(0, 100), (2, 102)]
+    assert timer.twin_miss_count == 0
+
+
+# LMS TIMING
+
+class RecordingModel(FyneEq):
+    def run_slot(self, slot):
+        super().run_slot(slot)
+        self.tap_history.append(self.taps())
+        self.step_history.append(self.last_step)
+        self.line_history.append(self.main_line.samples + self.cross_line.samples)
+
+
+def hand_stream(levels, pairs_per_level=1, spacing=3):
+    """Samples exactly on the constellation for a cursor of 2.0 on tap 1, one pair per level."""
+    cycles = [(None, None)] * (stimulus.LEAD_CYCLES + 2 * spacing * len(levels) + 64)
+    for n, (level_i, level_q) in enumerate(levels):
+        first = Sample(0, 32 * level_i, 32 * level_q, 2 * n)
+        second = Sample(0, 0, 0, 2 * n + 1)
+        cycles[stimulus.LEAD_CYCLES + 2 * spacing * n] = (first, None)
+        cycles[stimulus.LEAD_CYCLES + 2 * spacing * n + spacing] = (second, None)
+    return cycles
+
+
+def check_step_in_slot_m_plus_3():
+    levels = [(1, 1), (-1, 1), (1, -1), (-1, -1), (1, -1), (-1, 1), (1, 1), (1, 1), (-1, 1), (-1, -1), (1, 1),
+              (1, -1), (-1, 1), (1, -1), (-1, -1)]
+    cycles = hand_stream(levels)
+    m = 6
+    cycles[stimulus.LEAD_CYCLES + 6 * m] = (Sample(0, 2047, 0, 2 * m), None)     # slot m takes pair m
+
+    taps = [(0, 0)] * 24
+    taps[1] = (32767, 0)
+    models = {}
+    for adapt in (1, 0):
+        registers = stimulus.registers(stimulus.eq_cfg(adapt=adapt, carrier=0, fll=0, reacq=0, mu_shift=2),
+                                       stimulus.loop_cfg(), 64, stimulus.lock_cfg(), stimulus.lock_level())
+        model = RecordingModel(4, stimulus.config_writes(4, taps, registers))
+        model.tap_history = []
+        model.step_history = []
+        model.line_history = []
+        model.run(cycles)
+        models[adapt] = model
+    adaptive = models[1]
+    steps = adaptive.step_history
+
+    # only slot m gives a step
+    assert steps[m] != (0, 0), steps[m]
+    assert all(step == (0, 0) for n, step in enumerate(steps[:m + 3]) if n != m), steps[:m + 3]
+
+    # its taps appear exactly in slot m + 3
+    history = adaptive.tap_history
+    assert history[m] == history[m + 1] == history[m + 2] == taps
+    step_i, step_q = steps[m]
+    expected = list(taps)
+    lines = adaptive.line_history[m]
+    for k in range(24):
+        sample_i, sample_q = lines[k]
+        p = -1 if sample_i < 0 else 1
+        q = -1 if sample_q < 0 else 1
+        tap_i, tap_q = taps[k]
+        expected[k] = (saturate(tap_i + step_i * p + step_q * q, 16), saturate(tap_q + step_q * p - step_i * q, 16))
+    assert history[m + 3] == expected
+
+    # and in the symbols
+    fixed = [record.word() for record in models[0].symbols]
+    moving = [record.word() for record in adaptive.symbols]
+    first_difference = next(n for n, (a, b) in enumerate(zip(fixed, moving)) if a != b)
+    assert adaptive.symbols[first_difference].slot == m + 3, adaptive.symbols[first_difference].slot
+
+
+# FLL
+
+def check_pilot_sequence():
+    register = 0x1FF
+    bits = []
+    for _ in range(40):
+        bits.append(register >> 8 & 1)
+        register = ((register << 1) | ((register >> 8 ^ register >> 4) & 1)) & 0x1FF
+    assert register != 0x1FF
+    patterns = pilot_patterns(20)
+    assert patterns == [(-1 if bits[2 * n] else 1, -1 if bits[2 * n + 1] else 1) for n in range(20)]
+    assert patterns[0] == (-1, -1)
+
+    # a counterclockwise pilot rotation gives a positive D, so F falls
+    angle = 0.002
+    pilots = []
+    for n, (c_i, c_q) in enumerate(pilot_patterns(64)):
+        value = complex(c_i, c_q) * 2688 * complex(math.cos(angle * n), math.sin(angle * n))
+        pilots.append((round(value.real), round(value.imag)))
+    estimate = correlate(pilots, pilot_patterns(64))
+    expected = 63 * (2688 * 2) ** 2 * math.sin(angle)
+    assert abs(estimate - expected) < 0.01 * expected, (estimate, expected)
+
+
+def check_fll_discard():
+    shadow = dict(REGISTER_RESET)
+    shadow[EQ_CFG] = stimulus.eq_cfg(fll=1)
+    shadow[SF_CFG] = 4
+    shadow[LOOP_CFG] = stimulus.loop_cfg(fll_shift=0)
+    config = Config(shadow)
+    fll = Fll([[None] * 256 for _ in range(2)])
+    starts = {0: "kept", 60: "gap", 120: "restore", 180: "short", 231: "end"}
+    for index in range(232):
+        pair = Pair(Sample(1 if index in starts else 0, 0, 0), ZERO_SAMPLE)
+        slot = Slot(index, 6 * index, pair, ZERO_PAIR, False, gap=(index == 63))
+        angle = 0.01 * index
+        z = (round(3000 * math.cos(angle)), round(3000 * math.sin(angle)))
+        fll.slot(slot, index != 121, z, config)
+    outcomes = [(update["slot"], update["applied"]) for update in fll.updates if not update["first"]]
+    assert outcomes == [(60, True), (120, False), (180, False), (231, False)], outcomes
+    assert fll.buffer == 0                              # fifth superframe, buffers alternate from 0
+    assert fll.frequency < 0
+
+
+def check_lock_monitor():
+    shadow = dict(REGISTER_RESET)
+    shadow[LOCK_CFG] = stimulus.lock_cfg(threshold=10, window=4)
+    shadow[LOCK_LEVEL] = stimulus.lock_level(lock=12, unlock=8)
+    config = Config(shadow)
+    monitor = LockMonitor()
+    commands = []
+    magnitudes = [0] * 15 + [50] + [50] * 4 + [0] * 12 + [50] * 9 + [0] * 7 + [0] * 16
+    for magnitude in magnitudes:
+        commands.append(monitor.symbol(magnitude, config))
+    ends = [(n, command) for n, command in enumerate(commands) if command]
+    assert ends == [(15, "snapshot"), (47, "restore"), (63, "snapshot")], ends
+    assert monitor.lock_loss_count == 1 and monitor.state == LOCKED
+
+
+# CASES
+
+def check_lanes_agree():
+    for make in (make_cases.workload_case, make_cases.reacq_case, make_cases.midframe_case):
+        case = make()
+        symbols = {}
+        for lanes in (4, 3):
+            _, _, _, model = make_cases.build(case, lanes)
+            assert model.timer.own.drops == 0
+            symbols[lanes] = [record.word() for record in model.symbols]
+        assert symbols[4] == symbols[3], case.name
+
+
+def check_workload_converges():
+    case = make_cases.workload_case()
+    data, _, _, model = make_cases.build(case, 4)
+    errors = stimulus.symbol_errors(model, data, make_cases.CURSOR_TAP)
+    first = errors[:500]
+    last = errors[-1000:]
+    assert sum(first) > 50, f"cold start too easy: {sum(first)} errors in the first 500 symbols"
+    assert sum(last) <= 2, f"{sum(last)} errors in the last 1000 symbols"
+    assert model.lock_monitor.state == "LOCKED"
+    assert model.snapshot_count >= 1
+
+
+def check_reacq_relocks():
+    case = make_cases.reacq_case()
+    _, _, _, model = make_cases.build(case, 4)
+    commands = [command["command"] for command in model.commands]
+    assert commands[:3] == ["snapshot", "restore", "snapshot"], commands
+    restores = [slot for slot in model.slots if slot.restore and not slot.cold]
+    assert restores and restores[0].index == model.commands[1]["slot"] + 4
+    assert model.lock_monitor.state == "LOCKED"
+
+
+def check_cases_current():
+    with tempfile.TemporaryDirectory() as folder:
+        for make in make_cases.CASES:
+            case = make()
+            for lanes in (4, 3):
+                make_cases.write_case(case, lanes, Path(folder))
+                for name in ("config.hex", "stim.hex", "expect.hex", "events.txt"):
+                    fresh = Path(folder) / case.name / f"l{lanes}" / name
+                    stored = make_cases.CASE_ROOT / case.name / f"l{lanes}" / name
+                    assert stored.exists(), f"{stored} missing"
+                    assert fresh.read_bytes() == stored.read_bytes(), f"{stored} differs from the model"
+
+
+CHECKS = [check_sine_table, check_saturation, check_staging_drop, check_step_in_slot_m_plus_3, check_pilot_sequence,
+          check_fll_discard, check_lock_monitor, check_lanes_agree, check_workload_converges, check_reacq_relocks,
+          check_cases_current]
+
+
+def main():
+    passed = 0
+    failed = 0
+    for check in CHECKS:
+        try:
+            check()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {check.__name__}: {error}")
+        else:
+            passed += 1
+            print(f"pass {check.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
