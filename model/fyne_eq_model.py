@@ -625,6 +625,7 @@ class FyneEq:
         self.lock_monitor = LockMonitor()
         self.symbols = []
         self.slots = []
+        self.thetas = []
         self.commands = []
         self.snapshot_count = 0
         self.cycle_count = 0
@@ -674,6 +675,7 @@ class FyneEq:
         y_i, y_q = lane_adder(accumulators)
 
         # rotator
+        self.thetas.append(self.nco.theta)
         cosine, sine = self.nco.rotation()
         z = rotate(y_i, y_q, cosine, sine)
 

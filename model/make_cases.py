@@ -6,7 +6,7 @@ from pathlib import Path
 import numpy as np
 
 from model.channel import ChannelSettings, generate, least_squares_taps
-from model.fyne_eq_model import EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOOP_CFG, SF_CFG, FyneEq
+from model.fyne_eq_model import EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOOP_CFG, SF_CFG, FyneEq, wrap
 from model import stimulus
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -208,10 +208,11 @@ def events_text(case, lanes, data, words, model):
     for start, known, count in stimulus.error_rates(errors):
         lines.append(f"symbols {start} to {min(start + 499, len(errors) - 1)}: {known} known, {count} errors")
     lines.append("errors per 100 symbols: " + " ".join(str(count) for _, _, count in stimulus.error_rates(errors, 100)))
-    integrator = model.loop_filter.integrator
-    lines += ["", f"final F {counters['FREQ']}, loop integrator I {integrator}, mean NCO step F - I "
-                  f"{counters['FREQ'] - integrator} (the offset needs {-frequency_word(case):.0f}, the taps turn "
-                  f"with the rest), final lock state {model.lock_monitor.state}"]
+    span = len(model.thetas) // 2
+    turn = sum(wrap(after - before, 24) for before, after in zip(model.thetas[-span - 1:-1], model.thetas[-span:]))
+    lines += ["", f"final F {counters['FREQ']}, loop integrator I {model.loop_filter.integrator}, "
+                  f"mean theta step over the last {span} slots {turn / span:.0f} "
+                  f"(the offset needs {-frequency_word(case):.0f}), final lock state {model.lock_monitor.state}"]
     return "\n".join(lines) + "\n"
 
 
