@@ -172,12 +172,12 @@ written by software and reach the modem domain only through a commit.
    * - 0x008
      - ``EQ_CFG``
      - shadow
-     - 0x00000400
+     - 0x00000500
      - [0] ``ENABLE``, [1] ``ADAPT``, [2] ``CARRIER``, [3] ``FLL``, [4] ``REACQ``, [11:8] ``MU_SHIFT``
    * - 0x00C
      - ``LOOP_CFG``
      - shadow
-     - 0x00080C06
+     - 0x000C0C06
      - [3:0] ``KP_SHIFT``, [11:8] ``KI_SHIFT``, [19:16] ``FLL_SHIFT``
    * - 0x010
      - ``SF_CFG``
@@ -187,7 +187,7 @@ written by software and reach the modem domain only through a commit.
    * - 0x014
      - ``LOCK_CFG``
      - shadow
-     - 0x00000620
+     - 0x00000640
      - [7:0] ``THRESHOLD``, [11:8] ``WINDOW``, used clamped to 4 to 10
    * - 0x018
      - ``LOCK_LEVEL``

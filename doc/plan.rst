@@ -38,9 +38,11 @@ queue of two complete pairs. A sample arrives with its stream's ``valid`` and ``
   the own stream's ``DROP_COUNT`` (or the twin's ``TWIN_DROP_COUNT``) counts it and the sticky flag
   ``STATUS.OVERFLOW`` (own stream) is set. Dropping whole pairs keeps the pairing of later samples.
 - A pair remembers whether its first sample carried ``sof``.
+- A twin half pair replaced by ``tw_sof`` is discarded without being counted.
 
 A slot starts in a cycle in which the own queue holds a pair and at least ``TAPS_PER_LANE`` cycles have
-passed since the previous slot started. The slot takes the oldest own pair and, if the twin queue
+passed since the previous slot started (a slot can start ``TAPS_PER_LANE`` cycles after the previous
+one at the earliest). The slot takes the oldest own pair and, if the twin queue
 holds one, the oldest twin pair. If the twin queue is empty the slot uses a pair of zeros and counts
 it in ``TWIN_MISS_COUNT``, so a twin in reset degrades the cancellation without stopping the block.
 While ``EQ_CFG.ENABLE`` is 0 no slot starts, both stagings are held empty and arriving samples are
@@ -167,7 +169,9 @@ so any spacing of slots gives the same taps. A symbol's error therefore updates 
 symbol after it. The step leaves the step-scaling register, which feeds the lanes directly, at most 18
 cycles after the symbol's first tap read (edge 16 at four lanes, 18 at three).
 
-Steps of slots before a restore slot are never applied (see Reacquisition).
+In a restore slot ``r`` each tap equals the restored word with no step added, and is written to the tap
+file as valid. Steps of slots before ``r`` are dropped whenever they arrive, so the first step applied
+after a restore is that of slot ``r + 1``, in slot ``r + 4``.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -221,10 +225,13 @@ Frequency-locked loop
 A superframe starts at a slot whose own pair carries ``sof``. Its first ``P`` slots carry pilots, where
 ``P`` is ``SF_CFG.PILOT_LEN`` taken at that slot and clamped to 2 to 256. The known pilot sequence comes from a 9-bit LFSR ``x^9 + x^5 + 1`` set to all
 ones at each superframe start. Pilot ``i`` takes two output bits of the LFSR, ``b0`` then ``b1``
-(the output bit is the register's bit 8, and the register shifts left taking ``bit8 xor bit4`` into
-bit 0), and its sign pattern is ``c_i = (b0 ? -1 : 1) + j*(b1 ? -1 : 1)``.
+(the output bit is the register's bit 8 before each shift, and the register shifts left taking
+``bit8 xor bit4`` into bit 0, so ``c_0 = -1 - j``), and its sign pattern is ``c_i = (b0 ? -1 : 1) + j*(b1 ? -1 : 1)``.
 
-Until the first ``sof`` after reset or enable, no slot is a pilot. The FLL writes the rotated symbol of
+Until the first ``sof`` after reset or enable, no slot is a pilot. The FLL takes the symbol of slot
+``s + i`` as pilot ``i``, where ``s`` is the ``sof`` slot, so the cold-start set places the main
+cursor at tap 1, the first sample of the slot's own pair. A cursor at tap ``2j + 1`` delays the symbols
+by ``j`` slots and misaligns the pilots. The FLL writes the rotated symbol of
 each pilot slot ``i`` to word ``i`` of the pilot buffer of the current superframe (``z_i`` sign extended
 to 16 bits in bits 31:16, ``z_q`` in 15:0). The first superframe after reset or enable uses buffer 0,
 and the buffers alternate. After the last pilot it reads the buffer
@@ -235,8 +242,9 @@ back and forms
 and at the next superframe start, if ``EQ_CFG.FLL`` is 1, updates
 ``F = sat_24(F - (D >>> FLL_SHIFT))``. The new ``F`` is first used by that superframe's first slot
 (``theta`` of the following slot). The estimate is discarded when any pilot slot of the superframe was
-not a valid symbol, when an own pair was dropped or a half pair discarded between the superframe's
-``sof`` and its last pilot slot, or when the superframe held fewer than ``P + 48`` slots, so that the
+not a valid symbol, when the own staging dropped a pair at an edge after the one that staged the
+superframe's ``sof`` sample and before its last pilot slot started, or when the superframe held fewer
+than ``P + 48`` slots (restore slots included), so that the
 correlation (``P + 8`` cycles at most) always ends first. ``F`` resets to zero and is read as
 ``FREQ``.
 
@@ -252,13 +260,15 @@ window:
 - in ``LOCKED``, a count below ``LOCK_LEVEL.UNLOCK`` moves to ``REACQUIRE``, counts ``LOCK_LOSS_COUNT``
   and commands a restore.
 
-The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Commands act only when
+``LOCK_LOSS_COUNT`` counts every move from ``LOCKED`` to ``REACQUIRE`` and ``SNAPSHOT_COUNT`` every
+snapshot slot. The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Commands act only when
 ``EQ_CFG.REACQ`` is 1; the states move regardless. A command from the window that ends with slot ``m``
 acts at slot ``m + 4``, whatever the spacing of slots. The window count and position restart at every
-restore slot.
+restore slot, so the symbols of the slots between a window's end and the restore are not counted.
 
-- Snapshot: in that slot each lane writes the taps that it uses in that slot to snapshot words
-  ``8 + c`` through port A, in place of the write-through. The flag ``STATUS.SNAPSHOT`` is set.
+- Snapshot: in that slot each lane writes the taps that it uses in that slot, that slot's step
+  included, to snapshot words ``8 + c`` through port A, in place of the write-through (the active word
+  is not written in that slot). The flag ``STATUS.SNAPSHOT`` is set.
 - Restore: that slot is a restore slot. Port B reads snapshot word ``8 + c`` (cold-start word
   ``16 + c`` if no snapshot was taken since enable), which replaces the tap and is written to active word
   ``c``. A restore slot gives no symbol (``sym_valid`` stays low), its step and phase error are zero,
@@ -273,7 +283,8 @@ bits, pending steps, ``theta``, ``I``, ``v``, the lock monitor (in ``ACQUIRE``, 
 the superframe state (no ``sof`` seen) are cleared. ``F`` and the counters keep their values. Other
 configuration fields take effect for slots that start after they are captured, and software changes
 them while ``ENABLE`` is 0, or accepts that a slot in flight may use either value. The first
-slot is a restore slot from the cold-start set (words ``16 + c``). While ``ENABLE`` is 0 no slot starts.
+slot is a restore slot from the cold-start set (words ``16 + c``). It takes the first own pair and
+shifts both lines like any slot, and gives no symbol. While ``ENABLE`` is 0 no slot starts.
 
 Tap banks and pilot buffers
 ---------------------------
