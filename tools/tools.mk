@@ -20,6 +20,11 @@ synthesize = mkdir -p $(1) && SYNTH_OUT=$(1) SYNTH_LANES=$(2) SYNTH_HIERARCHY=$(
 layout_stage = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
 	|| { grep -i -B2 -A8 "error" $(2) | tail -30; exit 1; }
 
+# CELLS PER UNIT
+# A table of cells per RTL module at each LANES value: $(call cell_counts,LANES..).
+cell_counts = $(PYTHON) tools/cell_counts.py $(foreach lanes,$(1),--build $(lanes) \
+	$(BUILD)/synth/lanes$(lanes)/hierarchy/cell_usage.rpt $(BUILD)/synth/lanes$(lanes)/cell_usage.rpt)
+
 # EQUIVALENCE
 # eqcheck proves a synthesized netlist equal to the RTL: $(call equivalence,FOLDER,LANES).
 # It refuses a path through a link and inputs in its working folder, so it runs in the real
