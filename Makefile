@@ -10,7 +10,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
-.PHONY: synth synth-counts equivalence flow floorplan macros pins scan pdn place spares stitch \
+.PHONY: synth synth-counts synthesis-cells equivalence flow floorplan macros pins scan pdn place spares stitch \
 	picture check-floorplan clean-flow FORCE
 
 # Content stamps: a stage runs again only when the content of its inputs changes, never for
@@ -31,11 +31,19 @@ $(SYNTH_DIR)/fyne_eq.v: $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR),$(LANES),0)
 
 # Cells per unit come from a build that keeps the modules apart.
-synth-counts: $(SYNTH_DIR)/hierarchy/inputs.sha
+synth-counts: $(SYNTH_DIR)/hierarchy/cell_usage.rpt
+
+$(SYNTH_DIR)/hierarchy/cell_usage.rpt: $(SYNTH_DIR)/hierarchy/inputs.sha
 	$(call synthesize,$(SYNTH_DIR)/hierarchy,$(LANES),1)
 
 $(SYNTH_DIR)/hierarchy/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) tools/synth.tcl)
+
+# Both sizes of the first synthesis, for the choice of LANES.
+synthesis-cells:
+	$(MAKE) synth synth-counts LANES=4
+	$(MAKE) synth synth-counts LANES=3
+	$(call cell_counts,4 3) > runs/synthesis_cells.rst
 
 equivalence: $(SYNTH_DIR)/fyne_eq.v
 	$(call equivalence,$(SYNTH_DIR),$(LANES))
