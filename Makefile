@@ -96,7 +96,7 @@ $(FLOW_DIR)/fyne_eq.png: $(FLOW_DIR)/8_stitch.odb flow/picture.tcl
 # checks that it must fail, and passes only when they do.
 check-floorplan: $(FLOW_DIR)/8_stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(FLOW_DIR)/8_stitch.def
-	@for case in tests/cases/floorplan_*.def; do \
+	@for case in tests/cases/floorplan_*.def; do echo "$$case:"; \
 		$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --quiet $$case || exit 1; \
 	done
 
