@@ -362,7 +362,7 @@ module eq_ahb_regs #(
       shadow_carrier <= 1'b0;
       shadow_fll <= 1'b0;
       shadow_reacq <= 1'b0;
-      shadow_mu_shift <= 4'd4;
+      shadow_mu_shift <= 4'd5;
     end else if (eq_cfg_write) begin
       shadow_enable <= hwdata[0];
       shadow_adapt <= hwdata[1];
@@ -377,7 +377,7 @@ module eq_ahb_regs #(
     if (shadow_clear) begin
       shadow_kp_shift <= 4'd6;
       shadow_ki_shift <= 4'd12;
-      shadow_fll_shift <= 4'd8;
+      shadow_fll_shift <= 4'd12;
     end else if (loop_cfg_write) begin
       shadow_kp_shift <= hwdata[3:0];
       shadow_ki_shift <= hwdata[11:8];
@@ -395,7 +395,7 @@ module eq_ahb_regs #(
 
   always_ff @(posedge hclk) begin
     if (shadow_clear) begin
-      shadow_lock_threshold <= 8'h20;
+      shadow_lock_threshold <= 8'h40;
       shadow_lock_window <= 4'd6;
     end else if (lock_cfg_write) begin
       shadow_lock_threshold <= hwdata[7:0];

@@ -301,12 +301,12 @@ module eq_cdc_bridge #(
       cfg_carrier <= 1'b0;
       cfg_fll <= 1'b0;
       cfg_reacq <= 1'b0;
-      cfg_mu_shift <= 4'd4;
+      cfg_mu_shift <= 4'd5;
       cfg_kp_shift <= 4'd6;
       cfg_ki_shift <= 4'd12;
-      cfg_fll_shift <= 4'd8;
+      cfg_fll_shift <= 4'd12;
       cfg_pilot_len <= 9'd64;
-      cfg_lock_threshold <= 8'h20;
+      cfg_lock_threshold <= 8'h40;
       cfg_lock_window <= 4'd6;
       cfg_lock_level <= 11'h038;
       cfg_unlock_level <= 11'h020;

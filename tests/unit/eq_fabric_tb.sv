@@ -592,10 +592,10 @@ module eq_fabric_tb;
 
   function automatic image_t default_image();
     image_t image;
-    image.eq_cfg = 32'h00000400;
-    image.loop_cfg = 32'h00080C06;
+    image.eq_cfg = 32'h00000500;
+    image.loop_cfg = 32'h000C0C06;
     image.sf_cfg = 32'h00000040;
-    image.lock_cfg = 32'h00000620;
+    image.lock_cfg = 32'h00000640;
     image.lock_level = 32'h00200038;
     return image;
   endfunction
@@ -765,7 +765,7 @@ module eq_fabric_tb;
     foreach (bus[index]) begin
       check(bus[index].waits == 0 && !bus[index].error, $sformatf("read %0d of a burst waited %0d", index, bus[index].waits));
     end
-    check(bus[1].rdata == 32'h400 && bus[2].rdata == 32'h00080C06 && bus[3].rdata == 32'h45510100 + LANES,
+    check(bus[1].rdata == 32'h500 && bus[2].rdata == 32'h000C0C06 && bus[3].rdata == 32'h45510100 + LANES,
           "burst read data");
 
     // write then read on consecutive transfers
