@@ -1212,7 +1212,7 @@ module eq_fabric_tb;
     check(bus[2].rdata == 32'h45510100 + LANES && bus[2].waits == 0, "read after hresetn");
     read_register(IRQ_EN, value);
     check(value == 0, "IRQ_EN not reset by hresetn");
-    write_register(EQ_CFG, 32'h400);
+    write_register(EQ_CFG, 32'h500);
     settle(100);
     check(same_image(modem_image(), image_a), "fabric reset changed the modem configuration");
     watch_images = 1'b0;
