@@ -113,3 +113,22 @@ cases:
 
 check-model:
 	$(PYTHON) -m model.check_model
+
+# UNIT TESTS
+# The carrier units: lint, then the unit benches against their slot model in Verilator and in the
+# four-state simulator.
+CARRIER_UNITS := eq_nco eq_rotator eq_slicer eq_error eq_phase_detector eq_loop_filter eq_lock_monitor \
+	eq_pilot_buffer eq_fll
+CARRIER_SRAM_MODELS := $(KIT_SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+.PHONY: unit-carrier
+
+unit-carrier:
+	@set -e; for unit in $(CARRIER_UNITS); do \
+		extra=""; if [ $$unit = eq_fll ]; then extra=rtl/eq_pilot_buffer.sv; fi; \
+		verilator --lint-only -Wall --top-module $$unit -DFUNCTIONAL tests/unit/carrier/lint.vlt \
+			rtl/$$unit.sv $$extra rtl/eq_clock_gate.sv tests/models/sg13g2_slgcp_1.sv $(CARRIER_SRAM_MODELS); \
+		echo "lint $$unit: clean"; \
+	done
+	$(PYTHON) tests/unit/carrier/run_carrier.py
+	$(PYTHON) tests/unit/carrier/run_carrier.py --simulate '$(call simulate,{list},{top},1)'

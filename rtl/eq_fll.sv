@@ -1,0 +1,509 @@
+// Pilot-aided frequency-locked loop that sets the NCO frequency word.
+module eq_fll (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        datapath_start,
+  input  logic        cfg_fll,
+  input  logic [3:0]  cfg_fll_shift,
+  input  logic [8:0]  cfg_pilot_len,
+  input  logic        y_valid,
+  input  logic        y_restore,
+  input  logic        y_sof,
+  input  logic        y_gap,
+  input  logic        z_valid,
+  input  logic [13:0] z_i,
+  input  logic [13:0] z_q,
+  input  logic        win_req,
+  input  logic        win_write,
+  input  logic [2:0]  win_target,
+  input  logic [7:0]  win_addr,
+  input  logic [31:0] win_wdata,
+  output logic        win_done_pilot,
+  output logic [31:0] win_rdata_pilot,
+  output logic [23:0] freq,
+  output logic [23:0] freq_next
+);
+
+  // SUPERFRAME
+  // Slots are counted on the filter output; the pilots of a superframe are its first P slots.
+  // The estimate is spoiled by a pilot slot without a symbol, or by a pair that the own staging dropped
+  // after the sof sample, which the last pilot slot reports through y_gap.
+  logic       sof_seen;
+  logic [8:0] frame_slot;
+  logic [8:0] frame_pilot_length;
+  logic       fill_buffer;
+  logic       pilot_fault;
+  logic       frame_start;
+  logic [8:0] slot_index;
+  logic [8:0] slot_pilot_length;
+  logic       slot_pilot;
+  logic       slot_last_pilot;
+  logic       slot_buffer;
+  logic [8:0] pilot_length;
+
+  always_comb begin
+    if (cfg_pilot_len < 9'd2) begin
+      pilot_length = 9'd2;
+    end else if (cfg_pilot_len > 9'd256) begin
+      pilot_length = 9'd256;
+    end else begin
+      pilot_length = cfg_pilot_len;
+    end
+  end
+
+  assign frame_start = y_valid & y_sof;
+  assign slot_index = frame_start ? 9'd0 : frame_slot;
+  assign slot_pilot_length = frame_start ? pilot_length : frame_pilot_length;
+  assign slot_pilot = y_valid & (frame_start | sof_seen) & (slot_index < slot_pilot_length);
+  assign slot_last_pilot = slot_pilot & (slot_index == slot_pilot_length - 9'd1);
+  assign slot_buffer = frame_start ? (sof_seen & ~fill_buffer) : fill_buffer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_seen <= 1'b0;
+      frame_slot <= 9'd0;
+      frame_pilot_length <= 9'd0;
+      fill_buffer <= 1'b0;
+      pilot_fault <= 1'b0;
+    end else if (datapath_start) begin
+      sof_seen <= 1'b0;
+      frame_slot <= 9'd0;
+      pilot_fault <= 1'b0;
+    end else if (frame_start) begin
+      sof_seen <= 1'b1;
+      frame_slot <= 9'd1;
+      frame_pilot_length <= pilot_length;
+      fill_buffer <= slot_buffer;
+      pilot_fault <= slot_pilot & y_restore;
+    end else if (y_valid && sof_seen) begin
+      if (frame_slot != 9'h1ff) begin
+        frame_slot <= frame_slot + 9'd1;
+      end
+      if ((slot_pilot && y_restore) || (slot_last_pilot && y_gap)) begin
+        pilot_fault <= 1'b1;
+      end
+    end
+  end
+
+  // PILOT CAPTURE
+  // The rotated symbol leaves the rotator two cycles after the filter output. A pilot slot without a
+  // symbol writes nothing, and a spoiled superframe is not correlated.
+  logic       capture_valid;
+  logic       capture_last;
+  logic       capture_buffer;
+  logic [7:0] capture_address;
+  logic       write_valid;
+  logic       write_last;
+  logic       write_buffer;
+  logic [7:0] write_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_last <= 1'b0;
+      capture_buffer <= 1'b0;
+      capture_address <= 8'd0;
+      write_valid <= 1'b0;
+      write_last <= 1'b0;
+      write_buffer <= 1'b0;
+      write_address <= 8'd0;
+    end else begin
+      capture_valid <= slot_pilot & ~y_restore & ~datapath_start;
+      capture_last <= slot_last_pilot & ~pilot_fault & ~y_gap;
+      capture_buffer <= slot_buffer;
+      capture_address <= slot_index[7:0];
+      write_valid <= capture_valid;
+      write_last <= capture_last;
+      write_buffer <= capture_buffer;
+      write_address <= capture_address;
+    end
+  end
+
+  logic [31:0] pilot_word;
+
+  assign pilot_word = {{2{z_i[13]}}, z_i, {2{z_q[13]}}, z_q};
+
+  // CORRELATION CONTROL
+  // Reads run back to back after the last pilot and give way for one cycle to a waiting window access.
+  logic       correlation_start;
+  logic       correlation_abort;
+  logic       correlation_active;
+  logic       correlation_buffer;
+  logic [7:0] correlation_index;
+  logic       correlation_yield;
+  logic       correlation_read;
+  logic       correlation_first;
+  logic       correlation_last;
+  logic       window_pending;
+  logic       window_buffer;
+
+  assign correlation_start = write_valid & write_last;
+  assign correlation_abort = frame_start | datapath_start;
+  assign correlation_yield = window_pending & (window_buffer == correlation_buffer);
+  assign correlation_read = correlation_active & ~correlation_yield;
+  assign correlation_first = correlation_index == 8'd0;
+  assign correlation_last = {1'b0, correlation_index} == frame_pilot_length - 9'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlation_active <= 1'b0;
+      correlation_buffer <= 1'b0;
+      correlation_index <= 8'd0;
+    end else if (correlation_abort) begin
+      correlation_active <= 1'b0;
+    end else if (correlation_start) begin
+      correlation_active <= 1'b1;
+      correlation_buffer <= write_buffer;
+      correlation_index <= 8'd0;
+    end else if (correlation_read) begin
+      correlation_index <= correlation_index + 8'd1;
+      if (correlation_last) begin
+        correlation_active <= 1'b0;
+      end
+    end
+  end
+
+  // READ PIPELINE
+  // Address at the edge after the read, data in the wrapper flops one edge later.
+  logic read_valid;
+  logic read_first;
+  logic read_last;
+  logic data_valid;
+  logic data_first;
+  logic data_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_first <= 1'b0;
+      read_last <= 1'b0;
+      data_valid <= 1'b0;
+      data_first <= 1'b0;
+      data_last <= 1'b0;
+    end else if (correlation_abort) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= correlation_read;
+      read_first <= correlation_first;
+      read_last <= correlation_last;
+      data_valid <= read_valid;
+      data_first <= read_first;
+      data_last <= read_last;
+    end
+  end
+
+  // CORRELATION CLOCK
+  logic correlation_clock;
+  logic code_valid;
+  logic code_first;
+  logic code_last;
+  logic product_valid;
+  logic product_last;
+  logic correlation_clock_enable;
+
+  assign correlation_clock_enable = correlation_start | data_valid | code_valid | product_valid;
+
+  eq_clock_gate correlation_gate (
+    .clk         (clk),
+    .enable      (correlation_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (correlation_clock)
+  );
+
+  // PILOT CODE
+  // LFSR x^9 + x^5 + 1 from all ones; pilot i takes output bits b0 and b1, two shifts.
+  logic [8:0]         pilot_lfsr;
+  logic [31:0]        buffer_read_data [2];
+  logic signed [13:0] pilot_i;
+  logic signed [13:0] pilot_q;
+  logic signed [14:0] term_i;
+  logic signed [14:0] term_q;
+  logic signed [14:0] code_i_next;
+  logic signed [14:0] code_q_next;
+
+  assign pilot_i = buffer_read_data[correlation_buffer][29:16];
+  assign pilot_q = buffer_read_data[correlation_buffer][13:0];
+
+  // q = p * conj(c) with c = (b0 ? -1 : 1) + j * (b1 ? -1 : 1)
+  always_comb begin
+    term_i = pilot_lfsr[8] ? -15'(pilot_i) : 15'(pilot_i);
+    term_q = pilot_lfsr[8] ? -15'(pilot_q) : 15'(pilot_q);
+    if (pilot_lfsr[7]) begin
+      code_i_next = term_i - 15'(pilot_q);
+      code_q_next = term_q + 15'(pilot_i);
+    end else begin
+      code_i_next = term_i + 15'(pilot_q);
+      code_q_next = term_q - 15'(pilot_i);
+    end
+  end
+
+  always_ff @(posedge correlation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_lfsr <= 9'h1ff;
+    end else if (correlation_start) begin
+      pilot_lfsr <= 9'h1ff;
+    end else if (data_valid) begin
+      pilot_lfsr <= {pilot_lfsr[6:0], pilot_lfsr[8] ^ pilot_lfsr[4], pilot_lfsr[7] ^ pilot_lfsr[3]};
+    end
+  end
+
+  // CODE STAGE
+  logic signed [14:0] code_i;
+  logic signed [14:0] code_q;
+  logic signed [14:0] previous_i;
+  logic signed [14:0] previous_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_valid <= 1'b0;
+      code_first <= 1'b0;
+      code_last <= 1'b0;
+    end else if (correlation_abort) begin
+      code_valid <= 1'b0;
+      code_last <= 1'b0;
+    end else begin
+      code_valid <= data_valid;
+      code_first <= data_first;
+      code_last <= data_valid & data_last;
+    end
+  end
+
+  always_ff @(posedge correlation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      code_i <= 15'sd0;
+      code_q <= 15'sd0;
+      previous_i <= 15'sd0;
+      previous_q <= 15'sd0;
+    end else if (data_valid) begin
+      code_i <= code_i_next;
+      code_q <= code_q_next;
+      previous_i <= code_i;
+      previous_q <= code_q;
+    end
+  end
+
+  // PRODUCT STAGE
+  // Im(q_i * conj(q_(i-1))) = q_q(i) * q_r(i-1) - q_r(i) * q_q(i-1), split at bit 8 of q(i-1)
+  logic signed [6:0]  previous_i_high;
+  logic signed [6:0]  previous_q_high;
+  logic signed [8:0]  previous_i_low;
+  logic signed [8:0]  previous_q_low;
+  logic signed [21:0] q_by_i_high;
+  logic signed [21:0] i_by_q_high;
+  logic signed [23:0] q_by_i_low;
+  logic signed [23:0] i_by_q_low;
+  logic signed [22:0] product_high;
+  logic signed [24:0] product_low;
+
+  assign previous_i_high = previous_i[14:8];
+  assign previous_q_high = previous_q[14:8];
+  assign previous_i_low = {1'b0, previous_i[7:0]};
+  assign previous_q_low = {1'b0, previous_q[7:0]};
+  assign q_by_i_high = code_q * previous_i_high;
+  assign i_by_q_high = code_i * previous_q_high;
+  assign q_by_i_low = code_q * previous_i_low;
+  assign i_by_q_low = code_i * previous_q_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_last <= 1'b0;
+    end else if (correlation_abort) begin
+      product_valid <= 1'b0;
+      product_last <= 1'b0;
+    end else begin
+      product_valid <= code_valid & ~code_first;
+      product_last <= code_last;
+    end
+  end
+
+  always_ff @(posedge correlation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      product_high <= 23'sd0;
+      product_low <= 25'sd0;
+    end else begin
+      product_high <= 23'(q_by_i_high) - 23'(i_by_q_high);
+      product_low <= 25'(q_by_i_low) - 25'(i_by_q_low);
+    end
+  end
+
+  // ACCUMULATE
+  // D (40 bits) sums the terms of pilots 1 to P-1.
+  logic signed [39:0] accumulator;
+  logic               estimate_done;
+
+  always_ff @(posedge correlation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= 40'sd0;
+    end else if (correlation_start) begin
+      accumulator <= 40'sd0;
+    end else if (product_valid) begin
+      accumulator <= accumulator + (40'(product_high) <<< 8) + 40'(product_low);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_done <= 1'b0;
+    end else if (correlation_abort) begin
+      estimate_done <= 1'b0;
+    end else if (product_last) begin
+      estimate_done <= 1'b1;
+    end
+  end
+
+  // FREQUENCY WORD
+  // The estimate is kept only if every pilot slot gave a symbol and the superframe held
+  // PILOT_LEN + 48 slots; F takes it at the next superframe start, which also rotates with it.
+  logic               estimate_ready;
+  logic signed [39:0] accumulator_shifted;
+  logic signed [40:0] frequency_difference;
+  logic [23:0]        frequency_candidate;
+
+  assign estimate_ready = estimate_done & ~pilot_fault & ({1'b0, frame_slot} >= {1'b0, frame_pilot_length} + 10'd48);
+  assign accumulator_shifted = accumulator >>> cfg_fll_shift;
+  assign frequency_difference = 41'(signed'(freq)) - 41'(accumulator_shifted);
+
+  always_comb begin
+    if (frequency_difference > 41'sh00_007f_ffff) begin
+      frequency_candidate = 24'h7f_ffff;
+    end else if (frequency_difference < -41'sh00_0080_0000) begin
+      frequency_candidate = 24'h80_0000;
+    end else begin
+      frequency_candidate = frequency_difference[23:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq <= 24'd0;
+      freq_next <= 24'd0;
+    end else begin
+      if (frame_start) begin
+        freq <= freq_next;
+      end
+      freq_next <= (cfg_fll & estimate_ready) ? frequency_candidate : freq;
+    end
+  end
+
+  // WINDOW REQUEST
+  logic        window_request;
+  logic        window_clock;
+  logic        window_write;
+  logic [7:0]  window_address;
+  logic [31:0] window_data;
+
+  assign window_request = win_req & (win_target[2:1] == 2'b10);
+
+  eq_clock_gate window_gate (
+    .clk         (clk),
+    .enable      (window_request),
+    .test_enable (test_enable),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_write <= 1'b0;
+      window_buffer <= 1'b0;
+      window_address <= 8'd0;
+      window_data <= 32'd0;
+    end else begin
+      window_write <= win_write;
+      window_buffer <= win_target[0];
+      window_address <= win_addr;
+      window_data <= win_wdata;
+    end
+  end
+
+  // BUFFER PORTS
+  // Pilot writes and correlation reads come first; the window takes a cycle that neither uses.
+  logic [1:0]  pilot_access;
+  logic [1:0]  read_access;
+  logic [1:0]  window_access;
+  logic [1:0]  buffer_enable;
+  logic [1:0]  buffer_write;
+  logic [7:0]  buffer_address [2];
+  logic [31:0] buffer_write_data [2];
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
+    assign pilot_access[buffer] = write_valid & (write_buffer == 1'(buffer));
+    assign read_access[buffer] = correlation_read & (correlation_buffer == 1'(buffer));
+    assign window_access[buffer] = window_pending & (window_buffer == 1'(buffer))
+                                   & ~pilot_access[buffer] & ~read_access[buffer];
+    assign buffer_enable[buffer] = pilot_access[buffer] | read_access[buffer] | window_access[buffer];
+    assign buffer_write[buffer] = pilot_access[buffer] | (window_access[buffer] & window_write);
+
+    always_comb begin
+      if (pilot_access[buffer]) begin
+        buffer_address[buffer] = write_address;
+      end else if (read_access[buffer]) begin
+        buffer_address[buffer] = correlation_index;
+      end else begin
+        buffer_address[buffer] = window_address;
+      end
+    end
+
+    assign buffer_write_data[buffer] = pilot_access[buffer] ? pilot_word : window_data;
+
+    eq_pilot_buffer pilot_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .enable     (buffer_enable[buffer]),
+      .write      (buffer_write[buffer]),
+      .address    (buffer_address[buffer]),
+      .write_data (buffer_write_data[buffer]),
+      .read_data  (buffer_read_data[buffer])
+    );
+  end
+
+  // WINDOW ANSWER
+  logic window_served;
+  logic served_valid;
+  logic served_buffer;
+  logic answer_buffer;
+
+  assign window_served = |window_access;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_pending <= 1'b0;
+      served_valid <= 1'b0;
+      served_buffer <= 1'b0;
+      win_done_pilot <= 1'b0;
+      answer_buffer <= 1'b0;
+    end else begin
+      if (window_request) begin
+        window_pending <= 1'b1;
+      end else if (window_served) begin
+        window_pending <= 1'b0;
+      end
+      served_valid <= window_served;
+      served_buffer <= window_buffer;
+      win_done_pilot <= served_valid;
+      answer_buffer <= served_buffer;
+    end
+  end
+
+  assign win_rdata_pilot = buffer_read_data[answer_buffer];
+
+  // CHECKS
+  // Assertions take the reset through a net of their own, so rst_n stays a pure asynchronous reset for lint.
+  logic checks_off;
+
+  assign checks_off = ~rst_n;
+
+  // PORT AND ESTIMATE CHECKS
+  pilot_with_symbol: assert property (@(posedge clk) disable iff (checks_off)
+    write_valid |-> z_valid);
+
+  one_buffer_user: assert property (@(posedge clk) disable iff (checks_off)
+    (pilot_access & read_access) == 2'b00);
+
+  estimate_before_frame: assert property (@(posedge clk) disable iff (checks_off)
+    frame_start && sof_seen && !pilot_fault && {1'b0, frame_slot} >= {1'b0, frame_pilot_length} + 10'd48
+    |-> estimate_done);
+
+endmodule

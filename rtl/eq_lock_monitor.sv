@@ -1,0 +1,209 @@
+// Lock detection over windows of symbols, with snapshot and restore commands.
+module eq_lock_monitor (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        datapath_start,
+  input  logic        cfg_reacq,
+  input  logic [7:0]  cfg_lock_threshold,
+  input  logic [3:0]  cfg_lock_window,
+  input  logic [10:0] cfg_lock_level,
+  input  logic [10:0] cfg_unlock_level,
+  input  logic        err_valid,
+  input  logic        err_restore,
+  input  logic [2:0]  err_tag,
+  input  logic [14:0] err_magnitude,
+  output logic        cmd_valid,
+  output logic        cmd_restore,
+  output logic        cmd_snapshot,
+  output logic        cmd_cold,
+  output logic [2:0]  cmd_tag,
+  output logic        locked,
+  output logic        reacquiring,
+  output logic [15:0] lock_loss_count,
+  output logic [15:0] snapshot_count,
+  output logic [31:0] symbol_count,
+  output logic        lock_loss_event,
+  output logic        snapshot_event
+);
+
+  // WINDOW
+  // A window holds 2**W valid symbols, W taken at its first symbol and clamped to 4 to 10.
+  logic [3:0]  window_shift_next;
+  logic [3:0]  window_shift;
+  logic [9:0]  window_last;
+  logic [9:0]  window_position;
+  logic [10:0] good_count;
+  logic [10:0] good_count_next;
+  logic        window_first;
+  logic        window_end;
+
+  always_comb begin
+    if (cfg_lock_window < 4'd4) begin
+      window_shift_next = 4'd4;
+    end else if (cfg_lock_window > 4'd10) begin
+      window_shift_next = 4'd10;
+    end else begin
+      window_shift_next = cfg_lock_window;
+    end
+  end
+
+  assign window_first = window_position == 10'd0;
+  assign window_last = 10'((11'd1 << window_shift) - 11'd1);
+  assign good_count_next = good_count + 11'(err_magnitude < 15'(cfg_lock_threshold));
+  assign window_end = err_valid & (window_position == window_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_shift <= 4'd4;
+    end else if (err_valid && window_first) begin
+      window_shift <= window_shift_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_position <= 10'd0;
+      good_count <= 11'd0;
+    end else if (datapath_start | err_restore) begin
+      window_position <= 10'd0;
+      good_count <= 11'd0;
+    end else if (window_end) begin
+      window_position <= 10'd0;
+      good_count <= 11'd0;
+    end else if (err_valid) begin
+      window_position <= window_position + 10'd1;
+      good_count <= good_count_next;
+    end
+  end
+
+  // STATES
+  // ACQUIRE has both flags low; LOCKED and REACQUIRE each have their own flag.
+  logic lock_gained;
+  logic lock_lost;
+  logic snapshot_taken;
+
+  assign lock_gained = window_end & ~locked & (good_count_next >= cfg_lock_level);
+  assign lock_lost = window_end & locked & (good_count_next < cfg_unlock_level);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      reacquiring <= 1'b0;
+    end else if (datapath_start) begin
+      locked <= 1'b0;
+      reacquiring <= 1'b0;
+    end else if (lock_gained) begin
+      locked <= 1'b1;
+      reacquiring <= 1'b0;
+    end else if (lock_lost) begin
+      locked <= 1'b0;
+      reacquiring <= 1'b1;
+    end
+  end
+
+  // COMMANDS
+  // The slot timer applies a command four slots after the slot named by its tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+      cmd_restore <= 1'b0;
+      cmd_snapshot <= 1'b0;
+      cmd_cold <= 1'b0;
+      cmd_tag <= 3'd0;
+    end else if (datapath_start) begin
+      cmd_valid <= 1'b0;
+      cmd_restore <= 1'b0;
+      cmd_snapshot <= 1'b0;
+      cmd_cold <= 1'b0;
+    end else begin
+      cmd_valid <= cfg_reacq & (lock_gained | lock_lost);
+      cmd_restore <= cfg_reacq & lock_lost;
+      cmd_snapshot <= cfg_reacq & lock_gained;
+      cmd_cold <= cfg_reacq & lock_lost & ~snapshot_taken;
+      if (err_valid) begin
+        cmd_tag <= err_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_taken <= 1'b0;
+    end else if (datapath_start) begin
+      snapshot_taken <= 1'b0;
+    end else if (cfg_reacq & lock_gained) begin
+      snapshot_taken <= 1'b1;
+    end
+  end
+
+  // SNAPSHOT SLOT
+  // The snapshot is counted when slot m + 4 passes, the slot that the command turned into a snapshot slot.
+  logic       snapshot_pending;
+  logic [2:0] snapshot_tag;
+  logic       snapshot_passing;
+
+  assign snapshot_passing = snapshot_pending & (err_valid | err_restore) & (err_tag == snapshot_tag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_pending <= 1'b0;
+      snapshot_tag <= 3'd0;
+    end else if (datapath_start) begin
+      snapshot_pending <= 1'b0;
+    end else if (cfg_reacq & lock_gained) begin
+      snapshot_pending <= 1'b1;
+      snapshot_tag <= err_tag + 3'd4;
+    end else if (snapshot_passing) begin
+      snapshot_pending <= 1'b0;
+    end
+  end
+
+  // COUNTERS AND EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_loss_count <= 16'd0;
+    end else if (lock_lost && lock_loss_count != 16'hffff) begin
+      lock_loss_count <= lock_loss_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_count <= 16'd0;
+    end else if (snapshot_passing && snapshot_count != 16'hffff) begin
+      snapshot_count <= snapshot_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_count <= 32'd0;
+    end else if (err_valid) begin
+      symbol_count <= symbol_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_loss_event <= 1'b0;
+      snapshot_event <= 1'b0;
+    end else begin
+      lock_loss_event <= lock_lost;
+      snapshot_event <= snapshot_passing;
+    end
+  end
+
+  // CHECKS
+  // Assertions take the reset through a net of their own, so rst_n stays a pure asynchronous reset for lint.
+  logic checks_off;
+
+  assign checks_off = ~rst_n;
+
+  // STATE CHECKS
+  one_state: assert property (@(posedge clk) disable iff (checks_off)
+    !(locked && reacquiring));
+
+  one_command: assert property (@(posedge clk) disable iff (checks_off)
+    cmd_valid |-> cmd_restore != cmd_snapshot);
+
+endmodule

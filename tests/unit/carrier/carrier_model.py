@@ -1,0 +1,314 @@
+import math
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+SINE_TABLE = [round(32767 * math.sin(2 * math.pi * (k + 0.5) / 1024)) for k in range(256)]
+
+
+def rotation(theta):
+    p = theta >> 14
+    h = p >> 8
+    k = p & 255
+    a = SINE_TABLE[k]
+    b = SINE_TABLE[255 - k]
+    if h == 0:
+        return b, a
+    if h == 1:
+        return -a, b
+    if h == 2:
+        return -b, -a
+    return a, -b
+
+
+def decision(z):
+    return max(0, min(31, (z >> 8) + 16))
+
+
+def level(d):
+    return 2 * d - 31
+
+
+def pilot_codes(count):
+    register = 0x1FF
+    codes = []
+    for _ in range(count):
+        bits = []
+        for _ in range(2):
+            bits.append((register >> 8) & 1)
+            feedback = ((register >> 8) ^ (register >> 4)) & 1
+            register = ((register << 1) | feedback) & 0x1FF
+        codes.append((-1 if bits[0] else 1, -1 if bits[1] else 1))
+    return codes
+
+
+class Config:
+    def __init__(self, **fields):
+        self.adapt = 1
+        self.carrier = 1
+        self.fll = 1
+        self.reacq = 1
+        self.mu_shift = 4
+        self.kp_shift = 6
+        self.ki_shift = 12
+        self.fll_shift = 8
+        self.pilot_len = 64
+        self.lock_threshold = 32
+        self.lock_window = 6
+        self.lock_level = 56
+        self.unlock_level = 32
+        self.reacq_switch = 0
+        self.restart_slot = 0
+        for name, value in fields.items():
+            setattr(self, name, value)
+
+
+class CarrierModel:
+    def __init__(self, config, freq=0):
+        self.config = config
+        self.freq = freq
+        self.theta = 0
+        self.integrator = 0
+        self.correction = 0
+        self.slot = 0
+        self.restore_slots = {0}
+        self.cold_slots = {0}
+        self.snapshot_slots = set()
+        # superframe
+        self.sof_seen = False
+        self.frame_count = 0
+        self.frame_pilot_len = 0
+        self.fill_buffer = 0
+        self.pilot_fault = False
+        self.estimate = None
+        self.buffers = [dict(), dict()]
+        # lock monitor
+        self.locked = False
+        self.reacquiring = False
+        self.snapshot_taken = False
+        self.position = 0
+        self.good = 0
+        self.lock_loss_count = 0
+        self.snapshot_count = 0
+        self.symbol_count = 0
+        # records
+        self.symbols = []
+        self.steps = []
+        self.commands = []
+        self.rotations = []
+        self.freqs = []
+        self.frames = []
+        self.pilot_writes = []
+        self.events = []
+
+    def restart(self):
+        """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
+        self.theta = 0
+        self.integrator = 0
+        self.correction = 0
+        self.slot = 0
+        self.restore_slots = {0}
+        self.cold_slots = {0}
+        self.snapshot_slots = set()
+        self.sof_seen = False
+        self.frame_count = 0
+        self.pilot_fault = False
+        self.estimate = None
+        self.locked = False
+        self.reacquiring = False
+        self.snapshot_taken = False
+        self.position = 0
+        self.good = 0
+
+    def correlate(self, buffer, count):
+        codes = pilot_codes(count)
+        previous = None
+        total = 0
+        for i in range(count):
+            word = self.buffers[buffer][i]
+            p_r = wrap(word >> 16, 14)
+            p_q = wrap(word & 0xFFFF, 14)
+            c_r, c_q = codes[i]
+            q_r = p_r * c_r + p_q * c_q
+            q_q = p_q * c_r - p_r * c_q
+            if previous is not None:
+                total += q_q * previous[0] - q_r * previous[1]
+            previous = (q_r, q_q)
+        return wrap(total, 40)
+
+    def run_slot(self, y_i, y_q, sof, gap=False):
+        config = self.config
+        self.index = getattr(self, 'index', -1) + 1
+        if config.restart_slot and self.index == config.restart_slot:
+            self.restart()
+        m = self.slot
+        restore = m in self.restore_slots
+        valid = not restore
+
+        # FLL frequency word at a superframe start
+        if sof:
+            if self.sof_seen:
+                long_enough = self.frame_count >= self.frame_pilot_len + 48
+                usable = self.estimate is not None and not self.pilot_fault and long_enough
+                self.frames.append((m, usable, self.estimate))
+                if usable and config.fll:
+                    self.freq = sat(self.freq - (self.estimate >> config.fll_shift), 24)
+            self.estimate = None
+            self.fill_buffer = 0 if not self.sof_seen else 1 - self.fill_buffer
+            self.sof_seen = True
+            self.frame_count = 0
+            self.frame_pilot_len = max(2, min(config.pilot_len, 256))
+            self.pilot_fault = False
+        self.freqs.append(self.freq)
+
+        # rotation
+        cos, sin = rotation(self.theta)
+        self.rotations.append((self.theta, cos, sin))
+        z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
+        z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
+        self.theta = (self.theta + self.freq - (0 if restore else self.correction)) % (1 << 24)
+
+        # pilot capture
+        if self.sof_seen:
+            index = self.frame_count
+            if index < self.frame_pilot_len:
+                if restore:
+                    self.pilot_fault = True
+                else:
+                    self.buffers[self.fill_buffer][index] = ((z_i & 0xFFFF) << 16) | (z_q & 0xFFFF)
+                    self.pilot_writes.append((self.index, self.fill_buffer, index,
+                                              self.buffers[self.fill_buffer][index]))
+                if index == self.frame_pilot_len - 1:
+                    if gap:
+                        self.pilot_fault = True
+                    if not self.pilot_fault:
+                        self.estimate = self.correlate(self.fill_buffer, self.frame_pilot_len)
+            self.frame_count = min(self.frame_count + 1, 511)
+
+        # slicer and error
+        d_i = decision(z_i)
+        d_q = decision(z_q)
+        e_i = level(d_i) * 128 - z_i
+        e_q = level(d_q) * 128 - z_q
+        if valid:
+            self.symbols.append((z_i, z_q, d_i, d_q))
+
+        # phase detector and loop filter
+        pe = z_q * level(d_i) - z_i * level(d_q) if (valid and config.carrier) else 0
+        if restore:
+            self.integrator = 0
+            self.correction = 0
+        else:
+            self.integrator = sat(self.integrator + (pe >> config.ki_shift), 32)
+            self.correction = sat((pe >> config.kp_shift) + self.integrator, 24)
+
+        # step
+        if valid and config.adapt:
+            g_i = e_i * cos + e_q * sin
+            g_q = e_q * cos - e_i * sin
+            shift = config.mu_shift
+            u_i = sat((g_i + (1 << (14 + shift))) >> (15 + shift), 16)
+            u_q = sat((g_q + (1 << (14 + shift))) >> (15 + shift), 16)
+        else:
+            u_i = 0
+            u_q = 0
+        self.steps.append((m % 8, u_i & 0xFFFF, u_q & 0xFFFF))
+
+        # lock monitor
+        if m in self.snapshot_slots:
+            self.snapshot_count = min(self.snapshot_count + 1, 0xFFFF)
+            self.events.append((self.index, 'snapshot'))
+        if restore:
+            self.position = 0
+            self.good = 0
+        elif valid:
+            self.symbol_count += 1
+            magnitude = max(abs(e_i), abs(e_q))
+            if magnitude < config.lock_threshold:
+                self.good += 1
+            self.position += 1
+            if self.position == 1 << max(4, min(config.lock_window, 10)):
+                command = None
+                if not self.locked:
+                    if self.good >= config.lock_level:
+                        self.locked = True
+                        self.reacquiring = False
+                        command = 'snapshot'
+                else:
+                    if self.good < config.unlock_level:
+                        self.locked = False
+                        self.reacquiring = True
+                        self.lock_loss_count = min(self.lock_loss_count + 1, 0xFFFF)
+                        self.events.append((self.index, 'loss'))
+                        command = 'restore'
+                reacq = config.reacq
+                if config.reacq_switch and self.index >= config.reacq_switch:
+                    reacq = 1 - reacq
+                if command and reacq:
+                    cold = command == 'restore' and not self.snapshot_taken
+                    self.commands.append((m % 8, command, cold, m))
+                    if command == 'snapshot':
+                        self.snapshot_taken = True
+                        self.snapshot_slots.add(m + 4)
+                    else:
+                        self.restore_slots.add(m + 4)
+                        if cold:
+                            self.cold_slots.add(m + 4)
+                self.position = 0
+                self.good = 0
+
+        self.slot += 1
+        return restore
+
+
+def make_stimulus(count, seed, frequency=2.0e-5, phase=0.005, noise=20.0, frame_lengths=(), pilot_len=64,
+                  jumps=(), gap_rate=0.0, extra_starts=()):
+    """Filter outputs of `count` slots: QAM symbols at 512 per level unit, pilots at the start of superframes."""
+    import random
+
+    generator = random.Random(seed)
+    starts = []
+    position = generator.randrange(3, 20)
+    index = 0
+    while position < count:
+        starts.append(position)
+        position += frame_lengths[index % len(frame_lengths)] if frame_lengths else 10 ** 9
+        index += 1
+    starts = sorted(set(starts) | set(extra_starts))
+    codes = pilot_codes(256)
+    pilot_len = max(2, min(pilot_len, 256))
+    slots = []
+    frame_start = None
+    jump = 0.0
+    for n in range(count):
+        if n in starts:
+            frame_start = n
+        if n in jumps:
+            jump += jumps[n]
+        sof = n in starts
+        pilot_index = None if frame_start is None else n - frame_start
+        if pilot_index is not None and pilot_index < pilot_len:
+            c_r, c_q = codes[pilot_index]
+            symbol = complex(21 * c_r, 21 * c_q)
+        else:
+            symbol = complex(generator.randrange(-31, 32, 2), generator.randrange(-31, 32, 2))
+        angle = phase + 2 * math.pi * frequency * n + jump
+        value = symbol * 512 * complex(math.cos(angle), math.sin(angle))
+        value += complex(generator.gauss(0, noise), generator.gauss(0, noise))
+        y_i = sat(int(round(value.real)), 18)
+        y_q = sat(int(round(value.imag)), 18)
+        # own staging dropped a pair since the latest sof
+        gap = generator.random() < gap_rate
+        slots.append((y_i, y_q, sof, gap))
+    return slots

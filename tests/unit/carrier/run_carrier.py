@@ -1,0 +1,459 @@
+import argparse
+import os
+import shlex
+import random
+import subprocess
+import sys
+
+from carrier_model import CarrierModel, Config, make_stimulus, rotation, sat, decision, level
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
+SRAM = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'ihp-sg13g2', 'libs.ref', 'sg13g2_sram', 'verilog')
+
+SOURCES = [
+    'rtl/eq_clock_gate.sv', 'tests/models/sg13g2_slgcp_1.sv',
+    'rtl/eq_nco.sv', 'rtl/eq_rotator.sv', 'rtl/eq_slicer.sv', 'rtl/eq_error.sv', 'rtl/eq_phase_detector.sv',
+    'rtl/eq_loop_filter.sv', 'rtl/eq_lock_monitor.sv', 'rtl/eq_pilot_buffer.sv', 'rtl/eq_fll.sv',
+]
+TESTBENCHES = {
+    'tb_carrier': ['tests/unit/carrier/carrier_harness.sv', 'tests/unit/carrier/tb_carrier.sv'],
+    'tb_units': ['tests/unit/carrier/tb_units.sv'],
+}
+MACROS = ['RM_IHPSG13_1P_256x32_c2_bm_bist.v', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v']
+
+# window answer bound in cycles from the request: a pilot write, the answer pipeline and margin
+WINDOW_WAIT_LIMIT = 6
+
+
+def spacing(kind, generator):
+    if kind == 'tight6':
+        return lambda: 6
+    if kind == 'tight8':
+        return lambda: 8
+    return lambda: 6 + (generator.randrange(0, 4) if generator.random() < 0.8 else generator.randrange(4, 60))
+
+
+# loop settings that lock within a few hundred slots on the generated channel
+LOCKING = dict(kp_shift=1, ki_shift=6, fll_shift=10)
+
+CASES = {
+    'lanes4_fll': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5, window=1),
+    'lanes4_defaults': dict(slots=1600, gap='tight6', frames=(200,), config=dict(), freq=2.0e-5, window=1),
+    'lanes3_fll': dict(slots=2400, gap='tight8', frames=(180,), config=dict(LOCKING), freq=-3.0e-5, window=1),
+    'gaps': dict(slots=2000, gap='random', frames=(150, 90, 210, 40), config=dict(LOCKING, mu_shift=2),
+                 freq=2.0e-5, jumps={900: 0.07}, window=1),
+    'reacquire': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, kp_shift=2, ki_shift=8,
+                      lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5,
+                      jumps={700: 0.06, 1400: -0.08}, window=1),
+    'reacquire_lanes3': dict(slots=2000, gap='tight8', frames=(150,), config=dict(LOCKING, kp_shift=2,
+                             ki_shift=8, lock_window=4, lock_level=14, unlock_level=12), freq=2.0e-5,
+                             jumps={500: 0.07, 1100: -0.06}, window=1),
+    'reacquire_cold': dict(slots=2000, gap='random', frames=(220,), config=dict(LOCKING, reacq=0, reacq_switch=400,
+                           kp_shift=2, ki_shift=8, lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5,
+                           jumps={700: 0.06, 1400: -0.08}, window=1),
+    'restart': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING, kp_shift=2, ki_shift=8,
+                    lock_window=5, lock_level=28, unlock_level=20, restart_slot=1330), freq=2.0e-5,
+                    jumps={700: 0.06}, window=1),
+    'restart_at_sof': dict(slots=1500, gap='tight6', frames=(200,), config=dict(LOCKING, restart_slot=1370),
+                           extra_starts=(1370,), freq=2.0e-5, window=1),
+    'reacquire_off': dict(slots=1800, gap='random', frames=(220,), config=dict(LOCKING, reacq=0, lock_window=4,
+                          lock_level=12, unlock_level=10), freq=2.0e-5, jumps={600: 0.08, 1200: 0.09}, window=0),
+    'short_pilots': dict(slots=2000, gap='tight6', frames=(60, 113, 111, 300), config=dict(LOCKING, pilot_len=64),
+                         freq=2.0e-5, window=1),
+    'staging_gaps': dict(slots=2000, gap='random', frames=(120, 150), config=dict(LOCKING, pilot_len=20),
+                         freq=2.0e-5, gap_rate=0.15, window=1),
+    'clamped': dict(slots=1500, gap='tight6', frames=(90,), config=dict(LOCKING, pilot_len=1, lock_window=2,
+                    lock_level=14, unlock_level=8), freq=2.0e-5, window=1, sparse_pilots=True),
+    'clamped_high': dict(slots=1500, gap='tight6', frames=(320,), config=dict(LOCKING, pilot_len=400,
+                         lock_window=13, lock_level=900, unlock_level=700), freq=2.0e-5, window=0),
+    'long_pilots': dict(slots=1800, gap='tight6', frames=(320, 303), config=dict(LOCKING, pilot_len=256,
+                        fll_shift=12), freq=2.0e-5, window=1),
+    'loops_off': dict(slots=1200, gap='random', frames=(150,), config=dict(adapt=0, carrier=0, fll=0,
+                      mu_shift=0), freq=2.0e-5, window=1),
+    'shifts': dict(slots=1500, gap='tight6', frames=(130,), config=dict(mu_shift=15, kp_shift=0, ki_shift=0,
+                   fll_shift=0, pilot_len=2, lock_window=10), freq=3.0e-4, phase=0.4, window=0),
+    'saturate': dict(slots=1200, gap='tight8', frames=(100,), config=dict(kp_shift=2, ki_shift=3), freq=1.0e-3,
+                     phase=1.0, noise=6000.0, window=0, gain=6),
+}
+
+
+def build(template, work, top, rtl):
+    """Verilator builds a binary; a template (with {list} and {top}) names another simulator's command."""
+    sources = [os.path.join(rtl if name.startswith('rtl/') else ROOT, name) for name in SOURCES]
+    sources += [os.path.join(ROOT, name) for name in TESTBENCHES[top]]
+    sources += [os.path.join(SRAM, name) for name in MACROS]
+    if not template:
+        folder = os.path.join(work, 'obj_' + top)
+        command = ['verilator', '--binary', '--timing', '--assert', '-j', '4', '-Wno-fatal', '-Wno-lint',
+                   '-Wno-style', '-DFUNCTIONAL', '--top-module', top, '-Mdir', folder, '-o', top] + sources
+        subprocess.run(command, check=True, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        return [os.path.join(folder, top)]
+    listing = os.path.join(work, top + '.f')
+    with open(listing, 'w') as handle:
+        handle.write('+define+FUNCTIONAL\n')
+        for name in sources:
+            handle.write(name + '\n')
+    return shlex.split(template.format(list=listing, top=top))
+
+
+def simulate(runner, plusargs):
+    result = subprocess.run(runner + plusargs, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    if result.returncode != 0 or 'FAIL' in result.stdout or 'Assertion failed' in output or 'ERROR' in output:
+        return ['simulator: exit %d\n%s' % (result.returncode, output[-2000:])]
+    return []
+
+
+def write_case(name, case, folder, seed):
+    generator = random.Random(seed)
+    config = Config(**case['config'])
+    slots = make_stimulus(case['slots'], seed, frequency=case['freq'], phase=case.get('phase', 0.005),
+                          noise=case.get('noise', 20.0),
+                          frame_lengths=case['frames'], pilot_len=config.pilot_len, jumps=case.get('jumps', {}),
+                          gap_rate=case.get('gap_rate', 0.0), extra_starts=case.get('extra_starts', ()))
+    if 'gain' in case:
+        slots = [(max(-(1 << 17), min((1 << 17) - 1, y_i * case['gain'])),
+                  max(-(1 << 17), min((1 << 17) - 1, y_q * case['gain'])), sof, gap) for y_i, y_q, sof, gap in slots]
+    gap = spacing(case['gap'], generator)
+    words = [len(slots)]
+    for y_i, y_q, sof, slot_gap in slots:
+        words.append((int(slot_gap) << 45) | (gap() << 37) | (int(sof) << 36) | ((y_i & 0x3FFFF) << 18)
+                     | (y_q & 0x3FFFF))
+    with open(os.path.join(folder, 'stim.hex'), 'w') as handle:
+        handle.write('\n'.join('%012x' % word for word in words) + '\n')
+    fields = [config.adapt, config.carrier, config.fll, config.reacq, config.mu_shift, config.kp_shift,
+              config.ki_shift, config.fll_shift, config.pilot_len, config.lock_threshold, config.lock_window,
+              config.lock_level, config.unlock_level, case['window'], config.reacq_switch, config.restart_slot]
+    with open(os.path.join(folder, 'config.hex'), 'w') as handle:
+        handle.write('\n'.join('%08x' % value for value in fields) + '\n')
+    model = CarrierModel(config)
+    for y_i, y_q, sof, slot_gap in slots:
+        model.run_slot(y_i, y_q, sof, slot_gap)
+    return model
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def check(model, log_path, case):
+    errors = []
+    records = {key: [] for key in 'YSTCWDFLKEB'}
+    with open(log_path) as handle:
+        for line in handle:
+            parts = line.split()
+            # unwritten buffer words read as unknown in a four-state simulation
+            records[parts[0]].append([None if 'x' in value else int(value) for value in parts[1:]])
+
+    # rotation of every slot, which holds the loop timing
+    if len(records['Y']) != len(model.rotations):
+        errors.append('slots: %d logged, %d expected' % (len(records['Y']), len(model.rotations)))
+    for slot, (logged, expected) in enumerate(zip(records['Y'], model.rotations)):
+        cycle, tag, theta, cos, sin, freq = logged
+        if (theta, cos, sin) != expected or freq != signed(model.freqs[slot], 24):
+            errors.append('slot %d: theta %d cos %d sin %d F %d, model %s F %d'
+                          % (slot, theta, cos, sin, freq, expected, model.freqs[slot]))
+            break
+
+    # symbols
+    symbols = [tuple(record[1:]) for record in records['S']]
+    if len(symbols) != len(model.symbols):
+        errors.append('symbols: %d logged, %d expected' % (len(symbols), len(model.symbols)))
+    for index, (logged, expected) in enumerate(zip(symbols, model.symbols)):
+        if logged != expected:
+            errors.append('symbol %d: %s, model %s' % (index, logged, expected))
+            break
+
+    # steps, one per slot, five cycles after the filter output
+    steps = [tuple(record[1:]) for record in records['T']]
+    if len(steps) != len(model.steps):
+        errors.append('steps: %d logged, %d expected' % (len(steps), len(model.steps)))
+    for index, (logged, expected) in enumerate(zip(steps, model.steps)):
+        if logged != expected:
+            errors.append('step %d: %s, model %s' % (index, logged, expected))
+            break
+    for index, (step, slot) in enumerate(zip(records['T'], records['Y'])):
+        if step[0] - slot[0] != 5:
+            errors.append('step %d: %d cycles after its filter output' % (index, step[0] - slot[0]))
+            break
+
+    # lock commands
+    commands = [(record[1], 'restore' if record[2] else 'snapshot', bool(record[4]), record[5])
+                for record in records['C']]
+    expected = [(tag, kind, cold, slot) for tag, kind, cold, slot in model.commands]
+    if commands != expected:
+        errors.append('commands: %s, model %s' % (commands[:6], expected[:6]))
+
+    # events: lock loss as the window ends, snapshot as slot m + 4 passes
+    cycles = [record[0] for record in records['Y']]
+    expected_events = []
+    for tag, kind, cold, slot in model.commands:
+        pass
+    for slot, kind in model.events:
+        if slot < len(cycles):
+            expected_events.append((cycles[slot] + 5, kind))
+    logged_events = [(record[0], 'loss' if record[1] == 0 else 'snapshot') for record in records['E']]
+    if sorted(logged_events) != sorted(expected_events):
+        errors.append('events: %s, model %s' % (logged_events[:6], expected_events[:6]))
+
+    # pilot buffers read through the window after the run
+    dumped = 0
+    for buffer, address, word in records['B']:
+        expected = model.buffers[buffer].get(address)
+        if expected is None:
+            continue
+        dumped += 1
+        if word != expected:
+            errors.append('buffer %d word %d after the run: %s, model %08x' % (buffer, address, word, expected))
+            break
+
+    # final state
+    if records['F'] and records['F'][0][0] != model.freq:
+        errors.append('F: %d, model %d' % (records['F'][0][0], model.freq))
+    if records['L']:
+        logged = tuple(records['L'][0])
+        wanted = (model.lock_loss_count, model.snapshot_count, model.symbol_count, int(model.locked),
+                  int(model.reacquiring))
+        if logged != wanted:
+            errors.append('lock counters: %s, model %s' % (logged, wanted))
+
+    # window accesses
+    window_writes = []
+    checked = 0
+    for request, done in zip(records['W'], records['D']):
+        cycle, issued, target, address, write, data = request
+        if done[0] - cycle > WINDOW_WAIT_LIMIT:
+            errors.append('window access at cycle %d answered after %d cycles' % (cycle, done[0] - cycle))
+        buffer = target - 4
+        if write:
+            window_writes.append((buffer, address, data))
+            continue
+        candidates = set()
+        for last in (issued - 1, issued):
+            content = None
+            for slot, written_buffer, index, word in model.pilot_writes:
+                if slot < last and written_buffer == buffer and index == address:
+                    content = word
+            for written_buffer, written_address, word in window_writes:
+                if written_buffer == buffer and written_address == address:
+                    content = word
+            candidates.add(content)
+        if None in candidates:
+            continue
+        checked += 1
+        if done[1] not in candidates:
+            errors.append('window read of buffer %d word %d at cycle %d: %08x, model %s'
+                          % (buffer, address, cycle, done[1], ['%08x' % value for value in candidates]))
+    yields, blocked, loss_events, snapshot_events = records['K'][0] if records['K'] else (0, 0, -1, -1)
+    if (loss_events, snapshot_events) != (model.lock_loss_count, model.snapshot_count):
+        errors.append('events: %d lock losses and %d snapshots, model %d and %d'
+                      % (loss_events, snapshot_events, model.lock_loss_count, model.snapshot_count))
+    if len(records['W']) > 300 and not case.get('sparse_pilots') and (yields == 0 or blocked == 0):
+        errors.append('window traffic met no correlation read (%d) or pilot write (%d)' % (yields, blocked))
+    summary = dict(buffer_words=dumped, correlation_yields=yields, window_behind_pilot=blocked, slots=len(records['Y']), symbols=len(symbols), commands=len(commands),
+                   frames_used=sum(1 for frame in model.frames if frame[1]), frames=len(model.frames),
+                   window_reads_checked=checked, window_accesses=len(records['D']), final_freq=model.freq)
+    return errors, summary
+
+
+def check_units(log_path):
+    errors = []
+    records = {key: [] for key in 'NPVRZEUGMQJHA'}
+    with open(log_path) as handle:
+        for line in handle:
+            parts = line.split()
+            records[parts[0]].append([int(value) for value in parts[1:]])
+
+    # NCO: every table entry, then random frequency words and corrections
+    theta = 0
+    entries = set()
+    for index, (freq, freq_next, v, sof, restore, logged_theta, cos, sin) in enumerate(records['N']):
+        if logged_theta != theta or (cos, sin) != rotation(theta):
+            errors.append('nco slot %d: theta %d cos %d sin %d, model %d %s' % (index, logged_theta, cos, sin, theta,
+                                                                               rotation(theta)))
+            break
+        entries.add(theta >> 14)
+        theta = (theta + (freq_next if sof else freq) - (0 if restore else v)) % (1 << 24)
+    if len(entries) != 1024:
+        errors.append('nco: %d of 1024 table positions seen' % len(entries))
+
+    # loop filter
+    integrator = 0
+    saturated = set()
+    for (pe, kp, ki, restore), (v, logged_integrator) in zip(records['P'], records['V']):
+        if restore:
+            integrator = 0
+            correction = 0
+        else:
+            total = integrator + (pe >> ki)
+            integrator = sat(total, 32)
+            if integrator != total:
+                saturated.add('I')
+            total = (pe >> kp) + integrator
+            correction = sat(total, 24)
+            if correction != total:
+                saturated.add('v')
+        if (v, logged_integrator) != (correction, integrator):
+            errors.append('loop filter: v %d I %d, model %d %d' % (v, logged_integrator, correction, integrator))
+            break
+    if len(records['V']) != len(records['P']) or saturated != {'I', 'v'}:
+        errors.append('loop filter: %d updates for %d inputs, saturations %s'
+                      % (len(records['V']), len(records['P']), sorted(saturated)))
+
+    # rotator, slicer error and step
+    z_saturated = 0
+    for index, (request, z, step) in enumerate(zip(records['R'], records['Z'], records['U'])):
+        y_i, y_q, cos, sin, restore, mu = request
+        z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
+        z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
+        z_saturated += z_i in (8191, -8192)
+        if z != [z_i, z_q]:
+            errors.append('rotation %d: %s, model %s' % (index, z, (z_i, z_q)))
+            break
+        e_i = level(decision(z_i)) * 128 - z_i
+        e_q = level(decision(z_q)) * 128 - z_q
+        g_i = e_i * cos + e_q * sin
+        g_q = e_q * cos - e_i * sin
+        u_i = 0 if restore else sat((g_i + (1 << (14 + mu))) >> (15 + mu), 16)
+        u_q = 0 if restore else sat((g_q + (1 << (14 + mu))) >> (15 + mu), 16)
+        if step != [index % 8, u_i, u_q]:
+            errors.append('step %d: %s, model %s' % (index, step, (index % 8, u_i, u_q)))
+            break
+    errors_of_magnitude = [record for record in records['E']]
+    expected = []
+    for y_i, y_q, cos, sin, restore, mu in records['R'][:len(records['E'])]:
+        z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
+        z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
+        magnitude = max(abs(level(decision(z_i)) * 128 - z_i), abs(level(decision(z_q)) * 128 - z_q))
+        expected.append([1, 0, magnitude] if not restore else [0, 1, errors_of_magnitude[len(expected)][2]])
+    if errors_of_magnitude != expected:
+        errors.append('error magnitude differs from the model')
+    if len(records['Z']) < 6000 or len(records['U']) != len(records['Z']) or z_saturated == 0:
+        errors.append('rotator: %d results, %d steps, %d saturated' % (len(records['Z']), len(records['U']),
+                                                                       z_saturated))
+    # lock monitor: segments in log order
+    segments = []
+    with open(log_path) as handle:
+        for line in handle:
+            parts = line.split()
+            if parts[0] == 'G':
+                segments.append({'config': [int(value) for value in parts[1:]], 'inputs': [], 'commands': [],
+                                 'events': []})
+            elif parts[0] == 'M' and segments:
+                segments[-1]['inputs'].append([int(value) for value in parts[1:]])
+            elif parts[0] == 'A' and segments:
+                segments[-1]['inputs'].append(None)
+            elif parts[0] == 'Q' and segments:
+                segments[-1]['commands'].append(tuple(int(value) for value in parts[1:]))
+            elif parts[0] == 'J' and segments:
+                segments[-1]['events'].append(tuple(int(value) for value in parts[1:]))
+            elif parts[0] == 'H' and segments:
+                segments[-1]['final'] = tuple(int(value) for value in parts[1:])
+    loss_total = 0
+    snapshot_total = 0
+    symbol_total = 0
+    kinds = set()
+    for number, segment in enumerate(segments):
+        reacq, threshold, window, lock_level, unlock_level = segment['config']
+        window = 1 << max(4, min(window, 10))
+        locked = reacquiring = snapshot_taken = False
+        position = good = 0
+        commands = []
+        events = []
+        pending = None
+        for record in segment['inputs']:
+            if record is None:
+                reacq = 1
+                continue
+            valid, restore, tag, magnitude = record
+            if pending is not None and tag == pending:
+                snapshot_total = min(snapshot_total + 1, 0xFFFF)
+                events.append((0, 1))
+                pending = None
+            if restore:
+                position = good = 0
+                continue
+            symbol_total += 1
+            good += magnitude < threshold
+            position += 1
+            if position < window:
+                continue
+            if not locked and good >= lock_level:
+                locked, reacquiring = True, False
+                if reacq:
+                    commands.append((0, 1, 0, tag))
+                    snapshot_taken = True
+                    pending = (tag + 4) % 8
+            elif locked and good < unlock_level:
+                locked, reacquiring = False, True
+                loss_total = min(loss_total + 1, 0xFFFF)
+                events.append((1, 0))
+                if reacq:
+                    commands.append((1, 0, int(not snapshot_taken), tag))
+            position = good = 0
+        kinds.update(command[:3] for command in commands)
+        final = (loss_total, snapshot_total, symbol_total, int(locked), int(reacquiring))
+        if segment['commands'] != commands or segment['events'] != events or segment.get('final') != final:
+            errors.append('lock monitor segment %d: commands %s events %s final %s, model %s %s %s'
+                          % (number, segment['commands'][:4], segment['events'][:4], segment.get('final'),
+                             commands[:4], events[:4], final))
+            break
+    if len(segments) < 16 or kinds != {(0, 1, 0), (1, 0, 0), (1, 0, 1)}:
+        errors.append('lock monitor: %d segments, command kinds %s' % (len(segments), sorted(kinds)))
+
+    summary = dict(monitor_segments=len(segments), lock_losses=loss_total, nco_slots=len(records['N']), table_positions=len(entries), filter_updates=len(records['V']),
+                   rotations=len(records['Z']), saturated_z=z_saturated)
+    return errors, summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--simulate', default='', help='simulator command with {list} and {top}; Verilator if empty')
+    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'carrier', 'unit'))
+    parser.add_argument('--seed', type=int, default=7)
+    parser.add_argument('--rtl', default=ROOT, help='folder whose rtl/ is tested')
+    parser.add_argument('cases', nargs='*')
+    arguments = parser.parse_args()
+    work = os.path.join(arguments.work, 'template' if arguments.simulate else 'verilator')
+    os.makedirs(work, exist_ok=True)
+    names = arguments.cases or ['units'] + sorted(CASES)
+    failed = 0
+    if 'units' in names:
+        runner = build(arguments.simulate, work, 'tb_units', arguments.rtl)
+        log_path = os.path.join(work, 'units.log')
+        if os.path.exists(log_path):
+            os.remove(log_path)
+        errors = simulate(runner, ['+log=' + log_path, '+verilator+seed+%d' % arguments.seed])
+        more, summary = check_units(log_path) if os.path.exists(log_path) else (['no log'], {})
+        errors += more
+        failed += bool(errors)
+        print('%s units %s' % ('PASS' if not errors else 'FAIL', summary))
+        for error in errors[:8]:
+            print('    ' + error)
+    cases = [name for name in names if name != 'units']
+    runner = build(arguments.simulate, work, 'tb_carrier', arguments.rtl) if cases else None
+    for name in cases:
+        folder = os.path.join(work, name)
+        os.makedirs(folder, exist_ok=True)
+        model = write_case(name, CASES[name], folder, arguments.seed)
+        log_path = os.path.join(folder, 'carrier.log')
+        plusargs = ['+stim=' + os.path.join(folder, 'stim.hex'), '+config=' + os.path.join(folder, 'config.hex'),
+                    '+log=' + log_path]
+        if os.path.exists(log_path):
+            os.remove(log_path)
+        errors = simulate(runner, plusargs)
+        more, summary = check(model, log_path, CASES[name]) if os.path.exists(log_path) else (['no log'], {})
+        errors += more
+        status = 'PASS' if not errors else 'FAIL'
+        failed += bool(errors)
+        print('%s %s %s' % (status, name, summary))
+        for error in errors[:8]:
+            print('    ' + error)
+    print('carrier unit: %d of %d runs failed' % (failed, len(names)))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
