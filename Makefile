@@ -100,6 +100,16 @@ check-floorplan: $(FLOW_DIR)/8_stitch.odb
 		$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --quiet $$case || exit 1; \
 	done
 
+# DATAPATH UNIT BENCH
+# Lint of the datapath units at both lane counts, then the unit bench in Verilator and in the
+# four-state simulator.
+.PHONY: unit-datapath
+
+unit-datapath:
+	$(PYTHON) tests/unit/datapath/run_datapath.py --build $(BUILD)/datapath/unit
+	$(PYTHON) tests/unit/datapath/run_datapath.py --build $(BUILD)/datapath/unit \
+		--simulate '$(call simulate,{list},{top},1)'
+
 # CLEAN
 clean-flow:
 	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/*.png $(FLOW_DIR)/*.log $(FLOW_DIR)/scan_chains.txt

@@ -1,5 +1,6 @@
 import argparse
 import os
+import shlex
 import subprocess
 import sys
 
@@ -20,6 +21,14 @@ SOURCES = [
     os.path.join(SRAM, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
 ]
 
+LINT = [
+    ("eq_slot_timer", []),
+    ("eq_delay_line", ["-GTAPS=16", "-GFIRST_TAP=0"]),
+    ("eq_delay_line", ["-GTAPS=8", "-GFIRST_TAP=16"]),
+    ("eq_mac_lane", []),
+    ("eq_lane_adder", []),
+]
+
 # Step modes: 0 sends each step as soon as its filter output is out, 1 in the
 # cycle in which slot m + 3 starts (the latest the lanes accept), 2 at random
 # in between.
@@ -29,6 +38,28 @@ RUNS = [
     ("window", 0), ("window", 1), ("window", 2),
     ("flood", 0),
 ]
+
+
+def lint(lanes_list):
+    failures = 0
+    common = [os.path.join(HERE, "lint.vlt"), os.path.join(ROOT, "rtl", "eq_clock_gate.sv"),
+              os.path.join(ROOT, "tests", "models", "sg13g2_slgcp_1.sv")] + SOURCES[-2:]
+    jobs = [("eq_tap_bank", [], None)]
+    jobs += [(unit, parameters, lanes) for lanes in lanes_list for unit, parameters in LINT]
+    for unit, parameters, lanes in jobs:
+        files = [os.path.join(ROOT, "rtl", unit + ".sv")]
+        if unit == "eq_mac_lane":
+            files.append(os.path.join(ROOT, "rtl", "eq_tap_bank.sv"))
+        sizes = [] if lanes is None else ["-GLANES=%d" % lanes]
+        result = subprocess.run(["verilator", "--lint-only", "-Wall", "-DFUNCTIONAL", "--top-module", unit]
+                                + sizes + parameters + files + common, capture_output=True, text=True)
+        name = " ".join([unit] + sizes + parameters)
+        if result.returncode or "%Warning" in result.stderr:
+            print("FAIL lint %s\n%s" % (name, result.stderr.strip()))
+            failures += 1
+        else:
+            print("PASS lint %s" % name)
+    return failures
 
 
 def build(lanes, folder, threads):
@@ -44,21 +75,36 @@ def build(lanes, folder, threads):
     return os.path.join(objects, "Vtb_datapath")
 
 
-def run(binary, lanes, scenario, mode, seed, folder):
-    work = os.path.join(folder, "%s_l%d_m%d" % (scenario, lanes, mode))
+def simulate(binary, template, lanes, mode, seed, work, cycles, ops):
+    plusargs = ["+cycles=" + cycles, "+ops=" + ops, "+stepmode=%d" % mode, "+seed=%d" % seed]
+    log = open(os.path.join(work, "sim.txt"), "w")
+    if template:
+        # four-state run from a file list that also carries the parameter and plusargs
+        listing = os.path.join(work, "sources.f")
+        with open(listing, "w") as handle:
+            handle.write("-DFUNCTIONAL\n-G LANES=%d\n" % lanes)
+            handle.write("\n".join(SOURCES + plusargs) + "\n")
+        command = template.replace("{list}", shlex.quote(listing)).replace("{top}", "tb_datapath")
+        result = subprocess.run(command, shell=True, cwd=work, stdout=log, stderr=subprocess.STDOUT)
+    else:
+        result = subprocess.run([binary] + plusargs + ["+verilator+seed+%d" % seed],
+                                cwd=work, stdout=log, stderr=subprocess.STDOUT)
+    log.close()
+    return result.returncode
+
+
+def run(binary, template, lanes, scenario, mode, seed, folder):
+    work = os.path.join(folder, "%s%s_l%d_m%d" % ("four_state_" if template else "", scenario, lanes, mode))
     os.makedirs(work, exist_ok=True)
     model = os.path.join(HERE, "datapath_model.py")
     subprocess.run([sys.executable, model, "gen", "--scenario", scenario, "--lanes", str(lanes),
                     "--seed", str(seed)], cwd=work, check=True, stdout=subprocess.DEVNULL)
     name, _, cycles, ops, _ = open(os.path.join(work, "scenario.txt")).read().split()
-    with open(os.path.join(work, "sim.txt"), "w") as log:
-        simulation = subprocess.run([binary, "+cycles=" + cycles, "+ops=" + ops, "+stepmode=%d" % mode,
-                                     "+seed=%d" % seed, "+verilator+seed+%d" % seed],
-                                    cwd=work, stdout=log, stderr=subprocess.STDOUT)
+    returncode = simulate(binary, template, lanes, mode, seed, work, cycles, ops)
     sim_text = open(os.path.join(work, "sim.txt")).read()
-    if simulation.returncode or "Assertion failed" in sim_text:
-        lines = [line for line in sim_text.splitlines() if "Error" in line or "Assertion" in line]
-        return False, (lines[0] if lines else "simulation ended with %d" % simulation.returncode)
+    if returncode or "assert" in sim_text.lower():
+        lines = [line for line in sim_text.splitlines() if "rror" in line or "ssert" in line]
+        return False, (lines[0] if lines else "simulation ended with %d" % returncode)
     check = subprocess.run([sys.executable, model, "check"], cwd=work, capture_output=True, text=True)
     lines = check.stdout.strip().splitlines()
     summary = lines[-2] if len(lines) > 1 else ""
@@ -67,21 +113,23 @@ def run(binary, lanes, scenario, mode, seed, folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "datapath"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "datapath", "unit"))
     parser.add_argument("--lanes", type=int, nargs="*", default=[4, 3])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulate", default="",
+                        help="command of the four-state simulator, with {list} and {top} in place")
     args = parser.parse_args()
     folder = os.path.abspath(args.build)
     os.makedirs(folder, exist_ok=True)
-    failures = 0
+    failures = 0 if args.simulate else lint(args.lanes)
     for lanes in args.lanes:
-        binary = build(lanes, folder, args.threads)
-        if binary is None:
+        binary = None if args.simulate else build(lanes, folder, args.threads)
+        if binary is None and not args.simulate:
             failures += 1
             continue
         for scenario, mode in RUNS:
-            passed, summary = run(binary, lanes, scenario, mode, args.seed, folder)
+            passed, summary = run(binary, args.simulate, lanes, scenario, mode, args.seed, folder)
             print("%s %s lanes=%d step_mode=%d  %s" % ("PASS" if passed else "FAIL", scenario, lanes, mode, summary))
             failures += not passed
     print("unit-datapath: %s" % ("PASS" if failures == 0 else "FAIL, %d runs" % failures))
