@@ -26,6 +26,7 @@ module eq_slot_timer #(
   output logic             slot_start,
   output logic [2:0]       slot_tag,
   output logic             slot_sof,
+  output logic             slot_gap,
   output logic             slot_restore,
   output logic             slot_cold,
   output logic             slot_snapshot,
@@ -35,6 +36,8 @@ module eq_slot_timer #(
   output logic [15:0]      misalign_count,
   output logic [15:0]      twin_miss_count,
   output logic [15:0]      twin_drop_count,
+  output logic             drop_event,
+  output logic             twin_miss_event,
   output logic             datapath_start
 );
 
@@ -317,6 +320,23 @@ module eq_slot_timer #(
     end
   end
 
+  // DROPS SINCE SOF
+  // The FLL discards a superframe whose pilots follow a dropped own pair.
+  logic own_sof_arrives;
+  logic drop_since_sof;
+
+  assign own_sof_arrives = running & stage_valid[OWN] & stage_sof[OWN];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_since_sof <= 1'b0;
+    end else if (!running || own_sof_arrives) begin
+      drop_since_sof <= 1'b0;
+    end else if (dropped[OWN]) begin
+      drop_since_sof <= 1'b1;
+    end
+  end
+
   // SLOT OUTPUTS
   logic slot_clock;
 
@@ -340,6 +360,7 @@ module eq_slot_timer #(
     if (!rst_n) begin
       slot_tag <= 3'd0;
       slot_sof <= 1'b0;
+      slot_gap <= 1'b0;
       slot_restore <= 1'b0;
       slot_cold <= 1'b0;
       slot_snapshot <= 1'b0;
@@ -348,6 +369,7 @@ module eq_slot_timer #(
     end else begin
       slot_tag <= next_tag;
       slot_sof <= queue_head[OWN][48];
+      slot_gap <= drop_since_sof;
       slot_restore <= take_restore;
       slot_cold <= take_cold;
       slot_snapshot <= take_snapshot;
@@ -357,6 +379,9 @@ module eq_slot_timer #(
   end
 
   // COUNTERS
+  assign drop_event = dropped[OWN];
+  assign twin_miss_event = take & ~queue_filled[TWIN];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= 16'd0;
