@@ -125,23 +125,17 @@ module eq_fll (
   assign pilot_word = {{2{z_i[13]}}, z_i, {2{z_q[13]}}, z_q};
 
   // CORRELATION CONTROL
-  // Reads run back to back after the last pilot and give way for one cycle to a waiting window access.
+  // Reads run back to back after the last pilot, so a window access to that buffer waits for them.
   logic       correlation_start;
   logic       correlation_abort;
   logic       correlation_active;
   logic       correlation_buffer;
   logic [7:0] correlation_index;
-  logic       correlation_yield;
-  logic       correlation_read;
   logic       correlation_first;
   logic       correlation_last;
-  logic       window_pending;
-  logic       window_buffer;
 
   assign correlation_start = write_valid & write_last;
   assign correlation_abort = frame_start | datapath_start;
-  assign correlation_yield = window_pending & (window_buffer == correlation_buffer);
-  assign correlation_read = correlation_active & ~correlation_yield;
   assign correlation_first = correlation_index == 8'd0;
   assign correlation_last = {1'b0, correlation_index} == frame_pilot_length - 9'd1;
 
@@ -156,7 +150,7 @@ module eq_fll (
       correlation_active <= 1'b1;
       correlation_buffer <= write_buffer;
       correlation_index <= 8'd0;
-    end else if (correlation_read) begin
+    end else if (correlation_active) begin
       correlation_index <= correlation_index + 8'd1;
       if (correlation_last) begin
         correlation_active <= 1'b0;
@@ -185,7 +179,7 @@ module eq_fll (
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_valid <= correlation_read;
+      read_valid <= correlation_active;
       read_first <= correlation_first;
       read_last <= correlation_last;
       data_valid <= read_valid;
@@ -390,6 +384,8 @@ module eq_fll (
 
   // WINDOW REQUEST
   logic        window_request;
+  logic        window_pending;
+  logic        window_buffer;
   logic        window_clock;
   logic        window_write;
   logic [7:0]  window_address;
@@ -430,7 +426,7 @@ module eq_fll (
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
     assign pilot_access[buffer] = write_valid & (write_buffer == 1'(buffer));
-    assign read_access[buffer] = correlation_read & (correlation_buffer == 1'(buffer));
+    assign read_access[buffer] = correlation_active & (correlation_buffer == 1'(buffer));
     assign window_access[buffer] = window_pending & (window_buffer == 1'(buffer))
                                    & ~pilot_access[buffer] & ~read_access[buffer];
     assign buffer_enable[buffer] = pilot_access[buffer] | read_access[buffer] | window_access[buffer];

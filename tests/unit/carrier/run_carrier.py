@@ -22,8 +22,8 @@ TESTBENCHES = {
 }
 MACROS = ['RM_IHPSG13_1P_256x32_c2_bm_bist.v', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v']
 
-# window answer bound in cycles from the request: a pilot write, the answer pipeline and margin
-WINDOW_WAIT_LIMIT = 6
+# window answer bound in cycles from the request: the correlation (P + 8), a pilot write and the answer pipeline
+WINDOW_WAIT_MARGIN = 6
 
 
 def spacing(kind, generator):
@@ -224,7 +224,7 @@ def check(model, log_path, case):
     checked = 0
     for request, done in zip(records['W'], records['D']):
         cycle, issued, target, address, write, data = request
-        if done[0] - cycle > WINDOW_WAIT_LIMIT:
+        if done[0] - cycle > WINDOW_WAIT_MARGIN + model.frame_pilot_len + 8:
             errors.append('window access at cycle %d answered after %d cycles' % (cycle, done[0] - cycle))
         buffer = target - 4
         if write:
@@ -246,13 +246,13 @@ def check(model, log_path, case):
         if done[1] not in candidates:
             errors.append('window read of buffer %d word %d at cycle %d: %08x, model %s'
                           % (buffer, address, cycle, done[1], ['%08x' % value for value in candidates]))
-    yields, blocked, loss_events, snapshot_events = records['K'][0] if records['K'] else (0, 0, -1, -1)
+    behind, blocked, loss_events, snapshot_events = records['K'][0] if records['K'] else (0, 0, -1, -1)
     if (loss_events, snapshot_events) != (model.lock_loss_count, model.snapshot_count):
         errors.append('events: %d lock losses and %d snapshots, model %d and %d'
                       % (loss_events, snapshot_events, model.lock_loss_count, model.snapshot_count))
-    if len(records['W']) > 300 and not case.get('sparse_pilots') and (yields == 0 or blocked == 0):
-        errors.append('window traffic met no correlation read (%d) or pilot write (%d)' % (yields, blocked))
-    summary = dict(buffer_words=dumped, correlation_yields=yields, window_behind_pilot=blocked, slots=len(records['Y']), symbols=len(symbols), commands=len(commands),
+    if len(records['W']) > 300 and not case.get('sparse_pilots') and (behind == 0 or blocked == 0):
+        errors.append('window traffic met no correlation read (%d) or pilot write (%d)' % (behind, blocked))
+    summary = dict(buffer_words=dumped, window_behind_correlation=behind, window_behind_pilot=blocked, slots=len(records['Y']), symbols=len(symbols), commands=len(commands),
                    frames_used=sum(1 for frame in model.frames if frame[1]), frames=len(model.frames),
                    window_reads_checked=checked, window_accesses=len(records['D']), final_freq=model.freq)
     return errors, summary

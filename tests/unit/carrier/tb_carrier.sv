@@ -202,14 +202,14 @@ module tb_carrier;
     end
     $fwrite(log_file, "F %0d\n", $signed(freq));
     $fwrite(log_file, "L %0d %0d %0d %0d %0d\n", lock_loss_count, snapshot_count, symbol_count, locked, reacquiring);
-    $fwrite(log_file, "K %0d %0d %0d %0d\n", correlation_yields, window_behind_pilot, lock_loss_events, snapshot_events);
+    $fwrite(log_file, "K %0d %0d %0d %0d\n", window_behind_correlation, window_behind_pilot, lock_loss_events, snapshot_events);
     $fclose(log_file);
     if (failures != 0) $display("FAIL: %0d testbench errors", failures);
     $finish;
   end
 
   // COVERAGE
-  integer correlation_yields = 0;
+  integer window_behind_correlation = 0;
   integer window_behind_pilot = 0;
   integer lock_loss_events = 0;
   integer snapshot_events = 0;
@@ -219,7 +219,7 @@ module tb_carrier;
     if (snapshot_event) snapshot_events++;
     if (lock_loss_event) $fwrite(log_file, "E %0d 0\n", cycle);
     if (snapshot_event) $fwrite(log_file, "E %0d 1\n", cycle);
-    if (dut.fll.correlation_active && dut.fll.correlation_yield) correlation_yields++;
+    if (dut.fll.correlation_active && dut.fll.window_pending && dut.fll.window_buffer == dut.fll.correlation_buffer) window_behind_correlation++;
     if (dut.fll.window_pending && (dut.fll.pilot_access[dut.fll.window_buffer])) window_behind_pilot++;
   end
 
