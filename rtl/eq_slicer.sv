@@ -12,8 +12,9 @@ module eq_slicer (
   output logic [4:0]  sym_dec_i,
   output logic [4:0]  sym_dec_q,
   output logic        decision_valid,
-  output logic [4:0]  decision_i,
-  output logic [4:0]  decision_q
+  // Kept without a reader: the A1 revision gates the detector enable with them.
+  (* keep *) output logic [4:0]  decision_i,
+  (* keep *) output logic [4:0]  decision_q
 );
 
   // DECISION INDEX
