@@ -31,10 +31,11 @@ def per_unit(path, top):
     units = {}
 
     def visit(name, copies):
-        base = name.split("$")[0]
-        unit = units.setdefault(base, {"instances": 0, "cells": 0})
+        base = re.sub(r"(\$\d+|__[0-9a-f]{8})+$", "", name)
+        unit = units.setdefault(base, {"instances": 0, "cells": 0, "macros": 0})
         unit["instances"] += copies
         unit["cells"] += copies * (found[name]["cells"] - found[name]["macros"])
+        unit["macros"] += copies * found[name]["macros"]
         for child, count in found[name]["children"].items():
             visit(child, copies * count)
 
@@ -66,13 +67,15 @@ def main():
     rows.append(["sum of units"] + [""] * len(builds) +
                  ["{:,}".format(sum(unit["cells"] for unit in units.values())) for _, units, _ in builds])
     rows.append(["flat build"] + [""] * len(builds) + ["{:,}".format(total) for _, _, total in builds])
+    rows.append(["SRAM macros, not in the counts above"] +
+                [str(sum(unit["macros"] for unit in units.values())) for _, units, _ in builds] + [""] * len(builds))
 
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
     for row in [header] + rows:
         for index, value in enumerate(row):
-            print("   %s %s" % ("* -" if index == 0 else "  -", value))
+            print(("   %s %s" % ("* -" if index == 0 else "  -", value)).rstrip())
     return 0
 
 
