@@ -43,6 +43,7 @@ $(SYNTH_DIR)/hierarchy/inputs.sha: FORCE
 synthesis-cells:
 	$(MAKE) synth synth-counts LANES=4
 	$(MAKE) synth synth-counts LANES=3
+	mkdir -p runs
 	$(call cell_counts,4 3) > runs/synthesis_cells.rst
 
 equivalence: $(SYNTH_DIR)/fyne_eq.v

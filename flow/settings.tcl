@@ -178,7 +178,10 @@ proc report_slack {file} {
     puts $out [format "%-6s %10s %12s %8s" clock wns_ns tns_ns failing]
     foreach clock [lsort [sta::all_clocks]] {
         set name [get_name $clock]
-        set worst [get_property [lindex [find_timing_paths -path_delay max -to [get_clocks $name]] 0] slack]
+        set worst Inf
+        foreach path [find_timing_paths -path_delay max -to [get_clocks $name] -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
         set total 0.0
         set failing 0
         foreach path [find_timing_paths -path_delay max -to [get_clocks $name] -group_path_count 100000 -slack_max 0] {

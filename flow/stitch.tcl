@@ -210,6 +210,7 @@ foreach chain $chains {
 # The scan ports' long wires and the added loads on flop outputs.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 detailed_placement
 check_placement
 check_supplies

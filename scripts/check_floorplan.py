@@ -360,17 +360,18 @@ def clock_of(flop, design, net_of, driver):
     return None
 
 
-def next_in_chain(net, design, loads, net_of, seen):
+def next_in_chain(net, design, loads, net_of, seen, inverted=False):
+    # Repair may put buffers and pairs of inverters between one flop and the next.
     for owner, pin in loads.get(net, []):
-        if owner == "PIN":
-            return ("PIN", pin)
-        if pin == "SCD":
-            return (owner, pin)
+        if owner == "PIN" or pin == "SCD":
+            return (owner, pin, inverted)
     for owner, pin in loads.get(net, []):
         master = design["components"][owner]["master"]
-        if pin == "A" and re.match(r"sg13g2_buf_\d+$", master) and owner not in seen:
+        kind = re.match(r"sg13g2_(buf|inv)_\d+$", master)
+        if pin == "A" and kind and owner not in seen:
             seen.add(owner)
-            found = next_in_chain(net_of.get((owner, "X")), design, loads, net_of, seen)
+            output = net_of.get((owner, "X" if kind.group(1) == "buf" else "Y"))
+            found = next_in_chain(output, design, loads, net_of, seen, inverted != (kind.group(1) == "inv"))
             if found:
                 return found
     return None
@@ -399,7 +400,9 @@ def check_chains(design, masters, settings, report):
             if found is None:
                 problems.append("chain %d breaks after %d flops" % (index, len(chain)))
                 break
-            owner, pin = found
+            owner, pin, inverted = found
+            if inverted:
+                problems.append("chain %d inverts before %s" % (index, owner if owner != "PIN" else pin))
             if owner == "PIN":
                 if pin != "scan_out[%d]" % index:
                     problems.append("chain %d ends on %s" % (index, pin))
