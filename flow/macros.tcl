@@ -53,7 +53,7 @@ set clear_x [expr {ceil($clear_x / $site_width) * $site_width}]
 
 # TAP BANKS
 # North row: lanes 0 and 1, pins facing south. Lower row: lanes 2 and 3, mirrored to face north.
-set tap_banks [lsort -dictionary [get_cells -filter "ref_name == $tap_bank_master" *]]
+set tap_banks [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $tap_bank_master" *] {get_full_name $cell}]]
 set tap_master [$db findMaster $tap_bank_master]
 set tap_width [expr {[$tap_master getWidth] / double($units)}]
 set tap_height [expr {[$tap_master getHeight] / double($units)}]
@@ -69,22 +69,22 @@ set tap_places [list \
 if {[llength $tap_banks] > [llength $tap_places]} {
     error "[llength $tap_banks] tap banks, places for [llength $tap_places]"
 }
-foreach cell $tap_banks place [lrange $tap_places 0 [expr {[llength $tap_banks] - 1}]] {
+foreach name $tap_banks place [lrange $tap_places 0 [expr {[llength $tap_banks] - 1}]] {
     lassign $place x y side
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [$block findInst $name]
     place_on_grid $inst $x $y [orientation_facing $tap_master $side]
 }
 
 # PILOT BUFFERS
 # South-east strip, abutted on their short edges, pins facing north to the FLL.
-set pilot_buffers [lsort -dictionary [get_cells -filter "ref_name == $pilot_buffer_master" *]]
+set pilot_buffers [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $pilot_buffer_master" *] {get_full_name $cell}]]
 set pilot_master [$db findMaster $pilot_buffer_master]
 set pilot_width [expr {[$pilot_master getWidth] / double($units)}]
 set pilot_x [expr {$core_x1 - $clear_x - [llength $pilot_buffers] * $pilot_width}]
 set pilot_x [expr {$core_x0 + floor(($pilot_x - $core_x0) / $site_width) * $site_width}]
 set pilot_y [expr {$core_y0 + $clear_y}]
-foreach cell $pilot_buffers {
-    set inst [$block findInst [get_full_name $cell]]
+foreach name $pilot_buffers {
+    set inst [$block findInst $name]
     place_macro -macro_name [$inst getName] -location [list $pilot_x $pilot_y] \
         -orientation [orientation_facing $pilot_master north] -exact
     $inst setPlacementStatus FIRM
@@ -95,8 +95,8 @@ foreach cell $pilot_buffers {
 # Every macro inside the core, on the manufacturing grid and clear of every other one.
 set macros [concat $tap_banks $pilot_buffers]
 set placed {}
-foreach cell $macros {
-    set inst [$block findInst [get_full_name $cell]]
+foreach name $macros {
+    set inst [$block findInst $name]
     set box [$inst getBBox]
     foreach value [list [$box xMin] [$box yMin]] {
         if {$value % round($grid * $units)} {
