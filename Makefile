@@ -1,5 +1,5 @@
 # SETTINGS
-LANES ?= 4
+LANES ?= 3
 BUILD := build
 RTL_FILES := rtl/files.f
 RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) 2>/dev/null | tr ' ' '\n' | grep -v '^[-+]' | grep .)

@@ -1,6 +1,6 @@
 // Adaptive equalizer and carrier recovery of one polarization.
 module fyne_eq #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // CLOCKS AND RESETS
   input  logic        mclk,
