@@ -47,7 +47,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fyne_eq_tb",
+    "files": [
+      "tb/fyne_eq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=jitter +seed=1",
+      "+test=reacq +seed=1",
+      "+test=midframe +seed=1",
+      "+test=ahb +seed=1",
+      "+test=window +seed=1",
+      "+test=mreset +seed=1",
+      "+test=hreset +seed=1",
+      "+test=reset_min +seed=1",
+      "+test=reset_min"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/fyne_eq_model.py",
   "macros": [
