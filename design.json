@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 3,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=jitter +seed=1",

@@ -660,7 +660,8 @@ module fyne_eq_tb;
     end else if (output_checks) begin
       if (mclk_since_reset >= 3) begin
         check(!$isunknown(sym_valid) && !$isunknown(fwd_valid), "sym_valid or fwd_valid unknown");
-        check(fwd_valid === fe_valid, $sformatf("fwd_valid %b, front end gave %b one cycle earlier", fwd_valid, fe_valid));
+        check(fwd_valid === fe_valid, $sformatf("fwd_valid %b, front end gave %b one cycle earlier", fwd_valid,
+                                                fe_valid));
       end
       if (fwd_valid === 1'b1 && fe_valid === 1'b1)
         check(fwd_sof === fe_sof && fwd_i === fe_i && fwd_q === fe_q, "fwd_* differ from the previous cycle's fe_*");
