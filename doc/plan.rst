@@ -18,8 +18,45 @@ Sizing
 
 The parameter ``LANES`` (3 or 4) sets the number of MAC lanes. Each lane serves
 ``TAPS_PER_LANE = 24 / LANES`` taps, and a symbol slot lasts ``TAPS_PER_LANE`` cycles, so one symbol
-takes 6 cycles at four lanes (22.9 Mbaud) and 8 cycles at three. Both values build and meet both loop
-bounds. The value chosen at the first synthesis is given in the section on synthesis below.
+takes 6 cycles at four lanes (22.9 Mbaud) and 8 cycles at three (17.2 Mbaud). Both values build and
+meet both loop bounds.
+
+The rule was to build the value whose first synthesis lies nearest 32,000 cells. The first flat
+synthesis at the slow corner (runs/synthesis_cells.rst) gave these counts, SRAM macros excluded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - LANES = 4
+     - LANES = 3
+   * - MAC lanes (all)
+     - 23,955
+     - 18,557
+   * - rotator, error, NCO
+     - 12,388
+     - 12,411
+   * - FLL and pilot buffers
+     - 4,558
+     - 4,564
+   * - delay lines, slot timer, lane adder
+     - 4,506
+     - 4,170
+   * - phase detector, loop filter, slicer, lock monitor
+     - 2,633
+     - 2,624
+   * - AHB slave, bridge, synchronizers, clock gates
+     - 3,132
+     - 3,056
+   * - flat build
+     - 51,202
+     - 45,208
+
+Both builds are far above the plan's estimate of 32,500, mostly because each lane (about 6,000 cells
+against 4,500) keeps its tap file, step queue and sign history in scan flops, and the rotator and
+error de-rotation hold eight two-stage multipliers. Three lanes lie nearer 32,000, so the design is
+built with ``LANES = 3``, at one symbol per eight cycles, which the statement of work accepts. Four
+lanes still build and pass the unit benches.
 
 Data flow
 ---------
@@ -404,3 +441,89 @@ synchronizer (``eq_reset_sync``) in its own domain. Single-bit crossings use ``e
      - 0
 
 In both test modes the reset synchronizers are bypassed by ``scan_mode``.
+
+Floorplan
+---------
+
+The core is sized at 52% starting utilization, counting standard cells (flops at their scan size) and
+macros over the core area, with an aspect of about 2:1 and the long edge south. At three lanes the
+synthesized cells take 734,493 um2 and the five macros 387,777 um2 (three tap banks of
+702.83 x 136.97 um and two pilot buffers of 416.64 x 118.78 um), so the core is
+(734,493 + 387,777) / 0.52 = 2,158,000 um2, drawn as 2076.00 x 1039.50 um in 275 rows of 3.78 um.
+The die adds one site and one row of margin on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - content
+   * - TB0, TB1
+     - north row, pins facing south, west and east
+     - tap banks of lanes 0 and 1
+   * - TB2
+     - west, at 30% of the core height, pins facing north
+     - tap bank of lane 2
+   * - west and east channels
+     - along the tap banks' pin edges
+     - the lanes, each along its own bank
+   * - centre column
+     - between the banks
+     - delay lines, lane adder, rotator, NCO, slicer, error, phase detector, loop filter, lock monitor
+   * - south-west
+     - under TB2
+     - AHB slave, registers and crossings, next to ``hclk`` and the AHB pins
+   * - south-east
+     - strip above the core edge, abutted, pins facing north
+     - pilot buffers, with the FLL above them
+
+Macros lie on the manufacturing grid with halos of one row on their long edges and 20 um on their
+short edges, and edge macros keep their halo plus three rows from the core edge, so the strips there
+hold real rows with spare groups. Signals use Metal1 to Metal5 and only Metal5 crosses a macro. The
+grid uses Metal1 rails, Metal5 straps over the macros (crossing their Metal4 supply pins) and
+TopMetal1 straps over the block, which are its supply pins. TopMetal2 belongs to the chip.
+
+Spare groups (two NAND2, two NOR2, two inverters, a mux and a scan flop each, inputs tied) are spread
+so that no core point, macro footprints included, lies farther than 80 um from one, and their area is
+at least 2% of the standard-cell area. A group in the first row beside a tap bank is 72.3 um from the
+bank's midline (half the bank's 136.97 um height plus one row of halo and half a row), so a group
+every 55 um along each long edge of a bank reaches its midline. Each spare flop hangs on the nearest
+clock leaf: ``hclk`` in the register file's region, where A1 needs at least four, and ``mclk``
+elsewhere. Every spare flop is on a scan chain.
+
+Eight scan chains run, six on ``mclk`` and two on ``hclk``. No chain mixes clocks or ends on a
+synchronizer's first stage, and lengths are balanced within each clock. They are stitched by location
+after global placement.
+
+Budgets inside the block
+------------------------
+
+At the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets:
+
+- SRAM read. The macros' clock-to-output is 5.26 to 5.40 ns. With 0.22 ns of uncertainty, 5% of the
+  read and about 0.1 ns of flop setup, 7.272 - 5.40 * 1.05 - 0.22 - 0.1 = 1.28 ns is left for the
+  wire to the capture flop, so no logic may sit there. The first synthesis shows 1.27 ns (tap banks)
+  and 1.40 ns (pilot buffers) of slack on this path.
+- Multipliers. A full adder costs about 0.8 ns and a scan flop's clock-to-output 0.45 ns, so a
+  12 x 16 product with its 28-bit final adder (about 10 adder levels) does not fit one cycle of
+  7.272 - 0.22 - 0.36 (OCV) = 6.69 ns. Every multiplier therefore has two stages: partial products
+  then the final addition.
+- Front-end inputs. 7.272 - 2.9 - 0.22 leaves 4.15 ns from the pin to the port register, less the
+  input buffer and the OCV on the clock tree. The sample ports go straight into flops.
+- Twin inputs and forwarded outputs. 3.05 ns (input at 4.0 ns) and 3.05 ns (output at 4.0 ns) from
+  the port register, flop to pin.
+- Symbol outputs. 7.272 - 3.3 - 0.22 leaves 3.75 ns from the clock to the pin, so the symbol ports
+  leave from flops.
+- AHB. 10.0 - 5.0 - 0.30 leaves 4.7 ns for the address decode from the pins to the ``hrdata``,
+  ``hreadyout`` and ``hresp`` flops; the responses leave from flops into a 5.0 ns output budget.
+- Crossings are bounded at 7.0 ns (the specification's longest ``set_max_delay``) and have no hold
+  relation.
+
+Revision A1 hooks
+-----------------
+
+A0 keeps, with stable names, the registers that the metal-only respin needs: ``pd_enable`` in
+``eq_phase_detector``, the decision registers ``decision_i`` and ``decision_q`` in ``eq_slicer`` (kept
+by an attribute, since A0 reads them nowhere), ``reacquiring`` in ``eq_lock_monitor``, the registered
+status write strobe ``status_write`` and the reserved flag ``status_slip`` (``STATUS`` bit 7, never set
+in A0) in ``eq_ahb_regs``.
