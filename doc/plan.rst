@@ -485,9 +485,9 @@ TopMetal1 straps over the block, which are its supply pins. TopMetal2 belongs to
 
 Spare groups (two NAND2, two NOR2, two inverters, a mux and a scan flop each, inputs tied) are spread
 so that no core point, macro footprints included, lies farther than 80 um from one, and their area is
-at least 2% of the standard-cell area. A group in the first row beside a tap bank is 72.3 um from the
-bank's midline (half the bank's 136.97 um height plus one row of halo and half a row), so a group
-every 55 um along each long edge of a bank reaches its midline. Each spare flop hangs on the nearest
+at least 2% of the standard-cell area. A group in the first row beside a tap bank is 74.2 um from the
+bank's midline (half of 136.97 um, one row of halo and half a row), so it covers about 30 um either
+way along the midline, and a group every 55 um along each long edge reaches all of it. Each spare flop hangs on the nearest
 clock leaf: ``hclk`` in the register file's region, where A1 needs at least four, and ``mclk``
 elsewhere. Every spare flop is on a scan chain.
 
