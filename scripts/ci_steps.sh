@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Runs each continuous-integration step, counts the results and prints the closing line.
+set -u
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED"
+    fi
+}
+
+signoff_verdict() {
+    # signoff exits 0 on PARTIAL and OPEN too, so the verdict line decides.
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+mkdir -p build/ci
+step model make -s check-model
+step function signoff_verdict build/ci/function.log run signoff/fyne_eq.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci-function -j 8
+step flow make -s flow
+step equivalence make -s equivalence-placed
+step early signoff_verdict build/ci/early.log run signoff/fyne_eq.toml --early build/flow/8_stitch.def --out build/signoff/ci-early -j 8
+
+for name in "${failures[@]}"; do
+    echo "failed step: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
