@@ -143,3 +143,33 @@ unit-carrier:
 	done
 	$(PYTHON) tests/unit/carrier/run_carrier.py
 	$(PYTHON) tests/unit/carrier/run_carrier.py --simulate '$(call simulate,{list},{top},1)'
+
+# OWN CHECKS
+# Scan flush of the latest stage's netlist, the four-state reset check of the RTL, and the spare
+# groups' area, reach, chains and clocks. Each bad case must fail its check, and passes when it
+# does. The layout checks read the latest stage in $(FLOW_DIR), so run them after the flow.
+include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+.PHONY: own-checks scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad
+
+own-checks: scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/scan --threads $(CHECK_THREADS)
+
+scan-flush-broken:
+	$(PYTHON) scripts/scan_flush.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/scan_broken --threads $(CHECK_THREADS) --broken
+
+reset-x:
+	$(PYTHON) scripts/reset_x_check.py --build $(CHECKS_DIR)/reset_x --simulate '$(reset_x_simulate)'
+
+reset-x-bad:
+	$(PYTHON) scripts/reset_x_check.py --build $(CHECKS_DIR)/reset_x_bad --simulate '$(reset_x_simulate)' --bad
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR)
+
+check-spares-bad:
+	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/spares --remove-group

@@ -1,0 +1,199 @@
+Own checks
+==========
+
+Sign-off does not trace the scan chains, does not look for unknown outputs after reset and does not
+measure the spare groups. Three short checks of our own cover these targets. Each has a bad case that
+must fail, so that a check which cannot fail is seen at once. All three run from the top of the
+repository and write under ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - bad case
+   * - ``make scan-flush``
+     - every chain shifts data through in exactly as many cycles as it has flops
+     - ``make scan-flush-broken``
+   * - ``make reset-x``
+     - no control output is unknown after both resets, in a four-state simulation of the RTL
+     - ``make reset-x-bad``
+   * - ``make check-spares``
+     - spare area, reach, chains and clocks of the spare flops
+     - ``make check-spares-bad``
+
+``make own-checks`` runs all six. The layout checks read the latest stage in ``build/flow/`` and do not
+start the flow, so we run them after it. A stage DEF older than the stage before it is left over from
+an earlier run and is not used.
+
+Scan flush
+----------
+
+``scripts/scan_flush.py`` writes the netlist of the latest stage DEF with OpenROAD
+(``scripts/scan_netlist.tcl``), models the cells from the kit's Liberty with Yosys, uses
+``tests/models/sg13g2_slgcp_1.sv`` for the clock gate and black boxes for the SRAMs, and builds
+``tests/scan_flush/scan_flush_tb.sv`` with Verilator (4 build jobs).
+
+The expected chains come from the netlist itself. From each ``scan_in`` the script follows buffers and
+inverters to exactly one scan data pin, then on from that flop's ``Q``, until it reaches the matching
+``scan_out``. It records the flop count, the clock port behind every flop and the polarity, and it
+fails on a branch, a loop, a mixed clock or a count that differs from the layout's own chain report.
+
+The testbench holds ``scan_mode`` and ``scan_en`` at 1 and both resets released, and runs both clocks
+at the shift period of 40 ns with ``hclk`` a quarter period behind ``mclk``. Before every rising edge it
+samples all eight outputs and applies a new random bit to every input. Flops start from random values.
+After the run it finds, for each chain, the smallest lag at which every later output bit equals the
+input bit that many cycles before (in either polarity). A chain passes when the lag equals its flop
+count and the polarity is the one traced. The run is 256 cycles longer than the longest chain.
+
+The bad case (``--broken``) edits a copy of the netlist. Chain 2 is cut in its middle, with one scan
+data pin tied low, and chain 5 skips one flop, whose successor takes the scan data of the flop before
+it. It passes only when chain 2 shows no lag, chain 5 shows one cycle less than its length, and the
+other six chains pass.
+
+Results on the stitched layout (``8_stitch``, three lanes), where the routed ``12_eco`` DEF of the
+previous flow run gave the same lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - measured lag
+     - bad case
+   * - 0
+     - ``mclk``
+     - 928
+     - 928
+     - pass
+   * - 1
+     - ``mclk``
+     - 928
+     - 928
+     - pass
+   * - 2
+     - ``mclk``
+     - 928
+     - 928
+     - no lag (cut), fails
+   * - 3
+     - ``mclk``
+     - 927
+     - 927
+     - pass
+   * - 4
+     - ``mclk``
+     - 928
+     - 928
+     - pass
+   * - 5
+     - ``mclk``
+     - 928
+     - 928
+     - 927 (one flop skipped), fails
+   * - 6
+     - ``hclk``
+     - 187
+     - 187
+     - pass
+   * - 7
+     - ``hclk``
+     - 187
+     - 187
+     - pass
+
+All 5,941 scan flops shift in true polarity. The Verilator build takes about 40 s and the run under a
+second. The simulation has no delays, so it proves the connections, the clock gates' test enable and
+the reset bypass in shift mode, but not shift timing, which the timing sign-off covers in the shift
+mode.
+
+Four-state reset check
+----------------------
+
+``tests/reset_x/reset_x_tb.sv`` simulates the RTL (``rtl/files.f``, top ``fyne_eq``) with the clock gate
+model and the kit's functional SRAM models in the four-state simulator. ``scripts/reset_x_check.py``
+writes the file list and reads the verdict, and the simulator's command line stands in
+``tools/checks.mk``. The testbench itself uses no simulator-specific construct and also builds in
+Verilator.
+
+Both clocks run at their functional periods from time 0. The resets start unknown for four ``mclk``
+cycles, fall together off the clock edges and are held for the specification's minimum (16 ``mclk``
+and 8 ``hclk`` cycles), then rise together. Control inputs are idle and data inputs (``fe_i``,
+``haddr``, ``hwdata`` and the like) stay unknown throughout. The design's assertions are switched off
+until the resets are asserted, because their ``disable iff`` does not act on an unknown reset.
+
+The testbench samples ``fwd_valid``, ``sym_valid``, ``hreadyout``, ``hresp``, ``irq`` and ``scan_out`` at
+every falling edge of either clock, from two cycles of each clock after assertion until 200 ``mclk``
+cycles after release, and prints one verdict line::
+
+    RESET X CHECK PASS: fwd_valid sym_valid hreadyout hresp irq scan_out known from two cycles after assertion to 200 mclk cycles after release
+
+The bad case (``--bad``, plusarg ``+no_reset``) takes both resets from unknown straight to released.
+It must end with the FAIL verdict, and did::
+
+    unknown sym_valid at 29.088 ns (after release)
+    unknown irq at 29.088 ns (after release)
+    RESET X CHECK FAIL: unknown sym_valid irq
+
+We also released the resets 1 ns after assertion, before either synchronizer had seen a clock edge
+(``+reset_cycles=0``). That run passes, because every register behind a control output is cleared
+asynchronously, so an early release cannot serve as the bad case. ``fwd_valid``, ``hreadyout`` and
+``hresp`` stay known even without a reset, because their registers load the idle inputs at the clock
+edges before the release. ``scan_out``
+is tied low in the RTL until the chains are stitched, so this check cannot see it fail.
+
+Spare groups
+------------
+
+``scripts/check_spares.py`` reads a placed DEF (the latest stage by default, or a path), the kit's
+LEFs and Liberty. Spare groups are the instances named ``spare_GROUP_PART``, as the layout flow names
+them. It checks the specification's spare targets (plan, Floorplan):
+
+- Area. The gates and the scan flop of all groups, tie cells left out, against the area of every
+  standard cell (spares included, fill and other physical cells left out) must be at least 2%.
+- Reach. Points every 2 um over the core, edges and macro footprints included, each take their
+  distance to the nearest cell of any group. The worst point must lie within 80 um.
+- Chains. Every spare flop must be on one of the eight chains, each traced complete from
+  ``scan_in`` to ``scan_out``.
+- Clocks. The clock port behind each spare flop must be the clock of at least one of the eight
+  nearest functional flops, and at least four spare flops must be on ``hclk`` (for revision A1).
+
+The bad case (``--remove-group``) finds the group whose loss leaves the farthest point, writes a copy
+of the DEF without that group's cells, pins and tie nets, and checks the copy. It passes only when
+reach and chains both fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``8_stitch``
+     - ``12_eco`` (routed, previous flow run)
+     - target
+   * - groups
+     - 244
+     - 244
+     -
+   * - spare area
+     - 29,662 um2 of 806,953 um2, 3.68%
+     - 29,662 um2 of 838,316 um2, 3.54%
+     - at least 2%
+   * - worst core point
+     - 77.5 um, at (424.8, 957.8)
+     - 76.8 um, at (578.8, 387.8)
+     - at most 80 um
+   * - spare flops on complete chains
+     - 244 of 244
+     - 244 of 244
+     - all
+   * - spare flops by clock
+     - ``mclk`` 237, ``hclk`` 7
+     - ``mclk`` 237, ``hclk`` 7
+     - ``hclk`` at least 4
+
+The core has 541,319 grid points. Without group 70, in the south-west corner, the worst point is
+140.9 um from a group and chain 6 breaks at ``spare_71_7``, so the bad case fails reach and chains as
+it must. Area (3.66%) and clocks still pass there.
+
+After the clock tree, 42 spare flops hang on 20 leaves that clock spare flops only (for example
+``clknet_leaf_107_mclk``). These are leaves of the balanced tree, so the check only notes them.
