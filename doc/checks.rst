@@ -51,8 +51,8 @@ data pin tied low, and chain 5 skips one flop, whose successor takes the scan da
 it. It passes only when chain 2 shows no lag, chain 5 shows one cycle less than its length, and the
 other six chains pass.
 
-Results on the stitched layout (``8_stitch``, three lanes), where the routed ``12_eco`` DEF of the
-previous flow run gave the same lengths:
+Results on the stitched layout (``8_stitch``, three lanes). The routed stages ``11_route`` and
+``12_eco`` gave the same lengths, and the bad case was run on ``12_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ reach and chains both fail.
 
    * - figure
      - ``8_stitch``
-     - ``12_eco`` (routed, previous flow run)
+     - ``12_eco`` (routed)
      - target
    * - groups
      - 244
@@ -176,7 +176,7 @@ reach and chains both fail.
      -
    * - spare area
      - 29,662 um2 of 806,953 um2, 3.68%
-     - 29,662 um2 of 838,316 um2, 3.54%
+     - 29,662 um2 of 843,112 um2, 3.52%
      - at least 2%
    * - worst core point
      - 77.5 um, at (424.8, 957.8)
@@ -193,7 +193,7 @@ reach and chains both fail.
 
 The core has 541,319 grid points. Without group 70, in the south-west corner, the worst point is
 140.9 um from a group and chain 6 breaks at ``spare_71_7``, so the bad case fails reach and chains as
-it must. Area (3.66%) and clocks still pass there.
+it must. Area and clocks still pass there (3.66% at ``8_stitch``, 3.50% at ``12_eco``).
 
 After the clock tree, 42 spare flops hang on 20 leaves that clock spare flops only (for example
 ``clknet_leaf_107_mclk``). These are leaves of the balanced tree, so the check only notes them.
