@@ -26,14 +26,19 @@ cell_counts = $(PYTHON) tools/cell_counts.py $(foreach lanes,$(1),--build $(lane
 	$(BUILD)/synth/lanes$(lanes)/hierarchy/cell_usage.rpt $(BUILD)/synth/lanes$(lanes)/cell_usage.rpt)
 
 # EQUIVALENCE
-# eqcheck proves a synthesized netlist equal to the RTL: $(call equivalence,FOLDER,LANES).
-# It refuses a path through a link and inputs in its working folder, so it runs in the real
-# folder of the build, with the reference and the netlist one folder below.
-define equivalence
-	@set -e; work=$$(readlink -f $(1))/equivalence; rm -rf $$work; mkdir -p $$work/inputs; \
+# eqcheck proves a netlist equal to the RTL:
+# $(call equivalence_check,WORK,LANES,NETLIST,STAGES,REMOVED_PORTS). It refuses a path through a link
+# and inputs in its working folder, so it runs in the real folder WORK, with the reference and the
+# netlist one folder below. Ports named in REMOVED_PORTS (the stitched scan outputs) are taken off
+# the reference and off a copy of the netlist.
+define equivalence_check
+	@set -e; rm -rf $(1); mkdir -p $(1)/inputs; work=$$(readlink -f $(1)); \
 	gatesyn ref --top fyne_eq -G LANES=$(2) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		$(foreach port,$(5),--remove-port $(port)) \
 		-o $$work/inputs/ref.v --findings $$work/inputs/findings.txt -f $(RTL_FILES); \
-	cp $(1)/fyne_eq.v $$work/inputs/net.v; cp -r $(1)/stages $$work/inputs/stages; \
+	$(if $(5),$(PYTHON) flow/remove_ports.py $(3) --top fyne_eq $(foreach port,$(5),--port $(port)) -o $$work/inputs/net.v, \
+		cp $(3) $$work/inputs/net.v); \
+	cp -r $(4) $$work/inputs/stages; \
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
 	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
@@ -53,6 +58,9 @@ define equivalence
 	  echo "budget_wall_s: 1800"; } > $$work/job.yaml; \
 	cd $$work && eqcheck --config job.yaml
 endef
+
+# The synthesized netlist: $(call equivalence,FOLDER,LANES).
+equivalence = $(call equivalence_check,$(1)/equivalence,$(2),$(1)/fyne_eq.v,$(1)/stages,)
 comma := ,
 
 # SIMULATION
