@@ -11,7 +11,7 @@ PYTHON ?= python3
 include tools/tools.mk
 
 .PHONY: synth synth-counts synthesis-cells equivalence flow floorplan macros pins scan pdn place spares stitch \
-	picture check-floorplan clean-flow FORCE
+	cts global-route route eco equivalence-placed picture check-floorplan clean-flow FORCE
 
 # Content stamps: a stage runs again only when the content of its inputs changes, never for
 # a newer date alone. A stamp file is rewritten only when the hash of its inputs differs.
@@ -51,7 +51,7 @@ equivalence: $(SYNTH_DIR)/fyne_eq.v
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own database and DEF.
-STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_pdn 6_place 7_spares 8_stitch
+STAGES := 1_floorplan 2_macros 3_pins 4_scan 5_pdn 6_place 7_spares 8_stitch 9_cts 10_global_route 11_route 12_eco
 SCRIPT_1_floorplan := floorplan
 SCRIPT_2_macros := macros
 SCRIPT_3_pins := pins
@@ -60,6 +60,10 @@ SCRIPT_5_pdn := pdn
 SCRIPT_6_place := place
 SCRIPT_7_spares := spares
 SCRIPT_8_stitch := stitch
+SCRIPT_9_cts := cts
+SCRIPT_10_global_route := global_route
+SCRIPT_11_route := route
+SCRIPT_12_eco := eco
 export FLOW_DIR FLOW_SDC
 export FLOW_NETLIST := $(SYNTH_DIR)/fyne_eq.v
 
@@ -71,6 +75,10 @@ pdn: $(FLOW_DIR)/5_pdn.odb
 place: $(FLOW_DIR)/6_place.odb
 spares: $(FLOW_DIR)/7_spares.odb
 stitch: $(FLOW_DIR)/8_stitch.odb
+cts: $(FLOW_DIR)/9_cts.odb
+global-route: $(FLOW_DIR)/10_global_route.odb
+route: $(FLOW_DIR)/11_route.odb
+eco: $(FLOW_DIR)/12_eco.odb
 flow: stitch picture check-floorplan
 
 $(FLOW_DIR)/1_floorplan.sha: $(SYNTH_DIR)/fyne_eq.v FORCE
@@ -83,7 +91,48 @@ define later_stage
 $(FLOW_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1).odb $(FLOW_SDC) flow/settings.tcl flow/$(SCRIPT_$(2)).tcl)
 endef
-$(foreach index,2 3 4 5 6 7 8,$(eval $(call later_stage,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call later_stage,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
+
+# EQUIVALENCE OF THE PLACED DESIGN
+# The stitched netlist against the RTL, with the scan chains held off and their outputs taken away.
+equivalence-placed: $(FLOW_DIR)/8_stitch.odb
+	$(call equivalence_check,$(FLOW_DIR)/equivalence,$(LANES),$(FLOW_DIR)/8_stitch.v,$(SYNTH_DIR)/stages,scan_out)
+
+# GDS
+# The final DEF streamed with the kit's layer map and its cell and SRAM layouts.
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_KLAYOUT := $(KIT)/libs.tech/klayout/tech
+LAYOUT_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/12_eco.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(FLOW_DIR)/final.def --top fyne_eq \
+		--technology $(KIT_KLAYOUT)/sg13g2.lyt --map $(KIT_KLAYOUT)/sg13g2.map \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+		$(foreach macro,$(LAYOUT_MACROS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+		--gds $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+		$(foreach macro,$(LAYOUT_MACROS),--gds $(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds) \
+		--out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, a timing view and parasitics for each corner, each corner in a
+# session of its own, and the constraints of each mode.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift capture
+.PHONY: gds views
+
+views: $(FLOW_DIR)/final.gds
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/fyne_eq.gds
+	VIEW_KIND=abstract VIEW_DIR=$(VIEWS_DIR) VIEW_STAGE=12_eco \
+		$(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_KIND=timing VIEW_CORNER=$(corner) VIEW_DIR=$(VIEWS_DIR) VIEW_STAGE=12_eco \
+		$(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/timing_$(corner).log);)
+	$(foreach mode,$(VIEW_MODES),VIEW_KIND=sdc VIEW_MODE=$(mode) VIEW_DIR=$(VIEWS_DIR) VIEW_STAGE=12_eco \
+		$(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/sdc_$(mode).log);)
+	ls -l $(VIEWS_DIR)
 
 # PICTURE
 picture: $(FLOW_DIR)/fyne_eq.png
@@ -113,7 +162,8 @@ unit-datapath:
 
 # CLEAN
 clean-flow:
-	rm -rf $(FLOW_DIR)/[0-9]_* $(FLOW_DIR)/*.png $(FLOW_DIR)/*.log $(FLOW_DIR)/scan_chains.txt
+	rm -rf $(FLOW_DIR)/[0-9]*_* $(FLOW_DIR)/final.* $(FLOW_DIR)/*.png $(FLOW_DIR)/*.log $(FLOW_DIR)/scan_chains.txt \
+		$(FLOW_DIR)/equivalence $(VIEWS_DIR)
 
 # MODEL AND CASES
 # Stimulus and expected symbols in tests/cases come from the bit-exact model.

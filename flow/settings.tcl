@@ -66,15 +66,70 @@ set dont_use_cells {
     sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
 }
 
-# Timing views of both corners, the slow one first.
-proc read_libraries {} {
-    global platform sram_dir macro_masters
-    define_corners slow fast
-    read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    foreach macro $macro_masters {
-        read_liberty -corner slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
-        read_liberty -corner fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+# CLOCK TREE
+# Eight sinks a leaf at most, as the kit's fanout limit holds on clock nets too.
+set cts_cluster_size 8
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew 0.25
+
+# TIMING REPAIR
+# Hold is kept 0.1 ns clear, which the SRAM data and address inputs need at sign-off.
+set hold_cells {sg13g2_dlygate*}
+set setup_margin 0.05
+set hold_margin 0.10
+
+# ROUTING
+# Share of each layer's tracks kept from global routing: Metal2 carries the cell pins and the
+# rails' vias, Metal3 the pin escapes.
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Timing views of both corners, the slow one first. The typical corner serves the hand-off views.
+set cell_libraries {
+    slow sg13g2_stdcell_slow_1p08V_125C.lib
+    typ sg13g2_stdcell_typ_1p20V_25C.lib
+    fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+proc read_libraries {{corners {slow fast}}} {
+    global platform sram_dir macro_masters cell_libraries sram_corners
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $platform/lib/[dict get $cell_libraries $corner]
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
+        }
+    }
+}
+
+# Parasitics of the routed layout, one file for each corner: sign-off scales the capacitance of
+# the kit's extraction rules by 1.12 at the slow corner and 0.88 at the fast one.
+set rc_rules $platform/IHP_rcx_patterns.rules
+set rc_scales {slow 1.12 fast 0.88}
+
+proc extract_corners {stem} {
+    global rc_rules rc_scales
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $stem.spef
+    set file [open $stem.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $rc_scales {
+        set file [open ${stem}_$corner.spef w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+    }
+    read_corners $stem
+}
+
+proc read_corners {stem} {
+    global rc_scales
+    foreach {corner scale} $rc_scales {
+        read_spef -corner $corner ${stem}_$corner.spef
     }
 }
 
@@ -103,22 +158,28 @@ proc save_stage {stage} {
 }
 
 # Every endpoint timed, every clock known, and only the asynchronous inputs without an input delay.
-# Scan data pins that are still open before stitching are the only endpoints allowed untimed.
+# Scan data pins that are still open before stitching are the only endpoints allowed untimed. An
+# input that the logic never reads (htrans[0]) is listed once its delay counts from a register
+# of the tree, and has nothing to time.
 proc check_constraints {} {
     global asynchronous_inputs
     with_output_to_variable messages {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }
+    set block [ord::get_db_block]
     set untimed {}
     set other {}
     foreach line [split $messages "\n"] {
         if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+            set port [$block findBTerm $name]
             if {[string match */SCD $name]} {
                 lappend untimed $name
+            } elseif {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+                continue
             } else {
                 lappend other $name
             }
-        } elseif {[string trim $line] ne "" && ![regexp {unconstrained endpoints} $line]} {
+        } elseif {[string trim $line] ne "" && ![regexp {unconstrained endpoints?\.} $line]} {
             lappend other $line
         }
     }
@@ -168,27 +229,56 @@ proc report_stage {stage} {
     puts [read [set file [open $flow_dir/$stage.slack]]]
     close $file
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $flow_dir/$stage.paths
+    report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $flow_dir/$stage.hold
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/$stage.drv
     report_design_area
 }
 
-# Worst setup slack, TNS and failing endpoints for each clock.
+# Worst slack, total negative slack and failing endpoints for each clock and corner, setup and hold.
 proc report_slack {file} {
     set out [open $file w]
-    puts $out [format "%-6s %10s %12s %8s" clock wns_ns tns_ns failing]
+    puts $out [format "%-6s %-6s %10s %12s %8s %10s %12s %8s" clock corner setup_ns tns_ns failing hold_ns tns_ns failing]
     foreach clock [lsort [sta::all_clocks]] {
         set name [get_name $clock]
-        set worst Inf
-        foreach path [find_timing_paths -path_delay max -to [get_clocks $name] -group_path_count 1] {
-            set worst [expr {min($worst, [get_property $path slack])}]
+        foreach corner {slow fast} {
+            set row [list $name $corner]
+            foreach side {max min} {
+                set worst Inf
+                set total 0.0
+                set failing 0
+                foreach path [find_timing_paths -path_delay $side -to [get_clocks $name] -corner $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                    set total [expr {$total + [get_property $path slack]}]
+                    incr failing
+                }
+                foreach path [find_timing_paths -path_delay $side -to [get_clocks $name] -corner $corner -group_path_count 1] {
+                    set worst [expr {min($worst, [get_property $path slack])}]
+                }
+                lappend row $worst $total $failing
+            }
+            puts $out [format "%-6s %-6s %10.3f %12.3f %8d %10.3f %12.3f %8d" {*}$row]
         }
-        set total 0.0
-        set failing 0
-        foreach path [find_timing_paths -path_delay max -to [get_clocks $name] -group_path_count 100000 -slack_max 0] {
-            set total [expr {$total + [get_property $path slack]}]
-            incr failing
+    }
+    close $out
+}
+
+# Clock arrival at each SRAM clock pin against the mean of the registers, at each corner.
+proc report_macro_clocks {file} {
+    set out [open $file w]
+    puts $out [format "%-44s %-6s %9s %9s %9s" pin corner early_ns late_ns mean_ns]
+    foreach corner {slow fast} {
+        set mean [mean_clock_arrival mclk $corner]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                if {![string match *_CLK [[$iterm getMTerm] getName]]} continue
+                set pin [$inst getName]/[[$iterm getMTerm] getName]
+                with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
+                if {[regexp {\(mclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                    puts $out [format "%-44s %-6s %9.3f %9.3f %9.3f" $pin $corner $early $late $mean]
+                }
+            }
         }
-        puts $out [format "%-6s %10.3f %12.3f %8d" $name $worst $total $failing]
     }
     close $out
 }

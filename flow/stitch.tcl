@@ -103,19 +103,29 @@ foreach {clock count} $scan_chains {
     }
 }
 
-# A tie cell whose net nothing reads any more goes, with its net.
+# A tie cell or a buffer whose net nothing reads any more goes, with its net. Synthesis drives
+# the tied-off scan outputs through buffers, so the buffer's own input is looked at in turn.
 proc drop_if_unread {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} return
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} return
     }
+    set inputs {}
     foreach iterm [$net getITerms] {
-        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$iterm getInst]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            odb::dbInst_destroy $inst
+        } elseif {[string match sg13g2_buf_* $master]} {
+            lappend inputs [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
         }
     }
     if {![llength [$net getITerms]]} {
         odb::dbNet_destroy $net
+    }
+    foreach input [lsort -unique $inputs] {
+        drop_if_unread $input
     }
 }
 
@@ -219,3 +229,6 @@ check_constraints
 estimate_parasitics -placement
 report_stage 8_stitch
 save_stage 8_stitch
+
+# The netlist of the placed, stitched design, which equivalence proves against the RTL.
+write_verilog $flow_dir/8_stitch.v
