@@ -134,7 +134,35 @@ views: $(FLOW_DIR)/final.gds
 		$(call layout_stage,flow/views.tcl,$(VIEWS_DIR)/sdc_$(mode).log);)
 	ls -l $(VIEWS_DIR)
 
+# SIGN-OFF
+# From a clean checkout: synthesis and the flow to GDS, every check of the sign-off command in all
+# modes and corners, then the floorplan check and the project's own checks (all of them through
+# own-checks where that target exists). Every part runs, and the target fails if any part failed.
+SIGNOFF_THREADS := 8
+OWN_CHECKS := scan-flush reset-x check-spares
+.PHONY: signoff layout-picture
+
+signoff:
+	$(MAKE) gds
+	@status=0; \
+	signoff run signoff/fyne_eq.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	if $(MAKE) -q own-checks >/dev/null 2>&1; [ $$? -ne 2 ]; then checks=own-checks; else checks="$(OWN_CHECKS)"; fi; \
+	for check in $$checks; do \
+		if $(MAKE) -q $$check >/dev/null 2>&1; [ $$? -eq 2 ]; then echo "$$check: not in this checkout"; continue; fi; \
+		$(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
 # PICTURE
+# The placed design for the flow's own look, and the routed one for the documents.
+layout-picture: doc/layout.png
+
+doc/layout.png: $(FLOW_DIR)/12_eco.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+	convert $@ -colors 16 PNG8:$@
+
 picture: $(FLOW_DIR)/fyne_eq.png
 
 $(FLOW_DIR)/fyne_eq.png: $(FLOW_DIR)/8_stitch.odb flow/picture.tcl
