@@ -1,0 +1,94 @@
+Fyne-EQ integration notes
+=========================
+
+These notes are for the chip team that places the two copies of Fyne-EQ. The ports and registers are
+described in the interface description, the function in the specification.
+
+Placing the two copies
+----------------------
+
+The modem places one copy per polarization. Each copy's ``fwd_valid``, ``fwd_sof``, ``fwd_i`` and
+``fwd_q`` drive the other copy's ``tw_*`` inputs. The own stream passes two more registers than the
+twin stream before staging, so the twin's pair may arrive up to two ``mclk`` cycles after the own
+pair; the forwarding register costs one, which leaves one cycle for a pipeline register in the
+chip's wiring. Both copies take the same ``mclk`` and the same front-end timing. A copy whose twin
+is held in reset keeps running and fills its cross-polar line with zeros (counted in
+``TWIN_MISS_COUNT``).
+
+Each copy needs its own AHB-Lite select. If a copy is the only slave on its bus, tie ``hready`` to
+its ``hreadyout``.
+
+Pins
+----
+
+The block is 2085.60 x 1047.06 um (core 2076.00 x 1039.50 um). Signal pins are on the south edge
+(Metal4) and the west edge (Metal3), at these positions in um from the die's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group, in order
+     - position
+   * - south
+     - ``hsel``, ``haddr[0..13]``, ``htrans[0..1]``, ``hwrite``, ``hsize[0..2]``, ``hwdata[0..31]``,
+       ``hready``, ``hreadyout``, ``hresp``, ``hrdata[0..31]``, ``irq``
+     - x 40.32 to 735.36
+   * - south
+     - ``fe_valid``, ``fe_sof``, ``fe_i[0..11]``, ``fe_q[0..11]``
+     - x 760.80 to 841.44
+   * - south
+     - ``fwd_valid``, ``fwd_sof``, ``fwd_i[0..11]``, ``fwd_q[0..11]``
+     - x 864.48 to 945.12
+   * - south
+     - ``tw_valid``, ``tw_sof``, ``tw_i[0..11]``, ``tw_q[0..11]``
+     - x 968.16 to 1048.80
+   * - south
+     - ``sym_valid``, ``sym_i[0..13]``, ``sym_q[0..13]``, ``sym_dec_i[0..4]``, ``sym_dec_q[0..4]``
+     - x 1071.84 to 1194.24
+   * - west, north to south
+     - ``scan_out[5..0]``, ``mrst_n``, ``mclk``, ``scan_en``, ``scan_mode``, ``scan_in[5..0]``
+     - y 793.59 to 552.09
+   * - west, north to south
+     - ``scan_out[7]``, ``scan_in[7]``, ``scan_out[6]``, ``scan_in[6]``, ``hresetn``, ``hclk``
+     - y 236.25 to 81.27
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide and running north to south over the
+whole core: ``VDD`` at x = 39.88 + 50.16 k um (k = 0 to 40) and ``VSS`` at x = 14.80 + 50.16 k um
+(k = 0 to 41). Signals stay on Metal1 to Metal5, so the chip may route TopMetal2 freely over the block.
+
+The chip feeds the block from TopMetal2 straps running east to west: ``VDD`` at y = 100, 300, 500,
+700 and 900 um and ``VSS`` at y = 200, 400, 600, 800 and 1000 um from the die's south edge. The
+sign-off's static IR drop check feeds each rail only at those crossings (``[power]`` sources in the
+sign-off configuration). The specification allows 3% per rail for the block; the chip's own grid
+drop comes on top, so the chip budget must allow for both.
+
+Clocks and resets
+-----------------
+
+``mclk`` (137.5 MHz) and ``hclk`` (100 MHz) are asynchronous. Both enter on the west edge and feed
+one tree each, with the SRAM clock pins balanced with the flops. The mean insertion delay at the
+slow corner is about 1.54 ns on ``mclk`` and 0.88 ns on ``hclk`` (sign-off run of the routed
+layout). Port budgets count from the mean clock arrival at the registers, so the timing views
+include the insertion delay.
+
+``mrst_n`` and ``hresetn`` are asynchronous, active low, and released through synchronizers inside
+the block. The minimum lengths are in the interface description (16 ``mclk`` and 8 ``hclk`` cycles,
+both clocks running).
+
+Test
+----
+
+``scan_mode`` high bypasses the reset synchronizers, and ``scan_en`` high shifts the eight chains
+and opens every clock gate. Chains 0 to 5 are on ``mclk`` and 6 and 7 on ``hclk``; their lengths
+are in the own checks' note. Both clocks run at 25 MHz in test modes.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/views``: GDS, the LEF abstract, Liberty
+timing views at the slow, typical and fast corners, the routed netlist, SPEF for each corner and
+the functional SDC.
