@@ -6,7 +6,9 @@ from pathlib import Path
 import numpy as np
 
 from model.channel import ChannelSettings, generate, least_squares_taps
-from model.fyne_eq_model import EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOOP_CFG, SF_CFG, FyneEq, wrap
+from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, PILOT_WINDOW, REACQUIRE, SF_CFG,
+                                 TAP_WINDOW, FyneEq, Sample, cosine_sine, lane_adder, phase_error, rotate, slice_symbol,
+                                 wrap)
 from model import stimulus
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -15,6 +17,14 @@ CURSOR_TAP = 1
 CURSOR_VALUE = 26214                    # 1.6, for 40 LSB per constellation unit
 TWIN_DELAY = 1                          # cycles from an own sample to its twin sample
 TWIN_LAG = 0                            # pairs by which the cross line trails the main line
+
+# status registers that final.hex gives
+STATUS = 0x020
+FREQ = 0x028
+DROPS = 0x02C
+TWIN = 0x030
+LOCKS = 0x034
+SYMBOLS = 0x038
 
 ECHOES = [(3, 0.015 + 0.010j), (6, -0.010 + 0.006j), (2, 0.008j)]
 TWIN_ECHOES = [(2, 0.010 - 0.010j)]
@@ -33,6 +43,7 @@ class Case:
     twin_gap: tuple = None              # (first sample, sample count) not presented
     twin_skew: bool = False             # twin samples 0 to 2 cycles after their own samples, at random
     garbage: bool = False
+    stream: object = None               # builds its own cycle stream in place of the channel's
 
 
 def cursor_taps():
@@ -88,7 +99,139 @@ def midframe_case():
                 first_sample=1)
 
 
-CASES = [workload_case, jitter_case, reacq_case, midframe_case]
+def stress_taps(seed):
+    """Most tap halves within 300 of a limit, the rest anywhere."""
+    rng = np.random.default_rng(seed)
+    taps = []
+    for _ in range(24):
+        halves = []
+        for _ in range(2):
+            if rng.random() < 0.7:
+                limit = int(rng.choice([-32768, 32767]))
+                value = limit - int(rng.integers(-300, 300))
+            else:
+                value = int(rng.integers(-20000, 20000))
+            halves.append(max(-32768, min(32767, value)))
+        taps.append(tuple(halves))
+    return taps
+
+
+def stress_case():
+    settings = channel(seed=55, symbols=2000, superframe=600, pilot_len=64, scale=60.0, frequency=2e-3, noise=0.5)
+    shadow = registers(64, mu_shift=0, kp_shift=2, ki_shift=4)
+    shadow[EQ_CFG] = stimulus.eq_cfg(fll=0, mu_shift=0)
+    return Case("stress", settings, shadow, stress_taps(5),
+                "Cold-start taps near both limits and the largest step: tap halves, filter output and symbols "
+                "saturate both ways and the carrier loop turns through every phase.")
+
+
+def fll_case():
+    settings = channel(seed=61, symbols=2000, superframe=600, pilot_len=256, first_symbol=0, frequency=0.01)
+    shadow = registers(300, fll_shift=0)
+    shadow[EQ_CFG] = stimulus.eq_cfg(adapt=0, mu_shift=5)
+    return Case("fll", settings, shadow, cursor_taps(),
+                "The FLL at FLL_SHIFT 0 against an offset of 0.01 rad per symbol, with PILOT_LEN above its clamp "
+                "and superframes of 600 slots. The stream starts on a sof, so the cold restore slot is pilot 0 "
+                "and the first estimate is discarded. F then saturates both ways.")
+
+
+# The loop case steers every sample from the model's own phase, so each symbol lands where the phase
+# error is largest: first negative until the integrator has saturated at -2**31, then positive until
+# the loop output saturates at 2**23 - 1.
+LOOP_TAP = 32767
+LOOP_HOLD = 8
+LOOP_PE = 120000
+
+
+def loop_phase_error(sample, theta):
+    y_i, y_q = lane_adder([(2 * sample[0] * LOOP_TAP, 2 * sample[1] * LOOP_TAP)])
+    cosine, sine = cosine_sine(theta)
+    z = rotate(y_i, y_q, cosine, sine)
+    _, _, level_i, level_q, _, _ = slice_symbol(*z)
+    return phase_error(z[0], z[1], level_i, level_q)
+
+
+def loop_sample(theta, sign):
+    """A sample whose symbol sits in a corner bin, off its level towards the wanted sign."""
+    target = complex(9000, 3900) if sign < 0 else complex(3900, 9000)
+    angle = 2 * math.pi * ((theta >> 14) + 0.5) / 1024
+    estimate = target * 2 ** 17 / 32767 * complex(math.cos(angle), -math.sin(angle)) * 2048 / (2 * LOOP_TAP)
+    best = None
+    for step_i in range(-3, 4):
+        for step_q in range(-3, 4):
+            sample = (max(-2048, min(2047, round(estimate.real) + step_i)),
+                      max(-2048, min(2047, round(estimate.imag) + step_q)))
+            error = loop_phase_error(sample, theta)
+            if best is None or sign * error > sign * best[0]:
+                best = (error, sample)
+    return best[1]
+
+
+def loop_stream(case, lanes, writes):
+    spacing = 12 // lanes
+    model = FyneEq(lanes, writes)
+    pairs = []
+    cycles = []
+    notes = []
+    sign = -1
+    held = 0
+    sample = (0, 0)
+    steering = True
+    cycle = 0
+    while steering or cycle < stimulus.LEAD_CYCLES + 2 * spacing * len(pairs) + stimulus.TAIL_CYCLES:
+        offset = cycle - stimulus.LEAD_CYCLES
+        if steering and offset >= 0 and offset % (2 * spacing) == 0:
+            # theta of the slot that takes this pair, from the slots already run
+            index = len(pairs)
+            if index > 0:
+                if len(model.slots) == index:
+                    theta = model.nco.theta
+                else:
+                    assert len(model.slots) == index - 1
+                    theta = (model.nco.theta + model.fll.frequency - model.nco.previous_output) & 0xFFFFFF
+                integrator = model.loop_filter.integrator
+                output = model.loop_filter.output
+                if sign < 0 and integrator == -(1 << 31):
+                    held += 1
+                    if held == 1:
+                        notes.append(f"slot {len(model.slots) - 1}: integrator saturated at -2**31")
+                    if held > LOOP_HOLD:
+                        sign = 1
+                        held = 0
+                        notes.append(f"slot {index}: samples turn the phase error positive")
+                elif sign > 0 and output == (1 << 23) - 1:
+                    held += 1
+                    if held == 1:
+                        notes.append(f"slot {len(model.slots) - 1}: loop output saturated at 2**23 - 1")
+                    if held > 2 * LOOP_HOLD:
+                        steering = False
+                if steering and sign * loop_phase_error(sample, theta) < LOOP_PE:
+                    sample = loop_sample(theta, sign)
+            if steering:
+                pairs.append(sample)
+        own = None
+        if offset >= 0 and offset % spacing == 0 and offset // spacing < 2 * len(pairs):
+            tag = offset // spacing
+            own = Sample(0, *pairs[tag // 2], tag)
+        cycles.append((own, None))
+        model.cycle(own, None)
+        cycle += 1
+    words = [stimulus.stream_bits(own, None) << 26 for own, _ in cycles]
+    return cycles, words, notes
+
+
+def loop_case():
+    taps = [(0, 0)] * 24
+    taps[0] = taps[1] = (LOOP_TAP, 0)
+    shadow = registers(64, kp_shift=15, ki_shift=0)
+    shadow[EQ_CFG] = stimulus.eq_cfg(adapt=0, fll=0, reacq=0, mu_shift=5)
+    return Case("loop", None, shadow, taps,
+                "The carrier loop alone with KI_SHIFT 0 on samples steered from the model's phase: the "
+                "integrator saturates at -2**31 and then climbs until the loop output saturates at 2**23 - 1.",
+                stream=loop_stream)
+
+
+CASES = [workload_case, jitter_case, reacq_case, midframe_case, stress_case, fll_case, loop_case]
 
 
 # BUILD
@@ -106,6 +249,14 @@ def sample_times(case, lanes, samples):
 
 
 def build(case, lanes):
+    if case.stream is not None:
+        writes = stimulus.config_writes(lanes, case.cold_taps, case.registers)
+        cycles, words, notes = case.stream(case, lanes, writes)
+        model = FyneEq(lanes, writes)
+        model.run(cycles, drain=False)
+        assert model.timer.idle(), "stimulus ends with a staged pair"
+        return {"notes": notes}, words, writes, model
+
     data = generate(case.channel)
     samples = 2 * case.channel.symbols - case.first_sample
     own_times = sample_times(case, lanes, samples)
@@ -135,6 +286,44 @@ def write_hex(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
+def write_stim(path, words):
+    groups = stimulus.stim_lines(words)
+    assert stimulus.expand_lines(groups) == words
+    lines = [f"{len(words):013x}"]
+    for word, idle, repeats in groups:
+        if idle or repeats:
+            lines.append(f"{repeats:04x}{idle:03x}{word:013x}")
+        else:
+            lines.append(f"{word:013x}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def final_words(model):
+    """Status registers, tap bank and pilot buffer words that the model knows at the end, as (offset, value)."""
+    counters = model.counters()
+    state = model.lock_monitor.state
+    status = ((counters["DROP_COUNT"] > 0) | (counters["LOCK_LOSS_COUNT"] > 0) << 1
+              | (counters["SNAPSHOT_COUNT"] > 0) << 2 | (counters["TWIN_MISS_COUNT"] > 0) << 3
+              | (state == LOCKED) << 8 | (state == REACQUIRE) << 9)
+    words = [
+        (STATUS, status),
+        (FREQ, counters["FREQ"] & 0xFFFFFFFF),
+        (DROPS, counters["MISALIGN_COUNT"] << 16 | counters["DROP_COUNT"]),
+        (TWIN, counters["TWIN_DROP_COUNT"] << 16 | counters["TWIN_MISS_COUNT"]),
+        (LOCKS, counters["SNAPSHOT_COUNT"] << 16 | counters["LOCK_LOSS_COUNT"]),
+        (SYMBOLS, counters["SYMBOL_COUNT"] & 0xFFFFFFFF),
+    ]
+    for lane, bank in enumerate(model.registers.tap_banks):
+        for word in range(24):
+            if bank[word] is not None:
+                words.append((TAP_WINDOW + 0x400 * lane + 4 * word, bank[word]))
+    for buffer, memory in enumerate(model.registers.pilot_buffers):
+        for word in range(256):
+            if memory[word] is not None:
+                words.append((PILOT_WINDOW + 0x400 * buffer + 4 * word, memory[word]))
+    return words
+
+
 def write_hex_pairs(path, writes):
     lines = [f"{len(writes):08x}"] + [f"{word:08x}" for write in writes for word in write]
     path.write_text("\n".join(lines) + "\n")
@@ -147,7 +336,6 @@ def frequency_word(case):
 def events_text(case, lanes, data, words, model):
     config = model.config
     counters = model.counters()
-    errors = stimulus.symbol_errors(model, data, CURSOR_TAP)
     lines = [
         "# Generated by model/make_cases.py; edit that script and regenerate, never this file.",
         f"case {case.name}, LANES = {lanes}",
@@ -159,15 +347,17 @@ def events_text(case, lanes, data, words, model):
         f"MU_SHIFT {config.mu_shift}, KP_SHIFT {config.kp_shift}, KI_SHIFT {config.ki_shift}, "
         f"FLL_SHIFT {config.fll_shift}, PILOT_LEN {config.pilot_len}, THRESHOLD {config.lock_threshold}, "
         f"WINDOW {config.lock_window}, LOCK {config.lock_level}, UNLOCK {config.unlock_level}",
-        f"channel seed {case.channel.seed}, {case.channel.symbols} symbols, superframe {case.channel.superframe} "
-        f"symbols, offset {case.channel.frequency:g} rad per symbol (F = {-frequency_word(case):.0f} cancels it), "
-        f"noise {case.channel.noise} per axis in constellation units, {data['clipped']} samples clipped",
     ]
-    for event in case.channel.events:
-        last = event["start"] + event.get("length", case.channel.symbols) - 1
-        lines.append(f"channel event: {event['kind']} on symbols {event['start']} to {last}, "
-                     + ", ".join(f"{key} {value}" for key, value in event.items()
-                                 if key not in ("kind", "start", "length")))
+    if case.channel is not None:
+        lines.append(f"channel seed {case.channel.seed}, {case.channel.symbols} symbols, superframe "
+                     f"{case.channel.superframe} symbols, offset {case.channel.frequency:g} rad per symbol "
+                     f"(F = {-frequency_word(case):.0f} cancels it), noise {case.channel.noise} per axis in "
+                     f"constellation units, {data['clipped']} samples clipped")
+        for event in case.channel.events:
+            last = event["start"] + event.get("length", case.channel.symbols) - 1
+            lines.append(f"channel event: {event['kind']} on symbols {event['start']} to {last}, "
+                         + ", ".join(f"{key} {value}" for key, value in event.items()
+                                     if key not in ("kind", "start", "length")))
     lines += [
         "",
         "counters " + ", ".join(f"{name} {value}" for name, value in counters.items()),
@@ -198,21 +388,27 @@ def events_text(case, lanes, data, words, model):
         span = f"slots {first} to {last}" if last > first else f"slot {first}"
         entries.append((first, 3, f"{span}: no twin pair, zeros"))
     lines += [text for _, _, text in sorted(entries)]
+    if case.channel is None:
+        lines += data["notes"]
     timer = model.timer
     for label, cycles in (("own pair dropped", timer.own.drop_cycles), ("twin pair dropped", timer.twin.drop_cycles),
                           ("own half pair discarded by sof", timer.own.misalign_cycles)):
         if cycles:
             plural = "s" if len(cycles) > 1 else ""
             lines.append(f"{label} at the end of cycle{plural} {', '.join(str(cycle) for cycle in cycles)}")
-    lines += ["", "SYMBOL ERRORS per 500 symbols (known reference, errors)"]
-    for start, known, count in stimulus.error_rates(errors):
-        lines.append(f"symbols {start} to {min(start + 499, len(errors) - 1)}: {known} known, {count} errors")
-    lines.append("errors per 100 symbols: " + " ".join(str(count) for _, _, count in stimulus.error_rates(errors, 100)))
     span = len(model.thetas) // 2
     turn = sum(wrap(after - before, 24) for before, after in zip(model.thetas[-span - 1:-1], model.thetas[-span:]))
-    lines += ["", f"final F {counters['FREQ']}, loop integrator I {model.loop_filter.integrator}, "
-                  f"mean theta step over the last {span} slots {turn / span:.0f} "
-                  f"(the offset needs {-frequency_word(case):.0f}), final lock state {model.lock_monitor.state}"]
+    final = (f"final F {counters['FREQ']}, loop integrator I {model.loop_filter.integrator}, "
+             f"mean theta step over the last {span} slots {turn / span:.0f}")
+    if case.channel is not None:
+        errors = stimulus.symbol_errors(model, data, CURSOR_TAP)
+        lines += ["", "SYMBOL ERRORS per 500 symbols (known reference, errors)"]
+        for start, known, count in stimulus.error_rates(errors):
+            lines.append(f"symbols {start} to {min(start + 499, len(errors) - 1)}: {known} known, {count} errors")
+        lines.append("errors per 100 symbols: "
+                     + " ".join(str(count) for _, _, count in stimulus.error_rates(errors, 100)))
+        final += f" (the offset needs {-frequency_word(case):.0f})"
+    lines += ["", f"{final}, final lock state {model.lock_monitor.state}"]
     return "\n".join(lines) + "\n"
 
 
@@ -231,8 +427,9 @@ def write_case(case, lanes, root):
     folder = root / case.name / f"l{lanes}"
     folder.mkdir(parents=True, exist_ok=True)
     write_hex_pairs(folder / "config.hex", writes)
-    write_hex(folder / "stim.hex", words, 13)
+    write_stim(folder / "stim.hex", words)
     write_hex(folder / "expect.hex", [record.word() for record in model.symbols], 10)
+    write_hex_pairs(folder / "final.hex", final_words(model))
     (folder / "events.txt").write_text(events_text(case, lanes, data, words, model))
     return model, words
 

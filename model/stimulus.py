@@ -108,6 +108,30 @@ def stream_bits(sample, garbage_rng):
     return 1 << 25 | sample.sof << 24 | (sample.i & 0xFFF) << 12 | (sample.q & 0xFFF)
 
 
+def stim_lines(words, idle_limit=0xFFF, repeat_limit=0xFFFF):
+    """Words of a cycle stream as (word, idle cycles after it, further repeats of both)."""
+    groups = []
+    for word in words:
+        if word == 0 and groups and groups[-1][1] < idle_limit:
+            groups[-1][1] += 1
+        else:
+            groups.append([word, 0])
+    lines = []
+    for word, idle in groups:
+        if lines and lines[-1][:2] == [word, idle] and lines[-1][2] < repeat_limit:
+            lines[-1][2] += 1
+        else:
+            lines.append([word, idle, 0])
+    return lines
+
+
+def expand_lines(lines):
+    words = []
+    for word, idle, repeats in lines:
+        words += ([word] + [0] * idle) * (repeats + 1)
+    return words
+
+
 # SYMBOL ERRORS
 
 def symbol_errors(model, channel, centre_tap):
