@@ -57,12 +57,14 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 3,
+    "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=jitter +seed=1",
       "+test=reacq +seed=1",
       "+test=midframe +seed=1",
+      "+test=stress +seed=1",
+      "+test=loop +seed=1",
       "+test=ahb +seed=1",
       "+test=window +seed=1",
       "+test=mreset +seed=1",

@@ -50,6 +50,7 @@ module fyne_eq_tb;
   localparam int STATUS_AGE = 60;
   localparam int DRAIN_CYCLES = 2000;
   localparam int STIM_WORDS = 1 << 19;
+  localparam int STIM_LINES = 1 << 17;
   localparam int EXPECT_WORDS = 1 << 17;
   localparam int CONFIG_WORDS = 1 << 13;
   localparam int RING = 1024;
@@ -263,22 +264,34 @@ module fyne_eq_tb;
       hclk_since_reset <= hclk_since_reset + 1;
 
   // WATCHDOG
+  // A case file adds twice its stream time, so a long case is not cut.
+  longint watchdog_us = 2000;
+
   initial begin
-    longint limit_us;
-    if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = 2000;
-    #(limit_us * 1us);
-    fail($sformatf("watchdog: run not finished after %0d us", limit_us));
+    longint waited_us;
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+      watchdog_us = 2000;
+    waited_us = 0;
+    while (waited_us < watchdog_us) begin
+      #(10us);
+      waited_us += 10;
+    end
+    fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));
     finish_run();
   end
 
   // CASE FILES
+  // A stim.hex line holds a cycle's word in bits 51:0, the idle cycles after it in bits 63:52 and
+  // further repeats of both in bits 79:64.
   logic [51:0] stim_words [STIM_WORDS];
+  logic [79:0] stim_lines [STIM_LINES];
   logic [37:0] expect_words [EXPECT_WORDS];
   logic [31:0] config_words [CONFIG_WORDS];
+  logic [31:0] final_words [CONFIG_WORDS];
   int stim_count = 0;
   int expect_count = 0;
   int config_count = 0;
+  int final_count = 0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -306,25 +319,63 @@ module fyne_eq_tb;
       fail($sformatf("missing case file %s", path));
       finish_run();
     end
-    $readmemh(path, stim_words);
+    $readmemh(path, stim_lines);
     path = {folder, "/expect.hex"};
     if (!file_exists(path)) begin
       fail($sformatf("missing case file %s", path));
       finish_run();
     end
     $readmemh(path, expect_words);
+    path = {folder, "/final.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("missing case file %s", path));
+      finish_run();
+    end
+    $readmemh(path, final_words);
     errors_before = errors;
     config_count = int'(config_words[0]);
-    stim_count = int'(stim_words[0]);
+    stim_count = int'(stim_lines[0]);
     expect_count = int'(expect_words[0]);
+    final_count = int'(final_words[0]);
     check(config_count > 0 && 2 * config_count < CONFIG_WORDS, $sformatf("config.hex holds %0d writes", config_count));
     check(stim_count > 0 && stim_count < STIM_WORDS, $sformatf("stim.hex holds %0d cycles", stim_count));
     check(expect_count > 0 && expect_count < EXPECT_WORDS, $sformatf("expect.hex holds %0d symbols", expect_count));
+    check(final_count > 0 && 2 * final_count < CONFIG_WORDS, $sformatf("final.hex holds %0d words", final_count));
     if (errors > errors_before)
       finish_run();
+    expand_stimulus();
+    if (errors > errors_before)
+      finish_run();
+    watchdog_us += longint'(2.0 * stim_count * mclk_period / 1000.0);
     check(config_words[2 * config_count - 1][13:0] == ADDR_CTRL && config_words[2 * config_count][0],
           "config.hex does not end with a write of CTRL.COMMIT");
     note($sformatf("case %s: %0d writes, %0d cycles, %0d symbols", name, config_count, stim_count, expect_count));
+  endtask
+
+  task automatic expand_stimulus();
+    int cycle;
+    int line;
+    logic [79:0] entry;
+    stim_words[0] = 52'(stim_count);
+    cycle = 0;
+    line = 1;
+    while (cycle < stim_count && line < STIM_LINES) begin
+      entry = stim_lines[line];
+      if ($isunknown(entry)) begin
+        fail($sformatf("stim.hex ends at line %0d after %0d of %0d cycles", line, cycle, stim_count));
+        return;
+      end
+      for (int repeat_index = 0; repeat_index <= int'(entry[79:64]) && cycle < stim_count; repeat_index++) begin
+        stim_words[1 + cycle] = entry[51:0];
+        cycle++;
+        for (int idle = 0; idle < int'(entry[63:52]) && cycle < stim_count; idle++) begin
+          stim_words[1 + cycle] = '0;
+          cycle++;
+        end
+      end
+      line++;
+    end
+    check(cycle == stim_count, $sformatf("stim.hex gives %0d of %0d cycles", cycle, stim_count));
   endtask
 
   // Last value that config.hex writes to a register, or its reset value.
@@ -858,6 +909,47 @@ module fyne_eq_tb;
     end
   endtask
 
+  // FINAL WORDS
+  // final.hex gives the status registers and the memory words that the model holds after the whole case.
+  function automatic bit final_lookup(input logic [13:0] address, output logic [31:0] value);
+    for (int index = 0; index < final_count; index++)
+      if (final_words[1 + 2 * index][13:0] == address) begin
+        value = final_words[2 + 2 * index];
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // Registers and memory words against the model after a whole stream. Where window traffic ran, an
+  // access in place of a write-through can leave an active tap word one update old, so those words are
+  // then left out.
+  task automatic check_final_words(input bit active_words, input string what);
+    logic [13:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    int target;
+    int tag;
+    int compared;
+    compared = 0;
+    for (int index = 0; index < final_count; index++) begin
+      address = final_words[1 + 2 * index][13:0];
+      value = final_words[2 + 2 * index];
+      target = window_target(address);
+      if (target >= 0 && target < 4 && int'(address[9:2]) < taps_per_lane && !active_words)
+        continue;
+      issue_read(address, tag);
+      ahb_wait(tag);
+      check(status_of(tag) == RESULT_OKAY, $sformatf("%s: read of 0x%04h ended with response %0d", what, address,
+                                                     status_of(tag)));
+      data = rdata_of(tag);
+      compares++;
+      compared++;
+      check(data === value, $sformatf("%s: 0x%04h reads 0x%08h, the model ends with 0x%08h", what, address, data,
+                                      value));
+    end
+    note($sformatf("%s: %0d registers and memory words against the model's final state", what, compared));
+  endtask
+
   // CONFIGURATION
   int commit_reads = 0;
 
@@ -1170,6 +1262,7 @@ module fyne_eq_tb;
       reg_read(ADDR_SYMBOLS, data);
       check(int'(data) == symbols_since_reset, $sformatf("SYMBOLS reads %0d after %0d symbols", data,
                                                          symbols_since_reset));
+      check_final_words(1'b1, name);
     end
     if (name == "workload") begin
       reg_read(ADDR_TWIN, data);
@@ -1226,6 +1319,8 @@ module fyne_eq_tb;
     bit dipped;
     logic [31:0] misalign_before;
     logic [31:0] drops_before;
+    logic [13:0] held_address;
+    logic [31:0] original;
 
     power_on_reset(1'b0);
     read_id();
@@ -1453,6 +1548,29 @@ module fyne_eq_tb;
     count_symbols(400, count);
     check(count > 0, "modem did not take the value committed before the shadow write");
 
+    // each other shadow register written behind a pending commit completes only after the commit and
+    // then takes its value, and the original goes back before the next commit
+    reg_write(ADDR_EQ_CFG, 32'h0000_0501);
+    for (int index = 0; index < 4; index++) begin
+      held_address = ADDR_LOOP_CFG + 14'(4 * index);
+      reg_read(held_address, original);
+      issue_write(ADDR_CTRL, 32'h1, tags[0]);
+      issue_write(held_address, original ^ 32'h0000_0101, tags[1]);
+      issue_read(ADDR_CTRL, tags[2]);
+      issue_read(held_address, tags[3]);
+      ahb_wait(tags[3]);
+      compares++;
+      check(status_of(tags[1]) == RESULT_OKAY && waits_of(tags[1]) >= 2,
+            $sformatf("write of 0x%04h after COMMIT: response %0d after %0d wait states", held_address,
+                      status_of(tags[1]), waits_of(tags[1])));
+      check(rdata_of(tags[2])[0] === 1'b0, $sformatf("write of 0x%04h completed while CTRL.COMMIT still reads 1",
+                                                     held_address));
+      check(rdata_of(tags[3]) === (original ^ 32'h0000_0101), $sformatf("0x%04h reads 0x%08h after the held write",
+                                                                        held_address, rdata_of(tags[3])));
+      reg_write(held_address, original);
+    end
+    reg_write(ADDR_EQ_CFG, 32'h0000_0500);
+
     // ERROR at once while a commit is pending
     issue_write(ADDR_CTRL, 32'h1, tags[0]);
     issue_idle(tags[1]);
@@ -1623,38 +1741,33 @@ module fyne_eq_tb;
   // A word that no symbol can give: bits 15:14 differ from bit 13 in both halves.
   localparam logic [31:0] PILOT_MARK = 32'h4000_4000;
 
-  function automatic logic [31:0] pilot_word(input logic [37:0] symbol);
-    return {{2{symbol[37]}}, symbol[37:24], {2{symbol[23]}}, symbol[23:10]};
-  endfunction
-
-  // Each pilot word the FLL wrote holds an expected symbol, I in bits 31:16 and Q in 15:0.
+  // Pilot words that the model's FLL wrote are checked with the final words; every other pilot word
+  // must still hold the mark written before the stream.
   task automatic check_pilot_words();
     int tag;
     int written;
-    bit found;
     bit any_sof;
+    logic [31:0] value;
     any_sof = 1'b0;
     for (int cycle = 0; cycle < stim_count; cycle++)
       if (stim_words[1 + cycle][51] && stim_words[1 + cycle][50])
         any_sof = 1'b1;
     for (int buffer = 0; buffer < 2; buffer++) begin
       written = 0;
-      for (int word = 1; word < pilot_len; word++) begin
+      for (int word = 0; word < pilot_len; word++) begin
+        if (final_lookup(window_address(4 + buffer, word), value)) begin
+          written++;
+          continue;
+        end
         issue_read(window_address(4 + buffer, word), tag);
         ahb_wait(tag);
         check(status_of(tag) == RESULT_OKAY, "pilot buffer read after the stream");
-        if (rdata_of(tag) === PILOT_MARK)
-          continue;
-        written++;
-        found = 1'b0;
-        for (int index = 0; index < expect_count && !found; index++)
-          if (pilot_word(expect_words[1 + index]) === rdata_of(tag))
-            found = 1'b1;
         compares++;
-        check(found, $sformatf("pilot buffer %0d word %0d holds 0x%08h, which is no expected symbol", buffer, word,
-                               rdata_of(tag)));
+        check(rdata_of(tag) === PILOT_MARK,
+              $sformatf("pilot buffer %0d word %0d holds 0x%08h, which the FLL never wrote", buffer, word,
+                        rdata_of(tag)));
       end
-      note($sformatf("pilot buffer %0d: %0d of words 1 to %0d written", buffer, written, pilot_len - 1));
+      note($sformatf("pilot buffer %0d: the model wrote %0d of words 0 to %0d", buffer, written, pilot_len - 1));
       if (buffer == 0 && any_sof)
         check(written > 0, "no pilot written to buffer 0 though the stream has a superframe start");
     end
@@ -1670,8 +1783,14 @@ module fyne_eq_tb;
     return value;
   endfunction
 
-  // The symbol of a filter with one main tap w, every main sample equal to s, theta at 0.
-  function automatic logic [37:0] single_tap_symbol(input logic [31:0] tap, input logic [23:0] sample);
+  // TAPS UNDER TEST
+  // Taps by number as the window run sets them. Every main sample is the same and so is every twin
+  // sample, so a symbol follows from the specification's arithmetic with theta at 0.
+  logic [31:0] tap_values [24];
+
+  function automatic logic [37:0] taps_symbol(input logic [23:0] main_sample, input logic [23:0] cross_sample);
+    longint sum_i;
+    longint sum_q;
     longint tap_i;
     longint tap_q;
     longint sample_i;
@@ -1682,12 +1801,18 @@ module fyne_eq_tb;
     longint z_q;
     longint decision_i;
     longint decision_q;
-    tap_i = longint'($signed(tap[31:16]));
-    tap_q = longint'($signed(tap[15:0]));
-    sample_i = longint'($signed(sample[23:12]));
-    sample_q = longint'($signed(sample[11:0]));
-    y_i = saturate((sample_i * tap_i - sample_q * tap_q + 1024) >>> 11, 18);
-    y_q = saturate((sample_i * tap_q + sample_q * tap_i + 1024) >>> 11, 18);
+    sum_i = 0;
+    sum_q = 0;
+    for (int k = 0; k < 24; k++) begin
+      tap_i = longint'($signed(tap_values[k][31:16]));
+      tap_q = longint'($signed(tap_values[k][15:0]));
+      sample_i = longint'($signed(k < 16 ? main_sample[23:12] : cross_sample[23:12]));
+      sample_q = longint'($signed(k < 16 ? main_sample[11:0] : cross_sample[11:0]));
+      sum_i += sample_i * tap_i - sample_q * tap_q;
+      sum_q += sample_i * tap_q + sample_q * tap_i;
+    end
+    y_i = saturate((sum_i + 1024) >>> 11, 18);
+    y_q = saturate((sum_q + 1024) >>> 11, 18);
     z_i = saturate((y_i * SINE_LAST - y_q * SINE_FIRST + 65536) >>> 17, 14);
     z_q = saturate((y_i * SINE_FIRST + y_q * SINE_LAST + 65536) >>> 17, 14);
     decision_i = (z_i >>> 8) + 16;
@@ -1711,48 +1836,159 @@ module fyne_eq_tb;
     check(constant_count >= symbols, $sformatf("%s: only %0d symbols", what, constant_count));
   endtask
 
-  // Active taps written through the window while slots run with adaptation, carrier loop and FLL off:
-  // the word reads back as written and the filter uses it. Every tap is zero but the one written, and
-  // every main sample is the same, so the symbol follows from the specification's arithmetic.
+  // Active taps set through the window while slots run at full rate with adaptation, carrier loop and
+  // FLL off. The cold restore writes every active word, and a window write stands from the first slot
+  // after its hreadyout, whichever stage of the slot it meets: it reads back as written and the filter
+  // uses it.
   task automatic active_tap_writes();
-    int lane;
-    int local_tap;
-    logic [31:0] tap;
+    int tap_number;
     logic [31:0] data;
     logic [23:0] sample;
+    logic [23:0] twin_sample;
     reg_write(ADDR_EQ_CFG, 32'h0000_0501);
-    for (int target = 0; target < lanes; target++)
-      for (int word = 16; word < 24; word++)
-        window_write(target, word, 32'h0, "cold-start words");
+    for (int k = 0; k < 24; k++) begin
+      tap_values[k] = {16'(random_range(-3000, 3000)), 16'(random_range(-3000, 3000))};
+      window_write(k % lanes, 16 + k / lanes, tap_values[k], "cold-start words");
+    end
     modem_reset(2 * MRST_MIN_MCLK, 2 * MRST_MIN_HCLK);
     wait_recommit("before the active tap writes");
     sample = {12'(random_range(-1500, 1500)), 12'(random_range(-1500, 1500))};
+    twin_sample = {12'(random_range(-1500, 1500)), 12'(random_range(-1500, 1500))};
     synthetic_fe_sample = sample;
-    synthetic_tw_sample = {12'(random_range(-1500, 1500)), 12'(random_range(-1500, 1500))};
+    synthetic_tw_sample = twin_sample;
     synthetic_fe_gap = taps_per_lane / 2;
     synthetic_tw_gap = taps_per_lane / 2;
     synthetic_random = 1'b0;
     drive_mode = MODE_SYNTHETIC;
     mclk_wait(20 * taps_per_lane);
-    expect_constant(single_tap_symbol(32'h0, sample), 8, "all taps zero");
-    for (int trial = 0; trial < 2 * lanes; trial++) begin
-      lane = trial % lanes;
-      local_tap = random_range(0, (15 - lane) / lanes);
-      tap = {16'(random_range(-16000, 16000)), 16'(random_range(-16000, 16000))};
-      hclk_wait(random_range(0, 8));
-      window_write(lane, local_tap, tap, "active tap");
-      reg_read(window_address(lane, local_tap), data);
+    expect_constant(taps_symbol(sample, twin_sample), 8, "cold-start taps");
+    for (int k = 0; k < 24; k++) begin
+      reg_read(window_address(k % lanes, k / lanes), data);
       compares++;
-      check(data === tap, $sformatf("active word %0d of lane %0d reads 0x%08h after a write of 0x%08h with ADAPT 0",
-                                    local_tap, lane, data, tap));
+      check(data === tap_values[k],
+            $sformatf("active word %0d of lane %0d reads 0x%08h after the cold restore of 0x%08h", k / lanes,
+                      k % lanes, data, tap_values[k]));
+    end
+    for (int k = 0; k < 24; k++) begin
+      tap_values[k] = 32'h0;
+      window_write(k % lanes, k / lanes, 32'h0, "active tap");
+    end
+    mclk_wait(8 * taps_per_lane);
+    expect_constant(taps_symbol(sample, twin_sample), 8, "all taps zero");
+
+    // one main tap at a time, to a random value and back to zero
+    for (int trial = 0; trial < 8 * lanes; trial++) begin
+      tap_number = random_range(0, 15);
+      tap_values[tap_number] = {16'(random_range(-16000, 16000)), 16'(random_range(-16000, 16000))};
+      hclk_wait(random_range(0, 8));
+      window_write(tap_number % lanes, tap_number / lanes, tap_values[tap_number], "active tap");
+      reg_read(window_address(tap_number % lanes, tap_number / lanes), data);
+      compares++;
+      check(data === tap_values[tap_number],
+            $sformatf("active word %0d of lane %0d reads 0x%08h after a write of 0x%08h with ADAPT 0",
+                      tap_number / lanes, tap_number % lanes, data, tap_values[tap_number]));
       mclk_wait(8 * taps_per_lane);
-      expect_constant(single_tap_symbol(tap, sample), 6, $sformatf("tap %0d of lane %0d at 0x%08h", local_tap,
-                                                                   lane, tap));
-      window_write(lane, local_tap, 32'h0, "active tap");
+      expect_constant(taps_symbol(sample, twin_sample), 4, $sformatf("tap %0d at 0x%08h", tap_number,
+                                                                     tap_values[tap_number]));
+      tap_values[tap_number] = 32'h0;
+      hclk_wait(random_range(0, 8));
+      window_write(tap_number % lanes, tap_number / lanes, 32'h0, "active tap");
       mclk_wait(8 * taps_per_lane);
-      expect_constant(single_tap_symbol(32'h0, sample), 4, "tap written back to zero");
+      expect_constant(taps_symbol(sample, twin_sample), 3, $sformatf("tap %0d written back to zero", tap_number));
     end
     drive_mode = MODE_IDLE;
+  endtask
+
+  // Exactly the given number of pairs at full rate, each sample on both streams; returns once the
+  // symbols have left.
+  task automatic inject_pairs(input int pairs, input logic [23:0] sample, input int symbols, input string what);
+    int start;
+    int cycles;
+    start = symbols_seen;
+    for (int pair = 0; pair < pairs; pair++)
+      for (int half = 0; half < 2; half++) begin
+        inject_words.push_back({2'b10, sample, 2'b10, sample});
+        for (int idle = 1; idle < taps_per_lane / 2; idle++)
+          inject_words.push_back(52'h0);
+      end
+    wait (inject_words.size() == 0);
+    cycles = 0;
+    while (symbols_seen - start < symbols && cycles < 40 * taps_per_lane) begin
+      @(negedge mclk);
+      cycles++;
+    end
+    mclk_wait(8 * taps_per_lane);
+    check(symbols_seen - start == symbols, $sformatf("%s: %0d symbols from %0d pairs, expected %0d", what,
+                                                     symbols_seen - start, pairs, symbols));
+  endtask
+
+  task automatic commit_now();
+    int reads;
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_commit_done(reads);
+  endtask
+
+  // LOCK_CFG.WINDOW is taken at each window's first symbol, so a commit in mid-window sets the length
+  // of the next window only. With zero taps every symbol is 0 with |e| = 128, under a THRESHOLD of 255,
+  // so every symbol counts and the window ends alone decide the state. The samples stop for each
+  // commit, so no slot is in flight.
+  task automatic lock_window_start();
+    logic [31:0] data;
+    logic [31:0] losses_before;
+    logic [23:0] sample;
+    drive_mode = MODE_IDLE;
+    for (int k = 0; k < 24; k++)
+      window_write(k % lanes, 16 + k / lanes, 32'h0, "cold-start words");
+    mclk_wait(40 * taps_per_lane);
+    hclk_wait(2 * STATUS_AGE);
+    reg_read(ADDR_LOCKS, losses_before);
+    reg_write(ADDR_LOCK_CFG, 32'h0000_04FF);
+    reg_write(ADDR_LOCK_LEVEL, 32'h0000_0011);
+    reg_write(ADDR_EQ_CFG, 32'h0000_0500);
+    commit_now();
+    reg_write(ADDR_EQ_CFG, 32'h0000_0501);
+    commit_now();
+    sample = {12'(random_range(-1500, 1500)), 12'(random_range(-1500, 1500))};
+
+    // the cold restore slot, a first window of 16 symbols, 3 symbols of the second
+    inject_pairs(20, sample, 19, "first window");
+    hclk_wait(4);
+    reg_read(ADDR_STATUS, data);
+    compares++;
+    check(data[BIT_LOCKED] === 1'b0 && data[BIT_REACQUIRING] === 1'b0,
+          $sformatf("STATUS 0x%08h after a window of 16 good symbols with LOCK at 17", data));
+
+    // WINDOW 15, used as 10, and LOCK 16 in mid-window: the second window still ends at 16 symbols
+    reg_write(ADDR_LOCK_CFG, 32'h0000_0FFF);
+    reg_write(ADDR_LOCK_LEVEL, 32'h0000_0010);
+    commit_now();
+    inject_pairs(13, sample, 13, "rest of the second window");
+    hclk_wait(4);
+    reg_read(ADDR_STATUS, data);
+    compares++;
+    check(data[BIT_LOCKED] === 1'b1,
+          $sformatf("STATUS 0x%08h: not LOCKED after a second window of 16 symbols, WINDOW changed inside it", data));
+
+    // the third window holds 1024 symbols, and an UNLOCK above any count loses the lock at its end
+    reg_write(ADDR_LOCK_LEVEL, 32'h07FF_0010);
+    commit_now();
+    inject_pairs(1023, sample, 1023, "third window");
+    hclk_wait(4);
+    reg_read(ADDR_STATUS, data);
+    compares++;
+    check(data[BIT_LOCKED] === 1'b1,
+          $sformatf("STATUS 0x%08h: lock lost before the 1024th symbol of a window with WINDOW 15", data));
+    inject_pairs(1, sample, 1, "end of the third window");
+    hclk_wait(4);
+    reg_read(ADDR_STATUS, data);
+    compares++;
+    check(data[BIT_LOCKED] === 1'b0 && data[BIT_REACQUIRING] === 1'b1,
+          $sformatf("STATUS 0x%08h after the 1024th symbol of a window with UNLOCK 2047", data));
+    hclk_wait(2 * STATUS_AGE);
+    reg_read(ADDR_LOCKS, data);
+    compares++;
+    check(data[15:0] == losses_before[15:0] + 16'd1 && data[31:16] == losses_before[31:16],
+          $sformatf("LOCKS went from 0x%08h to 0x%08h with REACQ at 0", losses_before, data));
   endtask
 
   task automatic run_window();
@@ -1818,7 +2054,9 @@ module fyne_eq_tb;
         if (word_known[target][word])
           window_read(target, word, "window after stream");
     check_pilot_words();
+    check_final_words(1'b0, "window");
     active_tap_writes();
+    lock_window_start();
   endtask
 
   // RESET SWEEPS
@@ -2158,6 +2396,7 @@ module fyne_eq_tb;
   // MINIMUM RESETS RUN
   task automatic run_minimum_resets();
     logic [31:0] data;
+    logic [23:0] sample;
     int tag;
     int cut;
     int count;
@@ -2267,6 +2506,21 @@ module fyne_eq_tb;
       program_config(1'b0);
       short_stream($sformatf("stream after both resets, round %0d", round));
     end
+
+    // scan_mode bypasses the reset synchronizers, so a sample in the first cycle after mrst_n rises
+    // is forwarded at once; through the synchronizer it would not be
+    @(negedge mclk);
+    scan_mode = 1'b1;
+    modem_reset(MRST_MIN_MCLK, MRST_MIN_HCLK);
+    sample = 24'(random_word());
+    inject_words.push_back({2'b10, sample, 26'h0});
+    repeat (2) @(negedge mclk);
+    compares++;
+    check(fwd_valid === 1'b1 && fwd_i === sample[23:12] && fwd_q === sample[11:0],
+          $sformatf("scan_mode: fwd_valid %b in the second cycle after mrst_n rose", fwd_valid));
+    @(negedge mclk);
+    scan_mode = 1'b0;
+    wait_recommit("after mrst_n in scan_mode");
   endtask
 
   // MAIN
@@ -2282,8 +2536,15 @@ module fyne_eq_tb;
     #(1ps);
     note($sformatf("test %s, seed %0d, mclk %0.3f ns, hclk %0.3f ns", test_name, seed, mclk_period, hclk_period));
     case (test_name)
-      "workload", "jitter", "reacq", "midframe":
+      "workload", "jitter", "reacq", "midframe", "loop":
         run_case(case_name == "" ? test_name : case_name);
+      "stress":
+        if (case_name != "")
+          run_case(case_name);
+        else begin
+          run_case("stress");
+          run_case("fll");
+        end
       "ahb":
         run_ahb();
       "window":
