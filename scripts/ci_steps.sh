@@ -30,7 +30,7 @@ signoff_verdict() {
 
 mkdir -p build/ci
 step model make -s check-model
-step function signoff_verdict build/ci/function.log run signoff/fyne_eq.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/signoff/ci-function -j 8
+step function signoff_verdict build/ci/function.log run signoff/fyne_eq.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function -j 8
 step flow make -s flow
 step equivalence make -s equivalence-placed
 step early signoff_verdict build/ci/early.log run signoff/fyne_eq.toml --early build/flow/8_stitch.def --out build/signoff/ci-early -j 8
