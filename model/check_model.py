@@ -310,7 +310,7 @@ def check_cases_current():
             case = make()
             for lanes in (4, 3):
                 make_cases.write_case(case, lanes, Path(folder))
-                for name in ("config.hex", "stim.hex", "expect.hex", "events.txt"):
+                for name in ("config.hex", "stim.hex", "expect.hex", "final.hex", "events.txt"):
                     fresh = Path(folder) / case.name / f"l{lanes}" / name
                     stored = make_cases.CASE_ROOT / case.name / f"l{lanes}" / name
                     assert stored.exists(), f"{stored} missing"

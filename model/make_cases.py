@@ -118,11 +118,12 @@ def stress_taps(seed):
 
 def stress_case():
     settings = channel(seed=55, symbols=2000, superframe=600, pilot_len=64, scale=60.0, frequency=2e-3, noise=0.5)
-    shadow = registers(64, mu_shift=0, kp_shift=2, ki_shift=4)
-    shadow[EQ_CFG] = stimulus.eq_cfg(fll=0, mu_shift=0)
+    shadow = registers(300, mu_shift=0, kp_shift=2, ki_shift=4, fll_shift=15)
+    shadow[EQ_CFG] = stimulus.eq_cfg(mu_shift=0)
     return Case("stress", settings, shadow, stress_taps(5),
                 "Cold-start taps near both limits and the largest step: tap halves, filter output and symbols "
-                "saturate both ways and the carrier loop turns through every phase.")
+                "saturate both ways and the carrier loop turns through every phase. The FLL runs on pilots "
+                "that saturate at the negative corner, where the de-rotated pilot reaches 16384.")
 
 
 def fll_case():

@@ -214,22 +214,23 @@ module eq_fll (
   logic signed [13:0] pilot_q;
   logic signed [14:0] term_i;
   logic signed [14:0] term_q;
-  logic signed [14:0] code_i_next;
-  logic signed [14:0] code_q_next;
+  logic signed [15:0] code_i_next;
+  logic signed [15:0] code_q_next;
 
   assign pilot_i = buffer_read_data[correlation_buffer][29:16];
   assign pilot_q = buffer_read_data[correlation_buffer][13:0];
 
   // q = p * conj(c) with c = (b0 ? -1 : 1) + j * (b1 ? -1 : 1)
+  // A pilot at the negative corner gives q = 16384, so q needs 16 bits.
   always_comb begin
     term_i = pilot_lfsr[8] ? -15'(pilot_i) : 15'(pilot_i);
     term_q = pilot_lfsr[8] ? -15'(pilot_q) : 15'(pilot_q);
     if (pilot_lfsr[7]) begin
-      code_i_next = term_i - 15'(pilot_q);
-      code_q_next = term_q + 15'(pilot_i);
+      code_i_next = 16'(term_i) - 16'(pilot_q);
+      code_q_next = 16'(term_q) + 16'(pilot_i);
     end else begin
-      code_i_next = term_i + 15'(pilot_q);
-      code_q_next = term_q - 15'(pilot_i);
+      code_i_next = 16'(term_i) + 16'(pilot_q);
+      code_q_next = 16'(term_q) - 16'(pilot_i);
     end
   end
 
@@ -244,10 +245,10 @@ module eq_fll (
   end
 
   // CODE STAGE
-  logic signed [14:0] code_i;
-  logic signed [14:0] code_q;
-  logic signed [14:0] previous_i;
-  logic signed [14:0] previous_q;
+  logic signed [15:0] code_i;
+  logic signed [15:0] code_q;
+  logic signed [15:0] previous_i;
+  logic signed [15:0] previous_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,10 +267,10 @@ module eq_fll (
 
   always_ff @(posedge correlation_clock or negedge rst_n) begin
     if (!rst_n) begin
-      code_i <= 15'sd0;
-      code_q <= 15'sd0;
-      previous_i <= 15'sd0;
-      previous_q <= 15'sd0;
+      code_i <= 16'sd0;
+      code_q <= 16'sd0;
+      previous_i <= 16'sd0;
+      previous_q <= 16'sd0;
     end else if (data_valid) begin
       code_i <= code_i_next;
       code_q <= code_q_next;
@@ -280,19 +281,19 @@ module eq_fll (
 
   // PRODUCT STAGE
   // Im(q_i * conj(q_(i-1))) = q_q(i) * q_r(i-1) - q_r(i) * q_q(i-1), split at bit 8 of q(i-1)
-  logic signed [6:0]  previous_i_high;
-  logic signed [6:0]  previous_q_high;
+  logic signed [7:0]  previous_i_high;
+  logic signed [7:0]  previous_q_high;
   logic signed [8:0]  previous_i_low;
   logic signed [8:0]  previous_q_low;
-  logic signed [21:0] q_by_i_high;
-  logic signed [21:0] i_by_q_high;
-  logic signed [23:0] q_by_i_low;
-  logic signed [23:0] i_by_q_low;
-  logic signed [22:0] product_high;
-  logic signed [24:0] product_low;
+  logic signed [23:0] q_by_i_high;
+  logic signed [23:0] i_by_q_high;
+  logic signed [24:0] q_by_i_low;
+  logic signed [24:0] i_by_q_low;
+  logic signed [24:0] product_high;
+  logic signed [25:0] product_low;
 
-  assign previous_i_high = previous_i[14:8];
-  assign previous_q_high = previous_q[14:8];
+  assign previous_i_high = previous_i[15:8];
+  assign previous_q_high = previous_q[15:8];
   assign previous_i_low = {1'b0, previous_i[7:0]};
   assign previous_q_low = {1'b0, previous_q[7:0]};
   assign q_by_i_high = code_q * previous_i_high;
@@ -315,11 +316,11 @@ module eq_fll (
 
   always_ff @(posedge correlation_clock or negedge rst_n) begin
     if (!rst_n) begin
-      product_high <= 23'sd0;
-      product_low <= 25'sd0;
+      product_high <= 25'sd0;
+      product_low <= 26'sd0;
     end else begin
-      product_high <= 23'(q_by_i_high) - 23'(i_by_q_high);
-      product_low <= 25'(q_by_i_low) - 25'(i_by_q_low);
+      product_high <= 25'(q_by_i_high) - 25'(i_by_q_high);
+      product_low <= 26'(q_by_i_low) - 26'(i_by_q_low);
     end
   end
 
