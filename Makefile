@@ -138,14 +138,16 @@ views: $(FLOW_DIR)/final.gds
 # From a clean checkout: synthesis and the flow to GDS, every check of the sign-off command in all
 # modes and corners, then the floorplan check and the project's own checks (all of them through
 # own-checks where that target exists). Every part runs, and the target fails if any part failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS := 8
+SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-flush reset-x check-spares
 .PHONY: signoff layout-picture
 
 signoff:
 	$(MAKE) gds
 	@status=0; \
-	signoff run signoff/fyne_eq.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/fyne_eq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	if $(MAKE) -q own-checks >/dev/null 2>&1; [ $$? -ne 2 ]; then checks=own-checks; else checks="$(OWN_CHECKS)"; fi; \
 	for check in $$checks; do \
