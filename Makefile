@@ -224,6 +224,14 @@ unit-carrier:
 	$(PYTHON) tests/unit/carrier/run_carrier.py
 	$(PYTHON) tests/unit/carrier/run_carrier.py --simulate '$(call simulate,{list},{top},1)'
 
+# CONTINUOUS INTEGRATION
+# The README's test command: function checks, the flow through stitching, equivalence of its
+# netlist and the early sign-off of its DEF.
+.PHONY: ci
+
+ci:
+	bash scripts/ci_steps.sh
+
 # OWN CHECKS
 # Scan flush of the latest stage's netlist, the four-state reset check of the RTL, and the spare
 # groups' area, reach, chains and clocks. Each bad case must fail its check, and passes when it
