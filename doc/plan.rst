@@ -527,3 +527,30 @@ A0 keeps, with stable names, the registers that the metal-only respin needs: ``p
 by an attribute, since A0 reads them nowhere), ``reacquiring`` in ``eq_lock_monitor``, the registered
 status write strobe ``status_write`` and the reserved flag ``status_slip`` (``STATUS`` bit 7, never set
 in A0) in ``eq_ahb_regs``.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that widened the FLL's de-rotated pilot terms (the last change
+that a failing test asked for). From here every RTL change needs a reason from a report, a review or
+a failing test, and is recorded in runs/. The outline (die 2085.60 x 1047.06 um, core
+2076.00 x 1039.50 um) and the pin order below are frozen with it.
+
+Pins are on Metal4 on the south edge and Metal3 on the west edge. South edge, west to east:
+
+- AHB: ``hsel``, ``haddr[0]`` to ``haddr[13]``, ``htrans[0]``, ``htrans[1]``, ``hwrite``,
+  ``hsize[0]`` to ``hsize[2]``, ``hwdata[0]`` to ``hwdata[31]``, ``hready``, ``hreadyout``,
+  ``hresp``, ``hrdata[0]`` to ``hrdata[31]``, ``irq`` (x 40.32 to 735.36 um);
+- front end: ``fe_valid``, ``fe_sof``, ``fe_i[0]`` to ``fe_i[11]``, ``fe_q[0]`` to ``fe_q[11]``
+  (x 760.80 to 841.44 um);
+- forwarded: ``fwd_valid``, ``fwd_sof``, ``fwd_i[0]`` to ``fwd_i[11]``, ``fwd_q[0]`` to
+  ``fwd_q[11]`` (x 864.48 to 945.12 um);
+- twin: ``tw_valid``, ``tw_sof``, ``tw_i[0]`` to ``tw_i[11]``, ``tw_q[0]`` to ``tw_q[11]``
+  (x 968.16 to 1048.80 um);
+- symbols: ``sym_valid``, ``sym_i[0]`` to ``sym_i[13]``, ``sym_q[0]`` to ``sym_q[13]``,
+  ``sym_dec_i[0]`` to ``sym_dec_i[4]``, ``sym_dec_q[0]`` to ``sym_dec_q[4]`` (x 1071.84 to
+  1194.24 um).
+
+West edge, north to south: ``scan_out[5]`` to ``scan_out[0]``, ``mrst_n``, ``mclk``, ``scan_en``,
+``scan_mode``, ``scan_in[5]`` to ``scan_in[0]`` (y 793.59 to 552.09 um), then ``scan_out[7]``,
+``scan_in[7]``, ``scan_out[6]``, ``scan_in[6]``, ``hresetn``, ``hclk`` (y 236.25 to 81.27 um).
