@@ -389,9 +389,10 @@ at edge 16 and is used at edge 19. At three lanes the lane sums end at edge 12, 
 rotator at 15, the slicer at 16 and the step register at 18, which meets the 18-cycle bound with no
 separate broadcast stage, and symbol ``n+3`` starts at edge 24.
 
-The phase loop: slot ``n`` leaves the slicer at edge 14, ``pe`` is registered at 15, the loop filter at
-16 and ``theta`` of slot ``n+2`` is formed at 17. Slot ``n+2`` enters the rotator at edge 23 at four
-lanes (29 at three), so the sine table's two stages leave four cycles of margin.
+The phase loop: slot ``n`` leaves the slicer at edge 14, ``pe`` is registered at 15 and the loop
+filter's ``v(n)`` at 16. ``theta(n+2)`` is formed at edge 18, when slot ``n+1``'s filter output arrives
+with its own ``F`` and restore flag, and the sine table gives its cosine and sine at 20. Slot ``n+2``
+enters the rotator at edge 23 at four lanes (29 at three), three cycles later (five at three lanes).
 
 Multipliers take two pipeline stages. At the slow corner a full adder costs about 0.8 ns and a scan
 flop's clock-to-output 0.45 ns, so a 12 x 16 product with its 28-bit adder does not fit one cycle.
