@@ -1,0 +1,76 @@
+Runs
+====
+
+Layout runs of ``fyne_eq`` at three lanes, from the stitched placement (``make stitch``) to the routed
+database and GDS. Every run starts from a clean floorplan, since a change of the netlist or of
+``flow/settings.tcl`` rebuilds all stages (about two minutes to GDS on 8 threads).
+
+Figures are the flow's own, on the stage reached: setup WNS and TNS of ``mclk`` at the slow corner,
+the worst hold slack at either corner, global-route overflow, router violations and cell area
+(``report_design_area``, macros included). From the routing stage on, the flow times extracted wires
+with sign-off's capacitance scaling. Sign-off figures are in the run records and in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - DRC
+     - area, um2
+     - record
+   * - cts_spacing: trunk buffers 151.2 um apart, leaf span 60 um
+     - clock tree
+     - +0.583
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 1,250,152
+     - ``cts_buffer_spacing.rst``
+   * - cts: leaves of eight, no spacing
+     - clock tree
+     - +0.421
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - 1,222,216
+     - ``cts_buffer_spacing.rst``
+   * - route_first: first detailed route, ECO round for one limit and the hold margin
+     - ECO
+     - +0.257
+     - 0
+     - +0.127
+     - 0 (6 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 1,226,229 before the ECO round
+     - ``route_extraction.rst``
+   * - stitch_cleanup: unread scan-out buffers removed
+     - sign-off
+     - +0.383
+     - 0
+     - +0.048
+     - 0 (8 edges)
+     - 0
+     - 1,227,195
+     - ``signoff.rst``
+   * - fll_fix: RTL with the 16-bit FLL pilot terms
+     - sign-off
+     - +0.590
+     - 0
+     - +0.058
+     - 0 (1 edge)
+     - 0
+     - 1,222,499
+     - ``signoff.rst``
+
+The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
+leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and
+the router ended with no violation on every run. The tightest gcells lie at the pin edge of lane 2's
+tap bank and above the pilot buffers (106% of what detailed routing can fill, 0.1% of the die above
+100%).

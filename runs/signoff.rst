@@ -1,0 +1,104 @@
+Sign-off of the routed layout
+=============================
+
+We ran the whole sign-off (every check, the three modes and the three corners) three times, one run
+at a time with 8 cores, about 28 minutes each, most of it in the DRC deck's extra rules. Short excerpts
+of the reports are in ``runs/signoff_excerpt.txt``.
+
+First run: stitch_cleanup layout
+--------------------------------
+
+Every physical and timing check passed at once: DRC, LVS, router check, antennas, grid, static drop,
+placement, macros, slack in every mode and corner, electrical limits, clock trees and port skew. It
+failed on five checks that the layout does not decide:
+
+::
+
+   FAIL  structure    5 of 6 items passed, 23 s
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": htrans[0]
+   FAIL  crossings    2 of 4 items passed, 135 s
+           fail unlisted/func: 375 crossings with no [[crossing]] entry: ...
+   FAIL  coverage     1 of 3 items passed, 149 s
+   FAIL  mutants      1 of 2 items passed, 626 s
+   ERROR record       0 of 1 items passed, 0 s
+
+What followed:
+
+- ``htrans[0]`` is listed under ``[[allow]]``: AHB-Lite's sequential bit means nothing to a slave
+  without bursts.
+- The crossings are listed by scheme: the eight handshake and status bits through ``eq_sync2``, both
+  resets through ``eq_reset_sync`` (and bypassed in capture mode), the reset flags that cross, and four
+  groups of held words (shadow configuration, window access, window read data, status capture), each
+  taken by the other domain when its synchronized request rises. The check then verified the structure
+  of each, with one exception: the AHB address-phase and response flops take the raw ``hresetn``, as
+  the interface description asks (``hreadyout`` high while ``hresetn`` is low). That one is listed as
+  ``other`` with its reason and is not verified by the check.
+- Coverage (89.1% of lines, 79.5% of branches) and mutants (25 of 30) went into ``signoff/pending``.
+  The bench then grew to cover 99.7% and 99.6% and to catch 29 of 30, and the rows were removed.
+- The static drop check now feeds each rail only where the chip's TopMetal2 straps cross the block's
+  TopMetal1 straps (205 ``VDD`` and 210 ``VSS`` points), not along the whole strap. The drop went from
+  0.071% to 0.075%.
+
+The second run, on the same layout with these settings, passed every check but the three pending
+rows, which by then had nothing under them, and wrote ``runs/signoff.csv``.
+
+Final run: fll_fix layout
+-------------------------
+
+The FLL's de-rotated pilot terms were widened to 16 bits in the RTL. That rebuilt the layout from
+synthesis (45,817 cells, core 2081.28 x 1043.28 um in 276 rows), and ``make signoff
+SIGNOFF_ARGS=--record`` on it ended:
+
+::
+
+   SIGNOFF PASS fyne_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - final run
+   * - setup WNS, func, slow / typ / fast, ns
+     - +0.371 / +2.351 / +2.598
+     - +0.591 / +2.398 / +2.656
+   * - setup WNS, shift and capture, slow, ns
+     - +0.411
+     - +0.704
+   * - hold WNS, func, slow / typ / fast, ns
+     - +0.146 / +0.111 / +0.055
+     - +0.277 / +0.149 / +0.064
+   * - TNS, setup and hold, every mode and corner, ns
+     - 0
+     - 0
+   * - port register skew from the mean, ns (limit 0.5)
+     - 0.066
+     - 0.056
+   * - clock slew at the typical corner, ps (limit 150)
+     - 55
+     - 60
+   * - router violations, DRC markers, antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - LVS
+     - pass
+     - pass
+   * - static drop, worst rail
+     - 0.071% (all strap shapes fed)
+     - 0.072% (0.87 mV, fed at the TopMetal2 crossings)
+   * - power at the typical corner, mW
+     - 73.7 (earlier bench)
+     - 65.9 (clock 9.9, SRAMs 20.7)
+   * - cell area, um2 (utilization)
+     - 839,418 (56.9%)
+     - 834,722 (56.3%)
+
+The worst setup path is the SRAM read of lane 0's tap bank into its read data flop, and the worst
+hold is into the tap bank address and data pins at the fast corner. The flow's own figures on the
+same layout were +0.590 ns and +0.058 ns, within 6 ps of sign-off. ``make signoff`` also ran the
+floorplan check and the own checks: scan flush through all eight chains, the four-state reset check
+and the spare check, each with its failing case, all as expected.
+
+Not checked: density (sign-off leaves it out unless asked), the inside of the kit's SRAMs (black
+boxes to DRC and LVS), and the stricter antenna deck of the closing notes, which matters for
+hardened blocks and was not run.
