@@ -21,7 +21,7 @@ its ``hreadyout``.
 Pins
 ----
 
-The block is 2085.60 x 1047.06 um (core 2076.00 x 1039.50 um). Signal pins are on the south edge
+The block is 2090.88 x 1050.84 um (core 2081.28 x 1043.28 um). Signal pins are on the south edge
 (Metal4) and the west edge (Metal3), at these positions in um from the die's south-west corner:
 
 .. list-table::
@@ -36,19 +36,19 @@ The block is 2085.60 x 1047.06 um (core 2076.00 x 1039.50 um). Signal pins are o
      - x 40.32 to 735.36
    * - south
      - ``fe_valid``, ``fe_sof``, ``fe_i[0..11]``, ``fe_q[0..11]``
-     - x 760.80 to 841.44
+     - x 760.80 to 842.40
    * - south
      - ``fwd_valid``, ``fwd_sof``, ``fwd_i[0..11]``, ``fwd_q[0..11]``
-     - x 864.48 to 945.12
+     - x 865.92 to 947.52
    * - south
      - ``tw_valid``, ``tw_sof``, ``tw_i[0..11]``, ``tw_q[0..11]``
-     - x 968.16 to 1048.80
+     - x 970.56 to 1052.16
    * - south
      - ``sym_valid``, ``sym_i[0..13]``, ``sym_q[0..13]``, ``sym_dec_i[0..4]``, ``sym_dec_q[0..4]``
-     - x 1071.84 to 1194.24
+     - x 1075.68 to 1199.52
    * - west, north to south
      - ``scan_out[5..0]``, ``mrst_n``, ``mclk``, ``scan_en``, ``scan_mode``, ``scan_in[5..0]``
-     - y 793.59 to 552.09
+     - y 796.53 to 552.93
    * - west, north to south
      - ``scan_out[7]``, ``scan_in[7]``, ``scan_out[6]``, ``scan_in[6]``, ``hresetn``, ``hclk``
      - y 236.25 to 81.27
@@ -71,8 +71,8 @@ Clocks and resets
 
 ``mclk`` (137.5 MHz) and ``hclk`` (100 MHz) are asynchronous. Both enter on the west edge and feed
 one tree each, with the SRAM clock pins balanced with the flops. The mean insertion delay at the
-slow corner is about 1.54 ns on ``mclk`` and 0.88 ns on ``hclk`` (sign-off run of the routed
-layout). Port budgets count from the mean clock arrival at the registers, so the timing views
+slow corner is 1.50 ns on ``mclk`` and 0.77 ns on ``hclk`` (the last whole sign-off run, recorded
+in runs/signoff.csv). Port budgets count from the mean clock arrival at the registers, so the timing views
 include the insertion delay.
 
 ``mrst_n`` and ``hresetn`` are asynchronous, active low, and released through synchronizers inside

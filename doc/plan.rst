@@ -448,9 +448,9 @@ Floorplan
 
 The core is sized at 52% starting utilization, counting standard cells (flops at their scan size) and
 macros over the core area, with an aspect of about 2:1 and the long edge south. At three lanes the
-synthesized cells take 734,493 um2 and the five macros 387,777 um2 (three tap banks of
+synthesized cells take 741,288 um2 and the five macros 387,777 um2 (three tap banks of
 702.83 x 136.97 um and two pilot buffers of 416.64 x 118.78 um), so the core is
-(734,493 + 387,777) / 0.52 = 2,158,000 um2, drawn as 2076.00 x 1039.50 um in 275 rows of 3.78 um.
+(741,288 + 387,777) / 0.52 = 2,171,000 um2, drawn as 2081.28 x 1043.28 um in 276 rows of 3.78 um.
 The die adds one site and one row of margin on each side.
 
 .. list-table::
@@ -534,8 +534,8 @@ RTL freeze
 
 The RTL is frozen from the commit that widened the FLL's de-rotated pilot terms (the last change
 that a failing test asked for). From here every RTL change needs a reason from a report, a review or
-a failing test, and is recorded in runs/. The outline (die 2085.60 x 1047.06 um, core
-2076.00 x 1039.50 um) and the pin order below are frozen with it.
+a failing test, and is recorded in runs/. The outline (die 2090.88 x 1050.84 um, core
+2081.28 x 1043.28 um) and the pin order below are frozen with it.
 
 Pins are on Metal4 on the south edge and Metal3 on the west edge. South edge, west to east:
 
@@ -543,15 +543,15 @@ Pins are on Metal4 on the south edge and Metal3 on the west edge. South edge, we
   ``hsize[0]`` to ``hsize[2]``, ``hwdata[0]`` to ``hwdata[31]``, ``hready``, ``hreadyout``,
   ``hresp``, ``hrdata[0]`` to ``hrdata[31]``, ``irq`` (x 40.32 to 735.36 um);
 - front end: ``fe_valid``, ``fe_sof``, ``fe_i[0]`` to ``fe_i[11]``, ``fe_q[0]`` to ``fe_q[11]``
-  (x 760.80 to 841.44 um);
+  (x 760.80 to 842.40 um);
 - forwarded: ``fwd_valid``, ``fwd_sof``, ``fwd_i[0]`` to ``fwd_i[11]``, ``fwd_q[0]`` to
-  ``fwd_q[11]`` (x 864.48 to 945.12 um);
+  ``fwd_q[11]`` (x 865.92 to 947.52 um);
 - twin: ``tw_valid``, ``tw_sof``, ``tw_i[0]`` to ``tw_i[11]``, ``tw_q[0]`` to ``tw_q[11]``
-  (x 968.16 to 1048.80 um);
+  (x 970.56 to 1052.16 um);
 - symbols: ``sym_valid``, ``sym_i[0]`` to ``sym_i[13]``, ``sym_q[0]`` to ``sym_q[13]``,
-  ``sym_dec_i[0]`` to ``sym_dec_i[4]``, ``sym_dec_q[0]`` to ``sym_dec_q[4]`` (x 1071.84 to
-  1194.24 um).
+  ``sym_dec_i[0]`` to ``sym_dec_i[4]``, ``sym_dec_q[0]`` to ``sym_dec_q[4]`` (x 1075.68 to
+  1199.52 um).
 
 West edge, north to south: ``scan_out[5]`` to ``scan_out[0]``, ``mrst_n``, ``mclk``, ``scan_en``,
-``scan_mode``, ``scan_in[5]`` to ``scan_in[0]`` (y 793.59 to 552.09 um), then ``scan_out[7]``,
+``scan_mode``, ``scan_in[5]`` to ``scan_in[0]`` (y 796.53 to 552.93 um), then ``scan_out[7]``,
 ``scan_in[7]``, ``scan_out[6]``, ``scan_in[6]``, ``hresetn``, ``hclk`` (y 236.25 to 81.27 um).
