@@ -51,8 +51,8 @@ data pin tied low, and chain 5 skips one flop, whose successor takes the scan da
 it. It passes only when chain 2 shows no lag, chain 5 shows one cycle less than its length, and the
 other six chains pass.
 
-Results on the stitched layout (``8_stitch``, three lanes). The routed stages ``11_route`` and
-``12_eco`` gave the same lengths, and the bad case was run on ``12_eco``:
+On the routed layout of the last whole sign-off (``12_eco`` of commit 0d9dc41) every chain returned
+its data after exactly its flop count, and the bad case was run on the same netlist:
 
 .. list-table::
    :header-rows: 1
@@ -64,46 +64,46 @@ Results on the stitched layout (``8_stitch``, three lanes). The routed stages ``
      - bad case
    * - 0
      - ``mclk``
-     - 928
-     - 928
+     - 929
+     - 929
      - pass
    * - 1
      - ``mclk``
-     - 928
-     - 928
+     - 929
+     - 929
      - pass
    * - 2
      - ``mclk``
-     - 928
-     - 928
+     - 930
+     - 930
      - no lag (cut), fails
    * - 3
      - ``mclk``
-     - 927
-     - 927
+     - 929
+     - 929
      - pass
    * - 4
      - ``mclk``
-     - 928
-     - 928
+     - 929
+     - 929
      - pass
    * - 5
      - ``mclk``
-     - 928
-     - 928
-     - 927 (one flop skipped), fails
+     - 929
+     - 929
+     - one flop less (skipped), fails
    * - 6
      - ``hclk``
-     - 187
-     - 187
+     - 186
+     - 186
      - pass
    * - 7
      - ``hclk``
-     - 187
-     - 187
+     - 186
+     - 186
      - pass
 
-All 5,941 scan flops shift in true polarity. The Verilator build takes about 40 s and the run under a
+All 5,947 scan flops shift in true polarity. The Verilator build takes about 40 s and the run under a
 second. The simulation has no delays, so it proves the connections, the clock gates' test enable and
 the reset bypass in shift mode, but not shift timing, which the timing sign-off covers in the shift
 mode.
@@ -163,37 +163,33 @@ The bad case (``--remove-group``) finds the group whose loss leaves the farthest
 of the DEF without that group's cells, pins and tie nets, and checks the copy. It passes only when
 reach and chains both fail.
 
+On the routed layout of the last whole sign-off (``12_eco`` of commit 0d9dc41):
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``8_stitch``
-     - ``12_eco`` (routed)
+     - measured
      - target
    * - groups
-     - 244
-     - 244
+     - 243
      -
    * - spare area
-     - 29,662 um2 of 806,953 um2, 3.68%
-     - 29,662 um2 of 843,112 um2, 3.52%
+     - 29,540 um2 of 834,608 um2, 3.54%
      - at least 2%
    * - worst core point
-     - 77.5 um, at (424.8, 957.8)
-     - 76.8 um, at (578.8, 387.8)
+     - 78.4 um, at (108.8, 389.8)
      - at most 80 um
    * - spare flops on complete chains
-     - 244 of 244
-     - 244 of 244
+     - 243 of 243
      - all
    * - spare flops by clock
-     - ``mclk`` 237, ``hclk`` 7
-     - ``mclk`` 237, ``hclk`` 7
+     - ``mclk`` 238, ``hclk`` 5
      - ``hclk`` at least 4
 
-The core has 541,319 grid points. Without group 70, in the south-west corner, the worst point is
-140.9 um from a group and chain 6 breaks at ``spare_71_7``, so the bad case fails reach and chains as
-it must. Area and clocks still pass there (3.66% at ``8_stitch``, 3.50% at ``12_eco``).
+The core has 544,966 grid points. The bad case removes the group whose loss leaves the farthest point
+and must then fail reach and chains, which it does.
 
-After the clock tree, 42 spare flops hang on 20 leaves that clock spare flops only (for example
-``clknet_leaf_107_mclk``). These are leaves of the balanced tree, so the check only notes them.
+After the clock tree, 33 spare flops hang on 19 leaves that clock spare flops only (for example
+``clknet_leaf_147_mclk``). These are leaves of the balanced tree of A0, so A1 needs no new clock cell,
+and the check only notes them. They are listed as an open item in the README.

@@ -174,3 +174,12 @@ that covers the case.
        once, OKAY with no effect, I and Q in bits 31:16 and 15:0, the commit abandoned, ``hreadyout``
        high in reset with a stalled first data phase.
      - testbench run ``ahb`` and the reset runs
+   * - R22
+     - The AHB address-phase and response flops are held by the raw ``hresetn``, as R4's fix asks, so
+       their release is asynchronous to ``hclk`` and a release near an edge could leave a flop
+       metastable.
+     - low
+     - No change. While ``hresetn`` is low the master drives IDLE, so every such flop's input equals its
+       reset value and the release cannot change it, and the first transfer waits until the
+       synchronized reset has released. The crossings check lists this path with that reason.
+     - testbench runs ``hreset`` and ``reset_min`` (an access in the first cycle after ``hresetn``)

@@ -389,6 +389,34 @@ at edge 16 and is used at edge 19. At three lanes the lane sums end at edge 12, 
 rotator at 15, the slicer at 16 and the step register at 18, which meets the 18-cycle bound with no
 separate broadcast stage, and symbol ``n+3`` starts at edge 24.
 
+Pipeline at three lanes, with the same edge 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - LMS loop
+   * - 0 to 7
+     - tap addresses 0 to 7 on port B
+   * - 1 to 8
+     - bank data in flops at the macro pins
+   * - 2 to 9
+     - tap select and step add, tap file written
+   * - 3 to 11
+     - multiply in two stages and accumulate, lane sums complete at edge 12
+   * - 13
+     - lane adder
+   * - 14, 15
+     - rotator
+   * - 16
+     - slicer and error
+   * - 17, 18
+     - de-rotation and step scaling, step to the lanes at 18
+   * - 24
+     - port B latches tap 0 of symbol ``n+3``
+   * - 25, 26
+     - step of ``n`` added to tap 0 of ``n+3``
+
 The phase loop: slot ``n`` leaves the slicer at edge 14, ``pe`` is registered at 15 and the loop
 filter's ``v(n)`` at 16. ``theta(n+2)`` is formed at edge 18, when slot ``n+1``'s filter output arrives
 with its own ``F`` and restore flag, and the sine table gives its cosine and sine at 20. Slot ``n+2``
