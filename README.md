@@ -6,8 +6,9 @@ end's 12-bit I/Q samples (two per symbol) with a 16-tap fractionally spaced filt
 sign-data LMS, cancels the twin polarization's leakage with an 8-tap canceller, removes carrier phase
 and frequency offset with a decision-directed loop and a pilot-aided FLL, and hands each symbol with
 its 1024-QAM decision to the demapper. Registers sit behind a 32-bit AHB-Lite slave on a 100 MHz
-fabric clock. The block is built with three MAC lanes (one symbol per eight cycles, 17.2 Mbaud),
-about 45,000 cells, three two-port tap banks and two pilot buffers.
+fabric clock. The block is built with three MAC lanes (one symbol per eight cycles, 17.2 Mbaud), the
+size whose first synthesis lay nearest the planned 32,000 cells (45,208 against 51,202 at four
+lanes), with three two-port tap banks and two pilot buffers.
 
 ![Routed layout](doc/layout.png)
 
