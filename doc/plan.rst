@@ -7,7 +7,7 @@ equalizes them with a 16-tap fractionally spaced filter, cancels the other polar
 an 8-tap canceller fed from the twin instance, removes the carrier's phase and frequency offset, and
 hands each symbol with its 1024-QAM decision to the demapper. It runs on the modem clock ``mclk``
 (137.5 MHz) in IHP SG13G2. A 32-bit AHB-Lite slave on the fabric clock ``hclk`` (100 MHz) holds the
-registers. The ports and registers are specified in the interface description (doc/interface.rst);
+registers. The ports and registers are specified in the interface description (Fyne-EQ interface);
 this document covers the function, the pipeline, the memories, the clocking and the floorplan.
 
 The block is laid out flat as one level, ``fyne_eq``. Flat timing across a hierarchy therefore does not
@@ -22,7 +22,7 @@ takes 6 cycles at four lanes (22.9 Mbaud) and 8 cycles at three (17.2 Mbaud). Bo
 meet both loop bounds.
 
 The rule was to build the value whose first synthesis lies nearest 32,000 cells. The first flat
-synthesis at the slow corner (runs/synthesis_cells.rst) gave these counts, SRAM macros excluded:
+synthesis at the slow corner (the runs' record of cells per unit) gave these counts, SRAM macros excluded:
 
 .. list-table::
    :header-rows: 1
