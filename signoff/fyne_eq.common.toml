@@ -67,7 +67,7 @@ reason = "AHB-Lite's htrans[0] tells SEQ from NONSEQ, which a slave without burs
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_bridge.commit_request", "u_cdc_bridge.commit_acknowledge", "u_cdc_bridge.window_request", "u_cdc_bridge.window_acknowledge", "u_cdc_bridge.status_request", "u_cdc_bridge.status_acknowledge", "u_lock_monitor.locked", "u_lock_monitor.reacquiring"]
-reason = "the four-phase handshakes of the configuration commit, the window access and the status capture, and the lock state for STATUS, each through a two-flop synchronizer (eq_sync2)"
+reason = "the four-phase handshakes of the configuration commit, the window access and the status capture, and the lock state for STATUS, each through a two-flop synchronizer (eq_sync2); in revision A1 the synchronized reacquiring also sets the SLIP flag, so that flag needs no synchronizer of its own"
 
 [[crossing]]
 scheme = "other"
