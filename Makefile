@@ -191,7 +191,7 @@ A1_PATCH := eco/fyne_eq_a1.patch
 A1_SRC := $(A1_DIR)/src
 A1_BUILD := $(CURDIR)/$(A1_DIR)/build
 A1_TRACKED = $(shell git ls-files rtl tb model tests design.json constraints tools flow scripts Makefile)
-.PHONY: a1 a1-src a1-synth a1-equivalence a1-checks a1-scan-flush a1-reset-x a1-check-spares
+.PHONY: a1 a1-src a1-synth a1-equivalence a1-checks a1-scan-flush a1-reset-x a1-check-spares a1-check-model a1-s-curve
 
 a1: a1-synth a1-gds
 a1-src: $(A1_DIR)/design.json
@@ -210,6 +210,13 @@ $(A1_DIR)/design.json: $(A1_DIR)/src.sha scripts/a1_design.py
 $(A1_BUILD)/synth/lanes$(LANES)/fyne_eq.v: $(A1_DIR)/design.json
 	$(MAKE) -C $(A1_SRC) synth BUILD=$(A1_BUILD) LANES=$(LANES)
 
+# The model's self-checks with the A1 switch, and the phase detector's S-curve of both revisions.
+a1-check-model: $(A1_DIR)/design.json
+	$(MAKE) -C $(A1_SRC) check-model
+
+a1-s-curve: $(A1_DIR)/design.json
+	cd $(A1_SRC) && $(PYTHON) -m model.s_curve
+
 a1-equivalence: a1-synth
 	$(MAKE) -C $(A1_SRC) equivalence BUILD=$(A1_BUILD) LANES=$(LANES)
 
@@ -217,7 +224,7 @@ a1-equivalence: a1-synth
 # The metal-only ECO on A0's routed database, its GDS with A0's base fill and its own metal fill,
 # and the comparisons with A0. Every A1 layout file is written under $(A1_FLOW_DIR).
 A1_FILL_DIR := $(A1_FLOW_DIR)/fill
-.PHONY: a1-eco a1-gds a1-xor check-eco-spares check-eco-spares-bad
+.PHONY: a1-eco a1-gds a1-xor a1-xor-bad check-eco-spares check-eco-spares-bad
 
 a1-eco: $(A1_FLOW_DIR)/a1_eco.odb
 a1-gds: $(A1_FLOW_DIR)/filled.gds
@@ -254,6 +261,15 @@ a1-xor: $(A1_FLOW_DIR)/filled.gds $(FLOW_DIR)/filled.gds flow/a1_xor.py
 	$(PYTHON) flow/a1_xor.py --a0 $(FLOW_DIR)/filled.gds --a1 $(A1_FLOW_DIR)/filled.gds --threads 4 \
 		> $(A1_FLOW_DIR)/a1_xor.log; status=$$?; cat $(A1_FLOW_DIR)/a1_xor.log; exit $$status
 
+# The bad case compares A0's filled GDS with its unfilled one, whose missing base fill must fail.
+a1-xor-bad: $(FLOW_DIR)/filled.gds $(FLOW_DIR)/final.gds flow/a1_xor.py
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) flow/a1_xor.py --a0 $(FLOW_DIR)/filled.gds --a1 $(FLOW_DIR)/final.gds --threads 4 \
+		> $(CHECKS_DIR)/a1_xor_bad.log; status=$$?; tail -2 $(CHECKS_DIR)/a1_xor_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "^A1 XOR FAIL: layers below Metal1 differ: .*Activ" $(CHECKS_DIR)/a1_xor_bad.log; \
+	then echo "A1 XOR BAD CASE PASS: missing base fill fails the comparison"; \
+	else echo "A1 XOR BAD CASE FAIL: the comparison did not fail on missing base fill"; exit 1; fi
+
 check-eco-spares: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/check_eco_spares.py --a0 $(FLOW_DIR)/final.def --a1 $(A1_FLOW_DIR)/final.def
 
@@ -262,9 +278,9 @@ check-eco-spares-bad: $(A1_FLOW_DIR)/a1_eco.odb
 		--moved-cell --build $(CHECKS_DIR)/eco_spares
 
 # A1 OWN CHECKS
-# The same checks as A0's on A1's layout and patched RTL, the spare budget of the patch and the
-# comparison of the layers below Metal1 with A0.
-a1-checks: a1-scan-flush a1-reset-x a1-check-spares check-eco-spares check-eco-spares-bad a1-xor
+# The same checks as A0's on A1's layout and patched RTL, the model's self-checks with the A1
+# switch, the spare budget of the patch and the comparison of the layers below Metal1 with A0.
+a1-checks: a1-check-model a1-scan-flush a1-reset-x a1-check-spares check-eco-spares check-eco-spares-bad a1-xor a1-xor-bad
 
 a1-scan-flush: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/scan_flush.py --def $(A1_FLOW_DIR)/final.def --build $(CHECKS_DIR)/a1_scan --threads $(CHECK_THREADS)

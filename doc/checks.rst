@@ -221,3 +221,27 @@ short TopMetal1 pieces at the core edges are not fed.
 The bad case (``make power-sources-bad``) reads ``tests/cases/power_sources_off_strap.rst``, whose top
 ``VSS`` strap lies at y = 1049.5 um, above the straps' ends, and passes only when points on no strap are
 found (42 on the present layout).
+
+Revision A1
+-----------
+
+A1 runs the scan flush, the four-state reset check (on the patched RTL) and the spare check on its
+own layout, as A0 does, and three checks of its own (``make a1-checks``, which ``make signoff`` runs
+after A1's sign-off):
+
+- The model's self-checks with the A1 switch (``make a1-check-model``), among them the ring gate on
+  inner points and at low equalizer gain, and ``SLIP`` with ``REACQ`` at 0. Each was seen to fail on
+  a model copy with a wider ring or a flag gated by ``REACQ``.
+- The spare budget (``make check-eco-spares``, ``scripts/check_eco_spares.py``). It compares A0's and
+  A1's routed DEFs cell by cell, counts the spare gates and flops whose connections differ, and fails
+  above 30 gates or three flops, or on any cell that is added, removed, moved or resized. It lists
+  every rewired spare pin and every other pin that moved to a new net. Its bad case
+  (``make check-eco-spares-bad``) moves one register by a site in a copy of A1's DEF and passes only
+  when the check fails.
+- The layer comparison (``make a1-xor``, ``flow/a1_xor.py``). It compares every layer of A0's and A1's
+  filled GDS and fails if any layer below Metal1 differs, and lists the layers that do differ. Its
+  bad case (``make a1-xor-bad``) compares A0's filled GDS with A0's unfilled one and passes only when
+  the missing base fill (Activ and GatPoly fill) fails the comparison.
+
+At release 1.0 they gave 19 of 30 gates and 0 of 3 flops, no cell changed, and every layer below
+Metal1 equal, with Via1 to Metal5 differing.

@@ -238,8 +238,11 @@ that covers the case.
    * - R31
      - The first read after ``hresetn`` during ``REACQUIRE`` was not defined.
      - low
-     - ``hresetn`` clears the flag and the synchronizer, so bits 7 and 9 read 0 in the first transfer.
-     - not yet run as its own case
+     - ``hresetn`` clears the flag and the synchronizer, so a transfer that waits through the reset
+       reads bits 7 and 9 as 0; the specification now says when bit 9 and the flag return.
+     - testbench run ``slip`` (A1): ``hresetn`` at its minimum length during ``REACQUIRE``, released in
+       each eighth of an ``hclk`` cycle; the queued read shows bits 7 and 9 as 0, and ``SLIP`` returns
+       one cycle after ``REACQUIRING``. It failed on an RTL copy whose fabric reset kept the flag
    * - R32
      - The floorplan asked for at least four ``hclk`` spare flops, more than the three that the
        statement of work allows A1.
@@ -255,23 +258,36 @@ that covers the case.
      - The rationale said that outer points are decided wrongly last; under rotation they are decided
        wrongly first, but at a small cost in phase.
      - low
-     - Reworded.
-     - not run (a model sweep of the S-curve is not made)
+     - Reworded. The model's S-curve shows that the price is range as well as gain: at noise 0.12
+       per axis A1's mean detector output turns negative at 2.0 degrees against A0's at 2.5, with
+       ring points wrong 34% of the time at 1.75 degrees against 3.6% for inner points. The
+       specification says so.
+     - model S-curve of both revisions (``make a1-s-curve``, 200,000 symbols a point); its small-angle
+       gain ratio is 0.226, against the 23% of R25
    * - R35
      - An equalizer gain below about 0.968, or inner points only, leaves the loop without updates.
      - low
      - Stated in the specification as a limitation.
-     - not run
+     - model check ``check_ring_starved`` (A1): after inner points only the loop output holds, and at
+       an equalizer gain of 0.960 no symbol is counted while 0.975 counts some. It failed on a model
+       whose ring also took decisions 1 and 30
    * - R36
      - ``SLIP`` reports entry into ``REACQUIRE``, not every cycle slip, and also sets with ``REACQ`` at 0.
      - low
      - Stated in the specification and interface.
-     - not run as its own case
+     - A1 case ``slip_turn`` (``REACQ`` 0, a quarter-turn slip that leaves the monitor locked, then a
+       loss of lock) in testbench run ``slip``, and model check ``check_slip_turn``; ``SLIP`` rises once,
+       at the entry into ``REACQUIRE``, and nothing is restored. Both failed on copies that gated the
+       flag with ``REACQ``
    * - R37
      - A ``REACQUIRE`` cut short by ``mrst_n`` within two ``hclk`` cycles may or may not set the flag.
      - low
      - Stated; a bench must accept either value there.
-     - not run
+     - testbench run ``slip`` (A1): ``mrst_n`` at its minimum length in each ``mclk`` cycle from 12
+       before to 3 after the first read of ``REACQUIRING``; either value is accepted where the cut is
+       close, and what must hold anyway is checked (bit 9 reads 0 after the reset, ``SLIP`` keeps its
+       value and ``irq`` follows it, a write of 1 clears it). It failed on an RTL copy in which
+       ``mrst_n`` set the flag
    * - R38
      - ``decision_valid`` was missing from the hooks, and ``irq`` follows its inputs one cycle later.
      - low

@@ -259,11 +259,13 @@ In A1, ``SLIP`` (bit 7) records that the lock monitor entered ``REACQUIRE``. It 
 ``hclk`` edges after the lock monitor enters ``REACQUIRE``. A write of 1 to bit 7 clears it at the
 edge that ends the data phase, except when ``REACQUIRING`` is 1 in the last data-phase cycle: the set
 wins and the flag stays 1. Software masks ``IRQ_EN`` bit 7 until ``REACQUIRING`` reads 0 and then
-clears the flag. ``hresetn`` clears the flag and the synchronizer (the first transfer after it reads
-bits 7 and 9 as 0); ``mrst_n`` does not clear it, and a ``REACQUIRE`` that ``mrst_n`` cuts short
-within about two ``hclk`` cycles may or may not set it. ``irq`` follows one ``hclk`` cycle after its
-inputs. In A0 the bit reads 0 and ignores writes, and ``IRQ_EN`` bit 7 can be written but raises
-nothing. Both revisions read the same ``ID``.
+clears the flag. ``hresetn`` clears the flag and the synchronizer, so a transfer that waits through
+the reset reads bits 7 and 9 as 0. If the modem is still reacquiring, bit 9 returns two ``hclk``
+cycles after the synchronized fabric reset releases, and bit 7 one cycle after it. ``mrst_n`` does
+not clear the flag, and a ``REACQUIRE`` that ``mrst_n`` cuts short within about two ``hclk`` cycles
+may or may not set it. ``irq`` follows one ``hclk`` cycle after its inputs. In A0 the bit reads 0
+and ignores writes, and ``IRQ_EN`` bit 7 can be written but raises nothing. Both revisions read the
+same ``ID``.
 
 Commit
 ~~~~~~

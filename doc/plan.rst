@@ -593,7 +593,9 @@ so the enable and ``pe`` always belong to one symbol. Under rotation the outer p
 to be decided wrongly, but a wrong decision along the outer ring is off by only about 2/31 rad,
 whereas a wrong decision on an inner point is off by tens of degrees and can pull the loop across a
 decision boundary and slip. The outer points also carry the largest error per radian, so the loop
-is steered by them alone.
+is steered by them alone. The price is range as well as gain: in the model's S-curve at an additive
+noise of 0.12 per axis, the mean detector output of both revisions peaks at 1.5 degrees, but A1's
+turns negative at 2.0 degrees against A0's at 2.5 degrees (``make a1-s-curve``).
 
 The condition is one more term of the detector enable: ``pd_enable`` is set for a slot when the
 symbol is valid, ``EQ_CFG.CARRIER`` is 1 and the decision is on the outer ring. For a symbol that is
@@ -625,8 +627,10 @@ the other sticky bits, a set and a clear that meet at one edge leave the flag se
 cannot be cleared while the block is reacquiring. Software that takes the ``SLIP`` interrupt
 therefore masks ``IRQ_EN`` bit 7 until ``REACQUIRING`` reads 0, then clears ``SLIP`` and unmasks it.
 
-The fabric reset (``hresetn``) clears the flag and the synchronizer, so the first transfer after it
-reads bits 7 and 9 as 0 and the flag sets again one cycle after bit 9 returns. The modem reset does
+The fabric reset (``hresetn``) clears the flag and the synchronizer, so a transfer that waits through
+the reset in its data phase reads bits 7 and 9 as 0. If the modem is still reacquiring, bit 9
+returns two ``hclk`` cycles after the synchronized fabric reset releases, and the flag sets again one
+cycle after that. The modem reset does
 not clear the flag, but it clears ``reacquiring``, so it sets nothing; a ``REACQUIRE`` that it cuts
 short within about two ``hclk`` cycles of its start may or may not have set the flag. ``irq`` comes
 from a flop and follows ``SLIP`` and ``IRQ_EN`` bit 7 one ``hclk`` cycle later. A0 never sets the bit

@@ -35,6 +35,7 @@ step flow make -s flow
 step equivalence make -s equivalence-placed
 step early signoff_verdict build/ci/early.log run signoff/fyne_eq.toml --early build/flow/8_stitch.def --out build/signoff/ci-early -j 8
 step a1-synthesis make -s a1-synth
+step a1-model make -s a1-check-model
 step a1-function signoff_verdict build/ci/a1_function.log run signoff/fyne_eq_a1.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-a1-function -j 8
 step a1-early signoff_verdict build/ci/a1_early.log run signoff/fyne_eq_a1.toml --early build/a1/build/synth/lanes3/fyne_eq.v --out build/signoff/ci-a1-early -j 8
 
