@@ -127,5 +127,17 @@ The ECO rewires 19 spare gates (7 NOR2, 6 NAND2, 2 inverters, 4 muxes) and no sp
 removes, moves or resizes no cell. Only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5
 differ from A0, metal fill included; every layer below Metal1, Metal1 itself, TopVia1 and TopMetal1
 are the same, so A1 needs new masks for those eight layers only. The chip swaps A0 for A1 by taking
-A1's GDS, netlist and timing views in place of A0's; the LEF abstract, the pins and the supply
-straps do not change.
+A1's GDS, LEF, netlist, timing views and parasitics in place of A0's. The outline, the pins, their
+order and the supply straps do not change. A1's LEF differs from A0's only in its obstructions,
+which cover 270 um2 more of Metal2 and 251 um2 more of Metal4 where the ECO's wires run, and
+nothing less. A chip that routes only TopMetal2 over the block, as these notes assume, needs no new
+routing.
+
+Both revisions are signed off at release 1.0 (commit fabc853), in one run from a clean checkout.
+A0's final netlist is proved equivalent to its RTL and A1's to the patched RTL, each by the sign-off's
+``equiv`` (against the synthesized netlist) and ``rtl`` (against the RTL). Timing, drop and the
+physical checks give the same figures for both: setup +0.642 ns on ``mclk`` and +1.467 ns on
+``hclk`` at the slow corner, hold +0.122 ns at the fast corner, 0.072% of static drop, no DRC
+marker, LVS clean. In the Liberty views only one arc moves by more than 2 ps: the hold arc of
+``hwdata[7]`` against ``hclk``, whose shortest path is 16 ps longer at the slow corner because that
+input now reaches ``status_slip`` through the spare mux. The chip times A1 with A1's views.

@@ -86,6 +86,24 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0
      - 1,228,441
      - ``a0_closure.rst``
+   * - a1_eco: A1's metal-only ECO on the a0_closure database (19 spare gates, 38 nets routed again)
+     - sign-off
+     - +0.597
+     - 0
+     - +0.129
+     - not run again (incremental)
+     - 0
+     - 1,228,441
+     - ``a1_respin.rst``
+   * - release 1.0: a0_closure and a1_eco rebuilt from a clean checkout of commit fabc853
+     - sign-off
+     - +0.597
+     - 0
+     - +0.129
+     - 0 (1 edge)
+     - 0
+     - 1,228,441
+     - ``a1_respin.rst``, ``signoff.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

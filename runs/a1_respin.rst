@@ -74,48 +74,132 @@ Metal1 (Activ, GatPoly and their fill, Cont, pSD, NWell and the marker layers), 
 TopMetal1 are equal, and Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ, local
 metal fill included. Text labels are not compared.
 
-Sign-off
---------
-
-Two partial sign-off runs on A1 (``signoff run signoff/fyne_eq_a1.toml --only ...`` with their
-own output folders; the layout of commit ebd8f58, configuration of 127894b) passed lock, design,
-size, structure, crossings, equiv, rtl, placement, routing, antenna, frozen (base layers,
-placement, pins, pin order, outline, clock tree), grid, macros, parasitics, corners, slack, clocks,
-electrical, sdc, constrained, exceptions, DRC (20 minutes, extra rules included) and LVS. ``equiv``
-proves A1's final netlist against the resynthesized patched RTL, and ``rtl`` against the patched
-RTL itself (440 of 18,444 compare points on 20,000 random cycles, as in A0). The first run listed
-the 19 used spares under ``[frozen] except``; sign-off refused them because they match no change
-(the spares are rewired, not moved or resized), so the configuration has no exception.
-
-Power and the static drop failed, because their workload ran A0's testbench, whose expected
-symbols come from A0's model, on A1's netlist (2,571 symbol errors): the model switch, the A1 cases
-and the testbench changes are not yet in the patch. Bench, coverage, mutants and the gate-level
-runs of A1 have therefore not been run, nor a whole run of both levels from a clean checkout.
-
-Own checks on A1
-----------------
-
-``make a1-checks`` on the same layout passed: the scan flush through all eight chains (5,947
-flops), the four-state reset check on the patched RTL, the spare check on A1's DEF (area 3.51%,
-worst reach 78.4 um, every spare flop on a complete chain and on a functional leaf; the rewired
-spare gates still count as spares), the spare budget with its failing case, and the layer
-comparison (every layer below Metal1 equal; Via1 to Metal5 and their fill differ).
-
-CI runs A1's synthesis and the early sign-off on its synthesized netlist. A1's function checks
-(bench, coverage, mutants) join CI once the model, cases and testbench are in the patch.
-
 Bench side of the patch
 -----------------------
 
 The patch also gives the model an A1 switch (ring gate, ``SLIP`` at the model's status level; A0's
-case files regenerate byte for byte with it off), four A1 cases (``slip_noise``, ``slip_set``,
-``slip_clear_idle``, ``slip_clear_busy``, three lanes, expected files in ``l3/a1``) and A1 expected
-files for the other carrier cases, and the testbench checks ``SLIP`` and ``irq`` on every ``STATUS``
-read when built with ``FYNE_EQ_A1``. ``signoff run signoff/fyne_eq_a1.toml --only lock,design,bench``
-passed (16 of 16). Coverage, mutants, the gate-level runs, power and drop were not rerun on A1.
+case files regenerate byte for byte with it off), five A1 cases (``slip_noise``, ``slip_set``,
+``slip_clear_idle``, ``slip_clear_busy`` and ``slip_turn``, three lanes, expected files in ``l3/a1``)
+and A1 expected files for the other carrier cases. Built with ``FYNE_EQ_A1``, the testbench checks
+``SLIP`` and ``irq`` on every ``STATUS`` read, and its ``slip`` run adds the reset cases of the review:
+``hresetn`` during ``REACQUIRE`` released at eight phases of ``hclk`` (R31), and ``mrst_n`` swept over
+16 ``mclk`` cycles around the entry into ``REACQUIRE`` (R37, where SLIP came out 1 for the cuts from
+4 cycles before the first read of ``REACQUIRING`` onwards and 0 for earlier ones). The model's
+self-checks gain ``check_ring_starved`` (R35) and ``check_slip_turn`` (R36), and ``make a1-s-curve``
+prints the detector's S-curve of both revisions (R34):
 
-In the model the ring gate did not reduce slips: over phase noise of 0.001 to 0.004 rad per
-square-root symbol, additive noise 0.12 to 0.25 and four loop settings, with A1's shifts lowered by
-2 as the specification advises, A1 did as well as A0 or worse. ``slip_noise`` therefore shows only
-that the revisions differ (A0 reacquires once, A1 locks late and never reacquires).
+.. list-table::
+   :header-rows: 1
 
+   * - phase offset, degrees
+     - A0 mean ``pe``
+     - A1 mean ``pe``
+     - ring points decided wrongly
+     - inner points decided wrongly
+   * - 1.00
+     - 1521
+     - 343
+     - 0%
+     - 0%
+   * - 1.50
+     - 2193
+     - 456
+     - 6.1%
+     - 0.45%
+   * - 1.75
+     - 2106
+     - 274
+     - 34.1%
+     - 3.6%
+   * - 2.00
+     - 1411
+     - -66
+     - 76.4%
+     - 13.7%
+   * - 2.50
+     - 0
+     - -203
+     - 99.9%
+     - 41.5%
+
+(200,000 uniform symbols a point, additive noise 0.12 per axis, equalizer gain 1.) The small-angle
+gain of A1 is 0.226 of A0's.
+
+The reset cases of the ``slip`` run, ``slip_turn``, the two model checks and the S-curve came after
+release 1.0 (commit 96e9760); the release's bench held the first four A1 cases and the ``SLIP`` and
+``irq`` checks. Each new check was seen to fail on a copy with the fault it looks for (a fabric reset
+that keeps the flag, an ``mrst_n`` that sets it, a flag gated by ``REACQ``, a ring that also takes
+decisions 1 and 30). With them, ``signoff run signoff/fyne_eq_a1.toml --only
+lock,design,bench,coverage,mutants,gatesim`` passed on the release's A1 netlist: bench 16 of 16,
+coverage 99.7% of lines and 99.6% of branches, mutants 29 of 30 and 19 of 20, gate-level runs 24 of
+24. In the model the ring gate did not reduce slips either: over phase
+noise of 0.001 to 0.004 rad per square-root symbol, additive noise 0.12 to 0.25 and four loop
+settings, with A1's shifts lowered by 2 as the specification advises, A1 did as well as A0 or
+worse. ``slip_noise`` therefore shows only that the revisions differ (A0 reacquires once, A1 locks
+late and never reacquires).
+
+Sign-off
+--------
+
+Release 1.0 is commit fabc853. A whole ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of it rebuilt A0 from the RTL to its filled GDS, built A1 from A0's database, and ended (70 minutes,
+``runs/signoff_excerpt.txt``):
+
+::
+
+   SIGNOFF PASS fyne_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fyne_eq_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The floorplan check and the own checks of both layouts passed in the same run: scan flush of all
+eight chains (5,947 flops), the four-state reset check, the spare check with its failing cases, and
+for A1 the spare budget (19 of 30 gates, 0 of 3 flops, no cell added, removed, moved or resized,
+with its failing case) and the layer comparison (every layer below Metal1 equal to A0's).
+``equiv`` proves A1's final netlist against the resynthesized patched RTL and ``rtl`` against the
+patched RTL itself, with 440 of about 18,400 compare points resting on 20,000 random cycles, as in
+A0. ``frozen`` passed all six kept items with 38 nets rerouted. Both levels are recorded in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - A0
+     - A1
+   * - ``mclk`` setup, func, slow corner
+     - +0.642 ns
+     - +0.642 ns
+   * - ``hclk`` setup, func, slow corner
+     - +1.467 ns
+     - +1.467 ns
+   * - hold, fast corner (``mclk``, ``hclk``)
+     - +0.122 ns, +0.123 ns
+     - +0.122 ns, +0.123 ns
+   * - worst setup of any mode (the max-delay bound from ``hresetn``)
+     - +0.628 ns
+     - +0.628 ns
+   * - static drop, worst rail
+     - 0.0718%
+     - 0.0719%
+   * - power at the workload, typical corner
+     - 66.1 mW
+     - 66.6 mW
+   * - wire length
+     - 2,635,334 um
+     - 2,637,321 um
+   * - coverage, lines and branches
+     - 99.7%, 99.6%
+     - 99.7%, 99.6%
+   * - mutants, overall and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+   * - DRC, LVS, antennas, router check
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+
+A1's power rises by 0.45 mW because its workload runs the A1 testbench, whose symbols differ once
+the ring gate changes the loop. The worst paths are A0's, since the ECO's paths have slack to
+spare (the ring path at +4.355 ns setup in the flow).
+
+The configuration has no ``[frozen] except``: the first trial listed the 19 used spares there, and
+sign-off refused them because they match no change (the spares are rewired, not moved or resized).
+This was tried again with signoff 1.6d and gave the same answer.

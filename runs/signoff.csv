@@ -15,3 +15,19 @@ fyne_eq,setup_slack_ns,0.628047
 fyne_eq,synth_cells,45817
 fyne_eq,timed_endpoints,52358
 fyne_eq,wire_length_um,2.63533e+06
+fyne_eq_a1,bench_cycles_per_symbol,8
+fyne_eq_a1,bench_lanes,3
+fyne_eq_a1,cell_area_um2,840664
+fyne_eq_a1,core_area_um2,2.17136e+06
+fyne_eq_a1,die_area_um2,2.19718e+06
+fyne_eq_a1,excepted_endpoints,23598
+fyne_eq_a1,exceptions,30
+fyne_eq_a1,hold_slack_ns,0.121662
+fyne_eq_a1,lane_cycles_per_symbol,24
+fyne_eq_a1,max_delays_ns,7
+fyne_eq_a1,period_ns,7.272
+fyne_eq_a1,power_mw,66.5516
+fyne_eq_a1,setup_slack_ns,0.628047
+fyne_eq_a1,synth_cells,45477
+fyne_eq_a1,timed_endpoints,52358
+fyne_eq_a1,wire_length_um,2.63732e+06

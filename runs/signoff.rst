@@ -1,8 +1,8 @@
 Sign-off of the routed layout
 =============================
 
-We ran the whole sign-off (every check, the three modes and the three corners) three times, one run
-at a time with 8 cores, about 28 minutes each, most of it in the DRC deck's extra rules. Short excerpts
+We ran the whole sign-off (every check, the three modes and the three corners) five times, one run
+at a time with 8 cores, about 28 minutes a level, most of it in the DRC deck's extra rules. Short excerpts
 of the reports are in ``runs/signoff_excerpt.txt``.
 
 First run: stitch_cleanup layout
@@ -111,3 +111,30 @@ run from a clean checkout of commit c45d380 gave SIGNOFF PASS with every own che
 setup +0.642 ns on ``mclk`` and +1.467 ns on ``hclk`` (func, slow), hold +0.122 ns (fast), on the
 filled GDS. The figures, before and after, are in ``runs/a0_closure.rst``, and ``runs/signoff.csv``
 holds this run's figures.
+
+Fifth run: release 1.0, both revisions
+--------------------------------------
+
+With A1 built from A0's database, a whole ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit fabc853 rebuilt both levels and ended, after 70 minutes:
+
+::
+
+   SIGNOFF PASS fyne_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fyne_eq_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The floorplan check and the own checks of both layouts passed in the same run. A0's routed DEF came
+out byte for byte equal to the a0_closure build, so A0's figures are those of the fourth run.
+``runs/signoff.csv`` now holds both levels, and ``runs/a1_respin.rst`` compares them.
+
+On the same build, ``signoff run --release`` (each level with its own output folder, 7 cores each,
+11 minutes) gave:
+
+::
+
+   SIGNOFF PASS fyne_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fyne_eq_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+A release compares the figures with ``runs/signoff.csv`` (``record``, 18 of 18 items on each level)
+and, above 10,000 cells, leaves the kit's extra DRC rules out, which the whole runs had passed.
+
