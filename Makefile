@@ -335,8 +335,16 @@ power-sources-bad: $(FLOW_DIR)/12_eco.odb
 		--notes tests/cases/power_sources_off_strap.rst --expect-miss
 
 # PICTURE
-# The placed design for the flow's own look, and the routed one for the documents.
-layout-picture: doc/layout.png
+# The placed design for the flow's own look, the routed one for the documents, and A1's ECO nets
+# with the spare cells and A0 cells on them.
+layout-picture: doc/layout.png doc/layout_a1_eco.png
+
+doc/layout_a1_eco.png: $(A1_FLOW_DIR)/a1_eco.odb flow/picture_a1.tcl
+	FLOW_DIR=$(A1_FLOW_DIR) PICTURE_DEF=$(A1_FLOW_DIR)/final.def PICTURE_NETS=$(A1_FLOW_DIR)/a1_eco.nets \
+		PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit -threads 4 -no_splash flow/picture_a1.tcl > $(A1_FLOW_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(A1_FLOW_DIR)/picture.log; exit 1; }
+	convert $@ -colors 16 PNG8:$@
 
 doc/layout.png: $(FLOW_DIR)/12_eco.odb flow/picture.tcl flow/picture_groups.py
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 PYTHON=$(PYTHON) QT_QPA_PLATFORM=offscreen \

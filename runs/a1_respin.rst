@@ -61,6 +61,13 @@ changed and every line ahead of the nets (cells, pins, supply wiring) equal.
      -
      - 19 of 30, 0 of 3
 
+The picture shows the ECO's nets (green), the rewired spare cells (red) and the A0 cells on those
+nets (magenta), in a 523 x 262 um window whose lower left corner is at (1009, 145) um: the slicer's
+decision registers and ``pd_enable`` at the right, with groups 108, 109, 122 and 123 beside them,
+and ``status_slip`` with group 105 at the left (``make layout-picture``, on the release's A1 layout).
+
+.. image:: ../doc/layout_a1_eco.png
+
 The spare budget check (``make check-eco-spares``) counts the spare gates and flops whose
 connections differ from A0 and fails above 30 gates or three flops or on any added, removed, moved
 or resized cell; its bad case moves one register by a site in a copy and must fail, which it does.

@@ -13,7 +13,7 @@ lanes), with three two-port tap banks and two pilot buffers.
 ![Routed layout](doc/layout.png)
 
 The routed layout of commit c45d380, cells coloured by unit group, with the SRAM macros and the
-south-edge pin groups named (`make layout-picture`; wires and fill not drawn).
+south-edge pin groups named (`make layout-picture`, which also draws A1's ECO; wires and fill not drawn).
 
 ## Release 1.0
 
@@ -62,7 +62,7 @@ Both revisions are signed off at release 1.0, on their filled layouts. The RTL i
 specification's section on RTL freeze, which also gives the pin order), and A1's RTL is A0's with
 `eco/fyne_eq_a1.patch`. A1's layout is a metal-only ECO on A0's routed database: 19 spare gates
 rewired, no spare flop, and only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ
-from A0. After the release, the patch gained the review's remaining A1 tests (the `hresetn` and
+from A0 ([doc/layout_a1_eco.png](doc/layout_a1_eco.png) shows the ECO's nets and the cells on them). After the release, the patch gained the review's remaining A1 tests (the `hresetn` and
 `mrst_n` cases of the `slip` run, the case `slip_turn`, two model checks and the S-curve); A1's bench,
 coverage, mutants and gate-level runs pass with them ([runs/a1_respin.rst](runs/a1_respin.rst)).
 
