@@ -291,6 +291,18 @@ a1-reset-x: $(A1_DIR)/design.json
 a1-check-spares: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/check_spares.py $(A1_FLOW_DIR)/final.def
 
+# STRICTER ANTENNA DECK
+# The kit's antenna deck without diode credit, on both filled layouts, and its bad case (an inverter
+# with a long input wire). The sign-off's own antenna check runs the kit's deck as it is.
+.PHONY: strict-antenna strict-antenna-bad
+
+strict-antenna: strict-antenna-bad $(FLOW_DIR)/filled.gds $(A1_FLOW_DIR)/filled.gds scripts/strict_antenna.py
+	$(PYTHON) scripts/strict_antenna.py --gds $(FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna_a0 --threads 4
+	$(PYTHON) scripts/strict_antenna.py --gds $(A1_FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna_a1 --threads 4
+
+strict-antenna-bad: scripts/strict_antenna.py
+	$(PYTHON) scripts/strict_antenna.py --bad --work $(CHECKS_DIR)/antenna_bad --threads 2
+
 # SIGN-OFF
 # From a clean checkout: synthesis and the flow to GDS, every check of the sign-off command in all
 # modes and corners, then the floorplan check and the project's own checks (all of them through

@@ -245,3 +245,19 @@ after A1's sign-off):
 
 At release 1.0 they gave 19 of 30 gates and 0 of 3 flops, no cell changed, and every layer below
 Metal1 equal, with Via1 to Metal5 differing.
+
+Stricter antenna deck
+---------------------
+
+The sign-off's antenna check runs the kit's deck, which credits a net with any diode on it, even
+one that only a higher metal joins. ``scripts/strict_antenna.py`` runs a copy of that deck, made at
+run time in the build folder, that gives no diode credit at all, on the filled GDS of both
+revisions (``make strict-antenna``). The copy is made by three edits of the kit's deck, and the
+script stops if the deck no longer holds exactly the text that they change. A marker of any rule
+fails the check, and a deck that stops or writes no report is an error. The bad case
+(``make strict-antenna-bad``) checks an inverter whose input carries 300 um2 of Metal1 and passes
+only when the deck fails it, which it does on the metal ratio rules (Ant.b on every metal, since
+the ratios accumulate).
+
+On the release's filled layouts both revisions gave no marker on any of the 31 rules (about nine
+minutes each on 4 threads).

@@ -92,8 +92,9 @@ Open or not done:
   crossings check lists that path with a reason and does not verify it.
 - The `[frozen] except` list of used spares is empty: sign-off refuses names that match no change,
   and the spares are rewired in place.
-- Not checked: the inside of the kit's SRAM macros, and the stricter antenna deck that the tool notes
-  describe.
+- Not checked: the inside of the kit's SRAM macros. The stricter antenna deck (the kit's without
+  diode credit, `make strict-antenna`) was run after the release on both release layouts and gave no
+  marker; it is not part of `make signoff`.
 
 ## Using the repository
 
@@ -114,6 +115,7 @@ first run.
 | `make fill`, `make fill-coupling` | base and metal fill merged into the routed GDS, and the bound on the fill's effect on timing |
 | `make power-sources` | the drop check's feed points from the routed straps and the chip's straps |
 | `make cases`, `make check-model` | regenerates the model's test cases and checks the model |
+| `make strict-antenna` | the kit's antenna deck without diode credit on both filled layouts, with its failing case |
 | `make own-checks` | scan flush through every chain, four-state reset check, spare reach, area, chains and leaves, each with its failing case, and the feed points' failing case |
 | `make unit-datapath`, `make unit-carrier` | unit benches of the datapath and carrier units |
 
