@@ -138,3 +138,15 @@ On the same build, ``signoff run --release`` (each level with its own output fol
 A release compares the figures with ``runs/signoff.csv`` (``record``, 18 of 18 items on each level)
 and, above 10,000 cells, leaves the kit's extra DRC rules out, which the whole runs had passed.
 
+After the release, with the A1 review's tests in the patch and two more own checks (the model's A1
+self-checks and the layer comparison's bad case), a whole ``make signoff`` from a clean checkout of
+commit 6cd5024 (79 minutes, without ``--record``, so ``record`` compared the figures with the
+release's) ended:
+
+::
+
+   SIGNOFF PASS fyne_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fyne_eq_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+with every own check and bad case of both layouts passing, A1's model self-checks 16 of 16.
+

@@ -27,7 +27,9 @@ levels of the same build gave SIGNOFF PASS on both as well (30 and 31 passed, wi
 check; [runs/signoff.rst](runs/signoff.rst)), and `make views` on it wrote the hand-off views of both
 revisions (filled GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of three modes; the
 integration notes say how A1's differ). There is no pending item. Later commits add A1 tests, own
-checks and documents only; A0's and A1's RTL and layout are those of the release.
+checks and documents only; A0's and A1's RTL and layout are those of the release. A whole
+`make signoff` from a clean checkout of the later commit 6cd5024 gave SIGNOFF PASS on both levels
+again, with every own check passing (runs/signoff.rst).
 
 ## Targets and results
 
