@@ -133,27 +133,70 @@ $(FILL_DIR)/base_fill.gds: $(FLOW_DIR)/final.gds flow/fill.py flow/fill_macro.py
 	$(PYTHON) flow/fill.py base --gds $(FLOW_DIR)/final.gds --out $@ --work $(FILL_DIR)/base --threads 1 \
 		> $(FILL_DIR)/base.log 2>&1 || { tail -5 $(FILL_DIR)/base.log; rm -f $@; exit 1; }
 
-$(FILL_DIR)/metal_fill.gds: $(FLOW_DIR)/final.gds flow/fill.py flow/fill_macro.py
+$(FILL_DIR)/metal_fill.gds: $(FLOW_DIR)/final.gds flow/fill.py flow/fill_macro.py flow/metal_fill.py
 	@mkdir -p $(FILL_DIR)
-	$(PYTHON) flow/fill.py metal --gds $(FLOW_DIR)/final.gds --out $@ --work $(FILL_DIR)/metal --threads 2 \
+	$(PYTHON) flow/fill.py metal --gds $(FLOW_DIR)/final.gds --out $@ --work $(FILL_DIR)/metal --threads 5 \
 		> $(FILL_DIR)/metal.log 2>&1 || { tail -5 $(FILL_DIR)/metal.log; rm -f $@; exit 1; }
 
-$(FLOW_DIR)/filled.gds: $(FILL_DIR)/base_fill.gds $(FILL_DIR)/metal_fill.gds flow/fill.py
+$(FLOW_DIR)/filled.gds: $(FILL_DIR)/base_fill.gds $(FILL_DIR)/metal_fill.gds flow/fill.py flow/metal_fill.py
 	$(PYTHON) flow/fill.py merge --gds $(FLOW_DIR)/final.gds --base $(FILL_DIR)/base_fill.gds \
 		--metal $(FILL_DIR)/metal_fill.gds --out $@ > $(FILL_DIR)/merge.log 2>&1 \
 		|| { tail -5 $(FILL_DIR)/merge.log; rm -f $@; exit 1; }
 
 # The extraction sees no fill, which exists in the GDS alone. This adds the capacitance that the
-# metal fill could give each net, taken as grounded, and times the slow corner again.
-fill-coupling: $(FILL_DIR)/metal_fill.gds scripts/fill_coupling.py scripts/fill_coupling.tcl
-	$(PYTHON) scripts/fill_coupling.py --def $(FLOW_DIR)/final.def --fill $(FILL_DIR)/metal_fill.gds \
-		--spef $(FLOW_DIR)/12_eco.spef --out $(FILL_DIR)/12_eco_fill.spef \
+# metal fill could give each net, taken as grounded, and times the design with the routed
+# parasitics and with the fill's added, setup at the slow corner and hold at the fast one:
+# $(call fill_coupling,FLOW,STAGE,FILL_GDS,OUT).
+define fill_coupling
+	@mkdir -p $(4)
+	$(PYTHON) scripts/fill_coupling.py --def $(1)/final.def --fill $(3) \
+		--spef $(1)/$(2).spef --out $(4)/$(2)_fill.spef \
 		--technology $(KIT_KLAYOUT)/sg13g2.lyt --map $(KIT_KLAYOUT)/sg13g2.map \
 		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-		$(foreach macro,$(LAYOUT_MACROS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef) | tee $(FILL_DIR)/coupling.log
-	FILL_SPEF=$(FILL_DIR)/12_eco_fill.spef $(call layout_stage,scripts/fill_coupling.tcl,$(FILL_DIR)/coupling_timing.log)
-	grep "^fill coupling" $(FILL_DIR)/coupling_timing.log | tee -a $(FILL_DIR)/coupling.log
+		$(foreach macro,$(LAYOUT_MACROS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef) | tee $(4)/coupling.log
+	FLOW_DIR=$(1) FILL_STAGE=$(2) FILL_LABEL=routed FILL_SPEF=$(1)/$(2).spef \
+		$(call layout_stage,scripts/fill_coupling.tcl,$(4)/routed_timing.log)
+	FLOW_DIR=$(1) FILL_STAGE=$(2) FILL_LABEL="with fill" FILL_SPEF=$(4)/$(2)_fill.spef \
+		$(call layout_stage,scripts/fill_coupling.tcl,$(4)/coupling_timing.log)
+	grep -h "^fill coupling: " $(4)/routed_timing.log $(4)/coupling_timing.log | tee -a $(4)/coupling.log
+endef
+
+.PHONY: a1-fill-coupling fill-check-bad
+fill-coupling: $(FILL_DIR)/metal_fill.gds scripts/fill_coupling.py scripts/fill_coupling.tcl
+	$(call fill_coupling,$(FLOW_DIR),12_eco,$(FILL_DIR)/metal_fill.gds,$(FILL_DIR)/coupling)
+
+a1-fill-coupling: $(A1_FILL_DIR)/metal_fill.gds scripts/fill_coupling.py scripts/fill_coupling.tcl
+	$(call fill_coupling,$(A1_FLOW_DIR),a1_eco,$(A1_FILL_DIR)/metal_fill.gds,$(A1_FILL_DIR)/coupling)
+
+# The fill's own rule check runs where a fill is merged. Its bad case breaks each rule once in a copy
+# of A0's Metal2 fill and passes only when the check names every fault.
+fill-check-bad: $(FILL_DIR)/metal_fill.gds flow/fill.py flow/metal_fill.py
+	$(PYTHON) flow/fill.py check-bad --gds $(FLOW_DIR)/final.gds --metal $(FILL_DIR)/metal_fill.gds
+
+# DENSITY RUN
+# The kit's density rules on both filled layouts: a scratch copy of each level's configuration with
+# density on, made here, and sign-off's drc alone with its own output folder. The normal
+# configurations keep density out, since TopMetal2 (TM2.c) is the chip's layer.
+DENSITY_DIR := $(BUILD)/density
+.PHONY: density density-a0 density-a1
+
+density: density-a0 density-a1
+
+$(DENSITY_DIR)/%.toml: signoff/%.toml FORCE
+	@mkdir -p $(DENSITY_DIR)
+	{ echo "# Scratch copy of $< with the kit's density rules, made by make density."; \
+	  cat $<; printf '\n[decks]\ndensity = true\n'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	signoff validate $@
+
+density-a0: $(DENSITY_DIR)/fyne_eq.toml $(FLOW_DIR)/filled.gds
+	signoff run $< --only drc -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/density_fyne_eq; \
+		status=$$?; cp $(BUILD)/signoff/density_fyne_eq/report.json $(DENSITY_DIR)/fyne_eq.report.json 2>/dev/null; exit $$status
+
+density-a1: $(DENSITY_DIR)/fyne_eq_a1.toml $(A1_FLOW_DIR)/filled.gds
+	signoff run $< --only drc -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/density_fyne_eq_a1; \
+		status=$$?; cp $(BUILD)/signoff/density_fyne_eq_a1/report.json $(DENSITY_DIR)/fyne_eq_a1.report.json 2>/dev/null; exit $$status
 
 # HAND-OFF VIEWS
 # GDS with fill, abstract LEF, netlist, a timing view and parasitics for each corner, each corner in
@@ -246,13 +289,13 @@ $(A1_FLOW_DIR)/final.gds: $(A1_FLOW_DIR)/a1_eco.odb flow/gds.py
 		$(foreach macro,$(LAYOUT_MACROS),--gds $(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds) \
 		--out $@ > $(A1_FLOW_DIR)/gds.log 2>&1 || { tail -5 $(A1_FLOW_DIR)/gds.log; rm -f $@; exit 1; }
 
-$(A1_FILL_DIR)/metal_fill.gds: $(A1_FLOW_DIR)/final.gds flow/fill.py flow/fill_macro.py
+$(A1_FILL_DIR)/metal_fill.gds: $(A1_FLOW_DIR)/final.gds flow/fill.py flow/fill_macro.py flow/metal_fill.py
 	@mkdir -p $(A1_FILL_DIR)
-	$(PYTHON) flow/fill.py metal --gds $(A1_FLOW_DIR)/final.gds --out $@ --work $(A1_FILL_DIR)/metal --threads 2 \
+	$(PYTHON) flow/fill.py metal --gds $(A1_FLOW_DIR)/final.gds --out $@ --work $(A1_FILL_DIR)/metal --threads 5 \
 		> $(A1_FILL_DIR)/metal.log 2>&1 || { tail -5 $(A1_FILL_DIR)/metal.log; rm -f $@; exit 1; }
 
 # A0's base fill goes in unchanged, so that the layers below Metal1 stay A0's.
-$(A1_FLOW_DIR)/filled.gds: $(FILL_DIR)/base_fill.gds $(A1_FILL_DIR)/metal_fill.gds flow/fill.py
+$(A1_FLOW_DIR)/filled.gds: $(FILL_DIR)/base_fill.gds $(A1_FILL_DIR)/metal_fill.gds flow/fill.py flow/metal_fill.py
 	$(PYTHON) flow/fill.py merge --gds $(A1_FLOW_DIR)/final.gds --base $(FILL_DIR)/base_fill.gds \
 		--metal $(A1_FILL_DIR)/metal_fill.gds --out $@ > $(A1_FILL_DIR)/merge.log 2>&1 \
 		|| { tail -5 $(A1_FILL_DIR)/merge.log; rm -f $@; exit 1; }
@@ -311,7 +354,7 @@ strict-antenna-bad: scripts/strict_antenna.py
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS := 8
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-flush reset-x check-spares power-sources-bad
+OWN_CHECKS := own-checks
 .PHONY: signoff layout-picture
 
 signoff:
@@ -320,9 +363,8 @@ signoff:
 	@status=0; \
 	signoff run signoff/fyne_eq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	if $(MAKE) -q own-checks >/dev/null 2>&1; [ $$? -ne 2 ]; then checks=own-checks; else checks="$(OWN_CHECKS)"; fi; \
-	for check in $$checks; do \
-		if $(MAKE) -q $$check >/dev/null 2>&1; [ $$? -eq 2 ]; then echo "$$check: not in this checkout"; continue; fi; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) -q $$check >/dev/null 2>&1; [ $$? -eq 2 ]; then echo "FAIL $$check: not in this checkout, so it cannot run"; status=1; continue; fi; \
 		$(MAKE) $$check || status=1; \
 	done; \
 	if $(MAKE) -j2 a1; then \
@@ -441,7 +483,7 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
 .PHONY: own-checks scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad
 
-own-checks: scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad power-sources-bad
+own-checks: scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad power-sources-bad fill-check-bad
 
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/scan --threads $(CHECK_THREADS)

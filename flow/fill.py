@@ -1,10 +1,14 @@
 import argparse
+import multiprocessing
 import os
 import subprocess
 import sys
 import time
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import metal_fill  # noqa: E402
 
 # LAYERS
 FILL = 22
@@ -24,14 +28,15 @@ MACRO_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
 
 DIE_MARGIN = 1.0  # um of the die edge kept free of fill
 SEAL_WIDTH = 5.0  # um of scratch seal ring outside the fill area
-FILL_SPACE = {"Metal": 0.42, "TopMetal1": 3.0}  # um between fill shapes
+TOP_METAL_FILL_SPACE = 3.0  # um between TopMetal1 fill shapes (TM1Fil.b)
 TOP_METAL_SPACE = 3.05  # the TopMetal macro's own distance between its fill shapes
+OWN_METALS = tuple(metal_fill.METALS)  # Metal1 to Metal5: the own fill of flow/metal_fill.py
 
 # KIT MACROS AND PASSES
-# The kit's macros lay their fill on a grid fixed to the origin, and most of the free metal of a
-# routed core lies in gaps that one grid misses. Each later pass places the layout at another
-# offset under the macro (quarter turns, x and y in um), so that the grid lands on space left free
-# by the passes before it.
+# Activ and GatPoly, and TopMetal1, take the kit's macros. They lay their fill on a grid fixed to
+# the origin, and most of the free area of a routed core lies in gaps that one grid misses. Each
+# later pass places the layout at another offset under the macro (quarter turns, x and y in um), so
+# that the grid lands on space left free by the passes before it.
 # TopMetal1 runs turned by a quarter. Unturned, the 5 x 10 um shape fits one column between two
 # north-south straps, placed so that it blocks a second one. Turned, each gap takes one shape
 # across, and the later offsets reach the gaps that the first grid missed.
@@ -40,21 +45,18 @@ MACROS = {
         "layers": ("Activ", "GatPoly"),
         "passes": ((0, 0.0, 0.0),),
     },
-    "Metal": {
-        "layers": ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"),
-        "passes": ((0, 0.0, 0.0), (0, 1.25, 1.25), (0, 0.6, 1.9), (0, 1.9, 0.6)),
-    },
     "TopMetal": {
         "layers": ("TopMetal1",),
         "passes": ((1, 0.0, 0.0), (1, 0.0, 4.35), (1, 0.0, 8.7), (1, 0.0, 2.175), (1, 0.0, 6.525)),
     },
 }
-STEPS = {"base": ("ActGatP",), "metal": ("Metal", "TopMetal")}
+STEPS = {"base": ("ActGatP",), "metal": ("TopMetal",)}
 RUNNER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "fill_macro.py")
 
 
 def step_layers(step):
-    return [name for macro in STEPS[step] for name in MACROS[macro]["layers"]]
+    own = OWN_METALS if step == "metal" else ()
+    return list(own) + [name for macro in STEPS[step] for name in MACROS[macro]["layers"]]
 
 
 # DESIGN
@@ -145,8 +147,6 @@ def add_markers(design, step):
         for name in MACROS["ActGatP"]["layers"]:
             top.shapes(design.layer(LAYERS[name], NOFILL)).insert(design.outlines)
     else:
-        for name in MACRO_LAYERS:
-            top.shapes(design.layer(LAYERS[name], NOFILL)).insert(design.macros)
         top.shapes(design.layer(TOP_METAL2, NOFILL)).insert(db.Region(design.die))
 
 
@@ -233,7 +233,10 @@ def read_fill(path, names, placement):
 
 
 def sort_boxes(boxes):
-    return sorted(boxes, key=lambda box: (box.bottom, box.left, box.top, box.right))
+    def key(shape):
+        box = shape.bbox()
+        return (box.bottom, box.left, box.top, box.right, str(shape))
+    return sorted(boxes, key=key)
 
 
 def write_fill(boxes, design, path):
@@ -273,6 +276,9 @@ def load_fill(path, step, design):
         if name is None:
             sys.exit(f"{path}: shapes on {info}, which the {step} fill does not own")
         for shape in shapes.each():
+            if name in OWN_METALS and (shape.is_box() or shape.is_polygon()):
+                boxes[name].append(shape.polygon)
+                continue
             if not (shape.is_box() or (shape.is_polygon() and shape.polygon.is_box())):
                 sys.exit(f"{path}: fill on {info} holds shapes other than rectangles")
             boxes[name].append(shape.bbox())
@@ -280,9 +286,11 @@ def load_fill(path, step, design):
 
 
 # CHECKS
-def check_fill(boxes, design, step):
+def check_fill(boxes, design, step, own_metals=True):
     problems = []
     for name, layer_boxes in boxes.items():
+        if name in OWN_METALS and not own_metals:
+            continue
         if not layer_boxes:
             problems.append(f"{name}: no fill")
             continue
@@ -297,14 +305,17 @@ def check_fill(boxes, design, step):
             if not over.is_empty():
                 problems.append(f"{name}: fill over instance outlines at {over.bbox().to_dtype(design.dbu)}")
             continue
-        if name in MACRO_LAYERS:
-            over = region & design.macros
-            if not over.is_empty():
-                problems.append(f"{name}: fill over SRAM macros at {over.bbox().to_dtype(design.dbu)}")
-        space = FILL_SPACE["TopMetal1" if name == "TopMetal1" else "Metal"]
-        close = region.space_check(design.units(space))
+        if name in OWN_METALS:
+            number = LAYERS[name]
+            drawn = metal_fill.drawn_metal(design.layout, design.top, number)
+            trans = design.layout.find_layer(*metal_fill.TRANS)
+            trans = db.Region() if trans is None else db.Region(design.top.begin_shapes_rec(trans))
+            problems += metal_fill.fill_problems(name, region, drawn, design.inner, design.macros,
+                                                 name in MACRO_LAYERS, trans, design.dbu)
+            continue
+        close = region.space_check(design.units(TOP_METAL_FILL_SPACE))
         if not close.is_empty():
-            problems.append(f"{name}: {close.count()} pairs of fill shapes closer than {space} um")
+            problems.append(f"{name}: {close.count()} pairs of fill shapes closer than {TOP_METAL_FILL_SPACE} um")
     return problems
 
 
@@ -316,6 +327,39 @@ def report_counts(boxes, design):
               f"{area * design.dbu ** 2:11.1f} um2, {100.0 * area / die_area:5.2f}% of the die")
 
 
+# OWN METAL FILL
+# Each of Metal1 to Metal5 in a process of its own, which reads the routed GDS and writes its
+# layer's fill to the work folder.
+def own_metal_layer(job):
+    gds, top_name, name, output = job
+    start = time.time()
+    design = Design(gds, top_name)
+    number = LAYERS[name]
+    free = metal_fill.free_area(design.layout, design.top, number, design.inner, design.macros,
+                                name in MACRO_LAYERS, metal_fill.KEEP_OFF)
+    fill = metal_fill.pattern(free, design.die, design.dbu)
+    layout = db.Layout()
+    layout.dbu = design.dbu
+    layout.create_cell(design.top.name).shapes(layout.layer(number, FILL)).insert(fill)
+    write_plain(layout, output)
+    return (f"{name}: free area {100.0 * free.area() / design.die.area():.2f}% of the die, {fill.count()} shapes "
+            f"covering {100.0 * fill.area() / design.die.area():.2f}% of the die, {time.time() - start:.0f} s")
+
+
+def own_metal_fill(args, top_name):
+    jobs = [(args.gds, top_name, name, os.path.join(args.work, f"own_{name}.gds")) for name in OWN_METALS]
+    with multiprocessing.get_context("spawn").Pool(min(args.threads, len(jobs))) as pool:
+        for line in pool.imap(own_metal_layer, jobs):
+            print(line, flush=True)
+    boxes = {}
+    for _, _, name, output in jobs:
+        layout = db.Layout()
+        layout.read(output)
+        index = layout.find_layer(LAYERS[name], FILL)
+        boxes[name] = [] if index is None else list(db.Region(layout.top_cell().begin_shapes_rec(index)).each())
+    return boxes
+
+
 # STEPS
 def make_fill(args):
     os.makedirs(args.work, exist_ok=True)
@@ -324,9 +368,12 @@ def make_fill(args):
     print(f"{args.gds}: top {design.top.name}, die {design.die.to_dtype(design.dbu)}, "
           f"{design.macro_count} SRAM macros", flush=True)
 
+    boxes = {name: [] for name in step_layers(args.step)}
+    if args.step == "metal":
+        metal_fill.check_kit_rules()
+        boxes.update(own_metal_fill(args, design.top.name))
     add_markers(design, args.step)
     macros = STEPS[args.step]
-    boxes = {name: [] for name in step_layers(args.step)}
     passes = max(len(MACROS[macro]["passes"]) for macro in macros)
     for index in range(passes):
         jobs = []
@@ -346,9 +393,10 @@ def make_fill(args):
             shapes = sum(len(boxes[name]) for name in MACROS[macro]["layers"])
             print(f"{label}: {shapes} fill shapes after this pass", flush=True)
 
-    # The scratch shapes went into the layout in memory, so the checks read the input again.
+    # The scratch shapes went into the layout in memory, so the checks read the input again. The
+    # rules of the own metal fill are checked where it is merged.
     design = Design(args.gds, args.top)
-    problems = check_fill(boxes, design, args.step)
+    problems = check_fill(boxes, design, args.step, own_metals=False)
     if problems:
         sys.exit("\n".join(problems))
     write_fill(boxes, design, args.out)
@@ -377,8 +425,47 @@ def merge(args):
     print(f"wrote {args.out}")
 
 
+# BAD CASE OF THE FILL CHECK
+# Metal2 fill with one fault of each kind that the check knows, each in a place of its own. The case
+# passes only when the check names every fault.
+BAD_FAULTS = ("(MFil.a1)", "(MFil.a2)", "(MFil.b)", "(MFil.c)", "over SRAM macros", "off the 0.005 um grid")
+
+
+def check_bad(args):
+    design = Design(args.gds, args.top)
+    fill = load_fill(args.metal, "metal", design)["Metal2"]
+    u = design.units
+    drawn = metal_fill.drawn_metal(design.layout, design.top, LAYERS["Metal2"])
+    squares = [index for index, shape in enumerate(fill)
+               if shape.is_box() and shape.bbox().width() == u(5.0) and shape.bbox().height() == u(5.0)]
+    if len(squares) < 4:
+        sys.exit(f"{args.metal}: fewer than four full Metal2 fill squares to break")
+    picked = [squares[len(squares) * k // 5] for k in range(1, 5)]
+    boxes = [fill[index].bbox() for index in picked]
+    kept = [shape for index, shape in enumerate(fill) if index not in picked]
+    narrow, wide, crowded, shifted = boxes
+    faults = [
+        db.Box(narrow.left, narrow.bottom, narrow.left + u(0.6), narrow.bottom + u(3.0)),
+        db.Box(wide.left, wide.bottom, wide.left + u(5.5), wide.top),
+        crowded, db.Box(crowded.right + u(0.2), crowded.bottom, crowded.right + u(1.4), crowded.bottom + u(1.2)),
+        shifted.moved(1, 0),
+    ]
+    wire = next(drawn.each()).bbox().center()
+    faults.append(db.Box(wire.x - u(0.5), wire.y - u(0.5), wire.x + u(0.5), wire.y + u(0.5)))
+    macro = next(design.macros.each()).bbox().center()
+    faults.append(db.Box(macro.x - u(0.5), macro.y - u(0.5), macro.x + u(0.5), macro.y + u(0.5)))
+    problems = check_fill({"Metal2": kept + [db.Polygon(box) for box in faults]}, design, "metal")
+    for problem in problems:
+        print(f"expected in the bad case: {problem}")
+    missed = [fault for fault in BAD_FAULTS if not any(fault in problem for problem in problems)]
+    if missed:
+        sys.exit(f"FILL CHECK BAD CASE FAIL: the check did not name {', '.join(missed)}")
+    print(f"FILL CHECK BAD CASE PASS: the check named all {len(BAD_FAULTS)} faults")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Fill the routed GDS with the kit's fill macros.")
+    parser = argparse.ArgumentParser(description="Fill the routed GDS: the kit's macros for Activ, GatPoly and "
+                                     "TopMetal1, fill sized to the free area for Metal1 to Metal5.")
     steps = parser.add_subparsers(dest="step", required=True)
     for step, text in (("base", "Activ and GatPoly fill"), ("metal", "Metal1 to Metal5 and TopMetal1 fill")):
         command = steps.add_parser(step, help=text)
@@ -386,17 +473,23 @@ def main():
         command.add_argument("--top", help="top cell, if the GDS has several")
         command.add_argument("--out", required=True, help="GDS of the fill shapes alone")
         command.add_argument("--work", required=True, help="folder for the scratch layouts and the macros' logs")
-        command.add_argument("--threads", type=int, default=2, help="fill macros run side by side")
+        command.add_argument("--threads", type=int, default=2, help="fill processes run side by side")
     command = steps.add_parser("merge", help="the routed GDS with both fills")
     command.add_argument("--gds", required=True, help="routed GDS without fill")
     command.add_argument("--top", help="top cell, if the GDS has several")
     command.add_argument("--base", required=True, help="base fill GDS")
     command.add_argument("--metal", required=True, help="metal fill GDS")
     command.add_argument("--out", required=True, help="filled GDS")
+    command = steps.add_parser("check-bad", help="the metal fill check on a copy of the Metal2 fill with faults")
+    command.add_argument("--gds", required=True, help="routed GDS without fill")
+    command.add_argument("--top", help="top cell, if the GDS has several")
+    command.add_argument("--metal", required=True, help="metal fill GDS")
     args = parser.parse_args()
 
     if args.step == "merge":
         merge(args)
+    elif args.step == "check-bad":
+        check_bad(args)
     elif args.threads < 1:
         sys.exit("--threads must be at least 1")
     else:

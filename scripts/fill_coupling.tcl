@@ -1,6 +1,8 @@
 source [file dirname [info script]]/../flow/settings.tcl
 read_libraries
-read_db $flow_dir/12_eco.odb
+# FILL_STAGE names the routed database (12_eco for A0, a1_eco for A1); FILL_LABEL tells the routed
+# parasitics alone from those with the fill's capacitance.
+read_db $flow_dir/$::env(FILL_STAGE).odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -27,7 +29,7 @@ foreach {side corner name} {max slow setup min fast hold} {
                 set worst $path
             }
         }
-        puts [format "fill coupling: %s %s %.3f ns at %s, %s corner" $clock $name [get_property $worst slack] \
+        puts [format "fill coupling: %s: %s %s %.3f ns at %s, %s corner" $::env(FILL_LABEL) $clock $name [get_property $worst slack] \
             [get_full_name [get_property $worst endpoint]] $corner]
     }
 }
