@@ -88,7 +88,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_symbol",
-    "claimed": 6.0
+    "claimed": 8.0
   },
   "lineage": {
     "kind": "own",

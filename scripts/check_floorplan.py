@@ -18,7 +18,6 @@ SOUTH_GROUPS = (
     ("symbols", ("sym_",)),
 )
 UTILIZATION_GROWTH = 0.10  # buffers, repair and spares on top of the starting utilization
-SAMPLE_STEP = 10.0
 
 
 # SETTINGS
@@ -167,10 +166,6 @@ def component_box(component, master):
 def overlap(first, second):
     return min(first[2], second[2]) - max(first[0], second[0]) > 1e-6 and \
         min(first[3], second[3]) - max(first[1], second[1]) > 1e-6
-
-
-def box_distance(x, y, box):
-    return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
 
 
 def facing(master, orient):
@@ -434,43 +429,20 @@ def check_chains(design, masters, settings, report):
                 ", ".join("%s %s" % (clock, "/".join(map(str, counts))) for clock, counts in lengths.items()) + " flops, one clock a chain")
 
 
-def check_spares(design, masters, core, settings, report):
-    groups, spare_area, cell_area = {}, 0.0, 0.0
-    ties = tcl_list(settings["spare_ties"])[0::2]
-    for name, component in design["components"].items():
-        master = masters[component["master"]]
-        if master["block"]:
-            continue
-        area = master["width"] * master["height"]
-        match = re.match(r"spare_(\d+)_\d+$", name)
-        if not match:
-            cell_area += area
-            continue
-        if component["master"] not in ties:
-            spare_area += area
-        groups.setdefault(match.group(1), []).append(component_box(component, master))
+# The spare figures are the spare check's (scripts/check_spares.py), on the same DEF, so that both
+# scripts give one figure for one layout; the bars are the floorplan settings'.
+def check_spares(def_path, settings, report):
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from check_spares import area_and_reach
+    _, _, _, groups, _, results, figures = area_and_reach(def_path)
+    reach, share = float(settings["spare_reach"]), float(settings["spare_area_share"])
     if not groups:
         report.item("spares", False, "no spare groups")
         return
-    reach, share = float(settings["spare_reach"]), float(settings["spare_area_share"])
-    bins = {}
-    for boxes in groups.values():
-        for box in boxes:
-            bins.setdefault((int((box[0] + box[2]) / 2 // (2 * reach)), int((box[1] + box[3]) / 2 // (2 * reach))), []).append(box)
-    worst, where = 0.0, None
-    xs = [core[0] + step * SAMPLE_STEP for step in range(int((core[2] - core[0]) // SAMPLE_STEP) + 1)] + [core[2]]
-    ys = [core[1] + step * SAMPLE_STEP for step in range(int((core[3] - core[1]) // SAMPLE_STEP) + 1)] + [core[3]]
-    for y in ys:
-        for x in xs:
-            key = (int(x // (2 * reach)), int(y // (2 * reach)))
-            nearest = min((box_distance(x, y, box) for i in (-1, 0, 1) for j in (-1, 0, 1)
-                           for box in bins.get((key[0] + i, key[1] + j), [])), default=math.inf)
-            if nearest > worst:
-                worst, where = nearest, (x, y)
-    ratio = spare_area / cell_area if cell_area else 0.0
-    report.item("spares", worst <= reach and ratio >= share,
-                "%d groups, farthest core point %.1f um from one (at %.0f, %.0f; limit %.0f), spare area %.2f%% (least %.0f%%)"
-                % (len(groups), worst, where[0], where[1], reach, 100 * ratio, 100 * share))
+    report.item("spares", figures["worst"] <= reach and figures["share"] >= share,
+                "%d groups, farthest core point %.1f um from a spare gate or flop (limit %.0f), spare area %.2f%% "
+                "(least %.0f%%), as the spare check counts them"
+                % (len(groups), figures["worst"], reach, 100 * figures["share"], 100 * share))
 
 
 # MAIN
@@ -500,7 +472,7 @@ def main():
     check_pins(design, report)
     check_layers(design, layers, settings, report)
     check_chains(design, masters, settings, report)
-    check_spares(design, masters, core, settings, report)
+    check_spares(args.def_file, settings, report)
 
     missed = [name for name in design["expect"] if name not in report.failed]
     if design["expect"]:

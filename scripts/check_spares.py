@@ -249,7 +249,12 @@ def is_scan(library, instance):
 
 
 # CHECKS
-def check(def_path):
+# AREA AND REACH
+# The specification's one definition (Floorplan): spare gates and scan flops, tie cells left out,
+# against every standard cell but physical ones (fill, taps, antenna diodes), spares included; and
+# the distance from each core point, every GRID_STEP um, to the nearest spare gate or flop. The
+# floorplan check takes its spare figures from here.
+def area_and_reach(def_path):
     design = Design(def_path)
     library = read_liberty()
     macros = {component["master"] for component in design.components.values()
@@ -308,6 +313,11 @@ def check(def_path):
                         "%d core points every %.0f um, %s: worst %.1f um at (%.1f, %.1f) from spare group %d (at most %.0f um)"
                         % (len(px), GRID_STEP, "(%.1f, %.1f) to (%.1f, %.1f)" % core, nearest[worst],
                            px[worst], py[worst], numbers[owner[worst]] if owner[worst] >= 0 else -1, REACH))
+    return design, library, macros, groups, numbers, results, figures
+
+
+def check(def_path):
+    design, library, macros, groups, numbers, results, figures = area_and_reach(def_path)
 
     # SPARE FLOPS
     # Each on a complete chain, and on a clock that one of the nearest functional flops uses.

@@ -55,9 +55,12 @@ def main():
         result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=build)
     with open(log) as handle:
         lines = handle.read().splitlines()
+    # In the bad case the simulation's own failure is what the case expects, so its lines are
+    # labelled, and only the case's verdict below says whether the check worked.
+    label = "bad case without reset, failure expected: " if arguments.bad else ""
     for line in lines:
         if line.startswith(("resets ", "unknown ")) or VERDICT.match(line):
-            print(line)
+            print(label + line)
     verdicts = [VERDICT.match(line).group(1) for line in lines if VERDICT.match(line)]
     if len(verdicts) != 1:
         print("\n".join(lines[-20:]))
