@@ -176,15 +176,17 @@ def facing(master, orient):
 
 # CHECKS
 class Report:
-    def __init__(self, quiet):
-        self.quiet, self.failed, self.results = quiet, [], []
+    # A case that must fail labels its lines, so that its expected failures are not read as the
+    # layout's.
+    def __init__(self, quiet, label=""):
+        self.quiet, self.failed, self.results, self.label = quiet, [], [], label
 
     def item(self, name, passed, detail):
         self.results.append((name, passed))
         if not passed:
             self.failed.append(name)
         if not self.quiet or not passed:
-            print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+            print("%s%s %s: %s" % (self.label, "PASS" if passed else "FAIL", name, detail))
 
     def skip(self, name, reason):
         if not self.quiet:
@@ -464,7 +466,7 @@ def main():
         print("FAIL masters: unknown masters %s" % unknown)
         return 1
 
-    report = Report(args.quiet)
+    report = Report(args.quiet, "bad case, failures expected: " if design["expect"] else "")
     core = check_outline(design, settings, report)
     check_utilization(design, masters, core, settings, report)
     boxes = check_macros(design, masters, core, settings, report)

@@ -420,9 +420,11 @@ def main():
         print("copy with %s on a clock leaf of its own: %s" % (flop, os.path.relpath(copy, ROOT)))
         design, groups, results, figures = check(copy)
 
+    # A bad case labels its item lines, whose failures are the ones it expects.
+    label = "bad case, failures expected: " if arguments.remove_group or arguments.own_leaf else ""
     for name in ("area", "reach", "chain", "clock", "leaf"):
         passed, detail = results[name]
-        print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+        print("%s%s %s: %s" % (label, "PASS" if passed else "FAIL", name, detail))
     failed = [name for name in results if not results[name][0]]
     if arguments.own_leaf:
         if failed == ["leaf"]:

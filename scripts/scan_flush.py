@@ -205,6 +205,9 @@ def main():
     lags, built, ran = simulate(build, simulated, models, cycles, arguments.seed, arguments.threads)
 
     # VERDICT
+    # The broken case labels its table, whose failing chains are the ones it expects.
+    if arguments.broken:
+        print("broken case, failures expected on chains %s:" % " ".join(str(index) for index in sorted(notes)))
     print("%-5s %-5s %6s %8s %-9s %s" % ("chain", "clock", "flops", "measured", "polarity", "result"))
     failed = []
     for chain in chains:
