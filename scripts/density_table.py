@@ -51,9 +51,8 @@ def drawn_and_fill(path, number):
     for datatype in (0, fill.FILL):
         index = layout.find_layer(number, datatype)
         if index is not None:
-            region.insert(top.begin_shapes_rec(index))
-    region.merge()
-    return region
+            region += db.Region(top.begin_shapes_rec(index))
+    return region.merged()
 
 
 def figures(layers, die, dbu):
@@ -62,9 +61,10 @@ def figures(layers, die, dbu):
     for label, box in areas:
         window = db.Region(box)
         row = {"window": label}
+        # Each area is taken of the layer cut to the box, a region of its own, which counts
+        # overlapping shapes of the source once.
         for key, region in layers.items():
-            inside = region if label == "die" else region & window
-            row[key] = 100.0 * inside.area() / box.area()
+            row[key] = 100.0 * (region & window).area() / box.area()
         result.append(row)
     return result
 
