@@ -8,6 +8,7 @@ SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
 FLOW_DIR := $(BUILD)/flow
 A1_DIR := $(BUILD)/a1
 A1_FLOW_DIR := $(A1_DIR)/flow
+A1_FILL_DIR := $(A1_FLOW_DIR)/fill
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -266,7 +267,6 @@ a1-equivalence: a1-synth
 # A1 LAYOUT
 # The metal-only ECO on A0's routed database, its GDS with A0's base fill and its own metal fill,
 # and the comparisons with A0. Every A1 layout file is written under $(A1_FLOW_DIR).
-A1_FILL_DIR := $(A1_FLOW_DIR)/fill
 .PHONY: a1-eco a1-gds a1-xor a1-xor-bad check-eco-spares check-eco-spares-bad
 
 a1-eco: $(A1_FLOW_DIR)/a1_eco.odb
