@@ -391,7 +391,16 @@ power-sources-bad: $(FLOW_DIR)/12_eco.odb
 # PICTURE
 # The placed design for the flow's own look, the routed one for the documents, and A1's ECO nets
 # with the spare cells and A0 cells on them.
-layout-picture: doc/layout.png doc/layout_a1_eco.png
+layout-picture: doc/layout.png doc/layout_a1_eco.png doc/fill_detail.png
+
+# A 60 x 30 um detail of A0's filled GDS, Metal1 above Metal2: drawn metal grey, fill orange.
+FILL_PICTURE_WINDOW := 600,500,660,530
+doc/fill_detail.png: $(FLOW_DIR)/filled.gds flow/picture_fill.py
+	@mkdir -p $(FLOW_DIR)/picture
+	$(foreach layer,Metal1 Metal2,QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_fill.py \
+		-rd gds=$(FLOW_DIR)/filled.gds -rd png=$(FLOW_DIR)/picture/fill_$(layer).png -rd layer=$(layer) \
+		-rd window=$(FILL_PICTURE_WINDOW) > $(FLOW_DIR)/picture/fill_$(layer).log 2>&1 || exit 1;)
+	convert $(FLOW_DIR)/picture/fill_Metal1.png $(FLOW_DIR)/picture/fill_Metal2.png -append -colors 16 PNG8:$@
 
 doc/layout_a1_eco.png: $(A1_FLOW_DIR)/a1_eco.odb flow/picture_a1.tcl
 	FLOW_DIR=$(A1_FLOW_DIR) PICTURE_DEF=$(A1_FLOW_DIR)/final.def PICTURE_NETS=$(A1_FLOW_DIR)/a1_eco.nets \

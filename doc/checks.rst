@@ -25,8 +25,14 @@ under ``build/checks/``.
    * - ``make power-sources``
      - every feed point of the drop check lies on a TopMetal1 strap of its net
      - ``make power-sources-bad``
+   * - ``make fill`` (the merge step)
+     - the rules of the metal fill on Metal1 to Metal5 (width, largest width, space, space to drawn
+       metal and to TRANS, die margin, SRAMs, drawing grid)
+     - ``make fill-check-bad``
 
-``make own-checks`` runs the first three and every bad case. The layout checks read the latest stage in ``build/flow/`` and do not
+``make own-checks`` runs the first three and every bad case. ``make signoff`` runs ``make
+own-checks`` for each layout and fails when a check that it names is missing from the checkout or
+fails; a check that cannot run is never skipped. The layout checks read the latest stage in ``build/flow/`` and do not
 start the flow, so we run them after it. A stage DEF older than the stage before it is left over from
 an earlier run and is not used.
 
@@ -134,11 +140,13 @@ cycles after release, and prints one verdict line::
     RESET X CHECK PASS: fwd_valid sym_valid hreadyout hresp irq scan_out known from two cycles after assertion to 200 mclk cycles after release
 
 The bad case (``--bad``, plusarg ``+no_reset``) takes both resets from unknown straight to released.
-It must end with the FAIL verdict, and did::
+It must end with the FAIL verdict, and did. The script labels the simulation's lines in the bad case,
+so that the log cannot be read as a failing check, and only its last line gives the case's verdict::
 
-    unknown sym_valid at 29.088 ns (after release)
-    unknown irq at 29.088 ns (after release)
-    RESET X CHECK FAIL: unknown sym_valid irq
+    bad case without reset, failure expected: unknown sym_valid at 29.088 ns (after release)
+    bad case without reset, failure expected: unknown irq at 29.088 ns (after release)
+    bad case without reset, failure expected: RESET X CHECK FAIL: unknown sym_valid irq
+    RESET X BAD CASE PASS: without a reset the check fails
 
 We also released the resets 1 ns after assertion, before either synchronizer had seen a clock edge
 (``+reset_cycles=0``). That run passes, because every register behind a control output is cleared
@@ -157,7 +165,8 @@ them. It checks the specification's spare targets (plan, Floorplan):
 - Area. The gates and the scan flop of all groups, tie cells left out, against the area of every
   standard cell (spares included, fill and other physical cells left out) must be at least 2%.
 - Reach. Points every 2 um over the core, edges and macro footprints included, each take their
-  distance to the nearest cell of any group. The worst point must lie within 80 um.
+  distance to the nearest spare gate or flop of any group (tie cells left out). The worst point must
+  lie within 80 um.
 - Chains. Every spare flop must be on one of the eight chains, each traced complete from
   ``scan_in`` to ``scan_out``.
 - Clocks. The clock port behind each spare flop must be the clock of at least one of the eight
@@ -172,7 +181,14 @@ nets, and checks the copy. It passes only when reach and chains both fail. The s
 (``--own-leaf``) writes a copy in which the first spare flop is clocked by a copy of its leaf buffer,
 placed beside the original and fed from the same net, and passes only when the leaf item alone fails.
 
-On the routed layout of the last whole sign-off (``12_eco`` of commit c45d380):
+The floorplan check (``make check-floorplan``) takes its spare item from the same function
+(``area_and_reach``), so both scripts give one figure for one DEF. They read different stages: the
+floorplan check reads the stitched placement, where the cell area is still smaller (3.66% and
+78.4 um at release 1.1), and the spare check reads the final layout, whose figures the README
+quotes. Before release 1.1 the floorplan check had its own counting (tie cells in reach, spares
+outside the cell area, points every 10 um) and gave 3.81% and 75.0 um for the same layout.
+
+On the routed layout of the last whole sign-off (``12_eco`` of commit c45d380, unchanged since):
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +237,25 @@ short TopMetal1 pieces at the core edges are not fed.
 The bad case (``make power-sources-bad``) reads ``tests/cases/power_sources_off_strap.rst``, whose top
 ``VSS`` strap lies at y = 1049.5 um, above the straps' ends, and passes only when points on no strap are
 found (42 on the present layout).
+
+Metal fill rules
+----------------
+
+``flow/fill.py merge`` checks the own metal fill of Metal1 to Metal5 (``flow/metal_fill.py``) before
+it writes the filled GDS, and fails on any fault: a shape narrower than 1.0 um in the deck's
+Euclidean width check (MFil.a1), a shape whose bounding box is wider than 5.0 um (MFil.a2), fill
+shapes closer than 0.42 um (MFil.b), fill closer than 0.42 um to drawn metal of its layer or
+touching it (MFil.c), fill within 1.0 um of TRANS (MFil.d), fill outside the die less its 1 um
+margin, fill over an SRAM on Metal1 to Metal4, and a vertex off the 5 nm drawing grid. The rule
+values are typed with their rule names and compared at run time with the kit's rule table and its
+extra-rule deck; the fill step stops if they differ. The kit's DRC deck in the sign-off judges the
+same shapes again.
+
+The bad case (``make fill-check-bad``) takes A0's Metal2 fill, replaces four full squares with a
+0.6 um strip, a 5.5 um wide shape, a shape 0.2 um beside a square and a square moved by 1 nm, adds
+a square on a drawn wire and one on an SRAM, and passes only when the check names all six kinds of
+fault. It did on A0's layout at release 1.1 (``FILL CHECK BAD CASE PASS: the check named all 6
+faults``).
 
 Revision A1
 -----------

@@ -79,11 +79,22 @@ The specification allows 3% per rail for the block; the chip's own grid drop com
 chip budget must allow for both.
 
 The block's GDS carries its own fill: Activ and GatPoly outside every cell and macro, Metal1 to
-Metal5 and TopMetal1 at the kit's spacings, and nothing on TopMetal2. With it, Activ (35.3%) and
-TopMetal1 (32.3%) meet the kit's global density minimums, but Metal1 to Metal5 stay at 19 to 28%
-against 35% globally and at 15 to 25% in the 800 um windows against 25%, because routed gaps take
-little of the kit's fill pattern. The chip's density check must therefore count the block's area
-together with the chip's own metal.
+Metal5 shaped to the free area within the kit's fill rules, TopMetal1 by the kit's fill macro, and
+nothing on TopMetal2. Since release 1.1 every layer that the block owns meets the kit's density
+rules on its own, globally and in every 800 um window: the kit's density deck on both revisions'
+filled GDS found no fault but TM2.c, the global TopMetal2 minimum, which is the chip's to meet with
+its own TopMetal2 (release 1.1 run record, section Density run). Global densities of A0 in that run: Activ 35.3%, GatPoly
+23.6%, Metal1 41.6%, Metal2 40.8%, Metal3 40.7%, Metal4 49.4%, Metal5 52.2%, TopMetal1 32.3%
+(A1 within 0.01 points). The chip's density check can take the block as it is; it must not add
+fill inside the block's outline on Metal1 to TopMetal1.
+
+From release 1.0 to 1.1 only the metal fill of Metal1 to Metal5 changed, on both revisions (the
+datatype-22 shapes of those five layers; a layer-by-layer comparison of the filled GDS of 1.0 and
+1.1 finds no other difference). The masks that change are therefore Metal1, Metal2, Metal3, Metal4
+and Metal5, for A0 and for A1; cells, wiring, vias, TopMetal1, the base layers and the views' pins,
+outline and timing arcs are those of 1.0. The extracted parasitics in the views do not include the
+fill, which exists in the GDS alone; the release 1.1 run record (section Timing with the new fill)
+bounds its effect on timing and shows that the margins cover it.
 
 Clocks and resets
 -----------------
@@ -133,9 +144,13 @@ which cover 270 um2 more of Metal2 and 251 um2 more of Metal4 where the ECO's wi
 nothing less. A chip that routes only TopMetal2 over the block, as these notes assume, needs no new
 routing.
 
-Both revisions are signed off at release 1.0 (commit fabc853), in one run from a clean checkout.
-A0's final netlist is proved equivalent to its RTL and A1's to the patched RTL, each by the sign-off's
-``equiv`` (against the synthesized netlist) and ``rtl`` (against the RTL). Timing, drop and the
+Both revisions are signed off at release 1.1 (commit 93028c3), in one run from a clean checkout, as
+they were at release 1.0 (commit fabc853). A0's final netlist is proved equivalent to its RTL and
+A1's to the patched RTL in two steps: the RTL against the synthesized netlist by the equivalence
+tool (every compare point decided), then the synthesized netlist against the final one by the
+sign-off's ``equiv``, both with ``scan_en`` and ``scan_mode`` at 0. The sign-off's ``rtl`` check
+(final netlist against the RTL) passes too, but leaves the lane multipliers' high bits to random
+simulation. Timing, drop and the
 physical checks give the same figures for both: setup +0.642 ns on ``mclk`` and +1.467 ns on
 ``hclk`` at the slow corner, hold +0.122 ns at the fast corner, 0.072% of static drop, no DRC
 marker, LVS clean. In the Liberty views only one arc moves by more than 2 ps: the hold arc of

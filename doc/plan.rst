@@ -529,8 +529,14 @@ every leaf switches for functional flops and no leaf serves spares alone. Every 
 scan chain.
 
 The block carries its own fill, so that the respin keeps it with the base layers: Activ and GatPoly
-fill outside every cell and macro outline, and metal fill on Metal1 to Metal5 and TopMetal1 at the
-kit's spacings, with none on a macro's own layers (Metal1 to Metal4) over it and none on TopMetal2.
+fill outside every cell and macro outline (the kit's fill macro), and metal fill on Metal1 to Metal5
+and TopMetal1, with none on a macro's own layers (Metal1 to Metal4) over it and none on TopMetal2.
+Metal1 to Metal5 take fill shaped to the free area: every place at least 0.8 um from the layer's
+drawn metal (the rule asks 0.42 um; the wider keep-off lowers the coupling to signal wires) is cut
+into shapes of 1 to 5 um at 0.42 um spacing, inside the rows between the rails too. TopMetal1 takes
+the kit's fill macro. Each of Metal1 to Metal5 then has at least 35% of the die and 25% of every
+800 um window, and at most 60% and 75%, the kit's density bars. A1 takes A0's base fill unchanged
+and fills its metal again after its ECO.
 
 Eight scan chains run, six on ``mclk`` and two on ``hclk``. No chain mixes clocks or ends on a
 synchronizer's first stage, and lengths are balanced within each clock. They are stitched by location

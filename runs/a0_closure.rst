@@ -129,6 +129,9 @@ fill 7 minutes beside it and the merge 9 s, and two runs gave byte-identical fil
 Density
 ~~~~~~~
 
+This section records release 1.0's fill. Release 1.1 replaced the metal fill of Metal1 to Metal5,
+and every density rule but TM2.c now passes (the release 1.1 run record).
+
 The kit's density deck ran on the unfilled and the filled GDS of this layout, and once through the
 sign-off's drc with ``density = true`` in a scratch copy of the configuration (``signoff run ...
 --only drc``, 20 minutes). That run failed on M1.j to M5.j, M2Fil.h to M5Fil.h (ten windows each)

@@ -150,3 +150,32 @@ release's) ended:
 
 with every own check and bad case of both layouts passing, A1's model self-checks 16 of 16.
 
+
+Sixth run: release 1.1, both revisions
+--------------------------------------
+
+Release 1.1 changes the metal fill of Metal1 to Metal5 only (the release 1.1 run record). A whole
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 93028c3, with a read-only copy
+of the locked limits beside it, ended after 79 minutes:
+
+::
+
+   SIGNOFF PASS fyne_eq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS fyne_eq_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the floorplan check and every own check and bad case of both layouts passing, the fill check's
+new bad case among them. ``runs/signoff.csv`` was written again and came out byte for byte equal to
+release 1.0's: the cells, wiring and parasitics are 1.0's, and sign-off's timing, drop and power do
+not see the fill. The kit's DRC (main and extra rules) and LVS passed on both new filled layouts.
+
+On the same build, ``make density`` ran the kit's density rules on both filled layouts (scratch
+configurations, own output folders): every rule passed but TM2.c, TopMetal2's global minimum, which
+is the chip's. ``signoff run --release`` on each level, one after the other (own output folders, 7
+cores each), gave:
+
+::
+
+   SIGNOFF PASS fyne_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fyne_eq_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``record`` 18 of 18 on each level.

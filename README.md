@@ -15,25 +15,54 @@ lanes), with three two-port tap banks and two pilot buffers.
 The routed layout of commit c45d380, cells coloured by unit group, with the SRAM macros and the
 south-edge pin groups named (`make layout-picture`, which also draws A1's ECO; wires and fill not drawn).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit fabc853. From a clean checkout of it, one `make signoff SIGNOFF_ARGS=--record`
+Release 1.1 is commit 93028c3. It fills Metal1 to Metal5 to the kit's density rules; nothing else
+of the layout changes. From a clean checkout of it, one `make signoff SIGNOFF_ARGS=--record`
 rebuilt A0 (`fyne_eq`) from the RTL to its filled GDS, built the metal-only respin A1 (`fyne_eq_a1`)
 from A0's routed database, and gave **SIGNOFF PASS fyne_eq: 29 passed** and **SIGNOFF PASS
-fyne_eq_a1: 30 passed**, with the floorplan check and every own check of both layouts passing
-([runs/a1_respin.rst](runs/a1_respin.rst), lines in [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt),
-figures of both levels in [runs/signoff.csv](runs/signoff.csv)). `signoff run --release` on both
-levels of the same build gave SIGNOFF PASS on both as well (30 and 31 passed, with the record
-check; [runs/signoff.rst](runs/signoff.rst)), and `make views` on it wrote the hand-off views of both
-revisions (filled GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of three modes; the
-integration notes say how A1's differ). There is no pending item. Later commits add A1 tests, own
-checks and documents only; A0's and A1's RTL and layout are those of the release. A whole
-`make signoff` from a clean checkout of the later commit 6cd5024 gave SIGNOFF PASS on both levels
-again, with every own check passing (runs/signoff.rst).
+fyne_eq_a1: 30 passed**, with the floorplan check and every own check of both layouts passing. The
+kit's density rules (`make density`, on scratch copies of both configurations) then passed on both
+filled layouts except TM2.c, the global TopMetal2 minimum, which only the chip can meet. `signoff
+run --release` on both levels of the same build gave SIGNOFF PASS fyne_eq (30 passed) and SIGNOFF
+PASS fyne_eq_a1 (31 passed), with the record check, and `make views` rebuilt the hand-off views of
+both revisions. There is no pending item. The run record is
+[runs/release_1_1.rst](runs/release_1_1.rst), with the density of each layer and window at the
+ceiling, at 1.0 and at 1.1, and the timing bound of the fill before and after; sign-off lines are
+in [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt) and the figures of both levels in
+[runs/signoff.csv](runs/signoff.csv). Later commits add documents, a picture of the fill, labels on
+the bad cases' output and a make fix for `a1-fill-coupling`; the RTL, layout and sign-off
+configuration are those of the release.
+
+What changed since release 1.0 (commit fabc853):
+
+- Metal fill. Metal1 to Metal5 take fill shaped to the free area (`flow/metal_fill.py`): every place
+  at least 0.8 um from the layer's drawn metal, cut into shapes of 1 to 5 um at 0.42 um spacing,
+  inside the rows between the rails too, with the kit's rule values checked at run time and each
+  shape checked against the rules before the filled GDS is written. Global density went from 19.3
+  to 28.0% to 40.7 to 52.2%, and the weakest 800 um window from 15.0% to 32.5%. Activ, GatPoly and
+  TopMetal1 keep the kit's macro fill, TopMetal2 gets none, and A1 merges A0's base fill unchanged.
+  [doc/fill_detail.png](doc/fill_detail.png) shows 60 x 30 um of A0's filled GDS, Metal1 above
+  Metal2, drawn metal grey and fill orange (`make layout-picture`).
+- Masks. On each revision only the metal fill of Metal1 to Metal5 differs from 1.0, so the masks
+  that change are Metal1, Metal2, Metal3, Metal4 and Metal5, for A0 and for A1 (a layer-by-layer
+  comparison of the filled GDS of 1.0 and 1.1). Between A0 and A1 the layers that differ are still
+  Via1 to Metal5 (Metal1's fill is the same in both).
+- Timing. The extracted parasitics do not see the fill. Its bound, with the fill taken as grounded,
+  adds 8.4% of wire capacitance and costs at most 111 ps of `mclk` setup in the flow's timing
+  (9 ps with 1.0's fill); the sign-off margin of +0.642 ns covers it.
+- Checks. `make signoff` fails when an own check is missing instead of skipping it; the floorplan
+  check takes its spare figures from the spare check, so both give one figure for one layout; bad
+  cases label their expected failures; the fill's rule check has a bad case; `design.json` claims the
+  8 cycles a symbol that are built.
+
+Release 1.0 (commit fabc853) had passed the same way, with the kit's fill macro on every metal and
+Metal1 to Metal5 short of the density minimums ([runs/a1_respin.rst](runs/a1_respin.rst),
+[runs/signoff.rst](runs/signoff.rst)).
 
 ## Targets and results
 
-Figures come from the release run above. Per-clock figures are the func mode's path groups in the
+Figures come from the release 1.1 run above. Per-clock figures are the func mode's path groups in the
 sign-off's timing reports. Where A1's figure is not given it equals A0's.
 
 | target | specification | A0 | A1 |
@@ -47,20 +76,21 @@ sign-off's timing reports. Where A1's figure is not given it equals A0's.
 | outline | about 2:1, long edge south, 52% starting utilization; die area goal 2,180,000 to 2,200,000 um2 | die 2090.88 x 1050.84 um (2,197,180 um2), core 2081.28 x 1043.28 um, 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`: outline, pins, pin order) |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | the same |
 | static IR drop, per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`), fed at the chip's TopMetal2 crossings | 0.070%, 0.072% |
-| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um, every spare flop on a leaf with functional flops | the same (rewired spares still count) |
+| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um (the spare check on the final layout; the floorplan check counts the same way and reads 3.66% at the stitched placement), every spare flop on a leaf with functional flops | the same (rewired spares still count) |
 | metal-only respin | at most 30 spare gates and 3 spare flops; no A0 cell added or moved; every layer below Metal1 as A0 | | 19 gates, 0 flops; 0 cells added, removed, moved or resized; every layer below Metal1 equal (`frozen` base layers and `make a1-xor`) |
 | throughput | at most 8 cycles a symbol, cycles times lanes at most 24 | 8 and 24 (three lanes), 17.2 Mbaud | the same |
 | size | 32,000 cells estimated in the statement of work; about 46,000 planned after the first synthesis (specification, sizing); the limits' `cells` setting 64,000 | 45,817 cells after synthesis, plus 5 SRAMs | 45,477 after A1's own synthesis; the layout keeps A0's cells |
-| fill | every layer the block owns; none on TopMetal2 | Activ, GatPoly, Metal1 to Metal5 and TopMetal1 filled with the kit's macros | A0's base fill, its own metal fill |
+| fill | every layer the block owns; none on TopMetal2 | Activ, GatPoly and TopMetal1 with the kit's macros, Metal1 to Metal5 shaped to the free area within the kit's fill rules | A0's base fill, its own metal fill |
 | DRC, LVS, antennas, router check | none | 0 on the filled GDS, clean, 0, 0 | 0, clean, 0, 0 |
-| equivalence | final netlist against the RTL | `equiv` and `rtl` pass | `equiv` and `rtl` pass against the patched RTL |
+| metal density (the kit's density deck, `make density`; not in the sign-off configuration) | Metal1 to Metal5 at least 35% of the die (at most 60%) and 25% of every 800 um window (at most 75%); TopMetal1 at least 25% | Metal1 41.6%, Metal2 40.8%, Metal3 40.7%, Metal4 49.4%, Metal5 52.2%, TopMetal1 32.3%; weakest window 32.5% (Metal3); every rule passes but TM2.c (TopMetal2, the chip's) | within 0.1 point of A0; the same rules pass |
+| equivalence | final netlist against the RTL | proved in full in two steps: RTL to the synthesized netlist by the equivalence tool (1,520 of 1,520 points, none undecided), synthesized to final by `equiv`; `rtl` also passes, but is not a full proof: 442 of its 18,414 compare points (the lane multipliers' high bits) rest on 20,000 random cycles (64 runs) | the same chain against the patched RTL (1,520 of 1,520 points, none undecided); `rtl` passes with 440 of 18,444 points on random cycles |
 | testbench coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% |
 | mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
 | power at the workload | reported | 66.1 mW at the typical corner | 66.6 mW |
 
 ## Status
 
-Both revisions are signed off at release 1.0, on their filled layouts. The RTL is frozen (see the
+Both revisions are signed off at release 1.1, on their filled layouts, and their own metal layers meet the kit's density rules. The RTL is frozen (see the
 specification's section on RTL freeze, which also gives the pin order), and A1's RTL is A0's with
 `eco/fyne_eq_a1.patch`. A1's layout is a metal-only ECO on A0's routed database: 19 spare gates
 rewired, no spare flop, and only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ
@@ -75,15 +105,13 @@ Open or not done:
   of phase error against 2.5 degrees for A0, besides its gain of 23% of A0's. The change is built as
   the statement of work asks.
 - A0 and A1 read the same `ID`, so software cannot tell them apart from the block (design review R27).
-- Metal density. With the kit's fill, Metal1 to Metal5 stay at 19.3 to 28.1% of the die against the
-  kit's global minimum of 35% (rules M1.j to M5.j) and at 15.0 to 24.7% in the 800 um windows against
-  25% (M2Fil.h to M5Fil.h). TopMetal2 is the chip's and has none (TM2.c). Activ, GatPoly and TopMetal1
-  pass. A scratch run with the density rules on failed on exactly these rules, so density stays out
-  of the sign-off configuration, and the chip's density check must count the block with the chip's
-  own metal (runs/a0_closure.rst).
 - The fill exists in the GDS alone, so the extracted parasitics do not see it. Our bound, which takes
-  the fill as grounded, adds 1.1% of wire capacitance and costs 9 ps of `mclk` setup in the flow
-  (`make fill-coupling`).
+  the fill as grounded, adds 8.4% of wire capacitance and costs 111 ps of `mclk` setup and 69 to 70 ps of
+  `hclk` setup in the flow's timing (`make fill-coupling`, `make a1-fill-coupling`); the sign-off
+  margins cover it. The bound leaves out the cells' own Metal1 facing Metal1 fill at 0.8 um or more.
+- The density rules stay out of the sign-off configuration, because TM2.c (TopMetal2's global
+  minimum) can only be met by the chip; `make density` runs them on scratch copies, and every other
+  density rule passes.
 - The cell count is 45,817 against the statement of work's estimate of 32,000, mostly because each
   lane holds its tap file in scan flops and the carrier path has eight two-stage multipliers
   (specification, section on sizing).
@@ -114,7 +142,8 @@ first run.
 | `make a1`, `make a1-xor`, `make check-eco-spares` | A1's patched copy and synthesis, its ECO and filled GDS; the comparison of A1's layers with A0's; the spare budget of the patch |
 | `make a1-checks`, `make a1-check-model`, `make a1-s-curve` | A1's own checks (the model's A1 self-checks, scan flush, reset check, spare check, spare budget, layer comparison); the model's self-checks alone; the phase detector's S-curve of both revisions |
 | `make flow`, `make route`, `make gds`, `make views` | the layout stages, the filled GDS, and the hand-off views of both revisions (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make fill`, `make fill-coupling` | base and metal fill merged into the routed GDS, and the bound on the fill's effect on timing |
+| `make fill`, `make fill-coupling`, `make a1-fill-coupling` | base and metal fill merged into the routed GDS (the metal fill's rules checked there), and the bound on the fill's effect on timing of each revision |
+| `make density`, `make fill-check-bad` | the kit's density rules on both filled layouts (scratch configurations under `build/density`, own output folders), and the fill check's bad case |
 | `make power-sources` | the drop check's feed points from the routed straps and the chip's straps |
 | `make cases`, `make check-model` | regenerates the model's test cases and checks the model |
 | `make strict-antenna` | the kit's antenna deck without diode credit on both filled layouts, with its failing case |
