@@ -110,8 +110,21 @@ Open or not done:
   `hclk` setup in the flow's timing (`make fill-coupling`, `make a1-fill-coupling`); the sign-off
   margins cover it. The bound leaves out the cells' own Metal1 facing Metal1 fill at 0.8 um or more.
 - The density rules stay out of the sign-off configuration, because TM2.c (TopMetal2's global
-  minimum) can only be met by the chip; `make density` runs them on scratch copies, and every other
-  density rule passes.
+  minimum) can only be met by the chip: TopMetal2 is the chip's layer and the block draws none. `make
+  density` runs them on scratch copies, and every other density rule passes. The density run's
+  lines on the release build (A0; A1's differ by at most 0.01 points):
+
+  ```
+  Metal1     Density % = 41.63%  [Min = 35.00%,  Max = 60.00%]
+  Metal2     Density % = 40.77%  [Min = 35.00%,  Max = 60.00%]
+  Metal3     Density % = 40.69%  [Min = 35.00%,  Max = 60.00%]
+  Metal4     Density % = 49.44%  [Min = 35.00%,  Max = 60.00%]
+  Metal5     Density % = 52.15%  [Min = 35.00%,  Max = 60.00%]
+  TopMetal1  Density % = 32.25%  [Min = 25.00%,  Max = 70.00%]
+  TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+  FAIL  drc          3 of 4 items passed, 1475 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1045.44, 525.42) in fyne_eq
+  ```
 - The cell count is 45,817 against the statement of work's estimate of 32,000, mostly because each
   lane holds its tap file in scan flops and the carrier path has eight two-stage multipliers
   (specification, section on sizing).
