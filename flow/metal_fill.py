@@ -1,17 +1,3 @@
-"""Metal fill of Metal1 to Metal5 sized to the free area, with KLayout's region operations.
-
-The free area of a layer is the die less its margin, less the drawn metal grown by the fill's
-keep-off, less the SRAMs on the layers that they draw. It is cut by a grid of lines one fill space
-wide, at a pitch of the largest fill width plus that space, so that no piece is wider than the
-largest fill shape; each piece is then opened by half the smallest fill width, so that nothing
-narrower remains. What is left of each piece is one fill shape, a rectangle or a rectilinear
-polygon. Shapes that still break the fill space, which can happen inside one grid cell, are dropped
-and put back one at a time where they fit.
-
-The rule values are the kit's, typed here with their rule names (layout rules, sections 5.16 to
-5.18) and compared at run time with the kit's rule values and extra-rule deck.
-"""
-
 import json
 import os
 import re
@@ -20,7 +6,8 @@ import sys
 import klayout.db as db
 
 # KIT RULES
-# Metal(n):filler, n = 1 to 5, in um, and the density bars as fractions.
+# Metal(n):filler, n = 1 to 5, in um, and the density bars as fractions. They are typed from the
+# layout rules (sections 5.16 to 5.18) and checked against the kit's own at run time.
 RULES = {
     "MFil.a1": 1.00,   # min. filler width (extra rules)
     "MFil.a2": 5.00,   # max. filler width: the bounding box of each shape
@@ -48,10 +35,9 @@ NOFILL = 23
 GRID = 0.005  # um, the kit's drawing grid
 
 # DESIGN CHOICES
-# The fill keeps 0.8 um from drawn metal, about twice the rule's 0.42: the side coupling of a wire
-# to fill falls with the distance, and the free area left is still enough for every window
-# (release 1.1 run record, section Ceiling). Shapes lie on the rule's pitch: the largest width at the
-# smallest space.
+# Fill is kept 0.8 um from drawn metal instead of the rule's 0.42 um, because a wire's side coupling
+# to fill falls with the distance. The free area left still meets every window (release 1.1 run
+# record, section Ceiling).
 KEEP_OFF = 0.80
 
 
@@ -120,8 +106,7 @@ def drawn_only(layout, top, number):
 
 
 def keep_out(layout, top, number, inner, macros, on_macros, keep_off):
-    """Where fill may not go on one layer: outside the inner die, near drawn metal or TRANS, and over
-    the SRAMs on the layers that they draw."""
+    """Where fill may not go on one layer."""
     dbu = layout.dbu
     blocked = drawn_metal(layout, top, number).sized(units(dbu, keep_off))
     trans = layout.find_layer(*TRANS)
@@ -144,7 +129,8 @@ def free_area(layout, top, number, inner, macros, on_macros, keep_off):
 
 
 def grid_lines(box, dbu, width_max, space):
-    """Lines one space wide at a pitch of the largest width plus the space, from the die's origin."""
+    """Lines one space wide at a pitch of the largest width plus the space, so that no piece left
+    between them is wider than the largest fill shape."""
     pitch = units(dbu, width_max + space)
     gap = units(dbu, space)
     lines = db.Region()
@@ -160,8 +146,7 @@ def grid_lines(box, dbu, width_max, space):
 
 
 def pattern(free, box, dbu, width_max=None, space=None):
-    """Fill shapes in the free area: cut by the grid, opened to the smallest width, split where a
-    shape still breaks a rule inside itself, and spaced apart."""
+    """Fill shapes in the free area, rectangles and rectilinear polygons."""
     width_max = RULES["MFil.a2"] if width_max is None else width_max
     space = RULES["MFil.b"] if space is None else space
     half = units(dbu, RULES["MFil.a1"] / 2.0)
@@ -172,10 +157,9 @@ def pattern(free, box, dbu, width_max=None, space=None):
     return space_apart(shapes, dbu, space)
 
 
-# The opening leaves shapes whose parts meet only at a corner or across a short diagonal, which the
-# deck's width check (Euclidean) takes as narrower than the smallest width, and notches narrower than
-# the space. Such a shape is replaced by rectangles of its own area, the largest first, each at
-# least the smallest width on both sides and the space from the others.
+# Shapes are split into rectangles where the opening has left parts that meet only at a corner or
+# across a short diagonal, or a notch narrower than the space. The deck's width check is Euclidean
+# and takes such a corner as narrower than the smallest width.
 def split_broken(shapes, dbu, space):
     a1 = units(dbu, RULES["MFil.a1"])
     gap = units(dbu, space)
@@ -211,8 +195,8 @@ def apart(first, second, gap):
 
 
 def space_apart(shapes, dbu, space):
-    """Drop the shapes that break the space among themselves, then put each back, the largest first,
-    where it keeps the space to the shapes kept."""
+    """Shapes that break the space are put back one at a time where they fit, because the grid does
+    not separate pieces that lie in one cell."""
     gap = units(dbu, space)
     markers = shapes.space_check(gap).polygons()
     if markers.is_empty():
@@ -276,8 +260,7 @@ def fill_problems(name, fill, drawn, inner, macros, on_macros, trans, dbu):
 
 # DENSITY WINDOWS
 def windows(box, dbu, size=None, step=None):
-    """The density deck's windows: a row and column every half window from the lower left, and a last
-    row and column flush with the upper and right edges."""
+    """The windows as the density deck steps them, with the last row and column flush with the die."""
     size = units(dbu, RULES["MFil.h_w"] if size is None else size)
     step = size // 2 if step is None else step
     xs = list(range(box.left, box.right - size + 1, step)) or [box.left]

@@ -1,11 +1,6 @@
-"""A detail of the filled GDS: drawn metal and fill of two layers in one window, one picture a layer.
-
-Run by KLayout (klayout -zz -r flow/picture_fill.py -rd gds=... -rd png=... -rd layer=Metal2
--rd window=x0,y0,x1,y1). Drawn metal is grey and fill is orange; the window is in um.
-"""
-
 import pya
 
+# gds, png, layer and window come from klayout -rd, with the window in um.
 LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 number = LAYERS[layer]  # noqa: F821
 x0, y0, x1, y1 = (float(value) for value in window.split(","))  # noqa: F821
@@ -17,6 +12,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 view.clear_layers()
+
+# Drawn metal grey, fill orange
 for datatype, colour in ((0, 0x808080), (22, 0xff8c00)):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number}/{datatype}@1"

@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Metal density of a routed layout, per layer and per density window: the drawn metal, the area
-where the kit's fill rules allow fill, the ceiling that fill can reach there, and the density of
-each filled GDS given.
-
-The fillable area is the die less its margin, less the drawn metal grown by the rule's filler space
-to metal (MFil.c, 0.42 um), less the SRAMs on the layers that they draw, opened to the smallest
-filler width (MFil.a1). The ceiling is the drawn metal plus the densest pattern that the fill
-generator makes there at the rule's limits: shapes of the largest width (MFil.a2) at the smallest
-space (MFil.b). Density counts the drawn purpose and fill, as the kit's density deck does, over the
-deck's 800 um windows and over the die.
-
-Writes a reStructuredText table; the run record includes it.
-"""
-
 import argparse
 import multiprocessing
 import os
@@ -34,6 +20,8 @@ def layer_figures(job):
     number = metal_fill.METALS[name]
     dbu = design.dbu
     drawn = metal_fill.drawn_only(design.layout, design.top, number)
+    # The fillable area and the ceiling use the rule's MFil.c, not the fill's wider keep-off, because
+    # they show the most that fill within the rules can reach.
     free = metal_fill.free_area(design.layout, design.top, number, design.inner, design.macros,
                                 name in fill.MACRO_LAYERS, metal_fill.RULES["MFil.c"])
     densest = metal_fill.pattern(free, design.die, dbu)
@@ -47,6 +35,7 @@ def drawn_and_fill(path, number):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    # Only the drawn purpose and fill count, as in the kit's density deck.
     region = db.Region()
     for datatype in (0, fill.FILL):
         index = layout.find_layer(number, datatype)
@@ -61,8 +50,8 @@ def figures(layers, die, dbu):
     for label, box in areas:
         window = db.Region(box)
         row = {"window": label}
-        # Each area is taken of the layer cut to the box, a region of its own, which counts
-        # overlapping shapes of the source once.
+        # Each layer is cut to the box before its area is taken, because the cut counts shapes that
+        # overlap in the source once.
         for key, region in layers.items():
             row[key] = 100.0 * (region & window).area() / box.area()
         result.append(row)
@@ -92,7 +81,7 @@ def verdict(name, row, label):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Metal density of a routed layout per layer and window")
     parser.add_argument("--routed", required=True, help="routed GDS without fill")
     parser.add_argument("--filled", action="append", default=[], metavar="LABEL=GDS",
                         help="a filled GDS of that layout, with the column's label")
