@@ -1,6 +1,14 @@
 // Adaptive equalizer and carrier recovery of one polarization.
+
+// The lane count: 3 for the released build, 4 for the four-lane speed grade, whose design
+// description defines FYNE_EQ_LANES, so that every reader of the sources without a parameter
+// override (bench, coverage, mutants, gate-level runs) builds that grade.
+`ifndef FYNE_EQ_LANES
+`define FYNE_EQ_LANES 3
+`endif
+
 module fyne_eq #(
-  parameter int LANES = 3
+  parameter int LANES = `FYNE_EQ_LANES
 ) (
   // CLOCKS AND RESETS
   input  logic        mclk,

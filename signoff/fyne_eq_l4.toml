@@ -1,0 +1,10 @@
+include = ["signoff/fyne_eq_l4.limits.toml", "signoff/fyne_eq.common.toml"]
+# A0's sources with the four-lane define: design_l4.json names the same files as design.json.
+design = "design_l4.json"
+# The flat layout holds about 62,000 cells and six SRAMs, so every tool gets twice its time-out.
+patience = 2
+
+[files]
+synth = "build/synth/lanes4/fyne_eq.v"
+def = "build/l4/flow/final.def"
+gds = "build/l4/flow/filled.gds"
