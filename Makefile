@@ -9,6 +9,10 @@ FLOW_DIR := $(BUILD)/flow
 A1_DIR := $(BUILD)/a1
 A1_FLOW_DIR := $(A1_DIR)/flow
 A1_FILL_DIR := $(A1_FLOW_DIR)/fill
+L4_DIR := $(BUILD)/l4
+LEVEL := fyne_eq
+DESIGN := design.json
+CHECKS_DIR := $(BUILD)/checks
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -92,8 +96,9 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
 
 define later_stage
 $(FLOW_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1).odb $(FLOW_SDC) flow/settings.tcl flow/$(SCRIPT_$(2)).tcl)
+	$$(call stamp,$(FLOW_DIR)/$(1).odb $(FLOW_SDC) flow/settings.tcl flow/$(SCRIPT_$(2)).tcl $(EXTRA_$(2)))
 endef
+EXTRA_6_place := flow/picture_groups.py
 $(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call later_stage,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
 
 # EQUIVALENCE OF THE PLACED DESIGN
@@ -182,7 +187,7 @@ fill-check-bad: $(FILL_DIR)/metal_fill.gds flow/fill.py flow/metal_fill.py
 DENSITY_DIR := $(BUILD)/density
 .PHONY: density density-a0 density-a1
 
-density: density-a0 density-a1
+density: density-a0 density-a1 density-l4
 
 $(DENSITY_DIR)/%.toml: signoff/%.toml FORCE
 	@mkdir -p $(DENSITY_DIR)
@@ -198,6 +203,11 @@ density-a0: $(DENSITY_DIR)/fyne_eq.toml $(FLOW_DIR)/filled.gds
 density-a1: $(DENSITY_DIR)/fyne_eq_a1.toml $(A1_FLOW_DIR)/filled.gds
 	signoff run $< --only drc -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/density_fyne_eq_a1; \
 		status=$$?; cp $(BUILD)/signoff/density_fyne_eq_a1/report.json $(DENSITY_DIR)/fyne_eq_a1.report.json 2>/dev/null; exit $$status
+
+density-l4: $(DENSITY_DIR)/fyne_eq_l4.toml
+	$(MAKE) l4-gds
+	signoff run $< --only drc -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/density_fyne_eq_l4; \
+		status=$$?; cp $(BUILD)/signoff/density_fyne_eq_l4/report.json $(DENSITY_DIR)/fyne_eq_l4.report.json 2>/dev/null; exit $$status
 
 # HAND-OFF VIEWS
 # GDS with fill, abstract LEF, netlist, a timing view and parasitics for each corner, each corner in
@@ -219,13 +229,19 @@ define hand_off_views
 	ls -l $(4)
 endef
 
-views: views-a0 views-a1
+views: views-a0 views-a1 views-l4
 
 views-a0: $(FLOW_DIR)/filled.gds
 	$(call hand_off_views,$(FLOW_DIR),12_eco,$(FLOW_DIR)/filled.gds,$(VIEWS_DIR)/fyne_eq)
 
 views-a1: $(A1_FLOW_DIR)/filled.gds
 	$(call hand_off_views,$(A1_FLOW_DIR),a1_eco,$(A1_FLOW_DIR)/filled.gds,$(VIEWS_DIR)/fyne_eq_a1)
+
+views-level: $(FLOW_DIR)/filled.gds
+	$(call hand_off_views,$(FLOW_DIR),12_eco,$(FLOW_DIR)/filled.gds,$(VIEWS_DIR)/$(LEVEL))
+
+views-l4:
+	$(MAKE) l4-views-level
 
 # REVISION A1
 # A1 is A0 with the patch in eco/. The tracked sources are copied to $(A1_SRC), the patch is applied
@@ -354,6 +370,7 @@ strict-antenna-bad: scripts/strict_antenna.py
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS := 8
 SIGNOFF_ARGS ?=
+L4_SIGNOFF_ARGS ?=
 OWN_CHECKS := own-checks
 .PHONY: signoff layout-picture
 
@@ -373,6 +390,13 @@ signoff:
 	else \
 		echo "A1 did not build"; status=1; \
 	fi; \
+	if $(MAKE) l4-gds l4-power-sources; then \
+		signoff run signoff/fyne_eq_l4.toml -j $(SIGNOFF_THREADS) $(L4_SIGNOFF_ARGS) || status=1; \
+		$(MAKE) l4-check-floorplan || status=1; \
+		for check in $(OWN_CHECKS); do $(MAKE) l4-$$check || status=1; done; \
+	else \
+		echo "fyne_eq_l4 did not build"; status=1; \
+	fi; \
 	exit $$status
 
 # FEED POINTS
@@ -380,18 +404,20 @@ signoff:
 # integration notes with the routed TopMetal1 straps of the same net.
 .PHONY: power-sources power-sources-bad
 
+POWER_TABLE := Chip TopMetal2 straps
+
 power-sources: $(FLOW_DIR)/12_eco.odb
 	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --notes doc/integration.rst \
-		--out signoff/fyne_eq.power.toml
+		--table "$(POWER_TABLE)" --out signoff/$(LEVEL).power.toml
 
 power-sources-bad: $(FLOW_DIR)/12_eco.odb
 	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def \
-		--notes tests/cases/power_sources_off_strap.rst --expect-miss
+		--notes tests/cases/power_sources_off_strap.rst --table "$(POWER_TABLE)" --expect-miss
 
 # PICTURE
 # The placed design for the flow's own look, the routed one for the documents, and A1's ECO nets
 # with the spare cells and A0 cells on them.
-layout-picture: doc/layout.png doc/layout_a1_eco.png doc/fill_detail.png
+layout-picture: doc/layout.png doc/layout_a1_eco.png doc/fill_detail.png doc/layout_levels.png
 
 # A 60 x 30 um detail of A0's filled GDS, Metal1 above Metal2: drawn metal grey, fill orange.
 FILL_PICTURE_WINDOW := 600,500,660,530
@@ -414,11 +440,63 @@ doc/layout.png: $(FLOW_DIR)/12_eco.odb flow/picture.tcl flow/picture_groups.py
 		openroad -gui -exit -threads 4 -no_splash flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 	convert $@ -colors 16 PNG8:$@
 
+# The four-lane grade at the scale of A0's picture, its width in proportion to the die's, and both
+# levels in one picture, A0 above.
+.PHONY: routed-picture
+ROUTED_PICTURE := doc/layout.png
+PICTURE_WIDTH := 900
+
+routed-picture: $(FLOW_DIR)/12_eco.odb flow/picture.tcl flow/picture_groups.py
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(ROUTED_PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) PYTHON=$(PYTHON) \
+		QT_QPA_PLATFORM=offscreen openroad -gui -exit -threads 4 -no_splash flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+	convert $(ROUTED_PICTURE) -colors 16 PNG8:$(ROUTED_PICTURE)
+
+doc/layout_l4.png: FORCE
+	$(MAKE) l4-routed-picture ROUTED_PICTURE=$@ PICTURE_WIDTH=970
+
+doc/layout_levels.png: doc/layout.png doc/layout_l4.png
+	convert doc/layout.png doc/layout_l4.png -background black -append -colors 16 PNG8:$@
+
 picture: $(FLOW_DIR)/fyne_eq.png
 
 $(FLOW_DIR)/fyne_eq.png: $(FLOW_DIR)/8_stitch.odb flow/picture.tcl flow/picture_groups.py
 	PICTURE_DEF=$(FLOW_DIR)/8_stitch.def PICTURE_PNG=$@ PYTHON=$(PYTHON) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit -threads 4 -no_splash flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# RELEASED NETLISTS
+# The define that sets the four-lane grade must leave A0's and A1's netlists as they were: the
+# release commit and this checkout's commit are cloned side by side and both levels synthesized in
+# each, with one thread count, and the netlists must be byte-equal.
+RELEASE_COMMIT := 93028c3
+RELEASE_DIR := $(BUILD)/released_netlists
+.PHONY: released-netlists
+
+released-netlists:
+	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@set -e; for commit in $(RELEASE_COMMIT) $$(git rev-parse --short HEAD); do \
+		mkdir -p $(RELEASE_DIR)/$$commit/build; \
+		git clone -q $(CURDIR) $(RELEASE_DIR)/$$commit/src; \
+		git -C $(RELEASE_DIR)/$$commit/src checkout -q $$commit; \
+		ln -s $(abspath $(RELEASE_DIR))/$$commit/build $(RELEASE_DIR)/$$commit/src/build; \
+		echo "synthesizing A0 and A1 of $$commit"; \
+		$(MAKE) -C $(RELEASE_DIR)/$$commit/src synth a1-synth THREADS=$(THREADS) > $(RELEASE_DIR)/$$commit.log 2>&1 \
+			|| { tail -5 $(RELEASE_DIR)/$$commit.log; exit 1; }; \
+	done; \
+	head=$$(git rev-parse --short HEAD); \
+	for netlist in synth/lanes3/fyne_eq.v a1/build/synth/lanes3/fyne_eq.v; do \
+		cmp $(RELEASE_DIR)/$(RELEASE_COMMIT)/build/$$netlist $(RELEASE_DIR)/$$head/build/$$netlist; \
+		echo "byte-equal: $$netlist of $(RELEASE_COMMIT) and $$head"; \
+	done
+
+# FOUR-LANE SPEED GRADE
+# fyne_eq_l4 is A0's RTL at four lanes with a layout of its own, made by the same stages, checks
+# and fill. l4-TARGET makes TARGET for it (make l4-gds, make l4-check-floorplan, make l4-own-checks),
+# with its synthesis in $(BUILD)/synth/lanes4 and every other file under $(L4_DIR).
+L4_SETTINGS := LANES=4 LEVEL=fyne_eq_l4 DESIGN=design_l4.json FLOW_DIR=$(L4_DIR)/flow \
+	CHECKS_DIR=$(L4_DIR)/checks 'POWER_TABLE=Chip TopMetal2 straps of the four-lane grade'
+
+l4-%: FORCE
+	$(MAKE) $* $(L4_SETTINGS)
 
 # CHECKS
 # The placed layout against the floorplan and scan targets. Each case in tests/cases names the
@@ -428,6 +506,7 @@ check-floorplan: $(FLOW_DIR)/8_stitch.odb
 	@for case in tests/cases/floorplan_*.def; do echo "$$case:"; \
 		$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --quiet $$case || exit 1; \
 	done
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --quiet --pin-under-macro $(FLOW_DIR)/8_stitch.def
 
 # DATAPATH UNIT BENCH
 # Lint of the datapath units at both lane counts, then the unit bench in Verilator and in the
@@ -488,7 +567,6 @@ ci:
 # $(FLOW_DIR), so run them after the flow.
 include tools/checks.mk
 
-CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
 .PHONY: own-checks scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad
 
@@ -501,10 +579,10 @@ scan-flush-broken:
 	$(PYTHON) scripts/scan_flush.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/scan_broken --threads $(CHECK_THREADS) --broken
 
 reset-x:
-	$(PYTHON) scripts/reset_x_check.py --build $(CHECKS_DIR)/reset_x --simulate '$(reset_x_simulate)'
+	$(PYTHON) scripts/reset_x_check.py --design $(DESIGN) --build $(CHECKS_DIR)/reset_x --simulate '$(reset_x_simulate)'
 
 reset-x-bad:
-	$(PYTHON) scripts/reset_x_check.py --build $(CHECKS_DIR)/reset_x_bad --simulate '$(reset_x_simulate)' --bad
+	$(PYTHON) scripts/reset_x_check.py --design $(DESIGN) --build $(CHECKS_DIR)/reset_x_bad --simulate '$(reset_x_simulate)' --bad
 
 check-spares:
 	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR)

@@ -85,6 +85,63 @@ foreach net $leaves {
     }
 }
 
+# Where every free-running leaf of a clock is full, the one nearest the spare flop is split: a
+# twin of its buffer on the same input takes the half of its sinks nearest the flop, and the
+# spare flop joins that half. This happens on hclk, whose few free-running leaves are full.
+set split 0
+proc split_leaf {flop root} {
+    global leaves open_leaves split block
+    set units [$block getDbUnitsPerMicron]
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance Inf
+    foreach net $leaves {
+        if {[free_running_root $net] ne $root} continue
+        set functional 0
+        foreach sink [clock_sinks $net] {
+            if {![string match spare_* [[$sink getInst] getName]]} {
+                incr functional
+            }
+        }
+        if {$functional < 2} continue
+        set driver [net_driver $net]
+        lassign [$driver getLocation] dx dy
+        set distance [expr {hypot($dx - $x, $dy - $y) / $units}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    set driver [net_driver $best]
+    set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_spare_leaf_${split}_$root]
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    set half [odb::dbNet_create $block clknet_spare_leaf_${split}_$root]
+    $half setSigType CLOCK
+    [$twin findITerm X] connect $half
+    set sinks {}
+    foreach sink [clock_sinks $best] {
+        lassign [[$sink getInst] getLocation] sx sy
+        lappend sinks [list [expr {hypot($sx - $x, $sy - $y)}] $sink]
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    foreach entry [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]] {
+        set sink [lindex $entry 1]
+        $sink disconnect
+        $sink connect $half
+    }
+    lappend leaves $half
+    lappend open_leaves [list $half $root]
+    incr split
+    puts [format "leaf %s split for %s: %d sinks stay, %d move to %s" [$best getName] [$flop getName] \
+        [llength [clock_sinks $best]] [llength [clock_sinks $half]] [$half getName]]
+    return $half
+}
+
 set moved 0
 set receivers {}
 foreach net $spare_leaves {
@@ -105,6 +162,10 @@ foreach net $spare_leaves {
                     set best $candidate
                 }
             }
+        }
+        if {$best eq ""} {
+            set best [split_leaf $flop $root]
+            set best_distance 0.0
         }
         if {$best eq ""} {
             error "no functional leaf of $root has room for [$flop getName]"
@@ -143,13 +204,13 @@ while {[llength $nets]} {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         incr removed
-        if {$input ne "NULL" && [llength [$input getBTerms]] == 0} {
+        if {$input ne "NULL" && [llength [$input getBTerms]] == 0 && [lsearch -exact $next $input] < 0} {
             lappend next $input
         }
     }
     set nets $next
 }
-puts "spare flops moved to functional leaves: $moved, leaf buffers upsized: $upsized, removed: $removed"
+puts "spare flops moved to functional leaves: $moved, leaves split: $split, leaf buffers upsized: $upsized, removed: $removed"
 
 # SCAN CONTROL TREES
 # Buffer trees for the scan enable and the test mode, which sit under case analysis.

@@ -33,10 +33,20 @@ foreach inst [$block getInsts] {
 }
 
 # CORE
+# A level whose outline is frozen keeps it, whatever its netlist's area.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+set tap_banks [llength [get_cells -filter "ref_name == $tap_bank_master" *]]
+if {[dict exists $frozen_cores $tap_banks]} {
+    lassign [dict get $frozen_cores $tap_banks] frozen_width frozen_height
+    set rows [expr {round($frozen_height / $row_height)}]
+    set sites [expr {round($frozen_width / $site_width)}]
+    puts [format "frozen outline of %d tap banks, sized from the netlist it would be %d rows of %d sites" \
+        $tap_banks [expr {round(sqrt($core_area / $core_aspect) / $row_height)}] \
+        [expr {round($core_area / (round(sqrt($core_area / $core_aspect) / $row_height) * $row_height) / $site_width)}]]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]

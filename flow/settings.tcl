@@ -16,6 +16,9 @@ set top fyne_eq
 # FLOORPLAN
 set core_utilization 0.52
 set core_aspect 2.0 ;# width over height
+# Frozen cores, width and height in um, by the number of tap banks. The three-lane build is
+# sized from its netlist at every run.
+set frozen_cores {4 {2244.00 1122.66}}
 set die_margin_x 4.80
 set die_margin_y 3.78
 set signal_layers Metal2-Metal5
@@ -57,6 +60,8 @@ set spare_fabric_flops 4
 
 # PLACEMENT
 set place_density 0.60
+set fence_inset 50.0 ;# centre fence from a tap bank's short-edge halo, room left to the lanes
+set fence_south_strip 150.0 ;# south-middle under the centre fence, for the boundary registers
 set port_buffer sg13g2_buf_2
 set asynchronous_inputs {mrst_n hresetn}
 # Delay cells are for hold repair after the clock tree, clock gates come only from the RTL,
@@ -305,6 +310,19 @@ proc clock_source {iterm} {
         set net [$next getNet]
     }
     return ""
+}
+
+# Tap bank outlines in database units: the north row west to east, then the lower row.
+proc tap_bank_boxes {} {
+    global tap_bank_master
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_bank_master} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    lsort -integer -decreasing -index 1 [lsort -integer -index 0 $boxes]
 }
 
 # Scan flops of the design, spares included.

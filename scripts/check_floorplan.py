@@ -193,15 +193,22 @@ class Report:
             print("SKIP %s: %s" % (name, reason))
 
 
-def check_outline(design, settings, report):
+def check_outline(design, masters, settings, report):
     die, core = design["die"], core_box(design)
     margin_x, margin_y = float(settings["die_margin_x"]), float(settings["die_margin_y"])
     expected = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x]
     width, height = core[2] - core[0], (core[3] - core[1]) + float(settings["row_height"])
     aspect = width / height
     target = float(settings["core_aspect"])
-    report.item("outline", all(abs(a - b) < 0.01 for a, b in zip(core, expected)) and abs(aspect / target - 1) < 0.05,
-                "core %.2f x %.2f um, width over height %.2f (target %.1f, long edge south)" % (width, height, aspect, target))
+    passed = all(abs(a - b) < 0.01 for a, b in zip(core, expected)) and abs(aspect / target - 1) < 0.05
+    detail = "core %.2f x %.2f um, width over height %.2f (target %.1f, long edge south)" % (width, height, aspect, target)
+    frozen = tcl_list(settings["frozen_cores"])
+    frozen = {int(count): [float(value) for value in tcl_list(size)] for count, size in zip(frozen[::2], frozen[1::2])}
+    tap_banks = sum(1 for c in design["components"].values() if c["master"] == settings["tap_bank_master"])
+    if tap_banks in frozen:
+        passed = passed and all(abs(a - b) < 0.01 for a, b in zip((width, height), frozen[tap_banks]))
+        detail += ", frozen at %.2f x %.2f um for %d tap banks" % (*frozen[tap_banks], tap_banks)
+    report.item("outline", passed, detail)
     return [core[0], core[1], core[2], core[1] + height]
 
 
@@ -300,6 +307,40 @@ def check_pins(design, report):
             problems.append("south groups out of order at %s" % SOUTH_GROUPS[index][0])
     report.item("pin_sides", not problems, "; ".join(problems[:6]) or
                 "clocks, resets and scan west; AHB, front end, forwarded, twin and symbols south, west to east")
+
+
+# A signal pin under a macro that stands at the south edge would lead its net through the
+# three-row strip under the macro, shared with spare rows, so no pin may lie in such a macro's span.
+def check_pins_clear(design, masters, boxes, core, settings, report):
+    clearance = float(settings["halo_long_edge"]) + int(settings["edge_rows"]) * float(settings["row_height"])
+    edge_macros = {name: box for name, box in boxes.items() if box[1] - core[1] < clearance + float(settings["row_height"])}
+    problems = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None or pin_edge(pin, design["die"]) != "south":
+            continue
+        centre = pin["x"] + (pin["box"][0] + pin["box"][2]) / 2
+        for macro, box in sorted(edge_macros.items()):
+            if box[0] <= centre <= box[2]:
+                problems.append("%s at x %.2f lies under %s" % (name, centre, macro))
+    report.item("pins_clear", not problems, "; ".join(problems[:4]) or
+                "no south signal pin under the %d macros at the south edge" % len(edge_macros))
+
+
+# BAD CASE
+# The level's own layout with its easternmost south signal pin moved under the middle of a macro at
+# the south edge, which the pin check must fail.
+def move_pin_under_macro(design, masters):
+    south = [(pin["x"], name) for name, pin in design["pins"].items()
+             if pin["use"] not in ("POWER", "GROUND") and pin["x"] is not None and pin_edge(pin, design["die"]) == "south"]
+    edge = [component_box(c, masters[c["master"]]) for c in design["components"].values()
+            if masters[c["master"]]["block"] and c["x"] is not None]
+    if not south or not edge:
+        sys.exit("FAIL bad case: no south pin or no macro to move it under")
+    box = min(edge, key=lambda box: box[1])
+    name = max(south)[1]
+    design["pins"][name]["x"] = (box[0] + box[2]) / 2
+    design["expect"] = ["pins_clear"]
+    print("bad case: %s moved to x %.2f, under the macro at %.2f to %.2f" % (name, design["pins"][name]["x"], box[0], box[2]))
 
 
 def check_layers(design, layers, settings, report):
@@ -453,6 +494,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--pin-under-macro", action="store_true", help="bad case: move a south pin under a macro")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -466,12 +508,15 @@ def main():
         print("FAIL masters: unknown masters %s" % unknown)
         return 1
 
+    if args.pin_under_macro:
+        move_pin_under_macro(design, masters)
     report = Report(args.quiet, "bad case, failures expected: " if design["expect"] else "")
-    core = check_outline(design, settings, report)
+    core = check_outline(design, masters, settings, report)
     check_utilization(design, masters, core, settings, report)
     boxes = check_macros(design, masters, core, settings, report)
     check_halos(design, masters, boxes, core, settings, report)
     check_pins(design, report)
+    check_pins_clear(design, masters, boxes, core, settings, report)
     check_layers(design, layers, settings, report)
     check_chains(design, masters, settings, report)
     check_spares(args.def_file, settings, report)

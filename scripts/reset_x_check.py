@@ -16,11 +16,13 @@ VERDICT = re.compile(r"RESET X CHECK (PASS|FAIL)")
 
 # FILE LIST
 # The RTL in its own order, the clock gate model and the kit's functional SRAM models.
-def write_list(path):
+def write_list(path, design_path):
     with open(os.path.join(ROOT, "rtl", "files.f")) as handle:
         sources = [line.split("//")[0].strip() for line in handle]
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        macros = json.load(handle)["macros"]
+    with open(design_path) as handle:
+        design = json.load(handle)
+    macros = design["macros"]
+    defines = design.get("defines") or {}
     models = []
     for macro in macros:
         models.append(os.path.join(SRAM, macro + ".v"))
@@ -29,6 +31,8 @@ def write_list(path):
             models.append(core)
     with open(path, "w") as out:
         out.write("+define+FUNCTIONAL\n")
+        for name, value in defines.items():
+            out.write("+define+%s=%s\n" % (name, value))
         for source in sources:
             if source:
                 out.write(os.path.join(ROOT, source) + "\n")
@@ -39,6 +43,7 @@ def write_list(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulate", required=True, help="simulator command with {list} and {top}")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design description, for its defines")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "reset_x"))
     parser.add_argument("--bad", action="store_true", help="never assert the resets, and expect the check to fail")
     parser.add_argument("plusargs", nargs="*", help="more plusargs for the testbench")
@@ -47,7 +52,7 @@ def main():
     build = os.path.abspath(arguments.build)
     os.makedirs(build, exist_ok=True)
     listing = os.path.join(build, "reset_x.f")
-    write_list(listing)
+    write_list(listing, arguments.design)
     plusargs = list(arguments.plusargs) + (["+no_reset"] if arguments.bad else [])
     command = shlex.split(arguments.simulate.format(list=listing, top="reset_x_tb")) + plusargs
     log = os.path.join(build, "reset_x.log")
