@@ -394,6 +394,7 @@ signoff:
 		signoff run signoff/fyne_eq_l4.toml -j $(SIGNOFF_THREADS) $(L4_SIGNOFF_ARGS) || status=1; \
 		$(MAKE) l4-check-floorplan || status=1; \
 		for check in $(OWN_CHECKS); do $(MAKE) l4-$$check || status=1; done; \
+		$(MAKE) late-slot late-slot-bad || status=1; \
 	else \
 		echo "fyne_eq_l4 did not build"; status=1; \
 	fi; \
@@ -498,6 +499,35 @@ L4_SETTINGS := LANES=4 LEVEL=fyne_eq_l4 DESIGN=design_l4.json FLOW_DIR=$(L4_DIR)
 l4-%: FORCE
 	$(MAKE) $* $(L4_SETTINGS)
 
+# FOUR-LANE LATE SLOTS
+# The four-lane bench of late slots and window writes to active taps, in Verilator and in the
+# four-state simulator, then its bad cases, which it must fail.
+.PHONY: late-slot late-slot-bad
+
+late-slot:
+	$(PYTHON) tests/four_lane/run_late_slot.py --build $(BUILD)/four_lane
+	$(PYTHON) tests/four_lane/run_late_slot.py --build $(BUILD)/four_lane \
+		--simulate '$(call simulate,{list},{top},1)'
+
+late-slot-bad:
+	$(PYTHON) tests/four_lane/run_late_slot.py --build $(BUILD)/four_lane --bad
+
+# CONGESTION MAP
+# The global router's congestion on the clock-tree placement, in a picture and in bands along the
+# south edge and the SRAMs' pin edges. The four-lane grade's map is kept in doc/.
+.PHONY: congestion-map
+
+congestion-map: $(FLOW_DIR)/9_cts.odb flow/picture_congestion.tcl scripts/congestion_bands.py
+	PICTURE_DEF=$(FLOW_DIR)/9_cts.def PICTURE_PNG=$(FLOW_DIR)/congestion.png PICTURE_CSV=$(FLOW_DIR)/congestion.csv \
+		PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -gui -exit -threads 4 -no_splash \
+		flow/picture_congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || { tail -5 $(FLOW_DIR)/congestion.log; exit 1; }
+	$(PYTHON) scripts/congestion_bands.py --map $(FLOW_DIR)/congestion.csv --def $(FLOW_DIR)/9_cts.def \
+		$(foreach macro,$(LAYOUT_MACROS),--lef $(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef) | tee $(FLOW_DIR)/congestion_bands.txt
+
+doc/congestion_l4.png: FORCE
+	$(MAKE) l4-congestion-map
+	convert $(L4_DIR)/flow/congestion.png -colors 32 PNG8:$@
+
 # CHECKS
 # The placed layout against the floorplan and scan targets. Each case in tests/cases names the
 # checks that it must fail, and passes only when they do.
@@ -529,9 +559,11 @@ clean-flow:
 
 cases:
 	$(PYTHON) -m model.make_cases
+	$(PYTHON) -m model.late_slot
 
 check-model:
 	$(PYTHON) -m model.check_model
+	$(PYTHON) -m model.late_slot --check
 
 # UNIT TESTS
 # The carrier units: lint, then the unit benches against their slot model in Verilator and in the
