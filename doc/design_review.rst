@@ -293,3 +293,56 @@ that covers the case.
      - low
      - Both stated.
      - none needed
+
+Four-lane speed grade
+---------------------
+
+The plan's section on the four-lane speed grade was read in the same way, against the statement of
+work, for ordinary operation, limits and budgets. The outline, the macro rows, the spare reach, both
+loop tables with back-to-back slots, the ten SRAM clock pins, lane 3's window and the AHB and SRAM
+read budgets were recomputed and hold. Two faults were found, and the fixes are in the
+specification (section Four-lane speed grade). The rows continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R39
+     - At 22.9 Mbaud own pairs arrive 6.004 cycles apart on average, so about one slot in 229 starts
+       a cycle late and slot ``n + 3`` reads tap 0 at edge 19 instead of 18. With the plan's single
+       forwarding register, port A then writes a word in the edge in which port B reads it (read data
+       undefined), and the register already holds the next tap's update when the word returns, so all
+       24 taps of that symbol are wrong. A window write before a late slot loses a step for good. The
+       three-lane build never meets this, because its slot ``n + 3`` reads at edge 24 or later.
+     - high
+     - The lane tap file replaces the forwarding register: every lane keeps its taps in registers
+       with a valid bit and adds the step of slot ``m`` when slot ``m + 3`` reads the tap, so the
+       taps depend only on slot numbers. Port A writes a tap back three edges after port B reads it,
+       so the ports never address one word in one edge; a window access against a port B read of its
+       word waits a cycle.
+     - the late-slot bench (tests/four_lane, ``make late-slot``, an extra bench of ``fyne_eq_l4``'s
+       sign-off): own pair spacings of 6, 6, 7 and 6, 6, 10 cycles with a window write to an active
+       word around the late slot, symbols and taps equal to the model, and its two broken copies of
+       the lane, which it must fail (``make late-slot-bad``); the assertions in ``eq_mac_lane`` on the
+       applied step's slot and on different words at the two ports; the testbench's runs at four
+       lanes (``jitter``, ``window``, ``reacq`` and the others) in the sign-off of ``fyne_eq_l4``,
+       on the RTL and at gate level. The late-slot bench runs on the RTL alone.
+   * - R40
+     - Spreading A0's pin order evenly over the 2,254 um south edge puts the last forwarded pins and
+       all 65 twin and symbol pins under the abutted pilot buffers, while their boundary registers
+       sit in the south-middle. Each of those nets then runs for hundreds of um through the strip
+       under the buffers, shared with spare rows, on the edge that the statement of work names as the
+       congestion risk.
+     - medium
+     - A0's grouping is kept: the AHB pins under TB2, the sample and symbol groups in the
+       south-middle from x 761.76 to 1361.28 um, ending 22.56 um short of pilot buffer 0, and no
+       signal pin under a macro.
+     - the floorplan check's item ``pins_clear`` on the level's stitched DEF, and its bad case in
+       ``make l4-check-floorplan``, which moves the easternmost south pin (``sym_dec_q[4]``) under
+       pilot buffer 0 and must fail ``pins_clear``; the congestion map and global-route overflow of
+       the four-lane layout in the run record of the first four-lane pass

@@ -156,3 +156,95 @@ physical checks give the same figures for both: setup +0.642 ns on ``mclk`` and 
 marker, LVS clean. In the Liberty views only one arc moves by more than 2 ps: the hold arc of
 ``hwdata[7]`` against ``hclk``, whose shortest path is 16 ps longer at the slow corner because that
 input now reaches ``status_slip`` through the spare mux. The chip times A1 with A1's views.
+
+Four-lane speed grade
+---------------------
+
+The four-lane grade ``fyne_eq_l4`` has its own outline, pins and supply straps. It is A0's function
+at one symbol per six cycles (22.9 Mbaud), with four tap banks. The two grades are different cells
+with different outlines, so the chip places one or the other, with the floorplan and TopMetal2
+straps of the grade that it takes. Software tells them apart by ``ID`` (interface description,
+section Speed grades).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 2253.60 x 1130.22 um (core 2244.00 x 1122.66 um), against 2090.88 x 1050.84 um for the
+three-lane build. Signal pins are on the same edges and layers and in the same order as in section
+Pins, at these positions in um from the die's south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group, in order
+     - position
+   * - south
+     - ``hsel``, ``haddr[0..13]``, ``htrans[0..1]``, ``hwrite``, ``hsize[0..2]``, ``hwdata[0..31]``,
+       ``hready``, ``hreadyout``, ``hresp``, ``hrdata[0..31]``, ``irq``
+     - x 40.32 to 735.36
+   * - south
+     - ``fe_valid``, ``fe_sof``, ``fe_i[0..11]``, ``fe_q[0..11]``
+     - x 761.76 to 877.92
+   * - south
+     - ``fwd_valid``, ``fwd_sof``, ``fwd_i[0..11]``, ``fwd_q[0..11]``
+     - x 902.88 to 1019.04
+   * - south
+     - ``tw_valid``, ``tw_sof``, ``tw_i[0..11]``, ``tw_q[0..11]``
+     - x 1043.52 to 1160.16
+   * - south
+     - ``sym_valid``, ``sym_i[0..13]``, ``sym_q[0..13]``, ``sym_dec_i[0..4]``, ``sym_dec_q[0..4]``
+     - x 1184.64 to 1361.28
+   * - west, north to south
+     - ``scan_out[5..0]``, ``mrst_n``, ``mclk``, ``scan_en``, ``scan_mode``, ``scan_in[5..0]``
+     - y 863.31 to 588.21
+   * - west, north to south
+     - ``scan_out[7]``, ``scan_in[7]``, ``scan_out[6]``, ``scan_in[6]``, ``hresetn``, ``hclk``
+     - y 253.47 to 87.15
+
+No signal pin lies under a macro, since the pilot buffers start at x 1383.84.
+
+Supplies
+~~~~~~~~
+
+The supply pins are the TopMetal1 straps, 2.2 um wide and running north to south over the whole
+core: ``VDD`` at x = 39.88 + 50.16 k um (k = 0 to 44) and ``VSS`` at x = 14.80 + 50.16 k um
+(k = 0 to 44). The chip feeds the block from TopMetal2 straps at these heights above the die's south
+edge, which continue the pitch of the three-lane build's straps over the taller die:
+
+.. table:: Chip TopMetal2 straps of the four-lane grade
+
+   ===== ==============================
+   Net   y (um)
+   ===== ==============================
+   VDD   100 300 500 700 900 1100
+   VSS   200 400 600 800 1000
+   ===== ==============================
+
+``make l4-power-sources`` writes the crossings of these straps with the block's TopMetal1 straps of
+the same net from the routed DEF into ``signoff/fyne_eq_l4.power.toml``, which the grade's sign-off
+configuration includes, and the static drop check feeds each rail there alone. As for the
+three-lane build, the specification's 3% per rail covers the block, and the chip's own grid drop
+comes on top. The specification estimates the grade's power at the workload (section Four-lane
+speed grade).
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clocks, resets, their minimum lengths and the test modes are those of the three-lane build. Each
+clock has one tree from its west pin, and the ``mclk`` tree includes the ten SRAM clock pins
+balanced with the flops. Port budgets count from the mean clock arrival at the registers, so the
+timing views include the insertion delay. Its values at the slow corner come with the grade's
+sign-off run.
+
+Chains 0 to 5 are on ``mclk`` and 6 and 7 on ``hclk``, as before. In the first four-lane layout each
+``mclk`` chain holds 1,029 flops and each ``hclk`` chain 191.
+
+Views
+~~~~~
+
+``make views-l4`` writes the grade's hand-off views under ``build/views/fyne_eq_l4``, the same set as
+for the three-lane build: the GDS with fill, the LEF abstract, Liberty timing views at the slow,
+typical and fast corners, the routed netlist, SPEF for each corner and the SDC of each mode. The cell
+keeps the name ``fyne_eq`` and the ports of the three-lane build, so a chip netlist can hold only
+one of the grades. The outline, pins, straps and timing views are the grade's own.

@@ -296,6 +296,76 @@ runs can be one update old. A write to an active word reaches the filter in a sl
 the write's ``hreadyout``, and adaptation then overwrites it; software loads taps with ``ENABLE`` or
 ``ADAPT`` at 0. A write to the cold-start or snapshot words changes the taps only at the next restore.
 
+Speed grades
+~~~~~~~~~~~~
+
+The four-lane speed grade (``fyne_eq_l4``) is A0 built with four lanes. It has A0's ports and
+registers, with ``STATUS`` bit 7 reading 0, and differs to software only in ``ID`` and the tap bank
+windows. ``ID`` tells the grades apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - LANES
+     - ``ID``
+   * - ``fyne_eq``, ``fyne_eq_a1``
+     - 3
+     - 0x45510103
+   * - ``fyne_eq_l4``
+     - 4
+     - 0x45510104
+
+At four lanes every tap bank window is mapped, including the one at 0x1C00 that answers ERROR at
+three lanes. Tap ``k`` lies in the window of bank ``k mod LANES``, at word ``k div LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - window at four lanes
+     - taps in active words 0 to 5
+   * - 0x1000 to 0x13FC
+     - tap bank 0
+     - 0, 4, 8, 12, 16, 20
+   * - 0x1400 to 0x17FC
+     - tap bank 1
+     - 1, 5, 9, 13, 17, 21
+   * - 0x1800 to 0x1BFC
+     - tap bank 2
+     - 2, 6, 10, 14, 18, 22
+   * - 0x1C00 to 0x1FFC
+     - tap bank 3
+     - 3, 7, 11, 15, 19, 23
+   * - 0x2000 to 0x23FC
+     - pilot buffer 0
+     -
+   * - 0x2400 to 0x27FC
+     - pilot buffer 1
+     -
+
+A lane serves ``TAPS_PER_LANE`` taps, so the words that the block uses in each tap bank depend on the
+lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - LANES = 4
+     - LANES = 3
+   * - active taps
+     - 0 to 5
+     - 0 to 7
+   * - snapshot
+     - 8 to 13
+     - 8 to 15
+   * - cold-start set
+     - 16 to 21
+     - 16 to 23
+   * - free to software
+     - 6, 7, 14, 15, 22 to 255
+     - 24 to 255
+
 Resets
 ------
 

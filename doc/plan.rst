@@ -11,7 +11,8 @@ registers. The ports and registers are specified in the interface description (F
 this document covers the function, the pipeline, the memories, the clocking and the floorplan.
 
 The block is laid out flat as one level, ``fyne_eq``. Flat timing across a hierarchy therefore does not
-arise. The metal-only respin is a second level, ``fyne_eq_a1``.
+arise. The metal-only respin is a second level, ``fyne_eq_a1``, and the four-lane speed grade a
+third, ``fyne_eq_l4`` (section Four-lane speed grade).
 
 Sizing
 ------
@@ -682,3 +683,307 @@ Pins are on Metal4 on the south edge and Metal3 on the west edge. South edge, we
 West edge, north to south: ``scan_out[5]`` to ``scan_out[0]``, ``mrst_n``, ``mclk``, ``scan_en``,
 ``scan_mode``, ``scan_in[5]`` to ``scan_in[0]`` (y 796.53 to 552.93 um), then ``scan_out[7]``,
 ``scan_in[7]``, ``scan_out[6]``, ``scan_in[6]``, ``hresetn``, ``hclk`` (y 236.25 to 81.27 um).
+
+Four-lane speed grade
+---------------------
+
+The four-lane speed grade ``fyne_eq_l4`` is revision A0's RTL built with ``LANES = 4``: one symbol
+per six cycles (22.9 Mbaud), four tap banks and two pilot buffers. It is a third level with a layout
+of its own, so none of its masks is shared with ``fyne_eq``. The lane count comes from the define
+``FYNE_EQ_LANES``, which the level's design description sets to 4. Without the define ``fyne_eq``
+builds three lanes, so the released levels keep their netlists. Function, ports, registers, clocks,
+modes, port budgets, layers and the drop limit are those of the sections above. The level's own
+throughput targets are at most 6 cycles a symbol and at most 24 for cycles times lanes. What
+software sees of the lane count is in the interface description, and the chip's view in the
+integration notes (section Four-lane speed grade).
+
+Size at four lanes
+~~~~~~~~~~~~~~~~~~
+
+We synthesized the frozen RTL at both lane counts with the hierarchy kept (``make synth-counts``)
+to count cells per unit. The estimate is the unit breakdown of the Fyne-EQ architecture, which was
+made for four lanes. SRAM macros are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - LANES = 4
+     - LANES = 3
+   * - MAC lanes
+     - 18,000
+     - 23,956
+     - 18,576
+   * - delay lines
+     - 1,800
+     - 2,042
+     - 2,013
+   * - slot timer
+     -
+     - 1,107
+     - 1,112
+   * - lane adder
+     - 600
+     - 1,366
+     - 1,058
+   * - NCO and rotator
+     - 3,200
+     - 7,080
+     - 7,069
+   * - slicer and error
+     - 1,800
+     - 5,427
+     - 5,501
+   * - phase detector and loop filter
+     - 1,400
+     - 1,918
+     - 1,942
+   * - FLL
+     - 2,200
+     - 4,714
+     - 4,704
+   * - lock monitor
+     - 600
+     - 521
+     - 530
+   * - AHB slave and bridge
+     - 2,400
+     - 2,763
+     - 2,714
+   * - wrappers, clock gates, synchronizers, top level
+     -
+     - 903
+     - 771
+   * - sum of units
+     - 32,000
+     - 51,797
+     - 45,990
+   * - flat build
+     -
+     - 51,523
+     - 45,817
+
+The flat build, which the layout takes, has 51,523 cells and 6,264 registers at four lanes against
+45,817 cells and 5,704 registers at three, 12% more cells and 12% more cell area (734,713 against
+658,286 um2 before scan). Almost all of the difference is the fourth lane. Each lane is a little
+smaller at four lanes (5,989 cells against 6,192) because its tap file and sign history hold six
+taps instead of eight, and the lane adder takes a fourth input. The other units stay within a few
+percent of their three-lane counts. Against the estimate the grade is 61% larger, for the reasons
+given under Sizing: lanes of about 6,000 cells against 4,500, and the multipliers of the rotator and
+the error de-rotation. The limits' ``cells`` setting of 64,000 still holds as a ceiling.
+
+Outline
+~~~~~~~
+
+The core is sized as for the three-lane build (section Floorplan), at 52% starting utilization with
+the flops at their scan size, about 2:1 with the long edge south. The floorplan stage counts
+825,866 um2 of cells and 484,043 um2 for the six macros, so
+
+- core area (825,866 + 484,043) / 0.52 = 2,519,056 um2;
+- height sqrt(2,519,056 / 2) = 1122.3 um, rounded to 297 rows of 3.78 um (1122.66 um);
+- width 2,519,056 / 1122.66 = 2243.8 um, rounded to 4675 sites of 0.48 um (2244.00 um);
+- core 2244.00 x 1122.66 um, 2,519,249 um2, 52.0% utilization;
+- die with 4.80 um on the west and east and one row (3.78 um) on the south and north:
+  2253.60 x 1130.22 um, 2,547,064 um2.
+
+The outline is frozen. The flow takes the core size from its settings instead of the netlist, the
+floorplan check fails any other size, and the level's sign-off configuration holds the die area to
+2,540,000 to 2,550,000 um2.
+
+Floorplan at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is the first cut of the Fyne-EQ architecture, built as drawn. Each delay line feeds
+every lane and every lane returns a partial sum to the lane adder, so the lanes lie along the pin
+edges of their banks in two channels that open on a centre column, which holds the delay lines and
+the carrier loop. Lane 3's bank takes the lower east place that the three-lane build leaves empty,
+mirrored like lane 2's, so the FLL sits between it and the pilot buffers. Positions are the
+lower-left corners in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - position
+     - orientation
+     - pins face
+   * - tap bank of lane 0 (TB0)
+     - 36.48, 974.35
+     - R0
+     - south
+   * - tap bank of lane 1 (TB1)
+     - 1514.40, 974.35
+     - R0
+     - south
+   * - tap bank of lane 2 (TB2)
+     - 36.48, 340.20
+     - MX
+     - north
+   * - tap bank of lane 3 (TB3)
+     - 1514.40, 340.20
+     - MX
+     - north
+   * - pilot buffer 0
+     - 1383.84, 18.90
+     - MX
+     - north
+   * - pilot buffer 1
+     - 1800.48, 18.90
+     - MX
+     - north
+
+The north banks end 15.12 um (one row of halo and three rows) below the core's north edge, and the
+lower banks start 89 rows (336.42 um) above its south edge, 30% of the core height rounded to a
+row. The west banks keep 31.68 um from the core's west edge (20 um of halo and three rows, rounded up
+to a site), and the east banks and the east pilot buffer as much from its east edge, to the nearest
+site. The pilot buffers abut and sit 15.12 um above the core's south edge, with the east end of the
+pair at x 2217.12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place (um)
+     - content
+   * - west channel
+     - x 36.48 to 739.31, between TB2 (top at y 477.17) and TB0 (bottom at y 974.35)
+     - lane 0 along TB0's pins, lane 2 along TB2's
+   * - east channel
+     - x 1514.40 to 2217.23, same heights
+     - lane 1 along TB1's pins, lane 3 along TB3's
+   * - centre column
+     - x 739.31 to 1514.40, above the south-middle
+     - delay lines, slot timer, lane adder, rotator, NCO, slicer, error, phase detector, loop
+       filter, lock monitor
+   * - south-west
+     - under TB2
+     - AHB slave, registers and crossings, next to ``hclk`` and the AHB pins
+   * - south-middle
+     - x 739.31 to 1383.84, along the south edge
+     - boundary registers of the sample and symbol ports
+   * - south-east
+     - x 1383.84 to 2217.12, y 18.90 to 137.68, and above it up to TB3
+     - pilot buffers, FLL
+
+Global placement alone runs with two fences:
+
+- ``centre``, x 809.31 to 1444.40 and y 153.78 to 970.57, holds the delay lines, slot timer, lane
+  adder and carrier loop. Its sides are 70 um inside the banks' short edges (the 20 um halo and
+  50 um kept for the lanes), its bottom 150 um above the core's south edge, which leaves the
+  south-middle to the boundary registers, and its top at TB0's and TB1's halo.
+- ``fll``, x 1494.40 to 2248.80 and y 141.46 to 336.42, holds the FLL between the pilot buffers'
+  halo and TB3's.
+
+The lanes and the AHB slave are not fenced. The fences are removed before repair and legalization,
+so the placed design does not depend on them. We added them because the lower east bank splits the
+east side. Placed without them, the carrier loop lay on both sides of TB3, and a lock monitor path
+crossed the bank twice and failed ``mclk`` setup. With the fences the placed design meets ``mclk``
+setup by +0.454 ns and ``hclk`` by +1.582 ns at the slow corner with ideal clocks. The run record of
+the first four-lane pass gives the paths and the slack before and after. The AHB slave finds the
+south-west without a fence, and a fence there had crowded its crossings against the fence's east
+edge.
+
+Pins at four lanes
+~~~~~~~~~~~~~~~~~~
+
+Pin order, layers and grouping are those of A0 (section RTL freeze), and only the positions follow
+the outline. The AHB group lies under TB2. The sample and symbol groups fill the south-middle and end
+at x 1361.28, 22.56 um short of pilot buffer 0, so no signal pin lies under a macro and no boundary
+net runs through the strip under the pilot buffers. Pins are 7.68 to 8.16 um apart in the AHB group
+and 4.32 to 4.80 um apart in the other south groups, with about 25 um between groups. The upper west
+group faces the west channel, and the ``hclk`` group lies under TB2, next to the AHB slave. These
+positions are frozen with the outline. Positions are in um from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - group
+     - position
+   * - south, Metal4
+     - AHB
+     - x 40.32 to 735.36
+   * - south, Metal4
+     - front end
+     - x 761.76 to 877.92
+   * - south, Metal4
+     - forwarded
+     - x 902.88 to 1019.04
+   * - south, Metal4
+     - twin
+     - x 1043.52 to 1160.16
+   * - south, Metal4
+     - symbols
+     - x 1184.64 to 1361.28
+   * - west, Metal3
+     - ``scan_out[5]`` to ``scan_in[0]``, with ``mrst_n`` and ``mclk``
+     - y 863.31 to 588.21
+   * - west, Metal3
+     - ``scan_out[7]`` to ``hclk``, with ``hresetn``
+     - y 253.47 to 87.15
+
+Loops at four lanes
+~~~~~~~~~~~~~~~~~~~
+
+The table under Pipeline at four lanes applies as written. The step of symbol ``n`` leaves the step
+register at edge 16, two edges inside the 18-cycle bound. A back-to-back slot ``n+3`` latches its
+first address at edge 18, and the lane reads the step from its step queue in the cycle after that
+edge, so one cycle is left. The step is added to tap 0 of ``n+3`` at edges 19 and 20, with no
+forwarding register. The phase loop keeps its three cycles of margin, since the rotation of ``n+2``
+is ready at edge 20 and ``n+2`` enters the rotator at 23. A late slot never narrows either margin.
+
+At 22.9 Mbaud an own stream spaces its pairs 137.5 / 22.9 = 6.004 cycles apart on average, so about
+one slot in 229 starts a cycle late, and more after gaps. The slot timer starts slots at least six
+cycles apart and at any larger spacing. The lane's tap file makes this harmless. The step of slot
+``m`` is added when slot ``m+3`` reads the tap, by slot number (section Tap update), and the bank
+word is used only in a restore slot or where a reset, a rise of ``ENABLE`` or a window write has
+left the entry invalid. Port A writes each tap back three edges after port B has read it, so the two
+ports never address one word in one edge at any slot spacing. The one case that could meet, a window
+access against a port B read of the same word, waits a cycle. ``eq_mac_lane`` asserts both (the
+step's slot, and different words on the two ports), and the slot spacing is asserted in
+``eq_mac_lane`` and ``eq_rotator``.
+
+Both ports of every tap bank are busy in every slot cycle while symbols flow, so window, snapshot
+and restore accesses take port A in place of write-throughs, as under Tap banks and pilot buffers.
+
+Spares and feed points
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare rules of the Floorplan section apply unchanged. On the stitched layout of the first
+four-lane pass the floorplan check counted 292 spare groups (15 of them on ``hclk``), a farthest
+core point 77.1 um from a spare gate or flop (the limit is 80 um) and spares at 3.93% of the cell
+area (at least 2%).
+
+The supply grid is that of the three-lane build at the same strap pitch over the larger core. The
+drop analysis feeds each rail only where the chip's TopMetal2 straps, given for this grade in the
+integration notes, cross the block's TopMetal1 straps of the same net. ``make l4-power-sources``
+writes those points from the routed DEF into ``signoff/fyne_eq_l4.power.toml``, which the level's
+sign-off configuration includes. The drop limit is the specification's 3% per rail.
+
+Power at four lanes
+~~~~~~~~~~~~~~~~~~~
+
+Per symbol the four-lane grade does the same work as the three-lane build: 24 tap products, one
+rotation, one error and one step. The datapath's power therefore scales with the symbol rate (8/6).
+The tap banks read and write on both ports in every cycle at either lane count, so their power
+scales with the number of banks (4/3), and the pilot buffers follow the symbol rate. The clock runs
+at the same frequency, and its tree grows with the registers (6,264 against 5,704). From the
+three-lane build's 65.9 mW at its workload (typical corner, 9.9 mW of it in the clock tree), as
+measured by its sign-off of the routed layout:
+
+(65.9 - 9.9) x 4/3 + 9.9 x 6,264 / 5,704 = 74.7 + 10.9 = 85.5 mW.
+
+This is an estimate. It lies below the 90 to 100 mW that the Fyne-EQ architecture (section The
+four-lane speed grade) allows for, which the grid and the drop check were planned to carry. The
+grade's own figure comes from its sign-off run at the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - four-lane grade, workload, typical corner
+     - power (mW)
+   * - estimate
+     - 85.5
+   * - sign-off
+     - not run yet
