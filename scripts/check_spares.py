@@ -236,7 +236,9 @@ def write_own_leaf(design, tracer, flop, path):
         if section == "NETS" and len(words) > 1 and words[1] == leaf_net:
             statement = [flop_pin.sub("", part) for part in statement]
         elif section == "NETS" and len(words) > 1 and words[1] == feed_net:
-            statement[0] = statement[0].rstrip() + " ( %s %s )" % (copy, kind[1])
+            # The new pin goes ahead of the net's properties where they share its first line.
+            head, plus, rest = statement[0].rstrip().partition(" + ")
+            statement[0] = head + " ( %s %s )" % (copy, kind[1]) + (" + " + rest if plus else "")
         result.extend(statement)
         statement = []
     with open(path, "w") as out:
