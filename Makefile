@@ -456,7 +456,7 @@ doc/layout_l4.png: FORCE
 	$(MAKE) l4-routed-picture ROUTED_PICTURE=$@ PICTURE_WIDTH=970
 
 doc/layout_levels.png: doc/layout.png doc/layout_l4.png
-	convert doc/layout.png doc/layout_l4.png -background black -append -colors 16 PNG8:$@
+	convert doc/layout.png doc/layout_l4.png -background black -append PNG8:$@
 
 picture: $(FLOW_DIR)/fyne_eq.png
 
