@@ -234,8 +234,8 @@ Clocks, resets and test
 Clocks, resets, their minimum lengths and the test modes are those of the three-lane build. Each
 clock has one tree from its west pin, and the ``mclk`` tree includes the ten SRAM clock pins
 balanced with the flops. Port budgets count from the mean clock arrival at the registers, so the
-timing views include the insertion delay. Its values at the slow corner come with the grade's
-sign-off run.
+timing views include the insertion delay. The mean insertion delay at the slow corner is 1.76 ns on
+``mclk`` and 0.64 ns on ``hclk`` (the first four-lane sign-off run).
 
 Chains 0 to 5 are on ``mclk`` and 6 and 7 on ``hclk``, as before. In the first four-lane layout each
 ``mclk`` chain holds 1,029 flops and each ``hclk`` chain 191.

@@ -976,7 +976,8 @@ measured by its sign-off of the routed layout:
 
 This is an estimate. It lies below the 90 to 100 mW that the Fyne-EQ architecture (section The
 four-lane speed grade) allows for, which the grid and the drop check were planned to carry. The
-grade's own figure comes from its sign-off run at the workload.
+grade's first sign-off run measured 79.7 mW at the workload (run record of the first four-lane pass),
+with a static drop of 0.075% at most.
 
 .. list-table::
    :header-rows: 1
@@ -985,5 +986,5 @@ grade's own figure comes from its sign-off run at the workload.
      - power (mW)
    * - estimate
      - 85.5
-   * - sign-off
-     - not run yet
+   * - sign-off, first four-lane pass
+     - 79.7

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Layout runs of ``fyne_eq`` at three lanes, from the stitched placement (``make stitch``) to the routed
-database and GDS. Every run starts from a clean floorplan, since a change of the netlist or of
+Layout runs of ``fyne_eq`` at three lanes, and of the four-lane grade ``fyne_eq_l4`` (rows starting
+with l4, made with ``make l4-...`` into ``build/l4``), from the stitched placement (``make stitch``) to
+the routed database and GDS. Every run starts from a clean floorplan, since a change of the netlist or of
 ``flow/settings.tcl`` rebuilds all stages (about two minutes to GDS on 8 threads).
 
 Figures are the flow's own, on the stage reached: setup WNS and TNS of ``mclk`` at the slow corner,
@@ -114,6 +115,36 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0
      - 1,228,441
      - ``release_1_1.rst``, ``signoff.rst``
+
+   * - l4_unfenced: the four-lane netlist placed by the three-lane flow of commit 9db3059
+       (``make place LANES=4``)
+     - placement
+     - -2.064
+     - -51.521
+     - ideal clocks
+     - not routed
+     - not routed
+     - 1,350,149
+     - ``four_lane_first_pass.rst``
+   * - l4_ahb_fence: the centre column, the FLL and the AHB slave fenced for global placement (not
+       committed)
+     - global route
+     - +0.360 placed
+     - 0
+     - ideal clocks placed
+     - 100 edges, 111 tracks over the adjusted capacity
+     - not routed
+     - not kept
+     - ``four_lane_first_pass.rst``
+   * - l4_first_pass: the centre column and the FLL fenced, the AHB slave free
+     - sign-off
+     - +0.299
+     - 0
+     - +0.134
+     - 0 (11 edges)
+     - 0
+     - 1,433,287
+     - ``four_lane_first_pass.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

@@ -60,6 +60,47 @@ Release 1.0 (commit fabc853) had passed the same way, with the kit's fill macro 
 Metal1 to Metal5 short of the density minimums ([runs/a1_respin.rst](runs/a1_respin.rst),
 [runs/signoff.rst](runs/signoff.rst)).
 
+## Four-lane speed grade
+
+`fyne_eq_l4` is A0's RTL built with four lanes: one symbol per six cycles (22.9 Mbaud), four tap
+banks and two pilot buffers, with a layout of its own. The top takes its lane count from the define
+`FYNE_EQ_LANES`, which `design_l4.json` sets to 4, so the bench, coverage, mutants and gate-level
+runs of this level see four lanes; without the define the sources build three lanes, and A0's and
+A1's synthesized netlists are byte for byte those of release 1.1 (`make released-netlists`). Every
+layout target runs for the grade as `make l4-TARGET`, into `build/l4`. Release 1.1 stays the
+released state; this grade is not released.
+
+![A0 above, the four-lane grade below, at one scale](doc/layout_levels.png)
+
+A0's routed layout above and the four-lane grade's below, at one scale (`make layout-picture`). The
+four-lane floorplan is the plan's: TB0 and TB1 north, TB2 and TB3 in a lower row facing north, lanes
+0 and 2 in the west channel and 1 and 3 in the east, the datapath and carrier loop in the centre
+column, the FLL between TB3 and the pilot buffers, and A0's pin order with no pin under a macro.
+
+Closed in the first full pass (figures from the layout built by the flow of commit a081532, which
+later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/four_lane_first_pass.rst)):
+
+- Synthesis: 51,523 cells and 6 SRAMs, against 45,817 at three lanes. The outline, derived at 52%
+  and 2:1, is frozen: die 2253.60 x 1130.22 um (2,547,064 um2), core 2244.00 x 1122.66 um. The pin
+  positions are frozen with it (specification, section Four-lane speed grade).
+- Placement: unguided, the carrier loop lay on both sides of TB3 and `mclk` missed by 2.064 ns.
+  Fencing the datapath and carrier loop into the centre column and the FLL above the pilot buffers,
+  for global placement only, gave +0.454 ns placed. Global route: 11 gcell edges over the adjusted
+  capacity by one track, none on the south edge; the router ended clean.
+- One whole sign-off run on the filled GDS passed 29 checks and failed only `record`, which had no
+  row for the new level: `mclk` setup +0.297 ns, `hclk` +1.365 ns (slow corner), hold +0.113 ns
+  (fast corner), DRC 0, LVS clean, antennas 0, drop 0.075%, 79.7 mW at the workload, 6 cycles a
+  symbol with 4 lanes, coverage 99.7% and 99.6%, mutants 29 of 30 and 19 of 20. The floorplan check
+  (with its bad case for R40's pins under a macro), scan flush, reset check, spare check and their
+  bad cases passed on the same layout, as did the late-slot bench of review row R39 and its broken
+  copies.
+- CI runs the grade's function checks, late-slot bench, synthesis, flow to the stitched placement
+  with the floorplan check, equivalence of the stitched netlist and `signoff run --early`.
+
+Open for the grade: the record row (see the record run in the run record), the density run of its
+filled layout, and its release. The late-slot bench runs on the RTL only, and the grade shares A0's
+surviving mutants and open items below.
+
 ## Targets and results
 
 Figures come from the release 1.1 run above. Per-clock figures are the func mode's path groups in the
@@ -150,13 +191,16 @@ first run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through scan stitching with the floorplan check, equivalence of the stitched netlist, `signoff run --early` on its DEF, and for A1 its synthesis, the model's A1 self-checks, `signoff run --only lock,design,bench,coverage,mutants` on the patched RTL and `signoff run --early` on its netlist |
-| `make signoff` | rebuilds A0 from the RTL to GDS, runs every sign-off check in all modes and corners, the floorplan check and the project's own checks, then builds A1 from A0's database and runs its sign-off and own checks |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through scan stitching with the floorplan check, equivalence of the stitched netlist, `signoff run --early` on its DEF; for A1 its synthesis, the model's A1 self-checks, `signoff run --only lock,design,bench,coverage,mutants` on the patched RTL and `signoff run --early` on its netlist; for the four-lane grade the same function checks, the late-slot bench, synthesis, the flow through scan stitching with the floorplan check, equivalence of the stitched netlist and `signoff run --early` |
+| `make signoff` | rebuilds A0 from the RTL to GDS, runs every sign-off check in all modes and corners, the floorplan check and the project's own checks, then builds A1 from A0's database and runs its sign-off and own checks, then builds the four-lane grade to its GDS and runs its sign-off, floorplan check, own checks and late-slot bench |
+| `make l4-TARGET` | any layout or check target for the four-lane grade (`l4-gds`, `l4-check-floorplan`, `l4-own-checks`, `l4-power-sources`, `l4-congestion-map`), into `build/l4` |
+| `make late-slot`, `make late-slot-bad` | the four-lane late-slot bench (tests/four_lane), and its two broken copies of the lane, which it must fail |
+| `make released-netlists` | A0's and A1's netlists of this commit and of release 1.1, synthesized side by side and compared byte for byte |
 | `make a1`, `make a1-xor`, `make check-eco-spares` | A1's patched copy and synthesis, its ECO and filled GDS; the comparison of A1's layers with A0's; the spare budget of the patch |
 | `make a1-checks`, `make a1-check-model`, `make a1-s-curve` | A1's own checks (the model's A1 self-checks, scan flush, reset check, spare check, spare budget, layer comparison); the model's self-checks alone; the phase detector's S-curve of both revisions |
-| `make flow`, `make route`, `make gds`, `make views` | the layout stages, the filled GDS, and the hand-off views of both revisions (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make flow`, `make route`, `make gds`, `make views` | the layout stages, the filled GDS, and the hand-off views of the three levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make fill`, `make fill-coupling`, `make a1-fill-coupling` | base and metal fill merged into the routed GDS (the metal fill's rules checked there), and the bound on the fill's effect on timing of each revision |
-| `make density`, `make fill-check-bad` | the kit's density rules on both filled layouts (scratch configurations under `build/density`, own output folders), and the fill check's bad case |
+| `make density`, `make fill-check-bad` | the kit's density rules on the three filled layouts (scratch configurations under `build/density`, own output folders), and the fill check's bad case |
 | `make power-sources` | the drop check's feed points from the routed straps and the chip's straps |
 | `make cases`, `make check-model` | regenerates the model's test cases and checks the model |
 | `make strict-antenna` | the kit's antenna deck without diode credit on both filled layouts, with its failing case |
