@@ -229,6 +229,34 @@ whole run with ``--record`` wrote the grade's figures to ``runs/signoff.csv``
 Power came out 7% under the specification's estimate of 85.5 mW, and under the 90 to 100 mW that
 the grid and the drop check were planned for.
 
+Record run
+----------
+
+A second whole run on the same layout, ``signoff run signoff/fyne_eq_l4.toml -j 8 --record``, wrote
+the grade's 16 figures to ``runs/signoff.csv`` and passed every other check with the same figures::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fyne_eq_l4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Later runs compare with those rows. No item of the grade is pending.
+
+Fill and timing
+---------------
+
+The extraction does not see the metal fill, which exists in the GDS alone. The bound of the
+three-lane build (``make l4-fill-coupling``, every fill shape taken as grounded and its coupling added
+to the nets beside it) adds 37.2 pF to 55,207 nets and moves the flow's timing as follows, so the
+sign-off margins cover it:
+
+.. code-block:: text
+
+    fill coupling: routed: mclk setup 0.299 ns at g_lane[2].u_lane.bank.a_rdata[4]$_DFF_PP0_/D, slow corner
+    fill coupling: routed: hclk setup 1.343 ns at u_ahb_regs.hrdata[20]$_DFFE_PN0P_/D, slow corner
+    fill coupling: with fill: mclk setup 0.241 ns at g_lane[2].u_lane.bank.a_rdata[4]$_DFF_PP0_/D, slow corner
+    fill coupling: with fill: hclk setup 1.280 ns at u_ahb_regs.hrdata[28]$_DFFE_PN0P_/D, slow corner
+    fill coupling: with fill: mclk hold 0.136 ns at g_lane[1].u_lane.tap_entries[1].word[13]$_DFF_PP0_/SCD, fast corner
+    fill coupling: with fill: hclk hold 0.133 ns at u_cdc_bridge.window_hold_wdata[30]$_DFFE_PP_/D, fast corner
+
 Own checks
 ----------
 

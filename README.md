@@ -88,7 +88,8 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
   for global placement only, gave +0.454 ns placed. Global route: 11 gcell edges over the adjusted
   capacity by one track, none on the south edge; the router ended clean.
 - One whole sign-off run on the filled GDS passed 29 checks and failed only `record`, which had no
-  row for the new level: `mclk` setup +0.297 ns, `hclk` +1.365 ns (slow corner), hold +0.113 ns
+  row for the new level. A second whole run with `--record` wrote that row and gave **SIGNOFF PASS
+  fyne_eq_l4: 29 passed**. Figures: `mclk` setup +0.297 ns, `hclk` +1.365 ns (slow corner), hold +0.113 ns
   (fast corner), DRC 0, LVS clean, antennas 0, drop 0.075%, 79.7 mW at the workload, 6 cycles a
   symbol with 4 lanes, coverage 99.7% and 99.6%, mutants 29 of 30 and 19 of 20. The floorplan check
   (with its bad case for R40's pins under a macro), scan flush, reset check, spare check and their
@@ -97,37 +98,38 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
 - CI runs the grade's function checks, late-slot bench, synthesis, flow to the stitched placement
   with the floorplan check, equivalence of the stitched netlist and `signoff run --early`.
 
-Open for the grade: the record row (see the record run in the run record), the density run of its
-filled layout, and its release. The late-slot bench runs on the RTL only, and the grade shares A0's
+Open for the grade: the density run of its filled layout, and its release (closure and release are
+the next step). The late-slot bench runs on the RTL only, and the grade shares A0's
 surviving mutants and open items below.
 
 ## Targets and results
 
-Figures come from the release 1.1 run above. Per-clock figures are the func mode's path groups in the
+Figures come from the release 1.1 run above, and for the four-lane grade from its first whole sign-off
+run (section Four-lane speed grade). Per-clock figures are the func mode's path groups in the
 sign-off's timing reports. Where A1's figure is not given it equals A0's.
 
-| target | specification | A0 | A1 |
-|---|---|---|---|
-| modem clock `mclk`, setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.272 ns, slack at least 0 | +0.642 ns (1.08 V, 125 C), TNS 0 | +0.642 ns |
-| fabric clock `hclk`, setup, slow corner, 0.30 ns uncertainty | 10.0 ns, slack at least 0 | +1.467 ns, TNS 0 | +1.467 ns |
-| hold, every mode, 0.05 ns uncertainty | at least 0 at every corner | `mclk` +0.122 ns, `hclk` +0.123 ns (fast); +0.380 ns (slow) | the same |
-| hold at the SRAM inputs (the flow's margin) | at least 0.10 ns, fast corner | every one at least +0.122 ns at sign-off, +0.141 ns in the flow | the same |
-| scan shift and capture | 25 MHz (40 ns) | +0.628 ns (the max-delay bound from `hresetn`, slow corner), clock paths +29.8 ns | +0.628 ns |
-| port budgets (inputs 2.9, 4.0, 5.0 ns; outputs 3.3, 4.0, 5.0 ns) | met from the mean clock arrival | sign-off `slack` and `sdc` pass; port-register skew 0.072 ns | the same |
-| outline | about 2:1, long edge south, 52% starting utilization; die area goal 2,180,000 to 2,200,000 um2 | die 2090.88 x 1050.84 um (2,197,180 um2), core 2081.28 x 1043.28 um, 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`: outline, pins, pin order) |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | the same |
-| static IR drop, per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`), fed at the chip's TopMetal2 crossings | 0.070%, 0.072% |
-| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um (the spare check on the final layout; the floorplan check counts the same way and reads 3.66% at the stitched placement), every spare flop on a leaf with functional flops | the same (rewired spares still count) |
-| metal-only respin | at most 30 spare gates and 3 spare flops; no A0 cell added or moved; every layer below Metal1 as A0 | | 19 gates, 0 flops; 0 cells added, removed, moved or resized; every layer below Metal1 equal (`frozen` base layers and `make a1-xor`) |
-| throughput | at most 8 cycles a symbol, cycles times lanes at most 24 | 8 and 24 (three lanes), 17.2 Mbaud | the same |
-| size | 32,000 cells estimated in the statement of work; about 46,000 planned after the first synthesis (specification, sizing); the limits' `cells` setting 64,000 | 45,817 cells after synthesis, plus 5 SRAMs | 45,477 after A1's own synthesis; the layout keeps A0's cells |
-| fill | every layer the block owns; none on TopMetal2 | Activ, GatPoly and TopMetal1 with the kit's macros, Metal1 to Metal5 shaped to the free area within the kit's fill rules | A0's base fill, its own metal fill |
-| DRC, LVS, antennas, router check | none | 0 on the filled GDS, clean, 0, 0 | 0, clean, 0, 0 |
-| metal density (the kit's density deck, `make density`; not in the sign-off configuration) | Metal1 to Metal5 at least 35% of the die (at most 60%) and 25% of every 800 um window (at most 75%); TopMetal1 at least 25% | Metal1 41.6%, Metal2 40.8%, Metal3 40.7%, Metal4 49.4%, Metal5 52.2%, TopMetal1 32.3%; weakest window 32.5% (Metal3); every rule passes but TM2.c (TopMetal2, the chip's) | within 0.1 point of A0; the same rules pass |
-| equivalence | final netlist against the RTL | proved in full in two steps: RTL to the synthesized netlist by the equivalence tool (1,520 of 1,520 points, none undecided), synthesized to final by `equiv`; `rtl` also passes, but is not a full proof: 442 of its 18,414 compare points (the lane multipliers' high bits) rest on 20,000 random cycles (64 runs) | the same chain against the patched RTL (1,520 of 1,520 points, none undecided); `rtl` passes with 440 of 18,444 points on random cycles |
-| testbench coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% |
-| mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| power at the workload | reported | 66.1 mW at the typical corner | 66.6 mW |
+| target | specification | A0 | A1 | four-lane grade, first pass |
+|---|---|---|---|---|
+| modem clock `mclk`, setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.272 ns, slack at least 0 | +0.642 ns (1.08 V, 125 C), TNS 0 | +0.642 ns | +0.297 ns, TNS 0 |
+| fabric clock `hclk`, setup, slow corner, 0.30 ns uncertainty | 10.0 ns, slack at least 0 | +1.467 ns, TNS 0 | +1.467 ns | +1.365 ns, TNS 0 |
+| hold, every mode, 0.05 ns uncertainty | at least 0 at every corner | `mclk` +0.122 ns, `hclk` +0.123 ns (fast); +0.380 ns (slow) | the same | `mclk` +0.113 ns, `hclk` +0.123 ns (fast) |
+| hold at the SRAM inputs (the flow's margin) | at least 0.10 ns, fast corner | every one at least +0.122 ns at sign-off, +0.141 ns in the flow | the same | at least +0.113 ns at sign-off, +0.134 ns in the flow |
+| scan shift and capture | 25 MHz (40 ns) | +0.628 ns (the max-delay bound from `hresetn`, slow corner), clock paths +29.8 ns | +0.628 ns | +0.402 ns (the same bound) |
+| port budgets (inputs 2.9, 4.0, 5.0 ns; outputs 3.3, 4.0, 5.0 ns) | met from the mean clock arrival | sign-off `slack` and `sdc` pass; port-register skew 0.072 ns | the same | `slack` and `sdc` pass; port-register skew 0.058 ns |
+| outline | about 2:1, long edge south, 52% starting utilization; die area goal 2,180,000 to 2,200,000 um2 | die 2090.88 x 1050.84 um (2,197,180 um2), core 2081.28 x 1043.28 um, 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`: outline, pins, pin order) | die 2253.60 x 1130.22 um (2,547,064 um2), core 2244.00 x 1122.66 um, frozen; 52.0% at the floorplan, 55.1% placed |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, supply pins on TopMetal1 | the same | the same |
+| static IR drop, per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`), fed at the chip's TopMetal2 crossings | 0.070%, 0.072% | 0.067% (`VDD`), 0.075% (`VSS`), at the crossings of its own chip strap table |
+| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um (the spare check on the final layout; the floorplan check counts the same way and reads 3.66% at the stitched placement), every spare flop on a leaf with functional flops | the same (rewired spares still count) | 3.74%, worst point 77.1 um (final layout), every spare flop on a leaf with functional flops (15 on `hclk`) |
+| metal-only respin | at most 30 spare gates and 3 spare flops; no A0 cell added or moved; every layer below Metal1 as A0 | | 19 gates, 0 flops; 0 cells added, removed, moved or resized; every layer below Metal1 equal (`frozen` base layers and `make a1-xor`) |  |
+| throughput | at most 8 cycles a symbol, cycles times lanes at most 24 | 8 and 24 (three lanes), 17.2 Mbaud | the same | at most 6 cycles a symbol: 6 and 24 (four lanes), 22.9 Mbaud |
+| size | 32,000 cells estimated in the statement of work; about 46,000 planned after the first synthesis (specification, sizing); the limits' `cells` setting 64,000 | 45,817 cells after synthesis, plus 5 SRAMs | 45,477 after A1's own synthesis; the layout keeps A0's cells | 51,523 cells after synthesis, plus 6 SRAMs |
+| fill | every layer the block owns; none on TopMetal2 | Activ, GatPoly and TopMetal1 with the kit's macros, Metal1 to Metal5 shaped to the free area within the kit's fill rules | A0's base fill, its own metal fill | as A0, its own |
+| DRC, LVS, antennas, router check | none | 0 on the filled GDS, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| metal density (the kit's density deck, `make density`; not in the sign-off configuration) | Metal1 to Metal5 at least 35% of the die (at most 60%) and 25% of every 800 um window (at most 75%); TopMetal1 at least 25% | Metal1 41.6%, Metal2 40.8%, Metal3 40.7%, Metal4 49.4%, Metal5 52.2%, TopMetal1 32.3%; weakest window 32.5% (Metal3); every rule passes but TM2.c (TopMetal2, the chip's) | within 0.1 point of A0; the same rules pass | not run yet |
+| equivalence | final netlist against the RTL | proved in full in two steps: RTL to the synthesized netlist by the equivalence tool (1,520 of 1,520 points, none undecided), synthesized to final by `equiv`; `rtl` also passes, but is not a full proof: 442 of its 18,414 compare points (the lane multipliers' high bits) rest on 20,000 random cycles (64 runs) | the same chain against the patched RTL (1,520 of 1,520 points, none undecided); `rtl` passes with 440 of 18,444 points on random cycles | the same chain: RTL to synthesized (1,849 of 1,849 points) and to stitched (1,841 of 1,841) by the equivalence tool, `equiv` passes; `rtl` passes with 517 of 20,402 points on random cycles |
+| testbench coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% |
+| mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| power at the workload | reported | 66.1 mW at the typical corner | 66.6 mW | 79.7 mW at the typical corner |
 
 ## Status
 
