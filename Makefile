@@ -271,8 +271,10 @@ $(A1_BUILD)/synth/lanes$(LANES)/fyne_eq.v: $(A1_DIR)/design.json
 	$(MAKE) -C $(A1_SRC) synth BUILD=$(A1_BUILD) LANES=$(LANES)
 
 # The model's self-checks with the A1 switch, and the phase detector's S-curve of both revisions.
+# The late-slot cases are the four-lane grade's, made by A0's model, so A1's copy checks its own
+# model alone.
 a1-check-model: $(A1_DIR)/design.json
-	$(MAKE) -C $(A1_SRC) check-model
+	cd $(A1_SRC) && $(PYTHON) -m model.check_model
 
 a1-s-curve: $(A1_DIR)/design.json
 	cd $(A1_SRC) && $(PYTHON) -m model.s_curve
