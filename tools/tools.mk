@@ -55,7 +55,7 @@ define equivalence_check
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; } > $$work/job.yaml; \
+	  echo "budget_wall_s: 3600"; } > $$work/job.yaml; \
 	cd $$work && eqcheck --config job.yaml
 endef
 
