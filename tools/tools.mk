@@ -59,6 +59,36 @@ define equivalence_check
 	cd $$work && eqcheck --config job.yaml
 endef
 
+# The stitched netlist against the synthesized one, register by register, with the scan outputs
+# taken off both and the spare flops off the stitched copy. BAD set to --bad also breaks one gate of
+# that copy, and the job must then end NOT-EQUIVALENT:
+# $(call stitched_equivalence,WORK,SYNTH_NETLIST,STITCHED_NETLIST,BAD).
+define stitched_equivalence
+	@set -e; rm -rf $(1); mkdir -p $(1)/inputs; work=$$(readlink -f $(1)); \
+	$(PYTHON) flow/remove_ports.py $(2) --top fyne_eq --port scan_out -o $$work/inputs/golden.v; \
+	$(PYTHON) flow/remove_ports.py $(3) --top fyne_eq --port scan_out -o $$work/stitched.v; \
+	$(PYTHON) flow/remove_spare_flops.py $$work/stitched.v $(4) -o $$work/inputs/net.v; \
+	rm $$work/stitched.v; \
+	{ echo "input_paths: ['inputs/golden.v', 'inputs/net.v']"; \
+	  echo "verilog_design1_top: 'fyne_eq'"; \
+	  echo "verilog_design2_top: 'fyne_eq'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['mclk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 600"; } > $$work/job.yaml; \
+	cd $$work && status=0 && eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	grep -v "search is at work" run.log | tail -3; \
+	if [ -n "$(4)" ]; then \
+		if [ $$status -eq 1 ]; then echo "STITCHED EQUIVALENCE BAD CASE PASS: the broken gate is found"; \
+		else echo "STITCHED EQUIVALENCE BAD CASE FAIL: exit $$status, not 1"; exit 1; fi; \
+	else exit $$status; fi
+endef
+
 # The synthesized netlist: $(call equivalence,FOLDER,LANES).
 equivalence = $(call equivalence_check,$(1)/equivalence,$(2),$(1)/fyne_eq.v,$(1)/stages,)
 comma := ,
