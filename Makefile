@@ -106,6 +106,17 @@ $(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call later_stage,$(word $(inde
 equivalence-placed: $(FLOW_DIR)/8_stitch.odb
 	$(call equivalence_check,$(FLOW_DIR)/equivalence,$(LANES),$(FLOW_DIR)/8_stitch.v,$(SYNTH_DIR)/stages,scan_out)
 
+# The stitched netlist against the synthesized one, register by register, and its bad case with one
+# gate broken. With the RTL-to-synthesis proof this proves the stitched netlist in minutes, where the
+# proof of the stitched netlist against the RTL can take far longer.
+.PHONY: equivalence-stitched equivalence-stitched-bad
+
+equivalence-stitched: $(FLOW_DIR)/8_stitch.odb flow/remove_ports.py flow/remove_spare_flops.py
+	$(call stitched_equivalence,$(FLOW_DIR)/equivalence_stitched,$(SYNTH_DIR)/fyne_eq.v,$(FLOW_DIR)/8_stitch.v,)
+
+equivalence-stitched-bad: $(FLOW_DIR)/8_stitch.odb flow/remove_ports.py flow/remove_spare_flops.py
+	$(call stitched_equivalence,$(FLOW_DIR)/equivalence_stitched_bad,$(SYNTH_DIR)/fyne_eq.v,$(FLOW_DIR)/8_stitch.v,--bad)
+
 # GDS
 # The final DEF streamed with the kit's layer map and its cell and SRAM layouts.
 KIT := $(PDK_ROOT)/ihp-sg13g2

@@ -19,22 +19,6 @@ step() {
     fi
 }
 
-# The four-lane stitched netlist's proof takes minutes on a few threads, so it runs beside the other
-# steps and is collected at the end.
-background_step() {
-    local name=$1
-    shift
-    echo "=== $name (started beside the other steps)"
-    ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
-}
-
-collect_step() {
-    local name=$1
-    wait
-    cat "build/ci/$name.log"
-    step "$name" test "$(cat "build/ci/$name.status" 2>/dev/null)" = 0
-}
-
 signoff_verdict() {
     # signoff exits 0 on PARTIAL and OPEN too, so the verdict line decides.
     local log=$1
@@ -50,7 +34,7 @@ step flow make -s flow
 step equivalence make -s equivalence-placed
 step l4-synthesis make -s l4-synth
 step l4-flow make -s l4-flow
-background_step l4-equivalence make -s l4-equivalence-placed THREADS=6
+step l4-equivalence make -s l4-equivalence l4-equivalence-stitched l4-equivalence-stitched-bad
 step function signoff_verdict build/ci/function.log run signoff/fyne_eq.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function -j 8
 step early signoff_verdict build/ci/early.log run signoff/fyne_eq.toml --early build/flow/8_stitch.def --out build/signoff/ci-early -j 8
 step a1-synthesis make -s a1-synth
@@ -60,7 +44,6 @@ step a1-early signoff_verdict build/ci/a1_early.log run signoff/fyne_eq_a1.toml 
 step l4-function signoff_verdict build/ci/l4_function.log run signoff/fyne_eq_l4.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-l4-function -j 8
 step l4-late-slot make -s late-slot late-slot-bad
 step l4-early signoff_verdict build/ci/l4_early.log run signoff/fyne_eq_l4.toml --early build/l4/flow/8_stitch.def --out build/signoff/ci-l4-early -j 8
-collect_step l4-equivalence
 
 for name in "${failures[@]}"; do
     echo "failed step: $name"
