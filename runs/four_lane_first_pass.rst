@@ -221,13 +221,24 @@ whole run with ``--record`` wrote the grade's figures to ``runs/signoff.csv``
      - final netlist against the RTL
      - ``equiv`` (synthesized to final) passes; ``rtl`` passes but leaves 517 of 20,402 compare
        points to random cycles; the equivalence tool proved the RTL against the synthesized netlist
-       (1,849 of 1,849 points) and against the stitched netlist (1,841 of 1,841), none undecided
+       (1,849 of 1,849 points, 17 s) and against the stitched netlist (1,841 of 1,841, 983 s on four
+       threads), none undecided, and the synthesized against the stitched netlist register by
+       register (20,633 points, one second)
    * - coverage, mutants
      - 90%; 26 of 30 and 14 of 20
      - 99.7% lines, 99.6% branches; 29 of 30 and 19 of 20
 
 Power came out 7% under the specification's estimate of 85.5 mW, and under the 90 to 100 mW that
 the grid and the drop check were planned for.
+
+The one-step proof of the stitched netlist against the RTL is slow because the layout's repairs
+reshape the datapath's adders, where the synthesis hints no longer guide the search. A CI run on a
+loaded machine (a whole ``make signoff`` beside it) left 179 compare points of the lane adder,
+rotator and error sums undecided after 1,800 s. CI therefore proves the stitched netlist in two
+steps: the RTL against the synthesized netlist, then the synthesized against the stitched one
+register by register, with the scan outputs and the 292 spare flops taken off
+(``make l4-equivalence l4-equivalence-stitched``). The bad case breaks one NAND2 of the stitched
+copy into a NOR2, and the tool names that gate.
 
 Record run
 ----------

@@ -96,7 +96,12 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
   bad cases passed on the same layout, as did the late-slot bench of review row R39 and its broken
   copies.
 - CI runs the grade's function checks, late-slot bench, synthesis, flow to the stitched placement
-  with the floorplan check, equivalence of the stitched netlist and `signoff run --early`.
+  with the floorplan check, `signoff run --early`, and the proof of its last (stitched) netlist in
+  two steps: RTL to synthesized netlist by the equivalence tool (every point decided), then
+  synthesized to stitched register by register (`make l4-equivalence-stitched`, with the spare
+  flops taken off and a bad case with one gate broken). The one-step proof of the stitched netlist
+  against the RTL (`make l4-equivalence-placed`) passed once in 983 s but ran out of its half hour in
+  a CI run on a loaded machine, so CI does not use it.
 
 Open for the grade: the density run of its filled layout, and its release (closure and release are
 the next step). The late-slot bench runs on the RTL only, and the grade shares A0's
@@ -193,7 +198,7 @@ first run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through scan stitching with the floorplan check, equivalence of the stitched netlist, `signoff run --early` on its DEF; for A1 its synthesis, the model's A1 self-checks, `signoff run --only lock,design,bench,coverage,mutants` on the patched RTL and `signoff run --early` on its netlist; for the four-lane grade the same function checks, the late-slot bench, synthesis, the flow through scan stitching with the floorplan check, equivalence of the stitched netlist and `signoff run --early` |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through scan stitching with the floorplan check, equivalence of the stitched netlist, `signoff run --early` on its DEF; for A1 its synthesis, the model's A1 self-checks, `signoff run --only lock,design,bench,coverage,mutants` on the patched RTL and `signoff run --early` on its netlist; for the four-lane grade the same function checks, the late-slot bench, synthesis, the flow through scan stitching with the floorplan check, equivalence of the RTL with the synthesized netlist and of that with the stitched netlist, and `signoff run --early` |
 | `make signoff` | rebuilds A0 from the RTL to GDS, runs every sign-off check in all modes and corners, the floorplan check and the project's own checks, then builds A1 from A0's database and runs its sign-off and own checks, then builds the four-lane grade to its GDS and runs its sign-off, floorplan check, own checks and late-slot bench |
 | `make l4-TARGET` | any layout or check target for the four-lane grade (`l4-gds`, `l4-check-floorplan`, `l4-own-checks`, `l4-power-sources`, `l4-congestion-map`), into `build/l4` |
 | `make late-slot`, `make late-slot-bad` | the four-lane late-slot bench (tests/four_lane), and its two broken copies of the lane, which it must fail |
