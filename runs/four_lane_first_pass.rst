@@ -50,8 +50,9 @@ without a unit name join the unit that most of their neighbours belong to
 A first try also fenced the AHB slave and bridge under TB2. It placed well (+0.360 ns) but the global
 route overflowed 100 gcell edges by 111 tracks, nearly all in a column at x 756 to 792 um, y 144 to
 345 um, at the fence's east edge, where the bridge's captured status and the window read data cross
-to the rest of the block. Without that fence the AHB slave still settles under the east half of TB2
-and in the south-middle, and the overflow fell to 11 edges. That intermediate try was not committed.
+to the rest of the block. Without that fence the AHB slave settles under the east part of TB2
+and along the south-middle, next to its pins but not wholly under TB2 as the plan draws it, and the
+overflow fell to 11 edges. That intermediate try was not committed.
 
 .. list-table::
    :header-rows: 1

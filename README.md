@@ -8,7 +8,9 @@ and frequency offset with a decision-directed loop and a pilot-aided FLL, and ha
 its 1024-QAM decision to the demapper. Registers sit behind a 32-bit AHB-Lite slave on a 100 MHz
 fabric clock. The block is built with three MAC lanes (one symbol per eight cycles, 17.2 Mbaud), the
 size whose first synthesis lay nearest the estimated 32,000 cells (45,208 against 51,202 at four
-lanes), with three two-port tap banks and two pilot buffers.
+lanes), with three two-port tap banks and two pilot buffers. The four-lane speed grade `fyne_eq_l4`
+(one symbol per six cycles, 22.9 Mbaud, six SRAMs) has its own layout and sign-off (section Four-lane
+speed grade).
 
 ![Routed layout](doc/layout.png)
 
