@@ -106,7 +106,9 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
   a CI run on a loaded machine, so CI does not use it.
 
 Open for the grade: the density run of its filled layout, and its release (closure and release are
-the next step). The late-slot bench runs on the RTL only, and the grade shares A0's
+the next step). The AHB slave is not fenced: it lies under the east part of TB2 and along the
+south-middle, next to its pins, not wholly under TB2 as the plan draws it, because a fence there
+crowded its crossings at the fence's edge. The late-slot bench runs on the RTL only, and the grade shares A0's
 surviving mutants and open items below.
 
 ## Targets and results
