@@ -283,3 +283,35 @@ on the net's first line. With that fixed in ``scripts/check_spares.py`` it fails
 both grades. The feed points' bad case (a strap above the TopMetal1 straps' ends, in a table of its
 own for this grade) and the fill check's bad case passed. The late-slot bench and its two broken
 copies passed (``make late-slot late-slot-bad``).
+
+Density run
+-----------
+
+``make density-l4`` ran the kit's density rules on the grade's filled GDS (a scratch copy of its
+configuration with density on, sign-off's drc alone, its own output folder). Every rule passed but
+TM2.c, TopMetal2's global minimum, which only the chip can meet, as on both three-lane revisions:
+
+.. code-block:: text
+
+    Activ      Density % = 35.27%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 23.52%  [Min = 15.00%]
+    Metal1     Density % = 41.55%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 40.57%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 40.32%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 47.08%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 48.42%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 32.15%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    FAIL  drc          3 of 4 items passed, 1759 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1126.80, 565.11) in fyne_eq
+
+The grade's normal configuration keeps density out for that reason, as A0's does. A row for TM2.c in
+signoff/pending would match nothing in the normal runs, which sign-off refuses, so the miss is
+recorded here and in the README.
+
+Not checked
+-----------
+
+- The late-slot bench runs on the RTL only; the sign-off's gate-level runs take the top bench's
+  twelve runs, none of which holds a late slot with a window write.
+- The inside of the SRAM macros, and the stricter antenna deck, were not run on this layout.

@@ -105,8 +105,9 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
   against the RTL (`make l4-equivalence-placed`) passed once in 983 s but ran out of its half hour in
   a CI run on a loaded machine, so CI does not use it.
 
-Open for the grade: the density run of its filled layout, and its release (closure and release are
-the next step). The AHB slave is not fenced: it lies under the east part of TB2 and along the
+The kit's density rules on the grade's filled GDS (`make density-l4`) passed every rule but TM2.c,
+TopMetal2's global minimum, which is the chip's, as on A0 and A1. Open for the grade: its release
+(closure and release are the next step). The AHB slave is not fenced: it lies under the east part of TB2 and along the
 south-middle, next to its pins, not wholly under TB2 as the plan draws it, because a fence there
 crowded its crossings at the fence's edge. The late-slot bench runs on the RTL only, and the grade shares A0's
 surviving mutants and open items below.
@@ -134,7 +135,7 @@ sign-off's timing reports. Where A1's figure is not given it equals A0's.
 | size | 32,000 cells estimated in the statement of work; about 46,000 planned after the first synthesis (specification, sizing); the limits' `cells` setting 64,000 | 45,817 cells after synthesis, plus 5 SRAMs | 45,477 after A1's own synthesis; the layout keeps A0's cells | 51,523 cells after synthesis, plus 6 SRAMs |
 | fill | every layer the block owns; none on TopMetal2 | Activ, GatPoly and TopMetal1 with the kit's macros, Metal1 to Metal5 shaped to the free area within the kit's fill rules | A0's base fill, its own metal fill | as A0, its own |
 | DRC, LVS, antennas, router check | none | 0 on the filled GDS, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| metal density (the kit's density deck, `make density`; not in the sign-off configuration) | Metal1 to Metal5 at least 35% of the die (at most 60%) and 25% of every 800 um window (at most 75%); TopMetal1 at least 25% | Metal1 41.6%, Metal2 40.8%, Metal3 40.7%, Metal4 49.4%, Metal5 52.2%, TopMetal1 32.3%; weakest window 32.5% (Metal3); every rule passes but TM2.c (TopMetal2, the chip's) | within 0.1 point of A0; the same rules pass | not run yet |
+| metal density (the kit's density deck, `make density`; not in the sign-off configuration) | Metal1 to Metal5 at least 35% of the die (at most 60%) and 25% of every 800 um window (at most 75%); TopMetal1 at least 25% | Metal1 41.6%, Metal2 40.8%, Metal3 40.7%, Metal4 49.4%, Metal5 52.2%, TopMetal1 32.3%; weakest window 32.5% (Metal3); every rule passes but TM2.c (TopMetal2, the chip's) | within 0.1 point of A0; the same rules pass | Metal1 41.6%, Metal2 40.6%, Metal3 40.3%, Metal4 47.1%, Metal5 48.4%, TopMetal1 32.2%; every rule passes but TM2.c |
 | equivalence | final netlist against the RTL | proved in full in two steps: RTL to the synthesized netlist by the equivalence tool (1,520 of 1,520 points, none undecided), synthesized to final by `equiv`; `rtl` also passes, but is not a full proof: 442 of its 18,414 compare points (the lane multipliers' high bits) rest on 20,000 random cycles (64 runs) | the same chain against the patched RTL (1,520 of 1,520 points, none undecided); `rtl` passes with 440 of 18,444 points on random cycles | the same chain: RTL to synthesized (1,849 of 1,849 points) and to stitched (1,841 of 1,841) by the equivalence tool, `equiv` passes; `rtl` passes with 517 of 20,402 points on random cycles |
 | testbench coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% |
 | mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
