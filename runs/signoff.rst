@@ -179,3 +179,24 @@ cores each), gave:
    SIGNOFF PASS fyne_eq_a1: 31 passed; not applicable: rebuilt, levels, faults
 
 with ``record`` 18 of 18 on each level.
+
+Seventh run: three levels, with the four-lane grade
+---------------------------------------------------
+
+``make signoff`` now builds and signs off the four-lane grade after A0 and A1. One run from a clean
+checkout of commit e8e10c4, with a read-only copy of the locked limits beside it and no
+``SIGNOFF_ARGS``, so that each level's figures were compared with ``runs/signoff.csv``, ended after
+137 minutes with exit 0:
+
+::
+
+   SIGNOFF PASS fyne_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fyne_eq_a1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fyne_eq_l4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The floorplan checks, every own check and bad case of the three layouts, A1's layer comparison and
+spare budget, and the four-lane late-slot bench with its broken copies passed. The record check
+passed 18 of 18 figures on each level, so A0 and A1 are unchanged from release 1.1 and the grade
+repeats its first pass; its routed DEF and filled GDS are byte for byte those of the first pass
+(runs/four_lane_first_pass.rst). Later commits change CI, the equivalence tool's budget and
+documents only. The lines are in ``runs/signoff_excerpt.txt``.

@@ -97,6 +97,11 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
   (with its bad case for R40's pins under a macro), scan flush, reset check, spare check and their
   bad cases passed on the same layout, as did the late-slot bench of review row R39 and its broken
   copies.
+- One `make signoff` from a clean checkout of commit e8e10c4 (137 minutes, records compared) rebuilt
+  the three levels and gave **SIGNOFF PASS fyne_eq: 30 passed**, **SIGNOFF PASS fyne_eq_a1: 31
+  passed** and **SIGNOFF PASS fyne_eq_l4: 30 passed**, with every floorplan and own check, so A0 and
+  A1 still stand as released, and the grade's layout came out byte for byte that of its first pass
+  ([runs/signoff.rst](runs/signoff.rst), seventh run).
 - CI runs the grade's function checks, late-slot bench, synthesis, flow to the stitched placement
   with the floorplan check, `signoff run --early`, and the proof of its last (stitched) netlist in
   two steps: RTL to synthesized netlist by the equivalence tool (every point decided), then
