@@ -788,8 +788,8 @@ the flops at their scan size, about 2:1 with the long edge south. The floorplan 
   2253.60 x 1130.22 um, 2,547,064 um2.
 
 The outline is frozen. The flow takes the core size from its settings instead of the netlist, the
-floorplan check fails any other size, and the level's sign-off configuration holds the die area to
-2,540,000 to 2,550,000 um2.
+floorplan check fails any other size, and the specification's limits for the level hold the die
+area to 2,540,000 to 2,550,000 um2 (a goal on ``die_area_um2``).
 
 Floorplan at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~

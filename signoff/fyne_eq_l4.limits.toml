@@ -74,3 +74,9 @@ max = 6.0
 figure = "lane_cycles_per_symbol"
 value = "bench_cycles_per_symbol * bench_lanes"
 max = 24.0
+
+# Outline frozen with the four-lane grade's pin positions: die 2253.60 x 1130.22 um.
+[[goal]]
+figure = "die_area_um2"
+min = 2540000.0
+max = 2550000.0

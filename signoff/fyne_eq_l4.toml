@@ -15,9 +15,3 @@ plusargs = ["+seed=1", "+seed=2"]
 synth = "build/synth/lanes4/fyne_eq.v"
 def = "build/l4/flow/final.def"
 gds = "build/l4/flow/filled.gds"
-
-# The outline frozen in the specification: die 2253.60 x 1130.22 um.
-[[goal]]
-figure = "die_area_um2"
-min = 2540000.0
-max = 2550000.0
