@@ -97,6 +97,11 @@ comma := ,
 # Poppy compiles and runs a testbench in one call: $(call simulate,FILELIST,TOP,SEED).
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# A gate-level netlist with the kit's cell models, without their timing, from unknown state, and
+# from the random start state {start}, drawn for every register and memory word of fyne_eq.
+simulate_netlist = poppy sim -f {list} --top {top} --seed 1 -nospecify --threads 1
+simulate_netlist_random = $(simulate_netlist) --two-state=random:{start} --two-state-module fyne_eq
+
 # VERSIONS
 .PHONY: tool-versions tools-check
 tools-check: tool-versions
