@@ -408,6 +408,7 @@ signoff:
 		$(MAKE) l4-check-floorplan || status=1; \
 		for check in $(OWN_CHECKS); do $(MAKE) l4-$$check || status=1; done; \
 		$(MAKE) late-slot late-slot-bad || status=1; \
+		$(MAKE) l4-late-slot-netlists l4-late-slot-netlists-bad || status=1; \
 	else \
 		echo "fyne_eq_l4 did not build"; status=1; \
 	fi; \
@@ -524,6 +525,23 @@ late-slot:
 
 late-slot-bad:
 	$(PYTHON) tests/four_lane/run_late_slot.py --build $(BUILD)/four_lane --bad
+
+# The same bench on the grade's netlists (synth, final or both) with the kit's cell and SRAM
+# models, then on a copy of each with one broken gate in a lane's tap path: make l4-late-slot-netlists.
+LATE_SLOT_NETLISTS ?= synth final
+late_slot_netlist_synth := $(SYNTH_DIR)/fyne_eq.v
+late_slot_netlist_final := $(FLOW_DIR)/final.v
+late_slot_netlists = $(BUILD)/four_lane $(foreach name,$(LATE_SLOT_NETLISTS),--netlist $(name)=$(late_slot_netlist_$(name))) \
+	--simulate '$(simulate_netlist)' --simulate-random '$(simulate_netlist_random)'
+.PHONY: late-slot-netlists late-slot-netlists-bad
+
+late-slot-netlists: $(if $(filter synth,$(LATE_SLOT_NETLISTS)),$(SYNTH_DIR)/fyne_eq.v) $(if $(filter final,$(LATE_SLOT_NETLISTS)),$(FLOW_DIR)/12_eco.odb)
+	@test "$(LANES)" = 4 || { echo "the late-slot bench needs four lanes: make l4-late-slot-netlists"; exit 1; }
+	$(PYTHON) tests/four_lane/run_late_slot.py --build $(late_slot_netlists)
+
+late-slot-netlists-bad: $(if $(filter synth,$(LATE_SLOT_NETLISTS)),$(SYNTH_DIR)/fyne_eq.v) $(if $(filter final,$(LATE_SLOT_NETLISTS)),$(FLOW_DIR)/12_eco.odb)
+	@test "$(LANES)" = 4 || { echo "the late-slot bench needs four lanes: make l4-late-slot-netlists-bad"; exit 1; }
+	$(PYTHON) tests/four_lane/run_late_slot.py --bad --build $(late_slot_netlists)
 
 # CONGESTION MAP
 # The global router's congestion on the clock-tree placement, in a picture and in bands along the

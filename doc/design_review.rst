@@ -331,7 +331,10 @@ specification (section Four-lane speed grade). The rows continue the numbering a
        the lane, which it must fail (``make late-slot-bad``); the assertions in ``eq_mac_lane`` on the
        applied step's slot and on different words at the two ports; the testbench's runs at four
        lanes (``jitter``, ``window``, ``reacq`` and the others) in the sign-off of ``fyne_eq_l4``,
-       on the RTL and at gate level. The late-slot bench runs on the RTL alone.
+       on the RTL and at gate level. The late-slot bench also runs on the grade's synthesized and
+       final netlists, from unknown state and from three random start states each, with a broken
+       gate in lane 1's tap path that it must fail (``make l4-late-slot-netlists``,
+       ``make l4-late-slot-netlists-bad``, part of ``make signoff``; CI runs the synthesized netlist).
    * - R40
      - Spreading A0's pin order evenly over the 2,254 um south edge puts the last forwarded pins and
        all 65 twin and symbol pins under the abutted pilot buffers, while their boundary registers

@@ -43,6 +43,7 @@ step a1-function signoff_verdict build/ci/a1_function.log run signoff/fyne_eq_a1
 step a1-early signoff_verdict build/ci/a1_early.log run signoff/fyne_eq_a1.toml --early build/a1/build/synth/lanes3/fyne_eq.v --out build/signoff/ci-a1-early -j 8
 step l4-function signoff_verdict build/ci/l4_function.log run signoff/fyne_eq_l4.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-l4-function -j 8
 step l4-late-slot make -s late-slot late-slot-bad
+step l4-late-slot-netlist make -s l4-late-slot-netlists l4-late-slot-netlists-bad LATE_SLOT_NETLISTS=synth
 step l4-early signoff_verdict build/ci/l4_early.log run signoff/fyne_eq_l4.toml --early build/l4/flow/8_stitch.def --out build/signoff/ci-l4-early -j 8
 
 for name in "${failures[@]}"; do

@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import os
 import re
 import shlex
@@ -9,7 +10,9 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
-SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+SRAM = os.path.join(KIT, "sg13g2_sram", "verilog")
+CELLS = os.path.join(KIT, "sg13g2_stdcell", "verilog")
 TESTBENCH = os.path.join(HERE, "late_slot_tb.sv")
 CASES = os.path.join(ROOT, "tests", "cases", "late_slot_window", "l4")
 MODELS = [
@@ -19,6 +22,8 @@ MODELS = [
     os.path.join(SRAM, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
     os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
 ]
+SRAM_MODELS = MODELS[1:]
+CELL_MODELS = [os.path.join(CELLS, "sg13g2_udp.v"), os.path.join(CELLS, "sg13g2_stdcell.v")]
 DEFINES = ["FUNCTIONAL", "FYNE_EQ_LANES=4"]
 PERIOD = "+period_ns=7.272"
 
@@ -38,6 +43,60 @@ BAD_CASES = {
         "assign window_grant = window_pending & ~slot_write_busy;",
     ),
 }
+
+
+# NETLIST BAD CASE
+# The gate that drives bit 28 of lane 1's applied tap (tap_word, the filter's coefficient) takes
+# another function with the same pins, in a copy of the netlist.
+BROKEN_FLOP = "\\g_lane[1].u_lane.tap_word[28]$_DFF_PP0_"
+OTHER_FUNCTION = {
+    "sg13g2_o21ai_1": ("sg13g2_a21oi_1", {}),
+    "sg13g2_a21oi_1": ("sg13g2_o21ai_1", {}),
+    "sg13g2_nand2_1": ("sg13g2_nor2_1", {}),
+    "sg13g2_nor2_1": ("sg13g2_nand2_1", {}),
+    "sg13g2_xor2_1": ("sg13g2_xnor2_1", {}),
+    "sg13g2_xnor2_1": ("sg13g2_xor2_1", {}),
+    "sg13g2_buf_1": ("sg13g2_inv_1", {"X": "Y"}),
+    "sg13g2_buf_2": ("sg13g2_inv_2", {"X": "Y"}),
+    "sg13g2_inv_1": ("sg13g2_buf_1", {"Y": "X"}),
+    "sg13g2_inv_2": ("sg13g2_buf_2", {"Y": "X"}),
+}
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
+
+
+def broken_netlist(netlist, path):
+    """Writes a copy of the netlist with the tap bit's driving gate changed; returns what changed."""
+    text = open(netlist).read()
+    instances = {}
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        pins = dict(PIN.findall(match.group(3)))
+        instances[match.group(2)] = (match, pins)
+        for output in ("X", "Y"):
+            if output in pins:
+                drivers[pins[output]] = match.group(2)
+    if BROKEN_FLOP not in instances:
+        raise SystemExit("netlist bad case: no flop %s in %s" % (BROKEN_FLOP, netlist))
+    data = instances[BROKEN_FLOP][1].get("D")
+    gate = drivers.get(data)
+    if gate is None:
+        raise SystemExit("netlist bad case: no gate drives %s of %s" % (data, BROKEN_FLOP))
+    match, _ = instances[gate]
+    cell = match.group(1)
+    if cell not in OTHER_FUNCTION:
+        raise SystemExit("netlist bad case: no other function listed for %s (%s)" % (cell, gate))
+    other, renames = OTHER_FUNCTION[cell]
+    pins = match.group(3)
+    for old, new in renames.items():
+        pins, count = re.subn(r"\.%s\(" % old, ".%s(" % new, pins)
+        if count != 1:
+            raise SystemExit("netlist bad case: pin %s of %s not found once" % (old, gate))
+    statement = text[match.start():match.end()]
+    changed = statement.replace(cell, other, 1).replace(match.group(3), pins, 1)
+    with open(path, "w") as handle:
+        handle.write(text[:match.start()] + changed + text[match.end():])
+    return "%s %s made %s" % (cell, gate, other)
 
 
 def rtl_sources(root):
@@ -111,6 +170,76 @@ def run_four_state(template, folder, seed):
     return passed, summary, lines, time.time() - start, log
 
 
+# NETLIST RUNS
+# The bench on a gate-level netlist with the kit's cell and SRAM models: once from unknown state and
+# once from each random start state, the start's number also setting the bench's seed.
+def netlist_listing(folder, name, netlist, seed):
+    listing = os.path.join(folder, "%s_seed%d.f" % (name, seed))
+    with open(listing, "w") as handle:
+        handle.write("+define+FUNCTIONAL\n")
+        handle.write("\n".join([netlist] + CELL_MODELS + SRAM_MODELS + [TESTBENCH]) + "\n")
+        handle.write("+seed=%d\n+cases=%s\n%s\n" % (seed, CASES, PERIOD))
+    return listing
+
+
+def run_netlist(template, folder, name, netlist, seed, start):
+    listing = netlist_listing(folder, name, netlist, seed)
+    command = template.replace("{list}", shlex.quote(listing)).replace("{top}", "late_slot_tb")
+    command = command.replace("{start}", str(start))
+    log = os.path.join(folder, "%s_%s.log" % (name, "start%d" % start if start else "unknown"))
+    began = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, shell=True, cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
+    passed, summary, lines = verdict(log, result.returncode)
+    return passed, summary, lines, time.time() - began, log
+
+
+def netlist_runs(arguments, folder):
+    jobs = []
+    for entry in arguments.netlist:
+        name, netlist = entry.split("=", 1)
+        netlist = os.path.abspath(netlist)
+        if not os.path.isfile(netlist):
+            print("FAIL %s: no netlist at %s" % (name, netlist))
+            return 1
+        jobs.append((name, netlist, arguments.simulate, 1, 0))
+        jobs += [(name, netlist, arguments.simulate_random, start, start) for start in arguments.starts]
+    failures = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [pool.submit(run_netlist, template, folder, name, netlist, seed, start)
+                   for name, netlist, template, seed, start in jobs]
+        for (name, _, _, seed, start), future in zip(jobs, futures):
+            passed, summary, lines, seconds, log = future.result()
+            origin = "random start %d" % start if start else "unknown start"
+            print("%s %s netlist, %s, seed %d  %s  (%.0f s, %s)" % ("PASS" if passed else "FAIL", name, origin, seed,
+                                                                   summary, seconds, log))
+            for line in lines:
+                if line.startswith("NOTE pairs") or line.startswith("ERROR"):
+                    print("    " + line)
+            failures += not passed
+    return failures
+
+
+# The broken copy runs from unknown state, and the bench must fail it with its own comparisons.
+def netlist_bad_runs(arguments, folder):
+    failures = 0
+    for entry in arguments.netlist:
+        name, netlist = entry.split("=", 1)
+        copy = os.path.join(folder, "%s_broken.v" % name)
+        change = broken_netlist(os.path.abspath(netlist), copy)
+        passed, summary, lines, seconds, log = run_netlist(arguments.simulate, folder, name + "_broken", copy, 1, 0)
+        errors = [line for line in lines if line.startswith("ERROR")]
+        print("bad case %s netlist (%s), failure expected: %s" % (name, change, summary))
+        for line in errors[:3]:
+            print("    expected failure: " + line)
+        if not passed and errors and lines and lines[-1].startswith("BENCH FAIL"):
+            print("BAD CASE PASS %s netlist: the bench failed on the broken gate" % name)
+        else:
+            print("BAD CASE FAIL %s netlist: the bench passed or ended without its own verdict" % name)
+            failures += 1
+    return failures
+
+
 def case_files_current():
     result = subprocess.run([sys.executable, "-m", "model.late_slot", "--check"], cwd=ROOT, capture_output=True,
                             text=True)
@@ -177,6 +306,12 @@ def main():
     parser.add_argument("--simulate", default="",
                         help="command of the four-state simulator, with {list} and {top} in place")
     parser.add_argument("--bad", action="store_true", help="run the bad cases, which the bench must fail")
+    parser.add_argument("--netlist", action="append", default=[], metavar="NAME=PATH",
+                        help="run on this gate-level netlist instead of the RTL (with --simulate)")
+    parser.add_argument("--simulate-random", default="",
+                        help="the simulator's command for a random start state, with {list}, {top} and {start}")
+    parser.add_argument("--starts", type=int, nargs="*", default=[1, 2, 3])
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     folder = os.path.abspath(arguments.build)
     os.makedirs(folder, exist_ok=True)
@@ -184,7 +319,19 @@ def main():
     if not case_files_current():
         print("late-slot bench: FAIL, case files differ from the model")
         return 1
-    if arguments.bad:
+    if arguments.netlist:
+        if not arguments.simulate or not arguments.simulate_random:
+            print("late-slot netlist runs: FAIL, they need --simulate and --simulate-random")
+            return 1
+        work = os.path.join(folder, "netlist_bad" if arguments.bad else "netlist")
+        os.makedirs(work, exist_ok=True)
+        if arguments.bad:
+            failures = netlist_bad_runs(arguments, work)
+            print("late-slot netlist bad cases: %s" % ("PASS" if failures == 0 else "FAIL, %d cases" % failures))
+        else:
+            failures = netlist_runs(arguments, work)
+            print("late-slot netlist runs: %s" % ("PASS" if failures == 0 else "FAIL, %d runs" % failures))
+    elif arguments.bad:
         failures = bad_runs(arguments, os.path.join(folder, "bad"))
         print("late-slot bad cases: %s" % ("PASS" if failures == 0 else "FAIL, %d cases" % failures))
     else:
