@@ -39,12 +39,13 @@ set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
 set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
 set tap_banks [llength [get_cells -filter "ref_name == $tap_bank_master" *]]
 if {[dict exists $frozen_cores $tap_banks]} {
+    set sized_rows $rows
+    set sized_sites $sites
     lassign [dict get $frozen_cores $tap_banks] frozen_width frozen_height
     set rows [expr {round($frozen_height / $row_height)}]
     set sites [expr {round($frozen_width / $site_width)}]
     puts [format "frozen outline of %d tap banks, sized from the netlist it would be %d rows of %d sites" \
-        $tap_banks [expr {round(sqrt($core_area / $core_aspect) / $row_height)}] \
-        [expr {round($core_area / (round(sqrt($core_area / $core_aspect) / $row_height) * $row_height) / $site_width)}]]
+        $tap_banks $sized_rows $sized_sites]
 }
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
