@@ -255,10 +255,10 @@ Later runs compare with those rows. No item of the grade is pending.
 Fill and timing
 ---------------
 
-The extraction does not see the metal fill, which exists in the GDS alone. The bound of the
-three-lane build (``make l4-fill-coupling``, every fill shape taken as grounded and its coupling added
-to the nets beside it) adds 37.2 pF to 55,207 nets and moves the flow's timing as follows, so the
-sign-off margins cover it:
+The extraction does not see the metal fill, which exists in the GDS alone. The grade's own bound,
+computed on its routed layout and fill by the method of the three-lane build (``make l4-fill-coupling``,
+every fill shape taken as grounded and its coupling added to the nets beside it), adds 37.2 pF to
+55,207 nets and moves the flow's timing as follows, so the sign-off margins cover it:
 
 .. code-block:: text
 
