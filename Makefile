@@ -543,6 +543,16 @@ late-slot-netlists-bad: $(if $(filter synth,$(LATE_SLOT_NETLISTS)),$(SYNTH_DIR)/
 	@test "$(LANES)" = 4 || { echo "the late-slot bench needs four lanes: make l4-late-slot-netlists-bad"; exit 1; }
 	$(PYTHON) tests/four_lane/run_late_slot.py --bad --build $(late_slot_netlists)
 
+# AHB SLAVE PLACEMENT
+# Where the unfenced AHB slave's and crossings' registers lie in the grade's final DEF, against the
+# area under TB2 and the south-middle, and each AHB pin's nearest and farthest register along x plus y.
+.PHONY: ahb-placement
+
+ahb-placement: $(FLOW_DIR)/12_eco.odb scripts/ahb_placement.py
+	@test "$(LANES)" = 4 || { echo "the regions are the four-lane grade's: make l4-ahb-placement"; exit 1; }
+	$(PYTHON) scripts/ahb_placement.py $(FLOW_DIR)/final.def --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+		--under 36.48 0 739.31 340.20 --middle 739.31 0 1383.84 153.78 | tee $(FLOW_DIR)/ahb_placement.txt
+
 # CONGESTION MAP
 # The global router's congestion on the clock-tree placement, in a picture and in bands along the
 # south edge and the SRAMs' pin edges. The four-lane grade's map is kept in doc/.

@@ -856,12 +856,13 @@ pair at x 2217.12.
      - x 739.31 to 1514.40, above the south-middle
      - delay lines, slot timer, lane adder, rotator, NCO, slicer, error, phase detector, loop
        filter, lock monitor
-   * - south-west
-     - under TB2
+   * - south-west and south-middle
+     - under the east part of TB2 and along the south edge to x 1108 (section AHB slave at four
+       lanes)
      - AHB slave, registers and crossings, next to ``hclk`` and the AHB pins
    * - south-middle
      - x 739.31 to 1383.84, along the south edge
-     - boundary registers of the sample and symbol ports
+     - boundary registers of the sample and symbol ports, shared with part of the AHB slave
    * - south-east
      - x 1383.84 to 2217.12, y 18.90 to 137.68, and above it up to TB3
      - pilot buffers, FLL
@@ -880,9 +881,58 @@ so the placed design does not depend on them. We added them because the lower ea
 east side. Placed without them, the carrier loop lay on both sides of TB3, and a lock monitor path
 crossed the bank twice and failed ``mclk`` setup. With the fences the placed design meets ``mclk``
 setup by +0.454 ns and ``hclk`` by +1.582 ns at the slow corner with ideal clocks. The run record of
-the first four-lane pass gives the paths and the slack before and after. The AHB slave finds the
-south-west without a fence, and a fence there had crowded its crossings against the fence's east
-edge.
+the first four-lane pass gives the paths and the slack before and after.
+
+AHB slave at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Unlike the three-lane build, the grade does not keep the AHB slave wholly under TB2. A fence that
+held the slave and the bridge there placed well (+0.360 ns on ``mclk``), but global routing then
+overflowed 100 gcell edges by 111 tracks, nearly all in a column at x 756 to 792 um and y 144 to
+345 um along the fence's east edge, where the bridge's captured status and the window read data
+cross to the rest of the block. Without that fence the overflow fell to 11 edges, so the slave is
+placed freely. In the final layout its 144 registers lie between x 456 and 1108 um and below y 176
+um: 39 under the east part of TB2 (x 36.48 to 739.31 um, below y 340.20 um), 100 in the
+south-middle among the sample and symbol boundary registers, and 5 elsewhere. The bridge's 544
+registers spread from x 471 to 1482 um and up to y 365 um, 157 of them under TB2 and 268 in the
+south-middle.
+
+The AHB pins (x 40.32 to 735.36 um) therefore lie west of most of the slave's registers. Measured
+along x plus y from each pin to the registers that it reaches through logic alone, in the final
+DEF of the first four-lane pass (``make l4-ahb-placement``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - nearest register, median and longest (um)
+     - farthest register, median and longest (um)
+   * - ``hsel``, ``htrans[1]``, ``hwrite``, ``hsize``, ``hready``
+     - 7
+     - 329, 455
+     - 1006, 1156
+   * - ``haddr``
+     - 14
+     - 421, 498
+     - 1097, 1148
+   * - ``hwdata``
+     - 32
+     - 356, 555
+     - 469, 815
+   * - ``hrdata``
+     - 32
+     - 298, 611
+     - 298, 611
+   * - ``hreadyout``, ``hresp``, ``irq``
+     - 3
+     - 195, 203
+     - 195, 203
+
+``htrans[0]`` reaches no register, since only ``htrans[1]`` tells an idle transfer from an active
+one. The longest paths run from ``hsel`` and ``haddr`` through the transfer decode to the read data
+register of bit 13. ``hclk`` closes with +1.365 ns of setup slack at the slow corner in the same
+layout, with the port budgets of section Budgets inside the block, so the distance costs no target.
 
 Pins at four lanes
 ~~~~~~~~~~~~~~~~~~
