@@ -942,7 +942,7 @@ the outline. The AHB group lies under TB2. The sample and symbol groups fill the
 at x 1361.28, 22.56 um short of pilot buffer 0, so no signal pin lies under a macro and no boundary
 net runs through the strip under the pilot buffers. Pins are 7.68 to 8.16 um apart in the AHB group
 and 4.32 to 4.80 um apart in the other south groups, with about 25 um between groups. The upper west
-group faces the west channel, and the ``hclk`` group lies under TB2, next to the AHB slave. These
+group faces the west channel, and the ``hclk`` group lies under TB2, west of the AHB slave. These
 positions are frozen with the outline. Positions are in um from the die's south-west corner.
 
 .. list-table::
