@@ -226,7 +226,7 @@ density-l4: $(DENSITY_DIR)/fyne_eq_l4.toml
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
-.PHONY: gds views views-a0 views-a1
+.PHONY: gds views views-a0 views-a1 views-l4 views-level
 
 define hand_off_views
 	rm -rf $(4) && mkdir -p $(4)
@@ -253,6 +253,20 @@ views-level: $(FLOW_DIR)/filled.gds
 
 views-l4:
 	$(MAKE) l4-views-level
+	$(MAKE) l4-check-lef-pins l4-check-lef-pins-bad
+
+# The grade's LEF against the outline and pin groups frozen in the integration notes and the
+# specification, and against its final DEF; the bad case moves the AHB group's last pin by a site.
+.PHONY: check-lef-pins check-lef-pins-bad
+
+check_lef_pins = @test "$(LANES)" = 4 || { echo "the frozen pin table is the four-lane grade's"; exit 1; }; \
+	$(PYTHON) scripts/check_lef_pins.py $(VIEWS_DIR)/$(LEVEL)/fyne_eq.lef --def $(FLOW_DIR)/final.def
+
+check-lef-pins:
+	$(check_lef_pins)
+
+check-lef-pins-bad:
+	$(check_lef_pins) --shift irq
 
 # REVISION A1
 # A1 is A0 with the patch in eco/. The tracked sources are copied to $(A1_SRC), the patch is applied
