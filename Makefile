@@ -378,13 +378,19 @@ a1-check-spares: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/check_spares.py $(A1_FLOW_DIR)/final.def
 
 # STRICTER ANTENNA DECK
-# The kit's antenna deck without diode credit, on both filled layouts, and its bad case (an inverter
-# with a long input wire). The sign-off's own antenna check runs the kit's deck as it is.
-.PHONY: strict-antenna strict-antenna-bad
+# The kit's antenna deck without diode credit, on A0's and A1's filled layouts (strict-antenna-l4 for
+# the grade's), and its bad case (an inverter with a long input wire). The sign-off's own antenna check runs the kit's deck as it is.
+.PHONY: strict-antenna strict-antenna-bad strict-antenna-l4 strict-antenna-level
 
 strict-antenna: strict-antenna-bad $(FLOW_DIR)/filled.gds $(A1_FLOW_DIR)/filled.gds scripts/strict_antenna.py
 	$(PYTHON) scripts/strict_antenna.py --gds $(FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna_a0 --threads 4
 	$(PYTHON) scripts/strict_antenna.py --gds $(A1_FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna_a1 --threads 4
+
+strict-antenna-l4:
+	$(MAKE) l4-strict-antenna-level
+
+strict-antenna-level: $(FLOW_DIR)/filled.gds scripts/strict_antenna.py
+	$(PYTHON) scripts/strict_antenna.py --gds $(FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna --threads 4
 
 strict-antenna-bad: scripts/strict_antenna.py
 	$(PYTHON) scripts/strict_antenna.py --bad --work $(CHECKS_DIR)/antenna_bad --threads 2
