@@ -160,11 +160,17 @@ input now reaches ``status_slip`` through the spare mux. The chip times A1 with 
 Four-lane speed grade
 ---------------------
 
-The four-lane grade ``fyne_eq_l4`` has its own outline, pins and supply straps. It is A0's function
-at one symbol per six cycles (22.9 Mbaud), with four tap banks. The two grades are different cells
-with different outlines, so the chip places one or the other, with the floorplan and TopMetal2
-straps of the grade that it takes. Software tells them apart by ``ID`` (interface description,
-section Speed grades).
+The four-lane grade ``fyne_eq_l4`` has its own outline, pins and supply straps. It carries A0's
+function at one symbol per six cycles (22.9 Mbaud), with four tap banks: its phase detector counts
+every decided symbol, and ``STATUS`` bit 7 reads 0, since A1's outer-ring gate and slip flag are not
+in it. Software tells it from the three-lane build by ``ID``, which reads 0x45510104 against
+0x45510103 (interface description, section Speed grades). Software written for A1 that clears or
+masks ``SLIP`` runs unchanged on it, and the carrier loop uses A0's ``KP_SHIFT`` and ``KI_SHIFT``.
+
+Both grades keep the cell name ``fyne_eq``. The grade is A0's RTL with the lane count set by a
+define, and renaming its top would change the RTL that A0 and A1 were released from. A chip netlist
+can therefore hold only one of the grades, and the chip places one or the other, with the
+floorplan, TopMetal2 straps and views of the grade that it takes.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -225,8 +231,35 @@ edge, which continue the pitch of the three-lane build's straps over the taller 
 the same net from the routed DEF into ``signoff/fyne_eq_l4.power.toml``, which the grade's sign-off
 configuration includes, and the static drop check feeds each rail there alone. As for the
 three-lane build, the specification's 3% per rail covers the block, and the chip's own grid drop
-comes on top. The specification estimates the grade's power at the workload (section Four-lane
-speed grade).
+comes on top.
+
+At the testbench's workload run the grade draws 79.7 mW at the typical corner, against 66.1 mW for
+A0 at its own symbol rate (release 1.2 sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``fyne_eq_l4`` (mW)
+     - A0 (mW)
+   * - SRAMs
+     - 25.9
+     - 20.7
+   * - registers
+     - 27.7
+     - 23.9
+   * - clock network
+     - 12.2
+     - 9.9
+   * - logic
+     - 13.9
+     - 11.5
+   * - leakage
+     - 0.013
+     - 0.011
+   * - total
+     - 79.7
+     - 66.1
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,8 +267,27 @@ Clocks, resets and test
 Clocks, resets, their minimum lengths and the test modes are those of the three-lane build. Each
 clock has one tree from its west pin, and the ``mclk`` tree includes the ten SRAM clock pins
 balanced with the flops. Port budgets count from the mean clock arrival at the registers, so the
-timing views include the insertion delay. The mean insertion delay at the slow corner is 1.76 ns on
-``mclk`` and 0.64 ns on ``hclk`` (the first four-lane sign-off run).
+timing views include the insertion delay. The mean insertion delay at the registers, from the
+sign-off run of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow corner (ns)
+     - typical corner (ns)
+     - fast corner (ns)
+   * - ``mclk``
+     - 1.76
+     - 1.11
+     - 0.74
+   * - ``hclk``
+     - 0.64
+     - 0.42
+     - 0.29
+
+The three-lane build's figures are 1.49, 0.95 and 0.64 ns on ``mclk`` and 0.77, 0.50 and 0.35 ns
+on ``hclk``, so a chip that was balanced for it moves ``mclk`` by up to 0.27 ns when it takes the grade.
 
 Chains 0 to 5 are on ``mclk`` and 6 and 7 on ``hclk``, as before. In the first four-lane layout each
 ``mclk`` chain holds 1,029 flops and each ``hclk`` chain 191.
@@ -245,6 +297,10 @@ Views
 
 ``make views-l4`` writes the grade's hand-off views under ``build/views/fyne_eq_l4``, the same set as
 for the three-lane build: the GDS with fill, the LEF abstract, Liberty timing views at the slow,
-typical and fast corners, the routed netlist, SPEF for each corner and the SDC of each mode. The cell
-keeps the name ``fyne_eq`` and the ports of the three-lane build, so a chip netlist can hold only
-one of the grades. The outline, pins, straps and timing views are the grade's own.
+typical and fast corners, the routed netlist, SPEF for each corner and the SDC of each mode. Each
+corner's timing view is written in a session of its own, so that the fast view keeps the fast
+corner's delays. The views keep the cell name and ports of the three-lane build, and the outline,
+pins, straps and timing are the grade's own. ``make views-l4`` then checks the LEF's outline and
+every signal pin against section Outline and pins above, the spacing and layers in the
+specification (section Pins at four lanes) and the final DEF (``make l4-check-lef-pins``, with a bad
+case that moves one pin by a site).
