@@ -145,6 +145,17 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0
      - 1,433,287
      - ``four_lane_first_pass.rst``
+   * - release 1.2: A0 and the four-lane grade rebuilt from a clean checkout of commit 3c28a42
+       (A0 first, the grade second in each column; A1 is A0's layout with its ECO)
+     - sign-off
+     - +0.597; +0.299
+     - 0; 0
+     - +0.129; +0.130
+     - 0 short of tracks; 0 short of tracks (the global router's last report: 1 gcell edge
+       over the adjusted capacity; 19 edges)
+     - 0; 0
+     - 1,228,441; 1,433,287
+     - ``release_1_2.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and
