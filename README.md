@@ -17,6 +17,43 @@ speed grade).
 The routed layout of commit c45d380, cells coloured by unit group, with the SRAM macros and the
 south-edge pin groups named (`make layout-picture`, which also draws A1's ECO; wires and fill not drawn).
 
+## Release 1.2
+
+Release 1.2 is commit 3c28a42. It releases the four-lane speed grade `fyne_eq_l4` beside A0
+(`fyne_eq`) and A1 (`fyne_eq_a1`), whose RTL and synthesized netlists are those of release 1.1.
+**Its release run is not complete.** From a clean checkout of the commit, one `make signoff` (163
+minutes, records compared) rebuilt the three levels from the RTL and gave **SIGNOFF PASS fyne_eq: 30
+passed**, **SIGNOFF PASS fyne_eq_a1: 31 passed** and **SIGNOFF PASS fyne_eq_l4: 30 passed**, with
+the floorplan check, every own check and bad case of the three layouts, A1's layer comparison, and
+the late-slot bench on the grade's RTL and on its synthesized and final netlists. On the same build,
+`signoff run --release` gave **SIGNOFF PASS fyne_eq: 30 passed**; on the grade it was started and stopped unfinished, and A1's
+`--release` run on this build was stopped unfinished, so the release run's bar of a `--release` pass
+on all three levels from one build is not yet met. `make views` built the hand-off views of the three
+levels, and the grade's LEF matched the outline and pins frozen in the specification and the
+integration notes. `make density-l4` on this build was stopped unfinished; the grade's density figures below are those of its first full pass. signoff/pending and tb/pending are empty. The run record is
+[runs/release_1_2.rst](runs/release_1_2.rst); sign-off lines are in
+[runs/signoff_excerpt.txt](runs/signoff_excerpt.txt).
+
+What changed since release 1.1 (commit 93028c3):
+
+- The four-lane grade, with its own floorplan, layout and sign-off (section Four-lane speed grade).
+  Its frozen outline is now a goal of the specification's limits (die area 2,540,000 to 2,550,000
+  um2), which the level's configuration no longer repeats.
+- The late-slot bench of review row R39 runs on the grade's synthesized and final netlists, from
+  unknown state and from three random start states each, with the kit's cell and SRAM models, and
+  fails on a copy of each netlist with one broken gate in lane 1's tap path
+  (`make l4-late-slot-netlists`, `make l4-late-slot-netlists-bad`; part of `make signoff`, and CI
+  runs the synthesized netlist).
+- `make views` checks the grade's LEF against its frozen outline and pins, with a bad case.
+- Documents: the specification states where the grade's AHB slave is placed and why, with each AHB
+  pin group's distance to its registers (`make l4-ahb-placement`); the integration notes give what
+  differs for the grade (outline, pins, straps, insertion delay at every corner, power, `ID`,
+  function, and why a chip holds only one grade).
+- A0 and A1 are unchanged: on the release build, `make released-netlists` found their synthesized
+  netlists byte for byte those of release 1.1, and each level's record check found its sign-off
+  figures equal to the committed ones (18 of 18). The record lists the SHA-256 of each level's
+  netlist, routed DEF and filled GDS from the release build.
+
 ## Release 1.1
 
 Release 1.1 is commit 93028c3. It fills Metal1 to Metal5 to the kit's density rules; nothing else
@@ -69,8 +106,8 @@ banks and two pilot buffers, with a layout of its own. The top takes its lane co
 `FYNE_EQ_LANES`, which `design_l4.json` sets to 4, so the bench, coverage, mutants and gate-level
 runs of this level see four lanes; without the define the sources build three lanes, and A0's and
 A1's synthesized netlists are byte for byte those of release 1.1 (`make released-netlists`). Every
-layout target runs for the grade as `make l4-TARGET`, into `build/l4`. Release 1.1 stays the
-released state; this grade is not released.
+layout target runs for the grade as `make l4-TARGET`, into `build/l4`. The grade is the new level of
+release 1.2, whose release run is not complete (section Release 1.2).
 
 ![A0 above, the four-lane grade below, at one scale](doc/layout_levels.png)
 
@@ -110,20 +147,22 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
   against the RTL (`make l4-equivalence-placed`) passed once in 983 s but ran out of its half hour in
   a CI run on a loaded machine, so CI does not use it.
 
-The kit's density rules on the grade's filled GDS (`make density-l4`) passed every rule but TM2.c,
-TopMetal2's global minimum, which is the chip's, as on A0 and A1. Open for the grade: its release
-(closure and release are the next step). The AHB slave is not fenced: it lies under the east part of TB2 and along the
-south-middle, next to its pins, not wholly under TB2 as the plan draws it, because a fence there
-crowded its crossings at the fence's edge. The late-slot bench runs on the RTL only, and the grade shares A0's
-surviving mutants and open items below.
+The kit's density rules on the grade's filled GDS (`make density-l4`) pass every rule but TM2.c,
+TopMetal2's global minimum, which is the chip's, as on A0 and A1. The AHB slave is not fenced: its
+registers lie under the east part of TB2 and along the south-middle, east of its pins, not wholly
+under TB2 as the three-lane plan has it, because a fence there overflowed global routing along the
+fence's east edge (specification, section AHB slave at four lanes). The grade shares A0's surviving
+mutants and the open items below.
 
 ## Targets and results
 
-Figures come from the release 1.1 run above, and for the four-lane grade from its first whole sign-off
-run (section Four-lane speed grade). Per-clock figures are the func mode's path groups in the
-sign-off's timing reports. Where A1's figure is not given it equals A0's.
+Every column comes from the release 1.2 run: `make signoff` from a clean checkout of commit 3c28a42,
+whose three sign-off runs each passed with its record check (18 of 18 figures equal to the
+committed ones); A0's `--release` run on the same build repeated its figures exactly; A1's and the grade's `--release` runs were stopped unfinished
+(runs/release_1_2.rst). Per-clock figures are the func mode's path groups in the sign-off's timing
+reports. Where A1's figure is not given it equals A0's.
 
-| target | specification | A0 | A1 | four-lane grade, first pass |
+| target | specification | A0, release 1.2 run | A1, release 1.2 run | four-lane grade, release 1.2 run |
 |---|---|---|---|---|
 | modem clock `mclk`, setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.272 ns, slack at least 0 | +0.642 ns (1.08 V, 125 C), TNS 0 | +0.642 ns | +0.297 ns, TNS 0 |
 | fabric clock `hclk`, setup, slow corner, 0.30 ns uncertainty | 10.0 ns, slack at least 0 | +1.467 ns, TNS 0 | +1.467 ns | +1.365 ns, TNS 0 |
@@ -143,12 +182,24 @@ sign-off's timing reports. Where A1's figure is not given it equals A0's.
 | metal density (the kit's density deck, `make density`; not in the sign-off configuration) | Metal1 to Metal5 at least 35% of the die (at most 60%) and 25% of every 800 um window (at most 75%); TopMetal1 at least 25% | Metal1 41.6%, Metal2 40.8%, Metal3 40.7%, Metal4 49.4%, Metal5 52.2%, TopMetal1 32.3%; weakest window 32.5% (Metal3); every rule passes but TM2.c (TopMetal2, the chip's) | within 0.1 point of A0; the same rules pass | Metal1 41.6%, Metal2 40.6%, Metal3 40.3%, Metal4 47.1%, Metal5 48.4%, TopMetal1 32.2%; every rule passes but TM2.c |
 | equivalence | final netlist against the RTL | proved in full in two steps: RTL to the synthesized netlist by the equivalence tool (1,520 of 1,520 points, none undecided), synthesized to final by `equiv`; `rtl` also passes, but is not a full proof: 442 of its 18,414 compare points (the lane multipliers' high bits) rest on 20,000 random cycles (64 runs) | the same chain against the patched RTL (1,520 of 1,520 points, none undecided); `rtl` passes with 440 of 18,444 points on random cycles | the same chain: RTL to synthesized (1,849 of 1,849 points) and to stitched (1,841 of 1,841) by the equivalence tool, `equiv` passes; `rtl` passes with 517 of 20,402 points on random cycles |
 | testbench coverage | 90% of lines and branches | 99.7% and 99.6% | 99.7% and 99.6% | 99.7% and 99.6% |
-| mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
+| late slots (review R39) | symbols and taps as the model with late slots and window writes | not applicable (slot n + 3 reads at edge 24 or later) | not applicable | the late-slot bench passes on the RTL, the synthesized and the final netlist (unknown and three random starts each), and fails on its broken copies |
 | power at the workload | reported | 66.1 mW at the typical corner | 66.6 mW | 79.7 mW at the typical corner |
 
 ## Status
 
-Both revisions are signed off at release 1.1, on their filled layouts, and their own metal layers meet the kit's density rules. The RTL is frozen (see the
+All three levels give SIGNOFF PASS on their filled layouts in the release 1.2 build's `make signoff`,
+and the metal layers that they own meet the kit's density rules except TopMetal2's global minimum,
+which is the chip's. Release 1.2 is not complete: the `--release` run passed on A0 and was stopped unfinished on A1 and on
+the grade.
+
+| level | closed | open |
+|---|---|---|
+| A0 `fyne_eq` | every sign-off check and the release bars (`--release` on the release 1.2 build); floorplan and own checks; views; density but TM2.c | the items below that name A0 or both revisions |
+| A1 `fyne_eq_a1` | every sign-off check on the release 1.2 build, the release bars at release 1.1; floorplan and own checks; views; density but TM2.c; the metal-only ECO (19 spare gates, eight mask layers) | `--release` on the release 1.2 build (stopped unfinished); the ring gate's benefit; the same `ID` as A0; the items below |
+| four-lane `fyne_eq_l4` | every sign-off check in the release 1.2 build's `make signoff`; floorplan and own checks; the late-slot bench on RTL and both netlists; views with the LEF check; density but TM2.c (first full pass) | `--release` and `make density-l4` on the release 1.2 build (stopped unfinished); the unfenced AHB slave's place; one grade per chip (shared cell name); A0's surviving mutants and the items below |
+
+The RTL is frozen (see the
 specification's section on RTL freeze, which also gives the pin order), and A1's RTL is A0's with
 `eco/fyne_eq_a1.patch`. A1's layout is a metal-only ECO on A0's routed database: 19 spare gates
 rewired, no spare flop, and only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ
@@ -186,16 +237,26 @@ Open or not done:
 - The cell count is 45,817 against the statement of work's estimate of 32,000, mostly because each
   lane holds its tap file in scan flops and the carrier path has eight two-stage multipliers
   (specification, section on sizing).
-- One mutant in the bridge (`window_armed`) and one or two in control logic survive: a backup
-  protection that legal resets cannot reach, a 16-bit saturating counter that needs over two million
-  symbols, and in A0 a reset of a register that is reloaded before any use (tb/README.rst).
+- One mutant in the bridge (`window_armed`) survives on every level, and two in control logic on A0
+  and A1 and one on the grade: a backup protection that legal resets cannot reach, a 16-bit
+  saturating counter that needs over two million symbols, and a reset of a register that is
+  reloaded before any use (tb/README.rst). Earlier versions of this README gave A1 19 of 20 control
+  mutants; the seventh sign-off run and the release 1.2 run give 18 of 20.
+- The four-lane grade keeps the cell name `fyne_eq`, because it is A0's RTL with a define and
+  renaming the top would change the released sources, so a chip holds only one grade (integration
+  notes, section Four-lane speed grade). Its AHB slave is placed without a fence (section Four-lane
+  speed grade above).
+- The grade's fill bound, taken the same way on its own layout, adds 37.2 pF and costs 58 ps of
+  `mclk` setup in the flow's timing (`make l4-fill-coupling`); the sign-off margin of +0.297 ns
+  covers it.
 - The AHB address-phase flops release on the raw `hresetn` as the interface requires, so the
   crossings check lists that path with a reason and does not verify it.
 - The `[frozen] except` list of used spares is empty: sign-off refuses names that match no change,
   and the spares are rewired in place.
 - Not checked: the inside of the kit's SRAM macros. The stricter antenna deck (the kit's without
-  diode credit, `make strict-antenna`) was run after the release on both release layouts and gave no
-  marker; it is not part of `make signoff`.
+  diode credit, `make strict-antenna`) was run after release 1.1 on A0's and A1's layouts and gave no
+  marker; it is not part of `make signoff`. On the grade (`make strict-antenna-l4`) it was started on
+  the release 1.2 build and stopped unfinished to free the cores, so it has not been run there.
 
 ## Using the repository
 
@@ -208,10 +269,12 @@ first run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through scan stitching with the floorplan check, equivalence of the stitched netlist, `signoff run --early` on its DEF; for A1 its synthesis, the model's A1 self-checks, `signoff run --only lock,design,bench,coverage,mutants` on the patched RTL and `signoff run --early` on its netlist; for the four-lane grade the same function checks, the late-slot bench, synthesis, the flow through scan stitching with the floorplan check, equivalence of the RTL with the synthesized netlist and of that with the stitched netlist, and `signoff run --early` |
-| `make signoff` | rebuilds A0 from the RTL to GDS, runs every sign-off check in all modes and corners, the floorplan check and the project's own checks, then builds A1 from A0's database and runs its sign-off and own checks, then builds the four-lane grade to its GDS and runs its sign-off, floorplan check, own checks and late-slot bench |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, synthesis and the flow through scan stitching with the floorplan check, equivalence of the stitched netlist, `signoff run --early` on its DEF; for A1 its synthesis, the model's A1 self-checks, `signoff run --only lock,design,bench,coverage,mutants` on the patched RTL and `signoff run --early` on its netlist; for the four-lane grade the same function checks, the late-slot bench on the RTL and on the synthesized netlist, synthesis, the flow through scan stitching with the floorplan check, equivalence of the RTL with the synthesized netlist and of that with the stitched netlist, and `signoff run --early` |
+| `make signoff` | rebuilds A0 from the RTL to GDS, runs every sign-off check in all modes and corners, the floorplan check and the project's own checks, then builds A1 from A0's database and runs its sign-off and own checks, then builds the four-lane grade to its GDS and runs its sign-off, floorplan check, own checks and the late-slot bench on its RTL and both netlists |
 | `make l4-TARGET` | any layout or check target for the four-lane grade (`l4-gds`, `l4-check-floorplan`, `l4-own-checks`, `l4-power-sources`, `l4-congestion-map`), into `build/l4` |
 | `make late-slot`, `make late-slot-bad` | the four-lane late-slot bench (tests/four_lane), and its two broken copies of the lane, which it must fail |
+| `make l4-late-slot-netlists`, `make l4-late-slot-netlists-bad` | the same bench on the grade's synthesized and final netlists from unknown and three random start states, and on copies with one broken gate (`LATE_SLOT_NETLISTS=synth` for one netlist) |
+| `make l4-ahb-placement`, `make l4-check-lef-pins` | where the grade's AHB slave lies and each AHB pin's distance to its registers; the grade's LEF against its frozen outline and pins (run by `make views`) |
 | `make released-netlists` | A0's and A1's netlists of this commit and of release 1.1, synthesized side by side and compared byte for byte |
 | `make a1`, `make a1-xor`, `make check-eco-spares` | A1's patched copy and synthesis, its ECO and filled GDS; the comparison of A1's layers with A0's; the spare budget of the patch |
 | `make a1-checks`, `make a1-check-model`, `make a1-s-curve` | A1's own checks (the model's A1 self-checks, scan flush, reset check, spare check, spare budget, layer comparison); the model's self-checks alone; the phase detector's S-curve of both revisions |
@@ -220,7 +283,7 @@ first run.
 | `make density`, `make fill-check-bad` | the kit's density rules on the three filled layouts (scratch configurations under `build/density`, own output folders), and the fill check's bad case |
 | `make power-sources` | the drop check's feed points from the routed straps and the chip's straps |
 | `make cases`, `make check-model` | regenerates the model's test cases and checks the model |
-| `make strict-antenna` | the kit's antenna deck without diode credit on both filled layouts, with its failing case |
+| `make strict-antenna`, `make strict-antenna-l4` | the kit's antenna deck without diode credit on A0's and A1's filled layouts, or on the grade's, with its failing case |
 | `make own-checks` | scan flush through every chain, four-state reset check, spare reach, area, chains and leaves, each with its failing case, and the feed points' failing case |
 | `make unit-datapath`, `make unit-carrier` | unit benches of the datapath and carrier units |
 
