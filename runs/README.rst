@@ -152,7 +152,7 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0; 0
      - +0.129; +0.130
      - 0 short of tracks; 0 short of tracks (the global router's last report: 1 gcell edge
-       over the adjusted capacity; 19 edges)
+       over the adjusted capacity; 11 edges)
      - 0; 0
      - 1,228,441; 1,433,287
      - ``release_1_2.rst``

@@ -1,13 +1,14 @@
-Release 1.2: the four-lane grade beside A0 and A1 (release run not complete)
-===========================================================================
+Release 1.2: the four-lane grade beside A0 and A1
+=================================================
 
 Release 1.2 is commit 3c28a42. It adds the four-lane speed grade ``fyne_eq_l4`` to the released
 levels. A0 and A1 keep release 1.1's RTL and synthesized netlists (byte-equal, section 2), and each
 level's sign-off figures equal the committed ones. No layout change was made for the release. The
-release run is not complete: ``make signoff`` passed on all three levels and ``--release`` on A0,
-while the ``--release`` runs of A1 and of the grade and the grade's density run were stopped
-unfinished (section 2). This record gives the release run's commands and verdicts, the grade's
-late-slot runs on its netlists, its views and density, and what was not run.
+release run is complete: on one build of a clean checkout of the release commit, ``make signoff``
+passed on all three levels with their records compared, and ``signoff run --release`` gave SIGNOFF
+PASS on A0, A1 and the grade, each with the same figures as in ``make signoff`` (section 2). This
+record gives the release run's commands and verdicts, the grade's late-slot runs on its netlists,
+its views, density and stricter antenna run, and what was not run.
 
 1. Changes since the first full pass
 ------------------------------------
@@ -31,14 +32,24 @@ From a clean clone of commit 3c28a42, with ``build/`` a link to a new, empty fol
 
 .. code-block:: text
 
-    make signoff                                                    163 min, exit 0
-    signoff run signoff/fyne_eq.toml --release --out build/signoff/release_fyne_eq -j 8
-    signoff run signoff/fyne_eq_a1.toml --release --out build/signoff/release_fyne_eq_a1 -j 8   stopped
-    signoff run signoff/fyne_eq_l4.toml --release --out build/signoff/release_fyne_eq_l4 -j 8   stopped
-    make views
-    make density-l4 SIGNOFF_THREADS=4                               stopped unfinished (section 5)
-    make released-netlists THREADS=4
-    make strict-antenna-l4                                          stopped unfinished (section 6)
+    make signoff                                                                    163 min, exit 0
+    signoff run signoff/fyne_eq.toml --release --out build/signoff/release_fyne_eq -j 8         22 min
+    make views                                                                        2 min, exit 0
+    make released-netlists THREADS=4                                                  1 min, exit 0
+    signoff run signoff/fyne_eq_a1.toml --release --out build/signoff/release_fyne_eq_a1 -j 8   21 min
+    signoff run signoff/fyne_eq_l4.toml --release --out build/signoff/release_fyne_eq_l4 -j 8   25 min
+    make density-l4 SIGNOFF_THREADS=4                         64 min, TM2.c alone fails (section 5)
+    make strict-antenna-l4                                                           26 min, exit 0
+    make strict-antenna-bad                                                                  exit 0
+
+``make released-netlists`` ran beside the start of ``make signoff``, and ``make views`` beside A0's
+``--release`` run, which followed ``make signoff``. A first try of the A1 and grade ``--release`` runs, of the density
+run and of the stricter antenna run was stopped unfinished to free the cores and gave no verdict;
+the four were then run again, to the end, on the same build, with A1's beside the density run and
+the grade's beside the density and antenna runs. The sha256 of the build's netlists, final DEFs and
+filled GDS listed below were taken after ``make signoff`` and again after the last of these runs,
+and were equal, so all of them ran on the layouts that ``make signoff`` signed off. ``make
+density-l4`` rebuilt nothing (its ``make l4-gds`` found the GDS up to date).
 
 ``make signoff`` ran without ``SIGNOFF_ARGS``, so each level's record check compared its figures
 with ``runs/signoff.csv`` (18 of 18 on each). Its verdict lines:
@@ -69,20 +80,16 @@ The ``--release`` runs on the same build, one at a time, each with its own ``--o
 .. code-block:: text
 
     SIGNOFF PASS fyne_eq: 30 passed; not applicable: frozen, rebuilt, levels, faults      (22 min)
-    fyne_eq_a1: stopped unfinished after 4 minutes (placement passed), see below
-    fyne_eq_l4: stopped unfinished after 17 minutes; lock, design, size, structure, placement,
-      bench, crossings, grid, antenna, coverage, equiv, power, macros, parasitics, electrical,
-      slack and corners had passed
+    SIGNOFF PASS fyne_eq_a1: 31 passed; not applicable: rebuilt, levels, faults           (21 min)
+    SIGNOFF PASS fyne_eq_l4: 30 passed; not applicable: frozen, rebuilt, levels, faults   (25 min)
 
-A0's ``--release`` run gave the same checks and the same figures line as its run in ``make signoff``
-(the two ``figures:`` lines compared equal), with the record check at 18 of 18, ``drc`` at 3 of 3
-(1,300 s; the kit's extra rules are not run at a release of over 10,000 cells) and ``goals`` at 4 of
-4. A1's ``--release`` run was stopped after four minutes so that the grade's could start;
-A1 has passed ``make signoff`` of this build with its record check, and its release
-run of release 1.1, but not a ``--release`` run of this build. The grade's ``--release`` run, started after A0's, ran beside CI and the
-density run and was stopped unfinished, before ``drc``, ``record`` and the
-release checks; it gave no verdict. Release 1.2 therefore still waits for ``--release`` passes of
-A1 and of the grade on one build of the release commit.
+Each ``--release`` run gave the same checks as the level's run in ``make signoff`` and the same
+``figures:`` line (each pair of lines compared equal as text), with the record check at 18 of 18.
+``drc`` passed 3 of 3 on each (A0 1,300 s, A1 1,274 s, the grade 1,486 s); at a release of over
+10,000 cells the kit's extra rules are not run, as the run's note says, and density is not checked
+(section 5 runs it). ``goals`` passed 4 of 4 on A0 and on the grade, whose die-area goal now comes
+from the specification's limits, and 8 of 8 on A1. A1's ``frozen`` check passed 6 of 6 against A0's
+layout.
 
 ``make released-netlists`` on the same checkout synthesized A0 and A1 in clones of release 1.1's
 commit (93028c3) and of the release commit, and found both netlists byte-equal::
@@ -165,13 +172,40 @@ integration notes (section Four-lane speed grade), the spacing and layers in the
     FAIL LEF and final DEF differ at 1 pins: irq
     LEF PINS BAD CASE PASS: the moved pin fails
 
-5. Density of the grade
------------------------
+5. Density and stricter antenna run of the grade
+------------------------------------------------
 
-``make density-l4 SIGNOFF_THREADS=4`` was started on the release build beside the other runs and
-stopped unfinished after 58 minutes; it gave no verdict on this build. The grade's density figures
-in the README are those of its first full pass (``four_lane_first_pass.rst``, section on density),
-on the layout whose sign-off figures the release build's record check found equal.
+``make density-l4 SIGNOFF_THREADS=4`` ran the sign-off's ``drc`` with the kit's density rules on the
+grade's filled GDS of the release build (a scratch copy of its configuration, its own ``--out``), in
+64 minutes beside the other runs. Every rule passed but TM2.c, TopMetal2's global minimum, which only
+the chip can meet, so the run ends in SIGNOFF FAIL with ``drc`` at 3 of 4 and make's exit status 2,
+as on the first full pass. The figures equal the first pass's:
+
+.. code-block:: text
+
+    Activ      Density % = 35.27%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 23.52%  [Min = 15.00%]
+    Metal1     Density % = 41.55%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 40.57%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 40.32%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 47.08%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 48.42%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 32.15%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    FAIL  drc          3 of 4 items passed, 3820 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1126.80, 565.11) in fyne_eq
+
+The grade's sign-off configuration keeps density out for that reason, as A0's and A1's do.
+
+The stricter antenna deck (the kit's antenna rules without diode credit), ``make
+strict-antenna-l4``, ran to the end on the grade's filled GDS of the release build, and its failing
+case (an inverter with a long input wire) failed as required:
+
+.. code-block:: text
+
+    31 antenna rules run on filled.gds (fyne_eq)
+    STRICT ANTENNA PASS: no marker
+    STRICT ANTENNA BAD CASE PASS: the long input wire fails the deck
 
 6. Not run or not checked
 -------------------------
@@ -180,11 +214,13 @@ on the layout whose sign-off figures the release build's record check found equa
   was not rerun; the two-step chain of the first pass stands, and the sign-off's ``equiv`` passed.
 - The fill-coupling bounds of the three levels were not rerun, since no layout changed.
 - ``make density`` was not rerun on A0 and A1, whose filled GDS are unchanged since release 1.1.
-- The stricter antenna deck (the kit's without diode credit) on the grade's filled GDS,
-  ``make strict-antenna-l4``, was started on the release build and stopped unfinished after
-  20 minutes, to free the cores for the ``--release`` runs. It has not been run to the end on the
-  grade.
-- The grade's global-route log on the release build ends with 20 tracks over the adjusted capacity
-  on 19 gcell edges, none short of tracks, where the first-pass record counts 11 edges; the
-  difference was not looked into. The router ended with no violation.
+- The stricter antenna deck was not rerun on A0's and A1's layouts, which are unchanged since it
+  passed on them after release 1.1.
+- An earlier version of this record listed as not looked into that the grade's global-route log
+  ends with 20 tracks over the adjusted capacity on 19 gcell edges, where the first-pass record
+  counts 11. Read in full, the log (``build/l4/flow/10_global_route.log``) gives 20 tracks on 19
+  edges at the end of the first global route, and, after the stage's design, setup and hold repair,
+  11 tracks on 11 edges, all with free tracks, at the end of its incremental route, whose congestion
+  file the stage keeps (six antenna diodes follow). That last figure is the first-pass record's, so
+  the two agree. The detailed router ended with no violation.
 - The inside of the kit's SRAM macros is not checked, as before.
