@@ -21,16 +21,17 @@ south-edge pin groups named (`make layout-picture`, which also draws A1's ECO; w
 
 Release 1.2 is commit 3c28a42. It releases the four-lane speed grade `fyne_eq_l4` beside A0
 (`fyne_eq`) and A1 (`fyne_eq_a1`), whose RTL and synthesized netlists are those of release 1.1.
-**Its release run is not complete.** From a clean checkout of the commit, one `make signoff` (163
-minutes, records compared) rebuilt the three levels from the RTL and gave **SIGNOFF PASS fyne_eq: 30
-passed**, **SIGNOFF PASS fyne_eq_a1: 31 passed** and **SIGNOFF PASS fyne_eq_l4: 30 passed**, with
-the floorplan check, every own check and bad case of the three layouts, A1's layer comparison, and
-the late-slot bench on the grade's RTL and on its synthesized and final netlists. On the same build,
-`signoff run --release` gave **SIGNOFF PASS fyne_eq: 30 passed**; on the grade it was started and stopped unfinished, and A1's
-`--release` run on this build was stopped unfinished, so the release run's bar of a `--release` pass
-on all three levels from one build is not yet met. `make views` built the hand-off views of the three
-levels, and the grade's LEF matched the outline and pins frozen in the specification and the
-integration notes. `make density-l4` on this build was stopped unfinished; the grade's density figures below are those of its first full pass. signoff/pending and tb/pending are empty. The run record is
+From a clean checkout of the commit, one `make signoff` (163 minutes, records compared) rebuilt the
+three levels from the RTL and gave **SIGNOFF PASS fyne_eq: 30 passed**, **SIGNOFF PASS fyne_eq_a1:
+31 passed** and **SIGNOFF PASS fyne_eq_l4: 30 passed**, with the floorplan check, every own check and
+bad case of the three layouts, A1's layer comparison, and the late-slot bench on the grade's RTL and
+on its synthesized and final netlists. On the same build, `signoff run --release` gave **SIGNOFF
+PASS fyne_eq: 30 passed**, **SIGNOFF PASS fyne_eq_a1: 31 passed** and **SIGNOFF PASS fyne_eq_l4: 30
+passed**, each with the same figures as in `make signoff`. `make views` built the hand-off views of
+the three levels, and the grade's LEF matched the outline and pins frozen in the specification and
+the integration notes. On the same build, `make density-l4` passed every density rule of the kit but
+TM2.c (TopMetal2's global minimum, the chip's), and the stricter antenna deck gave no marker on the
+grade. signoff/pending and tb/pending are empty. The run record is
 [runs/release_1_2.rst](runs/release_1_2.rst); sign-off lines are in
 [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt).
 
@@ -107,7 +108,7 @@ banks and two pilot buffers, with a layout of its own. The top takes its lane co
 runs of this level see four lanes; without the define the sources build three lanes, and A0's and
 A1's synthesized netlists are byte for byte those of release 1.1 (`make released-netlists`). Every
 layout target runs for the grade as `make l4-TARGET`, into `build/l4`. The grade is the new level of
-release 1.2, whose release run is not complete (section Release 1.2).
+release 1.2 (section Release 1.2).
 
 ![A0 above, the four-lane grade below, at one scale](doc/layout_levels.png)
 
@@ -147,7 +148,7 @@ later commits leave unchanged; run record [runs/four_lane_first_pass.rst](runs/f
   against the RTL (`make l4-equivalence-placed`) passed once in 983 s but ran out of its half hour in
   a CI run on a loaded machine, so CI does not use it.
 
-The kit's density rules on the grade's filled GDS (`make density-l4`) pass every rule but TM2.c,
+The kit's density rules on the grade's filled GDS (`make density-l4`, release 1.2 run) pass every rule but TM2.c,
 TopMetal2's global minimum, which is the chip's, as on A0 and A1. The AHB slave is not fenced: its
 registers lie under the east part of TB2 and along the south-middle, east of its pins, not wholly
 under TB2 as the three-lane plan has it, because a fence there overflowed global routing along the
@@ -158,8 +159,8 @@ mutants and the open items below.
 
 Every column comes from the release 1.2 run: `make signoff` from a clean checkout of commit 3c28a42,
 whose three sign-off runs each passed with its record check (18 of 18 figures equal to the
-committed ones); A0's `--release` run on the same build repeated its figures exactly; A1's and the grade's `--release` runs were stopped unfinished
-(runs/release_1_2.rst). Per-clock figures are the func mode's path groups in the sign-off's timing
+committed ones); the `--release` runs of the three levels on the same build repeated their figures
+exactly (runs/release_1_2.rst). Per-clock figures are the func mode's path groups in the sign-off's timing
 reports. Where A1's figure is not given it equals A0's.
 
 | target | specification | A0, release 1.2 run | A1, release 1.2 run | four-lane grade, release 1.2 run |
@@ -190,14 +191,13 @@ reports. Where A1's figure is not given it equals A0's.
 
 All three levels give SIGNOFF PASS on their filled layouts in the release 1.2 build's `make signoff`,
 and the metal layers that they own meet the kit's density rules except TopMetal2's global minimum,
-which is the chip's. Release 1.2 is not complete: the `--release` run passed on A0 and was stopped unfinished on A1 and on
-the grade.
+which is the chip's. The `--release` runs of the three levels on that build give SIGNOFF PASS too.
 
 | level | closed | open |
 |---|---|---|
 | A0 `fyne_eq` | every sign-off check and the release bars (`--release` on the release 1.2 build); floorplan and own checks; views; density but TM2.c | the items below that name A0 or both revisions |
-| A1 `fyne_eq_a1` | every sign-off check on the release 1.2 build, the release bars at release 1.1; floorplan and own checks; views; density but TM2.c; the metal-only ECO (19 spare gates, eight mask layers) | `--release` on the release 1.2 build (stopped unfinished); the ring gate's benefit; the same `ID` as A0; the items below |
-| four-lane `fyne_eq_l4` | every sign-off check in the release 1.2 build's `make signoff`; floorplan and own checks; the late-slot bench on RTL and both netlists; views with the LEF check; density but TM2.c (first full pass) | `--release` and `make density-l4` on the release 1.2 build (stopped unfinished); the unfenced AHB slave's place; one grade per chip (shared cell name); A0's surviving mutants and the items below |
+| A1 `fyne_eq_a1` | every sign-off check and the release bars (`--release` on the release 1.2 build); floorplan and own checks; views; density but TM2.c; the metal-only ECO (19 spare gates, eight mask layers) | the ring gate's benefit; the same `ID` as A0; the items below |
+| four-lane `fyne_eq_l4` | every sign-off check and the release bars (`--release` on the release 1.2 build); floorplan and own checks; the late-slot bench on RTL and both netlists; views with the LEF check; density but TM2.c and the stricter antenna deck (release 1.2 build) | the unfenced AHB slave's place; one grade per chip (shared cell name); A0's surviving mutants and the items below |
 
 The RTL is frozen (see the
 specification's section on RTL freeze, which also gives the pin order), and A1's RTL is A0's with
@@ -255,8 +255,8 @@ Open or not done:
   and the spares are rewired in place.
 - Not checked: the inside of the kit's SRAM macros. The stricter antenna deck (the kit's without
   diode credit, `make strict-antenna`) was run after release 1.1 on A0's and A1's layouts and gave no
-  marker; it is not part of `make signoff`. On the grade (`make strict-antenna-l4`) it was started on
-  the release 1.2 build and stopped unfinished to free the cores, so it has not been run there.
+  marker; it is not part of `make signoff`. On the grade (`make strict-antenna-l4`) it gave no
+  marker on the release 1.2 build.
 
 ## Using the repository
 
