@@ -104,7 +104,7 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0 (1 edge)
      - 0
      - 1,228,441
-     - ``a1_respin.rst``, ``signoff.rst``
+     - ``a1_respin.rst``, ``signoff.rst``, ``releases.rst``
    * - release 1.1: the same layouts from a clean checkout of commit 93028c3, with the new metal fill of
        Metal1 to Metal5 (fill only; the flow's figures are those of the fill-free database)
      - sign-off
@@ -114,7 +114,7 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0 (1 edge)
      - 0
      - 1,228,441
-     - ``release_1_1.rst``, ``signoff.rst``
+     - ``release_1_1.rst``, ``signoff.rst``, ``releases.rst``
 
    * - l4_unfenced: the four-lane netlist placed by the three-lane flow of commit 9db3059
        (``make place LANES=4``)
@@ -155,7 +155,7 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
        over the adjusted capacity; 11 edges)
      - 0; 0
      - 1,228,441; 1,433,287
-     - ``release_1_2.rst``
+     - ``release_1_2.rst``, ``releases.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and
