@@ -7,6 +7,7 @@ FLOW_SDC := constraints/func.sdc
 SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
 FLOW_DIR := $(BUILD)/flow
 A1_DIR := $(BUILD)/a1
+A1_LEVEL := fyne_eq_a1
 A1_FLOW_DIR := $(A1_DIR)/flow
 A1_FILL_DIR := $(A1_FLOW_DIR)/fill
 L4_DIR := $(BUILD)/l4
@@ -275,7 +276,8 @@ check-lef-pins-bad:
 A1_PATCH := eco/fyne_eq_a1.patch
 A1_SRC := $(A1_DIR)/src
 A1_BUILD := $(CURDIR)/$(A1_DIR)/build
-A1_TRACKED = $(shell git ls-files rtl tb model tests design.json constraints tools flow scripts Makefile)
+A1_TRACKED = $(shell git ls-files $(A1_COPIED))
+A1_COPIED := rtl tb model tests design.json design_l4.json constraints tools flow scripts Makefile
 .PHONY: a1 a1-src a1-synth a1-equivalence a1-checks a1-scan-flush a1-reset-x a1-check-spares a1-check-model a1-s-curve
 
 a1: a1-synth a1-gds
@@ -287,10 +289,9 @@ $(A1_DIR)/src.sha: FORCE
 
 $(A1_DIR)/design.json: $(A1_DIR)/src.sha scripts/a1_design.py
 	rm -rf $(A1_SRC) && mkdir -p $(A1_SRC)
-	git ls-files -z rtl tb model tests design.json constraints tools flow scripts Makefile \
-		| xargs -0 cp --parents -t $(A1_SRC)
+	git ls-files -z $(A1_COPIED) | xargs -0 cp --parents -t $(A1_SRC)
 	cd $(A1_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(A1_PATCH)
-	$(PYTHON) scripts/a1_design.py $(A1_SRC)/design.json --prefix $(A1_SRC) --out $@
+	$(PYTHON) scripts/a1_design.py $(A1_SRC)/$(DESIGN) --prefix $(A1_SRC) --out $@
 
 $(A1_BUILD)/synth/lanes$(LANES)/fyne_eq.v: $(A1_DIR)/design.json
 	$(MAKE) -C $(A1_SRC) synth BUILD=$(A1_BUILD) LANES=$(LANES)
@@ -372,7 +373,7 @@ a1-scan-flush: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/scan_flush.py --def $(A1_FLOW_DIR)/final.def --build $(CHECKS_DIR)/a1_scan --threads $(CHECK_THREADS)
 
 a1-reset-x: $(A1_DIR)/design.json
-	$(MAKE) -C $(A1_SRC) reset-x BUILD=$(A1_BUILD)
+	$(MAKE) -C $(A1_SRC) reset-x BUILD=$(A1_BUILD) LANES=$(LANES) DESIGN=$(DESIGN)
 
 a1-check-spares: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/check_spares.py $(A1_FLOW_DIR)/final.def
@@ -528,7 +529,8 @@ released-netlists:
 # and fill. l4-TARGET makes TARGET for it (make l4-gds, make l4-check-floorplan, make l4-own-checks),
 # with its synthesis in $(BUILD)/synth/lanes4 and every other file under $(L4_DIR).
 L4_SETTINGS := LANES=4 LEVEL=fyne_eq_l4 DESIGN=design_l4.json FLOW_DIR=$(L4_DIR)/flow \
-	CHECKS_DIR=$(L4_DIR)/checks 'POWER_TABLE=Chip TopMetal2 straps of the four-lane grade'
+	CHECKS_DIR=$(L4_DIR)/checks 'POWER_TABLE=Chip TopMetal2 straps of the four-lane grade' \
+	A1_DIR=$(BUILD)/l4_a1 A1_LEVEL=fyne_eq_l4_a1
 
 l4-%: FORCE
 	$(MAKE) $* $(L4_SETTINGS)

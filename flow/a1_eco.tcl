@@ -122,11 +122,14 @@ lappend network \
 set endpoints [list pd_enable_next $pd_flop status_slip_next $slip_flop]
 
 # SPARE CELLS
-# A spare gate is free while every input sits on a tie net and its output is open.
+# A spare gate is free while every input sits on a tie net and its output is open. Spare flops
+# are left out, since some take scan_en straight from its port.
+set gate_masters [lmap function [dict values $functions] {lindex $function 0}]
 set free {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_\d+$} [$inst getName]]} continue
     set master [[$inst getMaster] getName]
+    if {$master ni $gate_masters} continue
     set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

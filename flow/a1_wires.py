@@ -65,6 +65,21 @@ def length(text):
     return total
 
 
+# The box around a piece's points, a star taking the value of the point before.
+def box(piece):
+    xs, ys = [], []
+    for x, y in piece[2]:
+        xs.append(xs[-1] if x == "*" else int(x))
+        ys.append(ys[-1] if y == "*" else int(y))
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def gap(first, second):
+    dx = max(first[0] - second[2], second[0] - first[2], 0)
+    dy = max(first[1] - second[3], second[1] - first[3], 0)
+    return dx + dy
+
+
 def main():
     parser = argparse.ArgumentParser(description="Wiring of the A1 ECO against A0, from the two DEFs.")
     parser.add_argument("--a0", required=True, help="A0's routed DEF")
@@ -72,6 +87,8 @@ def main():
     parser.add_argument("--nets", required=True, help="nets that the ECO rerouted, one a line")
     parser.add_argument("--layers", default="Metal2-Metal5", help="signal layers, lowest and highest")
     parser.add_argument("--units", type=float, default=1000.0, help="database units per micron")
+    parser.add_argument("--neighbour-reach", type=float, default=5.0,
+                        help="how far from the ECO's wiring a neighbour's wire may move, in um")
     args = parser.parse_args()
 
     a0_head, a0_nets = read_def(args.a0)
@@ -94,12 +111,27 @@ def main():
     print(f"nets: {len(a0_nets)} in A0, {len(a1_nets)} in A1, {len(added)} added, {len(removed)} removed")
     print(f"rerouted by the ECO: {len(rerouted)} listed, {len(added)} new and {len(differ)} changed")
     print(f"other nets whose wiring changed: {len(others)}")
-    for name in others[:20]:
-        print(f"  {name}")
     if removed:
         problems.append(f"{len(removed)} nets removed")
-    if others:
-        problems.append(f"{len(others)} nets outside the ECO changed")
+
+    # The router may push a neighbour's wire aside. Such a net keeps its connections, and every piece
+    # that it gained or lost lies within reach of the ECO's own wiring; any other change fails.
+    eco_boxes = [box(piece) for name in rerouted & set(a1_nets) for piece in pieces(a1_nets[name])]
+    reach = args.neighbour_reach * args.units
+    for name in others:
+        if name in added or a0_nets[name].partition("+ ROUTED")[0] != a1_nets[name].partition("+ ROUTED")[0]:
+            problems.append(f"{name}, outside the ECO, changed its connections")
+            continue
+        before_pieces = set(map(repr, pieces(a0_nets[name])))
+        after_pieces = set(map(repr, pieces(a1_nets[name])))
+        moved = [piece for piece in pieces(a0_nets[name]) + pieces(a1_nets[name])
+                 if repr(piece) not in before_pieces & after_pieces]
+        far = [piece for piece in moved if min(gap(box(piece), eco) for eco in eco_boxes) > reach]
+        extra = (length(a1_nets[name]) - length(a0_nets[name])) / args.units
+        print(f"  {name}: {len(moved)} pieces moved, {extra:+.2f} um of wire, "
+              f"{'all' if not far else 'not all'} within {args.neighbour_reach:g} um of the ECO's wiring")
+        if far:
+            problems.append(f"{name}, outside the ECO, changed farther than {args.neighbour_reach:g} um from it")
     missing = sorted(rerouted - set(a1_nets))
     if missing:
         problems.append(f"{len(missing)} listed nets are not in A1: {' '.join(missing[:5])}")
