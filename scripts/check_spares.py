@@ -306,6 +306,7 @@ def area_and_reach(def_path):
                 boxes.append(box(component, masters[component["master"]]))
         shapes.append(merged(boxes))
     px, py, nearest, second, owner = reach(core, shapes)
+    figures["shapes"] = shapes
     worst = int(numpy.argmax(nearest))
     figures["worst"] = float(nearest[worst])
     figures["points"] = len(px)
@@ -384,6 +385,44 @@ def check(def_path):
                        % (sum(len(names) for names in own_leaves.values()), len(spare_flops),
                           ", on %d leaves such as %s (%s)" % (len(own_leaves), example, " ".join(own_leaves[example]))
                           if own_leaves else ""))
+
+    # LEFT FOR A LATER CHANGE
+    # A spare gate is free while its inputs sit on its group's tie nets and its output is open, and
+    # a spare flop while its D input does. The reach is measured as above, to the groups that keep
+    # a free gate.
+    free_gates = {}
+    free_flops = 0
+    gate_count = 0
+    for number in numbers:
+        ties = {"spare_%d_low" % number, "spare_%d_high" % number}
+        for name in groups[number]:
+            instance = design.instances[name]
+            cell = library.get(instance["cell"], {"pins": {}})
+            inputs = [pin for pin, data in cell["pins"].items() if data["direction"] == "input"]
+            outputs = [pin for pin, data in cell["pins"].items() if data["direction"] == "output"]
+            if not inputs:
+                continue
+            if is_scan(library, instance):
+                free_flops += instance["pins"].get("D") in ties
+                continue
+            gate_count += 1
+            if all(instance["pins"].get(pin) in ties for pin in inputs) and \
+                    not any(instance["pins"].get(pin) for pin in outputs):
+                free_gates.setdefault(number, []).append(name)
+    kept = [figures["shapes"][numbers.index(number)] for number in sorted(free_gates)]
+    if kept:
+        px, py, nearest, _, owner = reach(core_box(design), kept)
+        farthest = int(numpy.argmax(nearest))
+        where = "farthest core point %.1f um from a group with a free gate, at (%.1f, %.1f)" % (
+            nearest[farthest], px[farthest], py[farthest])
+        figures["left_reach"] = float(nearest[farthest])
+    else:
+        where = "no group keeps a free gate"
+    used = gate_count - sum(len(names) for names in free_gates.values())
+    figures["left_gates"] = gate_count - used
+    figures["left_flops"] = free_flops
+    print("left for a later change: %d of %d spare gates and %d of %d spare flops free, %s"
+          % (gate_count - used, gate_count, free_flops, len(spare_flops), where))
     return design, groups, results, figures
 
 
