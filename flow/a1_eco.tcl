@@ -91,6 +91,37 @@ if {[lsearch -glob $reached {u_ahb_regs.hrdata\[9\]$*}] < 0} {
 }
 dict set signals status_reacquiring $reacquiring
 
+# HOOK FLOPS
+# The flag and the synchronizer that sets it must sit on ungated hclk leaves, or a reacquisition
+# without register writes would never reach the flag. Each clock pin is traced back to its port.
+proc clock_path {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set inst [[driver_of $net] getInst]
+        lappend cells [[$inst getMaster] getName]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [llength $cells] > 40} {
+            error "cannot trace the clock of [$iterm getInst] through [$inst getName]"
+        }
+        set net [$input getNet]
+    }
+    list [[lindex [$net getBTerms] 0] getName] $cells
+}
+foreach flop [list $slip_flop [flop_driving $reacquiring] [flop_driving $first_stage]] {
+    set clock_pin [$flop findITerm CLK]
+    lassign [clock_path $clock_pin] port cells
+    set gates [lsearch -all -inline -glob $cells *gcp*]
+    puts [format "a1 eco: hook %s on leaf %s, from port %s through %d cells, %s" [$flop getName] \
+        [[$clock_pin getNet] getName] $port [llength $cells] [expr {[llength $gates] ? "gated by $gates" : "ungated"}]]
+    if {$port ne "hclk" || [llength $gates]} {
+        error "hook [$flop getName] is not on an ungated hclk leaf"
+    }
+}
+
 # GATE NETWORK
 # One row a gate: name, function, then input pins with what drives them, which is a signal above,
 # a tie of the spare group (low, high) or an earlier gate. Each decision index is 0 or 31 when
