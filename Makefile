@@ -197,9 +197,9 @@ fill-check-bad: $(FILL_DIR)/metal_fill.gds flow/fill.py flow/metal_fill.py
 # density on, made here, and sign-off's drc alone with its own output folder. The normal
 # configurations keep density out, since TopMetal2 (TM2.c) is the chip's layer.
 DENSITY_DIR := $(BUILD)/density
-.PHONY: density density-a0 density-a1
+.PHONY: density density-a0 density-a1 density-l4 density-l4-a1
 
-density: density-a0 density-a1 density-l4
+density: density-a0 density-a1 density-l4 density-l4-a1
 
 $(DENSITY_DIR)/%.toml: signoff/%.toml FORCE
 	@mkdir -p $(DENSITY_DIR)
@@ -221,6 +221,11 @@ density-l4: $(DENSITY_DIR)/fyne_eq_l4.toml
 	signoff run $< --only drc -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/density_fyne_eq_l4; \
 		status=$$?; cp $(BUILD)/signoff/density_fyne_eq_l4/report.json $(DENSITY_DIR)/fyne_eq_l4.report.json 2>/dev/null; exit $$status
 
+density-l4-a1: $(DENSITY_DIR)/fyne_eq_l4_a1.toml
+	$(MAKE) l4-a1-gds
+	signoff run $< --only drc -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/density_fyne_eq_l4_a1; \
+		status=$$?; cp $(BUILD)/signoff/density_fyne_eq_l4_a1/report.json $(DENSITY_DIR)/fyne_eq_l4_a1.report.json 2>/dev/null; exit $$status
+
 # HAND-OFF VIEWS
 # GDS with fill, abstract LEF, netlist, a timing view and parasitics for each corner, each corner in
 # a session of its own, and the constraints of each mode: $(call hand_off_views,FLOW,STAGE,GDS,DIR).
@@ -241,13 +246,18 @@ define hand_off_views
 	ls -l $(4)
 endef
 
-views: views-a0 views-a1 views-l4
+views: views-a0 views-a1 views-l4 views-l4-a1
 
 views-a0: $(FLOW_DIR)/filled.gds
 	$(call hand_off_views,$(FLOW_DIR),12_eco,$(FLOW_DIR)/filled.gds,$(VIEWS_DIR)/fyne_eq)
 
 views-a1: $(A1_FLOW_DIR)/filled.gds
-	$(call hand_off_views,$(A1_FLOW_DIR),a1_eco,$(A1_FLOW_DIR)/filled.gds,$(VIEWS_DIR)/fyne_eq_a1)
+	$(call hand_off_views,$(A1_FLOW_DIR),a1_eco,$(A1_FLOW_DIR)/filled.gds,$(VIEWS_DIR)/$(A1_LEVEL))
+
+# The grade's A1 stepping keeps the grade's outline and pins, so its LEF meets the same frozen table.
+views-l4-a1:
+	$(MAKE) l4-views-a1
+	$(MAKE) l4-a1-check-lef-pins l4-a1-check-lef-pins-bad
 
 views-level: $(FLOW_DIR)/filled.gds
 	$(call hand_off_views,$(FLOW_DIR),12_eco,$(FLOW_DIR)/filled.gds,$(VIEWS_DIR)/$(LEVEL))
@@ -268,6 +278,16 @@ check-lef-pins:
 
 check-lef-pins-bad:
 	$(check_lef_pins) --shift irq
+
+a1_check_lef_pins = @test "$(LANES)" = 4 || { echo "the frozen pin table is the four-lane grade's"; exit 1; }; \
+	$(PYTHON) scripts/check_lef_pins.py $(VIEWS_DIR)/$(A1_LEVEL)/fyne_eq.lef --def $(A1_FLOW_DIR)/final.def
+
+.PHONY: a1-check-lef-pins a1-check-lef-pins-bad
+a1-check-lef-pins:
+	$(a1_check_lef_pins)
+
+a1-check-lef-pins-bad:
+	$(a1_check_lef_pins) --shift irq
 
 # REVISION A1
 # A1 is A0 with the patch in eco/. The tracked sources are copied to $(A1_SRC), the patch is applied
@@ -308,6 +328,28 @@ a1-s-curve: $(A1_DIR)/design.json
 a1-equivalence: a1-synth
 	$(MAKE) -C $(A1_SRC) equivalence BUILD=$(A1_BUILD) LANES=$(LANES)
 
+# RELEASED BASE
+# A metal respin must fit the base that was taped out. Before the ECO, the base level's synthesized
+# netlist, final DEF and filled GDS are compared with the hashes in the release record, and any
+# difference stops the ECO until its cause is found. released-levels compares every level of the
+# record; the bad case adds a byte to a copy of the final DEF.
+RELEASED_RECORD := runs/release_1_2.rst
+RELEASED_FILES = $(patsubst $(BUILD)/%,%,$(SYNTH_DIR)/fyne_eq.v $(FLOW_DIR)/final.def $(FLOW_DIR)/filled.gds)
+released_base = $(PYTHON) scripts/check_released.py --record $(RELEASED_RECORD) --build $(BUILD) $(RELEASED_FILES)
+.PHONY: released-base released-base-bad released-levels
+
+released-base: $(FLOW_DIR)/filled.gds
+	$(released_base)
+
+released-base-bad: $(FLOW_DIR)/filled.gds
+	$(released_base) --changed $(patsubst $(BUILD)/%,%,$(FLOW_DIR)/final.def)
+
+released-levels:
+	$(PYTHON) scripts/check_released.py --record $(RELEASED_RECORD) --build $(BUILD) \
+		synth/lanes3/fyne_eq.v flow/final.def flow/filled.gds \
+		a1/build/synth/lanes3/fyne_eq.v a1/flow/final.def a1/flow/filled.gds \
+		synth/lanes4/fyne_eq.v l4/flow/final.def l4/flow/filled.gds
+
 # A1 LAYOUT
 # The metal-only ECO on A0's routed database, its GDS with A0's base fill and its own metal fill,
 # and the comparisons with A0. Every A1 layout file is written under $(A1_FLOW_DIR).
@@ -316,7 +358,9 @@ a1-equivalence: a1-synth
 a1-eco: $(A1_FLOW_DIR)/a1_eco.odb
 a1-gds: $(A1_FLOW_DIR)/filled.gds
 
-$(A1_FLOW_DIR)/a1_eco.odb: $(FLOW_DIR)/12_eco.odb flow/a1_eco.tcl flow/a1_wires.py flow/settings.tcl $(FLOW_SDC)
+$(A1_FLOW_DIR)/a1_eco.odb: $(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/filled.gds flow/a1_eco.tcl flow/a1_wires.py flow/settings.tcl \
+		$(FLOW_SDC) scripts/check_released.py
+	$(released_base)
 	@mkdir -p $(A1_FLOW_DIR)
 	FLOW_DIR=$(A1_FLOW_DIR) A0_FLOW_DIR=$(FLOW_DIR) $(call layout_stage,flow/a1_eco.tcl,$(A1_FLOW_DIR)/a1_eco.log)
 	$(PYTHON) flow/a1_wires.py --a0 $(FLOW_DIR)/final.def --a1 $(A1_FLOW_DIR)/final.def \
@@ -367,21 +411,33 @@ check-eco-spares-bad: $(A1_FLOW_DIR)/a1_eco.odb
 # A1 OWN CHECKS
 # The same checks as A0's on A1's layout and patched RTL, the model's self-checks with the A1
 # switch, the spare budget of the patch and the comparison of the layers below Metal1 with A0.
-a1-checks: a1-check-model a1-scan-flush a1-reset-x a1-check-spares check-eco-spares check-eco-spares-bad a1-xor a1-xor-bad
+a1-checks: a1-check-model a1-scan-flush a1-scan-flush-broken a1-reset-x a1-reset-x-bad a1-check-spares a1-check-spares-bad \
+	check-eco-spares check-eco-spares-bad a1-xor a1-xor-bad released-base-bad
 
 a1-scan-flush: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/scan_flush.py --def $(A1_FLOW_DIR)/final.def --build $(CHECKS_DIR)/a1_scan --threads $(CHECK_THREADS)
 
+a1-scan-flush-broken: $(A1_FLOW_DIR)/a1_eco.odb
+	$(PYTHON) scripts/scan_flush.py --def $(A1_FLOW_DIR)/final.def --build $(CHECKS_DIR)/a1_scan_broken \
+		--threads $(CHECK_THREADS) --broken
+
 a1-reset-x: $(A1_DIR)/design.json
 	$(MAKE) -C $(A1_SRC) reset-x BUILD=$(A1_BUILD) LANES=$(LANES) DESIGN=$(DESIGN)
+
+a1-reset-x-bad: $(A1_DIR)/design.json
+	$(MAKE) -C $(A1_SRC) reset-x-bad BUILD=$(A1_BUILD) LANES=$(LANES) DESIGN=$(DESIGN)
 
 a1-check-spares: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/check_spares.py $(A1_FLOW_DIR)/final.def
 
+a1-check-spares-bad: $(A1_FLOW_DIR)/a1_eco.odb
+	$(PYTHON) scripts/check_spares.py $(A1_FLOW_DIR)/final.def --build $(CHECKS_DIR)/a1_spares --remove-group
+	$(PYTHON) scripts/check_spares.py $(A1_FLOW_DIR)/final.def --build $(CHECKS_DIR)/a1_spares --own-leaf
+
 # STRICTER ANTENNA DECK
 # The kit's antenna deck without diode credit, on A0's and A1's filled layouts (strict-antenna-l4 for
 # the grade's), and its bad case (an inverter with a long input wire). The sign-off's own antenna check runs the kit's deck as it is.
-.PHONY: strict-antenna strict-antenna-bad strict-antenna-l4 strict-antenna-level
+.PHONY: strict-antenna strict-antenna-bad strict-antenna-l4 strict-antenna-level strict-antenna-l4-a1 strict-antenna-a1
 
 strict-antenna: strict-antenna-bad $(FLOW_DIR)/filled.gds $(A1_FLOW_DIR)/filled.gds scripts/strict_antenna.py
 	$(PYTHON) scripts/strict_antenna.py --gds $(FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna_a0 --threads 4
@@ -389,6 +445,12 @@ strict-antenna: strict-antenna-bad $(FLOW_DIR)/filled.gds $(A1_FLOW_DIR)/filled.
 
 strict-antenna-l4:
 	$(MAKE) l4-strict-antenna-level
+
+strict-antenna-l4-a1:
+	$(MAKE) l4-strict-antenna-a1
+
+strict-antenna-a1: $(A1_FLOW_DIR)/filled.gds scripts/strict_antenna.py
+	$(PYTHON) scripts/strict_antenna.py --gds $(A1_FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna_a1 --threads 4
 
 strict-antenna-level: $(FLOW_DIR)/filled.gds scripts/strict_antenna.py
 	$(PYTHON) scripts/strict_antenna.py --gds $(FLOW_DIR)/filled.gds --work $(CHECKS_DIR)/antenna --threads 4
@@ -405,6 +467,8 @@ strict-antenna-bad: scripts/strict_antenna.py
 SIGNOFF_THREADS := 8
 SIGNOFF_ARGS ?=
 L4_SIGNOFF_ARGS ?=
+L4_A1_SIGNOFF_ARGS ?=
+L4_A1_CHECKS := l4-a1-late-slot l4-a1-late-slot-bad l4-a1-late-slot-netlists l4-a1-late-slot-netlists-bad
 OWN_CHECKS := own-checks
 .PHONY: signoff layout-picture
 
@@ -433,6 +497,14 @@ signoff:
 	else \
 		echo "fyne_eq_l4 did not build"; status=1; \
 	fi; \
+	$(MAKE) released-levels || status=1; \
+	if $(MAKE) l4-a1; then \
+		signoff run signoff/fyne_eq_l4_a1.toml -j $(SIGNOFF_THREADS) $(L4_A1_SIGNOFF_ARGS) || status=1; \
+		$(MAKE) l4-a1-checks || status=1; \
+		$(MAKE) $(L4_A1_CHECKS) || status=1; \
+	else \
+		echo "fyne_eq_l4_a1 did not build"; status=1; \
+	fi; \
 	exit $$status
 
 # FEED POINTS
@@ -453,7 +525,7 @@ power-sources-bad: $(FLOW_DIR)/12_eco.odb
 # PICTURE
 # The placed design for the flow's own look, the routed one for the documents, and A1's ECO nets
 # with the spare cells and A0 cells on them.
-layout-picture: doc/layout.png doc/layout_a1_eco.png doc/fill_detail.png doc/layout_levels.png
+layout-picture: doc/layout.png doc/layout_a1_eco.png doc/fill_detail.png doc/layout_levels.png doc/layout_l4_a1_eco.png
 
 # A 60 x 30 um detail of A0's filled GDS, Metal1 above Metal2: drawn metal grey, fill orange.
 FILL_PICTURE_WINDOW := 600,500,660,530
@@ -465,11 +537,20 @@ doc/fill_detail.png: $(FLOW_DIR)/filled.gds flow/picture_fill.py
 	convert $(FLOW_DIR)/picture/fill_Metal1.png $(FLOW_DIR)/picture/fill_Metal2.png -append -colors 16 PNG8:$@
 
 doc/layout_a1_eco.png: $(A1_FLOW_DIR)/a1_eco.odb flow/picture_a1.tcl
+	$(MAKE) a1-eco-picture A1_PICTURE=$@
+
+# The grade's ECO nets, at the width of the grade's picture.
+doc/layout_l4_a1_eco.png: FORCE
+	$(MAKE) l4-a1-eco-picture A1_PICTURE=$@ A1_PICTURE_WIDTH=970
+
+A1_PICTURE_WIDTH := 900
+.PHONY: a1-eco-picture
+a1-eco-picture: $(A1_FLOW_DIR)/a1_eco.odb flow/picture_a1.tcl
 	FLOW_DIR=$(A1_FLOW_DIR) PICTURE_DEF=$(A1_FLOW_DIR)/final.def PICTURE_NETS=$(A1_FLOW_DIR)/a1_eco.nets \
-		PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		PICTURE_PNG=$(A1_PICTURE) PICTURE_WIDTH=$(A1_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit -threads 4 -no_splash flow/picture_a1.tcl > $(A1_FLOW_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(A1_FLOW_DIR)/picture.log; exit 1; }
-	convert $@ -colors 16 PNG8:$@
+	convert $(A1_PICTURE) -colors 16 PNG8:$(A1_PICTURE)
 
 doc/layout.png: $(FLOW_DIR)/12_eco.odb flow/picture.tcl flow/picture_groups.py
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=900 PYTHON=$(PYTHON) QT_QPA_PLATFORM=offscreen \
