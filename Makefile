@@ -350,6 +350,19 @@ released-levels:
 		a1/build/synth/lanes3/fyne_eq.v a1/flow/final.def a1/flow/filled.gds \
 		synth/lanes4/fyne_eq.v l4/flow/final.def l4/flow/filled.gds
 
+# ECO'D NETLIST
+# The ECO'd netlist against the synthesized netlist of the patched RTL, register by register. With
+# the proof of the patched RTL against that netlist (a1-equivalence) this proves the ECO'd netlist
+# equal to the patched RTL. The bad case turns the ECO's ring NOR2 into a NAND2.
+.PHONY: a1-equivalence-final a1-equivalence-final-bad
+A1_SYNTH_NETLIST = $(A1_BUILD)/synth/lanes$(LANES)/fyne_eq.v
+
+a1-equivalence-final: $(A1_FLOW_DIR)/a1_eco.odb flow/remove_ports.py flow/remove_spare_flops.py
+	$(call stitched_equivalence,$(A1_FLOW_DIR)/equivalence_final,$(A1_SYNTH_NETLIST),$(A1_FLOW_DIR)/final.v,)
+
+a1-equivalence-final-bad: $(A1_FLOW_DIR)/a1_eco.odb flow/remove_ports.py flow/remove_spare_flops.py
+	$(call stitched_equivalence,$(A1_FLOW_DIR)/equivalence_final_bad,$(A1_SYNTH_NETLIST),$(A1_FLOW_DIR)/final.v,--bad-instance $$(awk '$$1 == "inner_ring" {print $$2}' $(A1_FLOW_DIR)/a1_eco.spares))
+
 # A1 LAYOUT
 # The metal-only ECO on A0's routed database, its GDS with A0's base fill and its own metal fill,
 # and the comparisons with A0. Every A1 layout file is written under $(A1_FLOW_DIR).
@@ -412,7 +425,7 @@ check-eco-spares-bad: $(A1_FLOW_DIR)/a1_eco.odb
 # The same checks as A0's on A1's layout and patched RTL, the model's self-checks with the A1
 # switch, the spare budget of the patch and the comparison of the layers below Metal1 with A0.
 a1-checks: a1-check-model a1-scan-flush a1-scan-flush-broken a1-reset-x a1-reset-x-bad a1-check-spares a1-check-spares-bad \
-	check-eco-spares check-eco-spares-bad a1-xor a1-xor-bad released-base-bad
+	check-eco-spares check-eco-spares-bad a1-xor a1-xor-bad released-base-bad a1-equivalence a1-equivalence-final a1-equivalence-final-bad
 
 a1-scan-flush: $(A1_FLOW_DIR)/a1_eco.odb
 	$(PYTHON) scripts/scan_flush.py --def $(A1_FLOW_DIR)/final.def --build $(CHECKS_DIR)/a1_scan --threads $(CHECK_THREADS)

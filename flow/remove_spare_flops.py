@@ -10,6 +10,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--flop", default="sg13g2_sdfrbpq_1", help="master of the spare flops")
     parser.add_argument("--bad", action="store_true", help="also turn the first functional NAND2 into a NOR2, for a bad case")
+    parser.add_argument("--bad-instance", metavar="NAME", help="turn this NAND2 or NOR2 into the other, for a bad case")
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
 
@@ -47,6 +48,16 @@ def main():
             sys.exit("FAIL %s: no functional NAND2 for the bad case" % args.netlist)
         text = text[:gate.start()] + "\n%ssg13g2_nor2_1%s%s" % gate.groups() + text[gate.end():]
         print("bad case: %s turned from NAND2 into NOR2" % gate.group(3))
+
+    if args.bad_instance:
+        pattern = r"\n(\s*)sg13g2_(nand2|nor2)_1(\s+)(\\?%s)(\s)" % re.escape(args.bad_instance)
+        gate = re.search(pattern, text)
+        if gate is None:
+            sys.exit("FAIL %s: no NAND2 or NOR2 named %s" % (args.netlist, args.bad_instance))
+        other = "nor2" if gate.group(2) == "nand2" else "nand2"
+        text = text[:gate.start()] + "\n%ssg13g2_%s_1%s%s%s" % (gate.group(1), other, gate.group(3), gate.group(4),
+                                                              gate.group(5)) + text[gate.end():]
+        print("bad case: %s turned from %s into %s" % (args.bad_instance, gate.group(2).upper(), other.upper()))
 
     with open(args.out, "w") as file:
         file.write(text)
