@@ -1038,3 +1038,97 @@ with a static drop of 0.075% at most.
      - 85.5
    * - sign-off, first four-lane pass
      - 79.7
+
+Four-lane A1 stepping
+---------------------
+
+The level ``fyne_eq_l4_a1`` is the four-lane grade's A1 stepping. Its RTL is A0's with the patch of
+section Revision A1 (``eco/fyne_eq_a1.patch``), built with ``FYNE_EQ_LANES`` set to 4, and its
+layout is the same metal-only ECO stage as A1's, run on the grade's routed and filled database with
+the grade's own spare cells. One patch serves both grades. The RTL part of the patch does not
+depend on the lane count, and A1 at three lanes builds the same netlist as before. The stepping has
+A1's function (outer-ring phase detection, ``STATUS`` bit 7 and ``irq``) at the grade's rate of one
+symbol per six cycles.
+
+Base
+~~~~
+
+The stepping must fit the grade that was released. Before the ECO runs, the grade's synthesized
+netlist, final DEF and filled GDS are compared with the SHA-256 values in the release 1.2 record,
+and any difference stops the ECO (``make l4-released-base``).
+
+Hooks and spares
+~~~~~~~~~~~~~~~~
+
+The ECO stage finds its hooks by query on the grade's final database: ``pd_enable`` and the ten
+decision registers in the centre column, ``status_slip``, and the second stage of the synchronizer
+that feeds ``STATUS`` bit 9. The slip flag's hooks must sit on ungated ``hclk`` leaves, since a
+reacquisition without register writes would otherwise never set the flag. The stage traces each
+clock pin back to its port and fails otherwise. In the grade, ``status_slip`` is on
+``clknet_leaf_21_hclk`` and both synchronizer stages on ``clknet_leaf_30_hclk``, each four cells
+from the ``hclk`` port with no clock gate. No spare flop is used.
+
+Each gate takes the nearest free spare of its master to the mean of its sources and the register
+that it ends in. The 19 gates come from six groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - gates
+     - spare groups
+     - distance to target (um)
+   * - ring term, axis i
+     - 8 (3 NOR2, 3 NAND2, 1 inverter, 1 mux)
+     - 128, 129, 143
+     - 5.5 to 95.6
+   * - ring term, axis q
+     - 8 (3 NOR2, 3 NAND2, 1 inverter, 1 mux)
+     - 115, 128, 129, 143
+     - 60.0 to 97.7
+   * - ring NOR2 and AND into ``pd_enable``
+     - 2 (NOR2, mux)
+     - 114
+     - 94.7, 48.4
+   * - OR into ``status_slip``
+     - 1 (mux)
+     - 96
+     - 60.8
+
+The budget of section Budget (30 spare gates, three spare flops) holds. After the ECO, 2,025 of the
+grade's 2,044 spare gates and all 292 spare flops are free, and no core point lies more than
+77.1 um from a group with a free gate, as before the ECO.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's tightest margin is on ``mclk`` (+0.299 ns of setup at the slow corner in the flow's
+extraction), and the ring term enters the detector enable in the centre column, where the
+decision registers and ``pd_enable`` lie. The new paths have far more slack than that margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup, slow corner (ns)
+     - hold, fast corner (ns)
+   * - decision registers to ``pd_enable`` (six spare gates)
+     - +4.279
+     - +0.450
+   * - synchronizer to ``status_slip`` (one spare mux)
+     - +8.470
+     - +0.329
+
+The slack of each clock at each corner is unchanged by the ECO. A new path that failed setup or
+hold would be mended by choosing another spare, never by moving a cell.
+
+Masks, ID and cell name
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No grade cell is added, removed, moved or resized, and the pins, pin order, outline and clock tree
+are the grade's. Metal fill of Metal1 to Metal5 is drawn again around the new wires, and the grade's
+base fill is merged unchanged. Against the grade's filled GDS only Via1, Metal2, Via2, Metal3, Via3,
+Metal4, Via4 and Metal5 differ, so the stepping needs new masks for these eight layers. The
+stepping reads the grade's ``ID`` (0x45510104) and keeps the cell name ``fyne_eq``, since a metal
+respin keeps the chip's part number. Software tells the stepping from the grade by the chip's
+revision code, and needs it to choose the loop gains for A1's lower detector gain.
