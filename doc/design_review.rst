@@ -349,3 +349,56 @@ specification (section Four-lane speed grade). The rows continue the numbering a
        ``make l4-check-floorplan``, which moves the easternmost south pin (``sym_dec_q[4]``) under
        pilot buffer 0 and must fail ``pins_clear``; the congestion map and global-route overflow of
        the four-lane layout in the run record of the first four-lane pass
+
+Four-lane A1 stepping
+---------------------
+
+The plan for the grade's A1 stepping (specification, section Four-lane A1 stepping) was read once
+in the same way. Four faults were found. The fixes are in the specification, the Makefile and the
+ECO stage, and the rows continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R41
+     - The ECO runs on whatever make rebuilds as the grade. A tool update, a thread count or a make
+       change that moves one cell would let the layer comparison pass against the rebuilt grade, and
+       the new metal masks would fit a base that was never taped out.
+     - high
+     - Before the ECO, the base level's synthesized netlist, final DEF and filled GDS are compared with
+       the SHA-256 values of the release 1.2 record, and a difference stops the ECO until its cause is
+       found. A GDS that differs is then compared layer by layer below Metal1.
+     - ``make l4-released-base`` ahead of the ECO in ``make signoff`` (the ECO target runs it first),
+       and its bad case ``make l4-released-base-bad``, which adds one byte to a copy of the final DEF
+       and must fail on that file alone
+   * - R42
+     - Spares chosen by distance alone would give an ``mclk`` spare flop in the centre column, or a flop
+       on a gated register-file leaf, for the slip flag. A reacquisition without register writes would
+       then never set the flag.
+     - medium
+     - The ECO uses A0's hook flops, ``status_slip`` and the reacquiring bit's synchronizer, and no spare
+       flop. The ECO stage traces each hook's clock pin to its port and fails unless the leaf is ungated
+       ``hclk``.
+     - the hook lines of the ECO stage's log (leaves and ports in the run record of the grade's A1
+       stepping); A1's slip cases on the ECO'd four-lane netlist in the sign-off's gate-level runs
+   * - R43
+     - A0 and A1 at three lanes were taken as unchanged because their netlists equal release 1.1's. A
+       layout that changed without a netlist change would go unseen.
+     - low
+     - The netlists, final DEFs and filled GDS of A0, A1 and the grade are compared with the hashes of
+       the release 1.2 record, and a GDS that differs is compared layer by layer before it is called
+       changed.
+     - ``make released-levels`` in ``make signoff``
+   * - R44
+     - The grade and its stepping read the same ``ID`` and share the cell name, and a metal respin keeps
+       the chip's part number. Software could not tell them apart to choose A1's loop gains.
+     - low
+     - The integration notes say for both grades that software tells A0 from A1 by the chip's revision
+       code, and needs it to choose ``KP_SHIFT`` and ``KI_SHIFT`` for A1's lower detector gain.
+     - integration notes, sections Revision A1 and Four-lane A1 stepping
