@@ -132,7 +132,9 @@ A1): the phase detector counts only symbols decided on the outer ring, and ``STA
 (``SLIP``) records that the lock monitor entered ``REACQUIRE``. Software that uses the carrier loop
 on A1 lowers ``KP_SHIFT`` and ``KI_SHIFT`` by 2 to keep A0's loop bandwidth, masks ``IRQ_EN`` bit 7
 from the ``SLIP`` interrupt until ``REACQUIRING`` reads 0, and then clears ``SLIP``. Both revisions read
-the same ``ID``.
+the same ``ID``, and a metal respin keeps the chip's part number, so software tells A0 from A1 by the
+chip's revision code. It needs that code to choose ``KP_SHIFT`` and ``KI_SHIFT`` for A1's lower
+detector gain.
 
 The ECO rewires 19 spare gates (7 NOR2, 6 NAND2, 2 inverters, 4 muxes) and no spare flop, and adds,
 removes, moves or resizes no cell. Only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5
@@ -304,3 +306,35 @@ pins, straps and timing are the grade's own. ``make views-l4`` then checks the L
 every signal pin against section Outline and pins above, the spacing and layers in the
 specification (section Pins at four lanes) and the final DEF (``make l4-check-lef-pins``, with a bad
 case that moves one pin by a site).
+
+Four-lane A1 stepping
+---------------------
+
+The level ``fyne_eq_l4_a1`` is the grade's A1 stepping: A1's function at the grade's rate, made in
+metal on the grade's routed and filled layout (specification, section Four-lane A1 stepping). For
+the chip it differs from the grade as A1 differs from A0.
+
+- Masks. Only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ from the grade,
+  metal fill included, so the stepping needs new masks for these eight layers. Every layer below
+  Metal1, Metal1 itself, TopVia1 and TopMetal1 are the grade's. No cell is added, removed, moved or
+  resized, and the outline, pins, pin order, supply straps and clock tree are the grade's.
+- Function. The phase detector counts only symbols decided on the outer ring, ``STATUS`` bit 7
+  (``SLIP``) records that the lock monitor entered ``REACQUIRE``, and ``irq`` follows ``SLIP`` and
+  ``IRQ_EN`` bit 7, as on A1. The interrupt is handled as on A1: mask ``IRQ_EN`` bit 7 until
+  ``REACQUIRING`` reads 0, then clear ``SLIP`` and unmask it.
+- Loop gain. The detector's mean gain falls to about 23% of the grade's for uniform data, so
+  software that wants the grade's loop bandwidth lowers ``KP_SHIFT`` and ``KI_SHIFT`` by 2 each.
+- ``ID`` and cell name. The stepping reads the grade's ``ID`` (0x45510104) and keeps the cell name
+  ``fyne_eq``. Software tells the stepping from the grade by the chip's revision code, as for A0
+  and A1, and needs it to choose the loop gains. A chip netlist still holds only one grade, and
+  either stepping of it.
+- Views. ``make views-l4-a1`` writes the stepping's views under ``build/views/fyne_eq_l4_a1``, the
+  same set as for the grade, each corner's timing view in a session of its own. The LEF's outline
+  and pins equal the grade's and pass the same check against the frozen table
+  (``make l4-a1-check-lef-pins``). Its obstructions cover 676 um2 more of Metal4 and 1,563 um2 more
+  of Metal5 where the ECO's wires run, and 37 um2 less of Metal5 where the touched nets' old wires
+  were. In the Liberty views only the arcs of ``hwdata[7]`` against ``hclk`` move by more than 15 ps
+  (setup by 85 ps and hold by 39 ps at the slow corner), since that input now reaches
+  ``status_slip`` through the spare mux. The chip times the stepping with its own views.
+
+These view figures come from a development build of the stepping on release 1.2's grade.
