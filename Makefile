@@ -472,9 +472,10 @@ strict-antenna-bad: scripts/strict_antenna.py
 	$(PYTHON) scripts/strict_antenna.py --bad --work $(CHECKS_DIR)/antenna_bad --threads 2
 
 # SIGN-OFF
-# From a clean checkout: synthesis and the flow to GDS, every check of the sign-off command in all
-# modes and corners, then the floorplan check and the project's own checks (all of them through
-# own-checks where that target exists); then A1 from A0's database, its sign-off and its own checks.
+# From a clean checkout: synthesis and the flow to GDS of A0 and the grade, A1 and the grade's A1
+# stepping from their bases' databases, every check of the sign-off command on each level in all
+# modes and corners, and each level's floorplan and own checks. The sign-off runs go one at a time,
+# with the next layouts and the last level's own checks beside them (scripts/signoff_levels.sh).
 # Every part runs, and the target fails if any part failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS := 8
@@ -486,39 +487,9 @@ OWN_CHECKS := own-checks
 .PHONY: signoff layout-picture
 
 signoff:
-	$(MAKE) gds
-	$(MAKE) power-sources
-	@status=0; \
-	signoff run signoff/fyne_eq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	for check in $(OWN_CHECKS); do \
-		if $(MAKE) -q $$check >/dev/null 2>&1; [ $$? -eq 2 ]; then echo "FAIL $$check: not in this checkout, so it cannot run"; status=1; continue; fi; \
-		$(MAKE) $$check || status=1; \
-	done; \
-	if $(MAKE) -j2 a1; then \
-		signoff run signoff/fyne_eq_a1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) a1-checks || status=1; \
-	else \
-		echo "A1 did not build"; status=1; \
-	fi; \
-	if $(MAKE) l4-gds l4-power-sources; then \
-		signoff run signoff/fyne_eq_l4.toml -j $(SIGNOFF_THREADS) $(L4_SIGNOFF_ARGS) || status=1; \
-		$(MAKE) l4-check-floorplan || status=1; \
-		for check in $(OWN_CHECKS); do $(MAKE) l4-$$check || status=1; done; \
-		$(MAKE) late-slot late-slot-bad || status=1; \
-		$(MAKE) l4-late-slot-netlists l4-late-slot-netlists-bad || status=1; \
-	else \
-		echo "fyne_eq_l4 did not build"; status=1; \
-	fi; \
-	$(MAKE) released-levels || status=1; \
-	if $(MAKE) l4-a1; then \
-		signoff run signoff/fyne_eq_l4_a1.toml -j $(SIGNOFF_THREADS) $(L4_A1_SIGNOFF_ARGS) || status=1; \
-		$(MAKE) l4-a1-checks || status=1; \
-		$(MAKE) $(L4_A1_CHECKS) || status=1; \
-	else \
-		echo "fyne_eq_l4_a1 did not build"; status=1; \
-	fi; \
-	exit $$status
+	MAKE="$(MAKE)" SIGNOFF_THREADS=$(SIGNOFF_THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" L4_SIGNOFF_ARGS="$(L4_SIGNOFF_ARGS)" \
+		L4_A1_SIGNOFF_ARGS="$(L4_A1_SIGNOFF_ARGS)" OWN_CHECKS="$(OWN_CHECKS)" L4_A1_CHECKS="$(L4_A1_CHECKS)" \
+		SIGNOFF_LOGS=$(BUILD)/signoff/logs bash scripts/signoff_levels.sh
 
 # FEED POINTS
 # The static drop check's feed points: the crossings of the chip's TopMetal2 straps in the

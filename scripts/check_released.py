@@ -40,7 +40,7 @@ def main():
     if args.changed:
         if args.changed not in paths:
             sys.exit(f"FAIL {args.changed} is not among the files")
-        copy = os.path.join(args.build, "checks", "released_changed", os.path.basename(args.changed))
+        copy = os.path.join(args.build, "checks", "released_changed", args.changed.replace("/", "_"))
         os.makedirs(os.path.dirname(copy), exist_ok=True)
         with open(paths[args.changed], "rb") as source, open(copy, "wb") as target:
             target.write(source.read() + b"\n")
