@@ -1,50 +1,157 @@
 #!/usr/bin/env bash
-# Runs each continuous-integration step, counts the results and prints the closing line.
 set -u
+
+CI_DIR=build/ci
+LOG_DIR=$CI_DIR/logs
+RECORD_DIR=$CI_DIR/steps
+STEP_LIMIT=${CI_STEP_LIMIT:-2400}
+FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+TAIL_LINES=60
+
+rm -rf "$LOG_DIR" "$RECORD_DIR"
+mkdir -p "$LOG_DIR" "$RECORD_DIR" build/signoff
+CI_START=$(date +%s)
+
+# PLAN
+declare -A level_of threads_of
+ORDER=()
+
+plan() {
+    ORDER+=("$1")
+    level_of[$1]=$2
+    threads_of[$1]=$3
+}
+
+#    step                  level  threads
+plan model                 a0     1
+plan flow                  a0     8
+plan equivalence           a0     8
+plan l4-synthesis          l4     8
+plan l4-flow               l4     8
+plan l4-equivalence        l4     8
+plan function              a0     8
+plan early                 a0     8
+plan a1-synthesis          a1     8
+plan a1-model              a1     1
+plan a1-function           a1     8
+plan a1-early              a1     8
+plan l4-function           l4     8
+plan l4-late-slot          l4     4
+plan l4-late-slot-netlist  l4     4
+plan l4-early              l4     8
+
+# COMMANDS
+command_for() {
+    local threads=$2
+    case $1 in
+        model) command=(make -s check-model) ;;
+        flow) command=(make -s flow THREADS="$threads") ;;
+        equivalence) command=(make -s equivalence-placed THREADS="$threads") ;;
+        function) command=(signoff run signoff/fyne_eq.toml --only "$FUNCTION_CHECKS"
+            --out build/signoff/ci-function -j "$threads") ;;
+        early) command=(signoff run signoff/fyne_eq.toml --early build/flow/8_stitch.def
+            --out build/signoff/ci-early -j "$threads") ;;
+
+        a1-synthesis) command=(make -s a1-synth THREADS="$threads") ;;
+        a1-model) command=(make -s a1-check-model) ;;
+        a1-function) command=(signoff run signoff/fyne_eq_a1.toml --only "$FUNCTION_CHECKS"
+            --out build/signoff/ci-a1-function -j "$threads") ;;
+        a1-early) command=(signoff run signoff/fyne_eq_a1.toml --early build/a1/build/synth/lanes3/fyne_eq.v
+            --out build/signoff/ci-a1-early -j "$threads") ;;
+
+        l4-synthesis) command=(make -s l4-synth THREADS="$threads") ;;
+        l4-flow) command=(make -s l4-flow THREADS="$threads") ;;
+        l4-equivalence) command=(make -s l4-equivalence l4-equivalence-stitched l4-equivalence-stitched-bad
+            THREADS="$threads") ;;
+        l4-function) command=(signoff run signoff/fyne_eq_l4.toml --only "$FUNCTION_CHECKS"
+            --out build/signoff/ci-l4-function -j "$threads") ;;
+        l4-late-slot) command=(make -s late-slot late-slot-bad) ;;
+        l4-late-slot-netlist) command=(make -s l4-late-slot-netlists l4-late-slot-netlists-bad
+            LATE_SLOT_NETLISTS=synth) ;;
+        l4-early) command=(signoff run signoff/fyne_eq_l4.toml --early build/l4/flow/8_stitch.def
+            --out build/signoff/ci-l4-early -j "$threads") ;;
+
+        *) return 1 ;;
+    esac
+}
+
+# REPORTING
+say() {
+    { flock 7; printf '%s\n' "$@"; } 7>>"$CI_DIR/print.lock"
+}
+
+show_log() {
+    local name=$1 log=$2 lines
+    lines=$(wc -l < "$log")
+    {
+        flock 7
+        if [ "$lines" -gt "$TAIL_LINES" ]; then
+            echo "--- $name: last $TAIL_LINES of $lines lines, all in $log"
+        fi
+        tail -n "$TAIL_LINES" "$log"
+        printf '%s\n' "${@:3}"
+    } 7>>"$CI_DIR/print.lock"
+}
+
+# signoff exits 0 on PARTIAL and OPEN too, so its verdict line decides.
+verdict_seen() {
+    [ "$1" != signoff ] || grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$2"
+}
+
+# ONE STEP
+step() {
+    local name=$1 level=${level_of[$1]} threads=${threads_of[$1]}
+    local log=$LOG_DIR/$name.log status=0 result=passed command=()
+    local began ended
+    began=$(date +%s)
+    say "=== step $name ($level, threads $threads): started at $(date -u +%T), +$((began - CI_START)) s"
+    if ! command_for "$name" "$threads"; then
+        echo "no command for step $name" > "$log"
+        status=127
+    else
+        OMP_NUM_THREADS=$threads OPENBLAS_NUM_THREADS=$threads \
+            timeout --kill-after=60 "$STEP_LIMIT" "${command[@]}" < /dev/null > "$log" 2>&1 || status=$?
+    fi
+    ended=$(date +%s)
+    if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+        result="FAILED (time-out after $STEP_LIMIT s)"
+    elif [ "$status" -eq 127 ]; then
+        result="FAILED (no such command: ${command[0]:-none})"
+    elif [ "$status" -ne 0 ]; then
+        result="FAILED (exit $status)"
+    elif ! verdict_seen "${command[0]}" "$log"; then
+        result="FAILED (no verdict line)"
+    fi
+    echo "$level $threads $((began - CI_START)) $((ended - began)) ${result%% *}" > "$RECORD_DIR/$name"
+    show_log "$name" "$log" "=== step $name: $result in $((ended - began)) s (ended at $(date -u +%T), +$((ended - CI_START)) s)"
+}
+
+# RUN
+say "=== $(nproc) cores, load average $(cut -d' ' -f1-3 /proc/loadavg) at start"
+for name in "${ORDER[@]}"; do
+    step "$name"
+done
+
+# SUMMARY
 passed=0
 failed=0
 failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
+echo "=== step times (level, threads, start offset s, seconds, result)"
+for name in "${ORDER[@]}"; do
+    if [ -f "$RECORD_DIR/$name" ]; then
+        read -r level threads start seconds result < "$RECORD_DIR/$name"
+    else
+        level=${level_of[$name]} threads=${threads_of[$name]} start=- seconds=- result="FAILED (did not run)"
+    fi
+    printf '%-22s %-6s %2s %5s %5s  %s\n' "$name" "$level" "$threads" "$start" "$seconds" "$result"
+    if [ "$result" = passed ]; then
         passed=$((passed + 1))
-        echo "=== $name: passed"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "=== $name: FAILED"
     fi
-}
-
-signoff_verdict() {
-    # signoff exits 0 on PARTIAL and OPEN too, so the verdict line decides.
-    local log=$1
-    shift
-    signoff "$@" 2>&1 | tee "$log"
-    local status=${PIPESTATUS[0]}
-    [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
-}
-
-mkdir -p build/ci
-step model make -s check-model
-step flow make -s flow
-step equivalence make -s equivalence-placed
-step l4-synthesis make -s l4-synth
-step l4-flow make -s l4-flow
-step l4-equivalence make -s l4-equivalence l4-equivalence-stitched l4-equivalence-stitched-bad
-step function signoff_verdict build/ci/function.log run signoff/fyne_eq.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-function -j 8
-step early signoff_verdict build/ci/early.log run signoff/fyne_eq.toml --early build/flow/8_stitch.def --out build/signoff/ci-early -j 8
-step a1-synthesis make -s a1-synth
-step a1-model make -s a1-check-model
-step a1-function signoff_verdict build/ci/a1_function.log run signoff/fyne_eq_a1.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-a1-function -j 8
-step a1-early signoff_verdict build/ci/a1_early.log run signoff/fyne_eq_a1.toml --early build/a1/build/synth/lanes3/fyne_eq.v --out build/signoff/ci-a1-early -j 8
-step l4-function signoff_verdict build/ci/l4_function.log run signoff/fyne_eq_l4.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci-l4-function -j 8
-step l4-late-slot make -s late-slot late-slot-bad
-step l4-late-slot-netlist make -s l4-late-slot-netlists l4-late-slot-netlists-bad LATE_SLOT_NETLISTS=synth
-step l4-early signoff_verdict build/ci/l4_early.log run signoff/fyne_eq_l4.toml --early build/l4/flow/8_stitch.def --out build/signoff/ci-l4-early -j 8
+done
+echo "=== $(($(date +%s) - CI_START)) s in all, load average $(cut -d' ' -f1-3 /proc/loadavg) at the end"
 
 for name in "${failures[@]}"; do
     echo "failed step: $name"
