@@ -648,8 +648,9 @@ unit-carrier:
 	$(PYTHON) tests/unit/carrier/run_carrier.py --simulate '$(call simulate,{list},{top},1)'
 
 # CONTINUOUS INTEGRATION
-# The README's test command: function checks, the flow through stitching, equivalence of its
-# netlist and the early sign-off of its DEF.
+# The README's test command: on every level the function checks and the early sign-off, and where
+# the level is placed, synthesis, the flow through stitching, the floorplan check and equivalence.
+# The levels run side by side, each step with its own thread count and log under build/ci.
 .PHONY: ci
 
 ci:

@@ -7,45 +7,58 @@ RECORD_DIR=$CI_DIR/steps
 STEP_LIMIT=${CI_STEP_LIMIT:-2400}
 FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 TAIL_LINES=60
+CORES=$(nproc)
 
 rm -rf "$LOG_DIR" "$RECORD_DIR"
 mkdir -p "$LOG_DIR" "$RECORD_DIR" build/signoff
 CI_START=$(date +%s)
 
 # PLAN
-declare -A level_of threads_of
+# Highest priority first. A step starts once the steps after which it runs have ended and every
+# ready step above it has started, and only while the threads of the running steps fit the cores.
+# Make steps of one level run one after another, since two makes at once can race on a stamp.
+declare -A level_of threads_of after_of state_of step_of_process
 ORDER=()
 
 plan() {
+    local threads=$3
+    [ "$threads" -le "$CORES" ] || threads=$CORES
     ORDER+=("$1")
     level_of[$1]=$2
-    threads_of[$1]=$3
+    threads_of[$1]=$threads
+    after_of[$1]=$4
+    state_of[$1]=waiting
 }
 
-#    step                  level  threads
-plan model                 a0     1
-plan flow                  a0     8
-plan equivalence           a0     8
-plan l4-synthesis          l4     8
-plan l4-flow               l4     8
-plan l4-equivalence        l4     8
-plan function              a0     8
-plan early                 a0     8
-plan a1-synthesis          a1     8
-plan a1-model              a1     1
-plan a1-function           a1     8
-plan a1-early              a1     8
-plan l4-function           l4     8
-plan l4-late-slot          l4     4
-plan l4-late-slot-netlist  l4     4
-plan l4-early              l4     8
+#    step                  level  threads  after
+plan l4-synthesis          l4     3        -
+plan l4-flow               l4     3        l4-synthesis
+plan l4-floorplan          l4     1        l4-flow
+plan l4-equivalence        l4     3        l4-floorplan
+plan l4-late-slot-netlist  l4     4        l4-equivalence
+plan l4-function           l4     3        -
+plan function              a0     3        -
+plan synthesis             a0     3        -
+plan flow                  a0     3        synthesis
+plan floorplan             a0     1        flow
+plan equivalence           a0     3        floorplan
+plan a1-synthesis          a1     3        -
+plan a1-function           a1     3        a1-synthesis
+plan l4-early              l4     3        l4-flow
+plan early                 a0     3        flow
+plan a1-early              a1     3        a1-synthesis
+plan model                 a0     1        -
+plan a1-model              a1     1        a1-synthesis
+plan l4-late-slot          l4     4        -
 
 # COMMANDS
 command_for() {
     local threads=$2
     case $1 in
         model) command=(make -s check-model) ;;
-        flow) command=(make -s flow THREADS="$threads") ;;
+        synthesis) command=(make -s synth THREADS="$threads") ;;
+        flow) command=(make -s stitch picture THREADS="$threads") ;;
+        floorplan) command=(make -s check-floorplan THREADS="$threads") ;;
         equivalence) command=(make -s equivalence-placed THREADS="$threads") ;;
         function) command=(signoff run signoff/fyne_eq.toml --only "$FUNCTION_CHECKS"
             --out build/signoff/ci-function -j "$threads") ;;
@@ -60,7 +73,8 @@ command_for() {
             --out build/signoff/ci-a1-early -j "$threads") ;;
 
         l4-synthesis) command=(make -s l4-synth THREADS="$threads") ;;
-        l4-flow) command=(make -s l4-flow THREADS="$threads") ;;
+        l4-flow) command=(make -s l4-stitch l4-picture THREADS="$threads") ;;
+        l4-floorplan) command=(make -s l4-check-floorplan THREADS="$threads") ;;
         l4-equivalence) command=(make -s l4-equivalence l4-equivalence-stitched l4-equivalence-stitched-bad
             THREADS="$threads") ;;
         l4-function) command=(signoff run signoff/fyne_eq_l4.toml --only "$FUNCTION_CHECKS"
@@ -126,10 +140,35 @@ step() {
     show_log "$name" "$log" "=== step $name: $result in $((ended - began)) s (ended at $(date -u +%T), +$((ended - CI_START)) s)"
 }
 
+ready() {
+    local before
+    [ "${after_of[$1]}" = - ] && return 0
+    for before in ${after_of[$1]//,/ }; do
+        [ "${state_of[$before]:-}" = ended ] || return 1
+    done
+}
+
 # RUN
-say "=== $(nproc) cores, load average $(cut -d' ' -f1-3 /proc/loadavg) at start"
-for name in "${ORDER[@]}"; do
-    step "$name"
+say "=== $CORES cores, load average $(cut -d' ' -f1-3 /proc/loadavg) at start"
+free=$CORES
+running=0
+while :; do
+    for name in "${ORDER[@]}"; do
+        [ "${state_of[$name]}" = waiting ] && ready "$name" || continue
+        [ "${threads_of[$name]}" -le "$free" ] || break
+        step "$name" &
+        step_of_process[$!]=$name
+        state_of[$name]=running
+        free=$((free - threads_of[$name]))
+        running=$((running + 1))
+    done
+    [ "$running" -gt 0 ] || break
+    finished=
+    wait -n -p finished
+    name=${step_of_process[$finished]}
+    state_of[$name]=ended
+    free=$((free + threads_of[$name]))
+    running=$((running - 1))
 done
 
 # SUMMARY
