@@ -44,12 +44,17 @@ plan floorplan             a0     1        flow
 plan equivalence           a0     3        floorplan
 plan a1-synthesis          a1     3        -
 plan a1-function           a1     3        a1-synthesis
+plan l4-a1-synthesis       l4-a1  3        -
+plan l4-a1-function        l4-a1  3        l4-a1-synthesis
 plan l4-early              l4     3        l4-flow
 plan early                 a0     3        flow
 plan a1-early              a1     3        a1-synthesis
+plan l4-a1-early           l4-a1  3        l4-a1-synthesis
 plan model                 a0     1        -
 plan a1-model              a1     1        a1-synthesis
+plan l4-a1-model           l4-a1  1        l4-a1-synthesis
 plan l4-late-slot          l4     4        -
+# The late-slot steps of the grade's A1 stepping go here, after l4-a1-model, once make has them.
 
 # COMMANDS
 command_for() {
@@ -84,6 +89,13 @@ command_for() {
             LATE_SLOT_NETLISTS=synth) ;;
         l4-early) command=(signoff run signoff/fyne_eq_l4.toml --early build/l4/flow/8_stitch.def
             --out build/signoff/ci-l4-early -j "$threads") ;;
+
+        l4-a1-synthesis) command=(make -s l4-a1-synth THREADS="$threads") ;;
+        l4-a1-model) command=(make -s l4-a1-check-model) ;;
+        l4-a1-function) command=(signoff run signoff/fyne_eq_l4_a1.toml --only "$FUNCTION_CHECKS"
+            --out build/signoff/ci-l4-a1-function -j "$threads") ;;
+        l4-a1-early) command=(signoff run signoff/fyne_eq_l4_a1.toml
+            --early build/l4_a1/build/synth/lanes4/fyne_eq.v --out build/signoff/ci-l4-a1-early -j "$threads") ;;
 
         *) return 1 ;;
     esac
