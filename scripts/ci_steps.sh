@@ -31,21 +31,23 @@ plan() {
 }
 
 #    step                  level  threads  after
-plan l4-synthesis          l4     3        -
-plan l4-flow               l4     3        l4-synthesis
+# Synthesis and the flow run at the project's pinned eight threads, so that CI checks the netlists
+# and layouts that make signoff builds.
+plan synthesis             a0     8        -
+plan l4-synthesis          l4     8        -
+plan flow                  a0     8        synthesis
+plan l4-flow               l4     8        l4-synthesis
+plan a1-synthesis          a1     8        -
+plan l4-a1-synthesis       l4-a1  8        -
+plan l4-function           l4     3        -
+plan function              a0     3        -
+plan a1-function           a1     3        a1-synthesis
+plan l4-a1-function        l4-a1  3        l4-a1-synthesis
+plan floorplan             a0     1        flow
 plan l4-floorplan          l4     1        l4-flow
 plan l4-equivalence        l4     3        l4-floorplan
 plan l4-late-slot-netlist  l4     4        l4-equivalence
-plan l4-function           l4     3        -
-plan function              a0     3        -
-plan synthesis             a0     3        -
-plan flow                  a0     3        synthesis
-plan floorplan             a0     1        flow
 plan equivalence           a0     3        floorplan
-plan a1-synthesis          a1     3        -
-plan a1-function           a1     3        a1-synthesis
-plan l4-a1-synthesis       l4-a1  3        -
-plan l4-a1-function        l4-a1  3        l4-a1-synthesis
 plan l4-early              l4     3        l4-flow
 plan early                 a0     3        flow
 plan a1-early              a1     3        a1-synthesis
