@@ -24,7 +24,8 @@ MODELS = [
 ]
 SRAM_MODELS = MODELS[1:]
 CELL_MODELS = [os.path.join(CELLS, "sg13g2_udp.v"), os.path.join(CELLS, "sg13g2_stdcell.v")]
-DEFINES = ["FUNCTIONAL", "FYNE_EQ_LANES=4"]
+BENCH_DEFINES = []
+DEFINES = ["FUNCTIONAL", "FYNE_EQ_LANES=4"] + BENCH_DEFINES
 PERIOD = "+period_ns=7.272"
 
 # BAD CASES
@@ -47,13 +48,16 @@ BAD_CASES = {
 
 # NETLIST BAD CASE
 # The gate that drives bit 28 of lane 1's applied tap (tap_word, the filter's coefficient) takes
-# another function with the same pins, in a copy of the netlist.
-BROKEN_FLOP = "\\g_lane[1].u_lane.tap_word[28]$_DFF_PP0_"
+# another function with the same pins, in a copy of the netlist. --broken-gate names another gate,
+# as an instance followed by the input pins to trace back through (FLOP/D is the gate on its D).
+BROKEN_GATE = "\\g_lane[1].u_lane.tap_word[28]$_DFF_PP0_/D"
 OTHER_FUNCTION = {
     "sg13g2_o21ai_1": ("sg13g2_a21oi_1", {}),
     "sg13g2_a21oi_1": ("sg13g2_o21ai_1", {}),
     "sg13g2_nand2_1": ("sg13g2_nor2_1", {}),
     "sg13g2_nor2_1": ("sg13g2_nand2_1", {}),
+    "sg13g2_nand4_1": ("sg13g2_nor4_1", {}),
+    "sg13g2_nor4_1": ("sg13g2_nand4_1", {}),
     "sg13g2_xor2_1": ("sg13g2_xnor2_1", {}),
     "sg13g2_xnor2_1": ("sg13g2_xor2_1", {}),
     "sg13g2_buf_1": ("sg13g2_inv_1", {"X": "Y"}),
@@ -65,8 +69,8 @@ INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
 
 
-def broken_netlist(netlist, path):
-    """Writes a copy of the netlist with the tap bit's driving gate changed; returns what changed."""
+def broken_netlist(netlist, path, trace=BROKEN_GATE):
+    """Writes a copy of the netlist with the traced gate changed; returns what changed."""
     text = open(netlist).read()
     instances = {}
     drivers = {}
@@ -76,12 +80,14 @@ def broken_netlist(netlist, path):
         for output in ("X", "Y"):
             if output in pins:
                 drivers[pins[output]] = match.group(2)
-    if BROKEN_FLOP not in instances:
-        raise SystemExit("netlist bad case: no flop %s in %s" % (BROKEN_FLOP, netlist))
-    data = instances[BROKEN_FLOP][1].get("D")
-    gate = drivers.get(data)
-    if gate is None:
-        raise SystemExit("netlist bad case: no gate drives %s of %s" % (data, BROKEN_FLOP))
+    gate, *pins_back = trace.split("/")
+    if gate not in instances:
+        raise SystemExit("netlist bad case: no instance %s in %s" % (gate, netlist))
+    for pin in pins_back:
+        data = instances[gate][1].get(pin)
+        if drivers.get(data) is None:
+            raise SystemExit("netlist bad case: no gate drives %s of %s" % (data, gate))
+        gate = drivers[data]
     match, _ = instances[gate]
     cell = match.group(1)
     if cell not in OTHER_FUNCTION:
@@ -176,7 +182,7 @@ def run_four_state(template, folder, seed):
 def netlist_listing(folder, name, netlist, seed):
     listing = os.path.join(folder, "%s_seed%d.f" % (name, seed))
     with open(listing, "w") as handle:
-        handle.write("+define+FUNCTIONAL\n")
+        handle.write("".join("+define+%s\n" % define for define in ["FUNCTIONAL"] + BENCH_DEFINES))
         handle.write("\n".join([netlist] + CELL_MODELS + SRAM_MODELS + [TESTBENCH]) + "\n")
         handle.write("+seed=%d\n+cases=%s\n%s\n" % (seed, CASES, PERIOD))
     return listing
@@ -222,11 +228,12 @@ def netlist_runs(arguments, folder):
 
 # The broken copy runs from unknown state, and the bench must fail it with its own comparisons.
 def netlist_bad_runs(arguments, folder):
+    traces = dict(entry.split("=", 1) for entry in arguments.broken_gate)
     failures = 0
     for entry in arguments.netlist:
         name, netlist = entry.split("=", 1)
         copy = os.path.join(folder, "%s_broken.v" % name)
-        change = broken_netlist(os.path.abspath(netlist), copy)
+        change = broken_netlist(os.path.abspath(netlist), copy, traces.get(name, BROKEN_GATE))
         passed, summary, lines, seconds, log = run_netlist(arguments.simulate, folder, name + "_broken", copy, 1, 0)
         errors = [line for line in lines if line.startswith("ERROR")]
         print("bad case %s netlist (%s), failure expected: %s" % (name, change, summary))
@@ -311,6 +318,8 @@ def main():
     parser.add_argument("--simulate-random", default="",
                         help="the simulator's command for a random start state, with {list}, {top} and {start}")
     parser.add_argument("--starts", type=int, nargs="*", default=[1, 2, 3])
+    parser.add_argument("--broken-gate", action="append", default=[], metavar="NAME=INSTANCE[/PIN...]",
+                        help="the gate that the bad case of netlist NAME changes")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     folder = os.path.abspath(arguments.build)
