@@ -5,6 +5,14 @@ design = "build/l4_a1/design.json"
 # The grade's flat layout, so every tool gets twice its time-out.
 patience = 2
 
+# A1's late-slot bench from the patched copy, which reads A1's cases beside it.
+[[extra_bench]]
+top = "late_slot_tb"
+files = ["build/l4_a1/src/tests/four_lane/late_slot_tb.sv"]
+defines = ["FYNE_EQ_A1"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 [files]
 synth = "build/l4_a1/build/synth/lanes4/fyne_eq.v"
 def = "build/l4_a1/flow/final.def"
