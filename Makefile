@@ -685,3 +685,35 @@ check-spares:
 check-spares-bad:
 	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/spares --remove-group
 	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/spares --own-leaf
+
+# GRADE'S A1 LATE SLOTS
+# The late-slot bench of the four-lane A1 copy, whose script, bench and cases come from the patch:
+# the patched RTL in Verilator and in the four-state simulator, its bad cases, then the synthesized
+# and the ECO'd netlist. The netlist bad cases break the gate that joins the ring's compares: in the
+# synthesized netlist the gate on input A of pd_enable's D gate, in the ECO'd netlist the spare that
+# the ECO wired as inner_ring.
+L4_A1_DIR := $(BUILD)/l4_a1
+L4_A1_NETLIST_JOBS ?= 4
+L4_A1_LATE_SLOT = $(PYTHON) $(L4_A1_DIR)/src/tests/four_lane/run_late_slot.py --build $(CURDIR)/$(L4_A1_DIR)/four_lane
+L4_A1_NETLISTS = --netlist synth=$(L4_A1_DIR)/build/synth/lanes4/fyne_eq.v --netlist final=$(L4_A1_DIR)/flow/final.v \
+	--simulate '$(simulate_netlist)' --simulate-random '$(simulate_netlist_random)'
+L4_A1_RING_GATES = --broken-gate 'synth=\u_phase_detector.pd_enable$$_DFF_PP0_/D/A' \
+	--broken-gate final=$$(awk '$$1 == "inner_ring" {print $$2}' $(L4_A1_DIR)/flow/a1_eco.spares)
+.PHONY: l4-a1-late-slot l4-a1-late-slot-bad l4-a1-late-slot-netlists l4-a1-late-slot-netlists-bad
+
+l4-a1-late-slot:
+	$(MAKE) l4-a1-src
+	$(L4_A1_LATE_SLOT)
+	$(L4_A1_LATE_SLOT) --simulate '$(call simulate,{list},{top},1)'
+
+l4-a1-late-slot-bad:
+	$(MAKE) l4-a1-src
+	$(L4_A1_LATE_SLOT) --bad
+
+l4-a1-late-slot-netlists:
+	$(MAKE) l4-a1-synth l4-a1-eco
+	$(L4_A1_LATE_SLOT) $(L4_A1_NETLISTS) --jobs $(L4_A1_NETLIST_JOBS)
+
+l4-a1-late-slot-netlists-bad:
+	$(MAKE) l4-a1-synth l4-a1-eco
+	$(L4_A1_LATE_SLOT) --bad $(L4_A1_NETLISTS) $(L4_A1_RING_GATES)
