@@ -1,0 +1,162 @@
+A1 stepping of the four-lane grade
+==================================
+
+``fyne_eq_l4_a1`` is A0's RTL with the A1 patch in ``eco/``, built at four lanes, and laid out as a
+metal-only ECO on the four-lane grade's routed database. ``make l4-a1-src`` applies the patch to a copy
+of the tracked sources under ``build/l4_a1/src`` and writes the level's ``design.json`` from the copy's
+``design_l4.json``. This record covers the function of the stepping. Its layout and the rest of its
+sign-off have not been run for it yet.
+
+Function at four lanes
+----------------------
+
+The patch was written for the three-lane A1, so at four lanes the copy kept A0's bench settings and
+A1's model wrote nothing for the grade. We changed the one patch so that it serves both grades:
+
+- ``design_l4.json`` now gets what ``design.json`` gets, the bench define ``FYNE_EQ_A1`` and the
+  ``slip`` run in place of the unseeded ``reset_min`` run.
+- The case generator wrote A1's expected files and the five ``slip_*`` cases at three lanes only. It
+  now writes ``l4/a1`` for ``workload``, ``jitter``, ``reacq``, ``midframe``, ``stress`` and ``fll``, and
+  ``l4`` and ``l4/a1`` for the slip cases. ``loop`` has no ``a1`` folder at either lane count, since
+  all its symbols lie on the outer ring. Each slip case behaves at four lanes as its description
+  says, and the scripted ``SLIP`` clears keep their eight-symbol margin from a change of lock state.
+- The model's five A1 self-checks ran the model at three lanes only. They now run at both, and the
+  S-curve's detector is also checked against the block model at both lane counts (with both loop
+  shifts at 0 the loop integrator must equal the summed ``pe`` of the symbols that it counted).
+- The late-slot cases came from A0's model alone, and in the patched copy ``model/late_slot.py``
+  could not run, because the patch renames the case writer's file functions that it calls. It now
+  takes a revision and writes ``l4/a1`` for ``late_slot`` and ``late_slot_window``, and A1's
+  self-checks compare both with the model. 4,993 of the 5,265 candidate symbols of the window phases
+  differ from A0's.
+- The late-slot bench read one folder relative to the working folder, so from the project's root it
+  read A0's cases. It now finds its cases beside its own source and, with ``FYNE_EQ_A1``, reads the
+  expected files from ``l4/a1``. Its script defines ``FYNE_EQ_A1`` for every run and has a third bad
+  case, ``outer_ring``.
+
+A1 at three lanes is unchanged. The patched RTL is the same, ``make a1-synth`` gives the netlist with
+SHA-256 ``d3ec060e...2a83830``, as in release 1.2, and every three-lane case file equals the one that
+the previous patch gave. The regenerated patch applies with ``patch -p1`` to a fresh copy without
+offset or fuzz.
+
+Sign-off's bench at four lanes runs the grade's twelve runs with A1's cases, among them ``slip``, and
+the late-slot bench from the patched copy as an extra bench (``+seed=1`` and ``+seed=2``), which
+counts for coverage and mutants. The function checks of both A1 levels passed. The verdict is
+PARTIAL only because ``--only`` leaves the other checks out:
+
+.. code-block:: text
+
+   signoff run signoff/fyne_eq_l4_a1.toml --only lock,design,bench,coverage,mutants
+   PASS  bench        16 of 16 items passed, 127 s
+   PASS  coverage     3 of 3 items passed, 127 s
+   PASS  mutants      2 of 2 items passed, 354 s
+   figures: bench_cycles_per_symbol=6 bench_lanes=4
+   SIGNOFF PARTIAL fyne_eq_l4_a1 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+   signoff run signoff/fyne_eq_a1.toml --only lock,design,bench,coverage,mutants
+   PASS  bench        16 of 16 items passed, 91 s
+   PASS  mutants      2 of 2 items passed, 320 s
+   figures: bench_cycles_per_symbol=8 bench_lanes=3
+   SIGNOFF PARTIAL fyne_eq_a1 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fyne_eq_a1``
+     - ``fyne_eq_l4_a1``
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12, and the late-slot bench
+   * - line coverage
+     - 99.7% (1,734 of 1,739)
+     - 99.7% (1,733 of 1,738)
+   * - branch coverage
+     - 99.6% (825 of 828)
+     - 99.6% (825 of 828)
+   * - mutants, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - model self-checks (``make a1-check-model``, ``make l4-a1-check-model``)
+     - 17 of 17
+     - 17 of 17
+
+The survivors are the three that the testbench's notes explain (``window_armed``, the saturation of
+``LOCK_LOSS_COUNT`` and ``held_restore`` after reset). In the release run of ``fyne_eq_a1``, sign-off
+set ``held_restore`` aside by its rule for RAM pins and redrew it, which gave 19 of 20 in control
+logic. In this run it stayed a survivor, with the same RTL and bench.
+
+Late slots on A1
+----------------
+
+The late-slot bench runs from the patched copy (``build/l4_a1/src/tests/four_lane``), so its script,
+bench, RTL and cases are A1's. ``make l4-a1-late-slot`` runs the patched RTL in Verilator and in the
+four-state simulator, and ``make l4-a1-late-slot-netlists`` runs the synthesized netlist
+(``build/l4_a1/build/synth/lanes4/fyne_eq.v``) and the ECO'd netlist (``build/l4_a1/flow/final.v``)
+once from unknown state and once from each of three random start states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - start states
+     - comparisons and errors per run
+     - time per run
+   * - patched RTL, Verilator
+     - seeds 1 and 2
+     - 3,277, 0
+     - 0.4 s
+   * - patched RTL, four-state simulator
+     - seeds 1 and 2
+     - 3,277, 0
+     - 0.6 to 0.7 s
+   * - synthesized netlist
+     - unknown (seed 1), random starts 1, 2 and 3
+     - 3,277, 0
+     - 6 s, 253 to 262 s
+   * - ECO'd netlist
+     - unknown (seed 1), random starts 1, 2 and 3
+     - 3,277, 0
+     - 6 s, 369 to 375 s
+
+Every run read its expected files from ``l4/a1`` and gave the same landing of the window writes: of
+28 writes, 8 were first used by the late slot, 11 by the slot after it and 9 by the slot after that.
+The eight netlist runs ran side by side, one thread each.
+
+.. code-block:: text
+
+   PASS synth netlist, random start 3, seed 3  SUMMARY late slot: 3277 comparisons, 0 errors  (262 s)
+   PASS final netlist, unknown start, seed 1  SUMMARY late slot: 3277 comparisons, 0 errors  (6 s)
+   PASS final netlist, random start 1, seed 1  SUMMARY late slot: 3277 comparisons, 0 errors  (375 s)
+   late-slot netlist runs: PASS
+
+The bad cases break the gate that joins the ring's compares in each view. In the RTL the ring
+becomes the AND of the two axes' conditions (``outer_ring``). In the synthesized netlist the
+``nand4`` that combines the four compares ahead of ``pd_enable`` becomes a ``nor4``, and in the ECO'd
+netlist the spare wired as ``inner_ring`` (``spare_114_3``, from ``a1_eco.spares``) becomes a ``nand2``.
+Each must fail with the bench's own comparisons, and each did:
+
+.. code-block:: text
+
+   bad case outer_ring (the phase detector counts a symbol only when both axes lie on the outer ring),
+     seed 1, failure expected: SUMMARY late slot: 3061 comparisons, 36 errors; phases that match no
+     candidate: 0 2 8 10 11 15 19 23 27
+   BAD CASE PASS outer_ring: the bench failed on every seed
+   bad case synth netlist (sg13g2_nand4_1 _067237_ made sg13g2_nor4_1), failure expected:
+     SUMMARY late slot: 3037 comparisons, 40 errors
+   BAD CASE PASS synth netlist: the bench failed on the broken gate
+   bad case final netlist (sg13g2_nor2_1 spare_114_3 made sg13g2_nand2_1), failure expected:
+     SUMMARY late slot: 3061 comparisons, 36 errors
+   BAD CASE PASS final netlist: the bench failed on the broken gate
+
+A0's two RTL bad cases (``bank_data`` and ``same_word``) fail on A1 too, in phases 3, 4, 10, 11, 14
+and 16 and in phases 4, 9, 10, 18 and 24 with seed 1. The late-slot bench reads no ``STATUS``, so a
+broken gate in the flag's OR is left to the ``slip`` run of the top-level testbench.
+
+Not run
+-------
+
+- The sign-off's gate-level runs (``gatesim``) and every check of the layout, timing and
+  equivalence of ``fyne_eq_l4_a1``.
+- The ``+case=late_slot`` run of the top-level testbench is in no sign-off run. We ran it once with
+  the bench that sign-off had built for ``fyne_eq_l4_a1`` (``+test=workload +case=late_slot
+  +seed=1``): it read ``l4/a1`` and ended ``BENCH PASS`` with 801 comparisons and 0 errors.
