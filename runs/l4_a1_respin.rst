@@ -22,7 +22,8 @@ A1's model wrote nothing for the grade. We changed the one patch so that it serv
   says, and the scripted ``SLIP`` clears keep their eight-symbol margin from a change of lock state.
 - The model's five A1 self-checks ran the model at three lanes only. They now run at both, and the
   S-curve's detector is also checked against the block model at both lane counts (with both loop
-  shifts at 0 the loop integrator must equal the summed ``pe`` of the symbols that it counted).
+  shifts at 0 the loop integrator must equal the summed ``pe`` of the symbols that it counted). That
+  check failed, as it must, on a copy of the model whose ring gate took the Q decision for both axes.
 - The late-slot cases came from A0's model alone, and in the patched copy ``model/late_slot.py``
   could not run, because the patch renames the case writer's file functions that it calls. It now
   takes a revision and writes ``l4/a1`` for ``late_slot`` and ``late_slot_window``, and A1's
@@ -40,15 +41,16 @@ offset or fuzz.
 
 Sign-off's bench at four lanes runs the grade's twelve runs with A1's cases, among them ``slip``, and
 the late-slot bench from the patched copy as an extra bench (``+seed=1`` and ``+seed=2``), which
-counts for coverage and mutants. The function checks of both A1 levels passed. The verdict is
-PARTIAL only because ``--only`` leaves the other checks out:
+counts for coverage and mutants. The function checks of both A1 levels passed, those of
+``fyne_eq_l4_a1`` twice (with the same figures) and last at commit 45512bc. The verdict is PARTIAL
+only because ``--only`` leaves the other checks out:
 
 .. code-block:: text
 
    signoff run signoff/fyne_eq_l4_a1.toml --only lock,design,bench,coverage,mutants
-   PASS  bench        16 of 16 items passed, 127 s
-   PASS  coverage     3 of 3 items passed, 127 s
-   PASS  mutants      2 of 2 items passed, 354 s
+   PASS  coverage     3 of 3 items passed, 95 s
+   PASS  bench        16 of 16 items passed, 137 s
+   PASS  mutants      2 of 2 items passed, 285 s
    figures: bench_cycles_per_symbol=6 bench_lanes=4
    SIGNOFF PARTIAL fyne_eq_l4_a1 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
 
@@ -133,7 +135,9 @@ The bad cases break the gate that joins the ring's compares in each view. In the
 becomes the AND of the two axes' conditions (``outer_ring``). In the synthesized netlist the
 ``nand4`` that combines the four compares ahead of ``pd_enable`` becomes a ``nor4``, and in the ECO'd
 netlist the spare wired as ``inner_ring`` (``spare_114_3``, from ``a1_eco.spares``) becomes a ``nand2``.
-Each must fail with the bench's own comparisons, and each did:
+The script's ``--broken-gate`` names a netlist's gate as an instance and the input pins traced back
+from it, and A0's netlist bad case keeps its gate in lane 1's tap path. Each bad case must fail with
+the bench's own comparisons, and each did:
 
 .. code-block:: text
 
