@@ -316,9 +316,8 @@ $(A1_DIR)/design.json: $(A1_DIR)/src.sha scripts/a1_design.py
 $(A1_BUILD)/synth/lanes$(LANES)/fyne_eq.v: $(A1_DIR)/design.json
 	$(MAKE) -C $(A1_SRC) synth BUILD=$(A1_BUILD) LANES=$(LANES)
 
-# The model's self-checks with the A1 switch, and the phase detector's S-curve of both revisions.
-# The late-slot cases are the four-lane grade's, made by A0's model, so A1's copy checks its own
-# model alone.
+# The model's self-checks with the A1 switch, the late-slot cases of A1 among them, and the phase
+# detector's S-curve of both revisions.
 a1-check-model: $(A1_DIR)/design.json
 	cd $(A1_SRC) && $(PYTHON) -m model.check_model
 
@@ -761,10 +760,15 @@ check-spares-bad:
 L4_A1_DIR := $(BUILD)/l4_a1
 L4_A1_NETLIST_JOBS ?= 4
 L4_A1_LATE_SLOT = $(PYTHON) $(L4_A1_DIR)/src/tests/four_lane/run_late_slot.py --build $(CURDIR)/$(L4_A1_DIR)/four_lane
-L4_A1_NETLISTS = --netlist synth=$(L4_A1_DIR)/build/synth/lanes4/fyne_eq.v --netlist final=$(L4_A1_DIR)/flow/final.v \
+L4_A1_LATE_SLOT_NETLISTS ?= synth final
+l4_a1_netlist_synth := $(L4_A1_DIR)/build/synth/lanes4/fyne_eq.v
+l4_a1_netlist_final := $(L4_A1_DIR)/flow/final.v
+l4_a1_ring_gate_synth := 'synth=\u_phase_detector.pd_enable$$_DFF_PP0_/D/A'
+l4_a1_ring_gate_final := final=$$(awk '$$1 == "inner_ring" {print $$2}' $(L4_A1_DIR)/flow/a1_eco.spares)
+L4_A1_NETLISTS = $(foreach name,$(L4_A1_LATE_SLOT_NETLISTS),--netlist $(name)=$(l4_a1_netlist_$(name))) \
 	--simulate '$(simulate_netlist)' --simulate-random '$(simulate_netlist_random)'
-L4_A1_RING_GATES = --broken-gate 'synth=\u_phase_detector.pd_enable$$_DFF_PP0_/D/A' \
-	--broken-gate final=$$(awk '$$1 == "inner_ring" {print $$2}' $(L4_A1_DIR)/flow/a1_eco.spares)
+L4_A1_RING_GATES = $(foreach name,$(L4_A1_LATE_SLOT_NETLISTS),--broken-gate $(l4_a1_ring_gate_$(name)))
+L4_A1_NETLIST_BUILDS = l4-a1-synth $(if $(filter final,$(L4_A1_LATE_SLOT_NETLISTS)),l4-a1-eco)
 .PHONY: l4-a1-late-slot l4-a1-late-slot-bad l4-a1-late-slot-netlists l4-a1-late-slot-netlists-bad
 
 l4-a1-late-slot:
@@ -777,9 +781,9 @@ l4-a1-late-slot-bad:
 	$(L4_A1_LATE_SLOT) --bad
 
 l4-a1-late-slot-netlists:
-	$(MAKE) l4-a1-synth l4-a1-eco
+	$(MAKE) $(L4_A1_NETLIST_BUILDS)
 	$(L4_A1_LATE_SLOT) $(L4_A1_NETLISTS) --jobs $(L4_A1_NETLIST_JOBS)
 
 l4-a1-late-slot-netlists-bad:
-	$(MAKE) l4-a1-synth l4-a1-eco
+	$(MAKE) $(L4_A1_NETLIST_BUILDS)
 	$(L4_A1_LATE_SLOT) --bad $(L4_A1_NETLISTS) $(L4_A1_RING_GATES)

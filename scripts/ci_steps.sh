@@ -56,7 +56,8 @@ plan model                 a0     1        -
 plan a1-model              a1     1        a1-synthesis
 plan l4-a1-model           l4-a1  1        l4-a1-synthesis
 plan l4-late-slot          l4     4        -
-# The late-slot steps of the grade's A1 stepping go here, after l4-a1-model, once make has them.
+plan l4-a1-late-slot       l4-a1  1        l4-a1-model
+plan l4-a1-late-slot-netlist l4-a1 4      l4-a1-late-slot
 
 # COMMANDS
 command_for() {
@@ -96,6 +97,9 @@ command_for() {
         l4-a1-model) command=(make -s l4-a1-check-model) ;;
         l4-a1-function) command=(signoff run signoff/fyne_eq_l4_a1.toml --only "$FUNCTION_CHECKS"
             --out build/signoff/ci-l4-a1-function -j "$threads") ;;
+        l4-a1-late-slot) command=(make -s l4-a1-late-slot l4-a1-late-slot-bad) ;;
+        l4-a1-late-slot-netlist) command=(make -s l4-a1-late-slot-netlists l4-a1-late-slot-netlists-bad
+            L4_A1_LATE_SLOT_NETLISTS=synth L4_A1_NETLIST_JOBS="$threads") ;;
         l4-a1-early) command=(signoff run signoff/fyne_eq_l4_a1.toml
             --early build/l4_a1/build/synth/lanes4/fyne_eq.v --out build/signoff/ci-l4-a1-early -j "$threads") ;;
 
