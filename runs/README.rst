@@ -156,6 +156,16 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0; 0
      - 1,228,441; 1,433,287
      - ``release_1_2.rst``, ``releases.rst``
+   * - l4_a1_eco: the grade's A1 stepping, the metal-only ECO on release 1.2's grade (development
+       build, 19 spare gates rewired, no cell moved)
+     - ECO
+     - +0.299
+     - 0
+     - +0.130
+     - incremental, 39 nets
+     - 0
+     - 1,433,287 (unchanged)
+     - ``l4_a1_respin.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and
