@@ -39,6 +39,8 @@ plan flow                  a0     8        synthesis
 plan l4-flow               l4     8        l4-synthesis
 plan a1-synthesis          a1     8        -
 plan l4-a1-synthesis       l4-a1  8        -
+plan l4-a1-model           l4-a1  1        l4-a1-synthesis
+plan l4-a1-late-slot       l4-a1  1        l4-a1-model
 plan l4-function           l4     3        -
 plan function              a0     3        -
 plan a1-function           a1     3        a1-synthesis
@@ -47,6 +49,7 @@ plan floorplan             a0     1        flow
 plan l4-floorplan          l4     1        l4-flow
 plan l4-equivalence        l4     3        l4-floorplan
 plan l4-late-slot-netlist  l4     4        l4-equivalence
+plan l4-a1-late-slot-netlist l4-a1 4      l4-a1-late-slot
 plan equivalence           a0     3        floorplan
 plan l4-early              l4     3        l4-flow
 plan early                 a0     3        flow
@@ -54,10 +57,7 @@ plan a1-early              a1     3        a1-synthesis
 plan l4-a1-early           l4-a1  3        l4-a1-synthesis
 plan model                 a0     1        -
 plan a1-model              a1     1        a1-synthesis
-plan l4-a1-model           l4-a1  1        l4-a1-synthesis
 plan l4-late-slot          l4     4        -
-plan l4-a1-late-slot       l4-a1  1        l4-a1-model
-plan l4-a1-late-slot-netlist l4-a1 4      l4-a1-late-slot
 
 # COMMANDS
 command_for() {
