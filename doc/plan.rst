@@ -1045,8 +1045,11 @@ Four-lane A1 stepping
 The level ``fyne_eq_l4_a1`` is the four-lane grade's A1 stepping. Its RTL is A0's with the patch of
 section Revision A1 (``eco/fyne_eq_a1.patch``), built with ``FYNE_EQ_LANES`` set to 4, and its
 layout is the same metal-only ECO stage as A1's, run on the grade's routed and filled database with
-the grade's own spare cells. One patch serves both grades. The RTL part of the patch does not
-depend on the lane count, and A1 at three lanes builds the same netlist as before. The stepping has
+the grade's own spare cells. One patch serves both grades. Its RTL part does not depend on the lane
+count, and A1 at three lanes builds the same netlist as before. Four lanes needed changes to the
+patch's bench side only: the grade's design description, A1's cases and late-slot cases at four
+lanes, and the model checks at both lane counts (run record of the grade's A1 stepping, section
+Function at four lanes). The stepping has
 A1's function (outer-ring phase detection, ``STATUS`` bit 7 and ``irq``) at the grade's rate of one
 symbol per six cycles.
 

@@ -10,8 +10,8 @@ fabric clock. A0 (`fyne_eq`) is built with three MAC lanes (one symbol per eight
 the size whose first synthesis lay nearest the estimated 32,000 cells (45,208 against 51,202 at four
 lanes), with three two-port tap banks and two pilot buffers. A1 (`fyne_eq_a1`) is its metal-only
 respin. The four-lane grade `fyne_eq_l4` (one symbol per six cycles, 22.9 Mbaud, six SRAMs) is A0's
-RTL with a layout of its own. Its A1 stepping `fyne_eq_l4_a1`, a metal-only ECO on the grade's routed
-database, is being built.
+RTL with a layout of its own. Its A1 stepping `fyne_eq_l4_a1` is the same metal-only ECO on the
+grade's routed database.
 
 ![Routed layout](doc/layout.png)
 
@@ -23,33 +23,33 @@ group, and the SRAM macros and the south-edge pin groups are named. Wires and fi
 The figures of the first three levels come from the release 1.2 run on commit 3c28a42. One `make
 signoff` from a clean checkout passed each level's sign-off with its record check, and `signoff run
 --release` on the same build repeated the figures exactly
-([runs/release_1_2.rst](runs/release_1_2.rst)). `fyne_eq_l4_a1` has not been run yet. Per-clock figures are the func mode's path groups.
+([runs/release_1_2.rst](runs/release_1_2.rst)). `fyne_eq_l4_a1` comes from a development run: its ECO on a copy of that build's grade and a whole `signoff run` of it ([runs/l4_a1_respin.rst](runs/l4_a1_respin.rst)). It is not released yet. Per-clock figures are the func mode's path groups.
 Where A1's figure is not given it equals A0's. Notes on each figure are in
 [runs/releases.rst](runs/releases.rst) (section Notes on the figures).
 
-| target | specification | `fyne_eq` (A0), release 1.2 run | `fyne_eq_a1` (A1), release 1.2 run | `fyne_eq_l4` (four-lane grade), release 1.2 run | `fyne_eq_l4_a1` (grade's A1), not yet run |
+| target | specification | `fyne_eq` (A0), release 1.2 run | `fyne_eq_a1` (A1), release 1.2 run | `fyne_eq_l4` (four-lane grade), release 1.2 run | `fyne_eq_l4_a1` (grade's A1), development run |
 |---|---|---|---|---|---|
-| `mclk` setup, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.272 ns, slack at least 0 | +0.642 ns, TNS 0 | +0.642 ns | +0.297 ns, TNS 0 | not yet run |
-| `hclk` setup, slow corner, 0.30 ns uncertainty | 10.0 ns, slack at least 0 | +1.467 ns, TNS 0 | +1.467 ns | +1.365 ns, TNS 0 | not yet run |
-| hold, every mode | at least 0 at every corner | `mclk` +0.122 ns, `hclk` +0.123 ns (fast), +0.380 ns (slow) | the same | `mclk` +0.113 ns, `hclk` +0.123 ns (fast) | not yet run |
-| hold at the SRAM inputs (the flow's margin) | at least 0.10 ns, fast corner | at least +0.122 ns at sign-off, +0.141 ns in the flow | the same | at least +0.113 ns, +0.134 ns in the flow | not yet run |
-| scan shift and capture | 25 MHz (40 ns) | +0.628 ns, clock paths +29.8 ns | +0.628 ns | +0.402 ns | not yet run |
-| port budgets (inputs 2.9, 4.0, 5.0 ns, outputs 3.3, 4.0, 5.0 ns) | met from the mean clock arrival | `slack` and `sdc` pass, port-register skew 0.072 ns | the same | `slack` and `sdc` pass, skew 0.058 ns | not yet run |
-| outline | about 2:1, long edge south, 52% starting utilization, die area goal 2,180,000 to 2,200,000 um2 | die 2090.88 x 1050.84 um (2,197,180 um2), 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`) | die 2253.60 x 1130.22 um (2,547,064 um2), frozen, 52.0% at the floorplan, 55.1% placed | not yet run |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, supply pins TopMetal1 | the same | the same | not yet run |
-| static IR drop per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`) | the same | 0.067%, 0.075% | not yet run |
-| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um, flops on functional leaves | the same | 3.74%, worst point 77.1 um, flops on functional leaves | not yet run |
-| metal-only respin | at most 30 spare gates and 3 spare flops, no A0 cell added or moved, every layer below Metal1 as A0 | | 19 gates, 0 flops, 0 cells added, removed, moved or resized, every layer below Metal1 equal | | not yet run |
-| throughput (cycles a symbol, times lanes) | at most 8, at most 24 | 8 and 24, 17.2 Mbaud | the same | 6 and 24 (goal at most 6), 22.9 Mbaud | not yet run |
-| size | 32,000 cells estimated, the limits' `cells` setting 64,000 | 45,817 cells, 5 SRAMs | 45,477 (A1's own synthesis) | 51,523 cells, 6 SRAMs | not yet run |
-| fill | every layer the block owns, none on TopMetal2 | the kit's macros, Metal1 to Metal5 shaped to the free area | A0's base fill, its own metal fill | as A0, its own | not yet run |
-| DRC, LVS, antennas, router check | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | not yet run |
-| metal density (`make density`, outside sign-off) | the kit's density rules | every rule but TM2.c (the chip's), weakest window 32.5% | the same rules pass | every rule but TM2.c | not yet run |
-| equivalence | final netlist against the RTL | proved in two steps (1,520 of 1,520 points, then `equiv`) | the same, against the patched RTL | RTL to synthesized 1,849 of 1,849 points, to stitched 1,841 of 1,841, `equiv` passes | not yet run |
-| coverage, lines and branches | 90% | 99.7%, 99.6% | 99.7%, 99.6% | 99.7%, 99.6% | not yet run |
-| mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | not yet run |
-| late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | not yet run |
-| power at the workload, typical corner | reported | 66.1 mW | 66.6 mW | 79.7 mW | not yet run |
+| `mclk` setup, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.272 ns, slack at least 0 | +0.642 ns, TNS 0 | +0.642 ns | +0.297 ns, TNS 0 | +0.297 ns, TNS 0 |
+| `hclk` setup, slow corner, 0.30 ns uncertainty | 10.0 ns, slack at least 0 | +1.467 ns, TNS 0 | +1.467 ns | +1.365 ns, TNS 0 | +1.365 ns |
+| hold, every mode | at least 0 at every corner | `mclk` +0.122 ns, `hclk` +0.123 ns (fast), +0.380 ns (slow) | the same | `mclk` +0.113 ns, `hclk` +0.123 ns (fast) | the grade's |
+| hold at the SRAM inputs (the flow's margin) | at least 0.10 ns, fast corner | at least +0.122 ns at sign-off, +0.141 ns in the flow | the same | at least +0.113 ns, +0.134 ns in the flow | the grade's |
+| scan shift and capture | 25 MHz (40 ns) | +0.628 ns, clock paths +29.8 ns | +0.628 ns | +0.402 ns | +0.402 ns |
+| port budgets (inputs 2.9, 4.0, 5.0 ns, outputs 3.3, 4.0, 5.0 ns) | met from the mean clock arrival | `slack` and `sdc` pass, port-register skew 0.072 ns | the same | `slack` and `sdc` pass, skew 0.058 ns | skew 0.058 ns |
+| outline | about 2:1, long edge south, 52% starting utilization, die area goal 2,180,000 to 2,200,000 um2 | die 2090.88 x 1050.84 um (2,197,180 um2), 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`) | die 2253.60 x 1130.22 um (2,547,064 um2), frozen, 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`) |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, supply pins TopMetal1 | the same | the same | the same |
+| static IR drop per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`) | the same | 0.067%, 0.075% | DEV2_IR |
+| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um, flops on functional leaves | the same | 3.74%, worst point 77.1 um, flops on functional leaves | the grade's; 2,025 gates free after the ECO, 77.1 um |
+| metal-only respin | at most 30 spare gates and 3 spare flops, no A0 cell added or moved, every layer below Metal1 as A0 | | 19 gates, 0 flops, 0 cells added, removed, moved or resized, every layer below Metal1 equal | | 19 gates, 0 flops, 0 cells changed, every layer below Metal1 equal |
+| throughput (cycles a symbol, times lanes) | at most 8, at most 24 | 8 and 24, 17.2 Mbaud | the same | 6 and 24 (goal at most 6), 22.9 Mbaud | 6 and 24 |
+| size | 32,000 cells estimated, the limits' `cells` setting 64,000 | 45,817 cells, 5 SRAMs | 45,477 (A1's own synthesis) | 51,523 cells, 6 SRAMs | 51,477 (its own synthesis) |
+| fill | every layer the block owns, none on TopMetal2 | the kit's macros, Metal1 to Metal5 shaped to the free area | A0's base fill, its own metal fill | as A0, its own | the grade's base fill, its own metal fill |
+| DRC, LVS, antennas, router check | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| metal density (`make density`, outside sign-off) | the kit's density rules | every rule but TM2.c (the chip's), weakest window 32.5% | the same rules pass | every rule but TM2.c | DENSITY |
+| equivalence | final netlist against the RTL | proved in two steps (1,520 of 1,520 points, then `equiv`) | the same, against the patched RTL | RTL to synthesized 1,849 of 1,849 points, to stitched 1,841 of 1,841, `equiv` passes | 1,849 of 1,849 points to synthesized, 20,633 of 20,633 to the ECO'd netlist, `equiv` passes |
+| coverage, lines and branches | 90% | 99.7%, 99.6% | 99.7%, 99.6% | 99.7%, 99.6% | DEV2_COV |
+| mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | DEV2_MUT |
+| late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | pass on A1's RTL and both netlists, against A1's model |
+| power at the workload, typical corner | reported | 66.1 mW | 66.6 mW | 79.7 mW | DEV2_POWER |
 
 ## Status
 
@@ -62,7 +62,7 @@ density rules except TopMetal2's global minimum (TM2.c), which is the chip's.
 | A0 `fyne_eq` | every sign-off check and the release bars, floorplan and own checks, views, density except TM2.c | the fill not seen by extraction (its bound is covered), density outside sign-off, cells above the estimate, surviving mutants, the raw `hresetn` path not verified by the crossings check, the SRAM insides not checked, the stricter antenna deck outside `make signoff` |
 | A1 `fyne_eq_a1` | as A0, and the metal-only ECO (19 spare gates, eight mask layers) | the ring gate's benefit not shown, the same `ID` as A0, an empty `[frozen] except` list, A0's items |
 | four-lane `fyne_eq_l4` | as A0, the late-slot bench on the RTL and both netlists, views with the LEF check, the stricter antenna deck | the unfenced AHB slave's place, one grade per chip (same cell name), its own fill bound, A0's surviving mutants and items |
-| grade's A1 `fyne_eq_l4_a1` | | being built, not yet signed off |
+| grade's A1 `fyne_eq_l4_a1` | every sign-off check in a development run on release 1.2's grade, the ECO (19 spare gates, eight mask layers), own checks, views | its release run, A1's and the grade's items |
 
 Every open item is explained in [runs/releases.rst](runs/releases.rst) (section Open items), which
 also keeps the history of each release and the grade's first pass (flow of commit a081532).
@@ -76,25 +76,25 @@ is read from `$PDK_ROOT`. Make `build/` a link to a folder with room (for exampl
 `/var/cache`) before the first run. A level is signed off only when `signoff` gives SIGNOFF PASS for
 it.
 
-The test command is `make ci`, which `.ci/run` calls. On A0 it runs the model self-checks, `signoff
-run --only lock,design,bench,coverage,mutants`, synthesis, the flow through scan stitching with the
-floorplan check, equivalence of the stitched netlist and `signoff run --early` on its DEF. On A1 it
-runs synthesis, the model's A1 self-checks, the same function checks on the patched RTL and `signoff
-run --early` on the netlist. On the four-lane grade it runs the same steps as on A0, with the stitched
-netlist proved in two steps (RTL to synthesized, synthesized to stitched), and adds the late-slot
-bench on the RTL and the synthesized netlist.
+The test command is `make ci`, which `.ci/run` calls. It runs the four levels side by side at
+pinned thread counts ([runs/ci_times.rst](runs/ci_times.rst)): the model self-checks, `signoff run
+--only lock,design,bench,coverage,mutants` and `signoff run --early` on every level, synthesis, the
+flow through scan stitching with the floorplan check and the equivalence of the stitched netlist on
+A0 and the grade, and the late-slot bench on the RTL and the synthesized netlist of both four-lane
+levels, with their bad cases.
 
 | command | what it does |
 |---|---|
-| `make signoff` | rebuilds A0 to GDS, A1 from A0's database and the four-lane grade to GDS, and runs each level's sign-off, floorplan check and own checks (for the grade also the late-slot bench on its RTL and both netlists) |
+| `make signoff` | rebuilds A0 and the four-lane grade to GDS, A1 and the grade's A1 stepping from their bases' databases after checking those bases against release 1.2's hashes, and runs each level's sign-off (one at a time), floorplan check and own checks, for the four-lane levels also the late-slot bench on the RTL and both netlists |
+| `make l4-a1-TARGET` | any A1 target for the grade's A1 stepping (`l4-a1`, `l4-a1-checks`, `l4-a1-xor`, `l4-check-eco-spares`, `l4-a1-equivalence-final`, `l4-a1-late-slot-netlists`), into `build/l4_a1` |
 | `make l4-TARGET` | any layout or check target for the four-lane grade (`l4-gds`, `l4-check-floorplan`, `l4-own-checks`, `l4-power-sources`, `l4-congestion-map`, `l4-ahb-placement`), into `build/l4` |
-| `make flow`, `make route`, `make gds`, `make views` | the layout stages, the filled GDS, and the hand-off views of the three levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), with the grade's LEF checked against its frozen pins |
+| `make flow`, `make route`, `make gds`, `make views` | the layout stages, the filled GDS, and the hand-off views of the four levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), with both four-lane LEFs checked against the grade's frozen pins |
 | `make a1`, `make a1-checks`, `make a1-xor`, `make check-eco-spares`, `make a1-s-curve` | A1's patched copy, synthesis, ECO and GDS, its own checks, the comparison of its layers with A0's, the patch's spare budget, and the detector's S-curve of both revisions |
 | `make own-checks` | scan flush, four-state reset check, spare reach, area, chains and leaves, each with its failing case |
 | `make late-slot`, `make l4-late-slot-netlists` | the late-slot bench on the RTL and on the grade's netlists, and on broken copies (`-bad`) |
 | `make fill`, `make fill-coupling`, `make power-sources` | the fill merged into the routed GDS, its bound on timing, and the drop check's feed points |
-| `make density`, `make strict-antenna`, `make strict-antenna-l4` | the kit's density rules on scratch configurations, and its antenna deck without diode credit |
-| `make released-netlists` | A0's and A1's netlists compared byte for byte with release 1.1's |
+| `make density`, `make strict-antenna`, `make strict-antenna-l4`, `make strict-antenna-l4-a1` | the kit's density rules on scratch configurations, and its antenna deck without diode credit |
+| `make released-netlists`, `make released-levels` | A0's and A1's netlists compared byte for byte with release 1.1's, and the netlists, final DEFs and filled GDS of A0, A1 and the grade with release 1.2's hashes |
 | `make cases`, `make check-model`, `make unit-datapath`, `make unit-carrier` | the model's test cases and self-checks, and the unit benches |
 
 ## Contents
