@@ -281,13 +281,34 @@ after A1's sign-off):
 At release 1.0 they gave 19 of 30 gates and 0 of 3 flops, no cell changed, and every layer below
 Metal1 equal, with Via1 to Metal5 differing.
 
+The grade's A1 stepping runs the same checks on its own layout (``make l4-a1-checks``). Both
+steppings also run:
+
+- The bad cases of the scan flush, the reset check and the spare check on their own layout and
+  patched RTL (``a1-scan-flush-broken``, ``a1-reset-x-bad``, ``a1-check-spares-bad``).
+- The base check (``make released-base``, ``scripts/check_released.py``). Before the ECO runs, it
+  compares the base level's synthesized netlist, final DEF and filled GDS with the SHA-256 lines of
+  the release 1.2 record, and fails on a missing line, a missing file or any difference. Its bad case
+  (``make released-base-bad``) adds one byte to a copy of the final DEF and passes only when that
+  file alone fails. ``make released-levels`` compares all nine files of A0, A1 and the grade.
+- The equivalence of the ECO'd netlist with the synthesized netlist of the patched RTL, register by
+  register (``make a1-equivalence-final``), after the proof of the patched RTL against that netlist
+  (``make a1-equivalence``). The bad case turns the ECO's ring NOR2 into a NAND2 and must end not
+  equivalent.
+
+The spare check also reports what is left for a later change: the spare gates whose inputs sit on
+their group's tie nets and whose output is open, the spare flops whose D input does, and the
+farthest core point from a group that keeps a free gate. On the grade's stepping, 2,025 of 2,044
+gates and all 292 flops are free, and that point lies 77.1 um away, as on the grade itself.
+
 Stricter antenna deck
 ---------------------
 
 The sign-off's antenna check runs the kit's deck, which credits a net with any diode on it, even
 one that only a higher metal joins. ``scripts/strict_antenna.py`` runs a copy of that deck, made at
 run time in the build folder, that gives no diode credit at all, on the filled GDS of both
-revisions (``make strict-antenna``). The copy is made by three edits of the kit's deck, and the
+revisions (``make strict-antenna``), of the grade (``make strict-antenna-l4``) and of its A1
+stepping (``make strict-antenna-l4-a1``). The copy is made by three edits of the kit's deck, and the
 script stops if the deck no longer holds exactly the text that they change. A marker of any rule
 fails the check, and a deck that stops or writes no report is an error. The bad case
 (``make strict-antenna-bad``) checks an inverter whose input carries 300 um2 of Metal1 and passes
