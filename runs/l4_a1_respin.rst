@@ -285,5 +285,7 @@ decided and ``scan_en`` and ``scan_mode`` at 0:
 
 In the second step the 292 spare flops are taken out of the ECO'd copy. The equivalence tool lets
 off 15 cells of the ECO'd netlist that only load a net and drive nothing, the same count as in the
-grade's own proof of its stitched netlist, so the ECO adds none. The bad case (``make l4-a1-equivalence-final-bad``) turns the ECO's ring NOR2
+grade's own proof of its stitched netlist, so the ECO adds none. On A1 at three lanes the same
+chain, now part of A1's own checks, gave 1,520 of 1,520 and 18,624 of 18,624 points, and its bad
+case failed as it must. The bad case (``make l4-a1-equivalence-final-bad``) turns the ECO's ring NOR2
 (``spare_114_3``) into a NAND2 and ends not equivalent, as it must.

@@ -47,3 +47,19 @@ fyne_eq_l4,setup_slack_ns,0.296832
 fyne_eq_l4,synth_cells,51523
 fyne_eq_l4,timed_endpoints,57713
 fyne_eq_l4,wire_length_um,3.25106e+06
+fyne_eq_l4_a1,bench_cycles_per_symbol,6
+fyne_eq_l4_a1,bench_lanes,4
+fyne_eq_l4_a1,cell_area_um2,949243
+fyne_eq_l4_a1,core_area_um2,2.51925e+06
+fyne_eq_l4_a1,die_area_um2,2.54706e+06
+fyne_eq_l4_a1,excepted_endpoints,25838
+fyne_eq_l4_a1,exceptions,30
+fyne_eq_l4_a1,hold_slack_ns,0.113403
+fyne_eq_l4_a1,lane_cycles_per_symbol,24
+fyne_eq_l4_a1,max_delays_ns,7
+fyne_eq_l4_a1,period_ns,7.272
+fyne_eq_l4_a1,power_mw,79.8302
+fyne_eq_l4_a1,setup_slack_ns,0.296934
+fyne_eq_l4_a1,synth_cells,51477
+fyne_eq_l4_a1,timed_endpoints,57713
+fyne_eq_l4_a1,wire_length_um,3.25481e+06
