@@ -289,3 +289,94 @@ grade's own proof of its stitched netlist, so the ECO adds none. On A1 at three 
 chain, now part of A1's own checks, gave 1,520 of 1,520 and 18,624 of 18,624 points, and its bad
 case failed as it must. The bad case (``make l4-a1-equivalence-final-bad``) turns the ECO's ring NOR2
 (``spare_114_3``) into a NAND2 and ends not equivalent, as it must.
+
+Sign-off
+--------
+
+A whole sign-off run of the stepping on the development build, with the checkout at commit fe5f27a
+(the ECO stage unchanged since a815d91), ``signoff run signoff/fyne_eq_l4_a1.toml -j 8 --record``,
+took 72 minutes::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS fyne_eq_l4_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its 16 recorded figures are the level's rows in ``runs/signoff.csv``, against which the release
+run's record check compares. A first whole run, made before the patch had the four-lane cases, failed
+only bench, coverage, mutants, gatesim, power and ir (all on the missing cases), goals (no bench
+figure) and record (no row yet), and gave the same layout and timing figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - grade, release 1.2
+     - stepping, development run
+   * - ``mclk`` setup, func, slow corner
+     - +0.297 ns
+     - +0.297 ns
+   * - ``hclk`` setup, func, slow corner
+     - +1.365 ns
+     - +1.365 ns
+   * - hold, fast corner (``mclk``, ``hclk``)
+     - +0.113 ns, +0.123 ns
+     - +0.113 ns, +0.123 ns
+   * - scan shift and capture, slow corner
+     - +0.402 ns
+     - +0.402 ns
+   * - static drop, worst rail
+     - 0.075%
+     - 0.076%
+   * - power at the workload, typical corner
+     - 79.7 mW
+     - 79.8 mW
+   * - wire length
+     - 3,251,056 um
+     - 3,254,807 um
+   * - synthesized cells
+     - 51,523
+     - 51,477
+   * - coverage, lines and branches
+     - 99.7%, 99.6%
+     - 99.7%, 99.6%
+   * - mutants, overall and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+``frozen`` kept the grade's base layers, placement, pins, pin order, outline and clock tree with no
+change, and the goals gave no cell added, removed, moved or resized. The control figure differs because
+of mutant 101 (``held_restore`` never reset in lane 0): the grade's release run set it aside by the
+RAM-pin rule and drew another, which was caught, while here it was kept and survived. The
+testbench's notes already list it among the survivors, with ``lock_loss_count`` (mutant 91) and
+``window_armed`` (mutant 6), the other two survivors of this run.
+
+Outside sign-off, on the same build, the density rules and the stricter antenna deck ran beside
+the sign-off run. Both were run by hand with the commands of their make targets, since the targets first ask make
+for the stepping's GDS, which make took as out of date after an edit of the base check's script,
+and would have rebuilt while the sign-off run read it.
+
+- Density (``make build/density/fyne_eq_l4_a1.toml``, then the drc run of ``make density-l4-a1``,
+  64 minutes on four threads):
+  every density rule passes but TM2.c, TopMetal2's global minimum, which is the chip's, with Metal1
+  to Metal5 at 41.6%, 40.6%, 40.3%, 47.1% and 48.4% and TopMetal1 at 32.2%.
+- The stricter antenna deck on the filled GDS (the command of ``make strict-antenna-l4-a1``): no marker on any of
+  the 31 rules (25 minutes on four threads).
+- ``make views-l4-a1`` built the hand-off views, and the LEF check passed against the frozen pin
+  table and the final DEF, with its bad case failing as it must.
+- The own checks (``make l4-a1-checks``): scan flush of 8 chains (6,556 flops) with its broken case,
+  the reset check with its bad case, the spare check and its bad cases, the spare budget, the layer
+  comparison, the base check's bad case and the two-step equivalence, all passing. They ran before
+  the patch gained the four-lane cases, on the same RTL and layout; the model checks of the final
+  patch are in section Function at four lanes.
+
+Open
+----
+
+- The release run (``make signoff`` of four levels from a clean checkout, then ``signoff run
+  --release`` on the stepping) has not been made. Its record will be the release 1.3 record.
+- The late-slot bench reads no ``STATUS``, so the flag's OR is checked only by the top-level bench's
+  ``slip`` run (in sign-off, on the RTL and both netlists).
+- A1's items carry over: the ring gate's benefit is not shown by the model, and the stepping reads
+  the grade's ``ID``.

@@ -37,32 +37,33 @@ Where A1's figure is not given it equals A0's. Notes on each figure are in
 | port budgets (inputs 2.9, 4.0, 5.0 ns, outputs 3.3, 4.0, 5.0 ns) | met from the mean clock arrival | `slack` and `sdc` pass, port-register skew 0.072 ns | the same | `slack` and `sdc` pass, skew 0.058 ns | skew 0.058 ns |
 | outline | about 2:1, long edge south, 52% starting utilization, die area goal 2,180,000 to 2,200,000 um2 | die 2090.88 x 1050.84 um (2,197,180 um2), 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`) | die 2253.60 x 1130.22 um (2,547,064 um2), frozen, 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`) |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, supply pins TopMetal1 | the same | the same | the same |
-| static IR drop per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`) | the same | 0.067%, 0.075% | DEV2_IR |
+| static IR drop per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`) | the same | 0.067%, 0.075% | 0.067%, 0.076% |
 | spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um, flops on functional leaves | the same | 3.74%, worst point 77.1 um, flops on functional leaves | the grade's; 2,025 gates free after the ECO, 77.1 um |
 | metal-only respin | at most 30 spare gates and 3 spare flops, no A0 cell added or moved, every layer below Metal1 as A0 | | 19 gates, 0 flops, 0 cells added, removed, moved or resized, every layer below Metal1 equal | | 19 gates, 0 flops, 0 cells changed, every layer below Metal1 equal |
 | throughput (cycles a symbol, times lanes) | at most 8, at most 24 | 8 and 24, 17.2 Mbaud | the same | 6 and 24 (goal at most 6), 22.9 Mbaud | 6 and 24 |
 | size | 32,000 cells estimated, the limits' `cells` setting 64,000 | 45,817 cells, 5 SRAMs | 45,477 (A1's own synthesis) | 51,523 cells, 6 SRAMs | 51,477 (its own synthesis) |
 | fill | every layer the block owns, none on TopMetal2 | the kit's macros, Metal1 to Metal5 shaped to the free area | A0's base fill, its own metal fill | as A0, its own | the grade's base fill, its own metal fill |
 | DRC, LVS, antennas, router check | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| metal density (`make density`, outside sign-off) | the kit's density rules | every rule but TM2.c (the chip's), weakest window 32.5% | the same rules pass | every rule but TM2.c | DENSITY |
+| metal density (`make density`, outside sign-off) | the kit's density rules | every rule but TM2.c (the chip's), weakest window 32.5% | the same rules pass | every rule but TM2.c | every rule but TM2.c |
 | equivalence | final netlist against the RTL | proved in two steps (1,520 of 1,520 points, then `equiv`) | the same, against the patched RTL | RTL to synthesized 1,849 of 1,849 points, to stitched 1,841 of 1,841, `equiv` passes | 1,849 of 1,849 points to synthesized, 20,633 of 20,633 to the ECO'd netlist, `equiv` passes |
-| coverage, lines and branches | 90% | 99.7%, 99.6% | 99.7%, 99.6% | 99.7%, 99.6% | DEV2_COV |
-| mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | DEV2_MUT |
+| coverage, lines and branches | 90% | 99.7%, 99.6% | 99.7%, 99.6% | 99.7%, 99.6% | 99.7%, 99.6% |
+| mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
 | late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | pass on A1's RTL and both netlists, against A1's model |
-| power at the workload, typical corner | reported | 66.1 mW | 66.6 mW | 79.7 mW | DEV2_POWER |
+| power at the workload, typical corner | reported | 66.1 mW | 66.6 mW | 79.7 mW | 79.8 mW |
 
 ## Status
 
 A0, A1 and the four-lane grade give SIGNOFF PASS on their filled layouts in the release 1.2 build,
-both in `make signoff` and in `signoff run --release`. The metal layers that they own meet the kit's
-density rules except TopMetal2's global minimum (TM2.c), which is the chip's.
+both in `make signoff` and in `signoff run --release`, and the grade's A1 stepping in a development
+run. The metal layers that they own meet the kit's density rules except TopMetal2's global minimum
+(TM2.c), which is the chip's. Release 1.3, which adds the stepping, has not been run.
 
 | level | closed | open |
 |---|---|---|
 | A0 `fyne_eq` | every sign-off check and the release bars, floorplan and own checks, views, density except TM2.c | the fill not seen by extraction (its bound is covered), density outside sign-off, cells above the estimate, surviving mutants, the raw `hresetn` path not verified by the crossings check, the SRAM insides not checked, the stricter antenna deck outside `make signoff` |
 | A1 `fyne_eq_a1` | as A0, and the metal-only ECO (19 spare gates, eight mask layers) | the ring gate's benefit not shown, the same `ID` as A0, an empty `[frozen] except` list, A0's items |
 | four-lane `fyne_eq_l4` | as A0, the late-slot bench on the RTL and both netlists, views with the LEF check, the stricter antenna deck | the unfenced AHB slave's place, one grade per chip (same cell name), its own fill bound, A0's surviving mutants and items |
-| grade's A1 `fyne_eq_l4_a1` | every sign-off check in a development run on release 1.2's grade, the ECO (19 spare gates, eight mask layers), own checks, views | its release run, A1's and the grade's items |
+| grade's A1 `fyne_eq_l4_a1` | every sign-off check in a development run on release 1.2's grade, the ECO (19 spare gates, eight mask layers), own checks, views, density except TM2.c, the stricter antenna deck | its release run, A1's and the grade's items |
 
 Every open item is explained in [runs/releases.rst](runs/releases.rst) (section Open items), which
 also keeps the history of each release and the grade's first pass (flow of commit a081532).
