@@ -16,7 +16,7 @@ grade's routed database.
 ![Routed layout](doc/layout.png)
 
 A0's routed layout at commit c45d380, drawn by `make layout-picture`. Cells are coloured by unit
-group, and the SRAM macros and the south-edge pin groups are named. Wires and fill are not drawn.
+group, and the SRAM macros and the south-edge pin groups are named.
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ Where A1's figure is not given it equals A0's. Notes on each figure are in
 A0, A1 and the four-lane grade give SIGNOFF PASS on their filled layouts in the release 1.2 build,
 both in `make signoff` and in `signoff run --release`, and the grade's A1 stepping in a development
 run. The metal layers that they own meet the kit's density rules except TopMetal2's global minimum
-(TM2.c), which is the chip's. Release 1.3, which adds the stepping, has not been run.
+(TM2.c), which is the chip's. Release 1.3, which adds the stepping, is not yet run.
 
 | level | closed | open |
 |---|---|---|
