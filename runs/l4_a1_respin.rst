@@ -5,7 +5,7 @@ The level ``fyne_eq_l4_a1`` is the four-lane grade with A1's two changes, made t
 on A0. Its RTL is A0's with ``eco/fyne_eq_a1.patch`` at four lanes, which make applies to a copy of
 the tracked sources under ``build/l4_a1/src``, and its layout is the ECO stage ``flow/a1_eco.tcl``
 run on the grade's routed database. ``make l4-a1-TARGET`` runs any A1 target with the grade's
-settings, so the same script and helpers serve both grades.
+settings, so the same script and its checks serve both grades.
 
 The figures below come from a development build: a copy of release 1.2's build of 3c28a42 (the
 grade's netlist, final DEF and filled GDS equal to the release record), with the ECO run by the
