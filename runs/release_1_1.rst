@@ -105,13 +105,13 @@ sign-off's parasitics see the fill, in 1.0 as in 1.1. ``make fill-coupling`` and
 a1-fill-coupling`` bound its effect as before: every signal wire's side facing fill within 1.5 um
 on its own layer, and its overlap with fill on the layers above and below, turned into capacitance
 to ground (oxide, the kit's nominal thicknesses and heights), which floating fill never exceeds;
-that is added to a copy of the routed parasitics, and laypnr times setup at the slow corner and hold
+that is added to a copy of the routed parasitics, and the layout tool times setup at the slow corner and hold
 at the fast one, once with the routed parasitics alone and once with the fill's added. The bound
 does not count the cells' own Metal1 (pins and internal nets) facing Metal1 fill, which sits at
 least 0.8 um away; at that distance the side capacitance is about 0.02 fF per um of facing edge
 (an estimate from the same formula, not measured).
 
-.. list-table:: Fill-coupling bound, flow timing (laypnr, routed parasitics scaled per corner)
+.. list-table:: Fill-coupling bound, flow timing (layout tool, routed parasitics scaled per corner)
    :header-rows: 1
 
    * - figure
