@@ -337,4 +337,6 @@ the chip it differs from the grade as A1 differs from A0.
   (setup by 85 ps and hold by 39 ps at the slow corner), since that input now reaches
   ``status_slip`` through the spare mux. The chip times the stepping with its own views.
 
-These view figures come from a development build of the stepping on release 1.2's grade.
+These view figures come from a development build of the stepping on release 1.2's grade. The
+release 1.3 build's views of the stepping are byte-equal to that build's (release 1.3 run record,
+section Views).

@@ -166,6 +166,16 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0
      - 1,433,287 (unchanged)
      - ``l4_a1_respin.rst``
+   * - release 1.3: the four levels rebuilt from a clean checkout of commit d07b927 (A0, A1 and the
+       grade byte-equal to release 1.2's files, the stepping to the l4_a1_eco build's)
+     - sign-off
+     - as release 1.2 and l4_a1_eco
+     - 0
+     - as release 1.2 and l4_a1_eco
+     - as release 1.2 and l4_a1_eco
+     - 0
+     - unchanged
+     - ``release_1_3.rst``, ``releases.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

@@ -371,11 +371,14 @@ and would have rebuilt while the sign-off run read it.
   the patch gained the four-lane cases, on the same RTL and layout; the model checks of the final
   patch are in section Function at four lanes.
 
+The release run (``make signoff`` of four levels from a clean checkout of commit d07b927, then
+``signoff run --release`` on the stepping) is recorded in the release 1.3 record. Its build of the
+stepping has the same synthesized netlist, ECO'd netlist, final DEF and filled GDS (SHA-256) as the
+development build of this record, and the same view files.
+
 Open
 ----
 
-- The release run (``make signoff`` of four levels from a clean checkout, then ``signoff run
-  --release`` on the stepping) has not been made. Its record will be the release 1.3 record.
 - The late-slot bench reads no ``STATUS``, so the flag's OR is checked only by the top-level bench's
   ``slip`` run (in sign-off, on the RTL and both netlists).
 - A1's items carry over: the ring gate's benefit is not shown by the model, and the stepping reads

@@ -2,11 +2,57 @@ Release history
 ===============
 
 Each release of Fyne-EQ is one commit. We rebuild it from a clean checkout with ``make signoff`` and
-run ``signoff run --release`` on every level of that build. Release 1.0 held A0 (``fyne_eq``) and its
-metal-only respin A1 (``fyne_eq_a1``), release 1.1 added metal fill to both, and release 1.2 added
-the four-lane speed grade ``fyne_eq_l4``. The README gives the figures of release 1.2. The grade's A1
-stepping ``fyne_eq_l4_a1``, a metal-only ECO on the grade's routed database, is being built and has
-not been run or released.
+run ``signoff run --release`` on that build: on every level up to release 1.2, and from release 1.3
+on each level whose netlist, final DEF or filled GDS differs from the last release's. Release 1.0
+held A0 (``fyne_eq``) and its metal-only respin A1 (``fyne_eq_a1``), release 1.1 added metal fill to
+both, release 1.2 added the four-lane speed grade ``fyne_eq_l4``, and release 1.3 added the grade's
+A1 stepping ``fyne_eq_l4_a1``, a metal-only ECO on the grade's routed database. The README gives the
+figures of release 1.3.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d07b927. It releases the grade's A1 stepping beside A0, A1 and the grade,
+which are release 1.2's: in the release build, their synthesized netlists, final DEFs and filled GDS
+have the SHA-256 that the release 1.2 record lists (``make released-levels``, 9 of 9 equal), so
+release 1.2's ``--release`` verdicts stand for them. From a clean checkout of the commit, one ``make
+signoff`` (281 minutes, records compared) rebuilt the four levels from the RTL, checked the
+grade against release 1.2's files ahead of the stepping's ECO, and ran the floorplan checks, every
+own check and bad case of the four layouts, both steppings' layer comparisons and equivalence
+chains, and the late-slot bench on the RTL and netlists of both four-lane levels; all of them passed.
+On the same build, ``signoff run --release`` on the stepping repeated its verdict with the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``make signoff``
+     - ``signoff run --release``
+   * - ``fyne_eq``
+     - SIGNOFF PASS, 30 passed
+     - release 1.2's (files unchanged)
+   * - ``fyne_eq_a1``
+     - SIGNOFF PASS, 31 passed
+     - release 1.2's (files unchanged)
+   * - ``fyne_eq_l4``
+     - SIGNOFF PASS, 30 passed
+     - release 1.2's (files unchanged)
+   * - ``fyne_eq_l4_a1``
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+
+``make views`` built the hand-off views of the four levels, and the stepping's LEF matched the
+grade's frozen outline and pins. On the same build, ``make density-l4-a1`` passed every density rule
+of the kit except TM2.c, and the stricter antenna deck gave no marker on the stepping. signoff/pending
+and tb/pending are empty. The run record is `release_1_3.rst <release_1_3.rst>`__, the stepping's
+build record is `l4_a1_respin.rst <l4_a1_respin.rst>`__, and the sign-off lines are in
+`signoff_excerpt.txt <signoff_excerpt.txt>`__.
+
+Changes since release 1.2 (commit 3c28a42): the stepping, with its patch at four lanes, ECO, own
+checks and sign-off configuration; the ECO's check of its base against release 1.2's files; ``make
+signoff`` over four levels; the late-slot bench on A1 at four lanes; CI with the levels side by side;
+a short README, with this history moved here. The run record's section 1 lists them.
 
 Release 1.2
 -----------

@@ -20,14 +20,15 @@ group, and the SRAM macros and the south-edge pin groups are named.
 
 ## Targets and results
 
-The figures of the first three levels come from the release 1.2 run on commit 3c28a42. One `make
-signoff` from a clean checkout passed each level's sign-off with its record check, and `signoff run
---release` on the same build repeated the figures exactly
-([runs/release_1_2.rst](runs/release_1_2.rst)). `fyne_eq_l4_a1` comes from a development run: its ECO on a copy of that build's grade and a whole `signoff run` of it ([runs/l4_a1_respin.rst](runs/l4_a1_respin.rst)). It is not released yet. Per-clock figures are the func mode's path groups.
+The figures come from the release 1.3 run on commit d07b927: one `make signoff` from a clean
+checkout passed the four levels' sign-off, each with its record check, and `signoff run --release`
+passed on `fyne_eq_l4_a1` with the same figures ([runs/release_1_3.rst](runs/release_1_3.rst)).
+A0's, A1's and the grade's netlists, final DEFs and filled GDS equal release 1.2's, whose `--release`
+verdicts stand ([runs/release_1_2.rst](runs/release_1_2.rst)). Per-clock figures are the func mode's path groups.
 Where A1's figure is not given it equals A0's. Notes on each figure are in
 [runs/releases.rst](runs/releases.rst) (section Notes on the figures).
 
-| target | specification | `fyne_eq` (A0), release 1.2 run | `fyne_eq_a1` (A1), release 1.2 run | `fyne_eq_l4` (four-lane grade), release 1.2 run | `fyne_eq_l4_a1` (grade's A1), development run |
+| target | specification | `fyne_eq` (A0), release 1.3 run | `fyne_eq_a1` (A1), release 1.3 run | `fyne_eq_l4` (four-lane grade), release 1.3 run | `fyne_eq_l4_a1` (grade's A1), release 1.3 run |
 |---|---|---|---|---|---|
 | `mclk` setup, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.272 ns, slack at least 0 | +0.642 ns, TNS 0 | +0.642 ns | +0.297 ns, TNS 0 | +0.297 ns, TNS 0 |
 | `hclk` setup, slow corner, 0.30 ns uncertainty | 10.0 ns, slack at least 0 | +1.467 ns, TNS 0 | +1.467 ns | +1.365 ns, TNS 0 | +1.365 ns |
@@ -53,17 +54,17 @@ Where A1's figure is not given it equals A0's. Notes on each figure are in
 
 ## Status
 
-A0, A1 and the four-lane grade give SIGNOFF PASS on their filled layouts in the release 1.2 build,
-both in `make signoff` and in `signoff run --release`, and the grade's A1 stepping in a development
-run. The metal layers that they own meet the kit's density rules except TopMetal2's global minimum
-(TM2.c), which is the chip's. Release 1.3, which adds the stepping, is not yet run.
+The four levels give SIGNOFF PASS on their filled layouts in the release 1.3 build, in `make
+signoff`, and the grade's A1 stepping also in `signoff run --release`; A0, A1 and the grade are
+release 1.2's files, with its `--release` verdicts. The metal layers that they own meet the kit's
+density rules except TopMetal2's global minimum (TM2.c), which is the chip's.
 
 | level | closed | open |
 |---|---|---|
 | A0 `fyne_eq` | every sign-off check and the release bars, floorplan and own checks, views, density except TM2.c | the fill not seen by extraction (its bound is covered), density outside sign-off, cells above the estimate, surviving mutants, the raw `hresetn` path not verified by the crossings check, the SRAM insides not checked, the stricter antenna deck outside `make signoff` |
 | A1 `fyne_eq_a1` | as A0, and the metal-only ECO (19 spare gates, eight mask layers) | the ring gate's benefit not shown, the same `ID` as A0, an empty `[frozen] except` list, A0's items |
 | four-lane `fyne_eq_l4` | as A0, the late-slot bench on the RTL and both netlists, views with the LEF check, the stricter antenna deck | the unfenced AHB slave's place, one grade per chip (same cell name), its own fill bound, A0's surviving mutants and items |
-| grade's A1 `fyne_eq_l4_a1` | every sign-off check in a development run on release 1.2's grade, the ECO (19 spare gates, eight mask layers), own checks, views, density except TM2.c, the stricter antenna deck | its release run, A1's and the grade's items |
+| grade's A1 `fyne_eq_l4_a1` | every sign-off check and the release bars, the ECO (19 spare gates, eight mask layers) on release 1.2's grade, own checks, views, density except TM2.c, the stricter antenna deck | A1's and the grade's items |
 
 Every open item is explained in [runs/releases.rst](runs/releases.rst) (section Open items), which
 also keeps the history of each release and the grade's first pass (flow of commit a081532).
