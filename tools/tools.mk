@@ -61,7 +61,8 @@ endef
 
 # The stitched netlist against the synthesized one, register by register, with the scan outputs
 # taken off both and the spare flops off the stitched copy. BAD set to --bad also breaks one gate of
-# that copy, and the job must then end NOT-EQUIVALENT:
+# that copy, and the job must then end NOT-EQUIVALENT. BAD reaches the shell once, ahead of the change
+# to the work folder, since it may hold a command on paths relative to the checkout:
 # $(call stitched_equivalence,WORK,SYNTH_NETLIST,STITCHED_NETLIST,BAD).
 define stitched_equivalence
 	@set -e; rm -rf $(1); mkdir -p $(1)/inputs; work=$$(readlink -f $(1)); \
@@ -83,7 +84,7 @@ define stitched_equivalence
 	  echo "budget_wall_s: 600"; } > $$work/job.yaml; \
 	cd $$work && status=0 && eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -v "search is at work" run.log | tail -3; \
-	if [ -n "$(4)" ]; then \
+	if [ -n "$(if $(strip $(4)),bad)" ]; then \
 		if [ $$status -eq 1 ]; then echo "STITCHED EQUIVALENCE BAD CASE PASS: the broken gate is found"; \
 		else echo "STITCHED EQUIVALENCE BAD CASE FAIL: exit $$status, not 1"; exit 1; fi; \
 	else exit $$status; fi
