@@ -276,7 +276,10 @@ grade, so the sign-off margins cover it:
   whose filled GDS are unchanged.
 - The recipe of the stepping's equivalence bad case (``make l4-a1-equivalence-final-bad``) prints
   an error of ``awk`` from its second expansion of the instance argument (section 3). Its result is
-  not affected; the recipe is not changed in the release commit.
+  not affected. The release commit keeps the recipe; commit 001c775, after the release, lets make
+  decide the bad-case test, so the argument reaches the shell once. On the development build's
+  stepping the changed recipe's bad case failed the proof as required, without the error, and its
+  good case was equivalent. That commit is not part of release 1.3 and was not in its release run.
 - Open items carried over: the surviving mutants (``window_armed``, the saturation of
   ``LOCK_LOSS_COUNT``, ``held_restore``), the ring gate's benefit not shown by the model, the
   ``ID`` and cell name shared with the grade, TM2.c, and the inside of the kit's SRAM macros, which
