@@ -3,7 +3,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-from model import make_cases, stimulus
+from model import carrier_cases, make_cases, stimulus
 from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, REGISTER_RESET, SF_CFG, SINE_TABLE,
                                  ZERO_PAIR, ZERO_SAMPLE, Config, DelayLine, Fll, FyneEq, LockMonitor, MacLane, Pair,
                                  Sample, Slot, SlotTimer, correlate, cosine_sine, decide, lane_adder, lms_step,
@@ -247,7 +247,7 @@ def check_fll_discard():
         slot = Slot(index, 6 * index, pair, ZERO_PAIR, False, gap=(index == 63))
         angle = 0.01 * index
         z = (round(3000 * math.cos(angle)), round(3000 * math.sin(angle)))
-        fll.slot(slot, index != 121, z, config)
+        fll.slot(slot, index != 121, z, config, 0)
     outcomes = [(update["slot"], update["applied"]) for update in fll.updates if not update["first"]]
     assert outcomes == [(60, True), (120, False), (180, False), (231, False)], outcomes
     assert fll.buffer == 0                              # fifth superframe, buffers alternate from 0
@@ -317,9 +317,67 @@ def check_cases_current():
                     assert fresh.read_bytes() == stored.read_bytes(), f"{stored} differs from the model"
 
 
+# CARRIER LOOP ON A CLEAN CARRIER
+# A single cursor and uniform data with no offset, at the reset loop gains. With a flooring shift the
+# integrator takes half a unit away in every counted symbol, and the loop loses the carrier.
+CLEAN_EQ_CFG = stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=0, reacq=0, mu_shift=5)
+
+
+def clean_carrier_rates(variant, noise, lanes, symbols=10000):
+    settings = carrier_cases.CarrierSettings(seed=3, symbols=symbols, noise=noise)
+    data, _, _, model = carrier_cases.run(settings, lanes, carrier_cases.carrier_registers(CLEAN_EQ_CFG), variant)
+    results = carrier_cases.decision_errors(model, data)
+    return [carrier_cases.error_rate(results, start, start + symbols // 2) for start in (0, symbols // 2)]
+
+
+def check_clean_carrier_held():
+    floored = carrier_cases.model_with(loop_filter=carrier_cases.FlooredLoopFilter)
+    for noise in (39, 31):
+        for lanes in (3, 4):
+            rates = clean_carrier_rates(FyneEq, noise, lanes)
+            assert max(rates) <= 0.01, f"noise {noise}, {lanes} lanes: wrong decisions {rates}"
+            rates = clean_carrier_rates(floored, noise, lanes)
+            assert rates[1] > 0.5, f"noise {noise}, {lanes} lanes: the floored loop filter keeps the carrier {rates}"
+
+
+# FLL WITH THE CARRIER LOOP ON
+# Pilots on the outer corners, 64 of every 400 symbols. F must settle on the offset, which it only
+# does when the FLL adds back the loop's correction over the pilots.
+FLL_EQ_CFG = stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=1, reacq=0, mu_shift=5)
+FLL_OFFSETS = (0.0, 1e-4, 2e-4, 4e-4)
+
+
+def fll_outcome(variant, frequency, lanes, symbols=20000):
+    settings = carrier_cases.CarrierSettings(seed=5, symbols=symbols, noise=2.8, frequency=frequency,
+                                             superframe=400, pilot_len=64)
+    registers = carrier_cases.carrier_registers(FLL_EQ_CFG, kp_shift=4, ki_shift=10, fll_shift=12)
+    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant)
+    late = [update["frequency"] for update in model.fll.updates
+            if not update["first"] and update["slot"] >= len(model.slots) // 2]
+    results = carrier_cases.decision_errors(model, data)
+    target = -frequency * carrier_cases.THETA_PER_RAD
+    return sum(late) / len(late), target, carrier_cases.error_rate(results, symbols // 2, symbols)
+
+
+def fll_settled(mean, target):
+    return abs(mean - target) <= max(0.1 * abs(target), 64)
+
+
+def check_fll_with_carrier():
+    uncorrected = carrier_cases.model_with(fll=carrier_cases.UncorrectedFll)
+    for frequency in FLL_OFFSETS:
+        for lanes in ((3, 4) if frequency == 2e-4 else (3,)):
+            mean, target, rate = fll_outcome(FyneEq, frequency, lanes)
+            assert fll_settled(mean, target) and rate <= 0.01, (frequency, lanes, mean, target, rate)
+        # with no offset the uncorrected F drifts too slowly to judge in this run
+        if frequency:
+            mean, target, _ = fll_outcome(uncorrected, frequency, 3)
+            assert not fll_settled(mean, target), f"offset {frequency}: the FLL without the correction sum settles ({mean:.0f})"
+
+
 CHECKS = [check_sine_table, check_saturation, check_staging_drop, check_step_in_slot_m_plus_3, check_pilot_sequence,
           check_fll_discard, check_lock_monitor, check_lanes_agree, check_workload_converges, check_reacq_relocks,
-          check_cases_current]
+          check_clean_carrier_held, check_fll_with_carrier, check_cases_current]
 
 
 def main():

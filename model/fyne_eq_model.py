@@ -16,6 +16,13 @@ def wrap(value, bits):
     return value
 
 
+def round_shift(value, shift):
+    """Arithmetic right shift that rounds half up."""
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
 def fits(value, bits):
     return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
 
@@ -432,8 +439,8 @@ class LoopFilter:
             self.integrator = 0
             self.output = 0
         else:
-            self.integrator = saturate(self.integrator + (error >> ki_shift), 32)
-            self.output = saturate((error >> kp_shift) + self.integrator, 24)
+            self.integrator = saturate(self.integrator + round_shift(error, ki_shift), 32)
+            self.output = saturate(round_shift(error, kp_shift) + self.integrator, 24)
         return self.output
 
 
@@ -450,9 +457,12 @@ class Nco:
     def rotation(self):
         return cosine_sine(self.theta)
 
+    def correction(self, restore):
+        """The loop term that this slot's advance subtracts: v(m-1), or none in a restore slot."""
+        return 0 if restore else self.previous_output
+
     def advance(self, frequency, loop_output, restore):
-        correction = 0 if restore else self.previous_output
-        self.theta = (self.theta + frequency - correction) & 0xFFFFFF
+        self.theta = (self.theta + frequency - self.correction(restore)) & 0xFFFFFF
         self.previous_output = loop_output
 
 
@@ -490,6 +500,11 @@ def correlate(pilots, patterns):
     return total
 
 
+# The loop's correction over the pilots, added back at the nominal pilot power: a pilot of
+# 31 + 31j times c_i gives |q|**2 = 2 * (2 * 3968**2), and one NCO unit is 2 * pi / 2**24 rad.
+CORRECTION_WEIGHT = 24
+
+
 class Fll:
     def __init__(self, pilot_buffers):
         self.frequency = 0
@@ -501,7 +516,8 @@ class Fll:
         self.buffer = 1
         self.updates = []
 
-    def slot(self, slot, valid, z, config):
+    def slot(self, slot, valid, z, config, correction):
+        """correction: the loop term v(m-1) that the NCO subtracts in this slot's advance."""
         pilot_len = config.pilot_len
         if slot.own.sof:
             if self.in_superframe:
@@ -516,11 +532,16 @@ class Fll:
             self.patterns = pilot_patterns(pilot_len)
             self.pilots_valid = True
             self.estimate = None
+            self.correlation = None
+            self.correction_sum = 0
             self.gap = False
         if not self.in_superframe:
             return
 
         # pilot capture
+        if self.position < pilot_len - 1:
+            self.correction_sum += correction
+            assert fits(self.correction_sum, 32)
         if self.position < pilot_len:
             if valid:
                 self.buffers[self.buffer][self.position] = pack_tap(z[0], z[1])
@@ -530,16 +551,19 @@ class Fll:
                 self.gap = slot.gap
             if self.position == pilot_len - 1 and self.pilots_valid and not self.gap:
                 pilots = [unpack_tap(self.buffers[self.buffer][n]) for n in range(pilot_len)]
-                self.estimate = correlate(pilots, self.patterns)
+                self.correlation = correlate(pilots, self.patterns)
+                self.estimate = self.correlation + CORRECTION_WEIGHT * self.correction_sum
+                assert fits(self.estimate, 41)
         self.position += 1
 
     def close_superframe(self, slot_index, config):
         length = slot_index - self.superframe_start
         usable = self.pilots_valid and self.estimate is not None and length >= self.pilot_len + 48
         record = {"slot": slot_index, "first": False, "length": length, "estimate": self.estimate, "applied": False,
+                  "correlation": self.correlation, "correction_sum": self.correction_sum,
                   "pilots_valid": self.pilots_valid, "gap": self.gap}
         if usable and config.fll:
-            self.frequency = saturate(self.frequency - (self.estimate >> config.fll_shift), 24)
+            self.frequency = saturate(self.frequency - round_shift(self.estimate, config.fll_shift), 24)
             record["applied"] = True
         record["frequency"] = self.frequency
         self.updates.append(record)
@@ -700,7 +724,7 @@ class FyneEq:
 
         # carrier loop
         loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore)
-        self.fll.slot(slot, valid, z, config)
+        self.fll.slot(slot, valid, z, config, self.nco.correction(restore))
         self.nco.advance(self.fll.frequency, loop_output, restore)
 
         # lock command for slot m + 4

@@ -9,7 +9,7 @@ from model.channel import ChannelSettings, generate, least_squares_taps
 from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, PILOT_WINDOW, REACQUIRE, SF_CFG,
                                  TAP_WINDOW, FyneEq, Sample, cosine_sine, lane_adder, phase_error, rotate, slice_symbol,
                                  wrap)
-from model import stimulus
+from model import carrier_cases, stimulus
 
 ROOT = Path(__file__).resolve().parent.parent
 CASE_ROOT = ROOT / "tests" / "cases"
@@ -232,7 +232,40 @@ def loop_case():
                 stream=loop_stream)
 
 
-CASES = [workload_case, jitter_case, reacq_case, midframe_case, stress_case, fll_case, loop_case]
+# CARRIER CASES
+# A single cursor and uniform data, as the model's carrier checks run them: the loop holding a clean
+# carrier at the reset gains under noise, and the FLL settling on the offset with the loop on.
+
+def carrier_stream(settings):
+    def build_stream(case, lanes, writes):
+        data, cycles, words = carrier_cases.stream(settings, lanes)
+        return cycles, words, [f"{settings.symbols} symbols, carrier phase {settings.phase_deg} degrees, offset "
+                               f"{settings.frequency:g} rad per symbol, noise {settings.noise} per axis in symbol units"]
+    return build_stream
+
+
+def carrier_hold_case():
+    settings = carrier_cases.CarrierSettings(seed=3, symbols=6000, noise=39)
+    shadow = carrier_cases.carrier_registers(stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=0, reacq=0, mu_shift=5))
+    return Case("carrier_hold", None, shadow, carrier_cases.cursor_taps(),
+                "The carrier loop at its reset gains on a clean carrier with noise of 39 per axis: the rounded "
+                "shifts keep the integrator near 0 and every decision but those of the noise right.",
+                stream=carrier_stream(settings))
+
+
+def fll_carrier_case():
+    settings = carrier_cases.CarrierSettings(seed=5, symbols=8000, noise=2.8, frequency=2e-4, superframe=400,
+                                             pilot_len=64)
+    shadow = carrier_cases.carrier_registers(stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=1, reacq=0, mu_shift=5),
+                                             kp_shift=4, ki_shift=10, fll_shift=12)
+    return Case("fll_carrier", None, shadow, carrier_cases.cursor_taps(),
+                "The FLL with the carrier loop on, against an offset of 2e-4 rad per symbol (F = -534 cancels it), "
+                "with pilots on the outer corners: the correction sum lets F settle on the offset.",
+                stream=carrier_stream(settings))
+
+
+CASES = [workload_case, jitter_case, reacq_case, midframe_case, stress_case, fll_case, loop_case, carrier_hold_case,
+         fll_carrier_case]
 
 
 # BUILD

@@ -1,0 +1,146 @@
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from model import stimulus
+from model.fyne_eq_model import EQ_CFG, LOOP_CFG, REGISTER_RESET, FyneEq, LoopFilter, Fll, Sample, pilot_patterns, saturate
+
+CURSOR_TAP = 1
+CURSOR_VALUE = 22795                    # 1.3913, so that 46 LSB per level step of 2 gives 128 per level unit
+SAMPLE_SCALE = 46
+NOISE_UNIT = 128 / SAMPLE_SCALE         # symbol units per sample LSB
+THETA_PER_RAD = 2 ** 24 / (2 * math.pi)
+LEVELS = np.arange(-31, 32, 2)
+
+
+@dataclass
+class CarrierSettings:
+    seed: int
+    symbols: int
+    phase_deg: float = 0.0
+    frequency: float = 0.0              # rad per symbol
+    noise: float = 0.0                  # per axis, symbol units (one level step is 256)
+    superframe: int = 0                 # pairs per superframe, 0 for no pilots
+    pilot_len: int = 64
+    bursts: list = field(default_factory=list)   # first symbol of each burst of 64 random pairs
+
+
+def cursor_taps():
+    taps = [(0, 0)] * 24
+    taps[CURSOR_TAP] = (CURSOR_VALUE, 0)
+    return taps
+
+
+def carrier_registers(eq_cfg, kp_shift=None, ki_shift=None, fll_shift=None, pilot_len=64):
+    shadow = dict(REGISTER_RESET)
+    loop = shadow[LOOP_CFG]
+    kp_shift = loop & 0xF if kp_shift is None else kp_shift
+    ki_shift = (loop >> 8) & 0xF if ki_shift is None else ki_shift
+    fll_shift = (loop >> 16) & 0xF if fll_shift is None else fll_shift
+    return stimulus.registers(eq_cfg, stimulus.loop_cfg(kp_shift, ki_shift, fll_shift), pilot_len,
+                              shadow[0x014], shadow[0x018])
+
+
+def channel(settings):
+    """Symbols and samples: the first sample of a pair is the symbol turned by the carrier, the second
+    the mean of that sample and the one before, as a single cursor on tap 1 sees them."""
+    rng = np.random.default_rng(settings.seed)
+    count = settings.symbols
+    symbols = rng.choice(LEVELS, count) + 1j * rng.choice(LEVELS, count)
+    sof = np.zeros(count, dtype=int)
+    if settings.superframe:
+        position = np.arange(count) % settings.superframe
+        patterns = np.array([complex(c_i, c_q) for c_i, c_q in pilot_patterns(settings.pilot_len)])
+        pilots = position < settings.pilot_len
+        symbols[pilots] = 31 * patterns[position[pilots]]
+        sof = (position == 0).astype(int)
+    angle = math.radians(settings.phase_deg) + settings.frequency * np.arange(count)
+    turned = symbols * SAMPLE_SCALE * np.exp(1j * angle)
+    noise = settings.noise / NOISE_UNIT
+    first = turned + noise * (rng.normal(size=count) + 1j * rng.normal(size=count))
+    burst = np.zeros(count, dtype=bool)
+    for start in settings.bursts:
+        burst[start:start + 64] = True
+    first[burst] = rng.integers(-1500, 1501, burst.sum()) + 1j * rng.integers(-1500, 1501, burst.sum())
+    second = (first + np.concatenate(([0], first[:-1]))) / 2
+    samples = np.empty(2 * count, dtype=complex)
+    samples[0::2] = first
+    samples[1::2] = second
+    values_i = np.clip(np.round(samples.real), -2048, 2047).astype(int)
+    values_q = np.clip(np.round(samples.imag), -2048, 2047).astype(int)
+    sof_samples = np.zeros(2 * count, dtype=int)
+    sof_samples[0::2] = sof
+    zeros = np.zeros(2 * count, dtype=int)
+    return {"own_symbols": symbols, "own_i": values_i, "own_q": values_q, "twin_i": zeros, "twin_q": zeros,
+            "sof": sof_samples, "burst": burst, "clipped": 0}
+
+
+def stream(settings, lanes):
+    data = channel(settings)
+    own_times = stimulus.regular_times(2 * settings.symbols, 12 // lanes)
+    cycles, words = stimulus.cycle_stream(data, own_times, own_times + 1)
+    return data, cycles, words
+
+
+def run(settings, lanes, registers, revision_model=FyneEq):
+    data, cycles, words = stream(settings, lanes)
+    writes = stimulus.config_writes(lanes, cursor_taps(), registers)
+    model = revision_model(lanes, writes)
+    model.run(cycles)
+    return data, words, writes, model
+
+
+def decision_errors(model, data):
+    """Per output symbol: None where the symbol sent is unknown or was a burst, else (level, sent)."""
+    first_tag = {slot.index: slot.own.first.tag for slot in model.slots}
+    results = []
+    for record in model.symbols:
+        tag = first_tag.get(record.slot)
+        if tag is None or tag % 2 or data["burst"][tag // 2]:
+            results.append(None)
+            continue
+        level = complex(2 * record.decision[0] - 31, 2 * record.decision[1] - 31)
+        results.append((level, data["own_symbols"][tag // 2]))
+    return results
+
+
+def error_rate(results, first, last):
+    """Fraction of wrong decisions among symbols first .. last - 1, at the best quarter turn."""
+    known = [pair for pair in results[first:last] if pair is not None]
+    assert known, "no known symbols in the window"
+    levels = np.array([level for level, _ in known])
+    sent = np.array([symbol for _, symbol in known])
+    return min(float(np.mean(levels != sent * 1j ** turn)) for turn in range(4))
+
+
+# THE ARITHMETIC BEFORE THE ROUNDING AND THE CORRECTION SUM
+# The checks run these as their failing cases, to show that each check sees the fault it was written for.
+
+class FlooredLoopFilter(LoopFilter):
+    def update(self, error, kp_shift, ki_shift, restore):
+        if restore:
+            self.integrator = 0
+            self.output = 0
+        else:
+            self.integrator = saturate(self.integrator + (error >> ki_shift), 32)
+            self.output = saturate((error >> kp_shift) + self.integrator, 24)
+        return self.output
+
+
+class UncorrectedFll(Fll):
+    def slot(self, slot, valid, z, config, correction):
+        super().slot(slot, valid, z, config, 0)
+
+
+def model_with(loop_filter=None, fll=None):
+    class Variant(FyneEq):
+        def __init__(self, lanes, writes):
+            super().__init__(lanes, writes)
+            if loop_filter is not None:
+                self.loop_filter = loop_filter()
+            if fll is not None:
+                self.fll = fll(self.registers.pilot_buffers)
+                if self.config.enable:
+                    self.fll.start()
+    return Variant
