@@ -83,10 +83,10 @@ def stream(settings, lanes):
     return data, cycles, words
 
 
-def run(settings, lanes, registers, revision_model=FyneEq):
+def run(settings, lanes, registers, variant=FyneEq, **model_arguments):
     data, cycles, words = stream(settings, lanes)
     writes = stimulus.config_writes(lanes, cursor_taps(), registers)
-    model = revision_model(lanes, writes)
+    model = variant(lanes, writes, **model_arguments)
     model.run(cycles)
     return data, words, writes, model
 
@@ -135,8 +135,8 @@ class UncorrectedFll(Fll):
 
 def model_with(loop_filter=None, fll=None):
     class Variant(FyneEq):
-        def __init__(self, lanes, writes):
-            super().__init__(lanes, writes)
+        def __init__(self, lanes, writes, **model_arguments):
+            super().__init__(lanes, writes, **model_arguments)
             if loop_filter is not None:
                 self.loop_filter = loop_filter()
             if fll is not None:

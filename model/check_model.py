@@ -323,20 +323,21 @@ def check_cases_current():
 CLEAN_EQ_CFG = stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=0, reacq=0, mu_shift=5)
 
 
-def clean_carrier_rates(variant, noise, lanes, symbols=10000):
+def clean_carrier_rates(variant, noise, lanes, symbols=10000, **model_arguments):
     settings = carrier_cases.CarrierSettings(seed=3, symbols=symbols, noise=noise)
-    data, _, _, model = carrier_cases.run(settings, lanes, carrier_cases.carrier_registers(CLEAN_EQ_CFG), variant)
+    registers = carrier_cases.carrier_registers(CLEAN_EQ_CFG)
+    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
     results = carrier_cases.decision_errors(model, data)
     return [carrier_cases.error_rate(results, start, start + symbols // 2) for start in (0, symbols // 2)]
 
 
-def check_clean_carrier_held():
+def check_clean_carrier_held(**model_arguments):
     floored = carrier_cases.model_with(loop_filter=carrier_cases.FlooredLoopFilter)
     for noise in (39, 31):
         for lanes in (3, 4):
-            rates = clean_carrier_rates(FyneEq, noise, lanes)
+            rates = clean_carrier_rates(FyneEq, noise, lanes, **model_arguments)
             assert max(rates) <= 0.01, f"noise {noise}, {lanes} lanes: wrong decisions {rates}"
-            rates = clean_carrier_rates(floored, noise, lanes)
+            rates = clean_carrier_rates(floored, noise, lanes, **model_arguments)
             assert rates[1] > 0.5, f"noise {noise}, {lanes} lanes: the floored loop filter keeps the carrier {rates}"
 
 
@@ -347,11 +348,11 @@ FLL_EQ_CFG = stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=1, reacq=0, mu_sh
 FLL_OFFSETS = (0.0, 1e-4, 2e-4, 4e-4)
 
 
-def fll_outcome(variant, frequency, lanes, symbols=20000):
+def fll_outcome(variant, frequency, lanes, symbols=20000, **model_arguments):
     settings = carrier_cases.CarrierSettings(seed=5, symbols=symbols, noise=2.8, frequency=frequency,
                                              superframe=400, pilot_len=64)
     registers = carrier_cases.carrier_registers(FLL_EQ_CFG, kp_shift=4, ki_shift=10, fll_shift=12)
-    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant)
+    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
     late = [update["frequency"] for update in model.fll.updates
             if not update["first"] and update["slot"] >= len(model.slots) // 2]
     results = carrier_cases.decision_errors(model, data)
@@ -363,15 +364,15 @@ def fll_settled(mean, target):
     return abs(mean - target) <= max(0.1 * abs(target), 64)
 
 
-def check_fll_with_carrier():
+def check_fll_with_carrier(**model_arguments):
     uncorrected = carrier_cases.model_with(fll=carrier_cases.UncorrectedFll)
     for frequency in FLL_OFFSETS:
         for lanes in ((3, 4) if frequency == 2e-4 else (3,)):
-            mean, target, rate = fll_outcome(FyneEq, frequency, lanes)
+            mean, target, rate = fll_outcome(FyneEq, frequency, lanes, **model_arguments)
             assert fll_settled(mean, target) and rate <= 0.01, (frequency, lanes, mean, target, rate)
         # with no offset the uncorrected F drifts too slowly to judge in this run
         if frequency:
-            mean, target, _ = fll_outcome(uncorrected, frequency, 3)
+            mean, target, _ = fll_outcome(uncorrected, frequency, 3, **model_arguments)
             assert not fll_settled(mean, target), f"offset {frequency}: the FLL without the correction sum settles ({mean:.0f})"
 
 
