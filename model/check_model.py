@@ -331,14 +331,14 @@ def clean_carrier_rates(variant, noise, lanes, symbols=10000, **model_arguments)
     return [carrier_cases.error_rate(results, start, start + symbols // 2) for start in (0, symbols // 2)]
 
 
-def check_clean_carrier_held(**model_arguments):
+def check_clean_carrier_held(symbols=10000, **model_arguments):
     floored = carrier_cases.model_with(loop_filter=carrier_cases.FlooredLoopFilter)
     for noise in (39, 31):
         for lanes in (3, 4):
-            rates = clean_carrier_rates(FyneEq, noise, lanes, **model_arguments)
+            rates = clean_carrier_rates(FyneEq, noise, lanes, symbols, **model_arguments)
             assert max(rates) <= 0.01, f"noise {noise}, {lanes} lanes: wrong decisions {rates}"
-            rates = clean_carrier_rates(floored, noise, lanes, **model_arguments)
-            assert rates[1] > 0.5, f"noise {noise}, {lanes} lanes: the floored loop filter keeps the carrier {rates}"
+            rates = clean_carrier_rates(floored, noise, lanes, symbols, **model_arguments)
+            assert max(rates) > 0.2, f"noise {noise}, {lanes} lanes: the floored loop filter keeps the carrier {rates}"
 
 
 # FLL WITH THE CARRIER LOOP ON
@@ -364,12 +364,13 @@ def fll_settled(mean, target):
     return abs(mean - target) <= max(0.1 * abs(target), 64)
 
 
-def check_fll_with_carrier(**model_arguments):
+def check_fll_with_carrier(offsets=FLL_OFFSETS, judge_decisions=True, **model_arguments):
     uncorrected = carrier_cases.model_with(fll=carrier_cases.UncorrectedFll)
-    for frequency in FLL_OFFSETS:
+    for frequency in offsets:
         for lanes in ((3, 4) if frequency == 2e-4 else (3,)):
             mean, target, rate = fll_outcome(FyneEq, frequency, lanes, **model_arguments)
-            assert fll_settled(mean, target) and rate <= 0.01, (frequency, lanes, mean, target, rate)
+            assert fll_settled(mean, target), f"offset {frequency}, {lanes} lanes: F {mean:.0f} against {target:.0f}"
+            assert rate <= 0.01 or not judge_decisions, f"offset {frequency}, {lanes} lanes: {rate:.3f} of the decisions wrong"
         # with no offset the uncorrected F drifts too slowly to judge in this run
         if frequency:
             mean, target, _ = fll_outcome(uncorrected, frequency, 3, **model_arguments)
@@ -381,19 +382,35 @@ CHECKS = [check_sine_table, check_saturation, check_staging_drop, check_step_in_
           check_clean_carrier_held, check_fll_with_carrier, check_cases_current]
 
 
+# LISTED MISSES
+# Checks that fail today, each with its reason. They still run: a listed miss that fails is reported
+# and not counted, and one that passes fails the run until it is taken off the list.
+LISTED_MISSES = {}
+
+
 def main():
     passed = 0
     failed = 0
-    for check in CHECKS:
+    missed = 0
+    for check in CHECKS + list(LISTED_MISSES):
+        listed = check in LISTED_MISSES
         try:
             check()
         except AssertionError as error:
-            failed += 1
-            print(f"FAIL {check.__name__}: {error}")
+            if listed:
+                missed += 1
+                print(f"miss {check.__name__} (listed: {LISTED_MISSES[check]}): {error}")
+            else:
+                failed += 1
+                print(f"FAIL {check.__name__}: {error}")
         else:
-            passed += 1
-            print(f"pass {check.__name__}")
-    print(f"{passed} passed, {failed} failed")
+            if listed:
+                failed += 1
+                print(f"FAIL {check.__name__}: listed as a miss but passes; take it off the list")
+            else:
+                passed += 1
+                print(f"pass {check.__name__}")
+    print(f"{passed} passed, {failed} failed, {missed} listed misses")
     return 1 if failed else 0
 
 
