@@ -141,8 +141,9 @@ that slot is cancelled, so the window value stands. Reset and ``ENABLE`` rising 
 Arithmetic
 ~~~~~~~~~~
 
-All values are two's complement. ``>>>`` is an arithmetic right shift (floor). ``sat_N(v)`` clamps
-``v`` to the range of an N-bit signed number.
+All values are two's complement. ``>>>`` is an arithmetic right shift (floor). ``rnd(v, s)`` is
+``(v + 2**(s-1)) >>> s`` for ``s > 0`` and ``v`` for ``s = 0``, a shift that rounds half up.
+``sat_N(v)`` clamps ``v`` to the range of an N-bit signed number.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,11 @@ where ``l`` are the decision levels. The detector is enabled for a slot when the
 
 The second-order loop filter keeps an integrator ``I`` (32-bit, saturating):
 
-``I(m) = sat_32(I(m-1) + (pe(m) >>> KI_SHIFT))``, ``v(m) = sat_24((pe(m) >>> KP_SHIFT) + I(m))``
+``I(m) = sat_32(I(m-1) + rnd(pe(m), KI_SHIFT))``, ``v(m) = sat_24(rnd(pe(m), KP_SHIFT) + I(m))``
+
+Both shifts round. A flooring shift would take half a unit from the integrator in every counted
+symbol, a push that the loop could only cancel by a standing phase error whose mean ``pe`` is about
+``2**(KI_SHIFT-1)``, which the detector cannot give under noise at the reset gains.
 
 and the NCO advances once per slot:
 
@@ -281,10 +286,17 @@ to 16 bits in bits 31:16, ``z_q`` in 15:0). The first superframe after reset or 
 and the buffers alternate. After the last pilot it reads the buffer
 back and forms
 
-``q_i = p_i * conj(c_i)`` and ``D = sum over i = 1 .. P-1 of Im(q_i * conj(q_(i-1)))`` (40 bits),
+``q_i = p_i * conj(c_i)`` and ``D = sum over i = 1 .. P-1 of Im(q_i * conj(q_(i-1)))`` (40 bits).
 
-and at the next superframe start, if ``EQ_CFG.FLL`` is 1, updates
-``F = sat_24(F - (D >>> FLL_SHIFT))``. The new ``F`` is first used by that superframe's first slot
+The pilots are taken after the rotator, whose phase also carries the carrier loop's correction, so
+the FLL adds that correction back. ``C`` is the sum of the terms ``v(m-1)`` that the NCO subtracts
+in the advances of pilot slots ``s`` to ``s + P - 2`` (32 bits; a restore slot subtracts none), and
+``D' = D + 24 * C`` (41 bits). The weight is the gain of ``D`` per NCO unit at the nominal pilot,
+``31 + 31j`` times ``c_i``: ``|q|**2 * 2*pi / 2**24 = 4 * 3968**2 * 2*pi / 2**24 = 23.6``. When the
+loop tracks the carrier, its correction equals the residual frequency, so ``D'`` measures the offset
+that ``F`` leaves at any pilot level, and ``F`` settles on the offset instead of sharing it with
+``I``. With ``EQ_CFG.CARRIER`` at 0, ``C`` is 0. At the next superframe start, if ``EQ_CFG.FLL`` is 1,
+the FLL updates ``F = sat_24(F - rnd(D', FLL_SHIFT))``. The new ``F`` is first used by that superframe's first slot
 (``theta`` of the following slot). The estimate is discarded when any pilot slot of the superframe was
 not a valid symbol, when the own staging dropped a pair at an edge after the one that staged the
 superframe's ``sof`` sample and before its last pilot slot started, or when the superframe held fewer
