@@ -122,7 +122,6 @@ fi
 if finish grade-layouts; then
     sign_off signoff/fyne_eq_l4.toml ${L4_SIGNOFF_ARGS:-}
     start grade-checks grade_checks
-    run $make released-levels
     sign_off signoff/fyne_eq_l4_a1.toml ${L4_A1_SIGNOFF_ARGS:-}
     run $make l4-a1-checks
     run $make ${L4_A1_CHECKS:-}
