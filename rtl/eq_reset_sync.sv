@@ -1,9 +1,12 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
-module eq_reset_sync (
+// Reset synchronizer: asynchronous assertion, synchronous release, and a copy asserted at clock edges.
+module eq_reset_sync #(
+  parameter bit CLOCKED_ASSERTION = 1'b1    // build reset_n_clocked_out from two more flops
+) (
   input  logic clk,
   input  logic reset_n_in,
   input  logic scan_mode,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic reset_n_clocked_out
 );
 
   logic stage1;
@@ -20,7 +23,25 @@ module eq_reset_sync (
   end
 
   // SCAN BYPASS
-  // The raw port drives the reset tree in scan mode, so the tester controls it.
+  // The raw port drives the reset trees in scan mode, so the tester controls them.
   assign reset_n_out = scan_mode ? reset_n_in : stage2;
+
+  // CLOCKED ASSERTION
+  // stage2 falls at any time, so stage3 can go metastable when it does; stage4 gives it a cycle
+  // to resolve. reset_n_clocked_out therefore asserts one or two edges after reset_n_in falls and
+  // releases two edges after stage2, and changes only just after a clock edge.
+  if (CLOCKED_ASSERTION) begin : clocked
+    logic stage3;
+    logic stage4;
+
+    always_ff @(posedge clk) begin
+      stage3 <= stage2;
+      stage4 <= stage3;
+    end
+
+    assign reset_n_clocked_out = scan_mode ? reset_n_in : stage4;
+  end else begin : unclocked
+    assign reset_n_clocked_out = reset_n_out;
+  end
 
 endmodule

@@ -2,6 +2,7 @@
 module eq_slicer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        output_rst_n,  // asserted at once, for sym_valid alone
   input  logic        z_valid,
   input  logic        z_restore,
   input  logic [13:0] z_i,
@@ -38,8 +39,9 @@ module eq_slicer (
   assign index_q = decide(z_q[13:8]);
 
   // SYMBOL PORT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // sym_valid must drop as soon as mrst_n falls, and it feeds nothing inside the block.
+  always_ff @(posedge clk or negedge output_rst_n) begin
+    if (!output_rst_n) begin
       sym_valid <= 1'b0;
     end else begin
       sym_valid <= symbol_valid;

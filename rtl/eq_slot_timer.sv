@@ -4,6 +4,7 @@ module eq_slot_timer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             output_rst_n,  // asserted at once, for the forwarded stream alone
   input  logic             test_enable,
   input  logic             fe_valid,
   input  logic             fe_sof,
@@ -47,7 +48,6 @@ module eq_slot_timer #(
   localparam logic [4:0] DRAIN_CYCLES = 5'd31;
 
   // PORT REGISTERS
-  // The own stream's port register also drives the forwarded stream.
   logic [1:0]       port_valid;
   logic [1:0]       port_sof;
   logic [1:0][11:0] port_i;
@@ -71,10 +71,22 @@ module eq_slot_timer #(
     end
   end
 
-  assign fwd_valid = port_valid[OWN];
-  assign fwd_sof = port_sof[OWN];
-  assign fwd_i = port_i[OWN];
-  assign fwd_q = port_q[OWN];
+  // FORWARDED STREAM
+  // Registers of its own, because fwd_valid must drop as soon as mrst_n falls, while the staging
+  // takes the reset only at a clock edge.
+  always_ff @(posedge clk or negedge output_rst_n) begin
+    if (!output_rst_n) begin
+      fwd_valid <= 1'b0;
+      fwd_sof <= 1'b0;
+      fwd_i <= '0;
+      fwd_q <= '0;
+    end else begin
+      fwd_valid <= fe_valid;
+      fwd_sof <= fe_sof;
+      fwd_i <= fe_i;
+      fwd_q <= fe_q;
+    end
+  end
 
   // OWN STREAM DELAY
   // Two more registers on the own stream let the twin's pair arrive up to

@@ -62,21 +62,30 @@ module fyne_eq #(
 );
 
   // RESETS
+  // Every modem flop takes modem_rst_n, which changes only just after an mclk edge, so that no SRAM
+  // input moves between edges. The sym_valid and fwd_valid registers alone take modem_output_rst_n,
+  // asserted at once with mrst_n, and they feed nothing but the ports.
   logic modem_rst_n;
+  logic modem_output_rst_n;
   logic fabric_rst_n;
 
   eq_reset_sync u_modem_reset (
-    .clk         (mclk),
-    .reset_n_in  (mrst_n),
-    .scan_mode   (scan_mode),
-    .reset_n_out (modem_rst_n)
+    .clk                 (mclk),
+    .reset_n_in          (mrst_n),
+    .scan_mode           (scan_mode),
+    .reset_n_out         (modem_output_rst_n),
+    .reset_n_clocked_out (modem_rst_n)
   );
 
-  eq_reset_sync u_fabric_reset (
-    .clk         (hclk),
-    .reset_n_in  (hresetn),
-    .scan_mode   (scan_mode),
-    .reset_n_out (fabric_rst_n)
+  // The fabric domain feeds no SRAM and keeps the asynchronously asserted reset.
+  eq_reset_sync #(
+    .CLOCKED_ASSERTION (1'b0)
+  ) u_fabric_reset (
+    .clk                 (hclk),
+    .reset_n_in          (hresetn),
+    .scan_mode           (scan_mode),
+    .reset_n_out         (fabric_rst_n),
+    .reset_n_clocked_out ()
   );
 
   // Scan chains are stitched in layout.
@@ -326,6 +335,7 @@ module fyne_eq #(
   ) u_slot_timer (
     .clk             (mclk),
     .rst_n           (modem_rst_n),
+    .output_rst_n    (modem_output_rst_n),
     .test_enable     (scan_en),
     .fe_valid        (fe_valid),
     .fe_sof          (fe_sof),
@@ -533,6 +543,7 @@ module fyne_eq #(
   eq_slicer u_slicer (
     .clk            (mclk),
     .rst_n          (modem_rst_n),
+    .output_rst_n   (modem_output_rst_n),
     .z_valid        (z_valid),
     .z_restore      (z_restore),
     .z_i            (z_i),

@@ -521,9 +521,14 @@ module late_slot_tb;
         landed[pattern][candidate] = 0;
 
     // both resets, longer than their minimum
+    // The design's assertions stay off until the modem's internal reset, which asserts at the second
+    // mclk edge after mrst_n falls, has cleared the unknown start state.
+    $assertoff;
     #(1ns);
     mrst_n = 1'b0;
     hresetn = 1'b0;
+    repeat (2) @(negedge mclk);
+    $asserton;
     repeat (2 * MRST_MIN_MCLK) @(negedge mclk);
     repeat (2 * HRST_MIN_HCLK) @(negedge hclk);
     mrst_n = 1'b1;

@@ -114,8 +114,9 @@ module reset_x_tb;
   int reset_cycles;
   bit no_reset;
 
-  // The design's assertions are disabled by its resets, which start unknown, so they stay off
-  // until the resets are asserted (and for good with +no_reset).
+  // The design's assertions are disabled by its resets, which start unknown, so they stay off until
+  // two cycles of each clock into the reset (and for good with +no_reset). The modem's internal
+  // reset asserts only at the second mclk edge after mrst_n falls.
   initial begin
     $assertoff;
     if ($value$plusargs("reset_cycles=%d", reset_cycles)) begin
@@ -133,10 +134,15 @@ module reset_x_tb;
     end else begin
       mrst_n = 1'b0;
       hresetn = 1'b0;
-      $asserton;
       $display("resets asserted at %0.3f ns", $realtime);
       if (mclk_cycles == 0 && hclk_cycles == 0) begin
         #1;
+        fork
+          begin
+            repeat (SETTLE_CYCLES) @(posedge mclk);
+            $asserton;
+          end
+        join_none
       end else begin
         fork
           begin
@@ -146,6 +152,7 @@ module reset_x_tb;
             repeat (SETTLE_CYCLES) @(posedge hclk);
           end
         join
+        $asserton;
         phase = "in reset";
         checking = 1'b1;
         checked_in_reset = 1'b1;

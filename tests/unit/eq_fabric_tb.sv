@@ -31,18 +31,21 @@ module eq_fabric_tb;
 
   always #(HCLK_HALF) hclk = ~hclk;
 
-  eq_reset_sync fabric_reset (
-    .clk         (hclk),
-    .reset_n_in  (hresetn),
-    .scan_mode   (1'b0),
-    .reset_n_out (fabric_rst_n)
+  eq_reset_sync #(.CLOCKED_ASSERTION(1'b0)) fabric_reset (
+    .clk                 (hclk),
+    .reset_n_in          (hresetn),
+    .scan_mode           (1'b0),
+    .reset_n_out         (fabric_rst_n),
+    .reset_n_clocked_out ()
   );
 
+  // The bridge's modem side takes the reset asserted at mclk edges, as in the block.
   eq_reset_sync modem_reset (
-    .clk         (mclk),
-    .reset_n_in  (mrst_n),
-    .scan_mode   (1'b0),
-    .reset_n_out (modem_rst_n)
+    .clk                 (mclk),
+    .reset_n_in          (mrst_n),
+    .scan_mode           (1'b0),
+    .reset_n_out         (),
+    .reset_n_clocked_out (modem_rst_n)
   );
 
   // AHB

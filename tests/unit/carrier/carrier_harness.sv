@@ -91,7 +91,7 @@ module carrier_harness (
   );
 
   eq_slicer slicer (
-    .clk, .rst_n, .z_valid, .z_restore, .z_i, .z_q,
+    .clk, .rst_n, .output_rst_n (rst_n), .z_valid, .z_restore, .z_i, .z_q,
     .sym_valid, .sym_i, .sym_q, .sym_dec_i, .sym_dec_q, .decision_valid, .decision_i, .decision_q
   );
 

@@ -51,7 +51,7 @@ module tb_datapath;
   logic [2:0] y_tag;
 
   eq_slot_timer #(.LANES(LANES)) timer (
-    .clk(clk), .rst_n(rst_n), .test_enable(1'b0),
+    .clk(clk), .rst_n(rst_n), .output_rst_n(rst_n), .test_enable(1'b0),
     .fe_valid(fe_valid), .fe_sof(fe_sof), .fe_i(fe_i), .fe_q(fe_q),
     .tw_valid(tw_valid), .tw_sof(tw_sof), .tw_i(tw_i), .tw_q(tw_q),
     .cfg_enable(cfg_enable),
