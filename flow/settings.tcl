@@ -45,7 +45,7 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan_chains {mclk 6 hclk 2} ;# chains in index order: scan_in[0..5] on mclk, [6..7] on hclk
-set synchronizer_first_stage {*stage1*}
+set synchronizer_first_stage {*stage[13]*} ;# stage3 of the modem reset samples stage2, which falls at any time
 set serpentine_band 40.0
 
 # SPARES
