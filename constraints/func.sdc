@@ -73,7 +73,9 @@ set_output_delay {*}$fabric -max 2.0 $fabric_scan_out
 set_output_delay {*}$fabric -min 0.0 $fabric_scan_out
 
 # RESETS
-# mrst_n asserts asynchronously and is released by its own synchronizer, so its wire is bounded, not clocked.
+# The modem flops take their reset from the synchronizer's last stage and the output-valid registers
+# from its second stage. Both are mclk flops, so recovery and removal are timed in mclk.
+# mrst_n reaches only the synchronizer's first two stages, whose clear it drives at any time, so its wire is bounded, not clocked.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports mrst_n]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports mrst_n]

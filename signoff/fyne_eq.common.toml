@@ -80,7 +80,7 @@ reason = "the AHB address-phase and response flops take the raw hresetn, so that
 scheme = "reset"
 from = ["mrst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own domain's reset synchronizer (eq_reset_sync)"
+reason = "mrst_n asserts asynchronously only its two-flop synchronizer (eq_reset_sync stage1 and stage2) and, through stage2, the sym_valid and forwarded-stream registers, which feed the ports alone; it reaches every other modem flop and every SRAM input only through stage4, which asserts and releases at mclk edges. hresetn asserts its own two-flop synchronizer and the fabric flops asynchronously, none of which drives an SRAM input, and releases them through that synchronizer, all but the AHB flops of the entry above"
 
 [[crossing]]
 scheme = "other"
