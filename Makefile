@@ -722,15 +722,17 @@ ci:
 
 # OWN CHECKS
 # Scan flush of the latest stage's netlist, the four-state reset check of the RTL, the spare
-# groups' area, reach, chains, clocks and leaves, and the feed points of the drop check. Each bad
-# case must fail its check, and passes when it does. The layout checks read the latest stage in
-# $(FLOW_DIR), so run them after the flow.
+# groups' area, reach, chains, clocks and leaves, the feed points of the drop check, and the
+# resets of the flops behind the SRAM inputs. Each bad case must fail its check, and passes when it
+# does. The layout checks read the latest stage in $(FLOW_DIR), so run them after the flow.
 include tools/checks.mk
 
 CHECK_THREADS := 4
-.PHONY: own-checks scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad
+.PHONY: own-checks scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad \
+	sram-reset-paths sram-reset-paths-bad
 
-own-checks: scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad power-sources-bad fill-check-bad
+own-checks: scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad power-sources-bad fill-check-bad \
+	sram-reset-paths sram-reset-paths-bad
 
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/scan --threads $(CHECK_THREADS)
@@ -743,6 +745,31 @@ reset-x:
 
 reset-x-bad:
 	$(PYTHON) scripts/reset_x_check.py --design $(DESIGN) --build $(CHECKS_DIR)/reset_x_bad --simulate '$(reset_x_simulate)' --bad
+
+# SRAM INPUTS AGAINST THE MODEM RESET
+# Every flop behind an SRAM input, at both lane counts, must take a reset that changes only at mclk
+# edges. The bad case checks the RTL of release 1.3, whose lanes and FLL took the asynchronously
+# asserted reset, and passes only when the check fails with those paths listed.
+SRAM_RESET_DESIGNS := design.json design_l4.json
+SRAM_RESET_RELEASE := d07b927
+SRAM_RESET_PATHS = $(PYTHON) scripts/sram_reset_paths.py $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
+	$(foreach design,$(SRAM_RESET_DESIGNS),--design $(design))
+SRAM_RESET_EXPECTED := 'g_lane[0].u_lane.window_addr_held:g_lane[0].u_lane.bank.memory:A_ADDR' \
+	'g_lane[0].u_lane.write_index:g_lane[0].u_lane.bank.memory:A_ADDR' \
+	'g_lane[3].u_lane.window_pending:g_lane[3].u_lane.bank.memory:A_MEN' \
+	'u_fll.window_buffer:u_fll.buffers[0].pilot_buffer.memory:A_MEN' \
+	'u_fll.window_address:u_fll.buffers[1].pilot_buffer.memory:A_ADDR'
+
+sram-reset-paths:
+	$(SRAM_RESET_PATHS) --build $(CHECKS_DIR)/sram_reset_paths
+
+sram-reset-paths-bad:
+	rm -rf $(CHECKS_DIR)/sram_reset_paths_bad
+	mkdir -p $(CHECKS_DIR)/sram_reset_paths_bad/release
+	git archive -o $(CHECKS_DIR)/sram_reset_paths_bad/release.tar $(SRAM_RESET_RELEASE) rtl $(SRAM_RESET_DESIGNS)
+	tar -xf $(CHECKS_DIR)/sram_reset_paths_bad/release.tar -C $(CHECKS_DIR)/sram_reset_paths_bad/release
+	$(SRAM_RESET_PATHS) --root $(CHECKS_DIR)/sram_reset_paths_bad/release --build $(CHECKS_DIR)/sram_reset_paths_bad \
+		$(foreach path,$(SRAM_RESET_EXPECTED),--expect $(path))
 
 check-spares:
 	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR)

@@ -56,6 +56,7 @@ plan early                 a0     3        flow
 plan a1-early              a1     3        a1-synthesis
 plan l4-a1-early           l4-a1  3        l4-a1-synthesis
 plan model                 a0     1        -
+plan sram-reset-paths      a0     1        -
 plan a1-model              a1     1        a1-synthesis
 plan l4-late-slot          l4     4        -
 
@@ -64,6 +65,7 @@ command_for() {
     local threads=$2
     case $1 in
         model) command=(make -s check-model) ;;
+        sram-reset-paths) command=(make -s sram-reset-paths sram-reset-paths-bad) ;;
         synthesis) command=(make -s synth THREADS="$threads") ;;
         flow) command=(make -s stitch picture THREADS="$threads") ;;
         floorplan) command=(make -s check-floorplan THREADS="$threads") ;;
