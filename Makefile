@@ -771,6 +771,34 @@ sram-reset-paths-bad:
 	$(SRAM_RESET_PATHS) --root $(CHECKS_DIR)/sram_reset_paths_bad/release --build $(CHECKS_DIR)/sram_reset_paths_bad \
 		$(foreach path,$(SRAM_RESET_EXPECTED),--expect $(path))
 
+# RESET ASSERTION TIMING
+# Setup and hold from the modem reset synchronizer's last stage, through the clear arcs of the flops
+# that it resets, to the SRAM inputs. RESET_TIMING_NETLIST and RESET_TIMING_SDC give the design and
+# RESET_TIMING_SPEF the stem of its parasitics (STEM_slow.spef and STEM_fast.spef), by default the
+# latest routed stage; an empty stem times the netlist without wires and with ideal clocks. The bad
+# case leaves the clear arcs off and passes only when it then finds no path at all.
+RESET_TIMING_NETLIST ?= $(FLOW_DIR)/final.v
+RESET_TIMING_SDC ?= $(FLOW_SDC)
+RESET_TIMING_SPEF ?= $(patsubst %_slow.spef,%,$(firstword $(shell ls -t $(FLOW_DIR)/12_eco_slow.spef \
+	$(FLOW_DIR)/11_route_slow.spef 2>/dev/null)))
+RESET_TIMING_LOGS := $(CHECKS_DIR)/reset_timing
+reset_timing = mkdir -p $(RESET_TIMING_LOGS) && RESET_TIMING_NETLIST=$(RESET_TIMING_NETLIST) \
+	RESET_TIMING_SDC=$(RESET_TIMING_SDC) RESET_TIMING_SPEF=$(RESET_TIMING_SPEF) RESET_TIMING_CLEAR_ARCS=$(1) \
+	sta -no_splash -threads $(CHECK_THREADS) -exit flow/reset_timing.tcl > $(RESET_TIMING_LOGS)/$(2).log 2>&1
+reset_timing_summary = grep -E "^(from|setup|hold|RESET TIMING)" $(RESET_TIMING_LOGS)/$(1).log
+.PHONY: reset-assertion-timing reset-assertion-timing-bad
+
+reset-assertion-timing: $(RESET_TIMING_NETLIST)
+	@status=0; $(call reset_timing,1,clear_arcs) || status=$$?; \
+		$(call reset_timing_summary,clear_arcs) || tail -20 $(RESET_TIMING_LOGS)/clear_arcs.log; exit $$status
+
+reset-assertion-timing-bad: $(RESET_TIMING_NETLIST)
+	@status=0; $(call reset_timing,0,no_clear_arcs) || status=$$?; \
+		$(call reset_timing_summary,no_clear_arcs) || tail -20 $(RESET_TIMING_LOGS)/no_clear_arcs.log; \
+		if [ $$status -ne 0 ] && [ $$(grep -c ": no path$$" $(RESET_TIMING_LOGS)/no_clear_arcs.log) -eq 4 ]; then \
+			echo "RESET TIMING BAD CASE PASS: without the clear arcs no path reaches an SRAM input"; \
+		else echo "RESET TIMING BAD CASE FAIL: exit $$status, paths found without the clear arcs"; exit 1; fi
+
 check-spares:
 	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR)
 
