@@ -3,7 +3,9 @@ Own checks
 
 Sign-off does not trace the scan chains, does not look for unknown outputs after reset and does not
 measure the spare groups. Three short checks of our own cover these targets, and a fourth script
-writes and checks the feed points of the drop check. Each has a bad case that must fail, so that a
+writes and checks the feed points of the drop check. Two more hold the modem reset away from the
+SRAM inputs: a check of the RTL's structure, and a timing check of the reset's assertion through
+the flops' clear arcs, which sign-off's timing leaves out. Each has a bad case that must fail, so that a
 check which cannot fail is seen at once. All of them run from the top of the repository and write
 under ``build/checks/``.
 
@@ -29,8 +31,16 @@ under ``build/checks/``.
      - the rules of the metal fill on Metal1 to Metal5 (width, largest width, space, space to drawn
        metal and to TRANS, die margin, SRAMs, drawing grid)
      - ``make fill-check-bad``
+   * - ``make sram-reset-paths``
+     - every flop behind an SRAM input takes a reset that changes only at ``mclk`` edges, in the RTL
+       at three and four lanes
+     - ``make sram-reset-paths-bad``
+   * - ``make reset-assertion-timing``
+     - setup and hold from the modem reset's last stage through the clear arcs to the SRAM inputs
+     - ``make reset-assertion-timing-bad``
 
-``make own-checks`` runs the first three and every bad case. ``make signoff`` runs ``make
+``make own-checks`` runs the first three, the SRAM reset check and every bad case but that of the
+reset timing, which runs by hand while the layout misses it (below). ``make signoff`` runs ``make
 own-checks`` for each layout and fails when a check that it names is missing from the checkout or
 fails; a check that cannot run is never skipped. The layout checks read the latest stage in ``build/flow/`` and do not
 start the flow, so we run them after it. A stage DEF older than the stage before it is left over from
@@ -131,7 +141,8 @@ Both clocks run at their functional periods from time 0. The resets start unknow
 cycles, fall together off the clock edges and are held for the specification's minimum (16 ``mclk``
 and 8 ``hclk`` cycles), then rise together. Control inputs are idle and data inputs (``fe_i``,
 ``haddr``, ``hwdata`` and the like) stay unknown throughout. The design's assertions are switched off
-until the resets are asserted, because their ``disable iff`` does not act on an unknown reset.
+until two cycles of each clock into the reset, because their ``disable iff`` does not act on an
+unknown reset, and the modem's internal reset asserts only at the second ``mclk`` edge.
 
 The testbench samples ``fwd_valid``, ``sym_valid``, ``hreadyout``, ``hresp``, ``irq`` and ``scan_out`` at
 every falling edge of either clock, from two cycles of each clock after assertion until 200 ``mclk``
@@ -154,6 +165,96 @@ asynchronously, so an early release cannot serve as the bad case. ``fwd_valid``,
 ``hresp`` stay known even without a reset, because their registers load the idle inputs at the clock
 edges before the release. ``scan_out``
 is tied low in the RTL until the chains are stitched, so this check cannot see it fail.
+
+SRAM inputs and the modem reset
+-------------------------------
+
+``scripts/sram_reset_paths.py`` reads the RTL that ``design.json`` and ``design_l4.json`` name into
+Yosys: ``read_slang`` with the kit's Liberty as black boxes for the SRAMs and the clock gate cell,
+then ``hierarchy``, ``proc``, ``flatten``, ``scan_mode`` tied to 0, ``opt``, ``memory_map`` and
+``techmap``, so that every path is a chain of single-bit gates. Flops are kept from merging, so each
+keeps the name of its own lane. From every input pin of every SRAM instance the script follows the
+gates back to flops and inputs. For each flop reached that has an asynchronous reset, set or load,
+it follows those pins back in the same way and accepts only constants and plain flops clocked by
+``mclk`` (directly or through a clock gate). It lists every other flop with the SRAM pins that it
+reaches and what asserts it, and passes only when nothing is listed. It fails when Yosys cannot
+build the netlist, when an SRAM type of the description has no instance, and on a cell of a kind
+that it does not know. Both lane counts take about 22 s together, in ``make ci`` too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - description
+     - SRAM instances
+     - input pins traced
+     - tied to constants
+     - flops reached
+     - flops listed
+   * - ``design.json`` (three lanes)
+     - 5
+     - 1,232
+     - 991
+     - 355
+     - 0
+   * - ``design_l4.json`` (four lanes)
+     - 6
+     - 1,540
+     - 1,248
+     - 442
+     - 0
+
+Every flop reached takes its reset from ``u_modem_reset.clocked.stage4``. The bad case
+(``make sram-reset-paths-bad``) takes the RTL of release 1.3 (commit d07b927), in which every modem
+flop took the asynchronously asserted reset, into the build folder with ``git archive``. It passes
+only when the check fails and lists five expected paths, among them the window address into lane
+0's tap bank and the window's buffer select into pilot buffer 0. It lists all 355 and 442 flops,
+each asserted by ``u_modem_reset.stage2``::
+
+    design: g_lane[0].u_lane.window_addr_held[7:0] -> g_lane[0].u_lane.bank.memory A_ADDR[7:0] A_DIN[31:0] A_MEN A_REN A_WEN (asserted by u_modem_reset.stage2)
+    design: u_fll.window_buffer -> u_fll.buffers[0].pilot_buffer.memory A_MEN A_REN A_WEN (asserted by u_modem_reset.stage2)
+    SRAM RESET PATHS BAD CASE PASS: the check fails, and the 5 expected paths are among the 674 listed
+
+Reset assertion timing
+----------------------
+
+Every modem flop but the output-valid registers is cleared after the ``mclk`` edge at which
+``u_modem_reset.clocked.stage4`` falls, and its output then changes through its clear arc. That
+change must reach the SRAM pins within the cycle. ``flow/reset_timing.tcl`` runs in OpenSTA on a
+netlist and its SDC, with the libraries of both corners and, for a routed layout, the parasitics of
+both corners and propagated clocks. It turns the clear arcs on (OpenSTA's
+``sta_preset_clear_arcs_enabled``, checked after it is set), reports the worst setup and hold slack
+at each corner of the paths from stage4 to the SRAM input pins, and fails on a negative slack or a
+corner without a path. ``make reset-assertion-timing`` takes ``RESET_TIMING_NETLIST``,
+``RESET_TIMING_SDC`` and ``RESET_TIMING_SPEF`` (a stem, read as ``STEM_slow.spef`` and
+``STEM_fast.spef``), by default the final layout and its latest routed parasitics. The bad case
+(``make reset-assertion-timing-bad``) leaves the arcs off and passes only when no path is found at
+any corner, as it did on both netlists below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - synthesized, ideal clocks, no wires
+     - -117.243 ns
+     - -43.104 ns
+     - 109.250 ns
+     - 43.955 ns
+   * - layout of commit 09931cc, routed
+     - -1.716 ns
+     - 3.720 ns
+     - 1.721 ns
+     - 0.662 ns
+
+The synthesized netlist leaves the reset net unbuffered (one gate drives 5,146 pins), so its figures
+show only that the paths are found. The layout was a development build of the flow with four
+threads, not a release. Its worst setup path runs from stage4 through 2.7 ns of reset buffers to the
+clear of ``u_slot_timer.slot_start`` and on through 4.3 ns of logic to the write enable of lane 1's
+tap bank. The flow repairs no path through a clear arc, so this miss stays open until it does, and
+the check is not yet in ``make own-checks``.
 
 Spare groups
 ------------

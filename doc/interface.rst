@@ -377,10 +377,15 @@ Resets
      - what it does alone
    * - ``mrst_n``
      - 16 ``mclk`` and 8 ``hclk`` cycles, both clocks running
-     - Stops the datapath, clears the staging, delay lines, tap files, loops, counters, lock monitor and
-       the modem's copy of the configuration, drops ``sym_valid`` and ``fwd_valid``. A window access pending or arriving ends with ERROR. The
-       registers keep their values and are committed again after the reset. Tap bank and pilot buffer
-       contents are kept.
+     - Drops ``sym_valid`` and ``fwd_valid`` at once. The modem's internal reset asserts at the second
+       ``mclk`` edge after ``mrst_n`` falls, or at the third if ``mrst_n`` falls within the setup window
+       of the first, so the SRAM inputs change only at clock edges. It stops the datapath and clears
+       the staging, delay lines, tap files, loops, counters, lock monitor and the modem's copy of the
+       configuration. After ``mrst_n`` rises, ``sym_valid`` and ``fwd_valid`` follow their inputs from
+       the third ``mclk`` edge and the internal reset releases at the fourth, both one edge later if
+       ``mrst_n`` rises within the setup window of the first edge. A window access pending or arriving
+       ends with ERROR. The registers keep their values and are committed again after the reset. Tap
+       bank and pilot buffer contents are kept.
    * - ``hresetn``
      - 8 ``hclk`` and 16 ``mclk`` cycles, both clocks running
      - Returns every register to its reset value and ends any transfer. The modem keeps running with its
@@ -390,9 +395,9 @@ Resets
 
 Both lengths cover the two-flop reset synchronizers, the two-flop synchronizers that carry each domain's
 reset flag to the other, and the handshakes that they abort. After either reset ends, the first AHB
-transfer waits on ``hreadyout`` and the first samples are staged from the cycle after ``mrst_n``'s
-synchronizer releases. The block then forms pairs from the first sample and realigns at the next
-``fe_sof``.
+transfer waits on ``hreadyout`` and the first samples are staged from the third ``mclk`` edge after
+``mrst_n``'s synchronizer releases (the fifth after ``mrst_n`` rises). The block then forms pairs from
+the first sample and realigns at the next ``fe_sof``.
 
 Where requests meet
 -------------------

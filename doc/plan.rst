@@ -448,8 +448,16 @@ Clocks and resets
      - 10.0 ns
      - AHB slave and register file
 
-The clocks are asynchronous. Each reset is asserted asynchronously and released through a two-flop
-synchronizer (``eq_reset_sync``) in its own domain. Single-bit crossings use ``eq_sync2``. Clock gates
+The clocks are asynchronous. Each reset is released through a two-flop synchronizer (``eq_reset_sync``)
+in its own domain. ``hresetn`` asserts the fabric flops asynchronously. ``mrst_n`` does so only for
+the ``sym_valid`` and forwarded-stream registers, which feed the ports alone. Every other modem flop
+takes a copy of the reset that two more flops behind the synchronizer assert at the second ``mclk``
+edge after ``mrst_n`` falls (the third if the fall meets the first edge's setup window) and release
+two edges after the synchronizer. An assertion of ``mrst_n`` therefore changes the tap bank and pilot
+buffer inputs only just after a clock edge, as every other flop output does. The paths from the last
+stage through the clear arcs of the cleared flops to the SRAM pins must meet setup and hold in one
+cycle. Sign-off's timing leaves clear arcs out, so one of our own checks times them (Own checks,
+section Reset assertion timing). Single-bit crossings use ``eq_sync2``. Clock gates
 (``eq_clock_gate``) have a test enable driven by ``scan_en``.
 
 .. list-table::

@@ -92,7 +92,7 @@ levels, with their bad cases.
 | `make l4-TARGET` | any layout or check target for the four-lane grade (`l4-gds`, `l4-check-floorplan`, `l4-own-checks`, `l4-power-sources`, `l4-congestion-map`, `l4-ahb-placement`), into `build/l4` |
 | `make flow`, `make route`, `make gds`, `make views` | the layout stages, the filled GDS, and the hand-off views of the four levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), with both four-lane LEFs checked against the grade's frozen pins |
 | `make a1`, `make a1-checks`, `make a1-xor`, `make check-eco-spares`, `make a1-s-curve` | A1's patched copy, synthesis, ECO and GDS, its own checks, the comparison of its layers with A0's, the patch's spare budget, and the detector's S-curve of both revisions |
-| `make own-checks` | scan flush, four-state reset check, spare reach, area, chains and leaves, each with its failing case |
+| `make own-checks` | scan flush, four-state reset check, spare reach, area, chains and leaves, resets behind the SRAM inputs, each with its failing case |
 | `make late-slot`, `make l4-late-slot-netlists` | the late-slot bench on the RTL and on the grade's netlists, and on broken copies (`-bad`) |
 | `make fill`, `make fill-coupling`, `make power-sources` | the fill merged into the routed GDS, its bound on timing, and the drop check's feed points |
 | `make density`, `make strict-antenna`, `make strict-antenna-l4`, `make strict-antenna-l4-a1` | the kit's density rules on scratch configurations, and its antenna deck without diode credit |
