@@ -218,43 +218,26 @@ Reset assertion timing
 ----------------------
 
 Every modem flop but the output-valid registers is cleared after the ``mclk`` edge at which
-``u_modem_reset.clocked.stage4`` falls, and its output then changes through its clear arc. That
-change must reach the SRAM pins within the cycle. ``flow/reset_timing.tcl`` runs in OpenSTA on a
-netlist and its SDC, with the libraries of both corners and, for a routed layout, the parasitics of
-both corners and propagated clocks. It turns the clear arcs on (OpenSTA's
-``sta_preset_clear_arcs_enabled``, checked after it is set), reports the worst setup and hold slack
-at each corner of the paths from stage4 to the SRAM input pins, and fails on a negative slack or a
-corner without a path. ``make reset-assertion-timing`` takes ``RESET_TIMING_NETLIST``,
-``RESET_TIMING_SDC`` and ``RESET_TIMING_SPEF`` (a stem, read as ``STEM_slow.spef`` and
-``STEM_fast.spef``), by default the final layout and its latest routed parasitics. The bad case
-(``make reset-assertion-timing-bad``) leaves the arcs off and passes only when no path is found at
-any corner, as it did on both netlists below.
+``u_modem_reset.clocked.stage4`` falls, and its output then changes through its clear arc, a few
+nanoseconds into the cycle. ``u_modem_reset.clocked.memory_stage`` falls at the same edge and holds
+every SRAM memory enable low from then on, so those changes meet no enabled edge. What must hold is
+that they arrive after the hold time of the edge itself, and that every memory enable is gated by
+the copy in time. ``flow/reset_timing.tcl`` runs in OpenSTA on a netlist and its SDC, with the
+libraries of both corners and, for a routed layout, the parasitics of both corners and propagated
+clocks. It turns the clear arcs on (OpenSTA's ``sta_preset_clear_arcs_enabled``, checked after it
+is set), reports the worst hold slack at each corner of the paths from stage4 to the SRAM input
+pins, checks that every memory enable (``A_MEN`` and ``B_MEN``, BIST pins aside) is reached from
+the copy and reports that path's setup slack, and fails on a negative slack, a corner without a
+path or an enable that the copy does not reach. ``make reset-assertion-timing`` takes
+``RESET_TIMING_NETLIST``, ``RESET_TIMING_SDC`` and ``RESET_TIMING_SPEF`` (a stem, read as
+``STEM_slow.spef`` and ``STEM_fast.spef``), by default the final layout and its latest routed
+parasitics. The bad case (``make reset-assertion-timing-bad``) leaves the arcs off and passes only
+when no hold path through them is found at either corner. Both are in ``make own-checks``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - netlist
-     - setup, slow
-     - setup, fast
-     - hold, slow
-     - hold, fast
-   * - synthesized, ideal clocks, no wires
-     - -117.243 ns
-     - -43.104 ns
-     - 109.250 ns
-     - 43.955 ns
-   * - layout of commit 09931cc, routed
-     - -1.716 ns
-     - 3.720 ns
-     - 1.721 ns
-     - 0.662 ns
-
-The synthesized netlist leaves the reset net unbuffered (one gate drives 5,146 pins), so its figures
-show only that the paths are found. The layout was a development build of the flow with four
-threads, not a release. Its worst setup path runs from stage4 through 2.7 ns of reset buffers to the
-clear of ``u_slot_timer.slot_start`` and on through 4.3 ns of logic to the write enable of lane 1's
-tap bank. The flow repairs no path through a clear arc, so this miss stays open until it does, and
-the check is not yet in ``make own-checks``.
+On the synthesized netlist of three lanes, with ideal clocks and no wires, the check passed: hold
++109.194 ns (slow) and +43.959 ns (fast), the eight memory enables reached, their setup +5.885 ns
+and +6.540 ns. The reset net is not buffered there (one gate drives 5,146 pins), so these figures
+show only that the paths are found.
 
 Spare groups
 ------------

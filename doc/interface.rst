@@ -379,7 +379,8 @@ Resets
      - 16 ``mclk`` and 8 ``hclk`` cycles, both clocks running
      - Drops ``sym_valid`` and ``fwd_valid`` at once. The modem's internal reset asserts at the second
        ``mclk`` edge after ``mrst_n`` falls, or at the third if ``mrst_n`` falls within the setup window
-       of the first, so the SRAM inputs change only at clock edges. It stops the datapath and clears
+       of the first, and every tap bank and pilot buffer port is disabled from that edge, so a memory
+       access either completes at an edge or is not made. It stops the datapath and clears
        the staging, delay lines, tap files, loops, counters, lock monitor and the modem's copy of the
        configuration. After ``mrst_n`` rises, ``sym_valid`` and ``fwd_valid`` follow their inputs from
        the third ``mclk`` edge and the internal reset releases at the fourth, both one edge later if

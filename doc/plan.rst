@@ -453,11 +453,14 @@ in its own domain. ``hresetn`` asserts the fabric flops asynchronously. ``mrst_n
 the ``sym_valid`` and forwarded-stream registers, which feed the ports alone. Every other modem flop
 takes a copy of the reset that two more flops behind the synchronizer assert at the second ``mclk``
 edge after ``mrst_n`` falls (the third if the fall meets the first edge's setup window) and release
-two edges after the synchronizer. An assertion of ``mrst_n`` therefore changes the tap bank and pilot
-buffer inputs only just after a clock edge, as every other flop output does. The paths from the last
-stage through the clear arcs of the cleared flops to the SRAM pins must meet setup and hold in one
-cycle. Sign-off's timing leaves clear arcs out, so one of our own checks times them (Own checks,
-section Reset assertion timing). Single-bit crossings use ``eq_sync2``. Clock gates
+two edges after the synchronizer. An assertion of ``mrst_n`` therefore changes the modem's flops only
+just after a clock edge. A second copy of the last stage, ``memory_stage``, falls at the same edge
+and holds the memory enable of every tap bank and pilot buffer port low until the reset releases.
+The cleared flops reach the SRAM address, data and enable pins through their clear arcs a few
+nanoseconds into that cycle, so those changes meet no enabled edge, and an access either completes
+at an edge or is not made. They must only arrive after the hold time of the edge itself. Sign-off's
+timing leaves clear arcs out, so one of our own checks times that hold and the copy's paths to the
+memory enables (Own checks, section Reset assertion timing). Single-bit crossings use ``eq_sync2``. Clock gates
 (``eq_clock_gate``) have a test enable driven by ``scan_en``.
 
 .. list-table::

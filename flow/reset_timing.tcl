@@ -26,37 +26,68 @@ if {[sta::preset_clr_arcs_enabled] != $clear_arcs} {
 
 # ENDS
 set last_stage [get_cells {u_modem_reset.clocked.stage4*}]
-if {[llength $last_stage] != 1} {
-    puts "RESET TIMING FAIL: [llength $last_stage] cells match the synchronizer's last stage"
+set memory_stage [get_cells {u_modem_reset.clocked.memory_stage*}]
+if {[llength $last_stage] != 1 || [llength $memory_stage] != 1} {
+    puts "RESET TIMING FAIL: [llength $last_stage] cells match the synchronizer's last stage and\
+        [llength $memory_stage] its memory-enable copy"
     exit 1
 }
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
 set sram_inputs [get_pins -of_objects $macros -filter "direction == input"]
-puts "from [get_full_name $last_stage] to [llength $sram_inputs] input pins of [llength $macros] SRAMs, clear arcs $clear_arcs"
+set memory_enables [get_pins -of_objects $macros -filter "direction == input && name =~ *_MEN && name !~ *BIST*"]
+puts "from [get_full_name $last_stage] to [llength $sram_inputs] input pins of [llength $macros] SRAMs,\
+    [llength $memory_enables] of them memory enables, clear arcs $clear_arcs"
 
-# SLACK
+# HOLD THROUGH THE CLEAR ARCS
+# The cleared flops' outputs must not reach an SRAM input within the hold time of the edge at which
+# stage4 fell. Their setup at the next edge needs no check: the memory-enable copy fell at the same
+# edge and holds every port off.
 set failed 0
-foreach {delay corner} {max slow max fast min slow min fast} {
-    set paths [find_timing_paths -from $last_stage -to $sram_inputs -path_delay $delay -corner $corner]
-    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+foreach corner {slow fast} {
+    set paths [find_timing_paths -from $last_stage -to $sram_inputs -path_delay min -corner $corner]
     if {[llength $paths] == 0} {
-        puts "$check $corner: no path"
+        puts "hold $corner: no path through the clear arcs"
         set failed 1
         continue
     }
     set slack [get_property [lindex $paths 0] slack]
-    set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
-    puts [format "%s %s: worst slack %.3f ns at %s" $check $corner $slack $endpoint]
+    puts [format "hold %s: worst slack %.3f ns at %s" $corner $slack [get_full_name [get_property [lindex $paths 0] endpoint]]]
     if {$slack < 0} {
         set failed 1
     }
-    report_checks -from $last_stage -to $sram_inputs -path_delay $delay -corner $corner -digits 3 \
-        -fields {slew cap fanout}
+    report_checks -from $last_stage -to $sram_inputs -path_delay min -corner $corner -digits 3 -fields {slew cap fanout}
+}
+
+# MEMORY ENABLES
+# Every memory enable must be reached from the copy, and that path must meet setup.
+set reached 0
+foreach pin $memory_enables {
+    if {[llength [find_timing_paths -from $memory_stage -to $pin -path_delay max]] > 0} {
+        incr reached
+    } else {
+        puts "memory enable [get_full_name $pin] is not reached from [get_full_name $memory_stage]"
+    }
+}
+puts "memory enables reached from the copy: $reached of [llength $memory_enables]"
+if {$reached == 0 || $reached != [llength $memory_enables]} {
+    set failed 1
+}
+foreach corner {slow fast} {
+    set paths [find_timing_paths -from $memory_stage -to $memory_enables -path_delay max -corner $corner]
+    if {[llength $paths] == 0} {
+        set failed 1
+        continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "memory enable setup %s: worst slack %.3f ns" $corner $slack]
+    if {$slack < 0} {
+        set failed 1
+    }
 }
 
 if {$failed} {
-    puts "RESET TIMING FAIL: a negative slack or a missing path from the reset to the SRAM inputs"
+    puts "RESET TIMING FAIL: a negative slack, a missing path or an ungated memory enable"
     exit 1
 }
-puts "RESET TIMING PASS: setup and hold met from the reset's last stage to the SRAM inputs at both corners"
+puts "RESET TIMING PASS: hold met through the clear arcs into every SRAM input, and every memory enable gated at the edge"
 exit 0

@@ -2,6 +2,7 @@
 module eq_fll (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_enable,
   input  logic        test_enable,
   input  logic        datapath_start,
   input  logic        cfg_fll,
@@ -446,8 +447,9 @@ module eq_fll (
     assign buffer_write_data[buffer] = pilot_access[buffer] ? pilot_word : window_data;
 
     eq_pilot_buffer pilot_buffer (
-      .clk        (clk),
-      .rst_n      (rst_n),
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .memory_enable (memory_enable),
       .enable     (buffer_enable[buffer]),
       .write      (buffer_write[buffer]),
       .address    (buffer_address[buffer]),

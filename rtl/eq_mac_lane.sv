@@ -5,6 +5,7 @@ module eq_mac_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_enable,
   input  logic        test_enable,
   input  logic        datapath_start,
   input  logic        slot_start,
@@ -596,8 +597,9 @@ module eq_mac_lane #(
 
   // TAP BANK
   eq_tap_bank bank (
-    .clk      (clk),
-    .rst_n    (rst_n),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .memory_enable (memory_enable),
     .a_enable (bank_a_enable),
     .a_write  (bank_a_write),
     .a_addr   (bank_a_addr),

@@ -2,6 +2,7 @@
 module eq_pilot_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -15,7 +16,7 @@ module eq_pilot_buffer (
 
   RM_IHPSG13_1P_256x32_c2_bm_bist memory (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (enable & memory_enable),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (address),

@@ -6,7 +6,8 @@ module eq_reset_sync #(
   input  logic reset_n_in,
   input  logic scan_mode,
   output logic reset_n_out,
-  output logic reset_n_clocked_out
+  output logic reset_n_clocked_out,
+  output logic memory_enable_out
 );
 
   logic stage1;
@@ -33,15 +34,27 @@ module eq_reset_sync #(
   if (CLOCKED_ASSERTION) begin : clocked
     logic stage3;
     logic stage4;
+    logic memory_stage;
 
     always_ff @(posedge clk) begin
       stage3 <= stage2;
       stage4 <= stage3;
     end
 
+    // MEMORY ENABLE
+    // The reset tree clears its flops a few nanoseconds after the edge at which stage4 falls, so
+    // SRAM addresses and data can still move within the setup window of the next edge. This copy of
+    // stage4 falls at the same edge and, with a short path, turns every SRAM port off before that
+    // edge, so no access follows the one already under way.
+    always_ff @(posedge clk) begin
+      memory_stage <= stage3;
+    end
+
     assign reset_n_clocked_out = scan_mode ? reset_n_in : stage4;
+    assign memory_enable_out = scan_mode ? reset_n_in : memory_stage;
   end else begin : unclocked
     assign reset_n_clocked_out = reset_n_out;
+    assign memory_enable_out = reset_n_out;
   end
 
 endmodule

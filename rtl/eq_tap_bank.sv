@@ -2,6 +2,7 @@
 module eq_tap_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_enable,
   input  logic        a_enable,
   input  logic        a_write,
   input  logic [7:0]  a_addr,
@@ -21,7 +22,7 @@ module eq_tap_bank (
   // The delay pins must be tied high. BIST stays off and every bit is written.
   RM_IHPSG13_2P_256x32_c2_bm_bist memory (
     .A_CLK       (clk),
-    .A_MEN       (a_enable),
+    .A_MEN       (a_enable & memory_enable),
     .A_WEN       (a_write),
     .A_REN       (~a_write),
     .A_ADDR      (a_addr),
@@ -38,7 +39,7 @@ module eq_tap_bank (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
-    .B_MEN       (b_enable),
+    .B_MEN       (b_enable & memory_enable),
     .B_WEN       (b_write),
     .B_REN       (~b_write),
     .B_ADDR      (b_addr),

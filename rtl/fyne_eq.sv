@@ -67,6 +67,7 @@ module fyne_eq #(
   // asserted at once with mrst_n, and they feed nothing but the ports.
   logic modem_rst_n;
   logic modem_output_rst_n;
+  logic modem_memory_enable;
   logic fabric_rst_n;
 
   eq_reset_sync u_modem_reset (
@@ -74,7 +75,8 @@ module fyne_eq #(
     .reset_n_in          (mrst_n),
     .scan_mode           (scan_mode),
     .reset_n_out         (modem_output_rst_n),
-    .reset_n_clocked_out (modem_rst_n)
+    .reset_n_clocked_out (modem_rst_n),
+    .memory_enable_out   (modem_memory_enable)
   );
 
   // The fabric domain feeds no SRAM and keeps the asynchronously asserted reset.
@@ -85,7 +87,8 @@ module fyne_eq #(
     .reset_n_in          (hresetn),
     .scan_mode           (scan_mode),
     .reset_n_out         (fabric_rst_n),
-    .reset_n_clocked_out ()
+    .reset_n_clocked_out (),
+    .memory_enable_out   ()
   );
 
   // Scan chains are stitched in layout.
@@ -421,6 +424,7 @@ module fyne_eq #(
     ) u_lane (
       .clk            (mclk),
       .rst_n          (modem_rst_n),
+      .memory_enable  (modem_memory_enable),
       .test_enable    (scan_en),
       .datapath_start (datapath_start),
       .slot_start     (slot_start),
@@ -621,6 +625,7 @@ module fyne_eq #(
   eq_fll u_fll (
     .clk             (mclk),
     .rst_n           (modem_rst_n),
+    .memory_enable   (modem_memory_enable),
     .test_enable     (scan_en),
     .datapath_start  (datapath_start),
     .cfg_fll         (cfg_fll),

@@ -36,7 +36,8 @@ module eq_fabric_tb;
     .reset_n_in          (hresetn),
     .scan_mode           (1'b0),
     .reset_n_out         (fabric_rst_n),
-    .reset_n_clocked_out ()
+    .reset_n_clocked_out (),
+    .memory_enable_out   ()
   );
 
   // The bridge's modem side takes the reset asserted at mclk edges, as in the block.
@@ -45,7 +46,8 @@ module eq_fabric_tb;
     .reset_n_in          (mrst_n),
     .scan_mode           (1'b0),
     .reset_n_out         (),
-    .reset_n_clocked_out (modem_rst_n)
+    .reset_n_clocked_out (modem_rst_n),
+    .memory_enable_out   ()
   );
 
   // AHB

@@ -78,7 +78,7 @@ module tb_datapath;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     eq_mac_lane #(.LANES(LANES), .LANE(lane)) unit (
-      .clk(clk), .rst_n(rst_n), .test_enable(1'b0), .datapath_start(datapath_start),
+      .clk(clk), .rst_n(rst_n), .memory_enable(1'b1), .test_enable(1'b0), .datapath_start(datapath_start),
       .slot_start(slot_start), .slot_tag(slot_tag), .slot_restore(slot_restore),
       .slot_cold(slot_cold), .slot_snapshot(slot_snapshot),
       .main_sample(main_samples[lane]), .cross_sample(cross_samples[lane]),
