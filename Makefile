@@ -721,15 +721,17 @@ ci:
 
 # OWN CHECKS
 # Scan flush of the latest stage's netlist, the four-state reset check of the RTL, the spare
-# groups' area, reach, chains, clocks and leaves, and the feed points of the drop check. Each bad
-# case must fail its check, and passes when it does. The layout checks read the latest stage in
-# $(FLOW_DIR), so run them after the flow.
+# groups' area, reach, chains, clocks and leaves, the feed points of the drop check, and the
+# resets of the flops behind the SRAM inputs. Each bad case must fail its check, and passes when it
+# does. The layout checks read the latest stage in $(FLOW_DIR), so run them after the flow.
 include tools/checks.mk
 
 CHECK_THREADS := 4
-.PHONY: own-checks scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad
+.PHONY: own-checks scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad \
+	sram-reset-paths sram-reset-paths-bad
 
-own-checks: scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad power-sources-bad fill-check-bad
+own-checks: scan-flush scan-flush-broken reset-x reset-x-bad check-spares check-spares-bad power-sources-bad fill-check-bad \
+	sram-reset-paths sram-reset-paths-bad reset-assertion-timing reset-assertion-timing-bad
 
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py --flow $(FLOW_DIR) --build $(CHECKS_DIR)/scan --threads $(CHECK_THREADS)
@@ -742,6 +744,59 @@ reset-x:
 
 reset-x-bad:
 	$(PYTHON) scripts/reset_x_check.py --design $(DESIGN) --build $(CHECKS_DIR)/reset_x_bad --simulate '$(reset_x_simulate)' --bad
+
+# SRAM INPUTS AGAINST THE MODEM RESET
+# Every flop behind an SRAM input, at both lane counts, must take a reset that changes only at mclk
+# edges. The bad case checks the RTL of release 1.3, whose lanes and FLL took the asynchronously
+# asserted reset, and passes only when the check fails with those paths listed.
+SRAM_RESET_DESIGNS := design.json design_l4.json
+SRAM_RESET_RELEASE := d07b927
+SRAM_RESET_PATHS = $(PYTHON) scripts/sram_reset_paths.py $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) \
+	$(foreach design,$(SRAM_RESET_DESIGNS),--design $(design))
+SRAM_RESET_EXPECTED := 'g_lane[0].u_lane.window_addr_held:g_lane[0].u_lane.bank.memory:A_ADDR' \
+	'g_lane[0].u_lane.write_index:g_lane[0].u_lane.bank.memory:A_ADDR' \
+	'g_lane[3].u_lane.window_pending:g_lane[3].u_lane.bank.memory:A_MEN' \
+	'u_fll.window_buffer:u_fll.buffers[0].pilot_buffer.memory:A_MEN' \
+	'u_fll.window_address:u_fll.buffers[1].pilot_buffer.memory:A_ADDR'
+
+sram-reset-paths:
+	$(SRAM_RESET_PATHS) --build $(CHECKS_DIR)/sram_reset_paths
+
+sram-reset-paths-bad:
+	rm -rf $(CHECKS_DIR)/sram_reset_paths_bad
+	mkdir -p $(CHECKS_DIR)/sram_reset_paths_bad/release
+	git archive -o $(CHECKS_DIR)/sram_reset_paths_bad/release.tar $(SRAM_RESET_RELEASE) rtl $(SRAM_RESET_DESIGNS)
+	tar -xf $(CHECKS_DIR)/sram_reset_paths_bad/release.tar -C $(CHECKS_DIR)/sram_reset_paths_bad/release
+	$(SRAM_RESET_PATHS) --root $(CHECKS_DIR)/sram_reset_paths_bad/release --build $(CHECKS_DIR)/sram_reset_paths_bad \
+		$(foreach path,$(SRAM_RESET_EXPECTED),--expect $(path))
+
+# RESET ASSERTION TIMING
+# Hold from the modem reset synchronizer's last stage, through the clear arcs of the flops that it
+# resets, to the SRAM inputs, and setup from its memory-enable copy to every SRAM memory enable. RESET_TIMING_NETLIST and RESET_TIMING_SDC give the design and
+# RESET_TIMING_SPEF the stem of its parasitics (STEM_slow.spef and STEM_fast.spef), by default the
+# latest routed stage; an empty stem times the netlist without wires and with ideal clocks. The bad
+# case leaves the clear arcs off and passes only when it then finds no path at all.
+RESET_TIMING_NETLIST ?= $(FLOW_DIR)/final.v
+RESET_TIMING_SDC ?= $(FLOW_SDC)
+RESET_TIMING_SPEF ?= $(patsubst %_slow.spef,%,$(firstword $(shell ls -t $(FLOW_DIR)/12_eco_slow.spef \
+	$(FLOW_DIR)/11_route_slow.spef 2>/dev/null)))
+RESET_TIMING_LOGS := $(CHECKS_DIR)/reset_timing
+reset_timing = mkdir -p $(RESET_TIMING_LOGS) && RESET_TIMING_NETLIST=$(RESET_TIMING_NETLIST) \
+	RESET_TIMING_SDC=$(RESET_TIMING_SDC) RESET_TIMING_SPEF=$(RESET_TIMING_SPEF) RESET_TIMING_CLEAR_ARCS=$(1) \
+	sta -no_splash -threads $(CHECK_THREADS) -exit flow/reset_timing.tcl > $(RESET_TIMING_LOGS)/$(2).log 2>&1
+reset_timing_summary = grep -E "^(from|hold|memory enable|RESET TIMING)" $(RESET_TIMING_LOGS)/$(1).log
+.PHONY: reset-assertion-timing reset-assertion-timing-bad
+
+reset-assertion-timing: $(RESET_TIMING_NETLIST)
+	@status=0; $(call reset_timing,1,clear_arcs) || status=$$?; \
+		$(call reset_timing_summary,clear_arcs) || tail -20 $(RESET_TIMING_LOGS)/clear_arcs.log; exit $$status
+
+reset-assertion-timing-bad: $(RESET_TIMING_NETLIST)
+	@status=0; $(call reset_timing,0,no_clear_arcs) || status=$$?; \
+		$(call reset_timing_summary,no_clear_arcs) || tail -20 $(RESET_TIMING_LOGS)/no_clear_arcs.log; \
+		if [ $$status -ne 0 ] && [ $$(grep -c ": no path through the clear arcs$$" $(RESET_TIMING_LOGS)/no_clear_arcs.log) -eq 2 ]; then \
+			echo "RESET TIMING BAD CASE PASS: without the clear arcs no path reaches an SRAM input"; \
+		else echo "RESET TIMING BAD CASE FAIL: exit $$status, paths found without the clear arcs"; exit 1; fi
 
 check-spares:
 	$(PYTHON) scripts/check_spares.py --flow $(FLOW_DIR)

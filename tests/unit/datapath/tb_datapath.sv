@@ -51,7 +51,7 @@ module tb_datapath;
   logic [2:0] y_tag;
 
   eq_slot_timer #(.LANES(LANES)) timer (
-    .clk(clk), .rst_n(rst_n), .test_enable(1'b0),
+    .clk(clk), .rst_n(rst_n), .output_rst_n(rst_n), .test_enable(1'b0),
     .fe_valid(fe_valid), .fe_sof(fe_sof), .fe_i(fe_i), .fe_q(fe_q),
     .tw_valid(tw_valid), .tw_sof(tw_sof), .tw_i(tw_i), .tw_q(tw_q),
     .cfg_enable(cfg_enable),
@@ -78,7 +78,7 @@ module tb_datapath;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     eq_mac_lane #(.LANES(LANES), .LANE(lane)) unit (
-      .clk(clk), .rst_n(rst_n), .test_enable(1'b0), .datapath_start(datapath_start),
+      .clk(clk), .rst_n(rst_n), .memory_enable(1'b1), .test_enable(1'b0), .datapath_start(datapath_start),
       .slot_start(slot_start), .slot_tag(slot_tag), .slot_restore(slot_restore),
       .slot_cold(slot_cold), .slot_snapshot(slot_snapshot),
       .main_sample(main_samples[lane]), .cross_sample(cross_samples[lane]),
