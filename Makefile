@@ -698,7 +698,7 @@ CARRIER_UNITS := eq_nco eq_rotator eq_slicer eq_error eq_phase_detector eq_loop_
 	eq_pilot_buffer eq_fll
 CARRIER_SRAM_MODELS := $(KIT_SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-.PHONY: unit-carrier
+.PHONY: unit-carrier unit-carrier-bad
 
 unit-carrier:
 	@set -e; for unit in $(CARRIER_UNITS); do \
@@ -709,6 +709,11 @@ unit-carrier:
 	done
 	$(PYTHON) tests/unit/carrier/run_carrier.py
 	$(PYTHON) tests/unit/carrier/run_carrier.py --simulate '$(call simulate,{list},{top},1)'
+
+# Each bad case takes one rule of the carrier loop back to its earlier form in a copy of the sources,
+# and the unit bench must fail on every one.
+unit-carrier-bad:
+	$(PYTHON) tests/unit/carrier/run_carrier.py --bad
 
 # CONTINUOUS INTEGRATION
 # The README's test command: on every level the function checks and the early sign-off, and where

@@ -12,6 +12,7 @@ module eq_fll (
   input  logic        y_restore,
   input  logic        y_sof,
   input  logic        y_gap,
+  input  logic [23:0] loop_v,
   input  logic        z_valid,
   input  logic [13:0] z_i,
   input  logic [13:0] z_q,
@@ -84,6 +85,30 @@ module eq_fll (
       if ((slot_pilot && y_restore) || (slot_last_pilot && y_gap)) begin
         pilot_fault <= 1'b1;
       end
+    end
+  end
+
+  // PILOT CORRECTION
+  // C sums the loop's correction v(m-1) that the NCO subtracts in the steps of pilot slots 0 to P-2,
+  // the steps that turn the rotation from one pilot to the next, so that the estimate measures the
+  // frequency left after F alone. The NCO asserts that loop_v holds v(m-1) when slot m steps; a
+  // restore slot's step subtracts none.
+  logic               correction_step;
+  logic signed [23:0] correction_term;
+  logic signed [31:0] correction_total;
+
+  assign correction_step = slot_pilot & ~slot_last_pilot;
+  assign correction_term = y_restore ? 24'sd0 : loop_v;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_total <= 32'sd0;
+    end else if (datapath_start) begin
+      correction_total <= 32'sd0;
+    end else if (frame_start) begin
+      correction_total <= 32'(correction_term);
+    end else if (correction_step) begin
+      correction_total <= correction_total + 32'(correction_term);
     end
   end
 
@@ -326,17 +351,21 @@ module eq_fll (
   end
 
   // ACCUMULATE
-  // D (40 bits) sums the terms of pilots 1 to P-1.
-  logic signed [39:0] accumulator;
+  // D' = D + 24 * C (41 bits) starts from the correction term, complete since pilot P-2, and sums the
+  // terms of pilots 1 to P-1.
+  logic signed [40:0] correction_scaled;
+  logic signed [40:0] accumulator;
   logic               estimate_done;
+
+  assign correction_scaled = (41'(correction_total) <<< 4) + (41'(correction_total) <<< 3);
 
   always_ff @(posedge correlation_clock or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= 40'sd0;
+      accumulator <= 41'sd0;
     end else if (correlation_start) begin
-      accumulator <= 40'sd0;
+      accumulator <= correction_scaled;
     end else if (product_valid) begin
-      accumulator <= accumulator + (40'(product_high) <<< 8) + 40'(product_low);
+      accumulator <= accumulator + (41'(product_high) <<< 8) + 41'(product_low);
     end
   end
 
@@ -353,19 +382,26 @@ module eq_fll (
   // FREQUENCY WORD
   // The estimate is kept only if every pilot slot gave a symbol and the superframe held
   // PILOT_LEN + 48 slots; F takes it at the next superframe start, which also rotates with it.
+  // F - rnd(D', FLL_SHIFT) subtracts the bit below the shifted value as a borrow.
   logic               estimate_ready;
-  logic signed [39:0] accumulator_shifted;
-  logic signed [40:0] frequency_difference;
+  logic signed [41:0] accumulator_extended;
+  logic signed [41:0] accumulator_half;
+  logic signed [40:0] accumulator_term;
+  logic               accumulator_round;
+  logic signed [41:0] frequency_difference;
   logic [23:0]        frequency_candidate;
 
   assign estimate_ready = estimate_done & ~pilot_fault & ({1'b0, frame_slot} >= {1'b0, frame_pilot_length} + 10'd48);
-  assign accumulator_shifted = accumulator >>> cfg_fll_shift;
-  assign frequency_difference = 41'(signed'(freq)) - 41'(accumulator_shifted);
+  assign accumulator_extended = {accumulator, 1'b0};
+  assign accumulator_half = accumulator_extended >>> cfg_fll_shift;
+  assign accumulator_term = accumulator_half[41:1];
+  assign accumulator_round = accumulator_half[0];
+  assign frequency_difference = 42'(signed'(freq)) - 42'(accumulator_term) - 42'(accumulator_round);
 
   always_comb begin
-    if (frequency_difference > 41'sh00_007f_ffff) begin
+    if (frequency_difference > 42'sh000_007f_ffff) begin
       frequency_candidate = 24'h7f_ffff;
-    end else if (frequency_difference < -41'sh00_0080_0000) begin
+    end else if (frequency_difference < -42'sh000_0080_0000) begin
       frequency_candidate = 24'h80_0000;
     end else begin
       frequency_candidate = frequency_difference[23:0];

@@ -13,20 +13,31 @@ module eq_loop_filter (
   output logic [2:0]  loop_v_tag
 );
 
-  // PROPORTIONAL AND INTEGRAL TERMS
-  // I(m) = sat_32(I(m-1) + (pe >>> KI_SHIFT)), v(m) = sat_24((pe >>> KP_SHIFT) + I(m))
+  // ROUNDED SHIFTS
+  // rnd(x, s) = (x + 2**(s-1)) >>> s is taken as (x >>> s) plus the bit just below it: the value is
+  // shifted with one more bit at the bottom, which is then added, and s = 0 adds nothing.
   logic signed [20:0] phase_error;
+  logic signed [21:0] phase_error_extended;
+  logic signed [21:0] integral_half;
+  logic signed [21:0] proportional_half;
   logic signed [20:0] integral_term;
   logic signed [20:0] proportional_term;
+
+  assign phase_error = pe;
+  assign phase_error_extended = {phase_error, 1'b0};
+  assign integral_half = phase_error_extended >>> cfg_ki_shift;
+  assign proportional_half = phase_error_extended >>> cfg_kp_shift;
+  assign integral_term = integral_half[21:1] + 21'(integral_half[0]);
+  assign proportional_term = proportional_half[21:1] + 21'(proportional_half[0]);
+
+  // PROPORTIONAL AND INTEGRAL TERMS
+  // I(m) = sat_32(I(m-1) + rnd(pe, KI_SHIFT)), v(m) = sat_24(rnd(pe, KP_SHIFT) + I(m))
   logic signed [31:0] integrator;
   logic signed [32:0] integrator_sum;
   logic signed [31:0] integrator_next;
   logic signed [32:0] correction_sum;
   logic signed [23:0] correction_next;
 
-  assign phase_error = pe;
-  assign integral_term = phase_error >>> cfg_ki_shift;
-  assign proportional_term = phase_error >>> cfg_kp_shift;
   assign integrator_sum = 33'(integrator) + 33'(integral_term);
 
   always_comb begin

@@ -635,6 +635,7 @@ module fyne_eq #(
     .y_restore       (y_restore),
     .y_sof           (y_sof),
     .y_gap           (y_gap),
+    .loop_v          (loop_v),
     .z_valid         (z_valid),
     .z_i             (z_i),
     .z_q             (z_q),

@@ -113,7 +113,7 @@ module carrier_harness (
 
   eq_fll fll (
     .clk, .rst_n, .memory_enable (1'b1), .test_enable, .datapath_start, .cfg_fll, .cfg_fll_shift, .cfg_pilot_len,
-    .y_valid, .y_restore, .y_sof, .y_gap, .z_valid, .z_i, .z_q,
+    .y_valid, .y_restore, .y_sof, .y_gap, .loop_v, .z_valid, .z_i, .z_q,
     .win_req, .win_write, .win_target, .win_addr, .win_wdata, .win_done_pilot, .win_rdata_pilot,
     .freq, .freq_next
   );

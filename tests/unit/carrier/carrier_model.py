@@ -40,6 +40,10 @@ def level(d):
     return 2 * d - 31
 
 
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift if shift else value
+
+
 def pilot_codes(count):
     register = 0x1FF
     codes = []
@@ -92,6 +96,8 @@ class CarrierModel:
         self.fill_buffer = 0
         self.pilot_fault = False
         self.estimate = None
+        self.correction_sum = 0
+        self.frame_correction = 0
         self.buffers = [dict(), dict()]
         # lock monitor
         self.locked = False
@@ -111,6 +117,8 @@ class CarrierModel:
         self.frames = []
         self.pilot_writes = []
         self.events = []
+        self.coverage = dict(integral_shift_15=0, integral_rounded=0, proportional_rounded=0, fll_rounded=0,
+                             fll_corrected=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
@@ -125,6 +133,7 @@ class CarrierModel:
         self.frame_count = 0
         self.pilot_fault = False
         self.estimate = None
+        self.correction_sum = 0
         self.locked = False
         self.reacquiring = False
         self.snapshot_taken = False
@@ -163,8 +172,12 @@ class CarrierModel:
                 usable = self.estimate is not None and not self.pilot_fault and long_enough
                 self.frames.append((m, usable, self.estimate))
                 if usable and config.fll:
-                    self.freq = sat(self.freq - (self.estimate >> config.fll_shift), 24)
+                    self.freq = sat(self.freq - rnd(self.estimate, config.fll_shift), 24)
+                    self.coverage['fll_rounded'] += rnd(self.estimate, config.fll_shift) != (
+                        self.estimate >> config.fll_shift)
+                    self.coverage['fll_corrected'] += self.frame_correction != 0
             self.estimate = None
+            self.correction_sum = 0
             self.fill_buffer = 0 if not self.sof_seen else 1 - self.fill_buffer
             self.sof_seen = True
             self.frame_count = 0
@@ -177,7 +190,12 @@ class CarrierModel:
         self.rotations.append((self.theta, cos, sin))
         z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
         z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
-        self.theta = (self.theta + self.freq - (0 if restore else self.correction)) % (1 << 24)
+        step_correction = 0 if restore else self.correction
+        self.theta = (self.theta + self.freq - step_correction) % (1 << 24)
+
+        # loop correction over the steps of pilot slots 0 .. P-2
+        if self.sof_seen and self.frame_count < self.frame_pilot_len - 1:
+            self.correction_sum += step_correction
 
         # pilot capture
         if self.sof_seen:
@@ -193,7 +211,9 @@ class CarrierModel:
                     if gap:
                         self.pilot_fault = True
                     if not self.pilot_fault:
-                        self.estimate = self.correlate(self.fill_buffer, self.frame_pilot_len)
+                        self.estimate = (self.correlate(self.fill_buffer, self.frame_pilot_len)
+                                         + 24 * self.correction_sum)
+                        self.frame_correction = self.correction_sum
             self.frame_count = min(self.frame_count + 1, 511)
 
         # slicer and error
@@ -210,8 +230,11 @@ class CarrierModel:
             self.integrator = 0
             self.correction = 0
         else:
-            self.integrator = sat(self.integrator + (pe >> config.ki_shift), 32)
-            self.correction = sat((pe >> config.kp_shift) + self.integrator, 24)
+            self.integrator = sat(self.integrator + rnd(pe, config.ki_shift), 32)
+            self.correction = sat(rnd(pe, config.kp_shift) + self.integrator, 24)
+            self.coverage['integral_shift_15'] += bool(pe) and config.ki_shift == 15
+            self.coverage['integral_rounded'] += rnd(pe, config.ki_shift) != pe >> config.ki_shift
+            self.coverage['proportional_rounded'] += rnd(pe, config.kp_shift) != pe >> config.kp_shift
 
         # step
         if valid and config.adapt:
@@ -273,7 +296,7 @@ class CarrierModel:
 
 
 def make_stimulus(count, seed, frequency=2.0e-5, phase=0.005, noise=20.0, frame_lengths=(), pilot_len=64,
-                  jumps=(), gap_rate=0.0, extra_starts=()):
+                  jumps=(), gap_rate=0.0, extra_starts=(), pilot_level=21):
     """Filter outputs of `count` slots: QAM symbols at 512 per level unit, pilots at the start of superframes."""
     import random
 
@@ -300,7 +323,7 @@ def make_stimulus(count, seed, frequency=2.0e-5, phase=0.005, noise=20.0, frame_
         pilot_index = None if frame_start is None else n - frame_start
         if pilot_index is not None and pilot_index < pilot_len:
             c_r, c_q = codes[pilot_index]
-            symbol = complex(21 * c_r, 21 * c_q)
+            symbol = complex(pilot_level * c_r, pilot_level * c_q)
         else:
             symbol = complex(generator.randrange(-31, 32, 2), generator.randrange(-31, 32, 2))
         angle = phase + 2 * math.pi * frequency * n + jump

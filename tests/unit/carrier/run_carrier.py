@@ -1,11 +1,12 @@
 import argparse
 import os
 import shlex
+import shutil
 import random
 import subprocess
 import sys
 
-from carrier_model import CarrierModel, Config, make_stimulus, rotation, sat, decision, level
+from carrier_model import CarrierModel, Config, make_stimulus, rotation, sat, decision, level, rnd
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
@@ -37,18 +38,22 @@ def spacing(kind, generator):
 # loop settings that lock within a few hundred slots on the generated channel
 LOCKING = dict(kp_shift=1, ki_shift=6, fll_shift=10)
 
+# What a case in which the lock monitor moves must reach of the carrier loop's rules (model counts), beside
+# the rounding that every case with the carrier loop on must show.
+REACQUIRING = ('fll_rounded', 'fll_corrected')
+
 CASES = {
     'lanes4_fll': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5, window=1),
     'lanes4_defaults': dict(slots=1600, gap='tight6', frames=(200,), config=dict(), freq=2.0e-5, window=1),
     'lanes3_fll': dict(slots=2400, gap='tight8', frames=(180,), config=dict(LOCKING), freq=-3.0e-5, window=1),
     'gaps': dict(slots=2000, gap='random', frames=(150, 90, 210, 40), config=dict(LOCKING, mu_shift=2),
-                 freq=2.0e-5, jumps={900: 0.07}, window=1),
+                 freq=2.0e-5, jumps={900: 0.07}, window=1, covers=REACQUIRING),
     'reacquire': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, kp_shift=2, ki_shift=8,
                       lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5,
-                      jumps={700: 0.06, 1400: -0.08}, window=1),
+                      jumps={700: 0.06, 1400: -0.08}, window=1, covers=REACQUIRING),
     'reacquire_lanes3': dict(slots=2000, gap='tight8', frames=(150,), config=dict(LOCKING, kp_shift=2,
                              ki_shift=8, lock_window=4, lock_level=14, unlock_level=12), freq=2.0e-5,
-                             jumps={500: 0.07, 1100: -0.06}, window=1),
+                             jumps={500: 0.07, 1100: -0.06}, window=1, covers=REACQUIRING),
     'reacquire_cold': dict(slots=2000, gap='random', frames=(220,), config=dict(LOCKING, reacq=0, reacq_switch=400,
                            kp_shift=2, ki_shift=8, lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5,
                            jumps={700: 0.06, 1400: -0.08}, window=1),
@@ -75,13 +80,41 @@ CASES = {
                    fll_shift=0, pilot_len=2, lock_window=10), freq=3.0e-4, phase=0.4, window=0),
     'saturate': dict(slots=1200, gap='tight8', frames=(100,), config=dict(kp_shift=2, ki_shift=3), freq=1.0e-3,
                      phase=1.0, noise=6000.0, window=0, gain=6),
+    'slow_integrator': dict(slots=1500, gap='tight6', frames=(200,), config=dict(kp_shift=2, ki_shift=15,
+                            fll_shift=10), freq=2.0e-5, window=1,
+                            covers=('integral_shift_15', 'fll_rounded')),
+    'fll_with_loop': dict(slots=6000, gap='tight6', frames=(400,), config=dict(kp_shift=4, ki_shift=10, fll_shift=12,
+                          lock_window=5, lock_level=24, unlock_level=16), freq=2.0e-4, phase=0.3, pilot_level=31,
+                          window=1, covers=('fll_rounded', 'fll_corrected'), settles=0.1),
+}
+
+# BAD CASES
+# Each takes one rule of the carrier loop back to its earlier form in a copy of the sources, with the
+# bench wiring that the earlier form needs. The bench must fail on each.
+HARNESS = 'tests/unit/carrier/carrier_harness.sv'
+BAD_CASES = {
+    'integral_floor': ('the integral term is pe >>> KI_SHIFT, floored', [
+        ('rtl/eq_loop_filter.sv', "assign integral_term = integral_half[21:1] + 21'(integral_half[0]);",
+         "assign integral_term = integral_half[21:1];"),
+    ]),
+    'proportional_floor': ('the proportional term is pe >>> KP_SHIFT, floored', [
+        ('rtl/eq_loop_filter.sv', "assign proportional_term = proportional_half[21:1] + 21'(proportional_half[0]);",
+         "assign proportional_term = proportional_half[21:1];"),
+    ]),
+    'fll_no_correction': ('the FLL takes D alone, without the loop correction sum', [
+        ('rtl/eq_fll.sv', "      accumulator <= correction_scaled;", "      accumulator <= 41'sd0;"),
+    ]),
+    'fll_floor': ('the FLL subtracts D\' >>> FLL_SHIFT, floored', [
+        ('rtl/eq_fll.sv', "42'(signed'(freq)) - 42'(accumulator_term) - 42'(accumulator_round);",
+         "42'(signed'(freq)) - 42'(accumulator_term);"),
+    ]),
 }
 
 
-def build(template, work, top, rtl):
+def build(template, work, top, rtl, bench=ROOT):
     """Verilator builds a binary; a template (with {list} and {top}) names another simulator's command."""
     sources = [os.path.join(rtl if name.startswith('rtl/') else ROOT, name) for name in SOURCES]
-    sources += [os.path.join(ROOT, name) for name in TESTBENCHES[top]]
+    sources += [os.path.join(bench, name) for name in TESTBENCHES[top]]
     sources += [os.path.join(SRAM, name) for name in MACROS]
     if not template:
         folder = os.path.join(work, 'obj_' + top)
@@ -111,7 +144,8 @@ def write_case(name, case, folder, seed):
     slots = make_stimulus(case['slots'], seed, frequency=case['freq'], phase=case.get('phase', 0.005),
                           noise=case.get('noise', 20.0),
                           frame_lengths=case['frames'], pilot_len=config.pilot_len, jumps=case.get('jumps', {}),
-                          gap_rate=case.get('gap_rate', 0.0), extra_starts=case.get('extra_starts', ()))
+                          gap_rate=case.get('gap_rate', 0.0), extra_starts=case.get('extra_starts', ()),
+                          pilot_level=case.get('pilot_level', 21))
     if 'gain' in case:
         slots = [(max(-(1 << 17), min((1 << 17) - 1, y_i * case['gain'])),
                   max(-(1 << 17), min((1 << 17) - 1, y_q * case['gain'])), sof, gap) for y_i, y_q, sof, gap in slots]
@@ -252,9 +286,23 @@ def check(model, log_path, case):
                       % (loss_events, snapshot_events, model.lock_loss_count, model.snapshot_count))
     if len(records['W']) > 300 and not case.get('sparse_pilots') and (behind == 0 or blocked == 0):
         errors.append('window traffic met no correlation read (%d) or pilot write (%d)' % (behind, blocked))
+    # the rules that the case is meant to reach (each rounding only for a shift above 0), and F
+    # against the channel's frequency
+    covers = case.get('covers', ())
+    if model.config.carrier:
+        covers += (('integral_rounded',) if model.config.ki_shift else ()) + (
+            ('proportional_rounded',) if model.config.kp_shift else ())
+    missed = [name for name in covers if not model.coverage[name]]
+    if missed:
+        errors.append('stimulus reaches no %s' % ', '.join(missed))
+    if 'settles' in case:
+        wanted = -case['freq'] * (1 << 24)
+        if abs(model.freq - wanted) > case['settles'] * abs(wanted):
+            errors.append('F %d, channel %d' % (model.freq, round(wanted)))
     summary = dict(buffer_words=dumped, window_behind_correlation=behind, window_behind_pilot=blocked, slots=len(records['Y']), symbols=len(symbols), commands=len(commands),
                    frames_used=sum(1 for frame in model.frames if frame[1]), frames=len(model.frames),
-                   window_reads_checked=checked, window_accesses=len(records['D']), final_freq=model.freq)
+                   window_reads_checked=checked, window_accesses=len(records['D']), final_freq=model.freq,
+                   **{name: model.coverage[name] for name in covers})
     return errors, summary
 
 
@@ -279,28 +327,33 @@ def check_units(log_path):
     if len(entries) != 1024:
         errors.append('nco: %d of 1024 table positions seen' % len(entries))
 
-    # loop filter
+    # loop filter, with every integral shift rounded where floor and round differ
     integrator = 0
     saturated = set()
+    rounded = set()
     for (pe, kp, ki, restore), (v, logged_integrator) in zip(records['P'], records['V']):
         if restore:
             integrator = 0
             correction = 0
         else:
-            total = integrator + (pe >> ki)
+            total = integrator + rnd(pe, ki)
             integrator = sat(total, 32)
             if integrator != total:
                 saturated.add('I')
-            total = (pe >> kp) + integrator
+            total = rnd(pe, kp) + integrator
             correction = sat(total, 24)
             if correction != total:
                 saturated.add('v')
+            if rnd(pe, ki) != pe >> ki:
+                rounded.add(ki)
         if (v, logged_integrator) != (correction, integrator):
             errors.append('loop filter: v %d I %d, model %d %d' % (v, logged_integrator, correction, integrator))
             break
     if len(records['V']) != len(records['P']) or saturated != {'I', 'v'}:
         errors.append('loop filter: %d updates for %d inputs, saturations %s'
                       % (len(records['V']), len(records['P']), sorted(saturated)))
+    if rounded != set(range(1, 16)):
+        errors.append('loop filter: integral shifts rounded %s, not 1 to 15' % sorted(rounded))
 
     # rotator, slicer error and step
     z_saturated = 0
@@ -404,40 +457,35 @@ def check_units(log_path):
         errors.append('lock monitor: %d segments, command kinds %s' % (len(segments), sorted(kinds)))
 
     summary = dict(monitor_segments=len(segments), lock_losses=loss_total, nco_slots=len(records['N']), table_positions=len(entries), filter_updates=len(records['V']),
+                   integral_shifts_rounded=len(rounded),
                    rotations=len(records['Z']), saturated_z=z_saturated)
     return errors, summary
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--simulate', default='', help='simulator command with {list} and {top}; Verilator if empty')
-    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'carrier', 'unit'))
-    parser.add_argument('--seed', type=int, default=7)
-    parser.add_argument('--rtl', default=ROOT, help='folder whose rtl/ is tested')
-    parser.add_argument('cases', nargs='*')
-    arguments = parser.parse_args()
-    work = os.path.join(arguments.work, 'template' if arguments.simulate else 'verilator')
-    os.makedirs(work, exist_ok=True)
-    names = arguments.cases or ['units'] + sorted(CASES)
+def run(names, simulate_template, work, seed, rtl=ROOT, bench=ROOT, quiet=False):
+    """Runs the units bench and carrier cases on the given sources; returns the number of failed runs."""
     failed = 0
     if 'units' in names:
-        runner = build(arguments.simulate, work, 'tb_units', arguments.rtl)
+        runner = build(simulate_template, work, 'tb_units', rtl, bench)
         log_path = os.path.join(work, 'units.log')
         if os.path.exists(log_path):
             os.remove(log_path)
-        errors = simulate(runner, ['+log=' + log_path, '+verilator+seed+%d' % arguments.seed])
+        errors = simulate(runner, ['+log=' + log_path, '+verilator+seed+%d' % seed])
         more, summary = check_units(log_path) if os.path.exists(log_path) else (['no log'], {})
         errors += more
         failed += bool(errors)
-        print('%s units %s' % ('PASS' if not errors else 'FAIL', summary))
-        for error in errors[:8]:
-            print('    ' + error)
+        if not quiet:
+            print('%s units %s' % ('PASS' if not errors else 'FAIL', summary))
+            for error in errors[:8]:
+                print('    ' + error)
+        elif errors:
+            print('    units: %s' % errors[0])
     cases = [name for name in names if name != 'units']
-    runner = build(arguments.simulate, work, 'tb_carrier', arguments.rtl) if cases else None
+    runner = build(simulate_template, work, 'tb_carrier', rtl, bench) if cases else None
     for name in cases:
         folder = os.path.join(work, name)
         os.makedirs(folder, exist_ok=True)
-        model = write_case(name, CASES[name], folder, arguments.seed)
+        model = write_case(name, CASES[name], folder, seed)
         log_path = os.path.join(folder, 'carrier.log')
         plusargs = ['+stim=' + os.path.join(folder, 'stim.hex'), '+config=' + os.path.join(folder, 'config.hex'),
                     '+log=' + log_path]
@@ -446,11 +494,65 @@ def main():
         errors = simulate(runner, plusargs)
         more, summary = check(model, log_path, CASES[name]) if os.path.exists(log_path) else (['no log'], {})
         errors += more
-        status = 'PASS' if not errors else 'FAIL'
         failed += bool(errors)
-        print('%s %s %s' % (status, name, summary))
-        for error in errors[:8]:
-            print('    ' + error)
+        if not quiet:
+            print('%s %s %s' % ('PASS' if not errors else 'FAIL', name, summary))
+            for error in errors[:8]:
+                print('    ' + error)
+        elif errors:
+            print('    %s: %s' % (name, errors[0]))
+    return failed
+
+
+def patched_copy(folder, changes):
+    """A copy of rtl/ and of this bench with the given text replacements, each found exactly once."""
+    for part in ('rtl', os.path.join('tests', 'unit', 'carrier')):
+        shutil.rmtree(os.path.join(folder, part), ignore_errors=True)
+        shutil.copytree(os.path.join(ROOT, part), os.path.join(folder, part),
+                        ignore=shutil.ignore_patterns('__pycache__'))
+    for path, old, new in changes:
+        target = os.path.join(folder, path)
+        text = open(target).read()
+        if text.count(old) != 1:
+            raise SystemExit('bad case: %r is not found once in %s' % (old, path))
+        with open(target, 'w') as handle:
+            handle.write(text.replace(old, new))
+
+
+def run_bad_cases(names, work, seed):
+    """Every bad case must make at least one run fail."""
+    missed = 0
+    for bad, (description, changes) in sorted(BAD_CASES.items()):
+        folder = os.path.join(work, 'bad', bad)
+        patched_copy(folder, changes)
+        runs = os.path.join(folder, 'runs')
+        os.makedirs(runs, exist_ok=True)
+        print('bad case %s: %s' % (bad, description))
+        failed = run(names, '', runs, seed, rtl=folder, bench=folder, quiet=True)
+        if failed:
+            print('BAD CASE PASS %s: %d of %d runs fail' % (bad, failed, len(names)))
+        else:
+            print('BAD CASE FAIL %s: every run passes' % bad)
+            missed += 1
+    print('carrier unit bad cases: %d of %d not caught' % (missed, len(BAD_CASES)))
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--simulate', default='', help='simulator command with {list} and {top}; Verilator if empty')
+    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'carrier', 'unit'))
+    parser.add_argument('--seed', type=int, default=7)
+    parser.add_argument('--rtl', default=ROOT, help='folder whose rtl/ is tested')
+    parser.add_argument('--bad', action='store_true', help='run the bad cases, each of which must fail')
+    parser.add_argument('cases', nargs='*')
+    arguments = parser.parse_args()
+    names = arguments.cases or ['units'] + sorted(CASES)
+    if arguments.bad:
+        return run_bad_cases(names, arguments.work, arguments.seed)
+    work = os.path.join(arguments.work, 'template' if arguments.simulate else 'verilator')
+    os.makedirs(work, exist_ok=True)
+    failed = run(names, arguments.simulate, work, arguments.seed, rtl=arguments.rtl)
     print('carrier unit: %d of %d runs failed' % (failed, len(names)))
     return 1 if failed else 0
 

@@ -197,6 +197,18 @@ module tb_units;
       filter_valid = 1'b0;
       @(negedge clk);
     end
+
+    // every integral shift, rounded where floor and round differ
+    for (int k = 0; k < 3000; k++) begin
+      filter_kp = 4'($urandom);
+      filter_ki = 4'($urandom_range(1, 15));
+      filter_pe = 21'($urandom);
+      filter_restore = 1'b0;
+      filter_valid = 1'b1;
+      @(negedge clk);
+      filter_valid = 1'b0;
+      @(negedge clk);
+    end
   end
 
   // rotator and error with extreme operands
