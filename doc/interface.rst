@@ -129,8 +129,10 @@ AHB-Lite slave
   changes nothing. Writes to read-only registers complete with OKAY and change nothing.
 - A register read completes with zero wait states, unless it directly follows a write (see below).
 - A register write takes effect at the end of its data phase.
-- A transfer whose address phase overlaps the data phase of a write gets one wait state, so a read
-  after a write returns the new value and every hold decision sees the written register.
+- A legal transfer whose address phase overlaps the data phase of a write gets one wait state, so a
+  read after a write returns the new value and every hold decision sees the written register. A write
+  that ends with ERROR gives the next transfer this wait state too. An illegal transfer directly after
+  a write gets its ERROR at once, with no wait state.
 - Writes to the shadow registers and to ``CTRL`` are held with ``hreadyout`` low while a commit is
   pending (``CTRL.COMMIT`` reads 1), and complete once it ends.
 - A window access (tap banks, pilot buffers) holds ``hreadyout`` low until the modem domain answers.
@@ -389,8 +391,11 @@ Resets
        the request has fallen, so no capture sees them change.
 
 Both lengths cover the two-flop reset synchronizers, the two-flop synchronizers that carry each domain's
-reset flag to the other, and the handshakes that they abort. After either reset ends, the first AHB
-transfer waits on ``hreadyout`` and the first samples are staged from the cycle after ``mrst_n``'s
+reset flag to the other, and the handshakes that they abort. After ``hresetn`` ends, the first AHB
+transfer waits on ``hreadyout``. After ``mrst_n`` alone the fabric domain has not been in reset, and
+the first transfer waits only as the AHB rules above say, so a register read right after
+``mrst_n`` rises completes with zero wait states. The first samples are staged from the cycle after
+``mrst_n``'s
 synchronizer releases. The block then forms pairs from the first sample and realigns at the next
 ``fe_sof``.
 
@@ -413,7 +418,8 @@ Where requests meet
    * - commit while the modem domain is in reset
      - no commit starts; the automatic commit after the reset carries the values
    * - window access against a modem reset
-     - ERROR unless the modem answered before the reset; a write answered before the reset has happened
+     - ERROR if the modem domain is in reset or enters reset before the answer has crossed. An access
+       that ends with OKAY has taken place, and after ERROR a window write may or may not have.
    * - read directly after a write to the same register
      - one wait state, new value returned
    * - third pair while two are queued
