@@ -246,14 +246,22 @@ written by software and reach the modem domain only through a commit.
 
 Unused bits read 0 and ignore writes. The counters are 16-bit and saturate, except ``SYMBOL_COUNT``.
 They count in the modem domain, are cleared by the modem reset only, and reach the fabric domain by a
-status handshake that repeats on its own about every ten ``hclk`` cycles, so a read can be that old.
+status handshake that repeats on its own about every ten ``hclk`` cycles. A count that just misses a
+capture waits for the next one and its crossing, so a read shows a count at most 16 ``hclk`` cycles
+after the modem domain records it (counted to the edge that ends the read's address phase).
 Each status capture also carries one event bit per cause, set in the modem domain when a pair is
 dropped, lock is lost, a snapshot is taken or a twin pair is missing, and cleared there when that capture
 is acknowledged. ``STATUS.OVERFLOW``, ``LOCK_LOST``, ``SNAPSHOT`` and ``TWIN_MISSING`` are set from these
-bits, never from comparing counts, so a saturated counter or a counter cleared by the modem reset
-neither hides nor invents an event.
+bits one ``hclk`` cycle after the counts of the same capture, at most 17 cycles after the event. They
+are never set from comparing counts, so a saturated counter or a counter cleared by the modem reset
+neither hides nor invents an event. An event that the modem domain records less than 13 ``hclk``
+cycles before ``mrst_n`` falls can be lost, because the reset can clear the capture that carries it
+before the fabric domain has taken it.
 A write of 1 clears a sticky bit. Where a set and a clear meet in one cycle the set wins.
-``LOCKED`` and ``REACQUIRING`` come from the lock monitor through two-flop synchronizers.
+``LOCKED`` and ``REACQUIRING`` come from the lock monitor, and ``MODEM_RESET`` from the modem reset,
+through two-flop synchronizers that ``hresetn`` clears. A transfer that waits through ``hresetn``
+therefore reads every ``STATUS`` bit as 0. Bits 8 to 10 return two ``hclk`` cycles after the
+synchronized fabric reset releases, in time for the transfer after the waiting one.
 ``irq`` is high while any sticky bit and its enable are both 1.
 
 In A1, ``SLIP`` (bit 7) records that the lock monitor entered ``REACQUIRE``. It is set at every
@@ -261,9 +269,8 @@ In A1, ``SLIP`` (bit 7) records that the lock monitor entered ``REACQUIRE``. It 
 ``hclk`` edges after the lock monitor enters ``REACQUIRE``. A write of 1 to bit 7 clears it at the
 edge that ends the data phase, except when ``REACQUIRING`` is 1 in the last data-phase cycle: the set
 wins and the flag stays 1. Software masks ``IRQ_EN`` bit 7 until ``REACQUIRING`` reads 0 and then
-clears the flag. ``hresetn`` clears the flag and the synchronizer, so a transfer that waits through
-the reset reads bits 7 and 9 as 0. If the modem is still reacquiring, bit 9 returns two ``hclk``
-cycles after the synchronized fabric reset releases, and bit 7 one cycle after it. ``mrst_n`` does
+clears the flag. ``hresetn`` clears the flag with the rest of ``STATUS``. If the modem is still
+reacquiring, bit 7 sets again one cycle after bit 9 returns. ``mrst_n`` does
 not clear the flag, and a ``REACQUIRE`` that ``mrst_n`` cuts short within about two ``hclk`` cycles
 may or may not set it. ``irq`` follows one ``hclk`` cycle after its inputs. In A0 the bit reads 0
 and ignores writes, and ``IRQ_EN`` bit 7 can be written but raises nothing. Both revisions read the

@@ -634,10 +634,11 @@ the other sticky bits, a set and a clear that meet at one edge leave the flag se
 cannot be cleared while the block is reacquiring. Software that takes the ``SLIP`` interrupt
 therefore masks ``IRQ_EN`` bit 7 until ``REACQUIRING`` reads 0, then clears ``SLIP`` and unmasks it.
 
-The fabric reset (``hresetn``) clears the flag and the synchronizer, so a transfer that waits through
-the reset in its data phase reads bits 7 and 9 as 0. If the modem is still reacquiring, bit 9
-returns two ``hclk`` cycles after the synchronized fabric reset releases, and the flag sets again one
-cycle after that. The modem reset does
+The fabric reset (``hresetn``) clears the flag and the synchronizers of bits 8 to 10, so a transfer
+that waits through the reset in its data phase reads every ``STATUS`` bit as 0. Bits 8 to 10 return
+two ``hclk`` cycles after the synchronized fabric reset releases, each if its source is then 1 (bit 8
+while the modem is locked, bit 9 while it is reacquiring, bit 10 while it is in reset), and the flag
+sets again one cycle after bit 9. The modem reset does
 not clear the flag, but it clears ``reacquiring``, so it sets nothing; a ``REACQUIRE`` that it cuts
 short within about two ``hclk`` cycles of its start may or may not have set the flag. ``irq`` comes
 from a flop and follows ``SLIP`` and ``IRQ_EN`` bit 7 one ``hclk`` cycle later. A0 never sets the bit
