@@ -111,6 +111,9 @@ cycles apart on average (6 at four lanes). The staging rules and what happens to
 specification's section on symbol slots.
 
 ``fwd_*`` repeat ``fe_*`` one cycle later. ``fwd_valid`` is low while the modem domain is in reset.
+After ``mrst_n`` rises, ``fwd_*`` stay 0 until the third ``mclk`` edge, the edge after the modem reset
+synchronizer releases. From that edge they repeat ``fe_*`` again, starting with the ``fe_*`` that it
+samples. A rise within the synchronizer's recovery time before an edge moves this one edge later.
 
 Symbols
 ~~~~~~~
@@ -282,9 +285,10 @@ Commit
 Software writes the shadow registers, then writes ``CTRL.COMMIT``. A four-phase request and
 acknowledge cross between the domains. The modem domain captures every shadow value in the cycle after
 it sees the request, then acknowledges. ``CTRL.COMMIT`` reads 1 from the write until the acknowledge
-has returned and fallen again. Writes to a shadow register or to ``CTRL`` meanwhile wait, so the values
-cannot change under the capture. A second ``COMMIT`` written while one is pending waits and then starts a
-new commit.
+has returned and fallen again. At the rated clocks that is at most 11 ``hclk`` cycles, for the
+automatic commit after a modem reset as well. Writes to a shadow register or to ``CTRL`` meanwhile
+wait, so the values cannot change under the capture. A second ``COMMIT`` written while one is pending
+waits and then starts a new commit.
 
 While ``STATUS.MODEM_RESET`` is 1, ``COMMIT`` writes start nothing and read back 0, and shadow writes
 are not held. A commit pending when ``MODEM_RESET`` rises is abandoned and ``COMMIT`` reads 0. When the modem domain leaves reset the fabric domain commits the shadow registers again
@@ -300,8 +304,18 @@ Window
 A window read or write crosses by the same kind of four-phase handshake. In the modem domain it takes
 port A of the tap bank (or the pilot buffer's single port) in the first cycle that is not a snapshot or
 restore write (tap bank) or a FLL access (pilot buffer). An access that the modem has not yet carried
-out when it sees the request fall is dropped. Reads of active tap words while adaptation
-runs can be one update old. A write to an active word reaches the filter in a slot that starts after
+out when it sees the request fall is dropped.
+
+A read of an active tap word while adaptation runs returns the value of the last slot that wrote that
+tap back through port A. It is as many updates old as there are slots since then that formed the tap
+without writing it back, which are snapshot slots and slots in which a window access took that tap's
+write-back cycle (the read itself included). Window accesses take port A at least 16 ``mclk`` cycles
+apart. A read is therefore at most two updates old while consecutive slots start fewer than 8 cycles
+apart (four lanes at the full rate), and at most three while they start fewer than 16 cycles apart
+(three lanes at the full rate). With slots further apart, each window access of an unbroken run, one
+per slot, can add one update.
+
+A write to an active word reaches the filter in a slot that starts after
 the write's ``hreadyout``, and adaptation then overwrites it; software loads taps with ``ENABLE`` or
 ``ADAPT`` at 0. A write to the cold-start or snapshot words changes the taps only at the next restore.
 
@@ -420,6 +434,9 @@ Where requests meet
      - the window access waits for the next free cycle
    * - window access to the word that port B reads in that cycle
      - port A waits one cycle
+   * - window write to a pilot word that the FLL writes or reads for the estimate of the current
+       superframe
+     - the order is free, so the estimate may use either value, and the word keeps the later write
    * - commit against a shadow write
      - the shadow write waits until the commit ends
    * - commit while the modem domain is in reset
