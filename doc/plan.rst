@@ -277,7 +277,8 @@ Until the first ``sof`` after reset or enable, no slot is a pilot. The FLL takes
 cursor at tap 1, the first sample of the slot's own pair. A cursor at tap ``2j + 1`` delays the symbols
 by ``j`` slots and misaligns the pilots. The FLL writes the rotated symbol of
 each pilot slot ``i`` to word ``i`` of the pilot buffer of the current superframe (``z_i`` sign extended
-to 16 bits in bits 31:16, ``z_q`` in 15:0). The first superframe after reset or enable uses buffer 0,
+to 16 bits in bits 31:16, ``z_q`` in 15:0). A pilot slot that gives no symbol (a restore slot)
+writes nothing, so its word is undefined. The first superframe after reset or enable uses buffer 0,
 and the buffers alternate. After the last pilot it reads the buffer
 back and forms
 
@@ -306,7 +307,8 @@ window:
 
 ``LOCK_LOSS_COUNT`` counts every move from ``LOCKED`` to ``REACQUIRE`` and ``SNAPSHOT_COUNT`` every
 snapshot slot. The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Commands act only when
-``EQ_CFG.REACQ`` is 1; the states move regardless. A command from the window that ends with slot ``m``
+``EQ_CFG.REACQ`` is 1 at the end of the window that gives them, and the states move regardless.
+A command from the window that ends with slot ``m``
 acts at slot ``m + 4``, whatever the spacing of slots. The window count and position restart at every
 restore slot, so the symbols of the slots between a window's end and the restore are not counted.
 
