@@ -111,6 +111,9 @@ cycles apart on average (6 at four lanes). The staging rules and what happens to
 specification's section on symbol slots.
 
 ``fwd_*`` repeat ``fe_*`` one cycle later. ``fwd_valid`` is low while the modem domain is in reset.
+After ``mrst_n`` rises, ``fwd_*`` stay 0 until the third ``mclk`` edge, the edge after the modem reset
+synchronizer releases. From that edge they repeat ``fe_*`` again, starting with the ``fe_*`` that it
+samples. A rise within the synchronizer's recovery time before an edge moves this one edge later.
 
 Symbols
 ~~~~~~~
@@ -129,8 +132,10 @@ AHB-Lite slave
   changes nothing. Writes to read-only registers complete with OKAY and change nothing.
 - A register read completes with zero wait states, unless it directly follows a write (see below).
 - A register write takes effect at the end of its data phase.
-- A transfer whose address phase overlaps the data phase of a write gets one wait state, so a read
-  after a write returns the new value and every hold decision sees the written register.
+- A legal transfer whose address phase overlaps the data phase of a write gets one wait state, so a
+  read after a write returns the new value and every hold decision sees the written register. A write
+  that ends with ERROR gives the next transfer this wait state too. An illegal transfer directly after
+  a write gets its ERROR at once, with no wait state.
 - Writes to the shadow registers and to ``CTRL`` are held with ``hreadyout`` low while a commit is
   pending (``CTRL.COMMIT`` reads 1), and complete once it ends.
 - A window access (tap banks, pilot buffers) holds ``hreadyout`` low until the modem domain answers.
@@ -244,14 +249,22 @@ written by software and reach the modem domain only through a commit.
 
 Unused bits read 0 and ignore writes. The counters are 16-bit and saturate, except ``SYMBOL_COUNT``.
 They count in the modem domain, are cleared by the modem reset only, and reach the fabric domain by a
-status handshake that repeats on its own about every ten ``hclk`` cycles, so a read can be that old.
+status handshake that repeats on its own about every ten ``hclk`` cycles. A count that just misses a
+capture waits for the next one and its crossing, so a read shows a count at most 16 ``hclk`` cycles
+after the modem domain records it (counted to the edge that ends the read's address phase).
 Each status capture also carries one event bit per cause, set in the modem domain when a pair is
 dropped, lock is lost, a snapshot is taken or a twin pair is missing, and cleared there when that capture
 is acknowledged. ``STATUS.OVERFLOW``, ``LOCK_LOST``, ``SNAPSHOT`` and ``TWIN_MISSING`` are set from these
-bits, never from comparing counts, so a saturated counter or a counter cleared by the modem reset
-neither hides nor invents an event.
+bits one ``hclk`` cycle after the counts of the same capture, at most 17 cycles after the event. They
+are never set from comparing counts, so a saturated counter or a counter cleared by the modem reset
+neither hides nor invents an event. An event that the modem domain records less than 13 ``hclk``
+cycles before ``mrst_n`` falls can be lost, because the reset can clear the capture that carries it
+before the fabric domain has taken it.
 A write of 1 clears a sticky bit. Where a set and a clear meet in one cycle the set wins.
-``LOCKED`` and ``REACQUIRING`` come from the lock monitor through two-flop synchronizers.
+``LOCKED`` and ``REACQUIRING`` come from the lock monitor, and ``MODEM_RESET`` from the modem reset,
+through two-flop synchronizers that ``hresetn`` clears. A transfer that waits through ``hresetn``
+therefore reads every ``STATUS`` bit as 0. Bits 8 to 10 return two ``hclk`` cycles after the
+synchronized fabric reset releases, in time for the transfer after the waiting one.
 ``irq`` is high while any sticky bit and its enable are both 1.
 
 In A1, ``SLIP`` (bit 7) records that the lock monitor entered ``REACQUIRE``. It is set at every
@@ -259,9 +272,8 @@ In A1, ``SLIP`` (bit 7) records that the lock monitor entered ``REACQUIRE``. It 
 ``hclk`` edges after the lock monitor enters ``REACQUIRE``. A write of 1 to bit 7 clears it at the
 edge that ends the data phase, except when ``REACQUIRING`` is 1 in the last data-phase cycle: the set
 wins and the flag stays 1. Software masks ``IRQ_EN`` bit 7 until ``REACQUIRING`` reads 0 and then
-clears the flag. ``hresetn`` clears the flag and the synchronizer, so a transfer that waits through
-the reset reads bits 7 and 9 as 0. If the modem is still reacquiring, bit 9 returns two ``hclk``
-cycles after the synchronized fabric reset releases, and bit 7 one cycle after it. ``mrst_n`` does
+clears the flag. ``hresetn`` clears the flag with the rest of ``STATUS``. If the modem is still
+reacquiring, bit 7 sets again one cycle after bit 9 returns. ``mrst_n`` does
 not clear the flag, and a ``REACQUIRE`` that ``mrst_n`` cuts short within about two ``hclk`` cycles
 may or may not set it. ``irq`` follows one ``hclk`` cycle after its inputs. In A0 the bit reads 0
 and ignores writes, and ``IRQ_EN`` bit 7 can be written but raises nothing. Both revisions read the
@@ -273,9 +285,10 @@ Commit
 Software writes the shadow registers, then writes ``CTRL.COMMIT``. A four-phase request and
 acknowledge cross between the domains. The modem domain captures every shadow value in the cycle after
 it sees the request, then acknowledges. ``CTRL.COMMIT`` reads 1 from the write until the acknowledge
-has returned and fallen again. Writes to a shadow register or to ``CTRL`` meanwhile wait, so the values
-cannot change under the capture. A second ``COMMIT`` written while one is pending waits and then starts a
-new commit.
+has returned and fallen again. At the rated clocks that is at most 11 ``hclk`` cycles, for the
+automatic commit after a modem reset as well. Writes to a shadow register or to ``CTRL`` meanwhile
+wait, so the values cannot change under the capture. A second ``COMMIT`` written while one is pending
+waits and then starts a new commit.
 
 While ``STATUS.MODEM_RESET`` is 1, ``COMMIT`` writes start nothing and read back 0, and shadow writes
 are not held. A commit pending when ``MODEM_RESET`` rises is abandoned and ``COMMIT`` reads 0. When the modem domain leaves reset the fabric domain commits the shadow registers again
@@ -291,8 +304,18 @@ Window
 A window read or write crosses by the same kind of four-phase handshake. In the modem domain it takes
 port A of the tap bank (or the pilot buffer's single port) in the first cycle that is not a snapshot or
 restore write (tap bank) or a FLL access (pilot buffer). An access that the modem has not yet carried
-out when it sees the request fall is dropped. Reads of active tap words while adaptation
-runs can be one update old. A write to an active word reaches the filter in a slot that starts after
+out when it sees the request fall is dropped.
+
+A read of an active tap word while adaptation runs returns the value of the last slot that wrote that
+tap back through port A. It is as many updates old as there are slots since then that formed the tap
+without writing it back, which are snapshot slots and slots in which a window access took that tap's
+write-back cycle (the read itself included). Window accesses take port A at least 16 ``mclk`` cycles
+apart. A read is therefore at most two updates old while consecutive slots start fewer than 8 cycles
+apart (four lanes at the full rate), and at most three while they start fewer than 16 cycles apart
+(three lanes at the full rate). With slots further apart, each window access of an unbroken run, one
+per slot, can add one update.
+
+A write to an active word reaches the filter in a slot that starts after
 the write's ``hreadyout``, and adaptation then overwrites it; software loads taps with ``ENABLE`` or
 ``ADAPT`` at 0. A write to the cold-start or snapshot words changes the taps only at the next restore.
 
@@ -395,10 +418,12 @@ Resets
        the request has fallen, so no capture sees them change.
 
 Both lengths cover the two-flop reset synchronizers, the two-flop synchronizers that carry each domain's
-reset flag to the other, and the handshakes that they abort. After either reset ends, the first AHB
-transfer waits on ``hreadyout`` and the first samples are staged from the third ``mclk`` edge after
-``mrst_n``'s synchronizer releases (the fifth after ``mrst_n`` rises). The block then forms pairs from
-the first sample and realigns at the next ``fe_sof``.
+reset flag to the other, and the handshakes that they abort. After ``hresetn`` ends, the first AHB
+transfer waits on ``hreadyout``. After ``mrst_n`` alone the fabric domain has not been in reset, and
+the first transfer waits only as the AHB rules above say, so a register read right after
+``mrst_n`` rises completes with zero wait states. The first samples are staged from the third
+``mclk`` edge after ``mrst_n``'s synchronizer releases (the fifth after ``mrst_n`` rises). The block
+then forms pairs from the first sample and realigns at the next ``fe_sof``.
 
 Where requests meet
 -------------------
@@ -414,12 +439,16 @@ Where requests meet
      - the window access waits for the next free cycle
    * - window access to the word that port B reads in that cycle
      - port A waits one cycle
+   * - window write to a pilot word that the FLL writes or reads for the estimate of the current
+       superframe
+     - the order is free, so the estimate may use either value, and the word keeps the later write
    * - commit against a shadow write
      - the shadow write waits until the commit ends
    * - commit while the modem domain is in reset
      - no commit starts; the automatic commit after the reset carries the values
    * - window access against a modem reset
-     - ERROR unless the modem answered before the reset; a write answered before the reset has happened
+     - ERROR if the modem domain is in reset or enters reset before the answer has crossed. An access
+       that ends with OKAY has taken place, and after ERROR a window write may or may not have.
    * - read directly after a write to the same register
      - one wait state, new value returned
    * - third pair while two are queued

@@ -282,7 +282,8 @@ Until the first ``sof`` after reset or enable, no slot is a pilot. The FLL takes
 cursor at tap 1, the first sample of the slot's own pair. A cursor at tap ``2j + 1`` delays the symbols
 by ``j`` slots and misaligns the pilots. The FLL writes the rotated symbol of
 each pilot slot ``i`` to word ``i`` of the pilot buffer of the current superframe (``z_i`` sign extended
-to 16 bits in bits 31:16, ``z_q`` in 15:0). The first superframe after reset or enable uses buffer 0,
+to 16 bits in bits 31:16, ``z_q`` in 15:0). A pilot slot that gives no symbol (a restore slot)
+writes nothing, so its word is undefined. The first superframe after reset or enable uses buffer 0,
 and the buffers alternate. After the last pilot it reads the buffer
 back and forms
 
@@ -318,7 +319,8 @@ window:
 
 ``LOCK_LOSS_COUNT`` counts every move from ``LOCKED`` to ``REACQUIRE`` and ``SNAPSHOT_COUNT`` every
 snapshot slot. The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Commands act only when
-``EQ_CFG.REACQ`` is 1; the states move regardless. A command from the window that ends with slot ``m``
+``EQ_CFG.REACQ`` is 1 at the end of the window that gives them, and the states move regardless.
+A command from the window that ends with slot ``m``
 acts at slot ``m + 4``, whatever the spacing of slots. The window count and position restart at every
 restore slot, so the symbols of the slots between a window's end and the restore are not counted.
 
@@ -657,10 +659,11 @@ the other sticky bits, a set and a clear that meet at one edge leave the flag se
 cannot be cleared while the block is reacquiring. Software that takes the ``SLIP`` interrupt
 therefore masks ``IRQ_EN`` bit 7 until ``REACQUIRING`` reads 0, then clears ``SLIP`` and unmasks it.
 
-The fabric reset (``hresetn``) clears the flag and the synchronizer, so a transfer that waits through
-the reset in its data phase reads bits 7 and 9 as 0. If the modem is still reacquiring, bit 9
-returns two ``hclk`` cycles after the synchronized fabric reset releases, and the flag sets again one
-cycle after that. The modem reset does
+The fabric reset (``hresetn``) clears the flag and the synchronizers of bits 8 to 10, so a transfer
+that waits through the reset in its data phase reads every ``STATUS`` bit as 0. Bits 8 to 10 return
+two ``hclk`` cycles after the synchronized fabric reset releases, each if its source is then 1 (bit 8
+while the modem is locked, bit 9 while it is reacquiring, bit 10 while it is in reset), and the flag
+sets again one cycle after bit 9. The modem reset does
 not clear the flag, but it clears ``reacquiring``, so it sets nothing; a ``REACQUIRE`` that it cuts
 short within about two ``hclk`` cycles of its start may or may not have set the flag. ``irq`` comes
 from a flop and follows ``SLIP`` and ``IRQ_EN`` bit 7 one ``hclk`` cycle later. A0 never sets the bit
