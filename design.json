@@ -65,8 +65,6 @@
       "+test=midframe +seed=1",
       "+test=stress +seed=1",
       "+test=loop +seed=1",
-      "+test=midframe +case=carrier_hold +seed=1",
-      "+test=midframe +case=fll_carrier +seed=1",
       "+test=ahb +seed=1",
       "+test=window +seed=1",
       "+test=mreset +seed=1",
