@@ -298,7 +298,7 @@ A1_SRC := $(A1_DIR)/src
 A1_BUILD := $(CURDIR)/$(A1_DIR)/build
 A1_TRACKED = $(shell git ls-files $(A1_COPIED))
 A1_COPIED := rtl tb model tests design.json design_l4.json constraints tools flow scripts Makefile
-.PHONY: a1 a1-src a1-synth a1-equivalence a1-checks a1-scan-flush a1-reset-x a1-check-spares a1-check-model a1-s-curve
+.PHONY: a1 a1-src a1-synth a1-equivalence a1-checks a1-scan-flush a1-reset-x a1-check-spares a1-check-model a1-s-curve a1-carrier-cases
 
 a1: a1-synth a1-gds
 a1-src: $(A1_DIR)/design.json
@@ -320,6 +320,10 @@ $(A1_BUILD)/synth/lanes$(LANES)/fyne_eq.v: $(A1_DIR)/design.json
 # detector's S-curve of both revisions.
 a1-check-model: $(A1_DIR)/design.json
 	cd $(A1_SRC) && $(PYTHON) -m model.check_model
+
+# The carrier cases on the patched RTL, which reads A1's expected files.
+a1-carrier-cases: $(A1_DIR)/design.json
+	$(MAKE) -C $(A1_SRC) carrier-cases BUILD=$(A1_BUILD) DESIGN=$(DESIGN) THREADS=$(THREADS)
 
 a1-s-curve: $(A1_DIR)/design.json
 	cd $(A1_SRC) && $(PYTHON) -m model.s_curve
@@ -690,6 +694,18 @@ cases:
 check-model:
 	$(PYTHON) -m model.check_model
 	$(PYTHON) -m model.late_slot --check
+
+# CARRIER CASES
+# The top-level testbench on the RTL with the cases behind the model's carrier checks (the loop at
+# its reset gains on a clean carrier, the FLL with the loop on), and on copies of the RTL with each
+# mend taken back, which must fail.
+.PHONY: carrier-cases carrier-cases-bad
+
+carrier-cases:
+	$(PYTHON) tests/carrier/run_carrier_cases.py --design $(DESIGN) --build $(BUILD)/carrier_cases --threads $(THREADS)
+
+carrier-cases-bad:
+	$(PYTHON) tests/carrier/run_carrier_cases.py --design $(DESIGN) --build $(BUILD)/carrier_cases --threads $(THREADS) --bad
 
 # UNIT TESTS
 # The carrier units: lint, then the unit benches against their slot model in Verilator and in the

@@ -59,6 +59,10 @@ plan model                 a0     1        -
 plan sram-reset-paths      a0     1        -
 plan a1-model              a1     1        a1-synthesis
 plan l4-late-slot          l4     4        -
+plan carrier-cases         a0     4        synthesis
+plan l4-carrier-cases      l4     4        l4-synthesis
+plan a1-carrier-cases      a1     4        a1-synthesis
+plan l4-a1-carrier-cases   l4-a1  4        l4-a1-late-slot
 
 # COMMANDS
 command_for() {
@@ -90,6 +94,10 @@ command_for() {
         l4-function) command=(signoff run signoff/fyne_eq_l4.toml --only "$FUNCTION_CHECKS"
             --out build/signoff/ci-l4-function -j "$threads") ;;
         l4-late-slot) command=(make -s late-slot late-slot-bad) ;;
+        carrier-cases) command=(make -s carrier-cases carrier-cases-bad THREADS="$threads") ;;
+        l4-carrier-cases) command=(make -s l4-carrier-cases THREADS="$threads") ;;
+        a1-carrier-cases) command=(make -s a1-carrier-cases THREADS="$threads") ;;
+        l4-a1-carrier-cases) command=(make -s l4-a1-carrier-cases THREADS="$threads") ;;
         l4-late-slot-netlist) command=(make -s l4-late-slot-netlists l4-late-slot-netlists-bad
             LATE_SLOT_NETLISTS=synth) ;;
         l4-early) command=(signoff run signoff/fyne_eq_l4.toml --early build/l4/flow/8_stitch.def

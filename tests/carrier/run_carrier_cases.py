@@ -1,0 +1,114 @@
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+MODELS = [
+    os.path.join(ROOT, "tests", "models", "sg13g2_slgcp_1.sv"),
+    os.path.join(SRAM, "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
+    os.path.join(SRAM, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
+    os.path.join(SRAM, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
+    os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+]
+
+# The carrier cases that the model's carrier checks stand behind, run through the top-level
+# testbench, which checks every symbol of the RTL against the model's case files.
+RUNS = ["+test=midframe +case=carrier_hold +seed=1", "+test=midframe +case=fll_carrier +seed=1"]
+
+# BAD CASES
+# Each takes one mended rule back to its earlier form in a copy of the RTL; the run named with it
+# must then fail.
+BAD_CASES = {
+    "integral_floor": ("the loop filter's integral term floored", "rtl/eq_loop_filter.sv",
+                       "assign integral_term = integral_half[21:1] + 21'(integral_half[0]);",
+                       "assign integral_term = integral_half[21:1];", RUNS[0]),
+    "fll_no_correction": ("the FLL without the loop's correction sum", "rtl/eq_fll.sv",
+                          "      accumulator <= correction_scaled;", "      accumulator <= 41'sd0;", RUNS[1]),
+}
+
+
+def build(root, design, work, threads):
+    with open(os.path.join(root, design)) as handle:
+        description = json.load(handle)
+    files = [os.path.join(root, name) for name in description["files"]]
+    defines = ["-D%s=%s" % item for item in description.get("defines", {}).items()]
+    defines += ["-D" + name for name in description["bench"].get("defines", [])]
+    os.makedirs(work, exist_ok=True)
+    # -O1 builds the large design unit in a fraction of the default optimization's time
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--timescale", "1ns/1ps",
+               "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
+               "--output-split-cfuncs", "1000", "--output-groups", str(threads),
+               "--top-module", "fyne_eq_tb", "--Mdir", os.path.join(work, "obj"), "-o", "bench",
+               "-I" + os.path.join(root, "tb"), "-I" + os.path.join(root, "rtl")] + defines + MODELS + files \
+        + [os.path.join(root, "tb", "fyne_eq_tb.sv")]
+    with open(os.path.join(work, "build.log"), "w") as log:
+        result = subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode:
+        raise SystemExit("build failed, see %s" % os.path.join(work, "build.log"))
+    return os.path.join(work, "obj", "bench")
+
+
+def run(root, bench, plusargs, work):
+    name = plusargs.replace("+", "").replace(" ", ",")
+    log_path = os.path.join(work, name + ".log")
+    with open(log_path, "w") as log:
+        result = subprocess.run([bench] + plusargs.split() + ["+period_ns=7.272"], cwd=root, stdout=log,
+                                stderr=subprocess.STDOUT, timeout=600)
+    # the simulator's own report lines start with "- " and follow the bench's last line
+    lines = [line.strip() for line in open(log_path) if line.strip() and not line.startswith("- ")]
+    passed = result.returncode == 0 and bool(lines) and lines[-1] == "BENCH PASS" \
+        and not any("BENCH FAIL" in line for line in lines)
+    return passed, log_path, (lines[-1] if lines else "no output")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "carrier_cases"))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--bad", action="store_true")
+    arguments = parser.parse_args()
+    level = os.path.splitext(arguments.design)[0]
+
+    if not arguments.bad:
+        work = os.path.join(arguments.build, level)
+        bench = build(ROOT, arguments.design, work, arguments.threads)
+        failed = 0
+        for plusargs in RUNS:
+            passed, log_path, last = run(ROOT, bench, plusargs, work)
+            print("%s %s: %s (%s)" % ("PASS" if passed else "FAIL", plusargs, last, log_path))
+            failed += not passed
+        print("carrier cases: %d of %d runs failed" % (failed, len(RUNS)))
+        return 1 if failed else 0
+
+    missed = 0
+    for name, (description, path, old, new, plusargs) in sorted(BAD_CASES.items()):
+        copy = os.path.join(arguments.build, level + "_bad", name)
+        shutil.rmtree(copy, ignore_errors=True)
+        for part in ("rtl", "tb", "tests", "model"):
+            shutil.copytree(os.path.join(ROOT, part), os.path.join(copy, part),
+                            ignore=shutil.ignore_patterns("__pycache__"))
+        shutil.copy(os.path.join(ROOT, arguments.design), copy)
+        text = open(os.path.join(copy, path)).read()
+        if text.count(old) != 1:
+            raise SystemExit("bad case %s: the line to change is not found once in %s" % (name, path))
+        with open(os.path.join(copy, path), "w") as handle:
+            handle.write(text.replace(old, new))
+        bench = build(copy, arguments.design, os.path.join(copy, "work"), arguments.threads)
+        passed, log_path, last = run(copy, bench, plusargs, os.path.join(copy, "work"))
+        if passed:
+            missed += 1
+        print("BAD CASE %s %s (%s): %s gives %s" % ("FAIL" if passed else "PASS", name, description, plusargs, last))
+    print("carrier case bad cases: %d of %d not caught" % (missed, len(BAD_CASES)))
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
