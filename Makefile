@@ -792,8 +792,9 @@ sram-reset-paths-bad:
 		$(foreach path,$(SRAM_RESET_EXPECTED),--expect $(path))
 
 # RESET ASSERTION TIMING
-# Hold from the modem reset synchronizer's last stage, through the clear arcs of the flops that it
-# resets, to the SRAM inputs, and setup from its memory-enable copy to every SRAM memory enable. RESET_TIMING_NETLIST and RESET_TIMING_SDC give the design and
+# From the modem reset synchronizer's last stage: setup into every SRAM memory enable through its
+# gate, with the clear arcs off, and hold through the clear arcs of the flops that it resets into
+# every SRAM input. RESET_TIMING_NETLIST and RESET_TIMING_SDC give the design and
 # RESET_TIMING_SPEF the stem of its parasitics (STEM_slow.spef and STEM_fast.spef), by default the
 # latest routed stage; an empty stem times the netlist without wires and with ideal clocks. The bad
 # case leaves the clear arcs off and passes only when it then finds no path at all.
@@ -804,19 +805,21 @@ RESET_TIMING_SPEF ?= $(patsubst %_slow.spef,%,$(firstword $(shell ls -t $(FLOW_D
 RESET_TIMING_LOGS := $(CHECKS_DIR)/reset_timing
 reset_timing = mkdir -p $(RESET_TIMING_LOGS) && RESET_TIMING_NETLIST=$(RESET_TIMING_NETLIST) \
 	RESET_TIMING_SDC=$(RESET_TIMING_SDC) RESET_TIMING_SPEF=$(RESET_TIMING_SPEF) RESET_TIMING_CLEAR_ARCS=$(1) \
-	sta -no_splash -threads $(CHECK_THREADS) -exit flow/reset_timing.tcl > $(RESET_TIMING_LOGS)/$(2).log 2>&1
+	RESET_TIMING_PART=$(3) sta -no_splash -threads $(CHECK_THREADS) -exit flow/reset_timing.tcl > $(RESET_TIMING_LOGS)/$(2).log 2>&1
 reset_timing_summary = grep -E "^(from|hold|memory enable|RESET TIMING)" $(RESET_TIMING_LOGS)/$(1).log
 .PHONY: reset-assertion-timing reset-assertion-timing-bad
 
 reset-assertion-timing: $(RESET_TIMING_NETLIST)
-	@status=0; $(call reset_timing,1,clear_arcs) || status=$$?; \
+	@status=0; $(call reset_timing,0,gating,gating) || status=$$?; \
+		$(call reset_timing_summary,gating) || tail -20 $(RESET_TIMING_LOGS)/gating.log; \
+		$(call reset_timing,1,clear_arcs,hold) || status=$$?; \
 		$(call reset_timing_summary,clear_arcs) || tail -20 $(RESET_TIMING_LOGS)/clear_arcs.log; exit $$status
 
 reset-assertion-timing-bad: $(RESET_TIMING_NETLIST)
-	@status=0; $(call reset_timing,0,no_clear_arcs) || status=$$?; \
+	@status=0; $(call reset_timing,0,no_clear_arcs,hold) || status=$$?; \
 		$(call reset_timing_summary,no_clear_arcs) || tail -20 $(RESET_TIMING_LOGS)/no_clear_arcs.log; \
 		if [ $$status -ne 0 ] && [ $$(grep -c ": no path through the clear arcs$$" $(RESET_TIMING_LOGS)/no_clear_arcs.log) -eq 2 ]; then \
-			echo "RESET TIMING BAD CASE PASS: without the clear arcs no path reaches an SRAM input"; \
+			echo "RESET TIMING BAD CASE PASS: without the clear arcs no path reaches an SRAM address or data pin"; \
 		else echo "RESET TIMING BAD CASE FAIL: exit $$status, paths found without the clear arcs"; exit 1; fi
 
 check-spares:

@@ -219,25 +219,27 @@ Reset assertion timing
 
 Every modem flop but the output-valid registers is cleared after the ``mclk`` edge at which
 ``u_modem_reset.clocked.stage4`` falls, and its output then changes through its clear arc, a few
-nanoseconds into the cycle. ``u_modem_reset.clocked.memory_stage`` falls at the same edge and holds
-every SRAM memory enable low from then on, so those changes meet no enabled edge. What must hold is
-that they arrive after the hold time of the edge itself, and that every memory enable is gated by
-the copy in time. ``flow/reset_timing.tcl`` runs in OpenSTA on a netlist and its SDC, with the
-libraries of both corners and, for a routed layout, the parasitics of both corners and propagated
-clocks. It turns the clear arcs on (OpenSTA's ``sta_preset_clear_arcs_enabled``, checked after it
-is set), reports the worst hold slack at each corner of the paths from stage4 to the SRAM input
-pins, checks that every memory enable (``A_MEN`` and ``B_MEN``, BIST pins aside) is reached from
-the copy and reports that path's setup slack, and fails on a negative slack, a corner without a
-path or an enable that the copy does not reach. ``make reset-assertion-timing`` takes
-``RESET_TIMING_NETLIST``, ``RESET_TIMING_SDC`` and ``RESET_TIMING_SPEF`` (a stem, read as
-``STEM_slow.spef`` and ``STEM_fast.spef``), by default the final layout and its latest routed
-parasitics. The bad case (``make reset-assertion-timing-bad``) leaves the arcs off and passes only
-when no hold path through them is found at either corner. Both are in ``make own-checks``.
+nanoseconds into the cycle. stage4 also gates every SRAM memory enable as data, so each port is off
+at the next edge and those changes meet no enabled edge. What must hold is that they arrive after
+the hold time of the edge itself, and that every memory enable is gated in time.
+``flow/reset_timing.tcl`` runs in OpenSTA on a netlist and its SDC, with the libraries of both
+corners and, for a routed layout, the parasitics of both corners and propagated clocks, in two
+parts. With the clear arcs off (part ``gating``) stage4 must reach every memory enable (``A_MEN``
+and ``B_MEN``, BIST pins aside) and no other SRAM pin, and those paths must meet setup at both
+corners. With the arcs on (OpenSTA's ``sta_preset_clear_arcs_enabled``, checked after it is set,
+part ``hold``) the paths from stage4 into the address, data and enable pins must meet hold at both
+corners. Either part fails on a negative slack, a corner without a path or a pin out of place.
+``make reset-assertion-timing`` runs both and takes ``RESET_TIMING_NETLIST``, ``RESET_TIMING_SDC``
+and ``RESET_TIMING_SPEF`` (a stem, read as ``STEM_slow.spef`` and ``STEM_fast.spef``), by default
+the final layout and its latest routed parasitics. The bad case (``make reset-assertion-timing-bad``)
+runs the hold part with the arcs off and passes only when it then finds no path into an address or
+data pin at either corner. Both are in ``make own-checks``.
 
-On the synthesized netlist of three lanes, with ideal clocks and no wires, the check passed: hold
-+109.194 ns (slow) and +43.959 ns (fast), the eight memory enables reached, their setup +5.885 ns
-and +6.540 ns. The reset net is not buffered there (one gate drives 5,146 pins), so these figures
-show only that the paths are found.
+On the synthesized netlist of three lanes, with ideal clocks and no wires, both parts passed: the
+eight memory enables gated with setup slack +5.889 ns (slow) and +6.543 ns (fast), hold into the
+address and data pins +109.539 ns and +43.985 ns, and into the memory enables +0.139 ns and +0.014
+ns. The reset net is not buffered there (one gate drives 5,146 pins), so these figures show only
+that the paths are found.
 
 Spare groups
 ------------
@@ -370,11 +372,13 @@ steppings also run:
 
 - The bad cases of the scan flush, the reset check and the spare check on their own layout and
   patched RTL (``a1-scan-flush-broken``, ``a1-reset-x-bad``, ``a1-check-spares-bad``).
-- The base check (``make released-base``, ``scripts/check_released.py``). Before the ECO runs, it
-  compares the base level's synthesized netlist, final DEF and filled GDS with the SHA-256 lines of
-  the release 1.2 record, and fails on a missing line, a missing file or any difference. Its bad case
+- The base check (``make released-base``, ``scripts/check_released.py``) compares the base level's
+  synthesized netlist, final DEF and filled GDS with the SHA-256 lines of the release 1.2 record,
+  and fails on a missing line, a missing file or any difference. Its bad case
   (``make released-base-bad``) adds one byte to a copy of the final DEF and passes only when that
-  file alone fails. ``make released-levels`` compares all nine files of A0, A1 and the grade.
+  file alone fails. ``make released-levels`` compares all nine files of A0, A1 and the grade. The
+  record holds the layouts of the RTL before the carrier and reset mends, so these targets pass only
+  on a checkout of commit 9737a84, and neither the ECO nor ``make signoff`` runs them.
 - The equivalence of the ECO'd netlist with the synthesized netlist of the patched RTL, register by
   register (``make a1-equivalence-final``), after the proof of the patched RTL against that netlist
   (``make a1-equivalence``). The bad case turns the ECO's ring NOR2 into a NAND2 and must end not

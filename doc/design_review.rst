@@ -374,9 +374,10 @@ ECO stage, and the rows continue the numbering above.
      - Before the ECO, the base level's synthesized netlist, final DEF and filled GDS are compared with
        the SHA-256 values of the release 1.2 record, and a difference stops the ECO until its cause is
        found. A GDS that differs is then compared layer by layer below Metal1.
-     - ``make l4-released-base`` ahead of the ECO in ``make signoff`` (the ECO target runs it first),
-       and its bad case ``make l4-released-base-bad``, which adds one byte to a copy of the final DEF
-       and must fail on that file alone
+     - ``make l4-released-base`` and its bad case ``make l4-released-base-bad``, which adds one byte
+       to a copy of the final DEF and must fail on that file alone, on a checkout of commit 9737a84.
+       The mended RTL has new bases that no release record holds, so the ECO and ``make signoff`` no
+       longer run the check, and this item is open until a release lists the new bases' hashes
    * - R42
      - Spares chosen by distance alone would give an ``mclk`` spare flop in the centre column, or a flop
        on a gated register-file leaf, for the slip flag. A reacquisition without register writes would
@@ -394,7 +395,7 @@ ECO stage, and the rows continue the numbering above.
      - The netlists, final DEFs and filled GDS of A0, A1 and the grade are compared with the hashes of
        the release 1.2 record, and a GDS that differs is compared layer by layer before it is called
        changed.
-     - ``make released-levels`` in ``make signoff``
+     - ``make released-levels`` on a checkout of commit 9737a84; open for the mended RTL, as R41
    * - R44
      - The grade and its stepping read the same ``ID`` and share the cell name, and a metal respin keeps
        the chip's part number. Software could not tell them apart to choose A1's loop gains.

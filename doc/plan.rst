@@ -468,8 +468,8 @@ the ``sym_valid`` and forwarded-stream registers, which feed the ports alone. Ev
 takes a copy of the reset that two more flops behind the synchronizer assert at the second ``mclk``
 edge after ``mrst_n`` falls (the third if the fall meets the first edge's setup window) and release
 two edges after the synchronizer. An assertion of ``mrst_n`` therefore changes the modem's flops only
-just after a clock edge. A second copy of the last stage, ``memory_stage``, falls at the same edge
-and holds the memory enable of every tap bank and pilot buffer port low until the reset releases.
+just after a clock edge. The last stage also gates the memory enable of every tap bank and pilot
+buffer port as plain data, so each port is off from the next edge until the reset releases.
 The cleared flops reach the SRAM address, data and enable pins through their clear arcs a few
 nanoseconds into that cycle, so those changes meet no enabled edge, and an access either completes
 at an edge or is not made. They must only arrive after the hold time of the edge itself. Sign-off's
@@ -1082,9 +1082,11 @@ symbol per six cycles.
 Base
 ~~~~
 
-The stepping must fit the grade that was released. Before the ECO runs, the grade's synthesized
-netlist, final DEF and filled GDS are compared with the SHA-256 values in the release 1.2 record,
-and any difference stops the ECO (``make l4-released-base``).
+The stepping must fit the grade that is taped out. The ECO runs on the grade's routed database of
+the same build. After the carrier and reset mends the grade has a new layout that no release record
+holds yet, so the base is not compared with a record; ``make l4-released-base`` compares a build
+with the release 1.2 record and passes only on a checkout of the RTL before the mends (commit
+9737a84).
 
 Hooks and spares
 ~~~~~~~~~~~~~~~~

@@ -26,62 +26,82 @@ if {[sta::preset_clr_arcs_enabled] != $clear_arcs} {
 
 # ENDS
 set last_stage [get_cells {u_modem_reset.clocked.stage4*}]
-set memory_stage [get_cells {u_modem_reset.clocked.memory_stage*}]
-if {[llength $last_stage] != 1 || [llength $memory_stage] != 1} {
-    puts "RESET TIMING FAIL: [llength $last_stage] cells match the synchronizer's last stage and\
-        [llength $memory_stage] its memory-enable copy"
+if {[llength $last_stage] != 1} {
+    puts "RESET TIMING FAIL: [llength $last_stage] cells match the synchronizer's last stage"
     exit 1
 }
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
 set sram_inputs [get_pins -of_objects $macros -filter "direction == input"]
 set memory_enables [get_pins -of_objects $macros -filter "direction == input && name =~ *_MEN && name !~ *BIST*"]
+set other_inputs {}
+foreach pin $sram_inputs {
+    if {[lsearch -exact $memory_enables $pin] < 0} {
+        lappend other_inputs $pin
+    }
+}
 puts "from [get_full_name $last_stage] to [llength $sram_inputs] input pins of [llength $macros] SRAMs,\
-    [llength $memory_enables] of them memory enables, clear arcs $clear_arcs"
+    [llength $memory_enables] of them memory enables, clear arcs $clear_arcs, part $::env(RESET_TIMING_PART)"
 
-# HOLD THROUGH THE CLEAR ARCS
-# The cleared flops' outputs must not reach an SRAM input within the hold time of the edge at which
-# stage4 fell. Their setup at the next edge needs no check: the memory-enable copy fell at the same
-# edge and holds every port off.
+proc worst {paths} {
+    return [list [get_property [lindex $paths 0] slack] [get_full_name [get_property [lindex $paths 0] endpoint]]]
+}
+
 set failed 0
-foreach corner {slow fast} {
-    set paths [find_timing_paths -from $last_stage -to $sram_inputs -path_delay min -corner $corner]
-    if {[llength $paths] == 0} {
-        puts "hold $corner: no path through the clear arcs"
-        set failed 1
-        continue
+if {$::env(RESET_TIMING_PART) eq "gating"} {
+    # MEMORY ENABLES
+    # Without the clear arcs the last stage reaches the SRAMs only as data, through the gates of
+    # the memory enables, and each port must be off at the edge after the one at which it falls.
+    set reached 0
+    foreach pin $memory_enables {
+        if {[llength [find_timing_paths -from $last_stage -to $pin -path_delay max]] > 0} {
+            incr reached
+        } else {
+            puts "memory enable [get_full_name $pin] is not gated by [get_full_name $last_stage]"
+        }
     }
-    set slack [get_property [lindex $paths 0] slack]
-    puts [format "hold %s: worst slack %.3f ns at %s" $corner $slack [get_full_name [get_property [lindex $paths 0] endpoint]]]
-    if {$slack < 0} {
+    puts "memory enables gated by the last stage: $reached of [llength $memory_enables]"
+    if {$clear_arcs || $reached == 0 || $reached != [llength $memory_enables]} {
         set failed 1
     }
-    report_checks -from $last_stage -to $sram_inputs -path_delay min -corner $corner -digits 3 -fields {slew cap fanout}
-}
-
-# MEMORY ENABLES
-# Every memory enable must be reached from the copy, and that path must meet setup.
-set reached 0
-foreach pin $memory_enables {
-    if {[llength [find_timing_paths -from $memory_stage -to $pin -path_delay max]] > 0} {
-        incr reached
-    } else {
-        puts "memory enable [get_full_name $pin] is not reached from [get_full_name $memory_stage]"
+    foreach pin $other_inputs {
+        if {[llength [find_timing_paths -from $last_stage -to $pin -path_delay max]] > 0} {
+            puts "[get_full_name $pin] is reached from the last stage as data"
+            set failed 1
+        }
     }
-}
-puts "memory enables reached from the copy: $reached of [llength $memory_enables]"
-if {$reached == 0 || $reached != [llength $memory_enables]} {
-    set failed 1
-}
-foreach corner {slow fast} {
-    set paths [find_timing_paths -from $memory_stage -to $memory_enables -path_delay max -corner $corner]
-    if {[llength $paths] == 0} {
-        set failed 1
-        continue
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -from $last_stage -to $memory_enables -path_delay max -corner $corner]
+        if {[llength $paths] == 0} {
+            set failed 1
+            continue
+        }
+        lassign [worst $paths] slack endpoint
+        puts [format "memory enable setup %s: worst slack %.3f ns at %s" $corner $slack $endpoint]
+        if {$slack < 0} {
+            set failed 1
+        }
     }
-    set slack [get_property [lindex $paths 0] slack]
-    puts [format "memory enable setup %s: worst slack %.3f ns" $corner $slack]
-    if {$slack < 0} {
-        set failed 1
+} else {
+    # HOLD THROUGH THE CLEAR ARCS
+    # The cleared flops' outputs must not reach an SRAM input within the hold time of the edge at
+    # which the last stage fell. Their setup at the next edge needs no check, since every port is
+    # off at that edge.
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -from $last_stage -to $other_inputs -path_delay min -corner $corner]
+        if {[llength $paths] == 0} {
+            puts "hold $corner: no path through the clear arcs"
+            set failed 1
+            continue
+        }
+        lassign [worst $paths] slack endpoint
+        puts [format "hold %s: worst slack %.3f ns at %s" $corner $slack $endpoint]
+        set paths [find_timing_paths -from $last_stage -to $memory_enables -path_delay min -corner $corner]
+        lassign [worst $paths] enable_slack enable_endpoint
+        puts [format "hold %s, memory enables: worst slack %.3f ns at %s" $corner $enable_slack $enable_endpoint]
+        if {$slack < 0 || $enable_slack < 0} {
+            set failed 1
+        }
+        report_checks -from $last_stage -to $sram_inputs -path_delay min -corner $corner -digits 3 -fields {slew cap fanout}
     }
 }
 
@@ -89,5 +109,5 @@ if {$failed} {
     puts "RESET TIMING FAIL: a negative slack, a missing path or an ungated memory enable"
     exit 1
 }
-puts "RESET TIMING PASS: hold met through the clear arcs into every SRAM input, and every memory enable gated at the edge"
+puts "RESET TIMING PASS ($::env(RESET_TIMING_PART)): the last stage's paths into the SRAMs meet their checks at both corners"
 exit 0

@@ -32,9 +32,8 @@ module eq_reset_sync #(
   // to resolve. reset_n_clocked_out therefore asserts one or two edges after reset_n_in falls and
   // releases two edges after stage2, and changes only just after a clock edge.
   if (CLOCKED_ASSERTION) begin : clocked
-    logic stage3;
     logic stage4;
-    logic memory_stage;
+    logic stage3;
 
     always_ff @(posedge clk) begin
       stage3 <= stage2;
@@ -42,16 +41,12 @@ module eq_reset_sync #(
     end
 
     // MEMORY ENABLE
-    // The reset tree clears its flops a few nanoseconds after the edge at which stage4 falls, so
-    // SRAM addresses and data can still move within the setup window of the next edge. This copy of
-    // stage4 falls at the same edge and, with a short path, turns every SRAM port off before that
-    // edge, so no access follows the one already under way.
-    always_ff @(posedge clk) begin
-      memory_stage <= stage3;
-    end
-
+    // The reset tree clears its flops a few nanoseconds after the edge at which stage4 falls, and
+    // their outputs can reach the SRAM address and data pins near the next edge. stage4 also gates
+    // every SRAM memory enable as plain data, so each port is off at that edge and no access follows
+    // the one already under way.
     assign reset_n_clocked_out = scan_mode ? reset_n_in : stage4;
-    assign memory_enable_out = scan_mode ? reset_n_in : memory_stage;
+    assign memory_enable_out = reset_n_clocked_out;
   end else begin : unclocked
     assign reset_n_clocked_out = reset_n_out;
     assign memory_enable_out = reset_n_out;

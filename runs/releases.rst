@@ -296,6 +296,24 @@ release 1.2 run.
 Open items
 ----------
 
+- Carrier acquisition. The decision-directed detector over 1024 points has a range of about 2
+  degrees (2.5 for A0, 2.0 for A1), and nothing in the block acquires a carrier phase beyond it, so a
+  start or a phase hit beyond that range ends in a false lock or a run-off. The reset gains now hold
+  a clean carrier (rounded shifts) and the FLL settles on the offset with the loop on (correction
+  sum), but acquisition from any phase is not built. A blind quadrant detector outside ``LOCKED``
+  acquired every phase in single-cursor trials of a symbol-level loop model, yet in a copy of the
+  bit-exact model on the workload channel, with the equalizer adapting, it did not lock within 6,000
+  symbols on three, four and six of eight seeds at three gain settings, so it was not taken into
+  the RTL (run record of the carrier and reset mends). With it stays the reacquisition of a receiver with a frequency offset
+  and the FLL off: a restore slot still clears ``I``, which then holds that offset alone.
+- A1 with the FLL pulling in 2e-4 rad per symbol at ``KP_SHIFT`` 4 and ``KI_SHIFT`` 10: ``F``
+  settles on the offset, but the outer-ring loop settles at a false lock and 46% of the decisions
+  stay wrong. The model check that says so runs as a listed miss in A1's model checks.
+- The FLL's correction weight (24) is the detector's gain at the nominal pilot, ``31 + 31j`` times
+  ``c_i``. With the loop locked ``F`` settles on the offset at any pilot level, but while the loop
+  is not tracking, pilots of another level leave part of the loop's correction in the estimate.
+- A base check for the new layouts. The release records hold the bases before the mends, so the
+  steppings' ECOs run on the bases of the same build without a comparison (design review R41).
 - The ring gate's purpose is not shown by our model. Under the phase noise tried, A1 slipped as
   often as A0 or more. The detector's S-curve shows A1's output turning negative at 2.0 degrees of
   phase error against 2.5 degrees for A0, besides its gain of 23% of A0's. The change is built as
