@@ -15,16 +15,15 @@ grade's routed database.
 
 ![Routed layout](doc/layout.png)
 
-A0's routed layout at commit c45d380, drawn by `make layout-picture`. Cells are coloured by unit
-group, and the SRAM macros and the south-edge pin groups are named.
+A0's routed layout at commit c45d380 (`make layout-picture`), cells coloured by unit group, with
+the SRAM macros and the south-edge pin groups named.
 
 ## Targets and results
 
 The figures come from the release 1.3 run on commit d07b927: one `make signoff` from a clean
 checkout passed the four levels' sign-off, each with its record check, and `signoff run --release`
 passed on `fyne_eq_l4_a1` with the same figures ([runs/release_1_3.rst](runs/release_1_3.rst)).
-A0's, A1's and the grade's netlists, final DEFs and filled GDS equal release 1.2's, whose `--release`
-verdicts stand ([runs/release_1_2.rst](runs/release_1_2.rst)). Per-clock figures are the func mode's path groups.
+Per-clock figures are the func mode's path groups.
 Where A1's figure is not given it equals A0's. Notes on each figure are in
 [runs/releases.rst](runs/releases.rst) (section Notes on the figures).
 
@@ -54,12 +53,14 @@ Where A1's figure is not given it equals A0's. Notes on each figure are in
 
 ## Status
 
-The four levels give SIGNOFF PASS on their filled layouts in the release 1.3 build, in `make
-signoff`, and the grade's A1 stepping also in `signoff run --release`; A0, A1 and the grade are
-release 1.2's files, with its `--release` verdicts. The metal layers that they own meet the kit's
-density rules except TopMetal2's global minimum (TM2.c), which is the chip's.
+This commit mends the carrier loop and the modem reset: rounded loop and FLL shifts, the FLL's
+correction sum, and a modem reset asserted at `mclk` edges that also gates the SRAM enables
+([runs/carrier_reset_mends.rst](runs/carrier_reset_mends.rst)). The figures above and the table
+below are release 1.3's, on the RTL before the mends. No level of this commit has been signed off. Also open: carrier acquisition beyond the detector's range of
+about 2 degrees and reacquisition with a frequency offset and the FLL off (not mended), A1's false
+lock while the FLL pulls in 2e-4 rad per symbol, and a base check for the new layouts.
 
-| level | closed | open |
+| level (release 1.3) | closed | open |
 |---|---|---|
 | A0 `fyne_eq` | every sign-off check and the release bars, floorplan and own checks, views, density except TM2.c | the fill not seen by extraction (its bound is covered), density outside sign-off, cells above the estimate, surviving mutants, the raw `hresetn` path not verified by the crossings check, the SRAM insides not checked, the stricter antenna deck outside `make signoff` |
 | A1 `fyne_eq_a1` | as A0, and the metal-only ECO (19 spare gates, eight mask layers) | the ring gate's benefit not shown, the same `ID` as A0, an empty `[frozen] except` list, A0's items |
@@ -87,7 +88,7 @@ levels, with their bad cases.
 
 | command | what it does |
 |---|---|
-| `make signoff` | rebuilds A0 and the four-lane grade to GDS, A1 and the grade's A1 stepping from their bases' databases after checking those bases against release 1.2's hashes, and runs each level's sign-off (one at a time), floorplan check and own checks, for the four-lane levels also the late-slot bench on the RTL and both netlists |
+| `make signoff` | rebuilds A0 and the grade to GDS and A1 and the grade's stepping as ECOs on their databases, and runs each level's sign-off (one at a time), floorplan check and own checks, for the four-lane levels also the late-slot bench on the RTL and both netlists |
 | `make l4-a1-TARGET` | any A1 target for the grade's A1 stepping (`l4-a1`, `l4-a1-checks`, `l4-a1-xor`, `l4-check-eco-spares`, `l4-a1-equivalence-final`, `l4-a1-late-slot-netlists`), into `build/l4_a1` |
 | `make l4-TARGET` | any layout or check target for the four-lane grade (`l4-gds`, `l4-check-floorplan`, `l4-own-checks`, `l4-power-sources`, `l4-congestion-map`, `l4-ahb-placement`), into `build/l4` |
 | `make flow`, `make route`, `make gds`, `make views` | the layout stages, the filled GDS, and the hand-off views of the four levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), with both four-lane LEFs checked against the grade's frozen pins |
@@ -96,8 +97,8 @@ levels, with their bad cases.
 | `make late-slot`, `make l4-late-slot-netlists` | the late-slot bench on the RTL and on the grade's netlists, and on broken copies (`-bad`) |
 | `make fill`, `make fill-coupling`, `make power-sources` | the fill merged into the routed GDS, its bound on timing, and the drop check's feed points |
 | `make density`, `make strict-antenna`, `make strict-antenna-l4`, `make strict-antenna-l4-a1` | the kit's density rules on scratch configurations, and its antenna deck without diode credit |
-| `make released-netlists`, `make released-levels` | A0's and A1's netlists compared byte for byte with release 1.1's, and the netlists, final DEFs and filled GDS of A0, A1 and the grade with release 1.2's hashes |
-| `make cases`, `make check-model`, `make unit-datapath`, `make unit-carrier` | the model's test cases and self-checks, and the unit benches |
+| `make released-netlists`, `make released-levels` | A0's and A1's netlists against release 1.1's, and A0's, A1's and the grade's files against release 1.2's hashes; they hold only at commit 9737a84, before the mends |
+| `make cases`, `make check-model`, `make carrier-cases`, `make unit-datapath`, `make unit-carrier` | the model's cases and self-checks, the carrier cases on the RTL, and the unit benches |
 
 ## Contents
 
