@@ -107,7 +107,10 @@ include the insertion delay.
 
 ``mrst_n`` and ``hresetn`` are asynchronous, active low, and released through synchronizers inside
 the block. The minimum lengths are in the interface description (16 ``mclk`` and 8 ``hclk`` cycles,
-both clocks running).
+both clocks running). ``mrst_n`` drops ``sym_valid`` and ``fwd_valid`` at once, but the rest of the
+modem domain resets at the second ``mclk`` edge after it falls, so ``mclk`` must run while
+``mrst_n`` is low; a reset with the clock stopped leaves the modem's state and SRAM ports as they
+were until the clock returns.
 
 Test
 ----
@@ -123,6 +126,16 @@ Views
 under ``build/views/fyne_eq_a1``: the GDS with fill, the LEF abstract, Liberty timing views at the
 slow, typical and fast corners, the routed netlist, SPEF for each corner and the SDC of each mode.
 Both revisions have the same cell name ``fyne_eq``, the same outline, pins and pin order.
+
+Carrier loop
+------------
+
+The carrier loop pulls in only from a carrier phase within the decision-directed detector's range,
+about 2.5 degrees on A0 and 2.0 on A1 (specification, section Revision A1). A start or a phase hit
+beyond it ends in a false lock, since the block acquires no phase of its own. This is an open item of
+the block (release history, section Open items). The FLL settles ``F`` on the offset with the loop on
+when the pilots are at the outer corners, ``31 + 31j`` times ``c_i``, for which its correction weight
+is derived.
 
 Revision A1
 -----------
