@@ -73,7 +73,7 @@ command_for() {
         synthesis) command=(make -s synth THREADS="$threads") ;;
         flow) command=(make -s stitch picture THREADS="$threads") ;;
         floorplan) command=(make -s check-floorplan THREADS="$threads") ;;
-        equivalence) command=(make -s equivalence-placed THREADS="$threads") ;;
+        equivalence) command=(make -s equivalence equivalence-stitched equivalence-stitched-bad THREADS="$threads") ;;
         function) command=(signoff run signoff/fyne_eq.toml --only "$FUNCTION_CHECKS"
             --out build/signoff/ci-function -j "$threads") ;;
         early) command=(signoff run signoff/fyne_eq.toml --early build/flow/8_stitch.def

@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--bad", action="store_true")
     arguments = parser.parse_args()
+    arguments.build = os.path.abspath(arguments.build)
     level = os.path.splitext(arguments.design)[0]
 
     if not arguments.bad:
