@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import json
 import os
 import shutil
@@ -89,8 +90,8 @@ def main():
         print("carrier cases: %d of %d runs failed" % (failed, len(RUNS)))
         return 1 if failed else 0
 
-    missed = 0
-    for name, (description, path, old, new, plusargs) in sorted(BAD_CASES.items()):
+    def bad_case(name):
+        description, path, old, new, plusargs = BAD_CASES[name]
         copy = os.path.join(arguments.build, level + "_bad", name)
         shutil.rmtree(copy, ignore_errors=True)
         for part in ("rtl", "tb", "tests", "model"):
@@ -102,11 +103,14 @@ def main():
             raise SystemExit("bad case %s: the line to change is not found once in %s" % (name, path))
         with open(os.path.join(copy, path), "w") as handle:
             handle.write(text.replace(old, new))
-        bench = build(copy, arguments.design, os.path.join(copy, "work"), arguments.threads)
+        bench = build(copy, arguments.design, os.path.join(copy, "work"), max(1, arguments.threads // 2))
         passed, log_path, last = run(copy, bench, plusargs, os.path.join(copy, "work"))
-        if passed:
-            missed += 1
         print("BAD CASE %s %s (%s): %s gives %s" % ("FAIL" if passed else "PASS", name, description, plusargs, last))
+        return passed
+
+    # the copies build side by side, each with half the threads
+    with concurrent.futures.ThreadPoolExecutor(len(BAD_CASES)) as pool:
+        missed = sum(pool.map(bad_case, sorted(BAD_CASES)))
     print("carrier case bad cases: %d of %d not caught" % (missed, len(BAD_CASES)))
     return 1 if missed else 0
 
