@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
 work and the plan. Each row below is a fault that they showed with a failing case. A second reading of
 the plan added rows R7 to R11, and the revised specification was read again by an independent reviewer
 (rows from R12 on). Rows from R23 on come from a reviewer who read only the statement of work and the
-specification's A1 sections and tried to break the A1 change. The fix is the one now in the
+specification's A1 sections and tried to break the A1 change. Rows from R45 on are faults reported
+against the released levels, each seen at the ports with legal inputs. The fix is the one now in the
 specification. The last column names the test or run
 that covers the case.
 
@@ -403,3 +404,39 @@ ECO stage, and the rows continue the numbering above.
      - The integration notes say for both grades that software tells A0 from A1 by the chip's revision
        code, and needs it to choose ``KP_SHIFT`` and ``KI_SHIFT`` for A1's lower detector gain.
      - integration notes, sections Revision A1 and Four-lane A1 stepping
+   * - R45
+     - At the reset loop gains a clean carrier is lost under the noise at which 1024-QAM runs (39 per
+       axis): the flooring ``pe >>> KI_SHIFT`` takes half a unit from the integrator in every counted
+       symbol, and ``I`` runs away.
+     - high
+     - The loop filter's KP and KI shifts and the FLL's shift round half up.
+     - model check ``check_clean_carrier_held`` with the floored filter as its failing case (A0 and A1);
+       ``make carrier-cases`` (case ``carrier_hold``) and its bad case; ``make unit-carrier-bad``
+   * - R46
+     - With the FLL and the carrier loop on, ``F`` drifts away from the offset (wrong sign at 1e-4 to
+       4e-4 rad per symbol), since the pilots are taken after the loop's correction.
+     - high
+     - The FLL adds back 24 times the sum of the NCO's correction terms over the pilot steps.
+     - model check ``check_fll_with_carrier`` with the uncorrected FLL as its failing case;
+       ``make carrier-cases`` (case ``fll_carrier``) and its bad case; ``make unit-carrier-bad``
+   * - R47
+     - ``mrst_n`` falling within the SRAMs' setup and hold window moves an address while the port is
+       enabled, so a word that was not addressed is written.
+     - high
+     - The modem's flops take a reset asserted at an ``mclk`` edge, which also gates every SRAM
+       memory enable; only the output-valid registers keep the asynchronous assertion.
+     - ``make sram-reset-paths`` with release 1.3's RTL as its bad case; ``make
+       reset-assertion-timing`` and its bad case
+   * - R48
+     - A carrier phase beyond the decision-directed detector's range (about 2 degrees) is never
+       acquired: the loop settles at a false lock or runs off.
+     - high
+     - Open. A blind quadrant detector outside ``LOCKED`` was tried and not taken (run record of the
+       carrier and reset mends).
+     - none yet
+   * - R49
+     - With ``EQ_CFG.REACQ`` 1, a frequency offset and the FLL off, every restore clears ``I``, the only
+       holder of the offset, so a receiver that loses lock while pulling in never recovers.
+     - medium
+     - Open with R48; keeping ``I`` at a restore alone did not recover the cases reported.
+     - none yet
