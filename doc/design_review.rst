@@ -438,5 +438,6 @@ ECO stage, and the rows continue the numbering above.
      - With ``EQ_CFG.REACQ`` 1, a frequency offset and the FLL off, every restore clears ``I``, the only
        holder of the offset, so a receiver that loses lock while pulling in never recovers.
      - medium
-     - Open with R48; keeping ``I`` at a restore alone did not recover the cases reported.
+     - Open with R48, since keeping ``I`` at a restore does not help while the pull-in can end in a
+       false lock.
      - none yet
