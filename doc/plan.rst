@@ -61,7 +61,8 @@ with ``LANES = 3``, at one symbol per eight cycles, which the statement of work 
 still build and pass the unit benches.
 
 The first synthesis therefore corrects the planned size to about 46,000 cells at three lanes, SRAM
-macros excluded (45,208 at the first synthesis, 45,817 after the FLL's pilot terms were widened).
+macros excluded (45,208 at the first synthesis, 45,817 after the FLL's pilot terms were widened,
+46,180 after the carrier loop and modem reset mends).
 The specification's limits set ``cells`` to 64,000, which is a ceiling and not the plan, and the
 sign-off's size check lets the synthesized netlist reach 1.5 times that setting (96,000 cells).
 
@@ -506,12 +507,14 @@ In both test modes the reset synchronizers are bypassed by ``scan_mode``.
 Floorplan
 ---------
 
-The core is sized at 52% starting utilization, counting standard cells (flops at their scan size) and
-macros over the core area, with an aspect of about 2:1 and the long edge south. At three lanes the
-synthesized cells take 741,288 um2 and the five macros 387,777 um2 (three tap banks of
-702.83 x 136.97 um and two pilot buffers of 416.64 x 118.78 um), so the core is
-(741,288 + 387,777) / 0.52 = 2,171,000 um2, drawn as 2081.28 x 1043.28 um in 276 rows of 3.78 um.
-The die adds one site and one row of margin on each side.
+The core is sized at 52.4% starting utilization, counting standard cells (flops at their scan size)
+and macros over the core area, with an aspect of about 2:1 and the long edge south. 52.4% is the
+lowest utilization at which the die stays within the specification's area goal of 2,180,000 to
+2,200,000 um2. At three lanes the synthesized cells take 749,378 um2 and the five macros 387,777 um2
+(three tap banks of 702.83 x 136.97 um and two pilot buffers of 416.64 x 118.78 um), so the core is
+(749,378 + 387,777) / 0.524 = 2,170,143 um2, drawn as 2080.32 x 1043.28 um in 276 rows of 3.78 um.
+The die adds 4.80 um on the west and east and one row on the south and north, 2089.92 x 1050.84 um
+(2,196,171 um2).
 
 .. list-table::
    :header-rows: 1
@@ -802,9 +805,9 @@ the error de-rotation. The limits' ``cells`` setting of 64,000 still holds as a 
 Outline
 ~~~~~~~
 
-The core is sized as for the three-lane build (section Floorplan), at 52% starting utilization with
-the flops at their scan size, about 2:1 with the long edge south. The floorplan stage counts
-825,866 um2 of cells and 484,043 um2 for the six macros, so
+The core is frozen at the size that the grade's first floorplan derived, as for the three-lane build
+(section Floorplan) but at 52% starting utilization, about 2:1 with the long edge south. That
+floorplan counted 825,866 um2 of cells and 484,043 um2 for the six macros, so
 
 - core area (825,866 + 484,043) / 0.52 = 2,519,056 um2;
 - height sqrt(2,519,056 / 2) = 1122.3 um, rounded to 297 rows of 3.78 um (1122.66 um);
@@ -812,6 +815,8 @@ the flops at their scan size, about 2:1 with the long edge south. The floorplan 
 - core 2244.00 x 1122.66 um, 2,519,249 um2, 52.0% utilization;
 - die with 4.80 um on the west and east and one row (3.78 um) on the south and north:
   2253.60 x 1130.22 um, 2,547,064 um2.
+
+The mended RTL's cells take 834,862 um2 at four lanes, so the frozen core now starts at 52.4%.
 
 The outline is frozen. The flow takes the core size from its settings instead of the netlist, the
 floorplan check fails any other size, and the specification's limits for the level hold the die
