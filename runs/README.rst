@@ -176,6 +176,24 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0
      - unchanged
      - ``release_1_3.rst``, ``releases.rst``
+   * - mends, 52%: A0 of the carrier and reset mends at 52% starting utilization (commit 96b41e7)
+     - sign-off (A0 only)
+     - +0.013 (sign-off), +0.367 (flow)
+     - 0
+     - +0.130
+     - 6 tracks on 6 gcell edges, 0 short of tracks
+     - 0
+     - not read
+     - ``carrier_reset_mends.rst`` (goals: die 2,212,700 um2 above the goal)
+   * - mends: the four levels at 52.4% (commit 6e6571e; A0 first, the grade second)
+     - sign-off
+     - +0.446; +0.384 (func); test modes -0.015 on the grade
+     - 0; 0
+     - +0.119; +0.130
+     - 6 tracks on 6 gcell edges, 0 short of tracks; not read
+     - 0; 0
+     - 1,243,461; 1,440,187
+     - ``carrier_reset_mends.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

@@ -118,9 +118,83 @@ workload's offset of 1.5e-4 rad per symbol. Neither prototype, the loop model no
 model copy, is kept. The acquisition therefore stays open, and with it the reacquisition of a
 receiver that has a frequency offset and the FLL off, since a restore slot still clears ``I``.
 
+Layout and sign-off
+-------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` (with the same for the four-lane levels) on commit 6e6571e
+in the development build rebuilt the four levels and signed them off one at a time, from 21:12 to
+23:10 UTC. A first run on commit 96b41e7 had stopped after A0's sign-off, which failed its goals
+check: at 52% starting utilization the mended cells gave a die of 2,212,700 um2, above the
+specification's goal of 2,200,000. 52.4% is the lowest utilization that keeps the die within the
+goal, and the floorplan now starts there (specification, section Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - worst setup, func
+     - worst hold
+     - minutes
+   * - ``fyne_eq``
+     - SIGNOFF PASS, 29 passed
+     - +0.446 ns
+     - +0.119 ns
+     - 23
+   * - ``fyne_eq_a1``
+     - SIGNOFF PASS, 30 passed
+     - +0.446 ns
+     - +0.119 ns
+     - 23
+   * - ``fyne_eq_l4``
+     - SIGNOFF FAIL, slack: 55 of 57
+     - +0.384 ns
+     - +0.130 ns
+     - 29
+   * - ``fyne_eq_l4_a1``
+     - SIGNOFF FAIL, slack: 55 of 57
+     - +0.384 ns
+     - +0.130 ns
+     - 28
+
+The grade and its stepping miss one path in the shift and capture modes, where ``scan_mode`` hands
+the raw ``mrst_n`` to the reset tree:
+
+.. code-block:: text
+
+    fail setup/shift/slow_1p08V_125C: -0.014698 ns (at least 0), mrst_n to u_fll.buffers[1].pilot_buffer.memory/A_MEN; 1 of 13286 endpoints miss, by 0.0147 ns in all
+    fail setup/capture/slow_1p08V_125C: -0.014698 ns (at least 0), mrst_n to u_fll.buffers[1].pilot_buffer.memory/A_MEN; 1 of 13286 endpoints miss, by 0.0147 ns in all
+
+The path is the memory-enable gate that the reset mend added: the port's wire buffers, the scan
+bypass, the reset tree and a weak AOI gate that drives the long wire to pilot buffer 1 (0.70 ns at
+58 fF) take 6.586 ns against the 7.0 ns bound that the specification sets for the resets in test
+modes. A0's same path has 1.148 ns to spare. The flow's ECO round times the func mode alone and
+did not see it. The gate is needed in the func mode only, so the mend is to hold every memory
+enable open while ``scan_mode`` is 1, which takes the path out; that is an RTL change that every
+level must be laid out again for, and it was not made in this run. The two items stand in
+``signoff/pending``.
+
+Beside the sign-off runs, ``make signoff`` ran each level's floorplan check and own checks, A1's and
+the stepping's ECO checks (19 spare gates, no flop, every layer below Metal1 equal to the base's) and
+the grade's late-slot benches on the RTL and both netlists, with their bad cases; all passed. The
+reset checks on the routed layouts (own checks, section Reset assertion timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold through the clear arcs, fast corner
+     - memory enables gated, setup at the slow corner
+   * - ``fyne_eq``
+     - +0.535 ns
+     - 8 of 8, +1.887 ns
+   * - ``fyne_eq_l4``
+     - +0.696 ns
+     - 10 of 10, +1.350 ns
+
 Not run
 -------
 
-The whole sign-off of the mended levels is recorded in the release history. The fabric and window
-documents' figures (interface, sections Registers, Commit, Window) come from a reading of the RTL,
+The density rules, the stricter antenna deck, the fill bound and the hand-off views were not run on
+this build. The fabric and window documents' figures (interface, sections Registers, Commit, Window) come from a reading of the RTL,
 with simulations that are not part of the repository as a cross-check.

@@ -312,6 +312,13 @@ Open items
 - The FLL's correction weight (24) is the detector's gain at the nominal pilot, ``31 + 31j`` times
   ``c_i``. With the loop locked ``F`` settles on the offset at any pilot level, but while the loop
   is not tracking, pilots of another level leave part of the loop's correction in the estimate.
+- The grade and its stepping miss the specification's 7.0 ns bound for the resets in the shift and
+  capture modes by 15 ps, on the path from ``mrst_n`` through the reset tree into pilot buffer 1's
+  memory enable gate (``signoff/pending``; run record of the carrier and reset mends, section Layout
+  and sign-off). The mend, holding the memory enables open in scan mode, is an RTL change that needs
+  every level laid out again.
+- The floorplan starts at 52.4% utilization, not the statement of work's 52%, since at 52% the
+  mended cells give a die above the specification's area goal.
 - A base check for the new layouts. The release records hold the bases before the mends, so the
   steppings' ECOs run on the bases of the same build without a comparison (design review R41).
 - The ring gate's purpose is not shown by our model. Under the phase noise tried, A1 slipped as

@@ -15,60 +15,59 @@ grade's routed database.
 
 ![Routed layout](doc/layout.png)
 
-A0's routed layout at commit c45d380 (`make layout-picture`), cells coloured by unit group, with
+A0's routed layout at commit 6e6571e (`make layout-picture`), cells coloured by unit group, with
 the SRAM macros and the south-edge pin groups named.
 
 ## Targets and results
 
-The figures come from the release 1.3 run on commit d07b927: one `make signoff` from a clean
-checkout passed the four levels' sign-off, each with its record check, and `signoff run --release`
-passed on `fyne_eq_l4_a1` with the same figures ([runs/release_1_3.rst](runs/release_1_3.rst)).
-Per-clock figures are the func mode's path groups.
-Where A1's figure is not given it equals A0's. Notes on each figure are in
-[runs/releases.rst](runs/releases.rst) (section Notes on the figures).
+The figures come from one `make signoff` on commit 6e6571e, with the mends of the carrier loop and
+the modem reset, in the development build ([runs/carrier_reset_mends.rst](runs/carrier_reset_mends.rst),
+section Layout and sign-off). Timing is sign-off's worst path in the func mode, which is an `mclk`
+path, and the flow's own for `hclk`. Where A1's figure is not given it equals A0's.
 
-| target | specification | `fyne_eq` (A0), release 1.3 run | `fyne_eq_a1` (A1), release 1.3 run | `fyne_eq_l4` (four-lane grade), release 1.3 run | `fyne_eq_l4_a1` (grade's A1), release 1.3 run |
+| target | specification | `fyne_eq` (A0) | `fyne_eq_a1` (A1) | `fyne_eq_l4` (four-lane grade) | `fyne_eq_l4_a1` (grade's A1) |
 |---|---|---|---|---|---|
-| `mclk` setup, slow corner (1.08 V, 125 C), 5% OCV, 0.22 ns uncertainty | 7.272 ns, slack at least 0 | +0.642 ns, TNS 0 | +0.642 ns | +0.297 ns, TNS 0 | +0.297 ns, TNS 0 |
-| `hclk` setup, slow corner, 0.30 ns uncertainty | 10.0 ns, slack at least 0 | +1.467 ns, TNS 0 | +1.467 ns | +1.365 ns, TNS 0 | +1.365 ns |
-| hold, every mode | at least 0 at every corner | `mclk` +0.122 ns, `hclk` +0.123 ns (fast), +0.380 ns (slow) | the same | `mclk` +0.113 ns, `hclk` +0.123 ns (fast) | the grade's |
-| hold at the SRAM inputs (the flow's margin) | at least 0.10 ns, fast corner | at least +0.122 ns at sign-off, +0.141 ns in the flow | the same | at least +0.113 ns, +0.134 ns in the flow | the grade's |
-| scan shift and capture | 25 MHz (40 ns) | +0.628 ns, clock paths +29.8 ns | +0.628 ns | +0.402 ns | +0.402 ns |
-| port budgets (inputs 2.9, 4.0, 5.0 ns, outputs 3.3, 4.0, 5.0 ns) | met from the mean clock arrival | `slack` and `sdc` pass, port-register skew 0.072 ns | the same | `slack` and `sdc` pass, skew 0.058 ns | skew 0.058 ns |
-| outline | about 2:1, long edge south, 52% starting utilization, die area goal 2,180,000 to 2,200,000 um2 | die 2090.88 x 1050.84 um (2,197,180 um2), 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`) | die 2253.60 x 1130.22 um (2,547,064 um2), frozen, 52.0% at the floorplan, 55.1% placed | unchanged (`frozen`) |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, supply pins TopMetal1 | the same | the same | the same |
-| static IR drop per rail | at most 3% | 0.070% (`VDD`), 0.072% (`VSS`) | the same | 0.067%, 0.075% | 0.067%, 0.076% |
-| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.51%, worst point 78.4 um, flops on functional leaves | the same | 3.74%, worst point 77.1 um, flops on functional leaves | the grade's; 2,025 gates free after the ECO, 77.1 um |
-| metal-only respin | at most 30 spare gates and 3 spare flops, no A0 cell added or moved, every layer below Metal1 as A0 | | 19 gates, 0 flops, 0 cells added, removed, moved or resized, every layer below Metal1 equal | | 19 gates, 0 flops, 0 cells changed, every layer below Metal1 equal |
-| throughput (cycles a symbol, times lanes) | at most 8, at most 24 | 8 and 24, 17.2 Mbaud | the same | 6 and 24 (goal at most 6), 22.9 Mbaud | 6 and 24 |
-| size | 32,000 cells estimated, the limits' `cells` setting 64,000 | 45,817 cells, 5 SRAMs | 45,477 (A1's own synthesis) | 51,523 cells, 6 SRAMs | 51,477 (its own synthesis) |
-| fill | every layer the block owns, none on TopMetal2 | the kit's macros, Metal1 to Metal5 shaped to the free area | A0's base fill, its own metal fill | as A0, its own | the grade's base fill, its own metal fill |
+| setup, slow corner (1.08 V, 125 C), 5% OCV | 7.272 ns `mclk` (0.22 ns uncertainty), 10.0 ns `hclk` (0.30 ns) | `mclk` +0.446 ns, TNS 0; `hclk` +1.442 ns in the flow | +0.446 ns | `mclk` +0.384 ns; `hclk` +1.507 ns in the flow | +0.384 ns |
+| hold, every mode | at least 0 at every corner | +0.119 ns (fast), +0.337 ns (slow) | the same | +0.130 ns (fast), +0.345 ns (slow) | the grade's |
+| hold at the SRAM inputs | at least 0.10 ns in the flow, fast corner | at least +0.119 ns at sign-off, +0.146 ns in the flow | the same | at least +0.130 ns at sign-off | the grade's |
+| scan shift and capture | 25 MHz (40 ns), resets within 7.0 ns | +1.148 ns (`mrst_n` into pilot buffer 1's memory enable), clock paths +29.8 ns | +1.148 ns | **-0.0147 ns** on that `mrst_n` path, all else met | **-0.0148 ns**, as the grade |
+| port budgets (inputs 2.9, 4.0, 5.0 ns, outputs 3.3, 4.0, 5.0 ns) | met from the mean clock arrival | `slack` and `sdc` pass, port-register skew 0.047 ns | the same | skew 0.059 ns | the grade's |
+| outline | about 2:1, long edge south, 52% starting utilization, die area goal 2,180,000 to 2,200,000 um2 | die 2089.92 x 1050.84 um (2,196,171 um2), 52.4% at the floorplan, 55.7% placed | unchanged (`frozen`) | die 2253.60 x 1130.22 um (2,547,064 um2), frozen, 52.4% at the floorplan, 55.6% placed | unchanged |
+| static IR drop per rail | at most 3% | 0.062% (`VDD`), 0.066% (`VSS`) | 0.063%, 0.068% | 0.056%, 0.060% | 0.053%, 0.059% |
+| spare gates and flops | at least 2% of cell area, every point within 80 um, flops on existing clock leaves | 3.45%, worst point 76.9 um, flops on functional leaves | the same | 3.71%, worst point 78.9 um, flops on functional leaves | the grade's |
+| metal-only respin | at most 30 spare gates and 3 spare flops, no A0 cell added or moved, every layer below Metal1 as A0 | | 19 gates, 0 flops, 0 cells added, removed, moved or resized, layers below Metal1 equal | | 19 gates, 0 flops, 0 cells changed, layers below Metal1 equal |
+| throughput (cycles a symbol, times lanes) | at most 8, at most 24 | 8 and 24, 17.2 Mbaud | the same | 6 and 24, 22.9 Mbaud | 6 and 24 |
+| size | 32,000 cells estimated, the limits' `cells` setting 64,000 | 46,180 cells, 5 SRAMs | 46,158 (its own synthesis) | 52,138 cells, 6 SRAMs | 52,218 (its own synthesis) |
 | DRC, LVS, antennas, router check | none | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| metal density (`make density`, outside sign-off) | the kit's density rules | every rule but TM2.c (the chip's), weakest window 32.5% | the same rules pass | every rule but TM2.c | every rule but TM2.c |
-| equivalence | final netlist against the RTL | proved in two steps (1,520 of 1,520 points, then `equiv`) | the same, against the patched RTL | RTL to synthesized 1,849 of 1,849 points, to stitched 1,841 of 1,841, `equiv` passes | 1,849 of 1,849 points to synthesized, 20,633 of 20,633 to the ECO'd netlist, `equiv` passes |
-| coverage, lines and branches | 90% | 99.7%, 99.6% | 99.7%, 99.6% | 99.7%, 99.6% | 99.7%, 99.6% |
-| mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
-| late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | pass on A1's RTL and both netlists, against A1's model |
-| power at the workload, typical corner | reported | 66.1 mW | 66.6 mW | 79.7 mW | 79.8 mW |
+| equivalence | final netlist against the RTL | `rtl`: 5,313 of 5,755 registers proved, the 442 lane product bits in 64 random runs; `equiv`: 5,765 of 5,765 to the synthesized netlist | the same checks pass, and the ECO'd netlist's own proof | `rtl` and `equiv` pass | the same checks pass, and the ECO'd netlist's own proof |
+| coverage, lines and branches | 90% | 99.6%, 99.5% | the same | 99.6%, 99.5% | 99.6%, 99.5% |
+| mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| SRAM inputs and the modem reset (own checks) | no access cut by an assertion | no flop reset between edges; hold through clear arcs +0.535 ns, enable gating +1.887 ns | A0's | +0.696 ns, +1.350 ns | the grade's |
+| late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | LATE_RESULT |
+| power at the workload, typical corner | reported | 67.7 mW | 68.2 mW | 81.2 mW | 80.9 mW |
 
 ## Status
 
 This commit mends the carrier loop and the modem reset: rounded loop and FLL shifts, the FLL's
 correction sum, and a modem reset asserted at `mclk` edges that also gates the SRAM enables
-([runs/carrier_reset_mends.rst](runs/carrier_reset_mends.rst)). The figures above and the table
-below are release 1.3's, on the RTL before the mends. No level of this commit has been signed off. Also open: carrier acquisition beyond the detector's range of
-about 2 degrees and reacquisition with a frequency offset and the FLL off (not mended), A1's false
-lock while the FLL pulls in 2e-4 rad per symbol, and a base check for the new layouts.
+([runs/carrier_reset_mends.rst](runs/carrier_reset_mends.rst)). A0 and A1 give SIGNOFF PASS on
+their filled layouts in `make signoff`. The grade and its A1 stepping are not signed off: one path
+in the shift and capture modes, from `mrst_n` through the reset tree into pilot buffer 1's memory
+enable gate, misses the specification's 7.0 ns bound for the resets by 15 ps (`signoff/pending`).
+Its mend, holding the memory enables open in scan mode, changes the RTL and needs every level laid
+out again. No level has been released on this RTL.
 
-| level (release 1.3) | closed | open |
+| level | closed | open |
 |---|---|---|
-| A0 `fyne_eq` | every sign-off check and the release bars, floorplan and own checks, views, density except TM2.c | the fill not seen by extraction (its bound is covered), density outside sign-off, cells above the estimate, surviving mutants, the raw `hresetn` path not verified by the crossings check, the SRAM insides not checked, the stricter antenna deck outside `make signoff` |
-| A1 `fyne_eq_a1` | as A0, and the metal-only ECO (19 spare gates, eight mask layers) | the ring gate's benefit not shown, the same `ID` as A0, an empty `[frozen] except` list, A0's items |
-| four-lane `fyne_eq_l4` | as A0, the late-slot bench on the RTL and both netlists, views with the LEF check, the stricter antenna deck | the unfenced AHB slave's place, one grade per chip (same cell name), its own fill bound, A0's surviving mutants and items |
-| grade's A1 `fyne_eq_l4_a1` | every sign-off check and the release bars, the ECO (19 spare gates, eight mask layers) on release 1.2's grade, own checks, views, density except TM2.c, the stricter antenna deck | A1's and the grade's items |
+| A0 `fyne_eq` | every sign-off check, floorplan and own checks (SRAM reset paths and assertion timing among them) | the fill not seen by extraction, density and views not run on this build, cells above the estimate, 52.4% starting utilization against 52% (the die goal decides), surviving mutants, the raw `hresetn` path not verified by the crossings check, the SRAM insides not checked |
+| A1 `fyne_eq_a1` | as A0, and the metal-only ECO (19 spare gates) | the ring gate's benefit not shown, its false lock while the FLL pulls in 2e-4 rad per symbol, the same `ID` as A0, A0's items |
+| four-lane `fyne_eq_l4` | every sign-off check but `slack`, own checks, the late-slot bench on the RTL and both netlists | the test-mode reset path (15 ps), one grade per chip (same cell name), A0's items |
+| grade's A1 `fyne_eq_l4_a1` | every sign-off check but `slack`, the ECO (19 spare gates) and its checks | the grade's path and items, A1's items |
 
-Every open item is explained in [runs/releases.rst](runs/releases.rst) (section Open items), which
-also keeps the history of each release and the grade's first pass (flow of commit a081532).
+Open for every level: carrier acquisition beyond the detector's range of about 2 degrees and
+reacquisition with a frequency offset and the FLL off (not mended), and a base check for the new
+layouts. Every open item is explained in [runs/releases.rst](runs/releases.rst) (section Open
+items), which also keeps the history of each release.
 
 ## Building and testing
 
