@@ -43,7 +43,7 @@ path, and the flow's own for `hclk`. Where A1's figure is not given it equals A0
 | coverage, lines and branches | 90% | 99.6%, 99.5% | the same | 99.6%, 99.5% | 99.6%, 99.5% |
 | mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | SRAM inputs and the modem reset (own checks) | no access cut by an assertion | no flop reset between edges; hold through clear arcs +0.535 ns, enable gating +1.887 ns | A0's | +0.696 ns, +1.350 ns | the grade's |
-| late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | LATE_RESULT |
+| late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | pass on A1's RTL and both netlists, against A1's model |
 | power at the workload, typical corner | reported | 67.7 mW | 68.2 mW | 81.2 mW | 80.9 mW |
 
 ## Status
