@@ -42,7 +42,7 @@ path, and the flow's own for `hclk`. Where A1's figure is not given it equals A0
 | equivalence | final netlist against the RTL | `rtl`: 5,313 of 5,755 registers proved, the 442 lane product bits in 64 random runs; `equiv`: 5,765 of 5,765 to the synthesized netlist | the same checks pass, and the ECO'd netlist's own proof | `rtl` and `equiv` pass | the same checks pass, and the ECO'd netlist's own proof |
 | coverage, lines and branches | 90% | 99.6%, 99.5% | the same | 99.6%, 99.5% | 99.6%, 99.5% |
 | mutants killed | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| SRAM inputs and the modem reset (own checks) | no access cut by an assertion | no flop reset between edges; hold through clear arcs +0.535 ns, enable gating +1.887 ns | A0's | +0.696 ns, +1.350 ns | the grade's |
+| SRAM inputs and the modem reset (own checks) | no access cut by an assertion | no flop reset between edges; hold through clear arcs +0.535 ns, enable gating +1.887 ns | not run on A1's layout | +0.696 ns, +1.350 ns | not run on its layout |
 | late slots (review R39) | symbols and taps as the model | not applicable | not applicable | pass on the RTL and both netlists | pass on A1's RTL and both netlists, against A1's model |
 | power at the workload, typical corner | reported | 67.7 mW | 68.2 mW | 81.2 mW | 80.9 mW |
 
@@ -82,8 +82,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the four levels si
 pinned thread counts ([runs/ci_times.rst](runs/ci_times.rst)): the model self-checks, `signoff run
 --only lock,design,bench,coverage,mutants` and `signoff run --early` on every level, synthesis, the
 flow through scan stitching with the floorplan check and the equivalence of the stitched netlist on
-A0 and the grade, and the late-slot bench on the RTL and the synthesized netlist of both four-lane
-levels, with their bad cases.
+A0 and the grade, the carrier cases on the RTL of every level, the SRAM reset check, and the
+late-slot bench on the RTL and the synthesized netlist of both four-lane levels, with bad cases.
 
 | command | what it does |
 |---|---|
