@@ -471,6 +471,8 @@ edge after ``mrst_n`` falls (the third if the fall meets the first edge's setup 
 two edges after the synchronizer. An assertion of ``mrst_n`` therefore changes the modem's flops only
 just after a clock edge. The last stage also gates the memory enable of every tap bank and pilot
 buffer port as plain data, so each port is off from the next edge until the reset releases.
+With ``scan_mode`` at 1 the enables stay open, so that in the test modes ``mrst_n``, which then
+drives the reset trees directly, reaches no memory pin.
 The cleared flops reach the SRAM address, data and enable pins through their clear arcs a few
 nanoseconds into that cycle, so those changes meet no enabled edge, and an access either completes
 at an edge or is not made. They must only arrive after the hold time of the edge itself. Sign-off's

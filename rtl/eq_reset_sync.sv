@@ -44,9 +44,10 @@ module eq_reset_sync #(
     // The reset tree clears its flops a few nanoseconds after the edge at which stage4 falls, and
     // their outputs can reach the SRAM address and data pins near the next edge. stage4 also gates
     // every SRAM memory enable as plain data, so each port is off at that edge and no access follows
-    // the one already under way.
+    // the one already under way. In scan mode the enables stay open: the reset port then reaches
+    // no memory pin, and shift and capture paths need not end at the macros.
     assign reset_n_clocked_out = scan_mode ? reset_n_in : stage4;
-    assign memory_enable_out = reset_n_clocked_out;
+    assign memory_enable_out = scan_mode | stage4;
   end else begin : unclocked
     assign reset_n_clocked_out = reset_n_out;
     assign memory_enable_out = reset_n_out;
