@@ -4,7 +4,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from model import stimulus
-from model.fyne_eq_model import EQ_CFG, LOOP_CFG, REGISTER_RESET, FyneEq, LoopFilter, Fll, Sample, pilot_patterns, saturate
+from model.fyne_eq_model import (EQ_CFG, LOOP_CFG, REGISTER_RESET, FyneEq, LockMonitor, LoopFilter, Fll, Sample,
+                                 pilot_patterns, saturate)
 
 CURSOR_TAP = 1
 CURSOR_VALUE = 22795                    # 1.3913, so that 46 LSB per level step of 2 gives 128 per level unit
@@ -40,6 +41,25 @@ def carrier_registers(eq_cfg, kp_shift=None, ki_shift=None, fll_shift=None, pilo
     fll_shift = (loop >> 16) & 0xF if fll_shift is None else fll_shift
     return stimulus.registers(eq_cfg, stimulus.loop_cfg(kp_shift, ki_shift, fll_shift), pilot_len,
                               shadow[0x014], shadow[0x018])
+
+
+# THE DEFECT CASES OF ACQUISITION AND REACQUISITION
+# A static phase at the gains that the integration notes give for A1, and a frequency offset with the FLL off
+# and the lock settings of a fast monitor, with bursts of random samples.
+
+def acquire_setup(phase_deg, symbols, seed=11):
+    settings = CarrierSettings(seed=seed, symbols=symbols, phase_deg=phase_deg, noise=2.8)
+    eq_cfg = stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=0, reacq=0, mu_shift=8)
+    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10)
+
+
+def reacq_setup(reacq, symbols, bursts, seed=1):
+    settings = CarrierSettings(seed=seed, symbols=symbols, noise=2.8, frequency=1e-4, bursts=list(bursts))
+    eq_cfg = stimulus.eq_cfg(enable=1, adapt=0, carrier=1, fll=0, reacq=reacq, mu_shift=8)
+    registers = carrier_registers(eq_cfg, kp_shift=4, ki_shift=10)
+    registers[0x014] = stimulus.lock_cfg(threshold=64, window=5)
+    registers[0x018] = stimulus.lock_level(lock=24, unlock=16)
+    return settings, registers
 
 
 def channel(settings):
@@ -114,18 +134,39 @@ def error_rate(results, first, last):
     return min(float(np.mean(levels != sent * 1j ** turn)) for turn in range(4))
 
 
+def settled_from(results, block=500, limit=0.01):
+    """The first symbol of the first block of `block` output symbols from which every block to the end
+    has at most `limit` of its decisions wrong (each at its best quarter turn), or None."""
+    starts = list(range(0, len(results) - block + 1, block))
+    rates = [error_rate(results, start, start + block) for start in starts]
+    for index, start in enumerate(starts):
+        if all(rate <= limit for rate in rates[index:]):
+            return start
+    return None
+
+
 # THE ARITHMETIC BEFORE THE ROUNDING AND THE CORRECTION SUM
 # The checks run these as their failing cases, to show that each check sees the fault it was written for.
 
 class FlooredLoopFilter(LoopFilter):
-    def update(self, error, kp_shift, ki_shift, restore):
-        if restore:
-            self.integrator = 0
-            self.output = 0
+    def update(self, error, kp_shift, ki_shift, restore, step=False, fll=0):
+        if restore or step:
+            self.integrator = self.restart_value(fll)
+            self.output = saturate(self.integrator, 24)
         else:
             self.integrator = saturate(self.integrator + (error >> ki_shift), 32)
             self.output = saturate((error >> kp_shift) + self.integrator, 24)
         return self.output
+
+
+class UnheldLoopFilter(LoopFilter):
+    """Restores clear the integrator, as before the held integrator."""
+    def hold(self):
+        pass
+
+
+class UnsearchedLockMonitor(LockMonitor):
+    search = False
 
 
 class UncorrectedFll(Fll):
@@ -133,12 +174,14 @@ class UncorrectedFll(Fll):
         super().slot(slot, valid, z, config, 0)
 
 
-def model_with(loop_filter=None, fll=None):
+def model_with(loop_filter=None, fll=None, lock_monitor=None):
     class Variant(FyneEq):
         def __init__(self, lanes, writes, **model_arguments):
             super().__init__(lanes, writes, **model_arguments)
             if loop_filter is not None:
                 self.loop_filter = loop_filter()
+            if lock_monitor is not None:
+                self.lock_monitor = lock_monitor()
             if fll is not None:
                 self.fll = fll(self.registers.pilot_buffers)
                 if self.config.enable:

@@ -4,10 +4,10 @@ import tempfile
 from pathlib import Path
 
 from model import carrier_cases, make_cases, stimulus
-from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, REGISTER_RESET, SF_CFG, SINE_TABLE,
-                                 ZERO_PAIR, ZERO_SAMPLE, Config, DelayLine, Fll, FyneEq, LockMonitor, MacLane, Pair,
-                                 Sample, Slot, SlotTimer, correlate, cosine_sine, decide, lane_adder, lms_step,
-                                 pack_tap, pilot_patterns, rotate, saturate, wrap)
+from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, REGISTER_RESET, SEARCH_MISSES,
+                                 SEARCH_STEP, SF_CFG, SINE_TABLE, ZERO_PAIR, ZERO_SAMPLE, Config, DelayLine, Fll, FyneEq,
+                                 LockMonitor, MacLane, Pair, Sample, Slot, SlotTimer, correlate, cosine_sine, decide,
+                                 lane_adder, lms_step, pack_tap, pilot_patterns, rotate, saturate, wrap)
 
 
 # ARITHMETIC
@@ -268,6 +268,25 @@ def check_lock_monitor():
     assert ends == [(15, "snapshot"), (47, "restore"), (63, "snapshot")], ends
     assert monitor.lock_loss_count == 1 and monitor.state == LOCKED
 
+    # carrier search: windows below UNLOCK in a row start it, each further one steps, a window at UNLOCK
+    # or above ends it without a lock, and it stays off with the carrier loop off
+    for carrier in (1, 0):
+        shadow[EQ_CFG] = stimulus.eq_cfg(carrier=carrier)
+        config = Config(shadow)
+        monitor = LockMonitor()
+        windows = [0] * (SEARCH_MISSES + 2) + [8] + [0] * (SEARCH_MISSES - 1) + [7, 12]
+        results = []
+        for good in windows:
+            for n in range(16):
+                command = monitor.symbol(0 if n < good else 50, config)
+            results.append((command, monitor.searching))
+        if carrier:
+            expected = ([(None, False)] * (SEARCH_MISSES - 1) + [("step", True)] * 3 + [(None, False)]
+                        + [(None, False)] * (SEARCH_MISSES - 1) + [("step", True), ("snapshot", False)])
+        else:
+            expected = [(None, False)] * (len(windows) - 1) + [("snapshot", False)]
+        assert results == expected, (carrier, results)
+
 
 # CASES
 
@@ -377,9 +396,88 @@ def check_fll_with_carrier(offsets=FLL_OFFSETS, judge_decisions=True, **model_ar
             assert not fll_settled(mean, target), f"offset {frequency}: the FLL without the correction sum settles ({mean:.0f})"
 
 
+# CARRIER ACQUISITION
+# A static carrier phase anywhere in a quarter turn, a single cursor and no pilots, at the gains that the
+# integration notes give for A1. The decision-directed detector alone has a range of about 2 degrees; the
+# carrier search brings the phase into it within the specification's bound, and the loop without the
+# search stays at a false lock for some of these phases.
+ACQUIRE_PHASES = (3, -3, 10, -10, 20, -20, 40, -40)
+
+
+def acquisition_bound(window):
+    """Output symbols by which decisions are right from any static phase (specification, Carrier search):
+    the misses before the search, a quarter turn of steps and the window that accepts, each window 2**W
+    symbols and the 4 slots to its step, then 1,000 symbols for the loop to pull in."""
+    return (SEARCH_MISSES + 2 ** 22 // SEARCH_STEP + 1) * ((1 << window) + 4) + 1000
+
+
+def acquisition(variant, phase, lanes, symbols=10000, **model_arguments):
+    settings, registers = carrier_cases.acquire_setup(phase, symbols)
+    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
+    results = carrier_cases.decision_errors(model, data)
+    return carrier_cases.settled_from(results), model
+
+
+def check_carrier_acquired(phases=ACQUIRE_PHASES, **model_arguments):
+    bound = acquisition_bound(Config(REGISTER_RESET).lock_window)
+    unsearched = carrier_cases.model_with(lock_monitor=carrier_cases.UnsearchedLockMonitor)
+    missed = []
+    for phase in phases:
+        for lanes in ((3, 4) if phase == 40 else (3,)):
+            settled, model = acquisition(FyneEq, phase, lanes, **model_arguments)
+            assert settled is not None and settled <= bound, \
+                f"phase {phase} degrees, {lanes} lanes: decisions right from symbol {settled}, bound {bound}"
+            assert model.lock_monitor.state == LOCKED, f"phase {phase} degrees: ends in {model.lock_monitor.state}"
+        settled, _ = acquisition(unsearched, phase, 3, **model_arguments)
+        if settled is None or settled > bound:
+            missed.append(phase)
+    assert missed, "the loop without the carrier search acquires every phase, so this check shows nothing"
+    return missed
+
+
+# REACQUISITION WITH A FREQUENCY OFFSET AND THE FLL OFF
+# The integrator alone holds the offset. Restores and search steps take back the integrator of the
+# last window that ended LOCKED, so a loss of lock during the pull-in or after a burst of noise does
+# not start the pull-in again from zero. Each burst must be recovered within REACQ_RECOVERY symbols,
+# with REACQ 1 as with REACQ 0.
+REACQ_BURSTS = (12000, 15000, 18000)
+REACQ_SYMBOLS = 21000
+REACQ_RECOVERY = 1000
+
+
+def reacquisition(variant, reacq, symbols=REACQ_SYMBOLS, bursts=REACQ_BURSTS, **model_arguments):
+    settings, registers = carrier_cases.reacq_setup(reacq, symbols, bursts)
+    data, _, _, model = carrier_cases.run(settings, 3, registers, variant, **model_arguments)
+    results = carrier_cases.decision_errors(model, data)
+    before = carrier_cases.error_rate(results, bursts[0] // 2, bursts[0])
+    ends = [start + 64 for start in bursts] + [symbols]
+    recoveries = [carrier_cases.settled_from(results[end:following - 64], block=250)
+                  for end, following in zip(ends, ends[1:])]
+    return before, recoveries
+
+
+def reacquired(before, recoveries):
+    return before <= 0.01 and all(settled is not None and settled <= REACQ_RECOVERY for settled in recoveries)
+
+
+def check_reacq_with_offset(expect_old_miss=False, **model_arguments):
+    for reacq in (1, 0):
+        before, recoveries = reacquisition(FyneEq, reacq, **model_arguments)
+        assert reacquired(before, recoveries), \
+            f"REACQ {reacq}: {before:.3f} wrong before the bursts, bursts recovered after {recoveries}"
+    old = carrier_cases.model_with(loop_filter=carrier_cases.UnheldLoopFilter,
+                                   lock_monitor=carrier_cases.UnsearchedLockMonitor)
+    before, recoveries = reacquisition(old, 1, **model_arguments)
+    if expect_old_miss:
+        assert not reacquired(before, recoveries), \
+            f"the loop before the held integrator and the search reacquires ({before:.3f}, {recoveries})"
+    return before, recoveries
+
+
 CHECKS = [check_sine_table, check_saturation, check_staging_drop, check_step_in_slot_m_plus_3, check_pilot_sequence,
           check_fll_discard, check_lock_monitor, check_lanes_agree, check_workload_converges, check_reacq_relocks,
-          check_clean_carrier_held, check_fll_with_carrier, check_cases_current]
+          check_clean_carrier_held, check_fll_with_carrier, check_carrier_acquired, check_reacq_with_offset,
+          check_cases_current]
 
 
 # LISTED MISSES

@@ -200,7 +200,7 @@ class Staging:
 
 
 class Slot:
-    __slots__ = ("index", "cycle", "own", "twin", "twin_missing", "gap", "restore", "cold", "snapshot")
+    __slots__ = ("index", "cycle", "own", "twin", "twin_missing", "gap", "restore", "cold", "snapshot", "step")
 
     def __init__(self, index, cycle, own, twin, twin_missing, gap=False):
         self.index = index
@@ -212,6 +212,7 @@ class Slot:
         self.restore = False
         self.cold = False
         self.snapshot = False
+        self.step = False               # carrier search step
 
 
 class SlotTimer:
@@ -263,6 +264,8 @@ class SlotTimer:
             elif command == "snapshot":
                 slot.snapshot = True
                 self.snapshot_taken = True
+            elif command == "step":
+                slot.step = True
             self.slot_index += 1
             self.last_start = cycle
 
@@ -433,11 +436,21 @@ class LoopFilter:
     def start(self):
         self.integrator = 0
         self.output = 0
+        self.held = 0
 
-    def update(self, error, kp_shift, ki_shift, restore):
-        if restore:
-            self.integrator = 0
-            self.output = 0
+    def hold(self):
+        """The integrator of a window that ends LOCKED, which restores and search steps take back."""
+        self.held = self.integrator
+
+    def restart_value(self, fll):
+        """The integrator that a restore or search step starts from: with the FLL on, F holds the offset
+        and the loop starts from 0; with it off, the held integrator."""
+        return 0 if fll else self.held
+
+    def update(self, error, kp_shift, ki_shift, restore, step=False, fll=0):
+        if restore or step:
+            self.integrator = self.restart_value(fll)
+            self.output = saturate(self.integrator, 24)
         else:
             self.integrator = saturate(self.integrator + round_shift(error, ki_shift), 32)
             self.output = saturate(round_shift(error, kp_shift) + self.integrator, 24)
@@ -457,12 +470,13 @@ class Nco:
     def rotation(self):
         return cosine_sine(self.theta)
 
-    def correction(self, restore):
-        """The loop term that this slot's advance subtracts: v(m-1), or none in a restore slot."""
-        return 0 if restore else self.previous_output
+    def correction(self, restore, step=False):
+        """What this slot's advance subtracts besides F: v(m-1), or none in a restore slot, less the
+        search step in a step slot."""
+        return (0 if restore else self.previous_output) - (SEARCH_STEP if step else 0)
 
-    def advance(self, frequency, loop_output, restore):
-        self.theta = (self.theta + frequency - self.correction(restore)) & 0xFFFFFF
+    def advance(self, frequency, loop_output, restore, step=False):
+        self.theta = (self.theta + frequency - self.correction(restore, step)) & 0xFFFFFF
         self.previous_output = loop_output
 
 
@@ -575,14 +589,23 @@ ACQUIRE = "ACQUIRE"
 LOCKED = "LOCKED"
 REACQUIRE = "REACQUIRE"
 
+# CARRIER SEARCH
+SEARCH_MISSES = 16                      # windows below UNLOCK in a row before the search starts
+SEARCH_STEP = 1 << 16                   # phase step, 2**24 a turn: 1.406 degrees, 64 a quarter turn
+
 
 class LockMonitor:
+    search = True                       # the carrier search of the specification; False for the form before it
+
     def __init__(self):
         self.lock_loss_count = 0
         self.start()
 
     def start(self):
         self.state = ACQUIRE
+        self.window_ended = False
+        self.misses = 0
+        self.searching = False
         self.restart_window()
 
     def restart_window(self):
@@ -590,6 +613,8 @@ class LockMonitor:
         self.good_count = 0
 
     def symbol(self, magnitude, config):
+        """One valid symbol; at a window end, the command for slot m + 4 or None."""
+        self.window_ended = False
         self.window_count += 1
         if magnitude < config.lock_threshold:
             self.good_count += 1
@@ -599,10 +624,29 @@ class LockMonitor:
         # window end
         good = self.good_count
         self.restart_window()
-        if self.state in (ACQUIRE, REACQUIRE) and good >= config.lock_level:
-            self.state = LOCKED
-            return "snapshot"
-        if self.state == LOCKED and good < config.unlock_level:
+        self.window_ended = True
+        if self.state in (ACQUIRE, REACQUIRE):
+            if good >= config.lock_level:
+                self.state = LOCKED
+                self.misses = 0
+                self.searching = False
+                return "snapshot"
+            # carrier search: a window below UNLOCK is a miss; SEARCH_MISSES misses in a row start the
+            # search, which steps the phase after every further miss and ends at a window that is not one
+            if good >= config.unlock_level:
+                self.misses = 0
+                self.searching = False
+                return None
+            if not config.carrier or not self.search:
+                self.misses = 0
+                self.searching = False
+                return None
+            self.misses = min(self.misses + 1, SEARCH_MISSES)
+            if self.misses == SEARCH_MISSES:
+                self.searching = True
+                return "step"
+            return None
+        if good < config.unlock_level:
             self.state = REACQUIRE
             self.lock_loss_count = min(self.lock_loss_count + 1, 0xFFFF)
             return "restore"
@@ -708,28 +752,34 @@ class FyneEq:
         step = (0, 0)
         error = 0
         command = None
+        window_locked = False
         if valid:
             decision_i, decision_q, level_i, level_q, error_i, error_q = slice_symbol(*z)
             if config.adapt:
                 step = lms_step(error_i, error_q, cosine, sine, config.mu_shift)
-            if config.carrier:
+            if config.carrier and not self.lock_monitor.searching:
                 error = phase_error(z[0], z[1], level_i, level_q)
             magnitude = max(abs(error_i), abs(error_q))
             self.symbols.append(SymbolRecord(slot.index, slot.cycle, z, (decision_i, decision_q), magnitude,
                                              slot.own.first.tag, self.lock_monitor.state))
             command = self.lock_monitor.symbol(magnitude, config)
+            window_locked = self.lock_monitor.window_ended and self.lock_monitor.state == LOCKED
+            if slot.step:
+                self.lock_monitor.restart_window()
         for mac_lane in self.mac_lanes:
             mac_lane.accept_step(slot.index, step)
         self.last_step = step
 
         # carrier loop
-        loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore)
-        self.fll.slot(slot, valid, z, config, self.nco.correction(restore))
-        self.nco.advance(self.fll.frequency, loop_output, restore)
+        loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore, slot.step, config.fll)
+        if window_locked:
+            self.loop_filter.hold()
+        self.fll.slot(slot, valid, z, config, self.nco.correction(restore, slot.step))
+        self.nco.advance(self.fll.frequency, loop_output, restore, slot.step)
 
         # lock command for slot m + 4
         if command is not None:
-            acted = bool(config.reacq)
+            acted = bool(config.reacq) or command == "step"
             self.commands.append({"slot": slot.index, "command": command, "acts_at": slot.index + 4,
                                   "acted": acted, "state": self.lock_monitor.state})
             if acted:

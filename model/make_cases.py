@@ -224,17 +224,20 @@ def loop_stream(case, lanes, writes):
 def loop_case():
     taps = [(0, 0)] * 24
     taps[0] = taps[1] = (LOOP_TAP, 0)
-    shadow = registers(64, kp_shift=15, ki_shift=0)
+    # UNLOCK 0 counts no window as a miss, so the carrier search never holds the detector
+    shadow = registers(64, kp_shift=15, ki_shift=0, unlock=0)
     shadow[EQ_CFG] = stimulus.eq_cfg(adapt=0, fll=0, reacq=0, mu_shift=5)
     return Case("loop", None, shadow, taps,
                 "The carrier loop alone with KI_SHIFT 0 on samples steered from the model's phase: the "
-                "integrator saturates at -2**31 and then climbs until the loop output saturates at 2**23 - 1.",
+                "integrator saturates at -2**31 and then climbs until the loop output saturates at 2**23 - 1. "
+                "UNLOCK is 0, so that the carrier search does not start.",
                 stream=loop_stream)
 
 
 # CARRIER CASES
 # A single cursor and uniform data, as the model's carrier checks run them: the loop holding a clean
-# carrier at the reset gains under noise, and the FLL settling on the offset with the loop on.
+# carrier at the reset gains under noise, the FLL settling on the offset with the loop on, the carrier
+# search acquiring a static phase, and reacquisition with a frequency offset and the FLL off.
 
 def carrier_stream(settings):
     def build_stream(case, lanes, writes):
@@ -264,8 +267,26 @@ def fll_carrier_case():
                 stream=carrier_stream(settings))
 
 
+def acquire_case():
+    settings, shadow = carrier_cases.acquire_setup(40, 7000)
+    return Case("acquire", None, shadow, carrier_cases.cursor_taps(),
+                "A static carrier phase of 40 degrees at the integration notes' A1 gains, far outside the range of "
+                "the decision-directed detector: the carrier search steps the phase until a window passes, and "
+                "the loop then locks.",
+                stream=carrier_stream(settings))
+
+
+def reacq_offset_case():
+    settings, shadow = carrier_cases.reacq_setup(1, 10000, (6000, 8000))
+    return Case("reacq_offset", None, shadow, carrier_cases.cursor_taps(),
+                "A frequency offset of 1e-4 rad per symbol with the FLL off and reacquisition on, and two bursts "
+                "of 64 random pairs: restores and search steps take back the integrator of the last window that "
+                "ended LOCKED, which holds the offset.",
+                stream=carrier_stream(settings))
+
+
 CASES = [workload_case, jitter_case, reacq_case, midframe_case, stress_case, fll_case, loop_case, carrier_hold_case,
-         fll_carrier_case]
+         fll_carrier_case, acquire_case, reacq_offset_case]
 
 
 # BUILD
