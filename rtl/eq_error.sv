@@ -7,6 +7,7 @@ module eq_error (
   input  logic [3:0]  cfg_mu_shift,
   input  logic        z_valid,
   input  logic        z_restore,
+  input  logic        z_step,
   input  logic [2:0]  z_tag,
   input  logic [13:0] z_i,
   input  logic [13:0] z_q,
@@ -18,6 +19,7 @@ module eq_error (
   output logic [15:0] step_q,
   output logic        err_valid,
   output logic        err_restore,
+  output logic        err_step,
   output logic [2:0]  err_tag,
   output logic [14:0] err_magnitude
 );
@@ -41,6 +43,7 @@ module eq_error (
   logic               error_clock;
   logic               error_valid;
   logic               error_symbol;
+  logic               error_step;
   logic signed [14:0] error_i;
   logic signed [14:0] error_q;
   logic [2:0]         error_tag;
@@ -65,6 +68,7 @@ module eq_error (
   always_ff @(posedge error_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_symbol <= 1'b0;
+      error_step <= 1'b0;
       error_i <= 15'sd0;
       error_q <= 15'sd0;
       error_tag <= 3'd0;
@@ -72,6 +76,7 @@ module eq_error (
       error_sin <= 16'd0;
     end else begin
       error_symbol <= ~z_restore;
+      error_step <= z_step;
       error_i <= slice_error(z_i);
       error_q <= slice_error(z_q);
       error_tag <= z_tag;
@@ -92,11 +97,13 @@ module eq_error (
     if (!rst_n) begin
       err_valid <= 1'b0;
       err_restore <= 1'b0;
+      err_step <= 1'b0;
       err_tag <= 3'd0;
       err_magnitude <= 15'd0;
     end else begin
       err_valid <= error_valid & error_symbol;
       err_restore <= error_valid & ~error_symbol;
+      err_step <= error_valid & error_symbol & error_step;
       if (error_valid) begin
         err_tag <= error_tag;
         err_magnitude <= (magnitude_i > magnitude_q) ? magnitude_i : magnitude_q;

@@ -10,6 +10,7 @@ module eq_fll (
   input  logic [8:0]  cfg_pilot_len,
   input  logic        y_valid,
   input  logic        y_restore,
+  input  logic        y_step,
   input  logic        y_sof,
   input  logic        y_gap,
   input  logic [23:0] loop_v,
@@ -92,13 +93,15 @@ module eq_fll (
   // C sums the loop's correction v(m-1) that the NCO subtracts in the steps of pilot slots 0 to P-2,
   // the steps that turn the rotation from one pilot to the next, so that the estimate measures the
   // frequency left after F alone. The NCO asserts that loop_v holds v(m-1) when slot m steps; a
-  // restore slot's step subtracts none.
+  // restore slot's step subtracts none, and a carrier search step slot's subtracts 2**16 less.
+  localparam logic signed [24:0] SEARCH_STEP = 25'sh01_0000;
+
   logic               correction_step;
-  logic signed [23:0] correction_term;
+  logic signed [24:0] correction_term;
   logic signed [31:0] correction_total;
 
   assign correction_step = slot_pilot & ~slot_last_pilot;
-  assign correction_term = y_restore ? 24'sd0 : loop_v;
+  assign correction_term = (y_restore ? 25'sd0 : 25'(signed'(loop_v))) - (y_step ? SEARCH_STEP : 25'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@ module eq_lane_adder #(
   input  logic                   slot_start,
   input  logic [2:0]             slot_tag,
   input  logic                   slot_restore,
+  input  logic                   slot_step,
   input  logic                   slot_sof,
   input  logic                   slot_gap,
   input  logic [LANES-1:0]       acc_valid,
@@ -18,23 +19,24 @@ module eq_lane_adder #(
   output logic [17:0]            y_q,
   output logic [2:0]             y_tag,
   output logic                   y_restore,
+  output logic                   y_step,
   output logic                   y_sof,
   output logic                   y_gap
 );
 
   // SLOT QUEUE
-  // Tag, restore and sof of a slot wait here from its start until the lanes
-  // finish; a second slot can start meanwhile. An entry is {gap, sof, restore, tag}.
+  // Tag, restore, step and sof of a slot wait here from its start until the lanes
+  // finish; a second slot can start meanwhile. An entry is {step, gap, sof, restore, tag}.
   logic       lanes_done;
   logic [1:0] info_count;
   logic [1:0] info_left;
-  logic [5:0] info_head;
-  logic [5:0] info_tail;
-  logic [5:0] info_new;
+  logic [6:0] info_head;
+  logic [6:0] info_tail;
+  logic [6:0] info_new;
 
   assign lanes_done = acc_valid[0];
   assign info_left = info_count - {1'b0, lanes_done};
-  assign info_new = {slot_gap, slot_sof, slot_restore, slot_tag};
+  assign info_new = {slot_step, slot_gap, slot_sof, slot_restore, slot_tag};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,7 +65,7 @@ module eq_lane_adder #(
   logic               total_valid;
   logic signed [32:0] total_i;
   logic signed [32:0] total_q;
-  logic [5:0]         total_info;
+  logic [6:0]         total_info;
 
   always_comb begin
     lane_total_i = '0;
@@ -142,6 +144,7 @@ module eq_lane_adder #(
       y_q <= '0;
       y_tag <= 3'd0;
       y_restore <= 1'b0;
+      y_step <= 1'b0;
       y_sof <= 1'b0;
       y_gap <= 1'b0;
     end else if (total_valid) begin
@@ -151,6 +154,7 @@ module eq_lane_adder #(
       y_restore <= total_info[3];
       y_sof <= total_info[4];
       y_gap <= total_info[5];
+      y_step <= total_info[6];
     end
   end
 

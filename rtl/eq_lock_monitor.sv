@@ -1,8 +1,9 @@
-// Lock detection over windows of symbols, with snapshot and restore commands.
+// Lock detection over windows of symbols, with snapshot, restore and carrier search step commands.
 module eq_lock_monitor (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        datapath_start,
+  input  logic        cfg_carrier,
   input  logic        cfg_reacq,
   input  logic [7:0]  cfg_lock_threshold,
   input  logic [3:0]  cfg_lock_window,
@@ -10,15 +11,19 @@ module eq_lock_monitor (
   input  logic [10:0] cfg_unlock_level,
   input  logic        err_valid,
   input  logic        err_restore,
+  input  logic        err_step,
   input  logic [2:0]  err_tag,
   input  logic [14:0] err_magnitude,
   output logic        cmd_valid,
   output logic        cmd_restore,
   output logic        cmd_snapshot,
   output logic        cmd_cold,
+  output logic        cmd_step,
   output logic [2:0]  cmd_tag,
   output logic        locked,
   output logic        reacquiring,
+  output logic        searching,
+  output logic        hold_integrator,
   output logic [15:0] lock_loss_count,
   output logic [15:0] snapshot_count,
   output logic [31:0] symbol_count,
@@ -64,7 +69,8 @@ module eq_lock_monitor (
     if (!rst_n) begin
       window_position <= 10'd0;
       good_count <= 11'd0;
-    end else if (datapath_start | err_restore) begin
+    end else if (datapath_start | err_restore | err_step) begin
+      // a restore slot and a search step slot restart the window; the step slot is not counted
       window_position <= 10'd0;
       good_count <= 11'd0;
     end else if (window_end) begin
@@ -101,25 +107,68 @@ module eq_lock_monitor (
     end
   end
 
+  // CARRIER SEARCH
+  // Outside LOCKED, with the carrier loop on, a window that ends below UNLOCK is a miss. SEARCH_MISSES
+  // misses in a row start the search: that window end and every further miss command a phase step,
+  // and the detector is held. A window at UNLOCK or above ends the search and clears the misses.
+  localparam logic [4:0] SEARCH_MISSES = 5'd16;
+
+  logic       window_below_unlock;
+  logic       search_miss;
+  logic       search_clear;
+  logic       search_step;
+  logic [4:0] misses;
+  logic [4:0] misses_next;
+
+  assign window_below_unlock = good_count_next < cfg_unlock_level;
+  assign search_miss = window_end & ~locked & ~lock_gained & window_below_unlock & cfg_carrier;
+  assign search_clear = window_end & ~locked & ~search_miss;
+  assign misses_next = (misses == SEARCH_MISSES) ? SEARCH_MISSES : misses + 5'd1;
+  assign search_step = search_miss & (misses_next == SEARCH_MISSES);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      misses <= 5'd0;
+      searching <= 1'b0;
+    end else if (datapath_start) begin
+      misses <= 5'd0;
+      searching <= 1'b0;
+    end else if (search_miss) begin
+      misses <= misses_next;
+      searching <= search_step;
+    end else if (search_clear) begin
+      misses <= 5'd0;
+      searching <= 1'b0;
+    end
+  end
+
+  // HELD INTEGRATOR
+  // The loop filter keeps the integrator of each slot whose window ends with the monitor LOCKED.
+  assign hold_integrator = lock_gained | (window_end & locked & ~lock_lost);
+
   // COMMANDS
-  // The slot timer applies a command four slots after the slot named by its tag.
+  // The slot timer applies a command four slots after the slot named by its tag. Snapshot and restore
+  // act only with EQ_CFG.REACQ set; a search step acts regardless.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
       cmd_restore <= 1'b0;
       cmd_snapshot <= 1'b0;
       cmd_cold <= 1'b0;
+      cmd_step <= 1'b0;
       cmd_tag <= 3'd0;
     end else if (datapath_start) begin
       cmd_valid <= 1'b0;
       cmd_restore <= 1'b0;
       cmd_snapshot <= 1'b0;
       cmd_cold <= 1'b0;
+      cmd_step <= 1'b0;
     end else begin
-      cmd_valid <= cfg_reacq & (lock_gained | lock_lost);
+      cmd_valid <= (cfg_reacq & (lock_gained | lock_lost)) | search_step;
       cmd_restore <= cfg_reacq & lock_lost;
       cmd_snapshot <= cfg_reacq & lock_gained;
       cmd_cold <= cfg_reacq & lock_lost & ~snapshot_taken;
+      cmd_step <= search_step;
       if (err_valid) begin
         cmd_tag <= err_tag;
       end
@@ -204,6 +253,13 @@ module eq_lock_monitor (
     !(locked && reacquiring));
 
   one_command: assert property (@(posedge clk) disable iff (checks_off)
-    cmd_valid |-> cmd_restore != cmd_snapshot);
+    cmd_valid |-> (32'(cmd_restore) + 32'(cmd_snapshot) + 32'(cmd_step)) == 1);
+
+  // SEARCH CHECKS
+  search_outside_lock: assert property (@(posedge clk) disable iff (checks_off)
+    searching |-> !locked);
+
+  step_while_searching: assert property (@(posedge clk) disable iff (checks_off)
+    cmd_step |-> searching);
 
 endmodule

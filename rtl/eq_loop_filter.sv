@@ -5,8 +5,11 @@ module eq_loop_filter (
   input  logic        datapath_start,
   input  logic [3:0]  cfg_kp_shift,
   input  logic [3:0]  cfg_ki_shift,
+  input  logic        cfg_fll,
+  input  logic        hold_integrator,
   input  logic        pe_valid,
   input  logic        pe_restore,
+  input  logic        pe_step,
   input  logic [2:0]  pe_tag,
   input  logic [20:0] pe,
   output logic [23:0] loop_v,
@@ -62,8 +65,38 @@ module eq_loop_filter (
     end
   end
 
+  // HELD INTEGRATOR
+  // H keeps I(m) of each slot m whose window ends with the lock monitor LOCKED. Restores and search
+  // steps restart the loop from H with the FLL off, since I then holds the frequency offset, and
+  // from 0 with it on, since F holds the offset.
+  logic signed [31:0] held;
+  logic signed [31:0] restart;
+  logic signed [23:0] restart_correction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 32'sd0;
+    end else if (datapath_start) begin
+      held <= 32'sd0;
+    end else if (pe_valid && hold_integrator) begin
+      held <= integrator_next;
+    end
+  end
+
+  assign restart = cfg_fll ? 32'sd0 : held;
+
+  always_comb begin
+    if (restart > 32'sh007f_ffff) begin
+      restart_correction = 24'sh7f_ffff;
+    end else if (restart < -32'sh0080_0000) begin
+      restart_correction = 24'sh80_0000;
+    end else begin
+      restart_correction = restart[23:0];
+    end
+  end
+
   // SLOT UPDATE
-  // A restore slot restarts the loop with I = 0 and v = 0.
+  // A restore or search step slot restarts the loop with I = v = the restart value (pe is 0 there).
   logic signed [23:0] correction;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,9 +110,9 @@ module eq_loop_filter (
       loop_v_tag <= 3'd7;
     end else if (pe_valid) begin
       loop_v_tag <= pe_tag;
-      if (pe_restore) begin
-        integrator <= 32'sd0;
-        correction <= 24'sd0;
+      if (pe_restore || pe_step) begin
+        integrator <= restart;
+        correction <= restart_correction;
       end else begin
         integrator <= integrator_next;
         correction <= correction_next;
@@ -88,5 +121,15 @@ module eq_loop_filter (
   end
 
   assign loop_v = correction;
+
+  // CHECKS
+  // Assertions take the reset through a net of their own, so rst_n stays a pure asynchronous reset for lint.
+  logic checks_off;
+
+  assign checks_off = ~rst_n;
+
+  // The lock monitor judges the window end of the slot whose phase error arrives in the same cycle.
+  hold_with_slot: assert property (@(posedge clk) disable iff (checks_off)
+    hold_integrator |-> pe_valid && !pe_restore && !pe_step);
 
 endmodule

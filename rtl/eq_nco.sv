@@ -5,6 +5,7 @@ module eq_nco (
   input  logic        datapath_start,
   input  logic        y_valid,
   input  logic        y_restore,
+  input  logic        y_step,
   input  logic        y_sof,
   input  logic [2:0]  y_tag,
   input  logic [23:0] freq,
@@ -280,14 +281,17 @@ module eq_nco (
   endfunction
 
   // PHASE STEP
-  // Slot m is rotated by theta(m); its own step forms theta(m+1) from F(m) and v(m-1).
+  // Slot m is rotated by theta(m); its own step forms theta(m+1) from F(m) and v(m-1). A carrier
+  // search step slot also adds 2**16 (1.406 degrees), taken as a correction of -2**16.
+  localparam logic [23:0] SEARCH_STEP = 24'h01_0000;
+
   logic [23:0] theta;
   logic [2:0]  theta_tag;
   logic [23:0] slot_frequency;
   logic [23:0] slot_correction;
 
   assign slot_frequency = y_sof ? freq_next : freq;
-  assign slot_correction = y_restore ? 24'd0 : loop_v;
+  assign slot_correction = (y_restore ? 24'd0 : loop_v) - (y_step ? SEARCH_STEP : 24'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

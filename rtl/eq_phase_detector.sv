@@ -3,14 +3,17 @@ module eq_phase_detector (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_carrier,
+  input  logic        searching,
   input  logic        z_valid,
   input  logic        z_restore,
+  input  logic        z_step,
   input  logic [2:0]  z_tag,
   input  logic [13:0] z_i,
   input  logic [13:0] z_q,
   input  logic        decision_valid,
   output logic        pe_valid,
   output logic        pe_restore,
+  output logic        pe_step,
   output logic [2:0]  pe_tag,
   output logic [20:0] pe
 );
@@ -44,6 +47,7 @@ module eq_phase_detector (
   // PRODUCT STAGE
   logic               product_valid;
   logic               product_restore;
+  logic               product_step;
   logic [2:0]         product_tag;
   logic signed [19:0] product_q;
   logic signed [19:0] product_i;
@@ -52,6 +56,7 @@ module eq_phase_detector (
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_restore <= 1'b0;
+      product_step <= 1'b0;
       product_tag <= 3'd0;
       product_q <= 20'sd0;
       product_i <= 20'sd0;
@@ -59,6 +64,7 @@ module eq_phase_detector (
       product_valid <= z_valid;
       if (z_valid) begin
         product_restore <= z_restore;
+        product_step <= z_step;
         product_tag <= z_tag;
         product_q <= cross_q;
         product_i <= cross_i;
@@ -67,7 +73,8 @@ module eq_phase_detector (
   end
 
   // DIFFERENCE STAGE
-  // pe = z_q * l_i - z_i * l_q, passed on only while pd_enable is set.
+  // pe = z_q * l_i - z_i * l_q, passed on only while pd_enable is set. The carrier search holds the
+  // detector: a slot's enable takes the search flag as it stands after the window ends of earlier slots.
   logic               pd_enable;
   logic signed [20:0] phase_error;
 
@@ -75,7 +82,7 @@ module eq_phase_detector (
     if (!rst_n) begin
       pd_enable <= 1'b0;
     end else begin
-      pd_enable <= decision_valid & cfg_carrier;
+      pd_enable <= decision_valid & cfg_carrier & ~searching;
     end
   end
 
@@ -83,12 +90,14 @@ module eq_phase_detector (
     if (!rst_n) begin
       pe_valid <= 1'b0;
       pe_restore <= 1'b0;
+      pe_step <= 1'b0;
       pe_tag <= 3'd0;
       phase_error <= 21'sd0;
     end else begin
       pe_valid <= product_valid;
       if (product_valid) begin
         pe_restore <= product_restore;
+        pe_step <= product_step;
         pe_tag <= product_tag;
         phase_error <= 21'(product_q) - 21'(product_i);
       end

@@ -8,6 +8,7 @@ module eq_rotator (
   input  logic [17:0] y_q,
   input  logic [2:0]  y_tag,
   input  logic        y_restore,
+  input  logic        y_step,
   input  logic        y_sof,
   input  logic [15:0] cos,
   input  logic [15:0] sin,
@@ -16,6 +17,7 @@ module eq_rotator (
   output logic [13:0] z_q,
   output logic [2:0]  z_tag,
   output logic        z_restore,
+  output logic        z_step,
   output logic        z_sof,
   output logic [15:0] z_cos,
   output logic [15:0] z_sin
@@ -65,6 +67,7 @@ module eq_rotator (
   logic signed [27:0] sum_q_low;
   logic [2:0]         product_tag;
   logic               product_restore;
+  logic               product_step;
   logic               product_sof;
   logic [15:0]        product_cos;
   logic [15:0]        product_sin;
@@ -92,6 +95,7 @@ module eq_rotator (
       sum_q_low <= 28'sd0;
       product_tag <= 3'd0;
       product_restore <= 1'b0;
+      product_step <= 1'b0;
       product_sof <= 1'b0;
       product_cos <= 16'd0;
       product_sin <= 16'd0;
@@ -102,6 +106,7 @@ module eq_rotator (
       sum_q_low <= 28'(i_sin_low) + 28'(q_cos_low);
       product_tag <= y_tag;
       product_restore <= y_restore;
+      product_step <= y_step;
       product_sof <= y_sof;
       product_cos <= cos;
       product_sin <= sin;
@@ -153,6 +158,7 @@ module eq_rotator (
       z_q <= 14'd0;
       z_tag <= 3'd0;
       z_restore <= 1'b0;
+      z_step <= 1'b0;
       z_sof <= 1'b0;
       z_cos <= 16'd0;
       z_sin <= 16'd0;
@@ -161,6 +167,7 @@ module eq_rotator (
       z_q <= saturate_14(rounded_q);
       z_tag <= product_tag;
       z_restore <= product_restore;
+      z_step <= product_step;
       z_sof <= product_sof;
       z_cos <= product_cos;
       z_sin <= product_sin;

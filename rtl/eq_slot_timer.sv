@@ -19,6 +19,7 @@ module eq_slot_timer #(
   input  logic             cmd_restore,
   input  logic             cmd_snapshot,
   input  logic             cmd_cold,
+  input  logic             cmd_step,
   input  logic [2:0]       cmd_tag,
   output logic             fwd_valid,
   output logic             fwd_sof,
@@ -31,6 +32,7 @@ module eq_slot_timer #(
   output logic             slot_restore,
   output logic             slot_cold,
   output logic             slot_snapshot,
+  output logic             slot_step,
   output logic [3:0][11:0] own_pair,    // first i, first q, second i, second q
   output logic [3:0][11:0] twin_pair,
   output logic [15:0]      drop_count,
@@ -293,6 +295,7 @@ module eq_slot_timer #(
   logic       pending_restore;
   logic       pending_snapshot;
   logic       pending_cold;
+  logic       pending_step;
   logic [2:0] pending_target;
   logic [2:0] command_target;
   logic       command_now;
@@ -300,6 +303,7 @@ module eq_slot_timer #(
   logic       take_restore;
   logic       take_snapshot;
   logic       take_cold;
+  logic       take_step;
 
   assign command_target = cmd_tag + 3'd4;
   assign command_now = cmd_valid & (command_target == next_tag);
@@ -307,6 +311,7 @@ module eq_slot_timer #(
   assign take_restore = (command_now & cmd_restore) | (pending_now & pending_restore);
   assign take_snapshot = (command_now & cmd_snapshot) | (pending_now & pending_snapshot);
   assign take_cold = (command_now & cmd_cold) | (pending_now & pending_cold);
+  assign take_step = (command_now & cmd_step) | (pending_now & pending_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,18 +319,21 @@ module eq_slot_timer #(
       pending_restore <= 1'b0;
       pending_snapshot <= 1'b0;
       pending_cold <= 1'b0;
+      pending_step <= 1'b0;
       pending_target <= 3'd0;
     end else if (datapath_start) begin
       pending_valid <= 1'b1;
       pending_restore <= 1'b1;
       pending_snapshot <= 1'b0;
       pending_cold <= 1'b1;
+      pending_step <= 1'b0;
       pending_target <= 3'd0;
     end else if (cmd_valid && !(take && command_now)) begin
       pending_valid <= 1'b1;
       pending_restore <= cmd_restore;
       pending_snapshot <= cmd_snapshot;
       pending_cold <= cmd_cold;
+      pending_step <= cmd_step;
       pending_target <= command_target;
     end else if (take && pending_now) begin
       pending_valid <= 1'b0;
@@ -376,6 +384,7 @@ module eq_slot_timer #(
       slot_restore <= 1'b0;
       slot_cold <= 1'b0;
       slot_snapshot <= 1'b0;
+      slot_step <= 1'b0;
       own_pair <= '0;
       twin_pair <= '0;
     end else begin
@@ -385,6 +394,7 @@ module eq_slot_timer #(
       slot_restore <= take_restore;
       slot_cold <= take_cold;
       slot_snapshot <= take_snapshot;
+      slot_step <= take_step;
       own_pair <= queue_head[OWN][47:0];
       twin_pair <= queue_filled[TWIN] ? queue_head[TWIN][47:0] : 48'd0;
     end
@@ -439,7 +449,7 @@ module eq_slot_timer #(
 
   restore_or_snapshot : assert property (
     @(posedge clk) disable iff (checks_off)
-    cmd_valid |-> !(cmd_restore && cmd_snapshot)
+    cmd_valid |-> !(cmd_restore && cmd_snapshot) && !(cmd_step && (cmd_restore || cmd_snapshot))
   );
 
 endmodule

@@ -324,6 +324,7 @@ module fyne_eq #(
   logic             slot_restore;
   logic             slot_cold;
   logic             slot_snapshot;
+  logic             slot_step;
   logic [3:0][11:0] own_pair;
   logic [3:0][11:0] twin_pair;
   logic             datapath_start;
@@ -331,6 +332,7 @@ module fyne_eq #(
   logic             cmd_restore;
   logic             cmd_snapshot;
   logic             cmd_cold;
+  logic             cmd_step;
   logic [2:0]       cmd_tag;
 
   eq_slot_timer #(
@@ -353,6 +355,7 @@ module fyne_eq #(
     .cmd_restore     (cmd_restore),
     .cmd_snapshot    (cmd_snapshot),
     .cmd_cold        (cmd_cold),
+    .cmd_step        (cmd_step),
     .cmd_tag         (cmd_tag),
     .fwd_valid       (fwd_valid),
     .fwd_sof         (fwd_sof),
@@ -365,6 +368,7 @@ module fyne_eq #(
     .slot_restore    (slot_restore),
     .slot_cold       (slot_cold),
     .slot_snapshot   (slot_snapshot),
+    .slot_step       (slot_step),
     .own_pair        (own_pair),
     .twin_pair       (twin_pair),
     .drop_count      (drop_count),
@@ -457,6 +461,7 @@ module fyne_eq #(
   logic [17:0] y_q;
   logic [2:0]  y_tag;
   logic        y_restore;
+  logic        y_step;
   logic        y_sof;
   logic        y_gap;
 
@@ -469,6 +474,7 @@ module fyne_eq #(
     .slot_start     (slot_start),
     .slot_tag       (slot_tag),
     .slot_restore   (slot_restore),
+    .slot_step      (slot_step),
     .slot_sof       (slot_sof),
     .slot_gap       (slot_gap),
     .acc_valid      (acc_valid),
@@ -479,6 +485,7 @@ module fyne_eq #(
     .y_q            (y_q),
     .y_tag          (y_tag),
     .y_restore      (y_restore),
+    .y_step         (y_step),
     .y_sof          (y_sof),
     .y_gap          (y_gap)
   );
@@ -493,6 +500,7 @@ module fyne_eq #(
   logic [13:0] z_q;
   logic [2:0]  z_tag;
   logic        z_restore;
+  logic        z_step;
   logic        z_sof;
   logic [15:0] z_cos;
   logic [15:0] z_sin;
@@ -503,6 +511,7 @@ module fyne_eq #(
     .datapath_start (datapath_start),
     .y_valid        (y_valid),
     .y_restore      (y_restore),
+    .y_step         (y_step),
     .y_sof          (y_sof),
     .y_tag          (y_tag),
     .freq           (freq),
@@ -522,6 +531,7 @@ module fyne_eq #(
     .y_q         (y_q),
     .y_tag       (y_tag),
     .y_restore   (y_restore),
+    .y_step      (y_step),
     .y_sof       (y_sof),
     .cos         (cos),
     .sin         (sin),
@@ -530,6 +540,7 @@ module fyne_eq #(
     .z_q         (z_q),
     .z_tag       (z_tag),
     .z_restore   (z_restore),
+    .z_step      (z_step),
     .z_sof       (z_sof),
     .z_cos       (z_cos),
     .z_sin       (z_sin)
@@ -541,6 +552,7 @@ module fyne_eq #(
   logic [4:0]  decision_q;
   logic        err_valid;
   logic        err_restore;
+  logic        err_step;
   logic [2:0]  err_tag;
   logic [14:0] err_magnitude;
 
@@ -570,6 +582,7 @@ module fyne_eq #(
     .cfg_mu_shift  (cfg_mu_shift),
     .z_valid       (z_valid),
     .z_restore     (z_restore),
+    .z_step        (z_step),
     .z_tag         (z_tag),
     .z_i           (z_i),
     .z_q           (z_q),
@@ -581,6 +594,7 @@ module fyne_eq #(
     .step_q        (step_q),
     .err_valid     (err_valid),
     .err_restore   (err_restore),
+    .err_step      (err_step),
     .err_tag       (err_tag),
     .err_magnitude (err_magnitude)
   );
@@ -588,21 +602,27 @@ module fyne_eq #(
   // CARRIER LOOP
   logic        pe_valid;
   logic        pe_restore;
+  logic        pe_step;
   logic [2:0]  pe_tag;
   logic [20:0] pe;
+  logic        searching;
+  logic        hold_integrator;
 
   eq_phase_detector u_phase_detector (
     .clk            (mclk),
     .rst_n          (modem_rst_n),
     .cfg_carrier    (cfg_carrier),
+    .searching      (searching),
     .z_valid        (z_valid),
     .z_restore      (z_restore),
+    .z_step         (z_step),
     .z_tag          (z_tag),
     .z_i            (z_i),
     .z_q            (z_q),
     .decision_valid (decision_valid),
     .pe_valid       (pe_valid),
     .pe_restore     (pe_restore),
+    .pe_step        (pe_step),
     .pe_tag         (pe_tag),
     .pe             (pe)
   );
@@ -613,8 +633,11 @@ module fyne_eq #(
     .datapath_start (datapath_start),
     .cfg_kp_shift   (cfg_kp_shift),
     .cfg_ki_shift   (cfg_ki_shift),
+    .cfg_fll        (cfg_fll),
+    .hold_integrator (hold_integrator),
     .pe_valid       (pe_valid),
     .pe_restore     (pe_restore),
+    .pe_step        (pe_step),
     .pe_tag         (pe_tag),
     .pe             (pe),
     .loop_v         (loop_v),
@@ -633,6 +656,7 @@ module fyne_eq #(
     .cfg_pilot_len   (cfg_pilot_len),
     .y_valid         (y_valid),
     .y_restore       (y_restore),
+    .y_step          (y_step),
     .y_sof           (y_sof),
     .y_gap           (y_gap),
     .loop_v          (loop_v),
@@ -655,6 +679,7 @@ module fyne_eq #(
     .clk                (mclk),
     .rst_n              (modem_rst_n),
     .datapath_start     (datapath_start),
+    .cfg_carrier        (cfg_carrier),
     .cfg_reacq          (cfg_reacq),
     .cfg_lock_threshold (cfg_lock_threshold),
     .cfg_lock_window    (cfg_lock_window),
@@ -662,15 +687,19 @@ module fyne_eq #(
     .cfg_unlock_level   (cfg_unlock_level),
     .err_valid          (err_valid),
     .err_restore        (err_restore),
+    .err_step           (err_step),
     .err_tag            (err_tag),
     .err_magnitude      (err_magnitude),
     .cmd_valid          (cmd_valid),
     .cmd_restore        (cmd_restore),
     .cmd_snapshot       (cmd_snapshot),
     .cmd_cold           (cmd_cold),
+    .cmd_step           (cmd_step),
     .cmd_tag            (cmd_tag),
     .locked             (locked),
     .reacquiring        (reacquiring),
+    .searching          (searching),
+    .hold_integrator    (hold_integrator),
     .lock_loss_count    (lock_loss_count),
     .snapshot_count     (snapshot_count),
     .symbol_count       (symbol_count),

@@ -19,7 +19,8 @@ MODELS = [
 
 # The carrier cases that the model's carrier checks stand behind, run through the top-level
 # testbench, which checks every symbol of the RTL against the model's case files.
-RUNS = ["+test=midframe +case=carrier_hold +seed=1", "+test=midframe +case=fll_carrier +seed=1"]
+RUNS = ["+test=midframe +case=carrier_hold +seed=1", "+test=midframe +case=fll_carrier +seed=1",
+        "+test=midframe +case=acquire +seed=1", "+test=midframe +case=reacq_offset +seed=1"]
 
 # BAD CASES
 # Each takes one mended rule back to its earlier form in a copy of the RTL; the run named with it
@@ -30,6 +31,11 @@ BAD_CASES = {
                        "assign integral_term = integral_half[21:1];", RUNS[0]),
     "fll_no_correction": ("the FLL without the loop's correction sum", "rtl/eq_fll.sv",
                           "      accumulator <= correction_scaled;", "      accumulator <= 41'sd0;", RUNS[1]),
+    "no_search": ("the lock monitor without the carrier search", "rtl/eq_lock_monitor.sv",
+                  "assign search_step = search_miss & (misses_next == SEARCH_MISSES);",
+                  "assign search_step = 1'b0;", RUNS[2]),
+    "restore_from_zero": ("restores and search steps clearing the integrator", "rtl/eq_loop_filter.sv",
+                          "assign restart = cfg_fll ? 32'sd0 : held;", "assign restart = 32'sd0;", RUNS[3]),
 }
 
 
