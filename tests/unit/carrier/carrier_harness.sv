@@ -22,6 +22,7 @@ module carrier_harness (
   input  logic [17:0] y_q,
   input  logic [2:0]  y_tag,
   input  logic        y_restore,
+  input  logic        y_step,
   input  logic        y_sof,
   input  logic        y_gap,
   input  logic        win_req,
@@ -44,9 +45,12 @@ module carrier_harness (
   output logic        cmd_restore,
   output logic        cmd_snapshot,
   output logic        cmd_cold,
+  output logic        cmd_step,
   output logic [2:0]  cmd_tag,
   output logic        locked,
   output logic        reacquiring,
+  output logic        searching,
+  output logic        hold_integrator,
   output logic [15:0] lock_loss_count,
   output logic [15:0] snapshot_count,
   output logic [31:0] symbol_count,
@@ -65,6 +69,7 @@ module carrier_harness (
   logic [13:0] z_q;
   logic [2:0]  z_tag;
   logic        z_restore;
+  logic        z_step;
   logic        z_sof;
   logic [15:0] z_cos;
   logic [15:0] z_sin;
@@ -73,21 +78,23 @@ module carrier_harness (
   logic [4:0]  decision_q;
   logic        pe_valid;
   logic        pe_restore;
+  logic        pe_step;
   logic [2:0]  pe_tag;
   logic [20:0] pe;
   logic        err_valid;
   logic        err_restore;
+  logic        err_step;
   logic [2:0]  err_tag;
   logic [14:0] err_magnitude;
 
   eq_nco nco (
-    .clk, .rst_n, .datapath_start, .y_valid, .y_restore, .y_sof, .y_tag,
+    .clk, .rst_n, .datapath_start, .y_valid, .y_restore, .y_step, .y_sof, .y_tag,
     .freq, .freq_next, .loop_v, .loop_v_tag, .cos, .sin
   );
 
   eq_rotator rotator (
-    .clk, .rst_n, .test_enable, .y_valid, .y_i, .y_q, .y_tag, .y_restore, .y_sof, .cos, .sin,
-    .z_valid, .z_i, .z_q, .z_tag, .z_restore, .z_sof, .z_cos, .z_sin
+    .clk, .rst_n, .test_enable, .y_valid, .y_i, .y_q, .y_tag, .y_restore, .y_step, .y_sof, .cos, .sin,
+    .z_valid, .z_i, .z_q, .z_tag, .z_restore, .z_step, .z_sof, .z_cos, .z_sin
   );
 
   eq_slicer slicer (
@@ -96,33 +103,34 @@ module carrier_harness (
   );
 
   eq_error error (
-    .clk, .rst_n, .test_enable, .cfg_adapt, .cfg_mu_shift, .z_valid, .z_restore, .z_tag, .z_i, .z_q,
-    .z_cos, .z_sin, .step_valid, .step_tag, .step_i, .step_q, .err_valid, .err_restore, .err_tag,
-    .err_magnitude
+    .clk, .rst_n, .test_enable, .cfg_adapt, .cfg_mu_shift, .z_valid, .z_restore, .z_step, .z_tag, .z_i,
+    .z_q, .z_cos, .z_sin, .step_valid, .step_tag, .step_i, .step_q, .err_valid, .err_restore, .err_step,
+    .err_tag, .err_magnitude
   );
 
   eq_phase_detector phase_detector (
-    .clk, .rst_n, .cfg_carrier, .z_valid, .z_restore, .z_tag, .z_i, .z_q, .decision_valid,
-    .pe_valid, .pe_restore, .pe_tag, .pe
+    .clk, .rst_n, .cfg_carrier, .searching, .z_valid, .z_restore, .z_step, .z_tag, .z_i, .z_q,
+    .decision_valid, .pe_valid, .pe_restore, .pe_step, .pe_tag, .pe
   );
 
   eq_loop_filter loop_filter (
-    .clk, .rst_n, .datapath_start, .cfg_kp_shift, .cfg_ki_shift, .pe_valid, .pe_restore, .pe_tag, .pe,
-    .loop_v, .loop_v_tag
+    .clk, .rst_n, .datapath_start, .cfg_kp_shift, .cfg_ki_shift, .cfg_fll, .hold_integrator, .pe_valid,
+    .pe_restore, .pe_step, .pe_tag, .pe, .loop_v, .loop_v_tag
   );
 
   eq_fll fll (
     .clk, .rst_n, .memory_enable (1'b1), .test_enable, .datapath_start, .cfg_fll, .cfg_fll_shift, .cfg_pilot_len,
-    .y_valid, .y_restore, .y_sof, .y_gap, .loop_v, .z_valid, .z_i, .z_q,
+    .y_valid, .y_restore, .y_step, .y_sof, .y_gap, .loop_v, .z_valid, .z_i, .z_q,
     .win_req, .win_write, .win_target, .win_addr, .win_wdata, .win_done_pilot, .win_rdata_pilot,
     .freq, .freq_next
   );
 
   eq_lock_monitor lock_monitor (
-    .clk, .rst_n, .datapath_start, .cfg_reacq, .cfg_lock_threshold, .cfg_lock_window, .cfg_lock_level,
-    .cfg_unlock_level, .err_valid, .err_restore, .err_tag, .err_magnitude,
-    .cmd_valid, .cmd_restore, .cmd_snapshot, .cmd_cold, .cmd_tag,
-    .locked, .reacquiring, .lock_loss_count, .snapshot_count, .symbol_count, .lock_loss_event, .snapshot_event
+    .clk, .rst_n, .datapath_start, .cfg_carrier, .cfg_reacq, .cfg_lock_threshold, .cfg_lock_window,
+    .cfg_lock_level, .cfg_unlock_level, .err_valid, .err_restore, .err_step, .err_tag, .err_magnitude,
+    .cmd_valid, .cmd_restore, .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag,
+    .locked, .reacquiring, .searching, .hold_integrator, .lock_loss_count, .snapshot_count, .symbol_count,
+    .lock_loss_event, .snapshot_event
   );
 
 endmodule

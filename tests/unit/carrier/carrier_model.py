@@ -14,6 +14,10 @@ def wrap(value, bits):
     return value
 
 
+# carrier search
+SEARCH_MISSES = 16
+SEARCH_STEP = 1 << 16
+
 SINE_TABLE = [round(32767 * math.sin(2 * math.pi * (k + 0.5) / 1024)) for k in range(256)]
 
 
@@ -85,10 +89,12 @@ class CarrierModel:
         self.theta = 0
         self.integrator = 0
         self.correction = 0
+        self.held = 0
         self.slot = 0
         self.restore_slots = {0}
         self.cold_slots = {0}
         self.snapshot_slots = set()
+        self.step_slots = set()
         # superframe
         self.sof_seen = False
         self.frame_count = 0
@@ -103,6 +109,8 @@ class CarrierModel:
         self.locked = False
         self.reacquiring = False
         self.snapshot_taken = False
+        self.misses = 0
+        self.searching = False
         self.position = 0
         self.good = 0
         self.lock_loss_count = 0
@@ -117,18 +125,21 @@ class CarrierModel:
         self.frames = []
         self.pilot_writes = []
         self.events = []
+        self.holds = []
         self.coverage = dict(integral_shift_15=0, integral_rounded=0, proportional_rounded=0, fll_rounded=0,
-                             fll_corrected=0)
+                             fll_corrected=0, search_steps=0, search_passed=0, restart_held=0, fll_stepped=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
         self.theta = 0
         self.integrator = 0
         self.correction = 0
+        self.held = 0
         self.slot = 0
         self.restore_slots = {0}
         self.cold_slots = {0}
         self.snapshot_slots = set()
+        self.step_slots = set()
         self.sof_seen = False
         self.frame_count = 0
         self.pilot_fault = False
@@ -137,6 +148,8 @@ class CarrierModel:
         self.locked = False
         self.reacquiring = False
         self.snapshot_taken = False
+        self.misses = 0
+        self.searching = False
         self.position = 0
         self.good = 0
 
@@ -163,6 +176,7 @@ class CarrierModel:
             self.restart()
         m = self.slot
         restore = m in self.restore_slots
+        step = m in self.step_slots
         valid = not restore
 
         # FLL frequency word at a superframe start
@@ -190,12 +204,13 @@ class CarrierModel:
         self.rotations.append((self.theta, cos, sin))
         z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
         z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
-        step_correction = 0 if restore else self.correction
+        step_correction = (0 if restore else self.correction) - (SEARCH_STEP if step else 0)
         self.theta = (self.theta + self.freq - step_correction) % (1 << 24)
 
         # loop correction over the steps of pilot slots 0 .. P-2
         if self.sof_seen and self.frame_count < self.frame_pilot_len - 1:
             self.correction_sum += step_correction
+            self.coverage['fll_stepped'] += step
 
         # pilot capture
         if self.sof_seen:
@@ -224,11 +239,12 @@ class CarrierModel:
         if valid:
             self.symbols.append((z_i, z_q, d_i, d_q))
 
-        # phase detector and loop filter
-        pe = z_q * level(d_i) - z_i * level(d_q) if (valid and config.carrier) else 0
-        if restore:
-            self.integrator = 0
-            self.correction = 0
+        # phase detector, held by the search, and loop filter
+        pe = z_q * level(d_i) - z_i * level(d_q) if (valid and config.carrier and not self.searching) else 0
+        if restore or step:
+            self.integrator = 0 if config.fll else self.held
+            self.correction = sat(self.integrator, 24)
+            self.coverage['restart_held'] += self.integrator != 0
         else:
             self.integrator = sat(self.integrator + rnd(pe, config.ki_shift), 32)
             self.correction = sat(rnd(pe, config.kp_shift) + self.integrator, 24)
@@ -255,6 +271,11 @@ class CarrierModel:
         if restore:
             self.position = 0
             self.good = 0
+        elif step:
+            # a step slot restarts the window and is not counted in it
+            self.symbol_count += 1
+            self.position = 0
+            self.good = 0
         elif valid:
             self.symbol_count += 1
             magnitude = max(abs(e_i), abs(e_q))
@@ -268,6 +289,19 @@ class CarrierModel:
                         self.locked = True
                         self.reacquiring = False
                         command = 'snapshot'
+                        self.misses = 0
+                        self.searching = False
+                    elif self.good < config.unlock_level and config.carrier:
+                        self.misses = min(self.misses + 1, SEARCH_MISSES)
+                        if self.misses == SEARCH_MISSES:
+                            self.searching = True
+                            self.step_slots.add(m + 4)
+                            self.commands.append((m % 8, 'step', False, m))
+                            self.coverage['search_steps'] += 1
+                    else:
+                        self.coverage['search_passed'] += self.searching
+                        self.misses = 0
+                        self.searching = False
                 else:
                     if self.good < config.unlock_level:
                         self.locked = False
@@ -278,6 +312,9 @@ class CarrierModel:
                 reacq = config.reacq
                 if config.reacq_switch and self.index >= config.reacq_switch:
                     reacq = 1 - reacq
+                if self.locked:
+                    self.held = self.integrator
+                    self.holds.append(self.held)
                 if command and reacq:
                     cold = command == 'restore' and not self.snapshot_taken
                     self.commands.append((m % 8, command, cold, m))

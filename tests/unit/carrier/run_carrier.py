@@ -6,7 +6,8 @@ import random
 import subprocess
 import sys
 
-from carrier_model import CarrierModel, Config, make_stimulus, rotation, sat, decision, level, rnd
+from carrier_model import (SEARCH_MISSES, SEARCH_STEP, CarrierModel, Config, make_stimulus, rotation, sat, decision,
+                           level, rnd)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
@@ -41,6 +42,9 @@ LOCKING = dict(kp_shift=1, ki_shift=6, fll_shift=10)
 # What a case in which the lock monitor moves must reach of the carrier loop's rules (model counts), beside
 # the rounding that every case with the carrier loop on must show.
 REACQUIRING = ('fll_rounded', 'fll_corrected')
+
+# model counts of the carrier search and the held integrator, given in every summary
+SEARCH_COUNTS = ('search_steps', 'search_passed', 'restart_held', 'fll_stepped')
 
 CASES = {
     'lanes4_fll': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5, window=1),
@@ -83,6 +87,15 @@ CASES = {
     'slow_integrator': dict(slots=1500, gap='tight6', frames=(200,), config=dict(kp_shift=2, ki_shift=15,
                             fll_shift=10), freq=2.0e-5, window=1,
                             covers=('integral_shift_15', 'fll_rounded')),
+    'search': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING, kp_shift=6, ki_shift=14, fll=0,
+                   lock_window=4, lock_level=12, unlock_level=8), freq=0.0, phase=-0.3, window=1,
+                   covers=('search_steps', 'search_passed')),
+    'search_held': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, fll=0, kp_shift=2, ki_shift=8,
+                        lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5, jumps={700: 0.06, 1400: -0.08},
+                        window=1, covers=('search_steps', 'restart_held')),
+    'restore_held': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, fll=0, kp_shift=2, ki_shift=8,
+                         lock_window=5, lock_level=28, unlock_level=20), freq=5.0e-5, jumps={700: 0.06, 1400: -0.08},
+                         window=1, covers=('restart_held',)),
     'fll_with_loop': dict(slots=6000, gap='tight6', frames=(400,), config=dict(kp_shift=4, ki_shift=10, fll_shift=12,
                           lock_window=5, lock_level=24, unlock_level=16), freq=2.0e-4, phase=0.3, pilot_level=31,
                           window=1, covers=('fll_rounded', 'fll_corrected'), settles=0.1),
@@ -107,6 +120,37 @@ BAD_CASES = {
     'fll_floor': ('the FLL subtracts D\' >>> FLL_SHIFT, floored', [
         ('rtl/eq_fll.sv', "42'(signed'(freq)) - 42'(accumulator_term) - 42'(accumulator_round);",
          "42'(signed'(freq)) - 42'(accumulator_term);"),
+    ]),
+    'search_never_steps': ('the carrier search counts misses but never commands a step', [
+        ('rtl/eq_lock_monitor.sv', "assign search_step = search_miss & (misses_next == SEARCH_MISSES);",
+         "assign search_step = 1'b0;"),
+    ]),
+    'search_without_carrier': ('misses count with the carrier loop off', [
+        ('rtl/eq_lock_monitor.sv', "window_below_unlock & cfg_carrier;", "window_below_unlock;"),
+    ]),
+    'step_slot_counted': ('a step slot does not restart the lock window', [
+        ('rtl/eq_lock_monitor.sv', "end else if (datapath_start | err_restore | err_step) begin",
+         "end else if (datapath_start | err_restore) begin"),
+    ]),
+    'error_step_dropped': ('the error unit does not pass the step flag on', [
+        ('rtl/eq_error.sv', "err_step <= error_valid & error_symbol & error_step;", "err_step <= 1'b0;"),
+    ]),
+    'detector_not_held': ('the phase detector runs while the search steps', [
+        ('rtl/eq_phase_detector.sv', "pd_enable <= decision_valid & cfg_carrier & ~searching;",
+         "pd_enable <= decision_valid & cfg_carrier;"),
+    ]),
+    'restart_from_zero': ('restores and steps restart the loop from 0 with the FLL off', [
+        ('rtl/eq_loop_filter.sv', "assign restart = cfg_fll ? 32'sd0 : held;", "assign restart = 32'sd0;"),
+    ]),
+    'held_every_slot': ('the held integrator follows every slot, not only windows that end LOCKED', [
+        ('rtl/eq_loop_filter.sv', "end else if (pe_valid && hold_integrator) begin", "end else if (pe_valid) begin"),
+    ]),
+    'nco_no_step': ('the NCO ignores the step slot', [
+        ('rtl/eq_nco.sv', "assign slot_correction = (y_restore ? 24'd0 : loop_v) - (y_step ? SEARCH_STEP : 24'd0);",
+         "assign slot_correction = y_restore ? 24'd0 : loop_v;"),
+    ]),
+    'fll_no_step': ('the FLL correction sum leaves out the search step', [
+        ('rtl/eq_fll.sv', "- (y_step ? SEARCH_STEP : 25'sd0);", ";"),
     ]),
 }
 
@@ -174,7 +218,7 @@ def signed(value, bits):
 
 def check(model, log_path, case):
     errors = []
-    records = {key: [] for key in 'YSTCWDFLKEB'}
+    records = {key: [] for key in 'YSTCWDFLKEBH'}
     with open(log_path) as handle:
         for line in handle:
             parts = line.split()
@@ -214,7 +258,8 @@ def check(model, log_path, case):
             break
 
     # lock commands
-    commands = [(record[1], 'restore' if record[2] else 'snapshot', bool(record[4]), record[5])
+    kinds = {(1, 0, 0): 'restore', (0, 1, 0): 'snapshot', (0, 0, 1): 'step'}
+    commands = [(record[1], kinds.get((record[2], record[3], record[5]), 'mixed'), bool(record[4]), record[6])
                 for record in records['C']]
     expected = [(tag, kind, cold, slot) for tag, kind, cold, slot in model.commands]
     if commands != expected:
@@ -223,8 +268,6 @@ def check(model, log_path, case):
     # events: lock loss as the window ends, snapshot as slot m + 4 passes
     cycles = [record[0] for record in records['Y']]
     expected_events = []
-    for tag, kind, cold, slot in model.commands:
-        pass
     for slot, kind in model.events:
         if slot < len(cycles):
             expected_events.append((cycles[slot] + 5, kind))
@@ -249,9 +292,17 @@ def check(model, log_path, case):
     if records['L']:
         logged = tuple(records['L'][0])
         wanted = (model.lock_loss_count, model.snapshot_count, model.symbol_count, int(model.locked),
-                  int(model.reacquiring))
+                  int(model.reacquiring), int(model.searching), model.held)
         if logged != wanted:
-            errors.append('lock counters: %s, model %s' % (logged, wanted))
+            errors.append('lock state, searching and held integrator: %s, model %s' % (logged, wanted))
+    else:
+        errors.append('no final lock state in the log')
+
+    # integrator of every window that ends LOCKED
+    holds = [record[1] for record in records['H']]
+    if holds != model.holds:
+        errors.append('held integrators: %d logged, %d expected, first %s, model %s'
+                      % (len(holds), len(model.holds), holds[:3], model.holds[:3]))
 
     # window accesses
     window_writes = []
@@ -302,13 +353,13 @@ def check(model, log_path, case):
     summary = dict(buffer_words=dumped, window_behind_correlation=behind, window_behind_pilot=blocked, slots=len(records['Y']), symbols=len(symbols), commands=len(commands),
                    frames_used=sum(1 for frame in model.frames if frame[1]), frames=len(model.frames),
                    window_reads_checked=checked, window_accesses=len(records['D']), final_freq=model.freq,
-                   **{name: model.coverage[name] for name in covers})
+                   holds=len(holds), **{name: model.coverage[name] for name in covers + SEARCH_COUNTS})
     return errors, summary
 
 
 def check_units(log_path):
     errors = []
-    records = {key: [] for key in 'NPVRZEUGMQJHA'}
+    records = {key: [] for key in 'NPVRZEUGMQJHAO'}
     with open(log_path) as handle:
         for line in handle:
             parts = line.split()
@@ -317,24 +368,33 @@ def check_units(log_path):
     # NCO: every table entry, then random frequency words and corrections
     theta = 0
     entries = set()
-    for index, (freq, freq_next, v, sof, restore, logged_theta, cos, sin) in enumerate(records['N']):
+    nco_steps = 0
+    for index, (freq, freq_next, v, sof, restore, step, logged_theta, cos, sin) in enumerate(records['N']):
         if logged_theta != theta or (cos, sin) != rotation(theta):
             errors.append('nco slot %d: theta %d cos %d sin %d, model %d %s' % (index, logged_theta, cos, sin, theta,
                                                                                rotation(theta)))
             break
         entries.add(theta >> 14)
-        theta = (theta + (freq_next if sof else freq) - (0 if restore else v)) % (1 << 24)
-    if len(entries) != 1024:
-        errors.append('nco: %d of 1024 table positions seen' % len(entries))
+        correction = (0 if restore else v) - (SEARCH_STEP if step else 0)
+        theta = (theta + (freq_next if sof else freq) - correction) % (1 << 24)
+        nco_steps += step
+    if len(entries) != 1024 or nco_steps < 100:
+        errors.append('nco: %d of 1024 table positions seen, %d step slots' % (len(entries), nco_steps))
 
     # loop filter, with every integral shift rounded where floor and round differ
     integrator = 0
+    held = 0
     saturated = set()
     rounded = set()
-    for (pe, kp, ki, restore), (v, logged_integrator) in zip(records['P'], records['V']):
-        if restore:
-            integrator = 0
-            correction = 0
+    restarts = set()
+    for (pe, kp, ki, restore, step, hold, fll), (v, logged_integrator, logged_held) in zip(records['P'], records['V']):
+        if restore or step:
+            restart = 0 if fll else held
+            integrator = restart
+            correction = sat(restart, 24)
+            # kinds of restart reached: restore or step, FLL, held value zero, small or beyond 24 bits
+            size = 'zero' if held == 0 else ('small' if sat(held, 24) == held else 'saturated')
+            restarts.add(('restore' if restore else 'step', fll, size))
         else:
             total = integrator + rnd(pe, ki)
             integrator = sat(total, 32)
@@ -346,19 +406,26 @@ def check_units(log_path):
                 saturated.add('v')
             if rnd(pe, ki) != pe >> ki:
                 rounded.add(ki)
-        if (v, logged_integrator) != (correction, integrator):
-            errors.append('loop filter: v %d I %d, model %d %d' % (v, logged_integrator, correction, integrator))
+            if hold:
+                held = integrator
+        if (v, logged_integrator, logged_held) != (correction, integrator, held):
+            errors.append('loop filter: v %d I %d H %d, model %d %d %d'
+                          % (v, logged_integrator, logged_held, correction, integrator, held))
             break
     if len(records['V']) != len(records['P']) or saturated != {'I', 'v'}:
         errors.append('loop filter: %d updates for %d inputs, saturations %s'
                       % (len(records['V']), len(records['P']), sorted(saturated)))
     if rounded != set(range(1, 16)):
         errors.append('loop filter: integral shifts rounded %s, not 1 to 15' % sorted(rounded))
+    wanted_restarts = {(kind, 0, size) for kind in ('restore', 'step') for size in ('small', 'saturated')}
+    wanted_restarts |= {('restore', 1, 'small'), ('step', 1, 'small')}
+    if not wanted_restarts <= restarts:
+        errors.append('loop filter: restarts %s not reached' % sorted(wanted_restarts - restarts))
 
     # rotator, slicer error and step
     z_saturated = 0
     for index, (request, z, step) in enumerate(zip(records['R'], records['Z'], records['U'])):
-        y_i, y_q, cos, sin, restore, mu = request
+        y_i, y_q, cos, sin, restore, mu, step_slot = request
         z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
         z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
         z_saturated += z_i in (8191, -8192)
@@ -376,13 +443,17 @@ def check_units(log_path):
             break
     errors_of_magnitude = [record for record in records['E']]
     expected = []
-    for y_i, y_q, cos, sin, restore, mu in records['R'][:len(records['E'])]:
+    for y_i, y_q, cos, sin, restore, mu, step_slot in records['R'][:len(records['E'])]:
         z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
         z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
         magnitude = max(abs(level(decision(z_i)) * 128 - z_i), abs(level(decision(z_q)) * 128 - z_q))
-        expected.append([1, 0, magnitude] if not restore else [0, 1, errors_of_magnitude[len(expected)][2]])
+        # a step slot is a valid symbol that also carries err_step
+        expected.append([1, 0, magnitude, step_slot] if not restore
+                        else [0, 1, errors_of_magnitude[len(expected)][2], 0])
     if errors_of_magnitude != expected:
-        errors.append('error magnitude differs from the model')
+        errors.append('error magnitude or step flag differs from the model')
+    elif sum(record[3] for record in errors_of_magnitude) < 100:
+        errors.append('error unit: few step slots')
     if len(records['Z']) < 6000 or len(records['U']) != len(records['Z']) or z_saturated == 0:
         errors.append('rotator: %d results, %d steps, %d saturated' % (len(records['Z']), len(records['U']),
                                                                        z_saturated))
@@ -393,7 +464,7 @@ def check_units(log_path):
             parts = line.split()
             if parts[0] == 'G':
                 segments.append({'config': [int(value) for value in parts[1:]], 'inputs': [], 'commands': [],
-                                 'events': []})
+                                 'events': [], 'holds': []})
             elif parts[0] == 'M' and segments:
                 segments[-1]['inputs'].append([int(value) for value in parts[1:]])
             elif parts[0] == 'A' and segments:
@@ -402,25 +473,29 @@ def check_units(log_path):
                 segments[-1]['commands'].append(tuple(int(value) for value in parts[1:]))
             elif parts[0] == 'J' and segments:
                 segments[-1]['events'].append(tuple(int(value) for value in parts[1:]))
+            elif parts[0] == 'O' and segments:
+                segments[-1]['holds'].append(int(parts[1]))
             elif parts[0] == 'H' and segments:
                 segments[-1]['final'] = tuple(int(value) for value in parts[1:])
     loss_total = 0
     snapshot_total = 0
     symbol_total = 0
     kinds = set()
+    search = dict(steps=0, passed=0, carrier_off_misses=0)
     for number, segment in enumerate(segments):
-        reacq, threshold, window, lock_level, unlock_level = segment['config']
+        reacq, threshold, window, lock_level, unlock_level, carrier = segment['config']
         window = 1 << max(4, min(window, 10))
-        locked = reacquiring = snapshot_taken = False
-        position = good = 0
+        locked = reacquiring = snapshot_taken = searching = False
+        position = good = misses = 0
         commands = []
         events = []
+        holds = []
         pending = None
         for record in segment['inputs']:
             if record is None:
                 reacq = 1
                 continue
-            valid, restore, tag, magnitude = record
+            valid, restore, tag, magnitude, step = record
             if pending is not None and tag == pending:
                 snapshot_total = min(snapshot_total + 1, 0xFFFF)
                 events.append((0, 1))
@@ -429,14 +504,18 @@ def check_units(log_path):
                 position = good = 0
                 continue
             symbol_total += 1
+            if step:
+                position = good = 0
+                continue
             good += magnitude < threshold
             position += 1
             if position < window:
                 continue
             if not locked and good >= lock_level:
                 locked, reacquiring = True, False
+                misses, searching = 0, False
                 if reacq:
-                    commands.append((0, 1, 0, tag))
+                    commands.append((0, 1, 0, 0, tag))
                     snapshot_taken = True
                     pending = (tag + 4) % 8
             elif locked and good < unlock_level:
@@ -444,19 +523,37 @@ def check_units(log_path):
                 loss_total = min(loss_total + 1, 0xFFFF)
                 events.append((1, 0))
                 if reacq:
-                    commands.append((1, 0, int(not snapshot_taken), tag))
+                    commands.append((1, 0, int(not snapshot_taken), 0, tag))
+            elif not locked and good < unlock_level and carrier:
+                misses = min(misses + 1, SEARCH_MISSES)
+                if misses == SEARCH_MISSES:
+                    searching = True
+                    commands.append((0, 0, 0, 1, tag))
+                    search['steps'] += 1
+            elif not locked:
+                search['passed'] += searching
+                search['carrier_off_misses'] += good < unlock_level
+                misses, searching = 0, False
+            if locked:
+                holds.append(tag)
             position = good = 0
-        kinds.update(command[:3] for command in commands)
-        final = (loss_total, snapshot_total, symbol_total, int(locked), int(reacquiring))
-        if segment['commands'] != commands or segment['events'] != events or segment.get('final') != final:
-            errors.append('lock monitor segment %d: commands %s events %s final %s, model %s %s %s'
+        kinds.update(command[:4] for command in commands)
+        final = (loss_total, snapshot_total, symbol_total, int(locked), int(reacquiring), int(searching))
+        if (segment['commands'] != commands or segment['events'] != events or segment.get('final') != final
+                or segment['holds'] != holds):
+            errors.append('lock monitor segment %d: commands %s events %s final %s holds %d, model %s %s %s %d'
                           % (number, segment['commands'][:4], segment['events'][:4], segment.get('final'),
-                             commands[:4], events[:4], final))
+                             len(segment['holds']), commands[:4], events[:4], final, len(holds)))
             break
-    if len(segments) < 16 or kinds != {(0, 1, 0), (1, 0, 0), (1, 0, 1)}:
+    if len(segments) < 16 or kinds != {(0, 1, 0, 0), (1, 0, 0, 0), (1, 0, 1, 0), (0, 0, 0, 1)}:
         errors.append('lock monitor: %d segments, command kinds %s' % (len(segments), sorted(kinds)))
+    if not search['passed'] or search['carrier_off_misses'] < SEARCH_MISSES:
+        errors.append('lock monitor: %d searches ended by a window at UNLOCK, %d misses with the carrier loop off'
+                      % (search['passed'], search['carrier_off_misses']))
 
-    summary = dict(monitor_segments=len(segments), lock_losses=loss_total, nco_slots=len(records['N']), table_positions=len(entries), filter_updates=len(records['V']),
+    summary = dict(monitor_segments=len(segments), lock_losses=loss_total, search_steps=search['steps'],
+                   searches_passed=search['passed'], nco_slots=len(records['N']), nco_steps=nco_steps,
+                   table_positions=len(entries), filter_updates=len(records['V']), restarts=len(restarts),
                    integral_shifts_rounded=len(rounded),
                    rotations=len(records['Z']), saturated_z=z_saturated)
     return errors, summary

@@ -35,6 +35,7 @@ module tb_carrier;
   logic [17:0] y_q = '0;
   logic [2:0]  y_tag = '0;
   logic        y_restore = 1'b0;
+  logic        y_step = 1'b0;
   logic        y_sof = 1'b0;
   logic        y_gap = 1'b0;
   logic        win_req = 1'b0;
@@ -57,9 +58,12 @@ module tb_carrier;
   logic        cmd_restore;
   logic        cmd_snapshot;
   logic        cmd_cold;
+  logic        cmd_step;
   logic [2:0]  cmd_tag;
   logic        locked;
   logic        reacquiring;
+  logic        searching;
+  logic        hold_integrator;
   logic [15:0] lock_loss_count;
   logic [15:0] snapshot_count;
   logic [31:0] symbol_count;
@@ -72,19 +76,20 @@ module tb_carrier;
     .cfg_adapt, .cfg_carrier, .cfg_fll, .cfg_reacq, .cfg_mu_shift, .cfg_kp_shift, .cfg_ki_shift,
     .cfg_fll_shift, .cfg_pilot_len, .cfg_lock_threshold, .cfg_lock_window, .cfg_lock_level,
     .cfg_unlock_level,
-    .y_valid, .y_i, .y_q, .y_tag, .y_restore, .y_sof, .y_gap,
+    .y_valid, .y_i, .y_q, .y_tag, .y_restore, .y_step, .y_sof, .y_gap,
     .win_req, .win_write, .win_target, .win_addr, .win_wdata, .win_done_pilot, .win_rdata_pilot,
     .sym_valid, .sym_i, .sym_q, .sym_dec_i, .sym_dec_q,
     .step_valid, .step_tag, .step_i, .step_q,
-    .cmd_valid, .cmd_restore, .cmd_snapshot, .cmd_cold, .cmd_tag,
-    .locked, .reacquiring, .lock_loss_count, .snapshot_count, .symbol_count, .lock_loss_event,
-    .snapshot_event, .freq
+    .cmd_valid, .cmd_restore, .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag,
+    .locked, .reacquiring, .searching, .hold_integrator, .lock_loss_count, .snapshot_count, .symbol_count,
+    .lock_loss_event, .snapshot_event, .freq
   );
 
   // STIMULUS
   localparam int MAX_SLOTS = 20000;
   logic [47:0] stimulus [0:MAX_SLOTS];
   logic        restore_flag [0:MAX_SLOTS + 8];
+  logic        step_flag [0:MAX_SLOTS + 8];
   integer      slot_count;
   integer      issued;
   integer      issued_total = 0;
@@ -122,7 +127,10 @@ module tb_carrier;
     restart_slot = config_words[15];
     slot_base = 0;
     slot_count = stimulus[0][31:0];
-    for (int k = 0; k < MAX_SLOTS + 8; k++) restore_flag[k] = 1'b0;
+    for (int k = 0; k < MAX_SLOTS + 8; k++) begin
+      restore_flag[k] = 1'b0;
+      step_flag[k] = 1'b0;
+    end
     restore_flag[0] = 1'b1;
     log_file = $fopen(log_name, "w");
   end
@@ -131,19 +139,21 @@ module tb_carrier;
 
 
   // SLOT TIMER STAND-IN
-  // A restore command for the window that ended with slot m makes slot m + 4 a restore slot.
+  // A restore or step command for the window that ended with slot m marks slot m + 4.
   always @(posedge clk) begin
     if (rst_n && cmd_valid) begin
       automatic integer last_slot = -1;
       for (int k = 0; k < issued; k++) begin
         if (k % 8 == cmd_tag) last_slot = k;
       end
-      $fwrite(log_file, "C %0d %0d %0d %0d %0d %0d\n", cycle, cmd_tag, cmd_restore, cmd_snapshot, cmd_cold, last_slot);
+      $fwrite(log_file, "C %0d %0d %0d %0d %0d %0d %0d\n", cycle, cmd_tag, cmd_restore, cmd_snapshot, cmd_cold,
+              cmd_step, last_slot);
       if (last_slot + 4 < issued) begin
         $display("ERROR: command for slot %0d arrived after slot %0d was issued", last_slot, last_slot + 4);
         failures++;
       end
       if (cmd_restore) restore_flag[last_slot + 4] = 1'b1;
+      if (cmd_step) step_flag[last_slot + 4] = 1'b1;
     end
   end
 
@@ -164,7 +174,10 @@ module tb_carrier;
         datapath_start = 1'b1;
         @(negedge clk);
         datapath_start = 1'b0;
-        for (int j = 0; j < MAX_SLOTS + 8; j++) restore_flag[j] = 1'b0;
+        for (int j = 0; j < MAX_SLOTS + 8; j++) begin
+          restore_flag[j] = 1'b0;
+          step_flag[j] = 1'b0;
+        end
         restore_flag[0] = 1'b1;
         slot_base = k;
         issued = 0;
@@ -178,11 +191,13 @@ module tb_carrier;
       y_gap = word[45];
       y_tag = 3'(k - slot_base);
       y_restore = restore_flag[k - slot_base];
+      y_step = step_flag[k - slot_base];
       if (reacq_switch != 0 && k == reacq_switch) cfg_reacq = ~cfg_reacq;
       issued = k - slot_base + 1;
       issued_total = k + 1;
       @(negedge clk);
       y_valid = 1'b0;
+      y_step = 1'b0;
     end
     repeat (60) @(negedge clk);
     traffic_stop = 1'b1;
@@ -201,7 +216,8 @@ module tb_carrier;
       end
     end
     $fwrite(log_file, "F %0d\n", $signed(freq));
-    $fwrite(log_file, "L %0d %0d %0d %0d %0d\n", lock_loss_count, snapshot_count, symbol_count, locked, reacquiring);
+    $fwrite(log_file, "L %0d %0d %0d %0d %0d %0d %0d\n", lock_loss_count, snapshot_count, symbol_count, locked,
+            reacquiring, searching, $signed(dut.loop_filter.held));
     $fwrite(log_file, "K %0d %0d %0d %0d\n", window_behind_correlation, window_behind_pilot, lock_loss_events, snapshot_events);
     $fclose(log_file);
     if (failures != 0) $display("FAIL: %0d testbench errors", failures);
@@ -219,6 +235,7 @@ module tb_carrier;
     if (snapshot_event) snapshot_events++;
     if (lock_loss_event) $fwrite(log_file, "E %0d 0\n", cycle);
     if (snapshot_event) $fwrite(log_file, "E %0d 1\n", cycle);
+    if (hold_integrator) $fwrite(log_file, "H %0d %0d\n", cycle, $signed(dut.loop_filter.integrator_next));
     if (dut.fll.correlation_active && dut.fll.window_pending && dut.fll.window_buffer == dut.fll.correlation_buffer) window_behind_correlation++;
     if (dut.fll.window_pending && (dut.fll.pilot_access[dut.fll.window_buffer])) window_behind_pilot++;
   end

@@ -25,7 +25,7 @@ class Scenario:
         self.rng = random.Random(seed)
         self.stim = []          # per cycle: dict
         self.steps = []         # per global slot
-        self.commands = {}      # global slot -> code
+        self.commands = {}      # global slot -> code: 1 restore, 2 snapshot, 4 cold, 8 step
         self.ops = []           # (cycle, lane, write, addr, data)
         self.counters_only = False
 
@@ -135,7 +135,8 @@ def build(name, lanes, seed):
         slots = run // tpl + 8
         for slot in range(slots):
             sc.steps.append(sc.random_step(rng.random() < 0.05))
-        sc.commands = {30: 2, 70: 1, 110: 2, 150: 5, 190: 1, 230: 2, 300: 1, 400: 2, 460: 1}
+        sc.commands = {30: 2, 70: 1, 110: 2, 150: 5, 190: 1, 230: 2, 260: 8, 280: 8, 300: 1, 350: 8, 400: 2,
+                       460: 1}
         # reads of snapshot, cold and free words, writes to free words
         for index in range(60):
             cycle = start + 200 + index * 97
@@ -157,7 +158,7 @@ def build(name, lanes, seed):
                 sc.stim.append(dict(enable=0, fe=(1, 0, 5, 5) if cycle % 3 == 0 else None, tw=None))
         for slot in range(2 * run // tpl + 10):
             sc.steps.append(sc.random_step(rng.random() < 0.03))
-        sc.commands = {40: 2, 90: 1, 200: 2, 260: 5}
+        sc.commands = {40: 2, 90: 1, 150: 8, 200: 2, 230: 8, 260: 5}
         sc.idle(40, 1)
     elif name == "window":
         run = 6000
@@ -168,7 +169,7 @@ def build(name, lanes, seed):
         for slot in range(run // tpl + 8):
             # adaptation off in the first half, on in the second
             sc.steps.append((0, 0) if slot < run // tpl // 2 else sc.random_step(False))
-        sc.commands = {60: 2, 120: 1, 400: 2, 520: 1}
+        sc.commands = {60: 2, 120: 1, 300: 8, 400: 2, 460: 8, 520: 1}
         cycle = start + 30
         while cycle < start + run - 100:
             lane = rng.randrange(lanes)
@@ -274,18 +275,18 @@ def staging_model(stim, commands, taps_per_lane, fail):
             twin = queues[1][0] if queues[1] else None
             if twin is None:
                 counters["twin_miss"] += 1
-            flags = dict(restore=0, snapshot=0, cold=0)
+            flags = dict(restore=0, snapshot=0, cold=0, step=0)
             if command and (command[0] + 4) % 8 == next_tag:
-                flags = dict(restore=command[1], snapshot=command[2], cold=command[3])
+                flags = dict(restore=command[1], snapshot=command[2], cold=command[3], step=command[4])
             if pending and pending[0] == next_tag:
-                flags = dict(restore=pending[1], snapshot=pending[2], cold=pending[3])
+                flags = dict(restore=pending[1], snapshot=pending[2], cold=pending[3], step=pending[4])
             slots.append(dict(take=cycle, start=cycle + 1, tag=next_tag, own=own[0], sof=own[1],
                               twin=twin[0] if twin else ((0, 0), (0, 0)), **flags))
         # commands
         if datapath_start:
-            pending = (0, 1, 0, 1)
+            pending = (0, 1, 0, 1, 0)
         elif command and not (take and (command[0] + 4) % 8 == next_tag):
-            pending = ((command[0] + 4) % 8, command[1], command[2], command[3])
+            pending = ((command[0] + 4) % 8, command[1], command[2], command[3], command[4])
         elif take and pending and pending[0] == next_tag:
             pending = None
         # staging
@@ -341,8 +342,8 @@ def check(args):
 
     # commands as the bench sent them
     commands = {}
-    for cycle, tag, restore, snapshot, cold in log["C"]:
-        commands[int(cycle)] = (int(tag), int(restore), int(snapshot), int(cold))
+    for cycle, tag, restore, snapshot, cold, step in log["C"]:
+        commands[int(cycle)] = (int(tag), int(restore), int(snapshot), int(cold), int(step))
 
     slots, starts, counters = staging_model(stim, commands, tpl, fail)
 
@@ -351,16 +352,17 @@ def check(args):
     if len(dut_slots) != len(slots):
         fail("slot count dut %d model %d" % (len(dut_slots), len(slots)))
     for slot, line in zip(slots, dut_slots):
-        cycle, tag, restore, cold, snapshot, sof, own, twin = line
+        cycle, tag, restore, cold, snapshot, step, sof, own, twin = line
         own = int(own, 16)
         twin = int(twin, 16)
         words = [signed(own >> (12 * n), 12) for n in range(4)]
         twin_words = [signed(twin >> (12 * n), 12) for n in range(4)]
         expect_own = [slot["own"][0][0], slot["own"][0][1], slot["own"][1][0], slot["own"][1][1]]
         expect_twin = [slot["twin"][0][0], slot["twin"][0][1], slot["twin"][1][0], slot["twin"][1][1]]
-        got = (int(cycle), int(tag), int(restore), int(cold), int(snapshot), int(sof), words, twin_words)
-        want = (slot["start"], slot["tag"], slot["restore"], slot["cold"], slot["snapshot"], slot["sof"],
-                expect_own, expect_twin)
+        got = (int(cycle), int(tag), int(restore), int(cold), int(snapshot), int(step), int(sof), words,
+               twin_words)
+        want = (slot["start"], slot["tag"], slot["restore"], slot["cold"], slot["snapshot"], slot["step"],
+                slot["sof"], expect_own, expect_twin)
         if got != want:
             fail("slot dut %s model %s" % (got, want))
             break
@@ -577,7 +579,8 @@ def check(args):
             total_q += acc_q
         y_i = saturate((total_i + 1024) >> 11, 18)
         y_q = saturate((total_q + 1024) >> 11, 18)
-        expected_y.append((slot["start"] + tpl + 6, slot["tag"], slot["restore"], slot["sof"], y_i, y_q))
+        expected_y.append((slot["start"] + tpl + 6, slot["tag"], slot["restore"], slot["sof"], slot["step"], y_i,
+                           y_q))
 
     dut_taps = {(int(c), int(l), int(i)): int(w, 16) for c, l, i, w in log["T"]}
     if set(dut_taps) != set(expected_taps):
@@ -603,9 +606,15 @@ def check(args):
     saturated = sum(1 for w in expected_taps.values() if (w >> 16) in (0x7fff, 0x8000) or (w & 0xffff) in (0x7fff, 0x8000))
     restores = sum(1 for s in slots if s["restore"])
     snapshots = sum(1 for s in slots if s["snapshot"])
-    print("%s lanes=%d slots=%d y=%d taps=%d saturated=%d restores=%d snapshots=%d windows=%d "
+    steps = sum(1 for s in slots if s["step"])
+    # every step command sent must mark a slot and come out with its filter output
+    sent_steps = sum(1 for command in commands.values() if command[4])
+    y_steps = sum(1 for line in dut_y if line[4])
+    if steps != sent_steps or y_steps != steps or (sent_steps == 0 and name != "flood"):
+        fail("step commands %d, step slots %d, filter outputs with y_step %d" % (sent_steps, steps, y_steps))
+    print("%s lanes=%d slots=%d y=%d taps=%d saturated=%d restores=%d snapshots=%d steps=%d windows=%d "
           "window_wait=%d drops=%d misaligned=%d twin_miss=%d twin_drop=%d epochs=%d" %
-          (name, lanes, len(slots), len(dut_y), len(expected_taps), saturated, restores, snapshots,
+          (name, lanes, len(slots), len(dut_y), len(expected_taps), saturated, restores, snapshots, steps,
            len(ops), window_wait[0], counters["drop"], counters["misalign"], counters["twin_miss"], counters["twin_drop"],
            len(epochs)))
     if fail.count:

@@ -24,7 +24,7 @@ module tb_datapath;
   logic        cfg_enable;
   logic        fe_valid, fe_sof, tw_valid, tw_sof;
   logic [11:0] fe_i, fe_q, tw_i, tw_q;
-  logic        cmd_valid, cmd_restore, cmd_snapshot, cmd_cold;
+  logic        cmd_valid, cmd_restore, cmd_snapshot, cmd_cold, cmd_step;
   logic [2:0]  cmd_tag;
   logic        step_valid;
   logic [2:0]  step_tag;
@@ -36,7 +36,7 @@ module tb_datapath;
 
   logic fwd_valid, fwd_sof;
   logic [11:0] fwd_i, fwd_q;
-  logic slot_start, slot_sof, slot_restore, slot_cold, slot_snapshot;
+  logic slot_start, slot_sof, slot_gap, slot_restore, slot_cold, slot_snapshot, slot_step;
   logic [2:0] slot_tag;
   logic [3:0][11:0] own_pair, twin_pair;
   logic [15:0] drop_count, misalign_count, twin_miss_count, twin_drop_count;
@@ -46,7 +46,7 @@ module tb_datapath;
   logic [LANES-1:0][32:0] acc_i, acc_q;
   logic [LANES-1:0] win_done;
   logic [31:0] win_rdata [LANES];
-  logic y_valid, y_restore, y_sof;
+  logic y_valid, y_restore, y_step, y_sof;
   logic [17:0] y_i, y_q;
   logic [2:0] y_tag;
 
@@ -56,10 +56,10 @@ module tb_datapath;
     .tw_valid(tw_valid), .tw_sof(tw_sof), .tw_i(tw_i), .tw_q(tw_q),
     .cfg_enable(cfg_enable),
     .cmd_valid(cmd_valid), .cmd_restore(cmd_restore), .cmd_snapshot(cmd_snapshot),
-    .cmd_cold(cmd_cold), .cmd_tag(cmd_tag),
+    .cmd_cold(cmd_cold), .cmd_step(cmd_step), .cmd_tag(cmd_tag),
     .fwd_valid(fwd_valid), .fwd_sof(fwd_sof), .fwd_i(fwd_i), .fwd_q(fwd_q),
-    .slot_start(slot_start), .slot_tag(slot_tag), .slot_sof(slot_sof),
-    .slot_restore(slot_restore), .slot_cold(slot_cold), .slot_snapshot(slot_snapshot),
+    .slot_start(slot_start), .slot_tag(slot_tag), .slot_sof(slot_sof), .slot_gap(slot_gap),
+    .slot_restore(slot_restore), .slot_cold(slot_cold), .slot_snapshot(slot_snapshot), .slot_step(slot_step),
     .own_pair(own_pair), .twin_pair(twin_pair),
     .drop_count(drop_count), .misalign_count(misalign_count),
     .twin_miss_count(twin_miss_count), .twin_drop_count(twin_drop_count),
@@ -92,9 +92,10 @@ module tb_datapath;
 
   eq_lane_adder #(.LANES(LANES)) adder (
     .clk(clk), .rst_n(rst_n), .datapath_start(datapath_start),
-    .slot_start(slot_start), .slot_tag(slot_tag), .slot_restore(slot_restore), .slot_sof(slot_sof),
-    .acc_valid(acc_valid), .acc_i(acc_i), .acc_q(acc_q),
-    .y_valid(y_valid), .y_i(y_i), .y_q(y_q), .y_tag(y_tag), .y_restore(y_restore), .y_sof(y_sof)
+    .slot_start(slot_start), .slot_tag(slot_tag), .slot_restore(slot_restore), .slot_step(slot_step),
+    .slot_sof(slot_sof), .slot_gap(slot_gap), .acc_valid(acc_valid), .acc_i(acc_i), .acc_q(acc_q),
+    .y_valid(y_valid), .y_i(y_i), .y_q(y_q), .y_tag(y_tag), .y_restore(y_restore), .y_step(y_step), .y_sof(y_sof),
+    .y_gap()
   );
 
   int log_file;
@@ -134,7 +135,7 @@ module tb_datapath;
     log_file = $fopen("dut.log", "w");
     cfg_enable = 0; fe_valid = 0; fe_sof = 0; fe_i = 0; fe_q = 0;
     tw_valid = 0; tw_sof = 0; tw_i = 0; tw_q = 0;
-    cmd_valid = 0; cmd_restore = 0; cmd_snapshot = 0; cmd_cold = 0; cmd_tag = 0;
+    cmd_valid = 0; cmd_restore = 0; cmd_snapshot = 0; cmd_cold = 0; cmd_step = 0; cmd_tag = 0;
     step_valid = 0; step_tag = 0; step_i = 0; step_q = 0;
     win_req = 0; win_write = 0; win_target = 0; win_addr = 0; win_wdata = 0;
     repeat (5) @(posedge clk);
@@ -148,11 +149,11 @@ module tb_datapath;
   always @(negedge clk) begin
     // LOG
     if (slot_start)
-      $fwrite(log_file, "S %0d %0d %0d %0d %0d %0d %012h %012h\n", cycle, slot_tag, slot_restore,
-              slot_cold, slot_snapshot, slot_sof, own_pair, twin_pair);
+      $fwrite(log_file, "S %0d %0d %0d %0d %0d %0d %0d %012h %012h\n", cycle, slot_tag, slot_restore,
+              slot_cold, slot_snapshot, slot_step, slot_sof, own_pair, twin_pair);
     if (datapath_start) $fwrite(log_file, "D %0d\n", cycle);
     if (y_valid)
-      $fwrite(log_file, "Y %0d %0d %0d %0d %0d %0d\n", cycle, y_tag, y_restore, y_sof,
+      $fwrite(log_file, "Y %0d %0d %0d %0d %0d %0d %0d\n", cycle, y_tag, y_restore, y_sof, y_step,
               $signed(y_i), $signed(y_q));
     if (acc_valid[0])
       for (int lane = 0; lane < LANES; lane++)
@@ -212,7 +213,9 @@ module tb_datapath;
       cmd_restore = command_code[0];
       cmd_snapshot = command_code[1];
       cmd_cold = command_code[2];
-      $fwrite(log_file, "C %0d %0d %0d %0d %0d\n", cycle, cmd_tag, cmd_restore, cmd_snapshot, cmd_cold);
+      cmd_step = command_code[3];
+      $fwrite(log_file, "C %0d %0d %0d %0d %0d %0d\n", cycle, cmd_tag, cmd_restore, cmd_snapshot, cmd_cold,
+              cmd_step);
       command_wait = -1;
     end else if (command_wait > 0) begin
       command_wait--;
