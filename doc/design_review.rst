@@ -431,13 +431,17 @@ ECO stage, and the rows continue the numbering above.
      - A carrier phase beyond the decision-directed detector's range (about 2 degrees) is never
        acquired: the loop settles at a false lock or runs off.
      - high
-     - Open. A blind quadrant detector outside ``LOCKED`` was tried and not taken (run record of the
-       carrier and reset mends).
-     - none yet
+     - Carrier search: outside ``LOCKED``, 16 windows in a row below ``UNLOCK`` start it; each further
+       such window steps the NCO phase by 2**16 (1.406 degrees) with the detector held, and a window
+       at ``UNLOCK`` or above hands the phase back to the loop.
+     - model checks ``check_carrier_acquired`` (A0 and A1, the loop without the search as its failing
+       case) and ``check_lock_monitor``; ``make carrier-cases`` (case ``acquire``) and its bad case
    * - R49
      - With ``EQ_CFG.REACQ`` 1, a frequency offset and the FLL off, every restore clears ``I``, the only
        holder of the offset, so a receiver that loses lock while pulling in never recovers.
      - medium
-     - Open with R48, since keeping ``I`` at a restore does not help while the pull-in can end in a
-       false lock.
-     - none yet
+     - The loop filter keeps ``I`` of every window that ends ``LOCKED``; with the FLL off, restores and
+       search steps start the loop from it, and with the FLL on from 0. The search of R48 ends the false
+       locks.
+     - model check ``check_reacq_with_offset`` (A1 with the earlier loop as its failing case, A0 with
+       ``REACQ`` 0 and 1); ``make carrier-cases`` (case ``reacq_offset``) and its bad case

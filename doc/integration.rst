@@ -130,12 +130,26 @@ Both revisions have the same cell name ``fyne_eq``, the same outline, pins and p
 Carrier loop
 ------------
 
-The carrier loop pulls in only from a carrier phase within the decision-directed detector's range,
-about 2.5 degrees on A0 and 2.0 on A1 (specification, section Revision A1). A start or a phase hit
-beyond it ends in a false lock, since the block acquires no phase of its own. This is an open item of
-the block (release history, section Open items). The FLL settles ``F`` on the offset with the loop on
-when the pilots are at the outer corners, ``31 + 31j`` times ``c_i``, for which its correction weight
-is derived.
+The decision-directed detector has a range of about 2.5 degrees on A0 and 2.0 on A1 (specification,
+section Revision A1). The carrier search (specification, section Carrier search) brings a phase from
+anywhere into that range: after 16 lock windows in a row below ``LOCK_LEVEL.UNLOCK`` outside
+``LOCKED`` it steps the phase by 1.406 degrees a window until a window reaches ``UNLOCK``. With the
+reset ``LOCK_CFG`` a static phase is acquired within 5,508 symbols plus the loop's pull-in, whatever
+``EQ_CFG.REACQ``. ``UNLOCK`` must stay below the count that a right carrier gives at the link's
+signal-to-noise ratio, or the search turns a good carrier away.
+
+The search judges a phase by the equalizer's output, so it acquires only where the taps open the eye
+at the right phase, as a single cursor does on a clean channel. On the model of the workload channel
+(echoes and cross-polarization leakage, the cold-start set a single cursor) it did not: from 17 and
+40 degrees no seed of 16 was acquired with ``EQ_CFG.ADAPT`` on, since the taps adapt to wrong
+decisions before and during the search, and with ``ADAPT`` off not even from 0.6 degrees (4 seeds).
+This is an open item of the block (release history, section Open items).
+
+With the FLL off, the integrator alone holds the frequency offset. Restores and search steps start
+the loop from the integrator of the last window that ended ``LOCKED``, so a loss of lock with
+``REACQ`` on does not lose the offset. With the FLL on they start from 0, since ``F`` holds it. The FLL
+settles ``F`` on the offset with the loop on when the pilots are at the outer corners, ``31 + 31j``
+times ``c_i``, for which its correction weight is derived.
 
 Revision A1
 -----------

@@ -198,7 +198,8 @@ written by software and reach the modem domain only through a commit.
      - ``LOCK_LEVEL``
      - shadow
      - 0x00200038
-     - [10:0] ``LOCK``, [26:16] ``UNLOCK``
+     - [10:0] ``LOCK``, [26:16] ``UNLOCK``; a window below ``UNLOCK`` outside ``LOCKED`` also counts
+       towards the carrier search
    * - 0x020
      - ``STATUS``
      - W1C, RO

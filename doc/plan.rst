@@ -227,8 +227,8 @@ in the same units. The phase error of a valid symbol with the detector enabled i
 
 ``pe = z_q * l_i - z_i * l_q`` (21 bits),
 
-where ``l`` are the decision levels. The detector is enabled for a slot when the symbol is valid and
-``EQ_CFG.CARRIER`` is 1; otherwise ``pe = 0``. The register holding this enable is
+where ``l`` are the decision levels. The detector is enabled for a slot when the symbol is valid,
+``EQ_CFG.CARRIER`` is 1 and the carrier search (below) is not holding it; otherwise ``pe = 0``. The register holding this enable is
 ``pd_enable`` in ``eq_phase_detector``; the A1 revision gates it with the outer-ring condition.
 
 The second-order loop filter keeps an integrator ``I`` (32-bit, saturating):
@@ -244,8 +244,43 @@ and the NCO advances once per slot:
 ``theta(m+1) = (theta(m) + F(m) - v(m-1)) mod 2**24``, with ``v(-1) = 0``.
 
 Slot ``m`` is rotated by ``theta(m)``, so the correction of slot ``m`` first rotates slot ``m + 2``. At a
-restore slot ``m`` the loop restarts: ``pe(m) = 0``, ``I(m) = 0``, ``v(m) = 0``, and
+restore slot ``m`` the loop restarts: ``pe(m) = 0``, ``I(m) = R``, ``v(m) = sat_24(R)``, and
 ``theta(m+1) = theta(m) + F(m)`` without the ``v(m-1)`` term.
+
+The restart value ``R`` is 0 when ``EQ_CFG.FLL`` is 1, since ``F`` then holds the frequency offset.
+With the FLL off the integrator is the only holder of the offset, and ``R = H``, the held integrator:
+``H`` takes ``I(m)`` at every slot ``m`` whose lock window ends with the monitor in ``LOCKED`` (the
+window that gains the lock included), and is cleared at reset and enable. A loss of lock during a
+pull-in or after a burst of noise therefore restarts the loop from the last locked frequency and not
+from zero.
+
+Carrier search
+~~~~~~~~~~~~~~
+
+The decision-directed detector over 1024 points has a range of about 2 degrees (2.5 for A0's
+detector, 2.0 for A1's); beyond it the mean of ``pe`` has the wrong sign and the loop settles at a
+false lock. The search brings any carrier phase into that range. It runs in the lock monitor, outside
+``LOCKED`` and while ``EQ_CFG.CARRIER`` is 1, whatever ``EQ_CFG.REACQ``:
+
+- a window that ends below ``LOCK_LEVEL.UNLOCK`` is a miss; a window at ``UNLOCK`` or above, a lock,
+  or ``CARRIER`` at 0 clears the misses and ends the search;
+- the sixteenth miss in a row starts the search, and it and every further miss command a search step
+  for slot ``m + 4`` (``m`` the window's last slot), like the snapshot and restore commands;
+- while the search runs, ``pe = 0`` for every slot after the window end that started it;
+- in a step slot ``s`` the NCO adds ``2**16`` (1.406 degrees):
+  ``theta(s+1) = theta(s) + F(s) - v(s-1) + 2**16``. The loop restarts as at a restore
+  (``I(s) = R``, ``v(s) = sat_24(R)``), the lock window restarts after that slot, which is not
+  counted, and the slot otherwise gives its symbol like any other.
+
+With little noise a window reaches the reset ``UNLOCK`` of 32 of 64 while the phase is within about
+1.2 degrees of a lock point (uniform data at 2.8 per axis: 64 of 64 at 0.8 degrees, 51 at 1.0, 35 at
+1.2, 23 at 1.5), inside the detector's range, so the steps of 1.406 degrees cannot pass one, and 64
+steps cover the quarter turn within which the constellation repeats. From any static phase, the search hands the loop a phase inside its range at
+the latest after ``16 + 64 + 1`` windows of ``2**W`` valid symbols and 4 slots each, 5,508 symbols at
+the reset ``WINDOW`` of 6. The model's acquisition check allows 1,000 symbols more for the loop to pull
+in. The ``UNLOCK`` level decides what counts as a miss: it must lie below the count that the signal
+gives when the carrier is right (at the reset threshold of 64, a noise of 39 per axis still gives
+about 52 of 64), or the search turns a good carrier away.
 
 The sine table holds a quarter wave, ``T[k] = round(32767 * sin(2*pi*(k + 0.5) / 1024))`` for
 ``k = 0 .. 255``. With ``p = theta >> 14`` (10 bits), quadrant ``h = p >> 8`` and ``k = p & 255``:
@@ -294,7 +329,9 @@ The pilots are taken after the rotator, whose phase also carries the carrier loo
 the FLL adds that correction back. ``C`` is the sum of the terms ``v(m-1)`` that the NCO subtracts
 in the advances of pilot slots ``s`` to ``s + P - 2`` (32 bits; a restore slot subtracts none), and
 ``D' = D + 24 * C`` (41 bits). The weight is the gain of ``D`` per NCO unit at the nominal pilot,
-``31 + 31j`` times ``c_i``: ``|q|**2 * 2*pi / 2**24 = 4 * 3968**2 * 2*pi / 2**24 = 23.6``. When the
+``31 + 31j`` times ``c_i``: ``|q|**2 * 2*pi / 2**24 = 4 * 3968**2 * 2*pi / 2**24 = 23.6``. A search
+step slot subtracts ``v(m-1) - 2**16``, and that term enters ``C``, so a step during the pilots is not
+taken for a frequency (``C`` then needs 25 bits a term and still fits 32 bits a sum). When the
 loop tracks the carrier, its correction equals the residual frequency, so ``D'`` measures the offset
 that ``F`` leaves at any pilot level, and ``F`` settles on the offset instead of sharing it with
 ``I``. With ``EQ_CFG.CARRIER`` at 0, ``C`` is 0. At the next superframe start, if ``EQ_CFG.FLL`` is 1,
@@ -316,14 +353,18 @@ window:
 - in ``ACQUIRE`` or ``REACQUIRE``, a count of at least ``LOCK_LEVEL.LOCK`` moves to ``LOCKED`` and
   commands a snapshot;
 - in ``LOCKED``, a count below ``LOCK_LEVEL.UNLOCK`` moves to ``REACQUIRE``, counts ``LOCK_LOSS_COUNT``
-  and commands a restore.
+  and commands a restore;
+- in ``ACQUIRE`` or ``REACQUIRE``, a count below ``UNLOCK`` may command a search step (section Carrier
+  search).
 
 ``LOCK_LOSS_COUNT`` counts every move from ``LOCKED`` to ``REACQUIRE`` and ``SNAPSHOT_COUNT`` every
-snapshot slot. The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Commands act only when
-``EQ_CFG.REACQ`` is 1 at the end of the window that gives them, and the states move regardless.
+snapshot slot. The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Snapshot and restore commands act only when
+``EQ_CFG.REACQ`` is 1 at the end of the window that gives them, and the states move regardless. Search
+steps act whatever ``REACQ``.
 A command from the window that ends with slot ``m``
 acts at slot ``m + 4``, whatever the spacing of slots. The window count and position restart at every
-restore slot, so the symbols of the slots between a window's end and the restore are not counted.
+restore slot and after every search step slot, so the symbols of the slots between a window's end and
+the restore or step are not counted.
 
 - Snapshot: in that slot each lane writes the taps that it uses in that slot, that slot's step
   included, to snapshot words ``8 + c`` through port A, in place of the write-through (the active word
@@ -338,8 +379,8 @@ Enable
 
 A rise of ``EQ_CFG.ENABLE`` takes effect once the slots of an earlier enable have left the pipeline.
 The datapath then starts as from reset: staging, delay lines, tap file valid
-bits, pending steps, ``theta``, ``I``, ``v``, the lock monitor (in ``ACQUIRE``, no snapshot taken) and
-the superframe state (no ``sof`` seen) are cleared. ``F`` and the counters keep their values. Other
+bits, pending steps, ``theta``, ``I``, ``v``, ``H``, the lock monitor (in ``ACQUIRE``, no snapshot
+taken, no misses, no search) and the superframe state (no ``sof`` seen) are cleared. ``F`` and the counters keep their values. Other
 configuration fields take effect for slots that start after they are captured, and software changes
 them while ``ENABLE`` is 0, or accepts that a slot in flight may use either value. The first
 slot is a restore slot from the cold-start set (words ``16 + c``). It takes the first own pair and

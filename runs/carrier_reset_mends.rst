@@ -2,8 +2,9 @@ Carrier loop and modem reset mends
 ==================================
 
 Five faults were reported against the released levels, each seen at the ports with legal inputs.
-Three are mended here in the RTL, the model and the documents, with a test that fails on the earlier
-form and passes on the mended one. Two, both about acquiring the carrier, stay open. The figures
+All five are mended here in the RTL, the model and the documents, each with a test that fails on the
+earlier form and passes on the mended one. The acquisition with the equalizer adapting on a channel
+that the cold-start taps do not open stays open (section Carrier search). The figures
 below come from the model checks and benches named with them, run on the development tree of this
 record's commits; the layouts and sign-off of the four levels on the mended RTL are in the release
 history.
@@ -102,21 +103,103 @@ of release 1.3, lists 674 flop-to-pin paths, among them ``window_addr_held`` int
 sign-off's timing leaves out (Own checks, section Reset assertion timing). The locked testbench's
 runs passed on all four levels with the new reset.
 
-Carrier acquisition (open)
---------------------------
+Carrier search
+--------------
 
-The decision-directed detector's range is about 2 degrees, and a start or a phase hit beyond it ends
-in a false lock. We tried a blind quadrant detector for the states other than ``LOCKED`` (each level
-replaced by the corner of the symbol's quadrant, with a slower integrator while acquiring). In a
-symbol-level loop model with a single cursor it acquired carrier phases of ±3 to ±44 degrees within
-20,000 symbols at ``KP_SHIFT`` 4 on A0 and A1, and held the clean carrier at the reset gains. In a
-copy of the bit-exact model on the workload channel, with echoes, leakage and the equalizer
-adapting, it did not lock within 6,000 symbols on three, four and six of eight seeds at three gain
-settings, where the decision-directed loop locks from the workload's small start phase. A magnitude
-gate that keeps only the outer corners removed the detector's self-noise but could not follow the
-workload's offset of 1.5e-4 rad per symbol. Neither prototype, the loop model nor the modified
-model copy, is kept. The acquisition therefore stays open, and with it the reacquisition of a
-receiver that has a frequency offset and the FLL off, since a restore slot still clears ``I``.
+The decision-directed detector's range is about 2 degrees, and a start or a phase hit beyond it ended
+in a false lock. An earlier attempt with a blind quadrant detector outside ``LOCKED`` locked on too few
+seeds of the workload channel and was not built. The search now in the RTL keeps the
+decision-directed detector and finds the phase by trial: after 16 lock windows in a row below
+``UNLOCK`` it holds the detector and steps the NCO by 1.406 degrees after every further such window,
+and the first window at ``UNLOCK`` or above hands the phase back to the loop (specification, section
+Carrier search). A window reaches the reset ``UNLOCK`` within about 1.2 degrees of a lock point, so
+no lock point is stepped over, and 64 steps cover a quarter turn.
+
+The held integrator mends the reacquisition with the FLL off: the loop filter keeps ``I`` of every
+window that ends ``LOCKED``, and restores and search steps start from it when ``EQ_CFG.FLL`` is 0
+(from 0 when it is 1, since ``F`` then holds the offset). A first form that started from the held
+value with the FLL on too failed ``check_fll_with_carrier`` at 4e-4 rad per symbol (96% of decisions
+wrong): ``F`` took the offset while the held ``I`` still carried it, and the search ran with twice the
+offset. The search step enters the FLL's correction sum, since a step during the pilots otherwise
+reads as a frequency.
+
+First symbol from which every block of 500 has at most 1% of its decisions wrong, from a static phase
+at ``KP_SHIFT`` 4 and ``KI_SHIFT`` 10, three lanes, noise 2.8 per axis, 20,000 symbols
+(``check_model.acquisition``; "earlier loop" is the model without the search and the held
+integrator, "never" means some block after it stays wrong):
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase, degrees
+     - A0, earlier loop
+     - A0, search
+     - A1, earlier loop
+     - A1, search
+   * - 3
+     - never
+     - 5,500
+     - never
+     - 5,500
+   * - -3
+     - never
+     - 1,500
+     - never
+     - 1,500
+   * - 10
+     - 1,500
+     - 5,000
+     - 18,000
+     - 5,000
+   * - -10
+     - 1,500
+     - 1,500
+     - 11,000
+     - 1,500
+   * - 20
+     - 17,000
+     - 5,000
+     - never
+     - 5,000
+   * - -20
+     - 8,500
+     - 1,500
+     - never
+     - 1,500
+   * - 40
+     - 19,000
+     - 4,000
+     - never
+     - 4,000
+   * - -40
+     - never
+     - 3,000
+     - never
+     - 3,000
+
+Every phase from -45 to +45 degrees in steps of 1 degree settled by symbol 5,500 on A0 and A1 at
+these gains, and every third degree at the reset gains (A0) and at a noise of 20 per axis (A1). The
+specification's bound at the reset ``WINDOW`` is 5,508 symbols to the hand-over, and the model check
+allows 1,000 more for the pull-in. The search also mends A1's false lock while the FLL pulls in 2e-4
+rad per symbol, which had run as a listed miss: ``check_fll_with_carrier`` now judges A1's decisions
+at every offset.
+
+Reacquisition with an offset of 1e-4 rad per symbol, the FLL off, ``LOCK_CFG`` threshold 64 and
+window 5, ``LOCK_LEVEL`` 24 and 16, bursts of 64 random pairs at symbols 25,000, 35,000 and 45,000
+(55,000 symbols, three lanes, A1 at ``KP_SHIFT`` 4 and ``KI_SHIFT`` 10, four seeds): with the earlier
+loop and ``REACQ`` 1, 35% to 93% of the decisions from 20,000 to 25,000 were wrong and at most one
+burst of three was recovered; with the search and the held integrator every seed was right before
+the bursts and recovered each burst within the first 250 symbols, with ``REACQ`` 1 as with 0. A0's
+earlier loop already reacquired in this input.
+
+The search cannot help where the taps do not open the eye at the right phase. On the model of the
+workload channel (echoes, cross-polarization leakage, a single-cursor cold start, the FLL on), no
+seed of 16 was acquired from 17 or 40 degrees with ``ADAPT`` on, and none of 4 with ``ADAPT`` off
+from the channel's own 0.6 degrees; from 0.6 degrees with ``ADAPT`` on, the same 4 of 16 seeds fail
+to converge with and without the search, and the 12 others give the same error counts and ``F`` with
+and without it.
+These runs used scripts outside the repository on copies of the model; the acquisition with the
+equalizer adapting stays an open item.
 
 Layout and sign-off
 -------------------

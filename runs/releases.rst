@@ -296,27 +296,17 @@ release 1.2 run.
 Open items
 ----------
 
-- Carrier acquisition. The decision-directed detector over 1024 points has a range of about 2
-  degrees (2.5 for A0, 2.0 for A1), and nothing in the block acquires a carrier phase beyond it, so a
-  start or a phase hit beyond that range ends in a false lock or a run-off. The reset gains now hold
-  a clean carrier (rounded shifts) and the FLL settles on the offset with the loop on (correction
-  sum), but acquisition from any phase is not built. A blind quadrant detector outside ``LOCKED``
-  acquired every phase in single-cursor trials of a symbol-level loop model, yet in a copy of the
-  bit-exact model on the workload channel, with the equalizer adapting, it did not lock within 6,000
-  symbols on three, four and six of eight seeds at three gain settings, so it was not taken into
-  the RTL (run record of the carrier and reset mends). With it stays the reacquisition of a receiver with a frequency offset
-  and the FLL off: a restore slot still clears ``I``, which then holds that offset alone.
-- A1 with the FLL pulling in 2e-4 rad per symbol at ``KP_SHIFT`` 4 and ``KI_SHIFT`` 10: ``F``
-  settles on the offset, but the outer-ring loop settles at a false lock and 46% of the decisions
-  stay wrong. The model check that says so runs as a listed miss in A1's model checks.
+- Carrier acquisition with the equalizer adapting. The carrier search acquires any static phase
+  where the taps open the eye at the right phase (model checks and the ``acquire`` case, single
+  cursor). On the model of the workload channel, whose cold-start set is a single cursor against
+  echoes and cross-polarization leakage, it did not: from 17 and 40 degrees no seed of 16 was
+  acquired with ``ADAPT`` on, nor with ``ADAPT`` off from 0.6 degrees (4 seeds), and ``F`` wanders
+  while the equalizer's output is wrong. From the channel's own 0.6 degrees, 4 of 16 seeds fail to
+  converge from the cold start, before and after the search (run record of the carrier and reset
+  mends, section Carrier search).
 - The FLL's correction weight (24) is the detector's gain at the nominal pilot, ``31 + 31j`` times
   ``c_i``. With the loop locked ``F`` settles on the offset at any pilot level, but while the loop
   is not tracking, pilots of another level leave part of the loop's correction in the estimate.
-- The grade and its stepping miss the specification's 7.0 ns bound for the resets in the shift and
-  capture modes by 15 ps, on the path from ``mrst_n`` through the reset tree into pilot buffer 1's
-  memory enable gate (``signoff/pending``; run record of the carrier and reset mends, section Layout
-  and sign-off). The mend, holding the memory enables open in scan mode, is an RTL change that needs
-  every level laid out again.
 - The floorplan starts at 52.4% utilization, not the statement of work's 52%, since at 52% the
   mended cells give a die above the specification's area goal.
 - A base check for the new layouts. The release records hold the bases before the mends, so the
