@@ -84,14 +84,19 @@ CASES = {
                    fll_shift=0, pilot_len=2, lock_window=10), freq=3.0e-4, phase=0.4, window=0),
     'saturate': dict(slots=1200, gap='tight8', frames=(100,), config=dict(kp_shift=2, ki_shift=3), freq=1.0e-3,
                      phase=1.0, noise=6000.0, window=0, gain=6),
+    # The noise gives the detector output both signs, so the integral term rounds even where the outer-ring
+    # detector of A1 leaves a steady phase lag.
     'slow_integrator': dict(slots=1500, gap='tight6', frames=(200,), config=dict(kp_shift=2, ki_shift=15,
-                            fll_shift=10), freq=2.0e-5, window=1,
+                            fll_shift=10), freq=2.0e-5, noise=60.0, window=1,
                             covers=('integral_shift_15', 'fll_rounded')),
+    # A full window of 32 is reached only close to the channel phase, and this phase keeps every search step
+    # out of that range, so a window at UNLOCK ends the search without a lock.
     'search': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING, kp_shift=6, ki_shift=14, fll=0,
-                   lock_window=4, lock_level=12, unlock_level=8), freq=0.0, phase=-0.3, window=1,
+                   lock_window=5, lock_level=32, unlock_level=8), freq=0.0, phase=-0.308, window=1,
                    covers=('search_steps', 'search_passed')),
+    # A jump of 0.3 rad is beyond what the loop pulls in, so the search steps from the held integrator.
     'search_held': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, fll=0, kp_shift=2, ki_shift=8,
-                        lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5, jumps={700: 0.06, 1400: -0.08},
+                        lock_window=5, lock_level=28, unlock_level=20), freq=1.0e-5, jumps={700: -0.3},
                         window=1, covers=('search_steps', 'restart_held')),
     'restore_held': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, fll=0, kp_shift=2, ki_shift=8,
                          lock_window=5, lock_level=28, unlock_level=20), freq=5.0e-5, jumps={700: 0.06, 1400: -0.08},
@@ -136,8 +141,7 @@ BAD_CASES = {
         ('rtl/eq_error.sv', "err_step <= error_valid & error_symbol & error_step;", "err_step <= 1'b0;"),
     ]),
     'detector_not_held': ('the phase detector runs while the search steps', [
-        ('rtl/eq_phase_detector.sv', "pd_enable <= decision_valid & cfg_carrier & ~searching;",
-         "pd_enable <= decision_valid & cfg_carrier;"),
+        ('rtl/eq_phase_detector.sv', "decision_valid & cfg_carrier & ~searching", "decision_valid & cfg_carrier"),
     ]),
     'restart_from_zero': ('restores and steps restart the loop from 0 with the FLL off', [
         ('rtl/eq_loop_filter.sv', "assign restart = cfg_fll ? 32'sd0 : held;", "assign restart = 32'sd0;"),
