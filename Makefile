@@ -90,14 +90,14 @@ eco: $(FLOW_DIR)/12_eco.odb
 flow: stitch picture check-floorplan
 
 $(FLOW_DIR)/1_floorplan.sha: $(SYNTH_DIR)/fyne_eq.v FORCE
-	$(call stamp,$(SYNTH_DIR)/fyne_eq.v $(FLOW_SDC) flow/settings.tcl flow/floorplan.tcl)
+	$(call stamp,$(SYNTH_DIR)/fyne_eq.v $(FLOW_SDC) flow/reset_budget.sdc flow/settings.tcl flow/floorplan.tcl)
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
 	$(call layout_stage,flow/$(SCRIPT_$*).tcl,$(FLOW_DIR)/$*.log)
 
 define later_stage
 $(FLOW_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1).odb $(FLOW_SDC) flow/settings.tcl flow/$(SCRIPT_$(2)).tcl $(EXTRA_$(2)))
+	$$(call stamp,$(FLOW_DIR)/$(1).odb $(FLOW_SDC) flow/reset_budget.sdc flow/settings.tcl flow/$(SCRIPT_$(2)).tcl $(EXTRA_$(2)))
 endef
 EXTRA_6_place := flow/picture_groups.py
 $(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call later_stage,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))

@@ -553,11 +553,11 @@ Floorplan
 The core is sized at 52.4% starting utilization, counting standard cells (flops at their scan size)
 and macros over the core area, with an aspect of about 2:1 and the long edge south. 52.4% is the
 lowest utilization at which the die stays within the specification's area goal of 2,180,000 to
-2,200,000 um2. At three lanes the synthesized cells take 749,378 um2 and the five macros 387,777 um2
+2,200,000 um2. At three lanes the synthesized cells take 751,354 um2 and the five macros 387,777 um2
 (three tap banks of 702.83 x 136.97 um and two pilot buffers of 416.64 x 118.78 um), so the core is
-(749,378 + 387,777) / 0.524 = 2,170,143 um2, drawn as 2080.32 x 1043.28 um in 276 rows of 3.78 um.
-The die adds 4.80 um on the west and east and one row on the south and north, 2089.92 x 1050.84 um
-(2,196,171 um2).
+(751,354 + 387,777) / 0.524 = 2,173,914 um2, drawn as 2083.68 x 1043.28 um in 276 rows of 3.78 um.
+The die adds 4.80 um on the west and east and one row on the south and north, 2093.28 x 1050.84 um
+(2,199,743 um2).
 
 .. list-table::
    :header-rows: 1

@@ -148,7 +148,10 @@ proc load_stage {stage} {
 # The constraints must read without a warning, so that a name that matches nothing stops the run.
 proc read_constraints {} {
     global constraints platform
-    with_output_to_variable messages {read_sdc $constraints}
+    with_output_to_variable messages {
+        read_sdc $constraints
+        read_sdc flow/reset_budget.sdc
+    }
     puts -nonewline $messages
     if {[regexp -nocase {warning|error} $messages]} {
         error "constraints $constraints read with warnings"
