@@ -8,7 +8,7 @@ SPARE = re.compile(r"spare_\d+_\d+$")
 def main():
     parser = argparse.ArgumentParser(description="Copy a flat netlist with its spare flops taken out.")
     parser.add_argument("netlist")
-    parser.add_argument("--flop", default="sg13g2_sdfrbpq_1", help="master of the spare flops")
+    parser.add_argument("--flop", default="sg13g2_sdfrbpq_", help="master of the spare flops, or the start of it")
     parser.add_argument("--bad", action="store_true", help="also turn the first functional NAND2 into a NOR2, for a bad case")
     parser.add_argument("--bad-instance", metavar="NAME", help="turn this NAND2 or NOR2 into the other, for a bad case")
     parser.add_argument("-o", "--out", required=True)
@@ -19,8 +19,8 @@ def main():
 
     # SPARE FLOPS
     # A spare flop's output reaches only the next flop's scan data pin, which scan_en at 0 leaves
-    # unread, so its net is tied low in place of the flop.
-    instance = re.compile(r"\n\s*%s\s+(\S+)\s*\((.*?)\);" % re.escape(args.flop), re.S)
+    # unread, so its net is tied low in place of the flop. Timing repair may have resized it.
+    instance = re.compile(r"\n\s*%s\w*\s+(\S+)\s*\((.*?)\);" % re.escape(args.flop), re.S)
     tied = []
     removed = []
 

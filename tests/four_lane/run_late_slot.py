@@ -56,6 +56,8 @@ OTHER_FUNCTION = {
     "sg13g2_a21oi_1": ("sg13g2_o21ai_1", {}),
     "sg13g2_nand2_1": ("sg13g2_nor2_1", {}),
     "sg13g2_nor2_1": ("sg13g2_nand2_1", {}),
+    "sg13g2_nand3_1": ("sg13g2_nor3_1", {}),
+    "sg13g2_nor3_1": ("sg13g2_nand3_1", {}),
     "sg13g2_nand4_1": ("sg13g2_nor4_1", {}),
     "sg13g2_nor4_1": ("sg13g2_nand4_1", {}),
     "sg13g2_xor2_1": ("sg13g2_xnor2_1", {}),
