@@ -194,6 +194,16 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0; 0
      - 1,243,461; 1,440,187
      - ``carrier_reset_mends.rst``
+   * - search: the four levels with the carrier search and the flow's test-mode reset budget (commit
+       bc0a08d; A0 first, the grade second)
+     - sign-off
+     - +0.366; +0.349 (func); test modes +1.908 and +2.224 in recovery
+     - 0; 0
+     - +0.117; +0.111
+     - 10 tracks on 9 gcell edges, 0 short of tracks; 28 tracks on 28 gcell edges, 0 short
+     - 0; 0
+     - 1,248,875; 1,446,046
+     - ``carrier_reset_mends.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

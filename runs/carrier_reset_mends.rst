@@ -204,12 +204,29 @@ equalizer adapting stays an open item.
 Layout and sign-off
 -------------------
 
-One ``make signoff SIGNOFF_ARGS=--record`` (with the same for the four-lane levels) on commit 6e6571e
-in the development build rebuilt the four levels and signed them off one at a time, from 21:12 to
-23:10 UTC. A first run on commit 96b41e7 had stopped after A0's sign-off, which failed its goals
-check: at 52% starting utilization the mended cells gave a die of 2,212,700 um2, above the
-specification's goal of 2,200,000. 52.4% is the lowest utilization that keeps the die within the
-goal, and the floorplan now starts there (specification, section Floorplan).
+The first layouts of the mended RTL (commit 6e6571e) signed off A0 and A1, while the grade and its
+stepping missed one path in the shift and capture modes by 15 ps: ``mrst_n``, which ``scan_mode``
+hands straight to the reset tree, ran on through the new memory-enable gate into pilot buffer 1.
+Holding the memory enables open while ``scan_mode`` is 1 took that path out (commit 2808018). The
+grade's layout of that commit then missed the same bound in recovery instead:
+
+.. code-block:: text
+
+    fail recovery/shift/slow_1p08V_125C: -0.706 ns (at least 0), mrst_n to g_lane[2].u_lane.tap_word[9]$_DFF_PP0_/RESET_B; 392 of 6024 endpoints miss, by 70.24 ns in all
+    fail recovery/capture/slow_1p08V_125C: -0.706 ns (at least 0), mrst_n to g_lane[2].u_lane.tap_word[9]$_DFF_PP0_/RESET_B; 392 of 6024 endpoints miss, by 70.24 ns in all
+
+The path took 2.45 ns of weak buffers from the west pin to the bypass mux beside the synchronizer,
+then 5.0 ns of reset tree. The flow times the func mode alone, where ``scan_mode`` is 0 and neither
+half is pressed: the port's wire only has to reach the synchronizer within 7.0 ns, and the tree the
+next clock edge. We now bound both halves in the flow's own timing (``flow/reset_budget.sdc``): 1.5
+ns from ``mrst_n`` and 5.0 ns from the synchronizer's last stage. Sign-off reads the mode files
+without these lines. On the grade's ECO database the test-mode path then took 4.24 ns (OpenSTA,
+slow corner), and the flow's ``mclk`` setup stayed at +0.253 ns. The stepping's sign-off of commit
+2808018 was stopped, since the grade's layout had to change.
+
+One ``make signoff SIGNOFF_ARGS=--record`` (with the same for the four-lane levels) on commit
+bc0a08d, with the carrier search, the held integrator and the budget, rebuilt the four levels in the
+development build and signed them off one at a time, from 01:55 to 04:16 UTC:
 
 .. list-table::
    :header-rows: 1
@@ -218,62 +235,66 @@ goal, and the floorplan now starts there (specification, section Floorplan).
      - verdict
      - worst setup, func
      - worst hold
+     - worst test-mode recovery
      - minutes
    * - ``fyne_eq``
      - SIGNOFF PASS, 29 passed
-     - +0.446 ns
-     - +0.119 ns
-     - 23
+     - +0.366 ns
+     - +0.117 ns
+     - +1.908 ns (``mrst_n``)
+     - 25
    * - ``fyne_eq_a1``
      - SIGNOFF PASS, 30 passed
-     - +0.446 ns
-     - +0.119 ns
-     - 23
+     - +0.366 ns
+     - +0.117 ns
+     - +1.908 ns
+     - 24
    * - ``fyne_eq_l4``
-     - SIGNOFF FAIL, slack: 55 of 57
-     - +0.384 ns
-     - +0.130 ns
-     - 29
+     - SIGNOFF PASS, 29 passed
+     - +0.349 ns
+     - +0.111 ns
+     - +2.224 ns (``hresetn``; ``mrst_n`` more)
+     - 30
    * - ``fyne_eq_l4_a1``
-     - SIGNOFF FAIL, slack: 55 of 57
-     - +0.384 ns
-     - +0.130 ns
-     - 28
+     - SIGNOFF PASS, 30 passed
+     - +0.349 ns
+     - +0.111 ns
+     - +2.224 ns (``hresetn``)
+     - 30
 
-The grade and its stepping miss one path in the shift and capture modes, where ``scan_mode`` hands
-the raw ``mrst_n`` to the reset tree:
-
-.. code-block:: text
-
-    fail setup/shift/slow_1p08V_125C: -0.014698 ns (at least 0), mrst_n to u_fll.buffers[1].pilot_buffer.memory/A_MEN; 1 of 13286 endpoints miss, by 0.0147 ns in all
-    fail setup/capture/slow_1p08V_125C: -0.014698 ns (at least 0), mrst_n to u_fll.buffers[1].pilot_buffer.memory/A_MEN; 1 of 13286 endpoints miss, by 0.0147 ns in all
-
-The path is the memory-enable gate that the reset mend added: the port's wire buffers, the scan
-bypass, the reset tree and a weak AOI gate that drives the long wire to pilot buffer 1 (0.70 ns at
-58 fF) take 6.586 ns against the 7.0 ns bound that the specification sets for the resets in test
-modes. A0's same path has 1.148 ns to spare. The flow's ECO round times the func mode alone and
-did not see it. The gate is needed in the func mode only, so the mend is to hold every memory
-enable open while ``scan_mode`` is 1, which takes the path out; that is an RTL change that every
-level must be laid out again for, and it was not made in this run. The two items stand in
-``signoff/pending``.
+The die of A0 is 2093.28 x 1050.84 um (2,199,702 um2), within the specification's goal at 52.4%
+starting utilization, with 46,238 synthesized cells (sign-off's count; 46,211 at commit 2808018
+without the search). A1's ECO rewired 19 spare gates, as before.
 
 Beside the sign-off runs, ``make signoff`` ran each level's floorplan check and own checks, A1's and
-the stepping's ECO checks (19 spare gates, no flop, every layer below Metal1 equal to the base's) and
-the grade's late-slot benches on the RTL and both netlists, with their bad cases; all passed. The
-reset checks on the routed layouts (own checks, section Reset assertion timing):
+the stepping's ECO checks and the grade's late-slot benches on the RTL and both netlists, with their
+bad cases. All passed but two of the stepping's: its final netlist's equivalence came out
+inconclusive and its netlist bad case stopped before it ran, on the two script faults that CI found
+on this commit (below). After the mend (commit aaad8b7) we ran ``make l4-a1-checks`` and ``make
+l4-a1-late-slot-netlists-bad`` again on the same layouts, which make did not rebuild: every check
+passed, the final netlist is equivalent to the synthesized one with its 292 spare flops taken out,
+and both netlists' bad cases fail on the broken gate. The reset checks on the routed layouts (own
+checks, section Reset assertion timing):
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - hold through the clear arcs, fast corner
+     - hold through the clear arcs, fast corner (address and data, memory enables)
      - memory enables gated, setup at the slow corner
    * - ``fyne_eq``
-     - +0.535 ns
-     - 8 of 8, +1.887 ns
+     - +0.813 ns, +0.279 ns
+     - 8 of 8, +3.855 ns
    * - ``fyne_eq_l4``
-     - +0.696 ns
-     - 10 of 10, +1.350 ns
+     - +0.713 ns, +0.433 ns
+     - 10 of 10, +3.014 ns
+
+Continuous integration on a clean clone of commit bc0a08d failed two of its 30 steps, both our own
+checks and not the levels: the grade's stitched equivalence came out inconclusive, because timing
+repair had upsized two spare flops to ``sg13g2_sdfrbpq_2`` and the filter that takes spare flops out
+of the proof matched the ``_1`` cell alone, and the stepping's netlist bad case traced to a NAND3,
+which its table of swapped functions did not list. Both scripts are mended in the commit after it;
+the grade's stitched netlist is then equivalent and the bad case fails on the broken gate.
 
 Not run
 -------
