@@ -212,7 +212,7 @@ class Slot:
         self.restore = False
         self.cold = False
         self.snapshot = False
-        self.step = False               # carrier search step
+        self.step = 0                   # carrier search step, in SEARCH_STEP units; 0 for none
 
 
 class SlotTimer:
@@ -234,10 +234,13 @@ class SlotTimer:
         self.slot_index = 0
         self.last_start = None
         self.commands = {0: "cold"}
+        self.step_sizes = {}
         self.snapshot_taken = False
 
-    def schedule(self, slot_index, command):
+    def schedule(self, slot_index, command, step=0):
         self.commands[slot_index] = command
+        if step:
+            self.step_sizes[slot_index] = step
 
     def cycle(self, cycle, own_input, twin_input):
         slot = None
@@ -265,7 +268,11 @@ class SlotTimer:
                 slot.snapshot = True
                 self.snapshot_taken = True
             elif command == "step":
-                slot.step = True
+                slot.step = self.step_sizes.pop(self.slot_index)
+            elif command == "search":
+                slot.restore = True
+                slot.cold = not self.snapshot_taken
+                slot.step = self.step_sizes.pop(self.slot_index)
             self.slot_index += 1
             self.last_start = cycle
 
@@ -470,12 +477,12 @@ class Nco:
     def rotation(self):
         return cosine_sine(self.theta)
 
-    def correction(self, restore, step=False):
+    def correction(self, restore, step=0):
         """What this slot's advance subtracts besides F: v(m-1), or none in a restore slot, less the
         search step in a step slot."""
-        return (0 if restore else self.previous_output) - (SEARCH_STEP if step else 0)
+        return (0 if restore else self.previous_output) - SEARCH_STEP * step
 
-    def advance(self, frequency, loop_output, restore, step=False):
+    def advance(self, frequency, loop_output, restore, step=0):
         self.theta = (self.theta + frequency - self.correction(restore, step)) & 0xFFFFFF
         self.previous_output = loop_output
 
@@ -503,23 +510,30 @@ def pilot_patterns(count):
     return [sequence.next_pattern() for _ in range(count)]
 
 
-def correlate(pilots, patterns):
-    derotated = []
-    for (p_i, p_q), (c_i, c_q) in zip(pilots, patterns):
-        derotated.append((p_i * c_i + p_q * c_q, p_q * c_i - p_i * c_q))
+def derotate(pilots, patterns):
+    """q_i = p_i * conj(c_i)."""
+    return [(p_i * c_i + p_q * c_q, p_q * c_i - p_i * c_q) for (p_i, p_q), (c_i, c_q) in zip(pilots, patterns)]
+
+
+def correlate(pilots, previous, patterns):
+    """D: the sum over the pilots of Im(q_i * conj(q'_i)), q of this superframe and q' of the one before."""
     total = 0
-    for (a_i, a_q), (b_i, b_q) in zip(derotated[1:], derotated[:-1]):
+    for (a_i, a_q), (b_i, b_q) in zip(derotate(pilots, patterns), derotate(previous, patterns)):
         total += a_q * b_i - a_i * b_q
-    assert fits(total, 40)
+    assert fits(total, 42)
     return total
 
 
-# The loop's correction over the pilots, added back at the nominal pilot power: a pilot of
-# 31 + 31j times c_i gives |q|**2 = 2 * (2 * 3968**2), and one NCO unit is 2 * pi / 2**24 rad.
+# The loop's correction, added back at the nominal pilot power: a pilot of 31 + 31j times c_i gives
+# |q|**2 = 2 * (2 * 3968**2), and one NCO unit is 2 * pi / 2**24 rad.
 CORRECTION_WEIGHT = 24
+LENGTH_LIMIT = 0xFFFF                   # superframes of this many slots or more give no estimate
 
 
 class Fll:
+    """The estimate compares each pilot with the same pilot of the superframe before: a distortion
+    that the two superframes share, such as an echo of the known sequence, turns both alike."""
+
     def __init__(self, pilot_buffers):
         self.frequency = 0
         self.buffers = pilot_buffers
@@ -528,10 +542,12 @@ class Fll:
     def start(self):
         self.in_superframe = False
         self.buffer = 1
+        self.previous = None
+        self.frequency_changed = False
         self.updates = []
 
     def slot(self, slot, valid, z, config, correction):
-        """correction: the loop term v(m-1) that the NCO subtracts in this slot's advance."""
+        """correction: what the NCO subtracts in this slot's advance besides F."""
         pilot_len = config.pilot_len
         if slot.own.sof:
             if self.in_superframe:
@@ -547,15 +563,17 @@ class Fll:
             self.pilots_valid = True
             self.estimate = None
             self.correlation = None
-            self.correction_sum = 0
+            self.correction_sum = 0             # C: all slots of the superframe
+            self.pilot_correction = 0           # V: pilot slots 0 .. i-1
+            self.pilot_weighted = 0             # W: V summed over pilots 1 .. P-1
             self.gap = False
         if not self.in_superframe:
             return
 
-        # pilot capture
+        self.correction_sum += correction
         if self.position < pilot_len - 1:
-            self.correction_sum += correction
-            assert fits(self.correction_sum, 32)
+            self.pilot_correction += correction
+            self.pilot_weighted += self.pilot_correction
         if self.position < pilot_len:
             if valid:
                 self.buffers[self.buffer][self.position] = pack_tap(z[0], z[1])
@@ -563,24 +581,41 @@ class Fll:
                 self.pilots_valid = False
             if self.position == pilot_len - 1:
                 self.gap = slot.gap
-            if self.position == pilot_len - 1 and self.pilots_valid and not self.gap:
+            if self.position == pilot_len - 1 and self.pilots_valid and not self.gap and self.comparable():
+                previous = self.previous
                 pilots = [unpack_tap(self.buffers[self.buffer][n]) for n in range(pilot_len)]
-                self.correlation = correlate(pilots, self.patterns)
-                self.estimate = self.correlation + CORRECTION_WEIGHT * self.correction_sum
-                assert fits(self.estimate, 41)
+                earlier = [unpack_tap(self.buffers[previous["buffer"]][n]) for n in range(pilot_len)]
+                self.correlation = correlate(pilots, earlier, self.patterns)
+                self.pilot_sum = (pilot_len * previous["correction_sum"] + self.pilot_weighted
+                                  - previous["pilot_weighted"])
+                self.estimate = self.correlation + CORRECTION_WEIGHT * self.pilot_sum
+                assert fits(self.estimate, 56)
+                self.shift = config.fll_shift + previous["length"].bit_length()
         self.position += 1
+
+    def comparable(self):
+        """The superframe before gave its pilots, was as long as this one needs and had as many
+        pilots, and F kept its value at this superframe's start."""
+        previous = self.previous
+        return (previous is not None and previous["usable"] and previous["pilot_len"] == self.pilot_len
+                and not self.frequency_changed)
 
     def close_superframe(self, slot_index, config):
         length = slot_index - self.superframe_start
-        usable = self.pilots_valid and self.estimate is not None and length >= self.pilot_len + 48
+        long_enough = self.pilot_len + 48 <= length < LENGTH_LIMIT
+        usable = self.pilots_valid and not self.gap and long_enough
         record = {"slot": slot_index, "first": False, "length": length, "estimate": self.estimate, "applied": False,
                   "correlation": self.correlation, "correction_sum": self.correction_sum,
                   "pilots_valid": self.pilots_valid, "gap": self.gap}
-        if usable and config.fll:
-            self.frequency = saturate(self.frequency - round_shift(self.estimate, config.fll_shift), 24)
+        old = self.frequency
+        if self.estimate is not None and long_enough and config.fll:
+            self.frequency = saturate(self.frequency - round_shift(self.estimate, self.shift), 24)
             record["applied"] = True
+        self.frequency_changed = self.frequency != old
         record["frequency"] = self.frequency
         self.updates.append(record)
+        self.previous = {"usable": usable, "pilot_len": self.pilot_len, "buffer": self.buffer, "length": length,
+                         "correction_sum": self.correction_sum, "pilot_weighted": self.pilot_weighted}
 
 
 # LOCK MONITOR
@@ -592,6 +627,18 @@ REACQUIRE = "REACQUIRE"
 # CARRIER SEARCH
 SEARCH_MISSES = 16                      # windows below UNLOCK in a row before the search starts
 SEARCH_STEP = 1 << 16                   # phase step, 2**24 a turn: 1.406 degrees, 64 a quarter turn
+SEARCH_REACH = 32                       # offsets +1, -1, +2, .. -31, +32 steps: the quarter turn
+SEARCH_POSITIONS = 2 * (2 * SEARCH_REACH - 1)   # each offset, then back to the search's start
+
+
+def search_offset(position):
+    """The phase offset, in steps from where the search started, that search position 1 .. 126 holds:
+    the odd positions go out to +1, -1, +2, -2, .. -31, +32 and every even one returns to the start."""
+    if position % 2 == 0:
+        return 0
+    k = (position - 1) // 2
+    size = k // 2 + 1
+    return size if k % 2 == 0 else -size
 
 
 class LockMonitor:
@@ -606,14 +653,22 @@ class LockMonitor:
         self.window_ended = False
         self.misses = 0
         self.searching = False
+        self.position = 0
+        self.step_size = 0
         self.restart_window()
 
     def restart_window(self):
         self.window_count = 0
         self.good_count = 0
 
+    def end_search(self):
+        self.misses = 0
+        self.searching = False
+        self.position = 0
+
     def symbol(self, magnitude, config):
-        """One valid symbol; at a window end, the command for slot m + 4 or None."""
+        """One valid symbol; at a window end, the command for slot m + 4 or None. A search command leaves
+        its step, in SEARCH_STEP units, in step_size."""
         self.window_ended = False
         self.window_count += 1
         if magnitude < config.lock_threshold:
@@ -628,23 +683,27 @@ class LockMonitor:
         if self.state in (ACQUIRE, REACQUIRE):
             if good >= config.lock_level:
                 self.state = LOCKED
-                self.misses = 0
-                self.searching = False
+                self.end_search()
                 return "snapshot"
             # carrier search: a window below UNLOCK is a miss; SEARCH_MISSES misses in a row start the
-            # search, which steps the phase after every further miss and ends at a window that is not one
-            if good >= config.unlock_level:
-                self.misses = 0
-                self.searching = False
+            # search, which restores the taps and moves the phase after every further miss through the
+            # search positions, and ends at a window that is not a miss or after the last position
+            if good >= config.unlock_level or not config.carrier or not self.search:
+                self.end_search()
                 return None
-            if not config.carrier or not self.search:
-                self.misses = 0
-                self.searching = False
-                return None
-            self.misses = min(self.misses + 1, SEARCH_MISSES)
+            if self.searching:
+                if self.position == SEARCH_POSITIONS:
+                    self.end_search()
+                    return None
+                self.position += 1
+                self.step_size = search_offset(self.position) - search_offset(self.position - 1)
+                return "step"
+            self.misses += 1
             if self.misses == SEARCH_MISSES:
                 self.searching = True
-                return "step"
+                self.position = 1
+                self.step_size = search_offset(1)
+                return "search"
             return None
         if good < config.unlock_level:
             self.state = REACQUIRE
@@ -755,7 +814,7 @@ class FyneEq:
         window_locked = False
         if valid:
             decision_i, decision_q, level_i, level_q, error_i, error_q = slice_symbol(*z)
-            if config.adapt:
+            if config.adapt and not self.lock_monitor.searching:
                 step = lms_step(error_i, error_q, cosine, sine, config.mu_shift)
             if config.carrier and not self.lock_monitor.searching:
                 error = phase_error(z[0], z[1], level_i, level_q)
@@ -779,11 +838,12 @@ class FyneEq:
 
         # lock command for slot m + 4
         if command is not None:
-            acted = bool(config.reacq) or command == "step"
+            acted = bool(config.reacq) or command in ("step", "search")
+            step_size = self.lock_monitor.step_size if command in ("step", "search") else 0
             self.commands.append({"slot": slot.index, "command": command, "acts_at": slot.index + 4,
-                                  "acted": acted, "state": self.lock_monitor.state})
+                                  "acted": acted, "state": self.lock_monitor.state, "step": step_size})
             if acted:
-                self.timer.schedule(slot.index + 4, command)
+                self.timer.schedule(slot.index + 4, command, step_size)
 
     def counters(self):
         return {
