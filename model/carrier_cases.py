@@ -4,8 +4,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from model import stimulus
-from model.fyne_eq_model import (EQ_CFG, LOOP_CFG, REGISTER_RESET, FyneEq, LockMonitor, LoopFilter, Fll, Sample,
-                                 pilot_patterns, saturate)
+from model.fyne_eq_model import (CORRECTION_WEIGHT, EQ_CFG, LOOP_CFG, REGISTER_RESET, FyneEq, LockMonitor, LoopFilter,
+                                 Fll, Sample, derotate, fits, pack_tap, pilot_patterns, round_shift, saturate, unpack_tap)
 
 CURSOR_TAP = 1
 CURSOR_VALUE = 22795                    # 1.3913, so that 46 LSB per level step of 2 gives 128 per level unit
@@ -24,7 +24,9 @@ class CarrierSettings:
     noise: float = 0.0                  # per axis, symbol units (one level step is 256)
     superframe: int = 0                 # pairs per superframe, 0 for no pilots
     pilot_len: int = 64
-    bursts: list = field(default_factory=list)   # first symbol of each burst of 64 random pairs
+    bursts: list = field(default_factory=list)   # first symbol of each burst of random pairs
+    burst_length: int = 64              # pairs per burst
+    echo: float = 0.0                   # echo of the previous symbol on the first sample of a pair
 
 
 def cursor_taps():
@@ -62,6 +64,36 @@ def reacq_setup(reacq, symbols, bursts, seed=1):
     return settings, registers
 
 
+# THE CASES OF THE EQUALIZER ADAPTING AND OF AN ECHO
+# The same single cursor with EQ_CFG.ADAPT set at MU_SHIFT 8: a static phase, a long burst of random pairs
+# after the receiver has locked, the FLL alone and the whole receiver with an echo of the previous symbol.
+
+def adapting_setup(phase_deg, symbols, seed=11):
+    settings = CarrierSettings(seed=seed, symbols=symbols, phase_deg=phase_deg, noise=2.8)
+    eq_cfg = stimulus.eq_cfg(enable=1, adapt=1, carrier=1, fll=0, reacq=0, mu_shift=8)
+    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
+
+
+def burst_setup(burst_pairs, symbols, adapt=1, seed=12, burst_start=5000):
+    settings = CarrierSettings(seed=seed, symbols=symbols, noise=2.8, bursts=[burst_start], burst_length=burst_pairs)
+    eq_cfg = stimulus.eq_cfg(enable=1, adapt=adapt, carrier=1, fll=0, reacq=1, mu_shift=8)
+    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
+
+
+def echo_fll_setup(echo, symbols, frequency=0.0, seed=13):
+    settings = CarrierSettings(seed=seed, symbols=symbols, noise=2.8, superframe=400, pilot_len=64,
+                               frequency=frequency, echo=echo)
+    eq_cfg = stimulus.eq_cfg(enable=1, adapt=0, carrier=0, fll=1, reacq=0, mu_shift=8)
+    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
+
+
+def echo_receiver_setup(echo, symbols, frequency=0.0, fll=1, seed=14):
+    settings = CarrierSettings(seed=seed, symbols=symbols, noise=2.8, superframe=400, pilot_len=64,
+                               frequency=frequency, echo=echo)
+    eq_cfg = stimulus.eq_cfg(enable=1, adapt=1, carrier=1, fll=fll, reacq=1, mu_shift=8)
+    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
+
+
 def channel(settings):
     """Symbols and samples: the first sample of a pair is the symbol turned by the carrier, the second
     the mean of that sample and the one before, as a single cursor on tap 1 sees them."""
@@ -76,12 +108,13 @@ def channel(settings):
         symbols[pilots] = 31 * patterns[position[pilots]]
         sof = (position == 0).astype(int)
     angle = math.radians(settings.phase_deg) + settings.frequency * np.arange(count)
-    turned = symbols * SAMPLE_SCALE * np.exp(1j * angle)
+    sent = symbols + settings.echo * np.concatenate(([0], symbols[:-1]))
+    turned = sent * SAMPLE_SCALE * np.exp(1j * angle)
     noise = settings.noise / NOISE_UNIT
     first = turned + noise * (rng.normal(size=count) + 1j * rng.normal(size=count))
     burst = np.zeros(count, dtype=bool)
     for start in settings.bursts:
-        burst[start:start + 64] = True
+        burst[start:start + settings.burst_length] = True
     first[burst] = rng.integers(-1500, 1501, burst.sum()) + 1j * rng.integers(-1500, 1501, burst.sum())
     second = (first + np.concatenate(([0], first[:-1]))) / 2
     samples = np.empty(2 * count, dtype=complex)
@@ -167,6 +200,74 @@ class UnheldLoopFilter(LoopFilter):
 
 class UnsearchedLockMonitor(LockMonitor):
     search = False
+
+
+class OneWaySearchLockMonitor(LockMonitor):
+    """The search before: steps of +1 from the 16th miss on, no restore, adaptation not held and no end."""
+    def holds_adaptation(self):
+        return False
+
+    def symbol(self, magnitude, config):
+        command = super().symbol(magnitude, config)
+        if command in ("search", "step"):
+            self.position = 1
+            self.step_size = 1
+            return "step"
+        return command
+
+
+def correlate_lag_one(pilots, patterns):
+    derotated = derotate(pilots, patterns)
+    total = 0
+    for (a_i, a_q), (b_i, b_q) in zip(derotated[1:], derotated[:-1]):
+        total += a_q * b_i - a_i * b_q
+    return total
+
+
+class LagOneFll(Fll):
+    """The estimate before: phase steps from pilot to pilot within one superframe, the correction sum
+    over the pilots, F - rnd(D', FLL_SHIFT)."""
+    def slot(self, slot, valid, z, config, correction):
+        pilot_len = config.pilot_len
+        if slot.own.sof:
+            if self.in_superframe:
+                self.close_superframe(slot.index, config)
+            else:
+                self.updates.append({"slot": slot.index, "first": True})
+            self.in_superframe = True
+            self.buffer ^= 1
+            self.superframe_start = slot.index
+            self.position = 0
+            self.pilot_len = pilot_len
+            self.patterns = pilot_patterns(pilot_len)
+            self.pilots_valid = True
+            self.estimate = None
+            self.correction_sum = 0
+            self.gap = False
+        if not self.in_superframe:
+            return
+        if self.position < pilot_len - 1:
+            self.correction_sum += correction
+        if self.position < pilot_len:
+            if valid:
+                self.buffers[self.buffer][self.position] = pack_tap(z[0], z[1])
+            else:
+                self.pilots_valid = False
+            if self.position == pilot_len - 1:
+                self.gap = slot.gap
+            if self.position == pilot_len - 1 and self.pilots_valid and not self.gap:
+                pilots = [unpack_tap(self.buffers[self.buffer][n]) for n in range(pilot_len)]
+                self.estimate = correlate_lag_one(pilots, self.patterns) + CORRECTION_WEIGHT * self.correction_sum
+        self.position += 1
+
+    def close_superframe(self, slot_index, config):
+        length = slot_index - self.superframe_start
+        record = {"slot": slot_index, "first": False, "applied": False}
+        if self.estimate is not None and length >= self.pilot_len + 48 and config.fll:
+            self.frequency = saturate(self.frequency - round_shift(self.estimate, config.fll_shift), 24)
+            record["applied"] = True
+        record["frequency"] = self.frequency
+        self.updates.append(record)
 
 
 class UncorrectedFll(Fll):

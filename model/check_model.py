@@ -5,8 +5,8 @@ from pathlib import Path
 
 from model import carrier_cases, make_cases, stimulus
 from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, REGISTER_RESET, SEARCH_MISSES,
-                                 SEARCH_STEP, SF_CFG, SINE_TABLE, ZERO_PAIR, ZERO_SAMPLE, Config, DelayLine, Fll, FyneEq,
-                                 LockMonitor, MacLane, Pair, Sample, Slot, SlotTimer, correlate, cosine_sine, decide,
+                                 SEARCH_POSITIONS, SEARCH_REACH, SEARCH_STEP, SF_CFG, SINE_TABLE, ZERO_PAIR, ZERO_SAMPLE, Config, DelayLine, Fll, FyneEq,
+                                 LockMonitor, MacLane, Pair, Sample, Slot, SlotTimer, correlate, cosine_sine, decide, search_offset,
                                  lane_adder, lms_step, pack_tap, pilot_patterns, rotate, saturate, wrap)
 
 
@@ -223,34 +223,64 @@ def check_pilot_sequence():
     assert patterns == [(-1 if bits[2 * n] else 1, -1 if bits[2 * n + 1] else 1) for n in range(20)]
     assert patterns[0] == (-1, -1)
 
-    # a counterclockwise pilot rotation gives a positive D, so F falls
-    angle = 0.002
+    # a counterclockwise turn from one superframe's pilots to the next gives a positive D, so F falls
+    angle = 0.02
+    earlier = []
     pilots = []
     for n, (c_i, c_q) in enumerate(pilot_patterns(64)):
-        value = complex(c_i, c_q) * 2688 * complex(math.cos(angle * n), math.sin(angle * n))
-        pilots.append((round(value.real), round(value.imag)))
-    estimate = correlate(pilots, pilot_patterns(64))
-    expected = 63 * (2688 * 2) ** 2 * math.sin(angle)
+        value = complex(c_i, c_q) * 2688
+        turned = value * complex(math.cos(angle), math.sin(angle))
+        earlier.append((round(value.real), round(value.imag)))
+        pilots.append((round(turned.real), round(turned.imag)))
+    estimate = correlate(pilots, earlier, pilot_patterns(64))
+    expected = 64 * (2688 * 2) ** 2 * math.sin(angle)
     assert abs(estimate - expected) < 0.01 * expected, (estimate, expected)
+
+    # an echo of the previous symbol that both superframes carry gives no D, where the sum of the phase
+    # steps from pilot to pilot takes it for a turn
+    patterns = pilot_patterns(64)
+    echoed = []
+    for n, (c_i, c_q) in enumerate(patterns):
+        before = complex(*patterns[n - 1]) if n else complex(1, 1)
+        value = (complex(c_i, c_q) + 0.02 * before) * 2688
+        echoed.append((round(value.real), round(value.imag)))
+    assert correlate(echoed, echoed, patterns) == 0
+    assert abs(carrier_cases.correlate_lag_one(echoed, patterns)) > 1e-4 * 63 * (2688 * 2) ** 2   # 1e-4 rad a symbol
 
 
 def check_fll_discard():
+    """Each superframe has 4 pilots. An estimate needs a usable superframe before it with as many pilots,
+    and F unchanged at its own start; it is applied at the next sof if its own superframe is long enough."""
     shadow = dict(REGISTER_RESET)
     shadow[EQ_CFG] = stimulus.eq_cfg(fll=1)
     shadow[SF_CFG] = 4
     shadow[LOOP_CFG] = stimulus.loop_cfg(fll_shift=0)
     config = Config(shadow)
+    shadow[SF_CFG] = 5
+    five = Config(shadow)
     fll = Fll([[None] * 256 for _ in range(2)])
-    starts = {0: "kept", 60: "gap", 120: "restore", 180: "short", 231: "end"}
-    for index in range(232):
+    starts = [0, 60, 120, 180, 240, 300, 360, 420, 480, 510, 570, 630, 690]
+    gap_slot = 303                      # last pilot of the superframe at 300
+    missing_slot = 421                  # a pilot of the superframe at 420 without a symbol
+    for index in range(691):
         pair = Pair(Sample(1 if index in starts else 0, 0, 0), ZERO_SAMPLE)
-        slot = Slot(index, 6 * index, pair, ZERO_PAIR, False, gap=(index == 63))
+        slot = Slot(index, 6 * index, pair, ZERO_PAIR, False, gap=(index == gap_slot))
         angle = 0.01 * index
         z = (round(3000 * math.cos(angle)), round(3000 * math.sin(angle)))
-        fll.slot(slot, index != 121, z, config, 0)
+        fll.slot(slot, index != missing_slot, z, five if index >= 570 else config, 0)
     outcomes = [(update["slot"], update["applied"]) for update in fll.updates if not update["first"]]
-    assert outcomes == [(60, True), (120, False), (180, False), (231, False)], outcomes
-    assert fll.buffer == 0                              # fifth superframe, buffers alternate from 0
+    assert outcomes == [(60, False),    # no superframe before
+                        (120, True),
+                        (180, False),   # F changed at 120
+                        (240, True),
+                        (300, False),   # F changed at 240
+                        (360, False),   # own last pilot after a gap
+                        (420, False),   # the superframe before had the gap
+                        (480, False),   # a pilot without a symbol
+                        (510, False),   # the superframe before lost a pilot, and this one is short
+                        (570, False),   # the superframe before is short
+                        (630, False),   # five pilots against four before
+                        (690, True)], outcomes
     assert fll.frequency < 0
 
 
@@ -268,8 +298,8 @@ def check_lock_monitor():
     assert ends == [(15, "snapshot"), (47, "restore"), (63, "snapshot")], ends
     assert monitor.lock_loss_count == 1 and monitor.state == LOCKED
 
-    # carrier search: windows below UNLOCK in a row start it, each further one steps, a window at UNLOCK
-    # or above ends it without a lock, and it stays off with the carrier loop off
+    # carrier search: windows below UNLOCK in a row start it with a restore that steps, each further one
+    # steps, a window at UNLOCK or above ends it without a lock, and it stays off with the carrier loop off
     for carrier in (1, 0):
         shadow[EQ_CFG] = stimulus.eq_cfg(carrier=carrier)
         config = Config(shadow)
@@ -279,13 +309,37 @@ def check_lock_monitor():
         for good in windows:
             for n in range(16):
                 command = monitor.symbol(0 if n < good else 50, config)
-            results.append((command, monitor.searching))
+            results.append((command, monitor.searching, monitor.step_size if command in ("search", "step") else 0))
         if carrier:
-            expected = ([(None, False)] * (SEARCH_MISSES - 1) + [("step", True)] * 3 + [(None, False)]
-                        + [(None, False)] * (SEARCH_MISSES - 1) + [("step", True), ("snapshot", False)])
+            expected = ([(None, False, 0)] * (SEARCH_MISSES - 1) + [("search", True, 1), ("step", True, -1),
+                        ("step", True, -1), (None, False, 0)] + [(None, False, 0)] * (SEARCH_MISSES - 1)
+                        + [("search", True, 1), ("snapshot", False, 0)])
         else:
-            expected = [(None, False)] * (len(windows) - 1) + [("snapshot", False)]
+            expected = [(None, False, 0)] * (len(windows) - 1) + [("snapshot", False, 0)]
         assert results == expected, (carrier, results)
+
+    # a whole round: every offset of the quarter turn once, back at the start after each, then the search
+    # ends and the misses count again from the first
+    shadow[EQ_CFG] = stimulus.eq_cfg(carrier=1)
+    config = Config(shadow)
+    monitor = LockMonitor()
+    offset = 0
+    visited = []
+    commands = []
+    for _ in range(2 * SEARCH_MISSES + SEARCH_POSITIONS):
+        for n in range(16):
+            command = monitor.symbol(50, config)
+        commands.append(command)
+        if command in ("search", "step"):
+            offset += monitor.step_size
+            visited.append(offset)
+    assert commands[SEARCH_MISSES - 1] == "search" and commands[SEARCH_MISSES + SEARCH_POSITIONS - 1] is None
+    assert commands[2 * SEARCH_MISSES + SEARCH_POSITIONS - 1] == "search"
+    assert visited[SEARCH_POSITIONS - 1] == 0 and visited[1:SEARCH_POSITIONS:2] == [0] * (SEARCH_POSITIONS // 2)
+    outward = visited[0:SEARCH_POSITIONS:2]
+    assert sorted(outward) == list(range(1 - SEARCH_REACH, 0)) + list(range(1, SEARCH_REACH + 1)), outward
+    assert [abs(size) for size in outward[:6]] == [1, 1, 2, 2, 3, 3]
+    assert all(search_offset(2 * k) == 0 for k in range(SEARCH_POSITIONS // 2 + 1))
 
 
 # CASES
@@ -398,21 +452,26 @@ def check_fll_with_carrier(offsets=FLL_OFFSETS, judge_decisions=True, **model_ar
 
 # CARRIER ACQUISITION
 # A static carrier phase anywhere in a quarter turn, a single cursor and no pilots, at the gains that the
-# integration notes give for A1. The decision-directed detector alone has a range of about 2 degrees; the
-# carrier search brings the phase into it within the specification's bound, and the loop without the
-# search stays at a false lock for some of these phases.
+# integration notes give for A1, with the equalizer held and adapting. The decision-directed detector alone
+# has a range of about 2 degrees; the carrier search brings the phase into it within the specification's
+# bound. The loop without the search stays at a false lock for some of these phases, and with the equalizer
+# adapting so does the search before its restore and its hold of the LMS step.
 ACQUIRE_PHASES = (3, -3, 10, -10, 20, -20, 40, -40)
+ADAPTING_SYMBOLS = 16000
 
 
 def acquisition_bound(window):
     """Output symbols by which decisions are right from any static phase (specification, Carrier search):
-    the misses before the search, a quarter turn of steps and the window that accepts, each window 2**W
-    symbols and the 4 slots to its step, then 1,000 symbols for the loop to pull in."""
-    return (SEARCH_MISSES + 2 ** 22 // SEARCH_STEP + 1) * ((1 << window) + 4) + 1000
+    the misses before the search, a round of positions and the window that accepts, each window 2**W
+    symbols and the 4 slots to its command, then 1,000 symbols for the loop to pull in."""
+    return (SEARCH_MISSES + SEARCH_POSITIONS + 1) * ((1 << window) + 4) + 1000
 
 
-def acquisition(variant, phase, lanes, symbols=10000, **model_arguments):
-    settings, registers = carrier_cases.acquire_setup(phase, symbols)
+def acquisition(variant, phase, lanes, adapt=0, **model_arguments):
+    if adapt:
+        settings, registers = carrier_cases.adapting_setup(phase, ADAPTING_SYMBOLS)
+    else:
+        settings, registers = carrier_cases.acquire_setup(phase, 12000)
     data, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
     results = carrier_cases.decision_errors(model, data)
     return carrier_cases.settled_from(results), model
@@ -420,19 +479,103 @@ def acquisition(variant, phase, lanes, symbols=10000, **model_arguments):
 
 def check_carrier_acquired(phases=ACQUIRE_PHASES, **model_arguments):
     bound = acquisition_bound(Config(REGISTER_RESET).lock_window)
-    unsearched = carrier_cases.model_with(lock_monitor=carrier_cases.UnsearchedLockMonitor)
-    missed = []
-    for phase in phases:
-        for lanes in ((3, 4) if phase == 40 else (3,)):
-            settled, model = acquisition(FyneEq, phase, lanes, **model_arguments)
-            assert settled is not None and settled <= bound, \
-                f"phase {phase} degrees, {lanes} lanes: decisions right from symbol {settled}, bound {bound}"
-            assert model.lock_monitor.state == LOCKED, f"phase {phase} degrees: ends in {model.lock_monitor.state}"
-        settled, _ = acquisition(unsearched, phase, 3, **model_arguments)
-        if settled is None or settled > bound:
-            missed.append(phase)
-    assert missed, "the loop without the carrier search acquires every phase, so this check shows nothing"
+    earlier = {0: carrier_cases.model_with(lock_monitor=carrier_cases.UnsearchedLockMonitor),
+               1: carrier_cases.model_with(lock_monitor=carrier_cases.OneWaySearchLockMonitor)}
+    missed = {0: [], 1: []}
+    for adapt in (0, 1):
+        for phase in phases:
+            for lanes in ((3, 4) if phase == 40 else (3,)):
+                settled, model = acquisition(FyneEq, phase, lanes, adapt, **model_arguments)
+                assert settled is not None and settled <= bound, \
+                    f"ADAPT {adapt}, phase {phase} degrees, {lanes} lanes: decisions right from symbol {settled}, bound {bound}"
+                assert model.lock_monitor.state == LOCKED, f"phase {phase} degrees: ends in {model.lock_monitor.state}"
+            settled, _ = acquisition(earlier[adapt], phase, 3, adapt, **model_arguments)
+            if settled is None or settled > bound:
+                missed[adapt].append(phase)
+    assert missed[0], "the loop without the carrier search acquires every phase, so this check shows nothing"
+    assert missed[1], "the earlier search acquires every phase with the equalizer adapting, so this check shows nothing"
     return missed
+
+
+# RECOVERY AFTER A LONG BURST
+# Locked at phase 0 with the equalizer adapting and reacquisition on, then 1,500 or 3,000 pairs of random
+# samples. The search runs through the burst; its returns to where it started find the carrier again once
+# the burst ends, with the taps restored and held, so decisions are right within the acquisition bound of
+# the burst's end. The earlier search, which stepped on one way and let the equalizer adapt on wrong
+# decisions, stays lost.
+BURST_START = 5000
+BURST_PAIRS = (1500, 3000)
+
+
+def burst_recovery(variant, burst_pairs, adapt=1, lanes=3, **model_arguments):
+    symbols = BURST_START + burst_pairs + 6000
+    settings, registers = carrier_cases.burst_setup(burst_pairs, symbols, adapt, burst_start=BURST_START)
+    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
+    results = carrier_cases.decision_errors(model, data)
+    before = carrier_cases.error_rate(results, BURST_START // 2, BURST_START)
+    after = carrier_cases.settled_from(results[BURST_START + burst_pairs:], block=250)
+    return before, after
+
+
+def check_burst_recovery(**model_arguments):
+    bound = acquisition_bound(Config(REGISTER_RESET).lock_window)
+    for burst_pairs in BURST_PAIRS:
+        for adapt in (1, 0):
+            before, after = burst_recovery(FyneEq, burst_pairs, adapt, **model_arguments)
+            assert before <= 0.01 and after is not None and after <= bound, \
+                f"burst of {burst_pairs} pairs, ADAPT {adapt}: {before:.3f} wrong before, right again from {after}"
+    earlier = carrier_cases.model_with(lock_monitor=carrier_cases.OneWaySearchLockMonitor)
+    before, after = burst_recovery(earlier, BURST_PAIRS[0], 1, **model_arguments)
+    assert after is None or after > bound, f"the earlier search recovers after {after} symbols, so this check shows nothing"
+
+
+# FLL WITH AN ECHO
+# The FLL alone (CARRIER and ADAPT 0), pilots on the outer corners, 64 of every 400 symbols, and an echo of
+# the previous symbol on the first sample of each pair. F must stay on the offset: the earlier estimate, a
+# sum of phase steps from pilot to pilot, took the echo for a frequency of some 45,000 times the echo.
+ECHOES = (0.0, 0.005, 0.01, 0.02)
+ECHO_SYMBOLS = 12000
+ECHO_TOLERANCE = 16                     # F units, 6e-6 rad per symbol
+
+
+def echo_fll_mean(variant, echo, frequency=0.0, lanes=3, **model_arguments):
+    settings, registers = carrier_cases.echo_fll_setup(echo, ECHO_SYMBOLS, frequency)
+    _, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
+    late = [update["frequency"] for update in model.fll.updates if not update["first"] and update["slot"] >= 8000]
+    assert len(late) >= 8, f"{len(late)} superframe ends after symbol 8,000"
+    return sum(late) / len(late), -frequency * carrier_cases.THETA_PER_RAD
+
+
+def check_fll_with_echo(**model_arguments):
+    for echo in ECHOES:
+        for frequency in ((0.0, 1e-4) if echo == 0.02 else (0.0,)):
+            mean, target = echo_fll_mean(FyneEq, echo, frequency, **model_arguments)
+            assert abs(mean - target) <= ECHO_TOLERANCE, f"echo {echo}, offset {frequency}: F {mean:.1f} against {target:.1f}"
+    earlier = carrier_cases.model_with(fll=carrier_cases.LagOneFll)
+    mean, target = echo_fll_mean(earlier, 0.02, **model_arguments)
+    assert abs(mean - target) > ECHO_TOLERANCE, f"the earlier estimate keeps F at {mean:.1f} with the echo"
+
+
+# THE WHOLE RECEIVER WITH AN ECHO
+# Adaptation, carrier loop, FLL and reacquisition on, echo 0.02 and an offset of 0 or 2e-5 rad per symbol:
+# decisions must be right from within the first 2,000 symbols to the end, as with the FLL off.
+RECEIVER_SYMBOLS = 16000
+
+
+def receiver_with_echo(variant, frequency, fll=1, lanes=3, **model_arguments):
+    settings, registers = carrier_cases.echo_receiver_setup(0.02, RECEIVER_SYMBOLS, frequency, fll)
+    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
+    return carrier_cases.settled_from(carrier_cases.decision_errors(model, data))
+
+
+def check_receiver_with_echo(**model_arguments):
+    for frequency in (0.0, 2e-5):
+        for lanes in ((3, 4) if frequency else (3,)):
+            settled = receiver_with_echo(FyneEq, frequency, lanes=lanes, **model_arguments)
+            assert settled is not None and settled <= 2000, f"offset {frequency}, {lanes} lanes: right from {settled}"
+    earlier = carrier_cases.model_with(fll=carrier_cases.LagOneFll)
+    settled = receiver_with_echo(earlier, 0.0, **model_arguments)
+    assert settled is None or settled > 2000, f"the earlier FLL keeps the decisions from {settled}"
 
 
 # REACQUISITION WITH A FREQUENCY OFFSET AND THE FLL OFF
@@ -477,7 +620,7 @@ def check_reacq_with_offset(expect_old_miss=False, **model_arguments):
 CHECKS = [check_sine_table, check_saturation, check_staging_drop, check_step_in_slot_m_plus_3, check_pilot_sequence,
           check_fll_discard, check_lock_monitor, check_lanes_agree, check_workload_converges, check_reacq_relocks,
           check_clean_carrier_held, check_fll_with_carrier, check_carrier_acquired, check_reacq_with_offset,
-          check_cases_current]
+          check_burst_recovery, check_fll_with_echo, check_receiver_with_echo, check_cases_current]
 
 
 # LISTED MISSES

@@ -566,11 +566,13 @@ class Fll:
             self.correction_sum = 0             # C: all slots of the superframe
             self.pilot_correction = 0           # V: pilot slots 0 .. i-1
             self.pilot_weighted = 0             # W: V summed over pilots 1 .. P-1
+            self.stepped = False                # a search step slot in the superframe so far
             self.gap = False
         if not self.in_superframe:
             return
 
         self.correction_sum += correction
+        self.stepped = self.stepped or bool(slot.step)
         if self.position < pilot_len - 1:
             self.pilot_correction += correction
             self.pilot_weighted += self.pilot_correction
@@ -595,10 +597,12 @@ class Fll:
 
     def comparable(self):
         """The superframe before gave its pilots, was as long as this one needs and had as many
-        pilots, and F kept its value at this superframe's start."""
+        pilots, F kept its value at this superframe's start, and no search step fell between the two
+        superframes' pilots: the correction sum adds a step as a linear term, which D only follows for
+        small turns."""
         previous = self.previous
         return (previous is not None and previous["usable"] and previous["pilot_len"] == self.pilot_len
-                and not self.frequency_changed)
+                and not self.frequency_changed and not previous["stepped"] and not self.stepped)
 
     def close_superframe(self, slot_index, config):
         length = slot_index - self.superframe_start
@@ -615,6 +619,7 @@ class Fll:
         record["frequency"] = self.frequency
         self.updates.append(record)
         self.previous = {"usable": usable, "pilot_len": self.pilot_len, "buffer": self.buffer, "length": length,
+                         "stepped": self.stepped,
                          "correction_sum": self.correction_sum, "pilot_weighted": self.pilot_weighted}
 
 
@@ -660,6 +665,9 @@ class LockMonitor:
     def restart_window(self):
         self.window_count = 0
         self.good_count = 0
+
+    def holds_adaptation(self):
+        return self.searching
 
     def end_search(self):
         self.misses = 0
@@ -814,7 +822,7 @@ class FyneEq:
         window_locked = False
         if valid:
             decision_i, decision_q, level_i, level_q, error_i, error_q = slice_symbol(*z)
-            if config.adapt and not self.lock_monitor.searching:
+            if config.adapt and not self.lock_monitor.holds_adaptation():
                 step = lms_step(error_i, error_q, cosine, sine, config.mu_shift)
             if config.carrier and not self.lock_monitor.searching:
                 error = phase_error(z[0], z[1], level_i, level_q)

@@ -268,7 +268,7 @@ def fll_carrier_case():
 
 
 def acquire_case():
-    settings, shadow = carrier_cases.acquire_setup(40, 7000)
+    settings, shadow = carrier_cases.acquire_setup(40, 10000)
     return Case("acquire", None, shadow, carrier_cases.cursor_taps(),
                 "A static carrier phase of 40 degrees at the integration notes' A1 gains, far outside the range of "
                 "the decision-directed detector: the carrier search steps the phase until a window passes, and "
@@ -285,8 +285,41 @@ def reacq_offset_case():
                 stream=carrier_stream(settings))
 
 
+def acquire_adapt_case():
+    settings, shadow = carrier_cases.adapting_setup(20, 6000)
+    return Case("acquire_adapt", None, shadow, carrier_cases.cursor_taps(),
+                "A static carrier phase of 20 degrees with the equalizer adapting: the search restores the taps, "
+                "holds adaptation while it steps, and the loop locks once a window passes.",
+                stream=carrier_stream(settings))
+
+
+def burst_case():
+    settings, shadow = carrier_cases.burst_setup(1500, 6000, burst_start=2000)
+    return Case("burst", None, shadow, carrier_cases.cursor_taps(),
+                "Locked with the equalizer adapting and reacquisition on, then 1,500 pairs of random samples: the "
+                "search runs through the burst and finds the carrier again at a return to its start.",
+                stream=carrier_stream(settings))
+
+
+def fll_echo_case():
+    settings, shadow = carrier_cases.echo_fll_setup(0.02, 6000)
+    return Case("fll_echo", None, shadow, carrier_cases.cursor_taps(),
+                "The FLL alone with an echo of 0.02 of the previous symbol and no offset: the comparison with the "
+                "previous superframe's pilots keeps F near 0.",
+                stream=carrier_stream(settings))
+
+
+def receiver_echo_case():
+    settings, shadow = carrier_cases.echo_receiver_setup(0.02, 6000, 2e-5)
+    return Case("receiver_echo", None, shadow, carrier_cases.cursor_taps(),
+                "The whole receiver with an echo of 0.02 and an offset of 2e-5 rad per symbol: adaptation, carrier "
+                "loop, FLL and reacquisition keep every decision.",
+                stream=carrier_stream(settings))
+
+
 CASES = [workload_case, jitter_case, reacq_case, midframe_case, stress_case, fll_case, loop_case, carrier_hold_case,
-         fll_carrier_case, acquire_case, reacq_offset_case]
+         fll_carrier_case, acquire_case, reacq_offset_case, acquire_adapt_case, burst_case, fll_echo_case,
+         receiver_echo_case]
 
 
 # BUILD
