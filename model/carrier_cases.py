@@ -207,7 +207,7 @@ class OneWaySearchLockMonitor(LockMonitor):
     def holds_adaptation(self):
         return False
 
-    def symbol(self, magnitude, config):
+    def symbol(self, magnitude, config, pulling_in=False):
         command = super().symbol(magnitude, config)
         if command in ("search", "step"):
             self.position = 1

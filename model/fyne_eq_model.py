@@ -528,6 +528,7 @@ def correlate(pilots, previous, patterns):
 # |q|**2 = 2 * (2 * 3968**2), and one NCO unit is 2 * pi / 2**24 rad.
 CORRECTION_WEIGHT = 24
 LENGTH_LIMIT = 0xFFFF                   # superframes of this many slots or more give no estimate
+FLL_SETTLED = 64                        # a larger move of F at a superframe start holds off the carrier search
 
 
 class Fll:
@@ -544,6 +545,7 @@ class Fll:
         self.buffer = 1
         self.previous = None
         self.frequency_changed = False
+        self.pulling_in = True              # until an estimate moves F by FLL_SETTLED or less
         self.updates = []
 
     def slot(self, slot, valid, z, config, correction):
@@ -616,6 +618,8 @@ class Fll:
             self.frequency = saturate(self.frequency - round_shift(self.estimate, self.shift), 24)
             record["applied"] = True
         self.frequency_changed = self.frequency != old
+        if record["applied"]:
+            self.pulling_in = abs(self.frequency - old) > FLL_SETTLED
         record["frequency"] = self.frequency
         self.updates.append(record)
         self.previous = {"usable": usable, "pilot_len": self.pilot_len, "buffer": self.buffer, "length": length,
@@ -674,9 +678,10 @@ class LockMonitor:
         self.searching = False
         self.position = 0
 
-    def symbol(self, magnitude, config):
+    def symbol(self, magnitude, config, pulling_in=False):
         """One valid symbol; at a window end, the command for slot m + 4 or None. A search command leaves
-        its step, in SEARCH_STEP units, in step_size."""
+        its step, in SEARCH_STEP units, in step_size. pulling_in: the FLL moved F by more than FLL_SETTLED
+        at the latest superframe start, which clears the misses, since the search would stop the FLL."""
         self.window_ended = False
         self.window_count += 1
         if magnitude < config.lock_threshold:
@@ -698,6 +703,9 @@ class LockMonitor:
             # search positions, and ends at a window that is not a miss or after the last position
             if good >= config.unlock_level or not config.carrier or not self.search:
                 self.end_search()
+                return None
+            if pulling_in and config.fll and not self.searching:
+                self.misses = 0
                 return None
             if self.searching:
                 if self.position == SEARCH_POSITIONS:
@@ -814,8 +822,11 @@ class FyneEq:
         cosine, sine = self.nco.rotation()
         z = rotate(y_i, y_q, cosine, sine)
 
-        # slicer, error, phase detector
+        # FLL, whose frequency word a superframe start moves before the lock monitor counts this slot
         valid = not restore
+        self.fll.slot(slot, valid, z, config, self.nco.correction(restore, slot.step))
+
+        # slicer, error, phase detector
         step = (0, 0)
         error = 0
         command = None
@@ -829,7 +840,7 @@ class FyneEq:
             magnitude = max(abs(error_i), abs(error_q))
             self.symbols.append(SymbolRecord(slot.index, slot.cycle, z, (decision_i, decision_q), magnitude,
                                              slot.own.first.tag, self.lock_monitor.state))
-            command = self.lock_monitor.symbol(magnitude, config)
+            command = self.lock_monitor.symbol(magnitude, config, self.fll.pulling_in)
             window_locked = self.lock_monitor.window_ended and self.lock_monitor.state == LOCKED
             if slot.step:
                 self.lock_monitor.restart_window()
@@ -841,7 +852,6 @@ class FyneEq:
         loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore, slot.step, config.fll)
         if window_locked:
             self.loop_filter.hold()
-        self.fll.slot(slot, valid, z, config, self.nco.correction(restore, slot.step))
         self.nco.advance(self.fll.frequency, loop_output, restore, slot.step)
 
         # lock command for slot m + 4
