@@ -11,6 +11,7 @@ module eq_fll (
   input  logic        y_valid,
   input  logic        y_restore,
   input  logic        y_step,
+  input  logic signed [6:0] search_step,
   input  logic        y_sof,
   input  logic        y_gap,
   input  logic [23:0] loop_v,
@@ -32,18 +33,21 @@ module eq_fll (
   // Slots are counted on the filter output; the pilots of a superframe are its first P slots.
   // The estimate is spoiled by a pilot slot without a symbol, or by a pair that the own staging dropped
   // after the sof sample, which the last pilot slot reports through y_gap.
-  logic       sof_seen;
-  logic [8:0] frame_slot;
-  logic [8:0] frame_pilot_length;
-  logic       fill_buffer;
-  logic       pilot_fault;
-  logic       frame_start;
-  logic [8:0] slot_index;
-  logic [8:0] slot_pilot_length;
-  logic       slot_pilot;
-  logic       slot_last_pilot;
-  logic       slot_buffer;
-  logic [8:0] pilot_length;
+  localparam logic [15:0] LENGTH_LIMIT = 16'hffff;
+
+  logic        sof_seen;
+  logic [15:0] frame_slot;
+  logic [8:0]  frame_pilot_length;
+  logic        fill_buffer;
+  logic        pilot_fault;
+  logic        frame_start;
+  logic [15:0] slot_index;
+  logic [8:0]  slot_pilot_length;
+  logic        slot_pilot;
+  logic        slot_last_pilot;
+  logic        slot_buffer;
+  logic [8:0]  pilot_length;
+  logic        frame_long_enough;
 
   always_comb begin
     if (cfg_pilot_len < 9'd2) begin
@@ -56,32 +60,33 @@ module eq_fll (
   end
 
   assign frame_start = y_valid & y_sof;
-  assign slot_index = frame_start ? 9'd0 : frame_slot;
+  assign slot_index = frame_start ? 16'd0 : frame_slot;
   assign slot_pilot_length = frame_start ? pilot_length : frame_pilot_length;
-  assign slot_pilot = y_valid & (frame_start | sof_seen) & (slot_index < slot_pilot_length);
-  assign slot_last_pilot = slot_pilot & (slot_index == slot_pilot_length - 9'd1);
+  assign slot_pilot = y_valid & (frame_start | sof_seen) & (slot_index < 16'(slot_pilot_length));
+  assign slot_last_pilot = slot_pilot & (slot_index == 16'(slot_pilot_length - 9'd1));
   assign slot_buffer = frame_start ? (sof_seen & ~fill_buffer) : fill_buffer;
+  assign frame_long_enough = (frame_slot >= 16'(frame_pilot_length) + 16'd48) & (frame_slot != LENGTH_LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sof_seen <= 1'b0;
-      frame_slot <= 9'd0;
+      frame_slot <= 16'd0;
       frame_pilot_length <= 9'd0;
       fill_buffer <= 1'b0;
       pilot_fault <= 1'b0;
     end else if (datapath_start) begin
       sof_seen <= 1'b0;
-      frame_slot <= 9'd0;
+      frame_slot <= 16'd0;
       pilot_fault <= 1'b0;
     end else if (frame_start) begin
       sof_seen <= 1'b1;
-      frame_slot <= 9'd1;
+      frame_slot <= 16'd1;
       frame_pilot_length <= pilot_length;
       fill_buffer <= slot_buffer;
       pilot_fault <= slot_pilot & y_restore;
     end else if (y_valid && sof_seen) begin
-      if (frame_slot != 9'h1ff) begin
-        frame_slot <= frame_slot + 9'd1;
+      if (frame_slot != LENGTH_LIMIT) begin
+        frame_slot <= frame_slot + 16'd1;
       end
       if ((slot_pilot && y_restore) || (slot_last_pilot && y_gap)) begin
         pilot_fault <= 1'b1;
@@ -89,35 +94,109 @@ module eq_fll (
     end
   end
 
-  // PILOT CORRECTION
-  // C sums the loop's correction v(m-1) that the NCO subtracts in the steps of pilot slots 0 to P-2,
-  // the steps that turn the rotation from one pilot to the next, so that the estimate measures the
-  // frequency left after F alone. The NCO asserts that loop_v holds v(m-1) when slot m steps; a
-  // restore slot's step subtracts none, and a carrier search step slot's subtracts 2**16 less.
-  localparam logic signed [24:0] SEARCH_STEP = 25'sh01_0000;
-
-  logic               correction_step;
+  // CORRECTION SUMS
+  // t(m) is what the NCO subtracts besides F in the advance of slot m: v(m-1), none in a restore slot,
+  // less the search step in a step slot. The NCO asserts that loop_v holds v(m-1) when slot m steps.
+  // C sums t over every slot of the superframe, V over pilot slots 0 to i-1, and W sums V over pilots
+  // 1 to P-1. W adds V in the cycle after the slot.
+  logic signed [24:0] step_term;
   logic signed [24:0] correction_term;
-  logic signed [31:0] correction_total;
+  logic               correction_step;
+  logic signed [40:0] correction_total;   // C
+  logic signed [33:0] pilot_correction;   // V
+  logic signed [41:0] pilot_weighted;     // W
+  logic               weighted_pending;
 
+  assign step_term = {{2{search_step[6]}}, search_step, 16'h0000};
+  assign correction_term = (y_restore ? 25'sd0 : 25'(signed'(loop_v))) - (y_step ? step_term : 25'sd0);
   assign correction_step = slot_pilot & ~slot_last_pilot;
-  assign correction_term = (y_restore ? 25'sd0 : 25'(signed'(loop_v))) - (y_step ? SEARCH_STEP : 25'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction_total <= 32'sd0;
+      correction_total <= 41'sd0;
     end else if (datapath_start) begin
-      correction_total <= 32'sd0;
+      correction_total <= 41'sd0;
     end else if (frame_start) begin
-      correction_total <= 32'(correction_term);
-    end else if (correction_step) begin
-      correction_total <= correction_total + 32'(correction_term);
+      correction_total <= 41'(correction_term);
+    end else if (y_valid && sof_seen) begin
+      correction_total <= correction_total + 41'(correction_term);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_correction <= 34'sd0;
+      pilot_weighted <= 42'sd0;
+      weighted_pending <= 1'b0;
+    end else if (datapath_start) begin
+      pilot_correction <= 34'sd0;
+      pilot_weighted <= 42'sd0;
+      weighted_pending <= 1'b0;
+    end else begin
+      weighted_pending <= correction_step;
+      if (frame_start) begin
+        pilot_correction <= 34'(correction_term);
+        pilot_weighted <= 42'sd0;
+      end else begin
+        if (correction_step) begin
+          pilot_correction <= pilot_correction + 34'(correction_term);
+        end
+        if (weighted_pending) begin
+          pilot_weighted <= pilot_weighted + 42'(pilot_correction);
+        end
+      end
+    end
+  end
+
+  // PREVIOUS SUPERFRAME
+  // A sof keeps 24 * C and 24 * W of the closing superframe and the bit length L of its length N.
+  // The new superframe is compared with it only if it was usable, had the same P, and F keeps its value.
+  logic [4:0]         length_bits;
+  logic [4:0]         previous_length_bits;
+  logic signed [45:0] previous_correction_scaled;
+  logic signed [46:0] previous_weighted_scaled;
+  logic               frame_comparable;
+  logic [4:0]         estimate_shift;
+
+  always_comb begin
+    length_bits = 5'd0;
+    for (int position = 0; position < 16; position++) begin
+      if (frame_slot[position]) begin
+        length_bits = 5'(position + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_length_bits <= 5'd0;
+      previous_correction_scaled <= 46'sd0;
+      previous_weighted_scaled <= 47'sd0;
+      frame_comparable <= 1'b0;
+    end else if (datapath_start) begin
+      frame_comparable <= 1'b0;
+    end else if (frame_start) begin
+      previous_length_bits <= length_bits;
+      previous_correction_scaled <= (46'(correction_total) <<< 4) + (46'(correction_total) <<< 3);
+      previous_weighted_scaled <= (47'(pilot_weighted) <<< 4) + (47'(pilot_weighted) <<< 3);
+      frame_comparable <= sof_seen & ~pilot_fault & frame_long_enough & (pilot_length == frame_pilot_length)
+                          & (freq_next == freq);
+    end
+  end
+
+  // The shift takes FLL_SHIFT as it stands at the last pilot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_shift <= 5'd0;
+    end else if (slot_last_pilot) begin
+      estimate_shift <= 5'(cfg_fll_shift) + previous_length_bits;
     end
   end
 
   // PILOT CAPTURE
   // The rotated symbol leaves the rotator two cycles after the filter output. A pilot slot without a
-  // symbol writes nothing, and a spoiled superframe is not correlated.
+  // symbol writes nothing, and a spoiled superframe, or one that the previous cannot be compared with,
+  // is not correlated.
   logic       capture_valid;
   logic       capture_last;
   logic       capture_buffer;
@@ -139,7 +218,7 @@ module eq_fll (
       write_address <= 8'd0;
     end else begin
       capture_valid <= slot_pilot & ~y_restore & ~datapath_start;
-      capture_last <= slot_last_pilot & ~pilot_fault & ~y_gap;
+      capture_last <= slot_last_pilot & ~pilot_fault & ~y_gap & frame_comparable;
       capture_buffer <= slot_buffer;
       capture_address <= slot_index[7:0];
       write_valid <= capture_valid;
@@ -154,18 +233,17 @@ module eq_fll (
   assign pilot_word = {{2{z_i[13]}}, z_i, {2{z_q[13]}}, z_q};
 
   // CORRELATION CONTROL
-  // Reads run back to back after the last pilot, so a window access to that buffer waits for them.
+  // Word i of both buffers is read in one cycle, back to back after the last pilot, so window accesses
+  // wait for them.
   logic       correlation_start;
   logic       correlation_abort;
   logic       correlation_active;
   logic       correlation_buffer;
   logic [7:0] correlation_index;
-  logic       correlation_first;
   logic       correlation_last;
 
   assign correlation_start = write_valid & write_last;
   assign correlation_abort = frame_start | datapath_start;
-  assign correlation_first = correlation_index == 8'd0;
   assign correlation_last = {1'b0, correlation_index} == frame_pilot_length - 9'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,29 +268,23 @@ module eq_fll (
   // READ PIPELINE
   // Address at the edge after the read, data in the wrapper flops one edge later.
   logic read_valid;
-  logic read_first;
   logic read_last;
   logic data_valid;
-  logic data_first;
   logic data_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_first <= 1'b0;
       read_last <= 1'b0;
       data_valid <= 1'b0;
-      data_first <= 1'b0;
       data_last <= 1'b0;
     end else if (correlation_abort) begin
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
       read_valid <= correlation_active;
-      read_first <= correlation_first;
       read_last <= correlation_last;
       data_valid <= read_valid;
-      data_first <= read_first;
       data_last <= read_last;
     end
   end
@@ -220,13 +292,16 @@ module eq_fll (
   // CORRELATION CLOCK
   logic correlation_clock;
   logic code_valid;
-  logic code_first;
   logic code_last;
   logic product_valid;
   logic product_last;
+  logic term_valid;
+  logic term_last;
+  logic accumulate_done;
   logic correlation_clock_enable;
 
-  assign correlation_clock_enable = correlation_start | data_valid | code_valid | product_valid;
+  assign correlation_clock_enable = correlation_start | data_valid | code_valid | product_valid | term_valid
+                                    | accumulate_done;
 
   eq_clock_gate correlation_gate (
     .clk         (clk),
@@ -237,31 +312,36 @@ module eq_fll (
 
   // PILOT CODE
   // LFSR x^9 + x^5 + 1 from all ones; pilot i takes output bits b0 and b1, two shifts.
-  logic [8:0]         pilot_lfsr;
-  logic [31:0]        buffer_read_data [2];
-  logic signed [13:0] pilot_i;
-  logic signed [13:0] pilot_q;
-  logic signed [14:0] term_i;
-  logic signed [14:0] term_q;
-  logic signed [15:0] code_i_next;
-  logic signed [15:0] code_q_next;
+  logic [8:0]  pilot_lfsr;
+  logic [31:0] buffer_read_data [2];
+  logic [31:0] pilot_code_next;
+  logic [31:0] earlier_code_next;
 
-  assign pilot_i = buffer_read_data[correlation_buffer][29:16];
-  assign pilot_q = buffer_read_data[correlation_buffer][13:0];
-
-  // q = p * conj(c) with c = (b0 ? -1 : 1) + j * (b1 ? -1 : 1)
+  // q = p * conj(c) with c = (b0 ? -1 : 1) + j * (b1 ? -1 : 1), returned as {q_i, q_q}.
   // A pilot at the negative corner gives q = 16384, so q needs 16 bits.
-  always_comb begin
-    term_i = pilot_lfsr[8] ? -15'(pilot_i) : 15'(pilot_i);
-    term_q = pilot_lfsr[8] ? -15'(pilot_q) : 15'(pilot_q);
-    if (pilot_lfsr[7]) begin
-      code_i_next = 16'(term_i) - 16'(pilot_q);
-      code_q_next = 16'(term_q) + 16'(pilot_i);
+  function automatic logic [31:0] derotate(input logic signed [13:0] p_i, input logic signed [13:0] p_q,
+                                           input logic [1:0] code);
+    logic signed [14:0] term_i;
+    logic signed [14:0] term_q;
+    logic signed [15:0] q_i;
+    logic signed [15:0] q_q;
+
+    term_i = code[1] ? -15'(p_i) : 15'(p_i);
+    term_q = code[1] ? -15'(p_q) : 15'(p_q);
+    if (code[0]) begin
+      q_i = 16'(term_i) - 16'(p_q);
+      q_q = 16'(term_q) + 16'(p_i);
     end else begin
-      code_i_next = 16'(term_i) + 16'(pilot_q);
-      code_q_next = 16'(term_q) - 16'(pilot_i);
+      q_i = 16'(term_i) + 16'(p_q);
+      q_q = 16'(term_q) - 16'(p_i);
     end
-  end
+    return {q_i, q_q};
+  endfunction
+
+  assign pilot_code_next = derotate(buffer_read_data[correlation_buffer][29:16],
+                                    buffer_read_data[correlation_buffer][13:0], pilot_lfsr[8:7]);
+  assign earlier_code_next = derotate(buffer_read_data[~correlation_buffer][29:16],
+                                      buffer_read_data[~correlation_buffer][13:0], pilot_lfsr[8:7]);
 
   always_ff @(posedge correlation_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,6 +354,7 @@ module eq_fll (
   end
 
   // CODE STAGE
+  // code is q_i of this superframe, previous is q'_i of the superframe before.
   logic signed [15:0] code_i;
   logic signed [15:0] code_q;
   logic signed [15:0] previous_i;
@@ -282,14 +363,12 @@ module eq_fll (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
-      code_first <= 1'b0;
       code_last <= 1'b0;
     end else if (correlation_abort) begin
       code_valid <= 1'b0;
       code_last <= 1'b0;
     end else begin
       code_valid <= data_valid;
-      code_first <= data_first;
       code_last <= data_valid & data_last;
     end
   end
@@ -301,15 +380,15 @@ module eq_fll (
       previous_i <= 16'sd0;
       previous_q <= 16'sd0;
     end else if (data_valid) begin
-      code_i <= code_i_next;
-      code_q <= code_q_next;
-      previous_i <= code_i;
-      previous_q <= code_q;
+      code_i <= pilot_code_next[31:16];
+      code_q <= pilot_code_next[15:0];
+      previous_i <= earlier_code_next[31:16];
+      previous_q <= earlier_code_next[15:0];
     end
   end
 
   // PRODUCT STAGE
-  // Im(q_i * conj(q_(i-1))) = q_q(i) * q_r(i-1) - q_r(i) * q_q(i-1), split at bit 8 of q(i-1)
+  // Im(q_i * conj(q'_i)) = q_q * q'_r - q_r * q'_q, split at bit 8 of q'
   logic signed [7:0]  previous_i_high;
   logic signed [7:0]  previous_q_high;
   logic signed [8:0]  previous_i_low;
@@ -338,7 +417,7 @@ module eq_fll (
       product_valid <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_valid <= code_valid & ~code_first;
+      product_valid <= code_valid;
       product_last <= code_last;
     end
   end
@@ -353,22 +432,85 @@ module eq_fll (
     end
   end
 
-  // ACCUMULATE
-  // D' = D + 24 * C (41 bits) starts from the correction term, complete since pilot P-2, and sums the
-  // terms of pilots 1 to P-1.
-  logic signed [40:0] correction_scaled;
-  logic signed [40:0] accumulator;
-  logic               estimate_done;
+  // TERM STAGE
+  // Each pilot's term carries 24 * C of the superframe before, so the P terms add P * 24 * C.
+  logic signed [46:0] pilot_term;
 
-  assign correction_scaled = (41'(correction_total) <<< 4) + (41'(correction_total) <<< 3);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_last <= 1'b0;
+    end else if (correlation_abort) begin
+      term_valid <= 1'b0;
+      term_last <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+      term_last <= product_valid & product_last;
+    end
+  end
 
   always_ff @(posedge correlation_clock or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= 41'sd0;
+      pilot_term <= 47'sd0;
+    end else begin
+      pilot_term <= (47'(product_high) <<< 8) + 47'(product_low) + 47'(previous_correction_scaled);
+    end
+  end
+
+  // ACCUMULATE
+  // D' = D + 24 * (P * C' + W - W') starts from 24 * (W - W'), complete since pilot P-2.
+  logic signed [47:0] weighted_scaled;
+  logic signed [55:0] accumulator;
+
+  assign weighted_scaled = (48'(pilot_weighted) <<< 4) + (48'(pilot_weighted) <<< 3);
+
+  always_ff @(posedge correlation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= 56'sd0;
     end else if (correlation_start) begin
-      accumulator <= correction_scaled;
-    end else if (product_valid) begin
-      accumulator <= accumulator + (41'(product_high) <<< 8) + 41'(product_low);
+      accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);
+    end else if (term_valid) begin
+      accumulator <= accumulator + 56'(pilot_term);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_done <= 1'b0;
+    end else if (correlation_abort) begin
+      accumulate_done <= 1'b0;
+    end else begin
+      accumulate_done <= term_last;
+    end
+  end
+
+  // ROUNDED ESTIMATE
+  // rnd(D', FLL_SHIFT + L) is kept as the shifted value and the bit below it, which F - rnd subtracts
+  // as a borrow. The shifted value is clamped to 26 bits, beyond which F saturates alike.
+  logic signed [56:0] accumulator_extended;
+  logic signed [56:0] accumulator_half;
+  logic signed [55:0] accumulator_term;
+  logic signed [25:0] estimate_term;
+  logic               estimate_round;
+  logic               estimate_done;
+
+  assign accumulator_extended = {accumulator, 1'b0};
+  assign accumulator_half = accumulator_extended >>> estimate_shift;
+  assign accumulator_term = accumulator_half[56:1];
+
+  always_ff @(posedge correlation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_term <= 26'sd0;
+      estimate_round <= 1'b0;
+    end else if (accumulate_done) begin
+      if (accumulator_term > 56'sh1ff_ffff) begin
+        estimate_term <= 26'sh1ff_ffff;
+      end else if (accumulator_term < -56'sh200_0000) begin
+        estimate_term <= -26'sh200_0000;
+      end else begin
+        estimate_term <= accumulator_term[25:0];
+      end
+      estimate_round <= accumulator_half[0];
     end
   end
 
@@ -377,34 +519,25 @@ module eq_fll (
       estimate_done <= 1'b0;
     end else if (correlation_abort) begin
       estimate_done <= 1'b0;
-    end else if (product_last) begin
+    end else if (accumulate_done) begin
       estimate_done <= 1'b1;
     end
   end
 
   // FREQUENCY WORD
-  // The estimate is kept only if every pilot slot gave a symbol and the superframe held
-  // PILOT_LEN + 48 slots; F takes it at the next superframe start, which also rotates with it.
-  // F - rnd(D', FLL_SHIFT) subtracts the bit below the shifted value as a borrow.
+  // F takes the estimate at the next superframe start if that superframe held PILOT_LEN + 48 slots and
+  // fewer than 65535; the NCO also rotates that start with it.
   logic               estimate_ready;
-  logic signed [41:0] accumulator_extended;
-  logic signed [41:0] accumulator_half;
-  logic signed [40:0] accumulator_term;
-  logic               accumulator_round;
-  logic signed [41:0] frequency_difference;
+  logic signed [27:0] frequency_difference;
   logic [23:0]        frequency_candidate;
 
-  assign estimate_ready = estimate_done & ~pilot_fault & ({1'b0, frame_slot} >= {1'b0, frame_pilot_length} + 10'd48);
-  assign accumulator_extended = {accumulator, 1'b0};
-  assign accumulator_half = accumulator_extended >>> cfg_fll_shift;
-  assign accumulator_term = accumulator_half[41:1];
-  assign accumulator_round = accumulator_half[0];
-  assign frequency_difference = 42'(signed'(freq)) - 42'(accumulator_term) - 42'(accumulator_round);
+  assign estimate_ready = estimate_done & frame_long_enough;
+  assign frequency_difference = 28'(signed'(freq)) - 28'(estimate_term) - 28'(estimate_round);
 
   always_comb begin
-    if (frequency_difference > 42'sh000_007f_ffff) begin
+    if (frequency_difference > 28'sh07f_ffff) begin
       frequency_candidate = 24'h7f_ffff;
-    end else if (frequency_difference < -42'sh000_0080_0000) begin
+    end else if (frequency_difference < -28'sh080_0000) begin
       frequency_candidate = 24'h80_0000;
     end else begin
       frequency_candidate = frequency_difference[23:0];
@@ -467,7 +600,7 @@ module eq_fll (
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
     assign pilot_access[buffer] = write_valid & (write_buffer == 1'(buffer));
-    assign read_access[buffer] = correlation_active & (correlation_buffer == 1'(buffer));
+    assign read_access[buffer] = correlation_active;
     assign window_access[buffer] = window_pending & (window_buffer == 1'(buffer))
                                    & ~pilot_access[buffer] & ~read_access[buffer];
     assign buffer_enable[buffer] = pilot_access[buffer] | read_access[buffer] | window_access[buffer];
@@ -540,8 +673,25 @@ module eq_fll (
   one_buffer_user: assert property (@(posedge clk) disable iff (checks_off)
     (pilot_access & read_access) == 2'b00);
 
+  step_in_search_range: assert property (@(posedge clk) disable iff (checks_off)
+    y_valid && y_step |-> search_step >= -7'sd32 && search_step <= 7'sd32);
+
+  weighted_before_frame: assert property (@(posedge clk) disable iff (checks_off)
+    weighted_pending |-> !frame_start);
+
+  length_bits_in_range: assert property (@(posedge clk) disable iff (checks_off)
+    correlation_start |-> previous_length_bits >= 5'd6 && previous_length_bits <= 5'd16);
+
   estimate_before_frame: assert property (@(posedge clk) disable iff (checks_off)
-    frame_start && sof_seen && !pilot_fault && {1'b0, frame_slot} >= {1'b0, frame_pilot_length} + 10'd48
+    frame_start && sof_seen && frame_comparable && !pilot_fault && frame_long_enough
     |-> estimate_done);
+
+  // F keeps its value from an estimate that was not applied, and a superframe whose start moved F
+  // is not compared.
+  frequency_only_from_estimate: assert property (@(posedge clk) disable iff (checks_off)
+    frame_start && freq_next != freq |-> cfg_fll && estimate_ready);
+
+  no_comparison_after_change: assert property (@(posedge clk) disable iff (checks_off)
+    frame_start && freq_next != freq |=> !frame_comparable);
 
 endmodule

@@ -644,6 +644,11 @@ module fyne_eq #(
     .loop_v_tag     (loop_v_tag)
   );
 
+  // search step until the lock monitor drives it
+  logic signed [6:0] search_step;
+
+  assign search_step = 7'sd1;
+
   // FREQUENCY-LOCKED LOOP
   eq_fll u_fll (
     .clk             (mclk),
@@ -657,6 +662,7 @@ module fyne_eq #(
     .y_valid         (y_valid),
     .y_restore       (y_restore),
     .y_step          (y_step),
+    .search_step     (search_step),
     .y_sof           (y_sof),
     .y_gap           (y_gap),
     .loop_v          (loop_v),
