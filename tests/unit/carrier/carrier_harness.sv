@@ -87,6 +87,11 @@ module carrier_harness (
   logic [2:0]  err_tag;
   logic [14:0] err_magnitude;
 
+  // search step until the lock monitor drives it
+  logic signed [6:0] search_step;
+
+  assign search_step = 7'sd1;
+
   eq_nco nco (
     .clk, .rst_n, .datapath_start, .y_valid, .y_restore, .y_step, .y_sof, .y_tag,
     .freq, .freq_next, .loop_v, .loop_v_tag, .cos, .sin
@@ -120,7 +125,7 @@ module carrier_harness (
 
   eq_fll fll (
     .clk, .rst_n, .memory_enable (1'b1), .test_enable, .datapath_start, .cfg_fll, .cfg_fll_shift, .cfg_pilot_len,
-    .y_valid, .y_restore, .y_step, .y_sof, .y_gap, .loop_v, .z_valid, .z_i, .z_q,
+    .y_valid, .y_restore, .y_step, .search_step, .y_sof, .y_gap, .loop_v, .z_valid, .z_i, .z_q,
     .win_req, .win_write, .win_target, .win_addr, .win_wdata, .win_done_pilot, .win_rdata_pilot,
     .freq, .freq_next
   );

@@ -18,6 +18,10 @@ def wrap(value, bits):
 SEARCH_MISSES = 16
 SEARCH_STEP = 1 << 16
 
+# FLL
+CORRECTION_WEIGHT = 24
+LENGTH_LIMIT = 0xFFFF
+
 SINE_TABLE = [round(32767 * math.sin(2 * math.pi * (k + 0.5) / 1024)) for k in range(256)]
 
 
@@ -78,6 +82,8 @@ class Config:
         self.unlock_level = 32
         self.reacq_switch = 0
         self.restart_slot = 0
+        self.pilot_switch = 0
+        self.pilot_len_next = 64
         for name, value in fields.items():
             setattr(self, name, value)
 
@@ -102,8 +108,13 @@ class CarrierModel:
         self.fill_buffer = 0
         self.pilot_fault = False
         self.estimate = None
+        self.shift = 0
         self.correction_sum = 0
+        self.pilot_correction = 0
+        self.pilot_weighted = 0
         self.frame_correction = 0
+        self.previous = None
+        self.frequency_changed = False
         self.buffers = [dict(), dict()]
         # lock monitor
         self.locked = False
@@ -127,7 +138,9 @@ class CarrierModel:
         self.events = []
         self.holds = []
         self.coverage = dict(integral_shift_15=0, integral_rounded=0, proportional_rounded=0, fll_rounded=0,
-                             fll_corrected=0, search_steps=0, search_passed=0, restart_held=0, fll_stepped=0)
+                             fll_corrected=0, search_steps=0, search_passed=0, restart_held=0, fll_stepped=0,
+                             fll_formed=0, fll_applied=0, fll_previous_spoiled=0, fll_pilots_changed=0,
+                             fll_frequency_changed=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
@@ -145,6 +158,10 @@ class CarrierModel:
         self.pilot_fault = False
         self.estimate = None
         self.correction_sum = 0
+        self.pilot_correction = 0
+        self.pilot_weighted = 0
+        self.previous = None
+        self.frequency_changed = False
         self.locked = False
         self.reacquiring = False
         self.snapshot_taken = False
@@ -153,45 +170,68 @@ class CarrierModel:
         self.position = 0
         self.good = 0
 
-    def correlate(self, buffer, count):
+    def correlate(self, buffer, earlier, count):
+        """D: Im(q_i * conj(q'_i)) summed over the pilots, q' from the superframe before."""
         codes = pilot_codes(count)
-        previous = None
         total = 0
         for i in range(count):
-            word = self.buffers[buffer][i]
-            p_r = wrap(word >> 16, 14)
-            p_q = wrap(word & 0xFFFF, 14)
-            c_r, c_q = codes[i]
-            q_r = p_r * c_r + p_q * c_q
-            q_q = p_q * c_r - p_r * c_q
-            if previous is not None:
-                total += q_q * previous[0] - q_r * previous[1]
-            previous = (q_r, q_q)
-        return wrap(total, 40)
+            q = []
+            for word in (self.buffers[buffer][i], self.buffers[earlier][i]):
+                p_r = wrap(word >> 16, 14)
+                p_q = wrap(word & 0xFFFF, 14)
+                c_r, c_q = codes[i]
+                q.append((p_r * c_r + p_q * c_q, p_q * c_r - p_r * c_q))
+            total += q[0][1] * q[1][0] - q[0][0] * q[1][1]
+        return total
+
+    def comparable(self):
+        """Counts why a superframe whose own pilots are whole is not compared, if it is not."""
+        previous = self.previous
+        if previous is None:
+            return False
+        if not previous['usable']:
+            self.coverage['fll_previous_spoiled'] += 1
+            return False
+        if previous['pilot_len'] != self.frame_pilot_len:
+            self.coverage['fll_pilots_changed'] += 1
+            return False
+        if self.frequency_changed:
+            self.coverage['fll_frequency_changed'] += 1
+            return False
+        return True
 
     def run_slot(self, y_i, y_q, sof, gap=False):
         config = self.config
         self.index = getattr(self, 'index', -1) + 1
         if config.restart_slot and self.index == config.restart_slot:
             self.restart()
+        if config.pilot_switch and self.index == config.pilot_switch:
+            config.pilot_len = config.pilot_len_next
         m = self.slot
         restore = m in self.restore_slots
         step = m in self.step_slots
         valid = not restore
 
-        # FLL frequency word at a superframe start
+        # FLL frequency word at a superframe start; the closing superframe becomes the previous one
         if sof:
             if self.sof_seen:
-                long_enough = self.frame_count >= self.frame_pilot_len + 48
-                usable = self.estimate is not None and not self.pilot_fault and long_enough
-                self.frames.append((m, usable, self.estimate))
-                if usable and config.fll:
-                    self.freq = sat(self.freq - rnd(self.estimate, config.fll_shift), 24)
-                    self.coverage['fll_rounded'] += rnd(self.estimate, config.fll_shift) != (
-                        self.estimate >> config.fll_shift)
+                length = self.frame_count
+                long_enough = self.frame_pilot_len + 48 <= length < LENGTH_LIMIT
+                applied = self.estimate is not None and long_enough and bool(config.fll)
+                old = self.freq
+                if applied:
+                    self.freq = sat(self.freq - rnd(self.estimate, self.shift), 24)
+                    self.coverage['fll_applied'] += 1
+                    self.coverage['fll_rounded'] += rnd(self.estimate, self.shift) != (self.estimate >> self.shift)
                     self.coverage['fll_corrected'] += self.frame_correction != 0
+                self.frequency_changed = self.freq != old
+                self.frames.append((m, applied, self.estimate, long_enough))
+                self.previous = dict(usable=not self.pilot_fault and long_enough, pilot_len=self.frame_pilot_len,
+                                     length=length, correction=self.correction_sum, weighted=self.pilot_weighted)
             self.estimate = None
             self.correction_sum = 0
+            self.pilot_correction = 0
+            self.pilot_weighted = 0
             self.fill_buffer = 0 if not self.sof_seen else 1 - self.fill_buffer
             self.sof_seen = True
             self.frame_count = 0
@@ -207,10 +247,13 @@ class CarrierModel:
         step_correction = (0 if restore else self.correction) - (SEARCH_STEP if step else 0)
         self.theta = (self.theta + self.freq - step_correction) % (1 << 24)
 
-        # loop correction over the steps of pilot slots 0 .. P-2
-        if self.sof_seen and self.frame_count < self.frame_pilot_len - 1:
+        # loop correction: C over every slot, V over pilot slots 0 .. i-1, W of V over pilots 1 .. P-1
+        if self.sof_seen:
             self.correction_sum += step_correction
-            self.coverage['fll_stepped'] += step
+            if self.frame_count < self.frame_pilot_len - 1:
+                self.pilot_correction += step_correction
+                self.pilot_weighted += self.pilot_correction
+                self.coverage['fll_stepped'] += step
 
         # pilot capture
         if self.sof_seen:
@@ -225,11 +268,16 @@ class CarrierModel:
                 if index == self.frame_pilot_len - 1:
                     if gap:
                         self.pilot_fault = True
-                    if not self.pilot_fault:
-                        self.estimate = (self.correlate(self.fill_buffer, self.frame_pilot_len)
-                                         + 24 * self.correction_sum)
-                        self.frame_correction = self.correction_sum
-            self.frame_count = min(self.frame_count + 1, 511)
+                    if not self.pilot_fault and self.comparable():
+                        previous = self.previous
+                        self.frame_correction = (self.frame_pilot_len * previous['correction']
+                                                 + self.pilot_weighted - previous['weighted'])
+                        self.estimate = wrap(self.correlate(self.fill_buffer, 1 - self.fill_buffer,
+                                                            self.frame_pilot_len)
+                                             + CORRECTION_WEIGHT * self.frame_correction, 56)
+                        self.shift = config.fll_shift + previous['length'].bit_length()
+                        self.coverage['fll_formed'] += 1
+            self.frame_count = min(self.frame_count + 1, LENGTH_LIMIT)
 
         # slicer and error
         d_i = decision(z_i)

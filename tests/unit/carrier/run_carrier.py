@@ -46,11 +46,18 @@ REACQUIRING = ('fll_rounded', 'fll_corrected')
 # model counts of the carrier search and the held integrator, given in every summary
 SEARCH_COUNTS = ('search_steps', 'search_passed', 'restart_held', 'fll_stepped')
 
+# FLL estimates that are formed and applied, and those that the comparison with the superframe before
+# discards: that superframe spoiled, its pilot count other, or F moved at this superframe's start
+FLL_APPLIED = ('fll_formed', 'fll_applied')
+FLL_DISCARDS = ('fll_previous_spoiled', 'fll_pilots_changed', 'fll_frequency_changed')
+
+
 CASES = {
-    'lanes4_fll': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5, window=1),
+    'lanes4_fll': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5, window=1,
+                       covers=FLL_APPLIED + ('fll_frequency_changed',)),
     'lanes4_defaults': dict(slots=1600, gap='tight6', frames=(200,), config=dict(), freq=2.0e-5, window=1),
     'lanes3_fll': dict(slots=2400, gap='tight8', frames=(180,), config=dict(LOCKING), freq=-3.0e-5, window=1),
-    'gaps': dict(slots=2000, gap='random', frames=(150, 90, 210, 40), config=dict(LOCKING, mu_shift=2),
+    'gaps': dict(slots=2000, gap='random', frames=(150, 90, 210, 210, 40), config=dict(LOCKING, mu_shift=2),
                  freq=2.0e-5, jumps={900: 0.07}, window=1, covers=REACQUIRING),
     'reacquire': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, kp_shift=2, ki_shift=8,
                       lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5,
@@ -68,16 +75,16 @@ CASES = {
                            extra_starts=(1370,), freq=2.0e-5, window=1),
     'reacquire_off': dict(slots=1800, gap='random', frames=(220,), config=dict(LOCKING, reacq=0, lock_window=4,
                           lock_level=12, unlock_level=10), freq=2.0e-5, jumps={600: 0.08, 1200: 0.09}, window=0),
-    'short_pilots': dict(slots=2000, gap='tight6', frames=(60, 113, 111, 300), config=dict(LOCKING, pilot_len=64),
+    'short_pilots': dict(slots=2000, gap='tight6', frames=(60, 300, 111, 112, 113), config=dict(LOCKING, pilot_len=64),
                          freq=2.0e-5, window=1),
     'staging_gaps': dict(slots=2000, gap='random', frames=(120, 150), config=dict(LOCKING, pilot_len=20),
-                         freq=2.0e-5, gap_rate=0.15, window=1),
+                         freq=2.0e-5, gap_rate=0.15, window=1, covers=FLL_APPLIED + ('fll_previous_spoiled',)),
     'clamped': dict(slots=1500, gap='tight6', frames=(90,), config=dict(LOCKING, pilot_len=1, lock_window=2,
                     lock_level=14, unlock_level=8), freq=2.0e-5, window=1, sparse_pilots=True),
     'clamped_high': dict(slots=1500, gap='tight6', frames=(320,), config=dict(LOCKING, pilot_len=400,
                          lock_window=13, lock_level=900, unlock_level=700), freq=2.0e-5, window=0),
-    'long_pilots': dict(slots=1800, gap='tight6', frames=(320, 303), config=dict(LOCKING, pilot_len=256,
-                        fll_shift=12), freq=2.0e-5, window=1),
+    'long_pilots': dict(slots=2400, gap='tight6', frames=(330, 320, 303, 330), config=dict(LOCKING, pilot_len=256,
+                        fll_shift=12), freq=2.0e-5, window=1, covers=FLL_APPLIED),
     'loops_off': dict(slots=1200, gap='random', frames=(150,), config=dict(adapt=0, carrier=0, fll=0,
                       mu_shift=0), freq=2.0e-5, window=1),
     'shifts': dict(slots=1500, gap='tight6', frames=(130,), config=dict(mu_shift=15, kp_shift=0, ki_shift=0,
@@ -101,9 +108,13 @@ CASES = {
     'restore_held': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, fll=0, kp_shift=2, ki_shift=8,
                          lock_window=5, lock_level=28, unlock_level=20), freq=5.0e-5, jumps={700: 0.06, 1400: -0.08},
                          window=1, covers=('restart_held',)),
-    'fll_with_loop': dict(slots=6000, gap='tight6', frames=(400,), config=dict(kp_shift=4, ki_shift=10, fll_shift=12,
+    'fll_with_loop': dict(slots=6000, gap='tight6', frames=(400,), config=dict(kp_shift=4, ki_shift=10, fll_shift=11,
                           lock_window=5, lock_level=24, unlock_level=16), freq=2.0e-4, phase=0.3, pilot_level=31,
                           window=1, covers=('fll_rounded', 'fll_corrected'), settles=0.1),
+    # PILOT_LEN moves from 64 to 40 mid-run; window traffic stays off, since its writes above the pilots
+    # would land on pilots of the longer superframes.
+    'pilot_change': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING, pilot_switch=1100,
+                         pilot_len_next=40), freq=3.0e-5, window=0, covers=FLL_APPLIED + ('fll_pilots_changed',)),
 }
 
 # BAD CASES
@@ -119,12 +130,29 @@ BAD_CASES = {
         ('rtl/eq_loop_filter.sv', "assign proportional_term = proportional_half[21:1] + 21'(proportional_half[0]);",
          "assign proportional_term = proportional_half[21:1];"),
     ]),
-    'fll_no_correction': ('the FLL takes D alone, without the loop correction sum', [
-        ('rtl/eq_fll.sv', "      accumulator <= correction_scaled;", "      accumulator <= 41'sd0;"),
+    'fll_no_correction': ('the FLL takes D alone, without the loop correction sums', [
+        ('rtl/eq_fll.sv', "accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);",
+         "accumulator <= 56'sd0;"),
+        ('rtl/eq_fll.sv', " + 47'(product_low) + 47'(previous_correction_scaled);", " + 47'(product_low);"),
     ]),
-    'fll_floor': ('the FLL subtracts D\' >>> FLL_SHIFT, floored', [
-        ('rtl/eq_fll.sv', "42'(signed'(freq)) - 42'(accumulator_term) - 42'(accumulator_round);",
-         "42'(signed'(freq)) - 42'(accumulator_term);"),
+    'fll_floor': ('the FLL subtracts D\' >>> (FLL_SHIFT + L), floored', [
+        ('rtl/eq_fll.sv', "28'(signed'(freq)) - 28'(estimate_term) - 28'(estimate_round);",
+         "28'(signed'(freq)) - 28'(estimate_term);"),
+    ]),
+    'fll_lag_one': ('D sums Im(q_i * conj(q_(i-1))) over consecutive pilots of one superframe', [
+        ('rtl/eq_fll.sv', "previous_i <= earlier_code_next[31:16];", "previous_i <= code_i;"),
+        ('rtl/eq_fll.sv', "previous_q <= earlier_code_next[15:0];", "previous_q <= code_q;"),
+    ]),
+    'fll_pilot_correction': ('C sums the correction over pilot slots 0 to P-2 only', [
+        ('rtl/eq_fll.sv', "    end else if (y_valid && sof_seen) begin\n      correction_total <=",
+         "    end else if (correction_step) begin\n      correction_total <="),
+    ]),
+    'fll_after_frequency_change': ('a superframe whose start moved F is still compared', [
+        ('rtl/eq_fll.sv', "\n                          & (freq_next == freq);", ";"),
+    ]),
+    'fll_shift_without_length': ('the estimate is shifted by FLL_SHIFT alone, without the bit length L', [
+        ('rtl/eq_fll.sv', "estimate_shift <= 5'(cfg_fll_shift) + previous_length_bits;",
+         "estimate_shift <= 5'(cfg_fll_shift);"),
     ]),
     'search_never_steps': ('the carrier search counts misses but never commands a step', [
         ('rtl/eq_lock_monitor.sv', "assign search_step = search_miss & (misses_next == SEARCH_MISSES);",
@@ -154,7 +182,7 @@ BAD_CASES = {
          "assign slot_correction = y_restore ? 24'd0 : loop_v;"),
     ]),
     'fll_no_step': ('the FLL correction sum leaves out the search step', [
-        ('rtl/eq_fll.sv', "- (y_step ? SEARCH_STEP : 25'sd0);", ";"),
+        ('rtl/eq_fll.sv', "- (y_step ? step_term : 25'sd0);", ";"),
     ]),
 }
 
@@ -206,7 +234,8 @@ def write_case(name, case, folder, seed):
         handle.write('\n'.join('%012x' % word for word in words) + '\n')
     fields = [config.adapt, config.carrier, config.fll, config.reacq, config.mu_shift, config.kp_shift,
               config.ki_shift, config.fll_shift, config.pilot_len, config.lock_threshold, config.lock_window,
-              config.lock_level, config.unlock_level, case['window'], config.reacq_switch, config.restart_slot]
+              config.lock_level, config.unlock_level, case['window'], config.reacq_switch, config.restart_slot,
+              config.pilot_switch, config.pilot_len_next]
     with open(os.path.join(folder, 'config.hex'), 'w') as handle:
         handle.write('\n'.join('%08x' % value for value in fields) + '\n')
     model = CarrierModel(config)
@@ -222,7 +251,7 @@ def signed(value, bits):
 
 def check(model, log_path, case):
     errors = []
-    records = {key: [] for key in 'YSTCWDFLKEBH'}
+    records = {key: [] for key in 'YSTCWDFLKEBHX'}
     with open(log_path) as handle:
         for line in handle:
             parts = line.split()
@@ -278,6 +307,20 @@ def check(model, log_path, case):
     logged_events = [(record[0], 'loss' if record[1] == 0 else 'snapshot') for record in records['E']]
     if sorted(logged_events) != sorted(expected_events):
         errors.append('events: %s, model %s' % (logged_events[:6], expected_events[:6]))
+
+    # FLL estimate of every superframe long enough to be applied, as D' in full, read at the next sof
+    estimates = [record[2:] for record in records['X'] if record[1]]
+    estimates_checked = 0
+    if len(estimates) != len(model.frames):
+        errors.append('superframes closed: %d logged, %d expected' % (len(estimates), len(model.frames)))
+    for (slot, applied, estimate, long_enough), (done, accumulator) in zip(model.frames, estimates):
+        if not long_enough:
+            continue
+        logged = accumulator if done else None
+        estimates_checked += estimate is not None
+        if logged != estimate:
+            errors.append('FLL estimate of the superframe closed at slot %d: %s, model %s' % (slot, logged, estimate))
+            break
 
     # pilot buffers read through the window after the run
     dumped = 0
@@ -356,6 +399,8 @@ def check(model, log_path, case):
             errors.append('F %d, channel %d' % (model.freq, round(wanted)))
     summary = dict(buffer_words=dumped, window_behind_correlation=behind, window_behind_pilot=blocked, slots=len(records['Y']), symbols=len(symbols), commands=len(commands),
                    frames_used=sum(1 for frame in model.frames if frame[1]), frames=len(model.frames),
+                   estimates=model.coverage['fll_formed'], estimates_checked=estimates_checked,
+                   discarded=[model.coverage[name] for name in FLL_DISCARDS],
                    window_reads_checked=checked, window_accesses=len(records['D']), final_freq=model.freq,
                    holds=len(holds), **{name: model.coverage[name] for name in covers + SEARCH_COUNTS})
     return errors, summary

@@ -7,7 +7,7 @@ module tb_carrier;
   always #5 clk = ~clk;
 
   // CONFIGURATION
-  logic [31:0] config_words [0:15];
+  logic [31:0] config_words [0:17];
   logic        cfg_adapt;
   logic        cfg_carrier;
   logic        cfg_fll;
@@ -26,6 +26,8 @@ module tb_carrier;
   logic        traffic_busy = 1'b0;
   integer      reacq_switch;
   integer      restart_slot;
+  integer      pilot_switch;
+  logic [8:0]  pilot_len_next;
   integer      slot_base;
 
   // DUT
@@ -125,6 +127,8 @@ module tb_carrier;
     window_traffic = config_words[13];
     reacq_switch = config_words[14];
     restart_slot = config_words[15];
+    pilot_switch = config_words[16];
+    pilot_len_next = config_words[17][8:0];
     slot_base = 0;
     slot_count = stimulus[0][31:0];
     for (int k = 0; k < MAX_SLOTS + 8; k++) begin
@@ -193,6 +197,7 @@ module tb_carrier;
       y_restore = restore_flag[k - slot_base];
       y_step = step_flag[k - slot_base];
       if (reacq_switch != 0 && k == reacq_switch) cfg_reacq = ~cfg_reacq;
+      if (pilot_switch != 0 && k == pilot_switch) cfg_pilot_len = pilot_len_next;
       issued = k - slot_base + 1;
       issued_total = k + 1;
       @(negedge clk);
@@ -255,6 +260,11 @@ module tb_carrier;
       end
       if (win_done_pilot) begin
         $fwrite(log_file, "D %0d %0d\n", cycle, win_rdata_pilot);
+      end
+      // FLL estimate of the closing superframe
+      if (y_valid && y_sof) begin
+        $fwrite(log_file, "X %0d %0d %0d %0d\n", cycle, dut.fll.sof_seen, dut.fll.estimate_done,
+                $signed(dut.fll.accumulator));
       end
     end
   end
