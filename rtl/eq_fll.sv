@@ -26,7 +26,8 @@ module eq_fll (
   output logic        win_done_pilot,
   output logic [31:0] win_rdata_pilot,
   output logic [23:0] freq,
-  output logic [23:0] freq_next
+  output logic [23:0] freq_next,
+  output logic        pulling_in
 );
 
   // SUPERFRAME
@@ -148,9 +149,27 @@ module eq_fll (
     end
   end
 
+  // SEARCH STEPS
+  // D follows a search step of up to 45 degrees with its sine, not linearly as the correction sums add
+  // it, so a superframe with a step slot before its last pilot is neither compared nor compared with.
+  logic frame_stepped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_stepped <= 1'b0;
+    end else if (datapath_start) begin
+      frame_stepped <= 1'b0;
+    end else if (frame_start) begin
+      frame_stepped <= y_step;
+    end else if (y_valid && y_step) begin
+      frame_stepped <= 1'b1;
+    end
+  end
+
   // PREVIOUS SUPERFRAME
   // A sof keeps 24 * C and 24 * W of the closing superframe and the bit length L of its length N.
-  // The new superframe is compared with it only if it was usable, had the same P, and F keeps its value.
+  // The new superframe is compared with it only if it was usable, had the same P, had no step slot,
+  // and F keeps its value.
   logic [4:0]         length_bits;
   logic [4:0]         previous_length_bits;
   logic signed [45:0] previous_correction_scaled;
@@ -180,7 +199,7 @@ module eq_fll (
       previous_correction_scaled <= (46'(correction_total) <<< 4) + (46'(correction_total) <<< 3);
       previous_weighted_scaled <= (47'(pilot_weighted) <<< 4) + (47'(pilot_weighted) <<< 3);
       frame_comparable <= sof_seen & ~pilot_fault & frame_long_enough & (pilot_length == frame_pilot_length)
-                          & (freq_next == freq);
+                          & ~frame_stepped & (freq_next == freq);
     end
   end
 
@@ -218,7 +237,7 @@ module eq_fll (
       write_address <= 8'd0;
     end else begin
       capture_valid <= slot_pilot & ~y_restore & ~datapath_start;
-      capture_last <= slot_last_pilot & ~pilot_fault & ~y_gap & frame_comparable;
+      capture_last <= slot_last_pilot & ~pilot_fault & ~y_gap & frame_comparable & ~frame_stepped & ~y_step;
       capture_buffer <= slot_buffer;
       capture_address <= slot_index[7:0];
       write_valid <= capture_valid;
@@ -544,15 +563,37 @@ module eq_fll (
     end
   end
 
+  logic               freq_next_applied;
+  logic signed [24:0] frequency_move;
+
+  assign frequency_move = 25'(signed'(freq_next)) - 25'(signed'(freq));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       freq <= 24'd0;
       freq_next <= 24'd0;
+      freq_next_applied <= 1'b0;
     end else begin
       if (frame_start) begin
         freq <= freq_next;
       end
       freq_next <= (cfg_fll & estimate_ready) ? frequency_candidate : freq;
+      freq_next_applied <= cfg_fll & estimate_ready;
+    end
+  end
+
+  // PULL-IN
+  // Until an applied estimate moves F by 64 or less, the lock monitor counts no misses with the FLL on,
+  // because the carrier search would stop the FLL's estimates while it steps.
+  localparam logic signed [24:0] SETTLED_MOVE = 25'sd64;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulling_in <= 1'b1;
+    end else if (datapath_start) begin
+      pulling_in <= 1'b1;
+    end else if (frame_start && freq_next_applied) begin
+      pulling_in <= (frequency_move > SETTLED_MOVE) | (frequency_move < -SETTLED_MOVE);
     end
   end
 
@@ -683,7 +724,7 @@ module eq_fll (
     correlation_start |-> previous_length_bits >= 5'd6 && previous_length_bits <= 5'd16);
 
   estimate_before_frame: assert property (@(posedge clk) disable iff (checks_off)
-    frame_start && sof_seen && frame_comparable && !pilot_fault && frame_long_enough
+    frame_start && sof_seen && frame_comparable && !frame_stepped && !pilot_fault && frame_long_enough
     |-> estimate_done);
 
   // F keeps its value from an estimate that was not applied, and a superframe whose start moved F

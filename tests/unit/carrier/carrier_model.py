@@ -115,6 +115,7 @@ class CarrierModel:
         self.frame_correction = 0
         self.previous = None
         self.frequency_changed = False
+        self.stepped = False
         self.buffers = [dict(), dict()]
         # lock monitor
         self.locked = False
@@ -140,7 +141,7 @@ class CarrierModel:
         self.coverage = dict(integral_shift_15=0, integral_rounded=0, proportional_rounded=0, fll_rounded=0,
                              fll_corrected=0, search_steps=0, search_passed=0, restart_held=0, fll_stepped=0,
                              fll_formed=0, fll_applied=0, fll_previous_spoiled=0, fll_pilots_changed=0,
-                             fll_frequency_changed=0)
+                             fll_frequency_changed=0, fll_step_between=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
@@ -162,6 +163,7 @@ class CarrierModel:
         self.pilot_weighted = 0
         self.previous = None
         self.frequency_changed = False
+        self.stepped = False
         self.locked = False
         self.reacquiring = False
         self.snapshot_taken = False
@@ -198,6 +200,9 @@ class CarrierModel:
         if self.frequency_changed:
             self.coverage['fll_frequency_changed'] += 1
             return False
+        if previous['stepped'] or self.stepped:
+            self.coverage['fll_step_between'] += 1
+            return False
         return True
 
     def run_slot(self, y_i, y_q, sof, gap=False):
@@ -227,7 +232,8 @@ class CarrierModel:
                 self.frequency_changed = self.freq != old
                 self.frames.append((m, applied, self.estimate, long_enough))
                 self.previous = dict(usable=not self.pilot_fault and long_enough, pilot_len=self.frame_pilot_len,
-                                     length=length, correction=self.correction_sum, weighted=self.pilot_weighted)
+                                     length=length, correction=self.correction_sum, weighted=self.pilot_weighted,
+                                     stepped=self.stepped)
             self.estimate = None
             self.correction_sum = 0
             self.pilot_correction = 0
@@ -237,6 +243,7 @@ class CarrierModel:
             self.frame_count = 0
             self.frame_pilot_len = max(2, min(config.pilot_len, 256))
             self.pilot_fault = False
+            self.stepped = False
         self.freqs.append(self.freq)
 
         # rotation
@@ -249,6 +256,7 @@ class CarrierModel:
 
         # loop correction: C over every slot, V over pilot slots 0 .. i-1, W of V over pilots 1 .. P-1
         if self.sof_seen:
+            self.stepped = self.stepped or step
             self.correction_sum += step_correction
             if self.frame_count < self.frame_pilot_len - 1:
                 self.pilot_correction += step_correction

@@ -49,7 +49,7 @@ SEARCH_COUNTS = ('search_steps', 'search_passed', 'restart_held', 'fll_stepped')
 # FLL estimates that are formed and applied, and those that the comparison with the superframe before
 # discards: that superframe spoiled, its pilot count other, or F moved at this superframe's start
 FLL_APPLIED = ('fll_formed', 'fll_applied')
-FLL_DISCARDS = ('fll_previous_spoiled', 'fll_pilots_changed', 'fll_frequency_changed')
+FLL_DISCARDS = ('fll_previous_spoiled', 'fll_pilots_changed', 'fll_frequency_changed', 'fll_step_between')
 
 
 CASES = {
@@ -148,7 +148,11 @@ BAD_CASES = {
          "    end else if (correction_step) begin\n      correction_total <="),
     ]),
     'fll_after_frequency_change': ('a superframe whose start moved F is still compared', [
-        ('rtl/eq_fll.sv', "\n                          & (freq_next == freq);", ";"),
+        ('rtl/eq_fll.sv', "\n                          & ~frame_stepped & (freq_next == freq);", " & ~frame_stepped;"),
+    ]),
+    'fll_across_step': ('a superframe with a search step slot before its last pilot is still compared', [
+        ('rtl/eq_fll.sv', " & ~frame_stepped & (freq_next == freq);", " & (freq_next == freq);"),
+        ('rtl/eq_fll.sv', " & frame_comparable & ~frame_stepped & ~y_step;", " & frame_comparable;"),
     ]),
     'fll_shift_without_length': ('the estimate is shifted by FLL_SHIFT alone, without the bit length L', [
         ('rtl/eq_fll.sv', "estimate_shift <= 5'(cfg_fll_shift) + previous_length_bits;",
