@@ -5,6 +5,7 @@ module eq_error (
   input  logic        test_enable,
   input  logic        cfg_adapt,
   input  logic [3:0]  cfg_mu_shift,
+  input  logic        searching,
   input  logic        z_valid,
   input  logic        z_restore,
   input  logic        z_step,
@@ -144,6 +145,7 @@ module eq_error (
   logic               product_clock;
   logic               product_valid;
   logic               product_symbol;
+  logic               product_held;
   logic [2:0]         product_tag;
   logic signed [23:0] sum_i_high;
   logic signed [24:0] sum_i_low;
@@ -168,6 +170,7 @@ module eq_error (
   always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
       product_symbol <= 1'b0;
+      product_held <= 1'b0;
       product_tag <= 3'd0;
       sum_i_high <= 24'sd0;
       sum_i_low <= 25'sd0;
@@ -175,6 +178,7 @@ module eq_error (
       sum_q_low <= 25'sd0;
     end else begin
       product_symbol <= error_symbol;
+      product_held <= searching;
       product_tag <= error_tag;
       sum_i_high <= 24'(i_cos_high) + 24'(q_sin_high);
       sum_i_low <= 25'(i_cos_low) + 25'(q_sin_low);
@@ -185,7 +189,9 @@ module eq_error (
 
   // STEP REGISTER
   // The second de-rotation stage joins both halves, rounds, scales and saturates, and its register
-  // feeds the lanes directly.
+  // feeds the lanes directly. The carrier search holds adaptation: product_held takes the search flag
+  // in the same edge as the phase detector's enable, so the window end that starts the search still
+  // adapts and the symbol after it does not.
   // u = sat_16((g + 2**(14 + MU_SHIFT)) >>> (15 + MU_SHIFT)), taken as sat_16(((g >>> (14 + MU_SHIFT)) + 1) >>> 1)
   function automatic logic [15:0] scale_step(input logic signed [31:0] value, input logic [3:0] shift);
     logic signed [31:0] coarse;
@@ -207,7 +213,7 @@ module eq_error (
 
   assign rotated_i = (32'(sum_i_high) <<< 8) + 32'(sum_i_low);
   assign rotated_q = (32'(sum_q_high) <<< 8) + 32'(sum_q_low);
-  assign step_load = product_valid & product_symbol & cfg_adapt;
+  assign step_load = product_valid & product_symbol & cfg_adapt & ~product_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,5 +248,11 @@ module eq_error (
 
   symbol_before_step: assert property (@(posedge clk) disable iff (checks_off)
     step_valid |-> $past(z_valid, 3));
+
+  // SEARCH HOLD TIMING
+  // The search flag changes in the edge after err_valid. The product stage must take it for the next
+  // slot after that edge, not in it, or the slot would adapt on the flag of the window before.
+  hold_after_window_end: assert property (@(posedge clk) disable iff (checks_off)
+    error_valid |-> !err_valid);
 
 endmodule

@@ -23,6 +23,7 @@ module eq_lock_monitor (
   output logic        locked,
   output logic        reacquiring,
   output logic        searching,
+  output logic signed [6:0] search_step,
   output logic        hold_integrator,
   output logic [15:0] lock_loss_count,
   output logic [15:0] snapshot_count,
@@ -108,37 +109,70 @@ module eq_lock_monitor (
   end
 
   // CARRIER SEARCH
-  // Outside LOCKED, with the carrier loop on, a window that ends below UNLOCK is a miss. SEARCH_MISSES
-  // misses in a row start the search: that window end and every further miss command a phase step,
-  // and the detector is held. A window at UNLOCK or above ends the search and clears the misses.
-  localparam logic [4:0] SEARCH_MISSES = 5'd16;
+  // Outside LOCKED, with the carrier loop on, a window that ends below UNLOCK is a miss. The 16th miss
+  // in a row starts the search at position 1, and each further miss moves it one position on, up to
+  // SEARCH_POSITIONS. A window at UNLOCK or above, a lock, or a miss at the last position ends it.
+  localparam int SEARCH_MISSES = 16;
+  localparam logic [6:0] SEARCH_POSITIONS = 7'd126;
 
   logic       window_below_unlock;
   logic       search_miss;
   logic       search_clear;
-  logic       search_step;
-  logic [4:0] misses;
-  logic [4:0] misses_next;
+  logic       search_start;
+  logic       search_move;
+  logic       search_round_end;
+  logic [3:0] misses;
+  logic [6:0] search_position;
 
   assign window_below_unlock = good_count_next < cfg_unlock_level;
   assign search_miss = window_end & ~locked & ~lock_gained & window_below_unlock & cfg_carrier;
   assign search_clear = window_end & ~locked & ~search_miss;
-  assign misses_next = (misses == SEARCH_MISSES) ? SEARCH_MISSES : misses + 5'd1;
-  assign search_step = search_miss & (misses_next == SEARCH_MISSES);
+  assign search_start = search_miss & ~searching & (misses == 4'(SEARCH_MISSES - 1));
+  assign search_move = search_miss & searching & (search_position != SEARCH_POSITIONS);
+  assign search_round_end = search_miss & searching & (search_position == SEARCH_POSITIONS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      misses <= 5'd0;
+      misses <= 4'd0;
       searching <= 1'b0;
+      search_position <= 7'd0;
     end else if (datapath_start) begin
-      misses <= 5'd0;
+      misses <= 4'd0;
       searching <= 1'b0;
+      search_position <= 7'd0;
+    end else if (search_start) begin
+      misses <= 4'd0;
+      searching <= 1'b1;
+      search_position <= 7'd1;
+    end else if (search_move) begin
+      search_position <= search_position + 7'd1;
+    end else if (search_clear || search_round_end) begin
+      misses <= 4'd0;
+      searching <= 1'b0;
+      search_position <= 7'd0;
     end else if (search_miss) begin
-      misses <= misses_next;
-      searching <= search_step;
-    end else if (search_clear) begin
-      misses <= 5'd0;
-      searching <= 1'b0;
+      misses <= misses + 4'd1;
+    end
+  end
+
+  // SEARCH STEP
+  // Odd position 2k + 1 holds the offset +1, -1, +2, -2, .. +32 (k / 2 + 1 steps, negative for odd k)
+  // and every even position holds 0, so the move from position p to p + 1 is (p / 4 + 1) steps,
+  // negative when bits 1 and 0 of p differ. The step stays until the next search command.
+  logic [5:0]        move_size;
+  logic signed [6:0] move_step;
+
+  assign move_size = 6'(search_position[6:2]) + 6'd1;
+  assign move_step = (search_position[1] ^ search_position[0]) ? -signed'({1'b0, move_size})
+                                                                : signed'({1'b0, move_size});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_step <= 7'sd0;
+    end else if (datapath_start) begin
+      search_step <= 7'sd0;
+    end else if (search_start || search_move) begin
+      search_step <= move_step;
     end
   end
 
@@ -148,7 +182,8 @@ module eq_lock_monitor (
 
   // COMMANDS
   // The slot timer applies a command four slots after the slot named by its tag. Snapshot and restore
-  // act only with EQ_CFG.REACQ set; a search step acts regardless.
+  // act only with EQ_CFG.REACQ set. The search commands act regardless, and the one that starts the
+  // search is a restore and a step at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
@@ -164,11 +199,11 @@ module eq_lock_monitor (
       cmd_cold <= 1'b0;
       cmd_step <= 1'b0;
     end else begin
-      cmd_valid <= (cfg_reacq & (lock_gained | lock_lost)) | search_step;
-      cmd_restore <= cfg_reacq & lock_lost;
+      cmd_valid <= (cfg_reacq & (lock_gained | lock_lost)) | search_start | search_move;
+      cmd_restore <= (cfg_reacq & lock_lost) | search_start;
       cmd_snapshot <= cfg_reacq & lock_gained;
-      cmd_cold <= cfg_reacq & lock_lost & ~snapshot_taken;
-      cmd_step <= search_step;
+      cmd_cold <= ((cfg_reacq & lock_lost) | search_start) & ~snapshot_taken;
+      cmd_step <= search_start | search_move;
       if (err_valid) begin
         cmd_tag <= err_tag;
       end
@@ -253,7 +288,7 @@ module eq_lock_monitor (
     !(locked && reacquiring));
 
   one_command: assert property (@(posedge clk) disable iff (checks_off)
-    cmd_valid |-> (32'(cmd_restore) + 32'(cmd_snapshot) + 32'(cmd_step)) == 1);
+    cmd_valid |-> (cmd_restore || cmd_snapshot || cmd_step) && !(cmd_snapshot && (cmd_restore || cmd_step)));
 
   // SEARCH CHECKS
   search_outside_lock: assert property (@(posedge clk) disable iff (checks_off)
@@ -261,5 +296,18 @@ module eq_lock_monitor (
 
   step_while_searching: assert property (@(posedge clk) disable iff (checks_off)
     cmd_step |-> searching);
+
+  restore_and_step_at_start: assert property (@(posedge clk) disable iff (checks_off)
+    (cmd_valid && cmd_step && cmd_restore) |-> search_position == 7'd1 && search_step == 7'sd1);
+
+  position_while_searching: assert property (@(posedge clk) disable iff (checks_off)
+    searching == (search_position != 7'd0) && search_position <= SEARCH_POSITIONS);
+
+  step_size_range: assert property (@(posedge clk) disable iff (checks_off)
+    searching |-> search_step != 7'sd0 && search_step >= -7'sd32 && search_step <= 7'sd32);
+
+  // The error unit and the phase detector take the flag of slot n + 1 after this edge of slot n.
+  search_change_after_symbol: assert property (@(posedge clk) disable iff (checks_off)
+    !$stable(searching) |-> $past(err_valid || datapath_start));
 
 endmodule

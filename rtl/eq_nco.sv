@@ -6,6 +6,7 @@ module eq_nco (
   input  logic        y_valid,
   input  logic        y_restore,
   input  logic        y_step,
+  input  logic signed [6:0] search_step,
   input  logic        y_sof,
   input  logic [2:0]  y_tag,
   input  logic [23:0] freq,
@@ -282,16 +283,17 @@ module eq_nco (
 
   // PHASE STEP
   // Slot m is rotated by theta(m); its own step forms theta(m+1) from F(m) and v(m-1). A carrier
-  // search step slot also adds 2**16 (1.406 degrees), taken as a correction of -2**16.
-  localparam logic [23:0] SEARCH_STEP = 24'h01_0000;
-
+  // search step slot also adds search_step * 2**16 (1.406 degrees a unit), taken as a correction of
+  // -search_step * 2**16.
   logic [23:0] theta;
   logic [2:0]  theta_tag;
   logic [23:0] slot_frequency;
+  logic [23:0] search_offset;
   logic [23:0] slot_correction;
 
   assign slot_frequency = y_sof ? freq_next : freq;
-  assign slot_correction = (y_restore ? 24'd0 : loop_v) - (y_step ? SEARCH_STEP : 24'd0);
+  assign search_offset = {8'(search_step), 16'd0};
+  assign slot_correction = (y_restore ? 24'd0 : loop_v) - (y_step ? search_offset : 24'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

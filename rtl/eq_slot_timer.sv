@@ -290,7 +290,8 @@ module eq_slot_timer #(
 
   // COMMANDS
   // A command from the window that ended with slot m marks slot m + 4. The
-  // enable's rising edge marks slot 0 as a cold restore.
+  // enable's rising edge marks slot 0 as a cold restore. The command that
+  // starts the carrier search marks its slot as a restore and a step at once.
   logic       pending_valid;
   logic       pending_restore;
   logic       pending_snapshot;
@@ -449,7 +450,7 @@ module eq_slot_timer #(
 
   restore_or_snapshot : assert property (
     @(posedge clk) disable iff (checks_off)
-    cmd_valid |-> !(cmd_restore && cmd_snapshot) && !(cmd_step && (cmd_restore || cmd_snapshot))
+    cmd_valid |-> !(cmd_snapshot && (cmd_restore || cmd_step))
   );
 
 endmodule

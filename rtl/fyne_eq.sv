@@ -504,6 +504,7 @@ module fyne_eq #(
   logic        z_sof;
   logic [15:0] z_cos;
   logic [15:0] z_sin;
+  logic signed [6:0] search_step;
 
   eq_nco u_nco (
     .clk            (mclk),
@@ -512,6 +513,7 @@ module fyne_eq #(
     .y_valid        (y_valid),
     .y_restore      (y_restore),
     .y_step         (y_step),
+    .search_step    (search_step),
     .y_sof          (y_sof),
     .y_tag          (y_tag),
     .freq           (freq),
@@ -555,6 +557,7 @@ module fyne_eq #(
   logic        err_step;
   logic [2:0]  err_tag;
   logic [14:0] err_magnitude;
+  logic        searching;
 
   eq_slicer u_slicer (
     .clk            (mclk),
@@ -580,6 +583,7 @@ module fyne_eq #(
     .test_enable   (scan_en),
     .cfg_adapt     (cfg_adapt),
     .cfg_mu_shift  (cfg_mu_shift),
+    .searching     (searching),
     .z_valid       (z_valid),
     .z_restore     (z_restore),
     .z_step        (z_step),
@@ -605,7 +609,6 @@ module fyne_eq #(
   logic        pe_step;
   logic [2:0]  pe_tag;
   logic [20:0] pe;
-  logic        searching;
   logic        hold_integrator;
 
   eq_phase_detector u_phase_detector (
@@ -699,6 +702,7 @@ module fyne_eq #(
     .locked             (locked),
     .reacquiring        (reacquiring),
     .searching          (searching),
+    .search_step        (search_step),
     .hold_integrator    (hold_integrator),
     .lock_loss_count    (lock_loss_count),
     .snapshot_count     (snapshot_count),
