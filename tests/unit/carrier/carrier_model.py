@@ -17,6 +17,21 @@ def wrap(value, bits):
 # carrier search
 SEARCH_MISSES = 16
 SEARCH_STEP = 1 << 16
+SEARCH_POSITIONS = 126
+
+
+def search_offset(position):
+    """Offset in steps from where the search started: +1, -1, +2, .. +32 at odd positions, 0 at even ones."""
+    if position % 2 == 0:
+        return 0
+    k = (position - 1) // 2
+    return (k // 2 + 1) * (1 if k % 2 == 0 else -1)
+
+
+def search_move(position):
+    """Step of the move from position to position + 1."""
+    return search_offset(position + 1) - search_offset(position)
+
 
 SINE_TABLE = [round(32767 * math.sin(2 * math.pi * (k + 0.5) / 1024)) for k in range(256)]
 
@@ -94,7 +109,7 @@ class CarrierModel:
         self.restore_slots = {0}
         self.cold_slots = {0}
         self.snapshot_slots = set()
-        self.step_slots = set()
+        self.step_slots = {}            # slot -> step size
         # superframe
         self.sof_seen = False
         self.frame_count = 0
@@ -111,6 +126,7 @@ class CarrierModel:
         self.snapshot_taken = False
         self.misses = 0
         self.searching = False
+        self.search_position = 0
         self.position = 0
         self.good = 0
         self.lock_loss_count = 0
@@ -126,8 +142,11 @@ class CarrierModel:
         self.pilot_writes = []
         self.events = []
         self.holds = []
+        self.search_ends = []           # slots whose window end ended a search
         self.coverage = dict(integral_shift_15=0, integral_rounded=0, proportional_rounded=0, fll_rounded=0,
-                             fll_corrected=0, search_steps=0, search_passed=0, restart_held=0, fll_stepped=0)
+                             fll_corrected=0, search_steps=0, search_passed=0, restart_held=0, fll_stepped=0,
+                             search_starts=0, search_cold=0, search_negative=0, search_rounds=0,
+                             search_last_position=0, adapt_held=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
@@ -139,7 +158,7 @@ class CarrierModel:
         self.restore_slots = {0}
         self.cold_slots = {0}
         self.snapshot_slots = set()
-        self.step_slots = set()
+        self.step_slots = {}
         self.sof_seen = False
         self.frame_count = 0
         self.pilot_fault = False
@@ -150,6 +169,7 @@ class CarrierModel:
         self.snapshot_taken = False
         self.misses = 0
         self.searching = False
+        self.search_position = 0
         self.position = 0
         self.good = 0
 
@@ -177,6 +197,7 @@ class CarrierModel:
         m = self.slot
         restore = m in self.restore_slots
         step = m in self.step_slots
+        step_size = self.step_slots.get(m, 0)
         valid = not restore
 
         # FLL frequency word at a superframe start
@@ -204,8 +225,10 @@ class CarrierModel:
         self.rotations.append((self.theta, cos, sin))
         z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
         z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
+        # the FLL's term takes 2**16 in every step slot, as eq_fll does, and the NCO's the step size
         step_correction = (0 if restore else self.correction) - (SEARCH_STEP if step else 0)
-        self.theta = (self.theta + self.freq - step_correction) % (1 << 24)
+        nco_correction = (0 if restore else self.correction) - SEARCH_STEP * step_size
+        self.theta = (self.theta + self.freq - nco_correction) % (1 << 24)
 
         # loop correction over the steps of pilot slots 0 .. P-2
         if self.sof_seen and self.frame_count < self.frame_pilot_len - 1:
@@ -252,8 +275,9 @@ class CarrierModel:
             self.coverage['integral_rounded'] += rnd(pe, config.ki_shift) != pe >> config.ki_shift
             self.coverage['proportional_rounded'] += rnd(pe, config.kp_shift) != pe >> config.kp_shift
 
-        # step
-        if valid and config.adapt:
+        # step, held by the search as the detector is
+        self.coverage['adapt_held'] += valid and config.adapt and self.searching
+        if valid and config.adapt and not self.searching:
             g_i = e_i * cos + e_q * sin
             g_q = e_q * cos - e_i * sin
             shift = config.mu_shift
@@ -291,17 +315,45 @@ class CarrierModel:
                         command = 'snapshot'
                         self.misses = 0
                         self.searching = False
+                        self.search_position = 0
                     elif self.good < config.unlock_level and config.carrier:
-                        self.misses = min(self.misses + 1, SEARCH_MISSES)
-                        if self.misses == SEARCH_MISSES:
-                            self.searching = True
-                            self.step_slots.add(m + 4)
-                            self.commands.append((m % 8, 'step', False, m))
+                        if self.searching and self.search_position == SEARCH_POSITIONS:
+                            self.coverage['search_rounds'] += 1
+                            self.search_ends.append(m)
+                            self.misses = 0
+                            self.searching = False
+                            self.search_position = 0
+                        elif self.searching:
+                            size = search_move(self.search_position)
+                            self.search_position += 1
+                            self.step_slots[m + 4] = size
+                            self.commands.append((m % 8, 'step', False, m, size))
                             self.coverage['search_steps'] += 1
+                            self.coverage['search_negative'] += size < 0
+                            self.coverage['search_last_position'] = max(self.coverage['search_last_position'],
+                                                                        self.search_position)
+                        else:
+                            self.misses += 1
+                            if self.misses == SEARCH_MISSES:
+                                # a restore and a step at once, whatever REACQ
+                                cold = not self.snapshot_taken
+                                self.searching = True
+                                self.search_position = 1
+                                self.restore_slots.add(m + 4)
+                                if cold:
+                                    self.cold_slots.add(m + 4)
+                                self.step_slots[m + 4] = search_move(0)
+                                self.commands.append((m % 8, 'search', cold, m, search_move(0)))
+                                self.coverage['search_steps'] += 1
+                                self.coverage['search_starts'] += 1
+                                self.coverage['search_cold'] += cold
                     else:
                         self.coverage['search_passed'] += self.searching
+                        if self.searching:
+                            self.search_ends.append(m)
                         self.misses = 0
                         self.searching = False
+                        self.search_position = 0
                 else:
                     if self.good < config.unlock_level:
                         self.locked = False
@@ -317,7 +369,7 @@ class CarrierModel:
                     self.holds.append(self.held)
                 if command and reacq:
                     cold = command == 'restore' and not self.snapshot_taken
-                    self.commands.append((m % 8, command, cold, m))
+                    self.commands.append((m % 8, command, cold, m, 0))
                     if command == 'snapshot':
                         self.snapshot_taken = True
                         self.snapshot_slots.add(m + 4)

@@ -6,8 +6,8 @@ import random
 import subprocess
 import sys
 
-from carrier_model import (SEARCH_MISSES, SEARCH_STEP, CarrierModel, Config, make_stimulus, rotation, sat, decision,
-                           level, rnd)
+from carrier_model import (SEARCH_MISSES, SEARCH_POSITIONS, SEARCH_STEP, CarrierModel, Config, make_stimulus, rotation,
+                           sat, decision, level, rnd, search_move)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, '..', '..', '..'))
@@ -44,7 +44,8 @@ LOCKING = dict(kp_shift=1, ki_shift=6, fll_shift=10)
 REACQUIRING = ('fll_rounded', 'fll_corrected')
 
 # model counts of the carrier search and the held integrator, given in every summary
-SEARCH_COUNTS = ('search_steps', 'search_passed', 'restart_held', 'fll_stepped')
+SEARCH_COUNTS = ('search_starts', 'search_steps', 'search_negative', 'search_last_position', 'search_passed',
+                 'search_rounds', 'adapt_held', 'restart_held', 'fll_stepped')
 
 CASES = {
     'lanes4_fll': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5, window=1),
@@ -93,7 +94,13 @@ CASES = {
     # out of that range, so a window at UNLOCK ends the search without a lock.
     'search': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING, kp_shift=6, ki_shift=14, fll=0,
                    lock_window=5, lock_level=32, unlock_level=8), freq=0.0, phase=-0.308, window=1,
-                   covers=('search_steps', 'search_passed')),
+                   covers=('search_starts', 'search_steps', 'search_negative', 'search_passed', 'adapt_held'),
+                   hold_edges=True),
+    # No window of 16 reaches UNLOCK 17, so the search runs through all 126 positions, ends, and starts
+    # again 16 misses later, with REACQ 0 and at the slowest slot rate.
+    'search_round': dict(slots=3500, gap='tight8', frames=(200,), config=dict(LOCKING, fll=0, reacq=0, lock_window=4,
+                         lock_level=17, unlock_level=17), freq=1.0e-5, window=1,
+                         covers=('search_rounds', 'search_negative', 'adapt_held'), hold_edges=True),
     # A jump of 0.3 rad is beyond what the loop pulls in, so the search steps from the held integrator.
     'search_held': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, fll=0, kp_shift=2, ki_shift=8,
                         lock_window=5, lock_level=28, unlock_level=20), freq=1.0e-5, jumps={700: -0.3},
@@ -101,8 +108,9 @@ CASES = {
     'restore_held': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, fll=0, kp_shift=2, ki_shift=8,
                          lock_window=5, lock_level=28, unlock_level=20), freq=5.0e-5, jumps={700: 0.06, 1400: -0.08},
                          window=1, covers=('restart_held',)),
+    # UNLOCK 0 keeps the search out of the pull-in, as in the top-level FLL case.
     'fll_with_loop': dict(slots=6000, gap='tight6', frames=(400,), config=dict(kp_shift=4, ki_shift=10, fll_shift=12,
-                          lock_window=5, lock_level=24, unlock_level=16), freq=2.0e-4, phase=0.3, pilot_level=31,
+                          lock_window=5, lock_level=24, unlock_level=0), freq=2.0e-4, phase=0.3, pilot_level=31,
                           window=1, covers=('fll_rounded', 'fll_corrected'), settles=0.1),
 }
 
@@ -126,9 +134,29 @@ BAD_CASES = {
         ('rtl/eq_fll.sv', "42'(signed'(freq)) - 42'(accumulator_term) - 42'(accumulator_round);",
          "42'(signed'(freq)) - 42'(accumulator_term);"),
     ]),
-    'search_never_steps': ('the carrier search counts misses but never commands a step', [
-        ('rtl/eq_lock_monitor.sv', "assign search_step = search_miss & (misses_next == SEARCH_MISSES);",
-         "assign search_step = 1'b0;"),
+    'search_never_starts': ('the carrier search counts misses but never starts', [
+        ('rtl/eq_lock_monitor.sv', "assign search_start = search_miss & ~searching & (misses == 4'(SEARCH_MISSES - 1));",
+         "assign search_start = 1'b0;"),
+    ]),
+    'search_one_way': ('every search command steps the phase by +1, without the return to the start', [
+        ('rtl/eq_lock_monitor.sv', "      search_step <= move_step;", "      search_step <= 7'sd1;"),
+    ]),
+    'search_without_restore': ('the search start is a step slot alone, without the restore', [
+        ('rtl/eq_lock_monitor.sv', "cmd_restore <= (cfg_reacq & lock_lost) | search_start;",
+         "cmd_restore <= cfg_reacq & lock_lost;"),
+    ]),
+    'search_needs_reacq': ('the search commands act only with REACQ set', [
+        ('rtl/eq_lock_monitor.sv', "cmd_valid <= (cfg_reacq & (lock_gained | lock_lost)) | search_start | search_move;",
+         "cmd_valid <= cfg_reacq & (lock_gained | lock_lost | search_start | search_move);"),
+    ]),
+    'search_without_round_end': ('a miss at the last search position does not end the search', [
+        ('rtl/eq_lock_monitor.sv',
+         "assign search_round_end = search_miss & searching & (search_position == SEARCH_POSITIONS);",
+         "assign search_round_end = 1'b0;"),
+    ]),
+    'lms_not_held': ('the LMS step runs while the search holds the detector', [
+        ('rtl/eq_error.sv', "assign step_load = product_valid & product_symbol & cfg_adapt & ~product_held;",
+         "assign step_load = product_valid & product_symbol & cfg_adapt;"),
     ]),
     'search_without_carrier': ('misses count with the carrier loop off', [
         ('rtl/eq_lock_monitor.sv', "window_below_unlock & cfg_carrier;", "window_below_unlock;"),
@@ -150,7 +178,7 @@ BAD_CASES = {
         ('rtl/eq_loop_filter.sv', "end else if (pe_valid && hold_integrator) begin", "end else if (pe_valid) begin"),
     ]),
     'nco_no_step': ('the NCO ignores the step slot', [
-        ('rtl/eq_nco.sv', "assign slot_correction = (y_restore ? 24'd0 : loop_v) - (y_step ? SEARCH_STEP : 24'd0);",
+        ('rtl/eq_nco.sv', "assign slot_correction = (y_restore ? 24'd0 : loop_v) - (y_step ? search_offset : 24'd0);",
          "assign slot_correction = y_restore ? 24'd0 : loop_v;"),
     ]),
     'fll_no_step': ('the FLL correction sum leaves out the search step', [
@@ -261,13 +289,34 @@ def check(model, log_path, case):
             errors.append('step %d: %d cycles after its filter output' % (index, step[0] - slot[0]))
             break
 
-    # lock commands
-    kinds = {(1, 0, 0): 'restore', (0, 1, 0): 'snapshot', (0, 0, 1): 'step'}
-    commands = [(record[1], kinds.get((record[2], record[3], record[5]), 'mixed'), bool(record[4]), record[6])
-                for record in records['C']]
-    expected = [(tag, kind, cold, slot) for tag, kind, cold, slot in model.commands]
+    # LMS hold at its edges: the window end that starts a search adapts and the slot after it does not,
+    # the window end that ends a search is held and the slot after it adapts again
+    starts = [command[3] for command in model.commands if command[1] == 'search']
+    hold_edges = dict(start_adapted=0, end_released=0)
+    for slot in starts + model.search_ends:
+        if slot + 1 >= min(len(steps), len(model.steps)):
+            continue
+        if steps[slot:slot + 2] != model.steps[slot:slot + 2]:
+            errors.append('LMS hold at the search %s of slot %d: steps %s, model %s'
+                          % ('start' if slot in starts else 'end', slot, steps[slot:slot + 2],
+                             model.steps[slot:slot + 2]))
+            break
+        if slot in starts and model.steps[slot][1:] != (0, 0):
+            hold_edges['start_adapted'] += 1
+        if slot in model.search_ends and model.steps[slot + 1][1:] != (0, 0):
+            hold_edges['end_released'] += 1
+    if case.get('hold_edges') and not all(hold_edges.values()):
+        errors.append('LMS hold edges not reached with a step other than 0: %s' % hold_edges)
+
+    # lock commands, with the step size of the search commands
+    kinds = {(1, 0, 0): 'restore', (0, 1, 0): 'snapshot', (0, 0, 1): 'step', (1, 0, 1): 'search'}
+    commands = [(record[1], kinds.get((record[2], record[3], record[5]), 'mixed'), bool(record[4]), record[6],
+                 record[7]) for record in records['C']]
+    expected = [(tag, kind, cold, slot, size) for tag, kind, cold, slot, size in model.commands]
     if commands != expected:
-        errors.append('commands: %s, model %s' % (commands[:6], expected[:6]))
+        first = next(index for index, pair in enumerate(zip(commands + [None], expected + [None]))
+                     if pair[0] != pair[1])
+        errors.append('commands from %d: %s, model %s' % (first, commands[first:first + 4], expected[first:first + 4]))
 
     # events: lock loss as the window ends, snapshot as slot m + 4 passes
     cycles = [record[0] for record in records['Y']]
@@ -357,7 +406,7 @@ def check(model, log_path, case):
     summary = dict(buffer_words=dumped, window_behind_correlation=behind, window_behind_pilot=blocked, slots=len(records['Y']), symbols=len(symbols), commands=len(commands),
                    frames_used=sum(1 for frame in model.frames if frame[1]), frames=len(model.frames),
                    window_reads_checked=checked, window_accesses=len(records['D']), final_freq=model.freq,
-                   holds=len(holds), **{name: model.coverage[name] for name in covers + SEARCH_COUNTS})
+                   holds=len(holds), **hold_edges, **{name: model.coverage[name] for name in covers + SEARCH_COUNTS})
     return errors, summary
 
 
@@ -373,17 +422,23 @@ def check_units(log_path):
     theta = 0
     entries = set()
     nco_steps = 0
-    for index, (freq, freq_next, v, sof, restore, step, logged_theta, cos, sin) in enumerate(records['N']):
+    nco_step_kinds = set()
+    for index, (freq, freq_next, v, sof, restore, step, logged_theta, cos, sin, size) in enumerate(records['N']):
         if logged_theta != theta or (cos, sin) != rotation(theta):
             errors.append('nco slot %d: theta %d cos %d sin %d, model %d %s' % (index, logged_theta, cos, sin, theta,
                                                                                rotation(theta)))
             break
         entries.add(theta >> 14)
-        correction = (0 if restore else v) - (SEARCH_STEP if step else 0)
+        correction = (0 if restore else v) - (SEARCH_STEP * size if step else 0)
         theta = (theta + (freq_next if sof else freq) - correction) % (1 << 24)
         nco_steps += step
-    if len(entries) != 1024 or nco_steps < 100:
-        errors.append('nco: %d of 1024 table positions seen, %d step slots' % (len(entries), nco_steps))
+        if step:
+            nco_step_kinds.add(('restore' if restore else 'step', size > 0, abs(size) == 32))
+    wanted_kinds = {(kind, positive, extreme) for kind in ('restore', 'step') for positive in (False, True)
+                    for extreme in (False, True)}
+    if len(entries) != 1024 or nco_steps < 100 or nco_step_kinds != wanted_kinds:
+        errors.append('nco: %d of 1024 table positions seen, %d step slots, step kinds %s missing'
+                      % (len(entries), nco_steps, sorted(wanted_kinds - nco_step_kinds)))
 
     # loop filter, with every integral shift rounded where floor and round differ
     integrator = 0
@@ -426,10 +481,11 @@ def check_units(log_path):
     if not wanted_restarts <= restarts:
         errors.append('loop filter: restarts %s not reached' % sorted(wanted_restarts - restarts))
 
-    # rotator, slicer error and step
+    # rotator, slicer error and step, the step held while searching
     z_saturated = 0
+    steps_held = 0
     for index, (request, z, step) in enumerate(zip(records['R'], records['Z'], records['U'])):
-        y_i, y_q, cos, sin, restore, mu, step_slot = request
+        y_i, y_q, cos, sin, restore, mu, step_slot, searching = request
         z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
         z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
         z_saturated += z_i in (8191, -8192)
@@ -440,14 +496,17 @@ def check_units(log_path):
         e_q = level(decision(z_q)) * 128 - z_q
         g_i = e_i * cos + e_q * sin
         g_q = e_q * cos - e_i * sin
-        u_i = 0 if restore else sat((g_i + (1 << (14 + mu))) >> (15 + mu), 16)
-        u_q = 0 if restore else sat((g_q + (1 << (14 + mu))) >> (15 + mu), 16)
+        u_i = sat((g_i + (1 << (14 + mu))) >> (15 + mu), 16)
+        u_q = sat((g_q + (1 << (14 + mu))) >> (15 + mu), 16)
+        steps_held += bool(searching and not restore and (u_i or u_q))
+        if restore or searching:
+            u_i = u_q = 0
         if step != [index % 8, u_i, u_q]:
             errors.append('step %d: %s, model %s' % (index, step, (index % 8, u_i, u_q)))
             break
     errors_of_magnitude = [record for record in records['E']]
     expected = []
-    for y_i, y_q, cos, sin, restore, mu, step_slot in records['R'][:len(records['E'])]:
+    for y_i, y_q, cos, sin, restore, mu, step_slot, _ in records['R'][:len(records['E'])]:
         z_i = sat((y_i * cos - y_q * sin + (1 << 16)) >> 17, 14)
         z_q = sat((y_i * sin + y_q * cos + (1 << 16)) >> 17, 14)
         magnitude = max(abs(level(decision(z_i)) * 128 - z_i), abs(level(decision(z_q)) * 128 - z_q))
@@ -458,9 +517,9 @@ def check_units(log_path):
         errors.append('error magnitude or step flag differs from the model')
     elif sum(record[3] for record in errors_of_magnitude) < 100:
         errors.append('error unit: few step slots')
-    if len(records['Z']) < 6000 or len(records['U']) != len(records['Z']) or z_saturated == 0:
-        errors.append('rotator: %d results, %d steps, %d saturated' % (len(records['Z']), len(records['U']),
-                                                                       z_saturated))
+    if len(records['Z']) < 6000 or len(records['U']) != len(records['Z']) or z_saturated == 0 or steps_held < 100:
+        errors.append('rotator: %d results, %d steps, %d saturated, %d steps held' % (
+            len(records['Z']), len(records['U']), z_saturated, steps_held))
     # lock monitor: segments in log order
     segments = []
     with open(log_path) as handle:
@@ -485,12 +544,12 @@ def check_units(log_path):
     snapshot_total = 0
     symbol_total = 0
     kinds = set()
-    search = dict(steps=0, passed=0, carrier_off_misses=0)
+    search = dict(starts=0, steps=0, negative=0, passed=0, rounds=0, carrier_off_misses=0)
     for number, segment in enumerate(segments):
         reacq, threshold, window, lock_level, unlock_level, carrier = segment['config']
         window = 1 << max(4, min(window, 10))
         locked = reacquiring = snapshot_taken = searching = False
-        position = good = misses = 0
+        position = good = misses = search_position = 0
         commands = []
         events = []
         holds = []
@@ -517,9 +576,9 @@ def check_units(log_path):
                 continue
             if not locked and good >= lock_level:
                 locked, reacquiring = True, False
-                misses, searching = 0, False
+                misses, searching, search_position = 0, False, 0
                 if reacq:
-                    commands.append((0, 1, 0, 0, tag))
+                    commands.append((0, 1, 0, 0, tag, 0))
                     snapshot_taken = True
                     pending = (tag + 4) % 8
             elif locked and good < unlock_level:
@@ -527,17 +586,28 @@ def check_units(log_path):
                 loss_total = min(loss_total + 1, 0xFFFF)
                 events.append((1, 0))
                 if reacq:
-                    commands.append((1, 0, int(not snapshot_taken), 0, tag))
+                    commands.append((1, 0, int(not snapshot_taken), 0, tag, 0))
             elif not locked and good < unlock_level and carrier:
-                misses = min(misses + 1, SEARCH_MISSES)
-                if misses == SEARCH_MISSES:
-                    searching = True
-                    commands.append((0, 0, 0, 1, tag))
+                # search commands act whatever REACQ; the first is a restore and a step at once
+                if searching and search_position == SEARCH_POSITIONS:
+                    misses, searching, search_position = 0, False, 0
+                    search['rounds'] += 1
+                elif searching:
+                    size = search_move(search_position)
+                    search_position += 1
+                    commands.append((0, 0, 0, 1, tag, size))
                     search['steps'] += 1
+                    search['negative'] += size < 0
+                else:
+                    misses += 1
+                    if misses == SEARCH_MISSES:
+                        searching, search_position = True, 1
+                        commands.append((1, 0, int(not snapshot_taken), 1, tag, search_move(0)))
+                        search['starts'] += 1
             elif not locked:
                 search['passed'] += searching
                 search['carrier_off_misses'] += good < unlock_level
-                misses, searching = 0, False
+                misses, searching, search_position = 0, False, 0
             if locked:
                 holds.append(tag)
             position = good = 0
@@ -545,18 +615,26 @@ def check_units(log_path):
         final = (loss_total, snapshot_total, symbol_total, int(locked), int(reacquiring), int(searching))
         if (segment['commands'] != commands or segment['events'] != events or segment.get('final') != final
                 or segment['holds'] != holds):
-            errors.append('lock monitor segment %d: commands %s events %s final %s holds %d, model %s %s %s %d'
-                          % (number, segment['commands'][:4], segment['events'][:4], segment.get('final'),
-                             len(segment['holds']), commands[:4], events[:4], final, len(holds)))
+            first = next(index for index, pair in enumerate(zip(segment['commands'] + [None], commands + [None]))
+                         if pair[0] != pair[1])
+            errors.append('lock monitor segment %d: commands from %d %s events %s final %s holds %d, model %s %s %s %d'
+                          % (number, first, segment['commands'][first:first + 3], segment['events'][:4],
+                             segment.get('final'), len(segment['holds']), commands[first:first + 3], events[:4], final,
+                             len(holds)))
             break
-    if len(segments) < 16 or kinds != {(0, 1, 0, 0), (1, 0, 0, 0), (1, 0, 1, 0), (0, 0, 0, 1)}:
-        errors.append('lock monitor: %d segments, command kinds %s' % (len(segments), sorted(kinds)))
-    if not search['passed'] or search['carrier_off_misses'] < SEARCH_MISSES:
-        errors.append('lock monitor: %d searches ended by a window at UNLOCK, %d misses with the carrier loop off'
-                      % (search['passed'], search['carrier_off_misses']))
+    wanted_kinds = {(0, 1, 0, 0), (1, 0, 0, 0), (1, 0, 1, 0), (0, 0, 0, 1), (1, 0, 0, 1), (1, 0, 1, 1)}
+    if len(segments) < 16 or kinds != wanted_kinds:
+        errors.append('lock monitor: %d segments, command kinds %s, missing %s'
+                      % (len(segments), sorted(kinds), sorted(wanted_kinds - kinds)))
+    if (not search['passed'] or not search['rounds'] or not search['negative']
+            or search['carrier_off_misses'] < SEARCH_MISSES):
+        errors.append('lock monitor: %d searches ended by a window at UNLOCK, %d rounds, %d negative steps, '
+                      '%d misses with the carrier loop off' % (search['passed'], search['rounds'], search['negative'],
+                                                               search['carrier_off_misses']))
 
-    summary = dict(monitor_segments=len(segments), lock_losses=loss_total, search_steps=search['steps'],
-                   searches_passed=search['passed'], nco_slots=len(records['N']), nco_steps=nco_steps,
+    summary = dict(monitor_segments=len(segments), lock_losses=loss_total, search_starts=search['starts'],
+                   search_steps=search['steps'], search_negative=search['negative'], searches_passed=search['passed'],
+                   search_rounds=search['rounds'], steps_held=steps_held, nco_slots=len(records['N']), nco_steps=nco_steps,
                    table_positions=len(entries), filter_updates=len(records['V']), restarts=len(restarts),
                    integral_shifts_rounded=len(rounded),
                    rotations=len(records['Z']), saturated_z=z_saturated)

@@ -63,6 +63,7 @@ module tb_carrier;
   logic        locked;
   logic        reacquiring;
   logic        searching;
+  logic signed [6:0] search_step;
   logic        hold_integrator;
   logic [15:0] lock_loss_count;
   logic [15:0] snapshot_count;
@@ -81,8 +82,8 @@ module tb_carrier;
     .sym_valid, .sym_i, .sym_q, .sym_dec_i, .sym_dec_q,
     .step_valid, .step_tag, .step_i, .step_q,
     .cmd_valid, .cmd_restore, .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag,
-    .locked, .reacquiring, .searching, .hold_integrator, .lock_loss_count, .snapshot_count, .symbol_count,
-    .lock_loss_event, .snapshot_event, .freq
+    .locked, .reacquiring, .searching, .search_step, .hold_integrator, .lock_loss_count, .snapshot_count,
+    .symbol_count, .lock_loss_event, .snapshot_event, .freq
   );
 
   // STIMULUS
@@ -139,15 +140,16 @@ module tb_carrier;
 
 
   // SLOT TIMER STAND-IN
-  // A restore or step command for the window that ended with slot m marks slot m + 4.
+  // A restore or step command for the window that ended with slot m marks slot m + 4, and the command
+  // that starts the carrier search marks it as both.
   always @(posedge clk) begin
     if (rst_n && cmd_valid) begin
       automatic integer last_slot = -1;
       for (int k = 0; k < issued; k++) begin
         if (k % 8 == cmd_tag) last_slot = k;
       end
-      $fwrite(log_file, "C %0d %0d %0d %0d %0d %0d %0d\n", cycle, cmd_tag, cmd_restore, cmd_snapshot, cmd_cold,
-              cmd_step, last_slot);
+      $fwrite(log_file, "C %0d %0d %0d %0d %0d %0d %0d %0d\n", cycle, cmd_tag, cmd_restore, cmd_snapshot, cmd_cold,
+              cmd_step, last_slot, cmd_step ? search_step : 7'sd0);
       if (last_slot + 4 < issued) begin
         $display("ERROR: command for slot %0d arrived after slot %0d was issued", last_slot, last_slot + 4);
         failures++;

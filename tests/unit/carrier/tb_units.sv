@@ -10,6 +10,7 @@ module tb_units;
   logic        nco_valid = 1'b0;
   logic        nco_restore = 1'b0;
   logic        nco_step = 1'b0;
+  logic signed [6:0] nco_search_step = 7'sd1;
   logic        nco_sof = 1'b0;
   logic [2:0]  nco_tag = 3'd0;
   logic [23:0] nco_freq = 24'd0;
@@ -21,7 +22,7 @@ module tb_units;
 
   eq_nco nco (
     .clk, .rst_n, .datapath_start (1'b0), .y_valid (nco_valid), .y_restore (nco_restore), .y_step (nco_step),
-    .y_sof (nco_sof), .y_tag (nco_tag), .freq (nco_freq), .freq_next (nco_freq_next), .loop_v (nco_v),
+    .search_step (nco_search_step), .y_sof (nco_sof), .y_tag (nco_tag), .freq (nco_freq), .freq_next (nco_freq_next), .loop_v (nco_v),
     .loop_v_tag (nco_v_tag), .cos (nco_cos), .sin (nco_sin)
   );
 
@@ -53,6 +54,7 @@ module tb_units;
   logic        rotate_step = 1'b0;
   logic [2:0]  rotate_tag = 3'd0;
   logic [3:0]  mu_shift = 4'd0;
+  logic        error_searching = 1'b0;
   logic        z_valid;
   logic [13:0] z_i;
   logic [13:0] z_q;
@@ -79,7 +81,8 @@ module tb_units;
   );
 
   eq_error error (
-    .clk, .rst_n, .test_enable (1'b0), .cfg_adapt (1'b1), .cfg_mu_shift (mu_shift), .z_valid, .z_restore,
+    .clk, .rst_n, .test_enable (1'b0), .cfg_adapt (1'b1), .cfg_mu_shift (mu_shift), .searching (error_searching),
+    .z_valid, .z_restore,
     .z_step, .z_tag, .z_i, .z_q, .z_cos, .z_sin, .step_valid, .step_tag, .step_i, .step_q, .err_valid,
     .err_restore, .err_step, .err_tag, .err_magnitude
   );
@@ -90,6 +93,7 @@ module tb_units;
   logic        monitor_carrier = 1'b1;
   logic        monitor_step = 1'b0;
   logic        step_pending = 1'b0;
+  logic        search_pending = 1'b0;
   logic [2:0]  step_target = 3'd0;
   logic [7:0]  monitor_threshold = 8'd0;
   logic [3:0]  monitor_window = 4'd4;
@@ -108,6 +112,7 @@ module tb_units;
   logic        locked;
   logic        reacquiring;
   logic        searching;
+  logic signed [6:0] search_step;
   logic        hold_integrator;
   logic [15:0] lock_loss_count;
   logic [15:0] snapshot_count;
@@ -121,7 +126,7 @@ module tb_units;
     .cfg_lock_threshold (monitor_threshold), .cfg_lock_window (monitor_window), .cfg_lock_level (monitor_lock),
     .cfg_unlock_level (monitor_unlock), .err_valid (monitor_valid), .err_restore (monitor_restore),
     .err_step (monitor_step), .err_tag (monitor_tag), .err_magnitude (monitor_magnitude), .cmd_valid, .cmd_restore,
-    .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag, .locked, .reacquiring, .searching, .hold_integrator,
+    .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag, .locked, .reacquiring, .searching, .search_step, .hold_integrator,
     .lock_loss_count, .snapshot_count, .symbol_count, .lock_loss_event, .snapshot_event
   );
 
@@ -176,7 +181,9 @@ module tb_units;
       nco_v = 24'($urandom);
       nco_sof = ($urandom_range(0, 3) == 0);
       nco_restore = ($urandom_range(0, 5) == 0);
-      nco_step = !nco_restore && ($urandom_range(0, 4) == 0);
+      // search steps of both signs up to 32, some of them in a restore slot as at a search start
+      nco_step = ($urandom_range(0, 4) == 0);
+      nco_search_step = 7'(int'($urandom_range(1, 32)) * (($urandom_range(0, 1) == 0) ? 1 : -1));
       nco_valid = 1'b1;
       @(negedge clk);
       nco_valid = 1'b0;
@@ -257,7 +264,9 @@ module tb_units;
       rotate_cos = extreme_16();
       rotate_sin = extreme_16();
       rotate_restore = ($urandom_range(0, 7) == 0);
-      rotate_step = !rotate_restore && ($urandom_range(0, 5) == 0);
+      rotate_step = ($urandom_range(0, 5) == 0);
+      // held for the whole slot, so the error unit takes it with this slot
+      error_searching = ($urandom_range(0, 3) == 0);
       rotate_tag = 3'(k);
       mu_shift = 4'($urandom);
       rotate_valid = 1'b1;
@@ -294,6 +303,11 @@ module tb_units;
         monitor_lock = 11'd14;
         monitor_unlock = 11'd10;
       end
+      // misses only, with REACQ 0: a whole round of search positions, then a new search
+      if (segment == 2) begin
+        monitor_reacq = 1'b0;
+        monitor_window = 4'd4;
+      end
       monitor_carrier = (segment % 8 != 6);
       $fwrite(log_file, "G %0d %0d %0d %0d %0d %0d\n", monitor_reacq, monitor_threshold, monitor_window, monitor_lock,
               monitor_unlock, monitor_carrier);
@@ -301,12 +315,13 @@ module tb_units;
       step_pending = 1'b0;
       @(negedge clk);
       monitor_start = 1'b0;
-      for (int k = 0; k < 2500; k++) begin
+      for (int k = 0; k < ((segment == 2) ? 3400 : 2500); k++) begin
         if (k % 200 == 0) good_share = $urandom_range(0, 100);
         if (segment % 3 == 1 && k < 1250) good_share = 100;
         if (segment % 3 == 1 && k >= 1300 && k < 1500) good_share = 0;
         if (segment % 4 == 2 && k % 800 < 400) good_share = 0;
         if (segment % 4 == 2 && k % 800 >= 400 && k % 800 < 480) good_share = 70;
+        if (segment == 2) good_share = 0;
         // lock gained without a snapshot, then lost with commands on: a cold restore
         if (segment % 3 == 1 && k == 0) monitor_reacq = 1'b0;
         if (segment % 3 == 1 && k == 1250) begin
@@ -315,10 +330,12 @@ module tb_units;
         end
         monitor_tag = 3'(k);
         monitor_restore = ($urandom_range(0, 250) == 0);
-        // the slot that a step command names four slots on is a step slot
-        monitor_step = step_pending && step_target == monitor_tag;
-        if (monitor_step) begin
-          monitor_restore = 1'b0;
+        // The slot that a step command names four slots on is a step slot. The search start makes it a
+        // restore slot as well, which gives no symbol, so the monitor sees a restore there.
+        monitor_step = 1'b0;
+        if (step_pending && step_target == monitor_tag) begin
+          monitor_restore = search_pending;
+          monitor_step = !search_pending;
           step_pending = 1'b0;
         end
         monitor_valid = !monitor_restore;
@@ -330,6 +347,7 @@ module tb_units;
         monitor_step = 1'b0;
         if (cmd_valid && cmd_step) begin
           step_pending = 1'b1;
+          search_pending = cmd_restore;
           step_target = cmd_tag + 3'd4;
         end
         @(negedge clk);
@@ -348,7 +366,8 @@ module tb_units;
                 monitor_step);
       end
       if (cmd_valid) begin
-        $fwrite(log_file, "Q %0d %0d %0d %0d %0d\n", cmd_restore, cmd_snapshot, cmd_cold, cmd_step, cmd_tag);
+        $fwrite(log_file, "Q %0d %0d %0d %0d %0d %0d\n", cmd_restore, cmd_snapshot, cmd_cold, cmd_step, cmd_tag,
+                cmd_step ? search_step : 7'sd0);
       end
       if (hold_integrator) begin
         $fwrite(log_file, "O %0d\n", monitor_tag);
@@ -357,8 +376,8 @@ module tb_units;
         $fwrite(log_file, "J %0d %0d\n", lock_loss_event, snapshot_event);
       end
       if (nco_valid) begin
-        $fwrite(log_file, "N %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", nco_freq, nco_freq_next, nco_v, nco_sof,
-                nco_restore, nco_step, nco.theta, $signed(nco_cos), $signed(nco_sin));
+        $fwrite(log_file, "N %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", nco_freq, nco_freq_next, nco_v, nco_sof,
+                nco_restore, nco_step, nco.theta, $signed(nco_cos), $signed(nco_sin), nco_search_step);
       end
       if (filter_valid) begin
         $fwrite(log_file, "P %0d %0d %0d %0d %0d %0d %0d\n", $signed(filter_pe), filter_kp, filter_ki, filter_restore,
@@ -369,8 +388,8 @@ module tb_units;
                 $signed(loop_filter.held));
       end
       if (rotate_valid) begin
-        $fwrite(log_file, "R %0d %0d %0d %0d %0d %0d %0d\n", $signed(rotate_i), $signed(rotate_q),
-                $signed(rotate_cos), $signed(rotate_sin), rotate_restore, mu_shift, rotate_step);
+        $fwrite(log_file, "R %0d %0d %0d %0d %0d %0d %0d %0d\n", $signed(rotate_i), $signed(rotate_q),
+                $signed(rotate_cos), $signed(rotate_sin), rotate_restore, mu_shift, rotate_step, error_searching);
       end
       if (z_valid) begin
         $fwrite(log_file, "Z %0d %0d\n", $signed(z_i), $signed(z_q));
