@@ -25,7 +25,7 @@ class Scenario:
         self.rng = random.Random(seed)
         self.stim = []          # per cycle: dict
         self.steps = []         # per global slot
-        self.commands = {}      # global slot -> code: 1 restore, 2 snapshot, 4 cold, 8 step
+        self.commands = {}      # global slot -> code: 1 restore, 2 snapshot, 4 cold, 8 step; 9 or 13 starts a search
         self.ops = []           # (cycle, lane, write, addr, data)
         self.counters_only = False
 
@@ -135,8 +135,8 @@ def build(name, lanes, seed):
         slots = run // tpl + 8
         for slot in range(slots):
             sc.steps.append(sc.random_step(rng.random() < 0.05))
-        sc.commands = {30: 2, 70: 1, 110: 2, 150: 5, 190: 1, 230: 2, 260: 8, 280: 8, 300: 1, 350: 8, 400: 2,
-                       460: 1}
+        sc.commands = {30: 2, 70: 1, 110: 2, 150: 5, 190: 1, 230: 2, 260: 8, 280: 8, 300: 1, 320: 9, 350: 8, 400: 2,
+                       430: 13, 460: 1}
         # reads of snapshot, cold and free words, writes to free words
         for index in range(60):
             cycle = start + 200 + index * 97
@@ -158,7 +158,7 @@ def build(name, lanes, seed):
                 sc.stim.append(dict(enable=0, fe=(1, 0, 5, 5) if cycle % 3 == 0 else None, tw=None))
         for slot in range(2 * run // tpl + 10):
             sc.steps.append(sc.random_step(rng.random() < 0.03))
-        sc.commands = {40: 2, 90: 1, 150: 8, 200: 2, 230: 8, 260: 5}
+        sc.commands = {40: 2, 90: 1, 110: 13, 150: 8, 200: 2, 230: 8, 260: 5, 290: 9}
         sc.idle(40, 1)
     elif name == "window":
         run = 6000
@@ -169,7 +169,7 @@ def build(name, lanes, seed):
         for slot in range(run // tpl + 8):
             # adaptation off in the first half, on in the second
             sc.steps.append((0, 0) if slot < run // tpl // 2 else sc.random_step(False))
-        sc.commands = {60: 2, 120: 1, 300: 8, 400: 2, 460: 8, 520: 1}
+        sc.commands = {60: 2, 120: 1, 300: 8, 340: 9, 400: 2, 460: 8, 490: 13, 520: 1}
         cycle = start + 30
         while cycle < start + run - 100:
             lane = rng.randrange(lanes)
@@ -607,14 +607,19 @@ def check(args):
     restores = sum(1 for s in slots if s["restore"])
     snapshots = sum(1 for s in slots if s["snapshot"])
     steps = sum(1 for s in slots if s["step"])
-    # every step command sent must mark a slot and come out with its filter output
+    # every step command sent must mark a slot and come out with its filter output, the search start
+    # with y_restore as well
     sent_steps = sum(1 for command in commands.values() if command[4])
     y_steps = sum(1 for line in dut_y if line[4])
+    sent_starts = sum(1 for command in commands.values() if command[4] and command[1])
+    y_starts = sum(1 for line in dut_y if line[4] and line[2])
     if steps != sent_steps or y_steps != steps or (sent_steps == 0 and name != "flood"):
         fail("step commands %d, step slots %d, filter outputs with y_step %d" % (sent_steps, steps, y_steps))
-    print("%s lanes=%d slots=%d y=%d taps=%d saturated=%d restores=%d snapshots=%d steps=%d windows=%d "
-          "window_wait=%d drops=%d misaligned=%d twin_miss=%d twin_drop=%d epochs=%d" %
-          (name, lanes, len(slots), len(dut_y), len(expected_taps), saturated, restores, snapshots, steps,
+    if y_starts != sent_starts or (sent_starts == 0 and name != "flood"):
+        fail("search start commands %d, filter outputs with y_restore and y_step %d" % (sent_starts, y_starts))
+    print("%s lanes=%d slots=%d y=%d taps=%d saturated=%d restores=%d snapshots=%d steps=%d search_starts=%d "
+          "windows=%d window_wait=%d drops=%d misaligned=%d twin_miss=%d twin_drop=%d epochs=%d" %
+          (name, lanes, len(slots), len(dut_y), len(expected_taps), saturated, restores, snapshots, steps, y_starts,
            len(ops), window_wait[0], counters["drop"], counters["misalign"], counters["twin_miss"], counters["twin_drop"],
            len(epochs)))
     if fail.count:
