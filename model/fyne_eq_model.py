@@ -549,7 +549,8 @@ class Fll:
         self.updates = []
 
     def slot(self, slot, valid, z, config, correction):
-        """correction: what the NCO subtracts in this slot's advance besides F."""
+        """correction: the loop's term v(m-1) that the NCO subtracts in this slot's advance, none in a
+        restore slot. A search step needs no term: a superframe with a step slot is not compared."""
         pilot_len = config.pilot_len
         if slot.own.sof:
             if self.in_superframe:
@@ -824,7 +825,7 @@ class FyneEq:
 
         # FLL, whose frequency word a superframe start moves before the lock monitor counts this slot
         valid = not restore
-        self.fll.slot(slot, valid, z, config, self.nco.correction(restore, slot.step))
+        self.fll.slot(slot, valid, z, config, self.nco.correction(restore))
 
         # slicer, error, phase detector
         step = (0, 0)

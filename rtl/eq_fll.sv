@@ -11,7 +11,6 @@ module eq_fll (
   input  logic        y_valid,
   input  logic        y_restore,
   input  logic        y_step,
-  input  logic signed [6:0] search_step,
   input  logic        y_sof,
   input  logic        y_gap,
   input  logic [23:0] loop_v,
@@ -96,11 +95,11 @@ module eq_fll (
   end
 
   // CORRECTION SUMS
-  // t(m) is what the NCO subtracts besides F in the advance of slot m: v(m-1), none in a restore slot,
-  // less the search step in a step slot. The NCO asserts that loop_v holds v(m-1) when slot m steps.
+  // t(m) is the loop's correction that the NCO subtracts in the advance of slot m: v(m-1), none in a
+  // restore slot. The NCO asserts that loop_v holds v(m-1) when slot m steps. A search step needs no
+  // term, since a superframe with a step slot is neither compared nor compared with.
   // C sums t over every slot of the superframe, V over pilot slots 0 to i-1, and W sums V over pilots
   // 1 to P-1. W adds V in the cycle after the slot.
-  logic signed [24:0] step_term;
   logic signed [24:0] correction_term;
   logic               correction_step;
   logic signed [40:0] correction_total;   // C
@@ -108,8 +107,7 @@ module eq_fll (
   logic signed [41:0] pilot_weighted;     // W
   logic               weighted_pending;
 
-  assign step_term = {{2{search_step[6]}}, search_step, 16'h0000};
-  assign correction_term = (y_restore ? 25'sd0 : 25'(signed'(loop_v))) - (y_step ? step_term : 25'sd0);
+  assign correction_term = y_restore ? 25'sd0 : 25'(signed'(loop_v));
   assign correction_step = slot_pilot & ~slot_last_pilot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -713,9 +711,6 @@ module eq_fll (
 
   one_buffer_user: assert property (@(posedge clk) disable iff (checks_off)
     (pilot_access & read_access) == 2'b00);
-
-  step_in_search_range: assert property (@(posedge clk) disable iff (checks_off)
-    y_valid && y_step |-> search_step >= -7'sd32 && search_step <= 7'sd32);
 
   weighted_before_frame: assert property (@(posedge clk) disable iff (checks_off)
     weighted_pending |-> !frame_start);

@@ -504,6 +504,7 @@ module fyne_eq #(
   logic        z_sof;
   logic [15:0] z_cos;
   logic [15:0] z_sin;
+  logic signed [6:0] search_step;
 
   eq_nco u_nco (
     .clk            (mclk),
@@ -512,6 +513,7 @@ module fyne_eq #(
     .y_valid        (y_valid),
     .y_restore      (y_restore),
     .y_step         (y_step),
+    .search_step    (search_step),
     .y_sof          (y_sof),
     .y_tag          (y_tag),
     .freq           (freq),
@@ -555,6 +557,7 @@ module fyne_eq #(
   logic        err_step;
   logic [2:0]  err_tag;
   logic [14:0] err_magnitude;
+  logic        searching;
 
   eq_slicer u_slicer (
     .clk            (mclk),
@@ -580,6 +583,7 @@ module fyne_eq #(
     .test_enable   (scan_en),
     .cfg_adapt     (cfg_adapt),
     .cfg_mu_shift  (cfg_mu_shift),
+    .searching     (searching),
     .z_valid       (z_valid),
     .z_restore     (z_restore),
     .z_step        (z_step),
@@ -605,7 +609,6 @@ module fyne_eq #(
   logic        pe_step;
   logic [2:0]  pe_tag;
   logic [20:0] pe;
-  logic        searching;
   logic        hold_integrator;
 
   eq_phase_detector u_phase_detector (
@@ -644,12 +647,9 @@ module fyne_eq #(
     .loop_v_tag     (loop_v_tag)
   );
 
-  // search step until the lock monitor drives it
-  logic signed [6:0] search_step;
-
-  assign search_step = 7'sd1;
-
   // FREQUENCY-LOCKED LOOP
+  logic fll_pulling_in;
+
   eq_fll u_fll (
     .clk             (mclk),
     .rst_n           (modem_rst_n),
@@ -662,7 +662,6 @@ module fyne_eq #(
     .y_valid         (y_valid),
     .y_restore       (y_restore),
     .y_step          (y_step),
-    .search_step     (search_step),
     .y_sof           (y_sof),
     .y_gap           (y_gap),
     .loop_v          (loop_v),
@@ -677,7 +676,8 @@ module fyne_eq #(
     .win_done_pilot  (win_done_pilot),
     .win_rdata_pilot (win_rdata_pilot),
     .freq            (freq),
-    .freq_next       (freq_next)
+    .freq_next       (freq_next),
+    .pulling_in      (fll_pulling_in)
   );
 
   // LOCK MONITOR
@@ -686,6 +686,8 @@ module fyne_eq #(
     .rst_n              (modem_rst_n),
     .datapath_start     (datapath_start),
     .cfg_carrier        (cfg_carrier),
+    .cfg_fll            (cfg_fll),
+    .fll_pulling_in     (fll_pulling_in),
     .cfg_reacq          (cfg_reacq),
     .cfg_lock_threshold (cfg_lock_threshold),
     .cfg_lock_window    (cfg_lock_window),
@@ -705,6 +707,7 @@ module fyne_eq #(
     .locked             (locked),
     .reacquiring        (reacquiring),
     .searching          (searching),
+    .search_step        (search_step),
     .hold_integrator    (hold_integrator),
     .lock_loss_count    (lock_loss_count),
     .snapshot_count     (snapshot_count),

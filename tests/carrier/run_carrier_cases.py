@@ -20,22 +20,42 @@ MODELS = [
 # The carrier cases that the model's carrier checks stand behind, run through the top-level
 # testbench, which checks every symbol of the RTL against the model's case files.
 RUNS = ["+test=midframe +case=carrier_hold +seed=1", "+test=midframe +case=fll_carrier +seed=1",
-        "+test=midframe +case=acquire +seed=1", "+test=midframe +case=reacq_offset +seed=1"]
+        "+test=midframe +case=acquire +seed=1", "+test=midframe +case=reacq_offset +seed=1",
+        "+test=midframe +case=acquire_adapt +seed=1", "+test=midframe +case=burst +seed=1",
+        "+test=midframe +case=fll_echo +seed=1", "+test=midframe +case=receiver_echo +seed=1"]
 
 # BAD CASES
-# Each takes one mended rule back to its earlier form in a copy of the RTL; the run named with it
-# must then fail.
+# Each takes mended rules back to their earlier form in a copy of the RTL; the run named with it must
+# then fail.
+EARLIER_SEARCH = [
+    ("rtl/eq_lock_monitor.sv", "      search_step <= move_step;", "      search_step <= 7'sd1;"),
+    ("rtl/eq_lock_monitor.sv", "cmd_restore <= (cfg_reacq & lock_lost) | search_start;", "cmd_restore <= cfg_reacq & lock_lost;"),
+    ("rtl/eq_error.sv", "assign step_load = product_valid & product_symbol & cfg_adapt & ~product_held;",
+     "assign step_load = product_valid & product_symbol & cfg_adapt;"),
+]
+LAG_ONE_FLL = [
+    ("rtl/eq_fll.sv", "previous_i <= earlier_code_next[31:16];", "previous_i <= code_i;"),
+    ("rtl/eq_fll.sv", "previous_q <= earlier_code_next[15:0];", "previous_q <= code_q;"),
+]
 BAD_CASES = {
-    "integral_floor": ("the loop filter's integral term floored", "rtl/eq_loop_filter.sv",
-                       "assign integral_term = integral_half[21:1] + 21'(integral_half[0]);",
-                       "assign integral_term = integral_half[21:1];", RUNS[0]),
-    "fll_no_correction": ("the FLL without the loop's correction sum", "rtl/eq_fll.sv",
-                          "      accumulator <= correction_scaled;", "      accumulator <= 41'sd0;", RUNS[1]),
-    "no_search": ("the lock monitor without the carrier search", "rtl/eq_lock_monitor.sv",
-                  "assign search_step = search_miss & (misses_next == SEARCH_MISSES);",
-                  "assign search_step = 1'b0;", RUNS[2]),
-    "restore_from_zero": ("restores and search steps clearing the integrator", "rtl/eq_loop_filter.sv",
-                          "assign restart = cfg_fll ? 32'sd0 : held;", "assign restart = 32'sd0;", RUNS[3]),
+    "integral_floor": ("the loop filter's integral term floored", [
+        ("rtl/eq_loop_filter.sv", "assign integral_term = integral_half[21:1] + 21'(integral_half[0]);",
+         "assign integral_term = integral_half[21:1];")], RUNS[0]),
+    "fll_no_correction": ("the FLL without the loop's correction sums", [
+        ("rtl/eq_fll.sv", "accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);", "accumulator <= 56'sd0;"),
+        ("rtl/eq_fll.sv", " + 47'(product_low) + 47'(previous_correction_scaled);", " + 47'(product_low);")], RUNS[1]),
+    "no_search": ("the lock monitor without the carrier search", [
+        ("rtl/eq_lock_monitor.sv",
+         "assign search_start = search_miss & ~searching & ~search_pull_in & (misses == 4'(SEARCH_MISSES - 1));",
+         "assign search_start = 1'b0;")], RUNS[2]),
+    "restore_from_zero": ("restores and search steps clearing the integrator", [
+        ("rtl/eq_loop_filter.sv", "assign restart = cfg_fll ? 32'sd0 : held;", "assign restart = 32'sd0;")], RUNS[3]),
+    "earlier_search_acquire": ("the earlier search: steps of +1, no restore, adaptation not held", EARLIER_SEARCH,
+                               RUNS[4]),
+    "earlier_search_burst": ("the earlier search: steps of +1, no restore, adaptation not held", EARLIER_SEARCH,
+                             RUNS[5]),
+    "lag_one_fll_echo": ("the FLL's phase steps from pilot to pilot within a superframe", LAG_ONE_FLL, RUNS[6]),
+    "lag_one_fll_receiver": ("the FLL's phase steps from pilot to pilot within a superframe", LAG_ONE_FLL, RUNS[7]),
 }
 
 
@@ -97,25 +117,26 @@ def main():
         return 1 if failed else 0
 
     def bad_case(name):
-        description, path, old, new, plusargs = BAD_CASES[name]
+        description, edits, plusargs = BAD_CASES[name]
         copy = os.path.join(arguments.build, level + "_bad", name)
         shutil.rmtree(copy, ignore_errors=True)
         for part in ("rtl", "tb", "tests", "model"):
             shutil.copytree(os.path.join(ROOT, part), os.path.join(copy, part),
                             ignore=shutil.ignore_patterns("__pycache__"))
         shutil.copy(os.path.join(ROOT, arguments.design), copy)
-        text = open(os.path.join(copy, path)).read()
-        if text.count(old) != 1:
-            raise SystemExit("bad case %s: the line to change is not found once in %s" % (name, path))
-        with open(os.path.join(copy, path), "w") as handle:
-            handle.write(text.replace(old, new))
-        bench = build(copy, arguments.design, os.path.join(copy, "work"), max(1, arguments.threads // 2))
+        for path, old, new in edits:
+            text = open(os.path.join(copy, path)).read()
+            if text.count(old) != 1:
+                raise SystemExit("bad case %s: the line to change is not found once in %s" % (name, path))
+            with open(os.path.join(copy, path), "w") as handle:
+                handle.write(text.replace(old, new))
+        bench = build(copy, arguments.design, os.path.join(copy, "work"), 2)
         passed, log_path, last = run(copy, bench, plusargs, os.path.join(copy, "work"))
         print("BAD CASE %s %s (%s): %s gives %s" % ("FAIL" if passed else "PASS", name, description, plusargs, last))
         return passed
 
-    # the copies build side by side, each with half the threads
-    with concurrent.futures.ThreadPoolExecutor(len(BAD_CASES)) as pool:
+    # the copies build side by side, two threads each
+    with concurrent.futures.ThreadPoolExecutor(max(1, arguments.threads // 2)) as pool:
         missed = sum(pool.map(bad_case, sorted(BAD_CASES)))
     print("carrier case bad cases: %d of %d not caught" % (missed, len(BAD_CASES)))
     return 1 if missed else 0
