@@ -432,8 +432,9 @@ ECO stage, and the rows continue the numbering above.
        acquired: the loop settles at a false lock or runs off.
      - high
      - Carrier search: outside ``LOCKED``, 16 windows in a row below ``UNLOCK`` start it; each further
-       such window steps the NCO phase by 2**16 (1.406 degrees) with the detector held, and a window
-       at ``UNLOCK`` or above hands the phase back to the loop.
+       such window moves the NCO phase to the next offset of up to a quarter turn in steps of 2**16
+       (1.406 degrees) with the detector held, and a window at ``UNLOCK`` or above hands the phase back
+       to the loop.
      - model checks ``check_carrier_acquired`` (A0 and A1, the loop without the search as its failing
        case) and ``check_lock_monitor``; ``make carrier-cases`` (case ``acquire``) and its bad case
    * - R49
@@ -445,3 +446,28 @@ ECO stage, and the rows continue the numbering above.
        locks.
      - model check ``check_reacq_with_offset`` (A1 with the earlier loop as its failing case, A0 with
        ``REACQ`` 0 and 1); ``make carrier-cases`` (case ``reacq_offset``) and its bad case
+   * - R50
+     - With ``EQ_CFG.ADAPT`` 1 the search of R48 fails: the taps adapt on wrong decisions through the
+       misses and the search, and at the right phase the eye is closed, so 5 of 8 static phases from 3
+       to 40 degrees are never acquired. A burst of random samples longer than 16 windows after lock
+       starts the search, which steps a right carrier away and never finds it again.
+     - high
+     - The search starts with a restore of the taps (snapshot or cold-start words, whatever ``REACQ``),
+       holds the LMS step as well as the detector while it runs, and returns to the phase at which it
+       started after every offset, so a carrier that was right before a burst is tried again every
+       second window. A round without a passing window ends the search for 16 windows of free adaptation.
+     - model checks ``check_carrier_acquired`` (with ``ADAPT`` 1, the earlier search as its failing
+       case) and ``check_burst_recovery`` (the earlier search as its failing case), A0 and A1;
+       ``make carrier-cases`` (cases ``acquire_adapt`` and ``burst``) and their bad cases
+   * - R51
+     - The FLL takes an echo of the previous symbol for a frequency: the sum of phase steps from pilot to
+       pilot keeps a bias fixed by the first and last pilots, about 45,000 times the echo in units of
+       ``F``, which moves ``F`` away from the offset and, with the equalizer adapting, loses every
+       decision.
+     - high
+     - Each pilot is compared with the same pilot of the superframe before, so a distortion that both
+       superframes carry cancels. The correction sum covers all slots between the two pilots; an estimate
+       is skipped where ``F`` changed at the superframe start or a search step fell between the pilots.
+     - model checks ``check_fll_with_echo`` and ``check_receiver_with_echo`` (the earlier estimate as
+       their failing case), A0 and A1; ``make carrier-cases`` (cases ``fll_echo`` and ``receiver_echo``)
+       and their bad cases

@@ -132,18 +132,23 @@ Carrier loop
 
 The decision-directed detector has a range of about 2.5 degrees on A0 and 2.0 on A1 (specification,
 section Revision A1). The carrier search (specification, section Carrier search) brings a phase from
-anywhere into that range: after 16 lock windows in a row below ``LOCK_LEVEL.UNLOCK`` outside
-``LOCKED`` it steps the phase by 1.406 degrees a window until a window reaches ``UNLOCK``. With the
-reset ``LOCK_CFG`` a static phase is acquired within 5,508 symbols plus the loop's pull-in, whatever
-``EQ_CFG.REACQ``. ``UNLOCK`` must stay below the count that a right carrier gives at the link's
-signal-to-noise ratio, or the search turns a good carrier away.
+anywhere into that range: after 16 lock windows in a row below ``LOCK_LEVEL.UNLOCK`` outside ``LOCKED``
+it restores the taps and tries offsets of up to a quarter turn in steps of 1.406 degrees, returning to
+the phase at which it started after each, with adaptation and the detector held. With the reset
+``LOCK_CFG`` a static phase is acquired within 9,724 symbols plus the loop's pull-in, whatever
+``EQ_CFG.REACQ`` and ``ADAPT``, and after a burst or fade that leaves the carrier where it was the
+receiver finds it again at the search's next return to its start, within three windows of the burst's
+end. ``UNLOCK`` must stay below the count
+that a right carrier gives at the link's signal-to-noise ratio, or the search turns a good carrier away.
 
-The search judges a phase by the equalizer's output, so it acquires only where the taps open the eye
-at the right phase, as a single cursor does on a clean channel. On the model of the workload channel
-(echoes and cross-polarization leakage, the cold-start set a single cursor) it did not: from 17 and
-40 degrees no seed of 16 was acquired with ``EQ_CFG.ADAPT`` on, since the taps adapt to wrong
-decisions before and during the search, and with ``ADAPT`` off not even from 0.6 degrees (4 seeds).
-This is an open item of the block (release history, section Open items).
+The search judges a phase by the equalizer's output with the restored taps, so it acquires only where
+those taps open the eye at the right phase, as a single cursor does on a clean channel. A round of the
+search that finds no such phase ends, and the equalizer then adapts with the detector on for 16
+windows before the next round. On the model of the workload channel
+(echoes and cross-polarization leakage, a single-cursor cold start, the FLL on, 12,000 symbols, 16
+seeds) 14 seeds acquire from 0.6 degrees and none from 17 or 40 degrees, since the cold-start taps do
+not open that channel's eye at any phase. This is an open item of the block (release history, section
+Open items).
 
 With the FLL off, the integrator alone holds the frequency offset. Restores and search steps start
 the loop from the integrator of the last window that ended ``LOCKED``, so a loss of lock with

@@ -141,7 +141,7 @@ AHB-Lite slave
 - A window access (tap banks, pilot buffers) holds ``hreadyout`` low until the modem domain answers.
   A tap bank access waits at most one slot after its request reaches the modem domain, plus the
   synchronizers (under 40 ``hclk`` cycles while symbols flow). A pilot buffer access can also wait for
-  the correlation, which holds the buffer for ``P + 8`` ``mclk`` cycles at most. An access ends with
+  the correlation, which holds both buffers for ``P + 8`` ``mclk`` cycles at most. An access ends with
   ERROR if the modem domain is in reset or enters reset before its answer has crossed. After an ERROR a
   window write may or may not have taken place.
 - ``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite requires of a slave in reset. A transfer
@@ -199,7 +199,7 @@ written by software and reach the modem domain only through a commit.
      - shadow
      - 0x00200038
      - [10:0] ``LOCK``, [26:16] ``UNLOCK``; a window below ``UNLOCK`` outside ``LOCKED`` also counts
-       towards the carrier search
+       towards the carrier search, unless the FLL is on and pulls in
    * - 0x020
      - ``STATUS``
      - W1C, RO
@@ -441,7 +441,7 @@ Where requests meet
    * - window access to the word that port B reads in that cycle
      - port A waits one cycle
    * - window write to a pilot word that the FLL writes or reads for the estimate of the current
-       superframe
+       superframe, which also reads the previous superframe's pilots
      - the order is free, so the estimate may use either value, and the word keeps the later write
    * - commit against a shadow write
      - the shadow write waits until the commit ends

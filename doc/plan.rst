@@ -196,8 +196,8 @@ and scaled by the step size ``mu = 2**-EQ_CFG.MU_SHIFT``:
 
 ``u_i = sat_16((g_i + 2**(14 + MU_SHIFT)) >>> (15 + MU_SHIFT))``, likewise ``u_q``.
 
-The step of slot ``m`` is ``(u_i, u_q)`` if slot ``m`` gave a valid symbol and ``EQ_CFG.ADAPT`` is 1,
-and zero otherwise.
+The step of slot ``m`` is ``(u_i, u_q)`` if slot ``m`` gave a valid symbol, ``EQ_CFG.ADAPT`` is 1 and
+the carrier search (below) is not holding it, and zero otherwise.
 
 Tap update (delayed sign-data LMS)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,27 +260,52 @@ Carrier search
 The decision-directed detector over 1024 points has a range of about 2 degrees (2.5 for A0's
 detector, 2.0 for A1's); beyond it the mean of ``pe`` has the wrong sign and the loop settles at a
 false lock. The search brings any carrier phase into that range. It runs in the lock monitor, outside
-``LOCKED`` and while ``EQ_CFG.CARRIER`` is 1, whatever ``EQ_CFG.REACQ``:
+``LOCKED`` and while ``EQ_CFG.CARRIER`` is 1:
 
 - a window that ends below ``LOCK_LEVEL.UNLOCK`` is a miss; a window at ``UNLOCK`` or above, a lock,
   or ``CARRIER`` at 0 clears the misses and ends the search;
-- the sixteenth miss in a row starts the search, and it and every further miss command a search step
-  for slot ``m + 4`` (``m`` the window's last slot), like the snapshot and restore commands;
-- while the search runs, ``pe = 0`` for every slot after the window end that started it;
-- in a step slot ``s`` the NCO adds ``2**16`` (1.406 degrees):
-  ``theta(s+1) = theta(s) + F(s) - v(s-1) + 2**16``. The loop restarts as at a restore
-  (``I(s) = R``, ``v(s) = sat_24(R)``), the lock window restarts after that slot, which is not
+- with ``EQ_CFG.FLL`` at 1, a window that ends while the FLL pulls in (below) clears the misses instead
+  of adding one, unless the search already runs;
+- the sixteenth miss in a row starts the search at position 1 and commands a search restore for slot
+  ``m + 4`` (``m`` the window's last slot), which acts whatever ``EQ_CFG.REACQ``;
+- each further miss moves the search to its next position and commands a search step for slot
+  ``m + 4``; a miss at position 126, the last, ends the search without a command, and the misses count
+  again from the next window;
+- while the search runs, ``pe = 0`` and the LMS step is zero for every slot after the window end that
+  started it.
+
+The positions alternate between an offset and the phase at which the search started. Odd position
+``p`` holds offset ``o_k`` with ``k = (p - 1) / 2`` from the list +1, -1, +2, -2, .. +31, -31, +32 (in
+units of ``2**16``, 1.406 degrees), and every even position holds offset 0. A command moves the phase by
+the difference of the offsets of the new and the old position, ``s`` in -32 to +32, which the register
+``search_step`` in ``eq_lock_monitor`` holds from the command to its slot.
+
+- In a search step slot the NCO adds ``s * 2**16``:
+  ``theta(m+1) = theta(m) + F(m) - v(m-1) + s * 2**16``. The loop restarts as at a restore
+  (``I(m) = R``, ``v(m) = sat_24(R)``), the lock window restarts after that slot, which is not
   counted, and the slot otherwise gives its symbol like any other.
+- The search restore, at position 1, is a restore slot (section Lock monitor and reacquisition) that also
+  steps by ``s = +1``: the taps come back from the snapshot words (the cold-start words if no snapshot was
+  taken since enable), the slot gives no symbol, and ``theta(m+1) = theta(m) + F(m) + 2**16``.
+
+The restore and the hold of the LMS step keep the taps as they were before the misses, so the eye is
+open when the search reaches the right phase, even with ``ADAPT`` at 1. The returns to the starting
+phase let the receiver come back at once after a burst or fade longer than 16 windows, in which the
+search starts although the carrier was right. The end of a round lets the equalizer adapt with the
+detector on for 16 windows before the next round, in case no phase opens the eye with the held taps.
 
 With little noise a window reaches the reset ``UNLOCK`` of 32 of 64 while the phase is within about
 1.2 degrees of a lock point (uniform data at 2.8 per axis: 64 of 64 at 0.8 degrees, 51 at 1.0, 35 at
-1.2, 23 at 1.5), inside the detector's range, so the steps of 1.406 degrees cannot pass one, and 64
-steps cover the quarter turn within which the constellation repeats. From any static phase, the search hands the loop a phase inside its range at
-the latest after ``16 + 64 + 1`` windows of ``2**W`` valid symbols and 4 slots each, 5,508 symbols at
-the reset ``WINDOW`` of 6. The model's acquisition check allows 1,000 symbols more for the loop to pull
-in. The ``UNLOCK`` level decides what counts as a miss: it must lie below the count that the signal
-gives when the carrier is right (at the reset threshold of 64, a noise of 39 per axis still gives
-about 52 of 64), or the search turns a good carrier away.
+1.2, 23 at 1.5), inside the detector's range, so the steps of 1.406 degrees cannot pass one, and the
+63 offsets cover the quarter turn within which the constellation repeats. From any static phase, the
+search hands the loop a phase inside its range at the latest after ``16 + 126 + 1`` windows of ``2**W``
+valid symbols and 4 slots each, 9,724 symbols at the reset ``WINDOW`` of 6. After a burst or fade that
+leaves the carrier where it was, the search is back at its start within three windows of the burst's
+end. The model's
+acquisition check allows 1,000 symbols more for the loop to pull in. The ``UNLOCK`` level decides what
+counts as a miss: it must lie below the count that the signal gives when the carrier is right (at the
+reset threshold of 64, a noise of 39 per axis still gives about 52 of 64), or the search turns a good
+carrier away.
 
 The sine table holds a quarter wave, ``T[k] = round(32767 * sin(2*pi*(k + 0.5) / 1024))`` for
 ``k = 0 .. 255``. With ``p = theta >> 14`` (10 bits), quadrant ``h = p >> 8`` and ``k = p & 255``:
@@ -320,28 +345,57 @@ by ``j`` slots and misaligns the pilots. The FLL writes the rotated symbol of
 each pilot slot ``i`` to word ``i`` of the pilot buffer of the current superframe (``z_i`` sign extended
 to 16 bits in bits 31:16, ``z_q`` in 15:0). A pilot slot that gives no symbol (a restore slot)
 writes nothing, so its word is undefined. The first superframe after reset or enable uses buffer 0,
-and the buffers alternate. After the last pilot it reads the buffer
-back and forms
+and the buffers alternate.
 
-``q_i = p_i * conj(c_i)`` and ``D = sum over i = 1 .. P-1 of Im(q_i * conj(q_(i-1)))`` (40 bits).
+The estimate compares each pilot with the same pilot of the superframe before, so a distortion that both
+superframes share, such as an echo of the known sequence that the equalizer has not yet removed, turns
+both alike and cancels. After the last pilot the FLL reads word ``i`` of both buffers at once and forms
 
-The pilots are taken after the rotator, whose phase also carries the carrier loop's correction, so
-the FLL adds that correction back. ``C`` is the sum of the terms ``v(m-1)`` that the NCO subtracts
-in the advances of pilot slots ``s`` to ``s + P - 2`` (32 bits; a restore slot subtracts none), and
-``D' = D + 24 * C`` (41 bits). The weight is the gain of ``D`` per NCO unit at the nominal pilot,
-``31 + 31j`` times ``c_i``: ``|q|**2 * 2*pi / 2**24 = 4 * 3968**2 * 2*pi / 2**24 = 23.6``. A search
-step slot subtracts ``v(m-1) - 2**16``, and that term enters ``C``, so a step during the pilots is not
-taken for a frequency (``C`` then needs 25 bits a term and still fits 32 bits a sum). When the
-loop tracks the carrier, its correction equals the residual frequency, so ``D'`` measures the offset
-that ``F`` leaves at any pilot level, and ``F`` settles on the offset instead of sharing it with
-``I``. With ``EQ_CFG.CARRIER`` at 0, ``C`` is 0. At the next superframe start, if ``EQ_CFG.FLL`` is 1,
-the FLL updates ``F = sat_24(F - rnd(D', FLL_SHIFT))``. The new ``F`` is first used by that superframe's first slot
-(``theta`` of the following slot). The estimate is discarded when any pilot slot of the superframe was
-not a valid symbol, when the own staging dropped a pair at an edge after the one that staged the
-superframe's ``sof`` sample and before its last pilot slot started, or when the superframe held fewer
-than ``P + 48`` slots (restore slots included), so that the
-correlation (``P + 8`` cycles at most) always ends first. ``F`` resets to zero and is read as
-``FREQ``.
+``q_i = p_i * conj(c_i)``, ``q'_i`` likewise from the previous superframe's pilots, and
+``D = sum over i = 0 .. P-1 of Im(q_i * conj(q'_i))`` (42 bits).
+
+The pilots are taken after the rotator, whose phase also carries the carrier loop's correction, so the
+FLL adds back what the loop made the NCO subtract between the two pilots. With ``t(m)`` that term of
+slot ``m`` (``v(m-1)``, none in a restore slot), the FLL keeps for each superframe ``C``, the sum of ``t`` over all its slots from its ``sof`` slot
+(41 bits), and ``W``, the sum over pilots ``i = 1 .. P-1`` of the sum of ``t`` over pilot slots
+``0 .. i-1`` (42 bits). The sum of ``t`` from pilot ``i`` of the previous superframe to pilot ``i`` of
+this one, over all ``i``, is then ``S = P * C' + W - W'``, where the primes mark the previous
+superframe's values, and
+
+``D' = D + 24 * S`` (56 bits).
+
+The weight is the gain of ``D`` per NCO unit at the nominal pilot, ``31 + 31j`` times ``c_i``:
+``|q|**2 * 2*pi / 2**24 = 4 * 3968**2 * 2*pi / 2**24 = 23.6``. With ``EQ_CFG.CARRIER`` at 0, ``v``
+keeps ``sat_24(I)``, and ``C`` sums it like any other term. When the loop tracks the carrier, its
+correction equals the residual frequency, so ``D'`` measures the offset that ``F`` leaves at any pilot
+level, and ``F`` settles on the offset instead of sharing it with ``I``.
+
+At the next superframe start, if ``EQ_CFG.FLL`` is 1, the FLL updates
+
+``F = sat_24(F - rnd(D', FLL_SHIFT + L))``,
+
+where ``L`` is the bit length of the previous superframe's length ``N`` in slots
+(``2**(L-1) <= N < 2**L``). ``D'`` grows with ``N``, so the update moves ``F`` by between 0.5 and 1 times
+``P * 23.6 / 2**FLL_SHIFT`` of the residual offset. The new ``F`` is first used by that superframe's
+first slot (``theta`` of the following slot). The estimate measures a turn over ``N`` slots, so it
+follows a residual offset of up to a quarter turn a superframe, ``2**22 / N`` NCO units (3.9e-3 rad per
+symbol at ``N`` of 400), and takes a residual beyond half a turn for one of the other sign.
+
+No estimate is formed, and ``F`` keeps its value, when any pilot slot of this or the previous superframe
+was not a valid symbol, when the own staging dropped a pair at an edge after the one that staged either
+superframe's ``sof`` sample and before its last pilot slot started, when either superframe held fewer
+than ``P + 48`` slots (restore slots included) or 65,535 or more, when the previous superframe had
+another ``P``, when ``F`` changed value at this superframe's start, since the turn then does not
+belong to one ``F``, or when a search step slot fell in either superframe before this one's last pilot,
+since a step of up to 45 degrees would enter ``D`` through its sine. The
+first superframe after reset or enable has no previous one. An estimate is therefore applied at most
+every second superframe, and none while the search runs. The correlation (``P + 10`` cycles at most)
+always ends before the next superframe's first pilot. ``F`` resets to zero and is read as ``FREQ``.
+
+With the FLL on, the search waits for the FLL: the FLL pulls in from reset and enable until an estimate
+that it applies moves ``F`` by 64 or less, and again after any applied estimate that moves it by more.
+The register ``pulling_in`` in ``eq_fll`` holds this, and the lock monitor reads it at each window end,
+after the superframe start in the window's last slot has moved ``F``.
 
 Lock monitor and reacquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,16 +408,16 @@ window:
   commands a snapshot;
 - in ``LOCKED``, a count below ``LOCK_LEVEL.UNLOCK`` moves to ``REACQUIRE``, counts ``LOCK_LOSS_COUNT``
   and commands a restore;
-- in ``ACQUIRE`` or ``REACQUIRE``, a count below ``UNLOCK`` may command a search step (section Carrier
-  search).
+- in ``ACQUIRE`` or ``REACQUIRE``, a count below ``UNLOCK`` may command a search restore or step
+  (section Carrier search).
 
 ``LOCK_LOSS_COUNT`` counts every move from ``LOCKED`` to ``REACQUIRE`` and ``SNAPSHOT_COUNT`` every
 snapshot slot. The register ``reacquiring`` in ``eq_lock_monitor`` is 1 in ``REACQUIRE``. Snapshot and restore commands act only when
 ``EQ_CFG.REACQ`` is 1 at the end of the window that gives them, and the states move regardless. Search
-steps act whatever ``REACQ``.
+restores and steps act whatever ``REACQ``.
 A command from the window that ends with slot ``m``
 acts at slot ``m + 4``, whatever the spacing of slots. The window count and position restart at every
-restore slot and after every search step slot, so the symbols of the slots between a window's end and
+restore slot (search restores included) and after every search step slot, so the symbols of the slots between a window's end and
 the restore or step are not counted.
 
 - Snapshot: in that slot each lane writes the taps that it uses in that slot, that slot's step
@@ -380,7 +434,7 @@ Enable
 A rise of ``EQ_CFG.ENABLE`` takes effect once the slots of an earlier enable have left the pipeline.
 The datapath then starts as from reset: staging, delay lines, tap file valid
 bits, pending steps, ``theta``, ``I``, ``v``, ``H``, the lock monitor (in ``ACQUIRE``, no snapshot
-taken, no misses, no search) and the superframe state (no ``sof`` seen) are cleared. ``F`` and the counters keep their values. Other
+taken, no misses, no search) and the superframe state (no ``sof`` seen, no previous superframe) are cleared. ``F`` and the counters keep their values. Other
 configuration fields take effect for slots that start after they are captured, and software changes
 them while ``ENABLE`` is 0, or accepts that a slot in flight may use either value. The first
 slot is a restore slot from the cold-start set (words ``16 + c``). It takes the first own pair and
