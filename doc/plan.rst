@@ -254,6 +254,13 @@ window that gains the lock included), and is cleared at reset and enable. A loss
 pull-in or after a burst of noise therefore restarts the loop from the last locked frequency and not
 from zero.
 
+With the FLL on, the last slot ``m`` of a window that loses the lock also restarts the loop, whatever
+``EQ_CFG.REACQ``: ``I(m) = 0`` and ``v(m) = 0`` in place of the update with ``pe(m)``. ``F`` holds the
+offset, so an integrator that holds a frequency of its own when the lock is lost has most likely been
+caught at a false lock, in which the phase turns slowly past the lock points and the windows pass and
+miss by turns (the outer-ring detector of A1 does this at 2e-4 rad per symbol). The signal that
+carries this from ``eq_lock_monitor`` to the loop filter is ``restart_integrator``.
+
 Carrier search
 ~~~~~~~~~~~~~~
 

@@ -849,8 +849,10 @@ class FyneEq:
             mac_lane.accept_step(slot.index, step)
         self.last_step = step
 
-        # carrier loop
-        loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore, slot.step, config.fll)
+        # carrier loop; with the FLL on, the last slot of a window that loses the lock restarts it too
+        lost = command == "restore" and bool(config.fll)
+        loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore or lost, slot.step,
+                                              config.fll)
         if window_locked:
             self.loop_filter.hold()
         self.nco.advance(self.fll.frequency, loop_output, restore, slot.step)

@@ -27,6 +27,7 @@ module eq_lock_monitor (
   output logic        searching,
   output logic signed [6:0] search_step,
   output logic        hold_integrator,
+  output logic        restart_integrator,
   output logic [15:0] lock_loss_count,
   output logic [15:0] snapshot_count,
   output logic [31:0] symbol_count,
@@ -185,6 +186,10 @@ module eq_lock_monitor (
   // HELD INTEGRATOR
   // The loop filter keeps the integrator of each slot whose window ends with the monitor LOCKED.
   assign hold_integrator = lock_gained | (window_end & locked & ~lock_lost);
+
+  // With the FLL on, F holds the frequency offset, and a loss of lock restarts the loop from 0 in the
+  // window's last slot whatever REACQ, so that an integrator caught at a false frequency lets go.
+  assign restart_integrator = lock_lost & cfg_fll;
 
   // COMMANDS
   // The slot timer applies a command four slots after the slot named by its tag. Snapshot and restore

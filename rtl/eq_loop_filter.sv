@@ -7,6 +7,7 @@ module eq_loop_filter (
   input  logic [3:0]  cfg_ki_shift,
   input  logic        cfg_fll,
   input  logic        hold_integrator,
+  input  logic        restart_integrator,
   input  logic        pe_valid,
   input  logic        pe_restore,
   input  logic        pe_step,
@@ -96,7 +97,8 @@ module eq_loop_filter (
   end
 
   // SLOT UPDATE
-  // A restore or search step slot restarts the loop with I = v = the restart value (pe is 0 there).
+  // A restore or search step slot restarts the loop with I = v = the restart value (pe is 0 there), and
+  // so does the last slot of a window that loses the lock with the FLL on.
   logic signed [23:0] correction;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,7 +112,7 @@ module eq_loop_filter (
       loop_v_tag <= 3'd7;
     end else if (pe_valid) begin
       loop_v_tag <= pe_tag;
-      if (pe_restore || pe_step) begin
+      if (pe_restore || pe_step || restart_integrator) begin
         integrator <= restart;
         correction <= restart_correction;
       end else begin
@@ -131,5 +133,8 @@ module eq_loop_filter (
   // The lock monitor judges the window end of the slot whose phase error arrives in the same cycle.
   hold_with_slot: assert property (@(posedge clk) disable iff (checks_off)
     hold_integrator |-> pe_valid && !pe_restore && !pe_step);
+
+  restart_with_slot: assert property (@(posedge clk) disable iff (checks_off)
+    restart_integrator |-> pe_valid && !pe_restore && !pe_step && cfg_fll && !hold_integrator);
 
 endmodule

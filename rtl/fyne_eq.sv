@@ -610,6 +610,7 @@ module fyne_eq #(
   logic [2:0]  pe_tag;
   logic [20:0] pe;
   logic        hold_integrator;
+  logic        restart_integrator;
 
   eq_phase_detector u_phase_detector (
     .clk            (mclk),
@@ -638,6 +639,7 @@ module fyne_eq #(
     .cfg_ki_shift   (cfg_ki_shift),
     .cfg_fll        (cfg_fll),
     .hold_integrator (hold_integrator),
+    .restart_integrator (restart_integrator),
     .pe_valid       (pe_valid),
     .pe_restore     (pe_restore),
     .pe_step        (pe_step),
@@ -709,6 +711,7 @@ module fyne_eq #(
     .searching          (searching),
     .search_step        (search_step),
     .hold_integrator    (hold_integrator),
+    .restart_integrator (restart_integrator),
     .lock_loss_count    (lock_loss_count),
     .snapshot_count     (snapshot_count),
     .symbol_count       (symbol_count),

@@ -115,11 +115,13 @@ module carrier_harness (
   );
 
   eq_loop_filter loop_filter (
-    .clk, .rst_n, .datapath_start, .cfg_kp_shift, .cfg_ki_shift, .cfg_fll, .hold_integrator, .pe_valid,
+    .clk, .rst_n, .datapath_start, .cfg_kp_shift, .cfg_ki_shift, .cfg_fll, .hold_integrator, .restart_integrator,
+    .pe_valid,
     .pe_restore, .pe_step, .pe_tag, .pe, .loop_v, .loop_v_tag
   );
 
   logic fll_pulling_in;
+  logic restart_integrator;
 
   eq_fll fll (
     .clk, .rst_n, .memory_enable (1'b1), .test_enable, .datapath_start, .cfg_fll, .cfg_fll_shift, .cfg_pilot_len,
@@ -132,7 +134,8 @@ module carrier_harness (
     .clk, .rst_n, .datapath_start, .cfg_carrier, .cfg_fll, .fll_pulling_in, .cfg_reacq, .cfg_lock_threshold, .cfg_lock_window,
     .cfg_lock_level, .cfg_unlock_level, .err_valid, .err_restore, .err_step, .err_tag, .err_magnitude,
     .cmd_valid, .cmd_restore, .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag,
-    .locked, .reacquiring, .searching, .search_step, .hold_integrator, .lock_loss_count, .snapshot_count,
+    .locked, .reacquiring, .searching, .search_step, .hold_integrator, .restart_integrator, .lock_loss_count,
+    .snapshot_count,
     .symbol_count, .lock_loss_event, .snapshot_event
   );
 

@@ -162,7 +162,7 @@ class CarrierModel:
                              fll_formed=0, fll_applied=0, fll_previous_spoiled=0, fll_pilots_changed=0,
                              fll_frequency_changed=0, fll_step_between=0,
                              search_starts=0, search_cold=0, search_negative=0, search_rounds=0,
-                             search_last_position=0, adapt_held=0, search_pull_in=0)
+                             search_last_position=0, adapt_held=0, search_pull_in=0, loss_restart=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
@@ -424,6 +424,11 @@ class CarrierModel:
                         self.lock_loss_count = min(self.lock_loss_count + 1, 0xFFFF)
                         self.events.append((self.index, 'loss'))
                         command = 'restore'
+                        if config.fll:
+                            # the loop restarts from 0 in this slot, whatever REACQ
+                            self.integrator = 0
+                            self.correction = 0
+                            self.coverage['loss_restart'] += 1
                 reacq = config.reacq
                 if config.reacq_switch and self.index >= config.reacq_switch:
                     reacq = 1 - reacq

@@ -41,7 +41,7 @@ LOCKING = dict(kp_shift=1, ki_shift=6, fll_shift=10)
 
 # What a case in which the lock monitor moves must reach of the carrier loop's rules (model counts), beside
 # the rounding that every case with the carrier loop on must show.
-REACQUIRING = ('fll_rounded', 'fll_corrected')
+REACQUIRING = ('fll_rounded', 'fll_corrected', 'loss_restart')
 
 # model counts of the carrier search and the held integrator, given in every summary
 SEARCH_COUNTS = ('search_starts', 'search_steps', 'search_negative', 'search_last_position', 'search_passed',
@@ -159,6 +159,9 @@ BAD_CASES = {
     ]),
     'search_during_pull_in': ('misses count while the FLL pulls in', [
         ('rtl/eq_lock_monitor.sv', "search_miss & ~searching & cfg_fll & fll_pulling_in;", "1'b0;"),
+    ]),
+    'loss_keeps_integrator': ('a loss of lock with the FLL on leaves the integrator as it is', [
+        ('rtl/eq_loop_filter.sv', "if (pe_restore || pe_step || restart_integrator) begin", "if (pe_restore || pe_step) begin"),
     ]),
     'fll_across_step': ('a superframe with a search step slot before its last pilot is still compared', [
         ('rtl/eq_fll.sv', " & ~frame_stepped & (freq_next == freq);", " & (freq_next == freq);"),
@@ -494,14 +497,16 @@ def check_units(log_path):
     saturated = set()
     rounded = set()
     restarts = set()
-    for (pe, kp, ki, restore, step, hold, fll), (v, logged_integrator, logged_held) in zip(records['P'], records['V']):
-        if restore or step:
+    for (pe, kp, ki, restore, step, hold, fll, lost), (v, logged_integrator, logged_held) in zip(records['P'],
+                                                                                                  records['V']):
+        if restore or step or lost:
             restart = 0 if fll else held
             integrator = restart
             correction = sat(restart, 24)
-            # kinds of restart reached: restore or step, FLL, held value zero, small or beyond 24 bits
+            # kinds of restart reached: restore, step or a loss with the FLL on, held value zero, small or
+            # beyond 24 bits
             size = 'zero' if held == 0 else ('small' if sat(held, 24) == held else 'saturated')
-            restarts.add(('restore' if restore else 'step', fll, size))
+            restarts.add(('restore' if restore else 'step' if step else 'loss', fll, size))
         else:
             total = integrator + rnd(pe, ki)
             integrator = sat(total, 32)
@@ -525,7 +530,7 @@ def check_units(log_path):
     if rounded != set(range(1, 16)):
         errors.append('loop filter: integral shifts rounded %s, not 1 to 15' % sorted(rounded))
     wanted_restarts = {(kind, 0, size) for kind in ('restore', 'step') for size in ('small', 'saturated')}
-    wanted_restarts |= {('restore', 1, 'small'), ('step', 1, 'small')}
+    wanted_restarts |= {('restore', 1, 'small'), ('step', 1, 'small'), ('loss', 1, 'small')}
     if not wanted_restarts <= restarts:
         errors.append('loop filter: restarts %s not reached' % sorted(wanted_restarts - restarts))
 

@@ -31,6 +31,7 @@ module tb_units;
   logic        filter_restore = 1'b0;
   logic        filter_step = 1'b0;
   logic        filter_hold = 1'b0;
+  logic        filter_restart = 1'b0;
   logic        filter_fll = 1'b0;
   logic [20:0] filter_pe = 21'd0;
   logic [3:0]  filter_kp = 4'd0;
@@ -40,7 +41,8 @@ module tb_units;
 
   eq_loop_filter loop_filter (
     .clk, .rst_n, .datapath_start (1'b0), .cfg_kp_shift (filter_kp), .cfg_ki_shift (filter_ki),
-    .cfg_fll (filter_fll), .hold_integrator (filter_hold), .pe_valid (filter_valid), .pe_restore (filter_restore),
+    .cfg_fll (filter_fll), .hold_integrator (filter_hold),
+    .restart_integrator (filter_restart), .pe_valid (filter_valid), .pe_restore (filter_restore),
     .pe_step (filter_step), .pe_tag (3'd0), .pe (filter_pe), .loop_v (filter_v), .loop_v_tag (filter_v_tag)
   );
 
@@ -114,6 +116,7 @@ module tb_units;
   logic        searching;
   logic signed [6:0] search_step;
   logic        hold_integrator;
+  logic        restart_integrator;
   logic [15:0] lock_loss_count;
   logic [15:0] snapshot_count;
   logic [31:0] symbol_count;
@@ -128,7 +131,7 @@ module tb_units;
     .cfg_unlock_level (monitor_unlock), .err_valid (monitor_valid), .err_restore (monitor_restore),
     .err_step (monitor_step), .err_tag (monitor_tag), .err_magnitude (monitor_magnitude), .cmd_valid, .cmd_restore,
     .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag, .locked, .reacquiring, .searching, .search_step, .hold_integrator,
-    .lock_loss_count, .snapshot_count, .symbol_count, .lock_loss_event, .snapshot_event
+    .restart_integrator, .lock_loss_count, .snapshot_count, .symbol_count, .lock_loss_event, .snapshot_event
   );
 
   integer log_file;
@@ -235,10 +238,12 @@ module tb_units;
       filter_restore = ($urandom_range(0, 30) == 0);
       filter_step = !filter_restore && ($urandom_range(0, 30) == 0);
       filter_hold = !filter_restore && !filter_step && ($urandom_range(0, 10) == 0);
+      filter_restart = filter_fll && !filter_restore && !filter_step && !filter_hold && (k % 23 == 11);
       filter_valid = 1'b1;
       @(negedge clk);
       filter_valid = 1'b0;
       filter_hold = 1'b0;
+      filter_restart = 1'b0;
       @(negedge clk);
     end
 
@@ -381,8 +386,8 @@ module tb_units;
                 nco_restore, nco_step, nco.theta, $signed(nco_cos), $signed(nco_sin), nco_search_step);
       end
       if (filter_valid) begin
-        $fwrite(log_file, "P %0d %0d %0d %0d %0d %0d %0d\n", $signed(filter_pe), filter_kp, filter_ki, filter_restore,
-                filter_step, filter_hold, filter_fll);
+        $fwrite(log_file, "P %0d %0d %0d %0d %0d %0d %0d %0d\n", $signed(filter_pe), filter_kp, filter_ki,
+                filter_restore, filter_step, filter_hold, filter_fll, filter_restart);
       end
       if (filter_update) begin
         $fwrite(log_file, "V %0d %0d %0d\n", $signed(filter_v), $signed(loop_filter.integrator),
