@@ -58,7 +58,7 @@ CASES = {
                        covers=FLL_APPLIED + ('fll_frequency_changed',)),
     'lanes4_defaults': dict(slots=1600, gap='tight6', frames=(200,), config=dict(), freq=2.0e-5, window=1),
     'lanes3_fll': dict(slots=2400, gap='tight8', frames=(180,), config=dict(LOCKING), freq=-3.0e-5, window=1),
-    'gaps': dict(slots=2000, gap='random', frames=(150, 90, 210, 210, 40), config=dict(LOCKING, mu_shift=2),
+    'gaps': dict(slots=3000, gap='random', frames=(150, 90, 210, 210, 40), config=dict(LOCKING, mu_shift=2),
                  freq=2.0e-5, jumps={900: 0.07}, window=1, covers=REACQUIRING),
     'reacquire': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, kp_shift=2, ki_shift=8,
                       lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5,
