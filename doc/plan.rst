@@ -297,19 +297,18 @@ the difference of the offsets of the new and the old position, ``s`` in -32 to +
 
 The restore and the hold of the LMS step keep the taps as they were before the misses, so the eye is
 open when the search reaches the right phase, even with ``ADAPT`` at 1. The returns to the starting
-phase let the receiver come back at once after a burst or fade longer than 16 windows, in which the
-search starts although the carrier was right. The end of a round lets the equalizer adapt with the
+phase let the receiver come back within a few windows after a burst or fade longer than 16 windows,
+in which the search starts although the carrier was right. The end of a round lets the equalizer adapt with the
 detector on for 16 windows before the next round, in case no phase opens the eye with the held taps.
 
 With little noise a window reaches the reset ``UNLOCK`` of 32 of 64 while the phase is within about
 1.2 degrees of a lock point (uniform data at 2.8 per axis: 64 of 64 at 0.8 degrees, 51 at 1.0, 35 at
-1.2, 23 at 1.5), inside the detector's range, so the steps of 1.406 degrees cannot pass one, and the
-63 offsets cover the quarter turn within which the constellation repeats. From any static phase, the
+1.2, 23 at 1.5), inside the detector's range, so offsets 1.406 degrees apart cannot miss one, and the
+63 offsets and the start cover the quarter turn within which the constellation repeats. From any static phase, the
 search hands the loop a phase inside its range at the latest after ``16 + 126 + 1`` windows of ``2**W``
 valid symbols and 4 slots each, 9,724 symbols at the reset ``WINDOW`` of 6. After a burst or fade that
 leaves the carrier where it was, the search is back at its start within three windows of the burst's
-end. The model's
-acquisition check allows 1,000 symbols more for the loop to pull in. The ``UNLOCK`` level decides what
+end. The model's acquisition check allows 1,000 symbols more for the loop to pull in. The ``UNLOCK`` level decides what
 counts as a miss: it must lie below the count that the signal gives when the carrier is right (at the
 reset threshold of 64, a noise of 39 per axis still gives about 52 of 64), or the search turns a good
 carrier away.
@@ -611,14 +610,14 @@ In both test modes the reset synchronizers are bypassed by ``scan_mode``.
 Floorplan
 ---------
 
-The core is sized at 52.4% starting utilization, counting standard cells (flops at their scan size)
-and macros over the core area, with an aspect of about 2:1 and the long edge south. 52.4% is the
-lowest utilization at which the die stays within the specification's area goal of 2,180,000 to
-2,200,000 um2. At three lanes the synthesized cells take 751,354 um2 and the five macros 387,777 um2
-(three tap banks of 702.83 x 136.97 um and two pilot buffers of 416.64 x 118.78 um), so the core is
-(751,354 + 387,777) / 0.524 = 2,173,914 um2, drawn as 2083.68 x 1043.28 um in 276 rows of 3.78 um.
-The die adds 4.80 um on the west and east and one row on the south and north, 2093.28 x 1050.84 um
-(2,199,743 um2).
+The core is sized at 54.7% starting utilization, counting standard cells (flops at their scan size)
+and macros over the core area, with an aspect of about 2:1 and the long edge south. 54.7% is the
+lowest utilization, in tenths of a percent, at which the die stays within the specification's area
+goal of 2,180,000 to 2,200,000 um2. At three lanes the synthesized cells take 800,785 um2 and the five
+macros 387,777 um2 (three tap banks of 702.83 x 136.97 um and two pilot buffers of 416.64 x
+118.78 um), so the core is (800,785 + 387,777) / 0.547 = 2,172,874 um2, drawn as 2082.72 x
+1043.28 um in 276 rows of 3.78 um. The die adds 4.80 um on the west and east and one row on the south
+and north, 2092.32 x 1050.84 um (2,198,694 um2).
 
 .. list-table::
    :header-rows: 1
@@ -920,7 +919,7 @@ floorplan counted 825,866 um2 of cells and 484,043 um2 for the six macros, so
 - die with 4.80 um on the west and east and one row (3.78 um) on the south and north:
   2253.60 x 1130.22 um, 2,547,064 um2.
 
-The mended RTL's cells take 834,862 um2 at four lanes, so the frozen core now starts at 52.4%.
+The mended RTL's cells take 887,356 um2 at four lanes, so the frozen core now starts at 54.4%.
 
 The outline is frozen. The flow takes the core size from its settings instead of the netlist, the
 floorplan check fails any other size, and the specification's limits for the level hold the die
