@@ -296,19 +296,32 @@ release 1.2 run.
 Open items
 ----------
 
-- Carrier acquisition with the equalizer adapting. The carrier search acquires any static phase
-  where the taps open the eye at the right phase (model checks and the ``acquire`` case, single
-  cursor). On the model of the workload channel, whose cold-start set is a single cursor against
-  echoes and cross-polarization leakage, it did not: from 17 and 40 degrees no seed of 16 was
-  acquired with ``ADAPT`` on, nor with ``ADAPT`` off from 0.6 degrees (4 seeds), and ``F`` wanders
-  while the equalizer's output is wrong. From the channel's own 0.6 degrees, 4 of 16 seeds fail to
-  converge from the cold start, before and after the search (run record of the carrier and reset
-  mends, section Carrier search).
+- Carrier acquisition on a channel that the cold-start taps do not open. The carrier search
+  restores the taps and holds them while it steps, so it acquires any static phase where the
+  restored taps open the eye at the right phase, with ``ADAPT`` on or off (model checks and the
+  ``acquire`` and ``acquire_adapt`` cases, single cursor). On the model of the workload channel,
+  whose cold-start set is a single cursor against echoes and cross-polarization leakage, 14 seeds of
+  16 acquire from the channel's own 0.6 degrees and none from 17 or 40 degrees (run record of the
+  search and FLL mends, section Not reproduced).
+- With the FLL on, the carrier search waits until the FLL has settled, since the FLL forms no estimate
+  across a search step. Without pilots the FLL never settles, so a static phase beyond the detector's
+  range is then acquired only with the FLL off.
+- The FLL applies an estimate at most every second superframe, so it pulls in about half as fast as
+  the earlier estimate. At 2e-3 rad per symbol with the loop on, A0 is right within 20,000 symbols and
+  A1 only from about 19,000. The estimate follows a residual offset of up to a quarter turn a
+  superframe (3.9e-3 rad per symbol at 400 slots), where the earlier one followed up to a quarter turn
+  a symbol.
+- ``eq_fll`` holds about 8,100 cells, against the architecture's 2,200 (5,228 before the comparison
+  with the previous superframe).
+- A third reported input (the FLL and reacquisition on, short superframes, alternating clean and random
+  phases) gave no lock with any form of the loop in our model, so the mends are not shown on it (run
+  record of the search and FLL mends, section Not reproduced).
 - The FLL's correction weight (24) is the detector's gain at the nominal pilot, ``31 + 31j`` times
   ``c_i``. With the loop locked ``F`` settles on the offset at any pilot level, but while the loop
   is not tracking, pilots of another level leave part of the loop's correction in the estimate.
-- The floorplan starts at 52.4% utilization, not the statement of work's 52%, since at 52% the
-  mended cells give a die above the specification's area goal.
+- The floorplan starts at 54.7% utilization, not the statement of work's 52%, since at 52% the
+  mended cells give a die above the specification's area goal (2,294,600 um2 at 52.4%). The grade's
+  frozen core starts at 54.4%.
 - A base check for the new layouts. The release records hold the bases before the mends, so the
   steppings' ECOs run on the bases of the same build without a comparison (design review R41).
 - The ring gate's purpose is not shown by our model. Under the phase noise tried, A1 slipped as
