@@ -154,7 +154,7 @@ def pattern(free, box, dbu, width_max=None, space=None):
     pieces.merged_semantics = True
     shapes = db.Region(list(pieces.each_merged()))
     shapes = split_broken(shapes, dbu, space)
-    return space_apart(shapes, dbu, space)
+    return drop_narrow(space_apart(shapes, dbu, space), dbu)
 
 
 # Shapes are split into rectangles where the opening has left parts that meet only at a corner or
@@ -192,6 +192,16 @@ def apart(first, second, gap):
     dx = max(second.left - first.right, first.left - second.right, 0)
     dy = max(second.bottom - first.top, first.bottom - second.top, 0)
     return dx * dx + dy * dy >= gap * gap
+
+
+def drop_narrow(shapes, dbu):
+    """Shapes that still give a width marker are left out, such as one whose two inner corners lie
+    just under the width apart. Such a marker joins two corner points, so it is widened by one
+    database unit to have an area."""
+    markers = shapes.width_check(units(dbu, RULES["MFil.a1"])).polygons(1)
+    if markers.is_empty():
+        return shapes
+    return shapes.not_interacting(markers)
 
 
 def space_apart(shapes, dbu, space):
