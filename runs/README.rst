@@ -204,6 +204,24 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0; 0
      - 1,248,875; 1,446,046
      - ``carrier_reset_mends.rst``
+   * - search and FLL mends at 52.4% (commit 8e3c6c9, A0)
+     - sign-off (A0 only)
+     - not read
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - ``search_fll_mends.rst`` (goals: die 2,294,600 um2 above the goal)
+   * - search and FLL mends at 54.7% (A0 and A1 on commit f4826ab, the grade on 6e43309)
+     - sign-off
+     - +0.267; -0.077 (func, the grade fails ``slack``)
+     - 0; -0.369
+     - +0.128; +0.112
+     - 10 tracks on 9 gcell edges, 0 short of tracks; not read
+     - 0; 0
+     - 1,300,142; not read
+     - ``search_fll_mends.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

@@ -306,6 +306,9 @@ Open items
 - With the FLL on, the carrier search waits until the FLL has settled, since the FLL forms no estimate
   across a search step. Without pilots the FLL never settles, so a static phase beyond the detector's
   range is then acquired only with the FLL off.
+- The four-lane grade misses setup at 7 ``mclk`` endpoints by up to 0.077 ns on this RTL (the FLL's
+  41-bit correction sum, the rotator and lane 2, in a frozen core with 6.7% more cells), and its A1
+  stepping is not signed off (run record of the search and FLL mends, section Layout and sign-off).
 - The FLL applies an estimate at most every second superframe, so it pulls in about half as fast as
   the earlier estimate. At 2e-3 rad per symbol with the loop on, A0 is right within 20,000 symbols and
   A1 only from about 19,000. The estimate follows a residual offset of up to a quarter turn a
