@@ -332,7 +332,11 @@ test-mode recovery +0.712 ns (``mrst_n``), drop 0.070% and 0.056%, coverage 98.3
 now starts at 54.4%.
 
 The worst path runs 6.25 ns of ripple carry from the loop output through the 41-bit sum, and the
-flow's repair changed no cell on the failing paths. A second repair
+flow's repair changed no cell on the failing paths. The layout picture (doc/layout_levels.png) shows
+why the grade and not A0 misses there: the grade's FLL sits in the strip between TB3 and the pilot
+buffers, sized for the 2,200 cells of the architecture and now packed with about 8,100, while the
+loop filter lies in the centre column, so the loop output crosses half the die into the sum. A0's FLL
+spreads over the east of its core, next to the carrier loop. A second repair
 round on the extracted wires, tried as an uncommitted edit of the flow's ECO stage with the setup
 margin of the earlier stages and the repair's price of speed raised from its default to 20, left the
 same 17 ends failing at -0.218 ns in the flow's timing, so it was not kept. Two of the seven ends are
