@@ -370,6 +370,12 @@ superframe's values, and
 
 ``D' = D + 24 * S`` (56 bits).
 
+The sums take ``t`` and the slot's flags from a register, one cycle after the slot, so that the loop
+output's wire from the loop filter ends in a register, and ``C`` carries from its low 21 bits into its
+high 20 bits one cycle later still. Slots are at least ``TAPS_PER_LANE`` cycles apart, so each sum has
+settled two cycles after its last slot, before the next superframe start reads ``C`` and ``W`` and before
+the correlation after the last pilot reads ``W``.
+
 The weight is the gain of ``D`` per NCO unit at the nominal pilot, ``31 + 31j`` times ``c_i``:
 ``|q|**2 * 2*pi / 2**24 = 4 * 3968**2 * 2*pi / 2**24 = 23.6``. With ``EQ_CFG.CARRIER`` at 0, ``v``
 keeps ``sat_24(I)``, and ``C`` sums it like any other term. When the loop tracks the carrier, its

@@ -99,10 +99,21 @@ module eq_fll (
   // restore slot. The NCO asserts that loop_v holds v(m-1) when slot m steps. A search step needs no
   // term, since a superframe with a step slot is neither compared nor compared with.
   // C sums t over every slot of the superframe, V over pilot slots 0 to i-1, and W sums V over pilots
-  // 1 to P-1. W adds V in the cycle after the slot.
+  // 1 to P-1. The sums take t and the slot's flags from a register, one cycle after the slot, so that
+  // the loop output's wire from the loop filter ends in a register. W adds V in the cycle after that.
+  // C is kept in two halves: the low 21 bits carry into the high 20 one cycle later. Slots are at
+  // least TAPS_PER_LANE cycles apart, so every sum has settled two cycles after its last slot, long
+  // before the next superframe start reads C and W, or the correlation reads W after the last pilot.
   logic signed [24:0] correction_term;
   logic               correction_step;
-  logic signed [40:0] correction_total;   // C
+  logic signed [24:0] term_staged;
+  logic               sum_staged;
+  logic               restart_staged;
+  logic               step_staged;
+  logic [20:0]        correction_low;
+  logic               correction_carry;
+  logic signed [19:0] correction_high;
+  logic signed [40:0] correction_total;   // C, once settled
   logic signed [33:0] pilot_correction;   // V
   logic signed [41:0] pilot_weighted;     // W
   logic               weighted_pending;
@@ -112,15 +123,41 @@ module eq_fll (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction_total <= 41'sd0;
-    end else if (datapath_start) begin
-      correction_total <= 41'sd0;
-    end else if (frame_start) begin
-      correction_total <= 41'(correction_term);
-    end else if (y_valid && sof_seen) begin
-      correction_total <= correction_total + 41'(correction_term);
+      term_staged <= 25'sd0;
+      sum_staged <= 1'b0;
+      restart_staged <= 1'b0;
+      step_staged <= 1'b0;
+    end else begin
+      term_staged <= correction_term;
+      sum_staged <= y_valid & (frame_start | sof_seen) & ~datapath_start;
+      restart_staged <= frame_start & ~datapath_start;
+      step_staged <= correction_step & ~datapath_start;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction_low <= 21'd0;
+      correction_carry <= 1'b0;
+      correction_high <= 20'sd0;
+    end else if (datapath_start) begin
+      correction_low <= 21'd0;
+      correction_carry <= 1'b0;
+      correction_high <= 20'sd0;
+    end else if (restart_staged) begin
+      correction_low <= term_staged[20:0];
+      correction_carry <= 1'b0;
+      correction_high <= 20'(signed'(term_staged[24:21]));
+    end else if (sum_staged) begin
+      {correction_carry, correction_low} <= 22'(correction_low) + 22'(term_staged[20:0]);
+      correction_high <= correction_high + 20'(signed'(term_staged[24:21])) + 20'(correction_carry);
+    end else begin
+      correction_carry <= 1'b0;
+      correction_high <= correction_high + 20'(correction_carry);
+    end
+  end
+
+  assign correction_total = {correction_high, correction_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,13 +169,13 @@ module eq_fll (
       pilot_weighted <= 42'sd0;
       weighted_pending <= 1'b0;
     end else begin
-      weighted_pending <= correction_step;
-      if (frame_start) begin
-        pilot_correction <= 34'(correction_term);
+      weighted_pending <= step_staged;
+      if (restart_staged) begin
+        pilot_correction <= 34'(term_staged);
         pilot_weighted <= 42'sd0;
       end else begin
-        if (correction_step) begin
-          pilot_correction <= pilot_correction + 34'(correction_term);
+        if (step_staged) begin
+          pilot_correction <= pilot_correction + 34'(term_staged);
         end
         if (weighted_pending) begin
           pilot_weighted <= pilot_weighted + 42'(pilot_correction);

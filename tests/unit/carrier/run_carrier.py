@@ -151,8 +151,8 @@ BAD_CASES = {
         ('rtl/eq_fll.sv', "previous_q <= earlier_code_next[15:0];", "previous_q <= code_q;"),
     ]),
     'fll_pilot_correction': ('C sums the correction over pilot slots 0 to P-2 only', [
-        ('rtl/eq_fll.sv', "    end else if (y_valid && sof_seen) begin\n      correction_total <=",
-         "    end else if (correction_step) begin\n      correction_total <="),
+        ('rtl/eq_fll.sv', "    end else if (sum_staged) begin\n      {correction_carry, correction_low} <=",
+         "    end else if (sum_staged && step_staged) begin\n      {correction_carry, correction_low} <="),
     ]),
     'fll_after_frequency_change': ('a superframe whose start moved F is still compared', [
         ('rtl/eq_fll.sv', "\n                          & ~frame_stepped & (freq_next == freq);", " & ~frame_stepped;"),
