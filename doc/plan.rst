@@ -616,14 +616,14 @@ In both test modes the reset synchronizers are bypassed by ``scan_mode``.
 Floorplan
 ---------
 
-The core is sized at 54.7% starting utilization, counting standard cells (flops at their scan size)
-and macros over the core area, with an aspect of about 2:1 and the long edge south. 54.7% is the
+The core is sized at 54.9% starting utilization, counting standard cells (flops at their scan size)
+and macros over the core area, with an aspect of about 2:1 and the long edge south. 54.9% is the
 lowest utilization, in tenths of a percent, at which the die stays within the specification's area
-goal of 2,180,000 to 2,200,000 um2. At three lanes the synthesized cells take 800,785 um2 and the five
+goal of 2,180,000 to 2,200,000 um2. At three lanes the synthesized cells take 804,634 um2 and the five
 macros 387,777 um2 (three tap banks of 702.83 x 136.97 um and two pilot buffers of 416.64 x
-118.78 um), so the core is (800,785 + 387,777) / 0.547 = 2,172,874 um2, drawn as 2082.72 x
+118.78 um), so the core is (804,634 + 387,777) / 0.549 = 2,171,969 um2, drawn as 2081.76 x
 1043.28 um in 276 rows of 3.78 um. The die adds 4.80 um on the west and east and one row on the south
-and north, 2092.32 x 1050.84 um (2,198,694 um2).
+and north, 2091.36 x 1050.84 um (2,197,685 um2).
 
 .. list-table::
    :header-rows: 1
