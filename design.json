@@ -70,7 +70,7 @@
       "+test=mreset +seed=1",
       "+test=hreset +seed=1",
       "+test=reset_min +seed=1",
-      "+test=reset_min"
+      "+test=midframe +case=acquire_adapt +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
