@@ -25,8 +25,8 @@ RUNS = ["+test=midframe +case=carrier_hold +seed=1", "+test=midframe +case=fll_c
         "+test=midframe +case=fll_echo +seed=1", "+test=midframe +case=receiver_echo +seed=1"]
 
 # BAD CASES
-# Each takes mended rules back to their earlier form in a copy of the RTL; the run named with it must
-# then fail.
+# Each takes mended rules back to their earlier form, or breaks one rule as a mutant that the sign-off
+# bench once let survive did, in a copy of the RTL; the run named with it must then fail.
 EARLIER_SEARCH = [
     ("rtl/eq_lock_monitor.sv", "      search_step <= move_step;", "      search_step <= 7'sd1;"),
     ("rtl/eq_lock_monitor.sv", "cmd_restore <= (cfg_reacq & lock_lost) | search_start;", "cmd_restore <= cfg_reacq & lock_lost;"),
@@ -56,6 +56,8 @@ BAD_CASES = {
                              RUNS[5]),
     "lag_one_fll_echo": ("the FLL's phase steps from pilot to pilot within a superframe", LAG_ONE_FLL, RUNS[6]),
     "lag_one_fll_receiver": ("the FLL's phase steps from pilot to pilot within a superframe", LAG_ONE_FLL, RUNS[7]),
+    "step_flag_dropped": ("the error unit never passes a step slot's flag to the lock monitor", [
+        ("rtl/eq_error.sv", "err_step <= error_valid & error_symbol & error_step;", "err_step <= 1'b0;")], RUNS[4]),
 }
 
 
