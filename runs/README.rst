@@ -222,6 +222,16 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0; 0
      - 1,300,142; not read
      - ``search_fll_mends.rst``
+   * - FLL correction register at 54.9% (layouts of commit e5b9e34, signed off on eb972be; A0 first,
+       the grade second)
+     - sign-off
+     - +0.159; +0.203 (flow, after the ECO round); sign-off +0.261; +0.328
+     - 0; 0
+     - +0.136; +0.130
+     - 5 tracks on 5 gcell edges, 0 short of tracks; 12 tracks on 12 gcell edges, 0 short
+     - 0; 0
+     - 1,297,853; 1,494,361
+     - ``fll_register_signoff.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and
