@@ -925,7 +925,7 @@ floorplan counted 825,866 um2 of cells and 484,043 um2 for the six macros, so
 - die with 4.80 um on the west and east and one row (3.78 um) on the south and north:
   2253.60 x 1130.22 um, 2,547,064 um2.
 
-The mended RTL's cells take 887,356 um2 at four lanes, so the frozen core now starts at 54.4%.
+The mended RTL's cells take 888,987 um2 at four lanes, so the frozen core now starts at 54.5%.
 
 The outline is frozen. The flow takes the core size from its settings instead of the netlist, the
 floorplan check fails any other size, and the specification's limits for the level hold the die

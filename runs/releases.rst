@@ -306,25 +306,29 @@ Open items
 - With the FLL on, the carrier search waits until the FLL has settled, since the FLL forms no estimate
   across a search step. Without pilots the FLL never settles, so a static phase beyond the detector's
   range is then acquired only with the FLL off.
-- The four-lane grade misses setup at 7 ``mclk`` endpoints by up to 0.077 ns on this RTL (the FLL's
-  41-bit correction sum, the rotator and lane 2, in a frozen core with 6.7% more cells), and its A1
-  stepping is not signed off (run record of the search and FLL mends, section Layout and sign-off).
+- On A1 and the grade's A1 stepping a mutant that drops the error unit's step flag to the lock
+  monitor survives the sign-off bench: the bench may run twelve runs, A1's twelve include the
+  ``slip`` run, and none enters the carrier search. On A0 and the grade the carrier case
+  ``acquire_adapt`` took the place of the second ``reset_min`` run and catches it. The carrier case
+  catches the same edit on A1's RTL (1,725 symbol errors, run outside the suite), and ``make
+  carrier-cases-bad`` holds it as the bad case ``step_flag_dropped`` on A0's RTL (run record of the
+  FLL correction register, section Sign-off bench).
 - The FLL applies an estimate at most every second superframe, so it pulls in about half as fast as
   the earlier estimate. At 2e-3 rad per symbol with the loop on, A0 is right within 20,000 symbols and
   A1 only from about 19,000. The estimate follows a residual offset of up to a quarter turn a
   superframe (3.9e-3 rad per symbol at 400 slots), where the earlier one followed up to a quarter turn
   a symbol.
-- ``eq_fll`` holds about 8,100 cells, against the architecture's 2,200 (5,228 before the comparison
-  with the previous superframe).
+- ``eq_fll`` holds about 8,100 cells (8,120 with the registered correction term, 675 of them flops),
+  against the architecture's 2,200 (5,228 before the comparison with the previous superframe).
 - A third reported input (the FLL and reacquisition on, short superframes, alternating clean and random
   phases) gave no lock with any form of the loop in our model, so the mends are not shown on it (run
   record of the search and FLL mends, section Not reproduced).
 - The FLL's correction weight (24) is the detector's gain at the nominal pilot, ``31 + 31j`` times
   ``c_i``. With the loop locked ``F`` settles on the offset at any pilot level, but while the loop
   is not tracking, pilots of another level leave part of the loop's correction in the estimate.
-- The floorplan starts at 54.7% utilization, not the statement of work's 52%, since at 52% the
-  mended cells give a die above the specification's area goal (2,294,600 um2 at 52.4%). The grade's
-  frozen core starts at 54.4%.
+- The floorplan starts at 54.9% utilization, not the statement of work's 52%, since at 52% the
+  mended cells give a die above the specification's area goal (2,294,600 um2 at 52.4% before the
+  correction register, 2,205,755 um2 at 54.7% with it). The grade's frozen core starts at 54.5%.
 - A base check for the new layouts. The release records hold the bases before the mends, so the
   steppings' ECOs run on the bases of the same build without a comparison (design review R41).
 - The ring gate's purpose is not shown by our model. Under the phase noise tried, A1 slipped as
