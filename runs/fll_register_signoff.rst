@@ -145,3 +145,17 @@ distance from the loop filter in the centre column no longer sets a path.
 
 The verdict lines are in ``runs/signoff_excerpt_fll_register.txt`` and the recorded figures in
 ``runs/signoff.csv``.
+
+Third reported input
+--------------------
+
+The third input reported with the faults (FLL and ``REACQ`` on, ``MU_SHIFT`` 9, lock window 16 with
+``LOCK`` 12 and ``UNLOCK`` 8, 63 per level, superframes of 80 pairs with 16 pilots, clean and random
+phases of 1,500 to 4,500 cycles) was run again in the model on this RTL's form, with the script of the
+earlier record outside the repository (16,000 pairs, four seeds, three lanes). As there, no form
+locked, release 1.3's included, so no snapshot was taken and the report's lock and loss cycle is not
+reproduced. ``F`` at the end of the run, with no frequency offset in the input, was +188, +315, -1,734
+and +610 on this form, against +40,472, +52,977, +21,035 and -9,319 with the earlier search and the
+earlier FLL, and +46,396, +55,916, +27,082 and -8,441 with release 1.3's loop: the FLL no longer
+follows the search's steps. Decisions over the second half were 84% to 94% wrong on this form and
+over 99% on the other two. The input stays an open item.
