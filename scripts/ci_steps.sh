@@ -63,6 +63,7 @@ plan carrier-cases         a0     4        synthesis
 plan l4-carrier-cases      l4     4        l4-synthesis
 plan a1-carrier-cases      a1     4        a1-synthesis
 plan l4-a1-carrier-cases   l4-a1  4        l4-a1-late-slot
+plan carrier-cases-bad     a0     6        carrier-cases
 
 # COMMANDS
 command_for() {
@@ -94,7 +95,8 @@ command_for() {
         l4-function) command=(signoff run signoff/fyne_eq_l4.toml --only "$FUNCTION_CHECKS"
             --out build/signoff/ci-l4-function -j "$threads") ;;
         l4-late-slot) command=(make -s late-slot late-slot-bad) ;;
-        carrier-cases) command=(make -s carrier-cases carrier-cases-bad THREADS="$threads") ;;
+        carrier-cases) command=(make -s carrier-cases THREADS="$threads") ;;
+        carrier-cases-bad) command=(make -s carrier-cases-bad THREADS="$threads") ;;
         l4-carrier-cases) command=(make -s l4-carrier-cases THREADS="$threads") ;;
         a1-carrier-cases) command=(make -s a1-carrier-cases THREADS="$threads") ;;
         l4-a1-carrier-cases) command=(make -s l4-a1-carrier-cases THREADS="$threads") ;;
