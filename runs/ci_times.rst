@@ -1,12 +1,14 @@
 CI step times
 =============
 
-These are the step times of ``make ci`` on commit aaad8b7, in a clean clone with an empty build
-folder, an empty home folder and the locked limits read-only beside it, run as ``.ci/run`` runs it
-(15 cores, 47 GB). For its first 12 minutes our own checks of the stepping's layout and the layout
-pictures ran beside it on up to 8 threads. All 30 steps passed in 1,213 s (20 minutes), against
-1,113 s for 30 steps on commit d731e55 on a quiet machine; the carrier cases now run four cases and
-four bad cases.
+These are the step times of ``make ci`` on commit 16e1527, in a clean clone with an empty build
+folder, an empty home folder and the locked limits beside it, run as ``.ci/run`` runs it (15 cores,
+47 GB, nothing else running), copied from the step summary that the run prints at its end. All 31
+steps passed in 1,834 s (31 minutes). On commit ffa5c6c, where A0's carrier cases and their nine bad
+copies still ran as one step at four threads, 30 steps passed in 2,412 s and that step took 1,856 s
+of its 2,400 s limit; the bad copies now run as a step of their own at six threads, three copies side
+by side, once the good cases have passed. Earlier, on commit aaad8b7 with four bad copies, 30 steps
+passed in 1,213 s.
 
 The four levels run side by side. Each step holds a pinned thread count, and a step starts in the
 plan's order once the steps that it follows have ended and while the running steps' threads fit
@@ -29,153 +31,159 @@ stamp. Each step is given 40 minutes and fails past them.
      - a0
      - 8
      - 0
-     - 10
+     - 11
    * - l4-synthesis
      - l4
      - 8
-     - 10
-     - 4
+     - 11
+     - 7
    * - flow
      - a0
      - 8
-     - 14
-     - 20
+     - 18
+     - 28
    * - l4-flow
      - l4
      - 8
-     - 34
-     - 32
+     - 46
+     - 38
    * - a1-synthesis
      - a1
      - 8
-     - 66
-     - 10
-   * - function
-     - a0
-     - 3
-     - 76
-     - 291
+     - 84
+     - 9
    * - l4-a1-synthesis
      - l4-a1
      - 8
-     - 76
-     - 10
-   * - l4-function
-     - l4
-     - 3
-     - 76
-     - 306
-   * - a1-function
-     - a1
-     - 3
-     - 86
-     - 308
-   * - floorplan
-     - a0
-     - 1
-     - 86
-     - 27
-   * - l4-a1-function
-     - l4-a1
-     - 3
-     - 86
-     - 308
+     - 93
+     - 12
    * - l4-a1-model
      - l4-a1
      - 1
-     - 86
-     - 135
-   * - l4-floorplan
-     - l4
-     - 1
-     - 86
-     - 38
+     - 105
+     - 271
    * - l4-a1-late-slot
      - l4-a1
      - 1
-     - 221
-     - 43
+     - 376
+     - 48
+   * - l4-function
+     - l4
+     - 3
+     - 93
+     - 385
+   * - function
+     - a0
+     - 3
+     - 93
+     - 346
+   * - a1-function
+     - a1
+     - 3
+     - 105
+     - 395
+   * - l4-a1-function
+     - l4-a1
+     - 3
+     - 105
+     - 428
+   * - floorplan
+     - a0
+     - 1
+     - 105
+     - 29
+   * - l4-floorplan
+     - l4
+     - 1
+     - 105
+     - 44
    * - l4-equivalence
      - l4
      - 3
-     - 264
-     - 25
+     - 424
+     - 29
    * - l4-late-slot-netlist
      - l4
      - 4
-     - 367
-     - 109
+     - 453
+     - 148
    * - l4-a1-late-slot-netlist
      - l4-a1
      - 4
-     - 382
-     - 104
+     - 478
+     - 136
    * - equivalence
      - a0
      - 3
-     - 394
-     - 22
+     - 500
+     - 29
    * - l4-early
      - l4
      - 3
-     - 394
-     - 108
+     - 529
+     - 135
    * - early
      - a0
      - 3
-     - 416
-     - 95
+     - 533
+     - 122
    * - a1-early
      - a1
      - 3
-     - 476
-     - 65
-   * - a1-model
-     - a1
-     - 1
-     - 486
-     - 124
+     - 602
+     - 74
    * - l4-a1-early
      - l4-a1
      - 3
-     - 486
-     - 71
+     - 614
+     - 82
    * - model
      - a0
      - 1
-     - 486
-     - 59
+     - 614
+     - 114
    * - sram-reset-paths
      - a0
      - 1
-     - 486
-     - 59
+     - 614
+     - 75
+   * - a1-model
+     - a1
+     - 1
+     - 614
+     - 221
    * - l4-late-slot
      - l4
      - 4
-     - 511
-     - 27
+     - 664
+     - 31
    * - carrier-cases
      - a0
      - 4
-     - 538
-     - 515
+     - 676
+     - 269
    * - l4-carrier-cases
      - l4
      - 4
-     - 542
-     - 260
+     - 695
+     - 270
    * - a1-carrier-cases
      - a1
      - 4
-     - 557
-     - 421
+     - 696
+     - 423
    * - l4-a1-carrier-cases
      - l4-a1
      - 4
-     - 802
-     - 411
+     - 945
+     - 446
+   * - carrier-cases-bad
+     - a0
+     - 6
+     - 965
+     - 869
 
-The critical path runs through the grade's A1 steps: its carrier cases follow its late-slot step,
-start at 802 s once threads are free and take 411 s. A0's carrier cases, with their four bad copies
-built side by side, take 515 s.
+The critical path runs through A0's carrier cases: the good cases start at 676 s and take 269 s, and
+the nine bad copies, each a build of the testbench on a copy of the RTL with one rule taken back or broken,
+start at 965 s once six threads are free and take 869 s. The grade's A1 carrier cases follow its
+late-slot step and its model check, and end at 1,391 s.
