@@ -136,9 +136,19 @@ anywhere into that range: after 16 lock windows in a row below ``LOCK_LEVEL.UNLO
 it restores the taps and tries offsets of up to a quarter turn in steps of 1.406 degrees, returning to
 the phase at which it started after each, with adaptation and the detector held. With the reset
 ``LOCK_CFG`` a static phase is acquired within 9,724 symbols plus the loop's pull-in, whatever
-``EQ_CFG.REACQ`` and ``ADAPT``, and after a burst or fade that leaves the carrier where it was the
+``EQ_CFG.REACQ`` and ``ADAPT`` (9,904 with the FLL on and superframes of 400 pairs, since the search
+then starts once the FLL has settled), and after a burst or fade that leaves the carrier where it was the
 receiver finds it again at the search's next return to its start, within three windows of the burst's
-end. ``UNLOCK`` must stay below the count
+end. Before the search's order was changed to return to its start after each offset, the bound was
+5,508 symbols; the slower acquisition is listed as a miss (release history, section Open items).
+
+With the FLL on, ``F`` holds the frequency, and the FLL takes any turn of the pilots from one
+superframe to the next for one. The block therefore keeps two other turns out of the pilots: once the
+FLL has settled, each window below ``UNLOCK`` holds the LMS step up to the next window end and
+restarts the loop, so that neither taps adapting on wrong decisions nor an integrator running at a
+false lock turns the equalizer's output; and pilots that fail the coherence test (specification,
+section Frequency-locked loop), such as random samples of a burst over the pilot slots, give no
+estimate. ``UNLOCK`` must stay below the count
 that a right carrier gives at the link's signal-to-noise ratio, or the search turns a good carrier away.
 
 The search judges a phase by the equalizer's output with the restored taps, so it acquires only where

@@ -199,7 +199,7 @@ written by software and reach the modem domain only through a commit.
      - shadow
      - 0x00200038
      - [10:0] ``LOCK``, [26:16] ``UNLOCK``; a window below ``UNLOCK`` outside ``LOCKED`` also counts
-       towards the carrier search, unless the FLL is on and pulls in
+       towards the carrier search; with the FLL on, up to 15 while the FLL pulls in
    * - 0x020
      - ``STATUS``
      - W1C, RO

@@ -254,11 +254,14 @@ window that gains the lock included), and is cleared at reset and enable. A loss
 pull-in or after a burst of noise therefore restarts the loop from the last locked frequency and not
 from zero.
 
-With the FLL on, the last slot ``m`` of a window that loses the lock also restarts the loop, whatever
-``EQ_CFG.REACQ``: ``I(m) = 0`` and ``v(m) = 0`` in place of the update with ``pe(m)``. ``F`` holds the
-offset, so an integrator that holds a frequency of its own when the lock is lost has most likely been
-caught at a false lock, in which the phase turns slowly past the lock points and the windows pass and
-miss by turns (the outer-ring detector of A1 does this at 2e-4 rad per symbol). The signal that
+With the FLL on, the last slot ``m`` of a window that loses the lock, or of a window outside ``LOCKED``
+that ends below ``UNLOCK`` with ``EQ_CFG.CARRIER`` at 1 while the FLL has settled (section Carrier
+search), also restarts the loop, whatever ``EQ_CFG.REACQ``: ``I(m) = 0`` and ``v(m) = 0`` in place of
+the update with ``pe(m)``. ``F`` holds the offset, so an integrator that holds a frequency of its own
+when the windows miss has most likely been caught at a false lock, in which the phase turns slowly past
+the lock points and the windows pass and miss by turns (the outer-ring detector of A1 does this at 2e-4
+rad per symbol). Such an integrator also turns the pilots from one superframe to the next by more than
+the FLL's estimate follows linearly, so the FLL would take the turn for a frequency. The signal that
 carries this from ``eq_lock_monitor`` to the loop filter is ``restart_integrator``.
 
 Carrier search
@@ -271,15 +274,22 @@ false lock. The search brings any carrier phase into that range. It runs in the 
 
 - a window that ends below ``LOCK_LEVEL.UNLOCK`` is a miss; a window at ``UNLOCK`` or above, a lock,
   or ``CARRIER`` at 0 clears the misses and ends the search;
-- with ``EQ_CFG.FLL`` at 1, a window that ends while the FLL pulls in (below) clears the misses instead
-  of adding one, unless the search already runs;
+- with ``EQ_CFG.FLL`` at 1, a miss at whose end the FLL pulls in (below) counts, but the count stops at
+  15 and no search starts, unless the search already runs; the first miss after the FLL has settled
+  then starts the search if 15 misses came before it;
 - the sixteenth miss in a row starts the search at position 1 and commands a search restore for slot
   ``m + 4`` (``m`` the window's last slot), which acts whatever ``EQ_CFG.REACQ``;
 - each further miss moves the search to its next position and commands a search step for slot
   ``m + 4``; a miss at position 126, the last, ends the search without a command, and the misses count
   again from the next window;
 - while the search runs, ``pe = 0`` and the LMS step is zero for every slot after the window end that
-  started it.
+  started it;
+- with ``EQ_CFG.FLL`` at 1, a miss at whose end the FLL has settled also makes the LMS step zero for
+  every slot after it up to the next window end, and restarts the loop (section Carrier loop). ``F``
+  then holds the frequency, and taps adapting on wrong decisions would turn the pilots from one
+  superframe to the next, which the FLL takes for a frequency. The register ``miss_hold`` in
+  ``eq_lock_monitor`` holds this, and ``adapt_hold``, set while the search runs or ``miss_hold`` is
+  set, is the hold that the error unit takes.
 
 The positions alternate between an offset and the phase at which the search started. Odd position
 ``p`` holds offset ``o_k`` with ``k = (p - 1) / 2`` from the list +1, -1, +2, -2, .. +31, -31, +32 (in
@@ -306,7 +316,12 @@ With little noise a window reaches the reset ``UNLOCK`` of 32 of 64 while the ph
 1.2, 23 at 1.5), inside the detector's range, so offsets 1.406 degrees apart cannot miss one, and the
 63 offsets and the start cover the quarter turn within which the constellation repeats. From any static phase, the
 search hands the loop a phase inside its range at the latest after ``16 + 126 + 1`` windows of ``2**W``
-valid symbols and 4 slots each, 9,724 symbols at the reset ``WINDOW`` of 6. After a burst or fade that
+valid symbols and 4 slots each, 9,724 symbols at the reset ``WINDOW`` of 6. With ``EQ_CFG.FLL`` at 1
+the 16 misses before the search are counted while the FLL pulls in, so the search starts at the later of
+the 16th miss and the first miss after the FLL has settled. From reset or enable with ``F`` already on
+the offset, the FLL settles at the third superframe start at the latest, within ``3N`` slots for
+superframes of ``N`` slots, and the window then in progress ends within ``2**W + 4`` slots; at ``N`` of
+400 that is at most 180 symbols after the 16th miss, and the bound is 9,904 symbols. After a burst or fade that
 leaves the carrier where it was, the search is back at its start within three windows of the burst's
 end. The model's acquisition check allows 1,000 symbols more for the loop to pull in. The ``UNLOCK`` level decides what
 counts as a miss: it must lie below the count that the signal gives when the carrier is right (at the
@@ -393,7 +408,18 @@ first slot (``theta`` of the following slot). The estimate measures a turn over 
 follows a residual offset of up to a quarter turn a superframe, ``2**22 / N`` NCO units (3.9e-3 rad per
 symbol at ``N`` of 400), and takes a residual beyond half a turn for one of the other sign.
 
-No estimate is formed, and ``F`` keeps its value, when any pilot slot of this or the previous superframe
+Random samples in the pilot slots, such as a burst of noise, are valid symbols, so the FLL tests each
+superframe's pilots for coherence before it uses them. With ``r_i = (z_i >>> 6) * conj(c_i)`` (``z``
+floored by 6 bits, both axes), ``A`` the sum of ``r_i`` and ``M`` the sum of ``|Re r_i| + |Im r_i|``
+over the pilots that are valid symbols, the pilots are coherent when
+``4 * (|Re A| + |Im A|) >= 3 * M``. Pilots that share one phase within a quadrant give
+``|Re A| + |Im A| = M`` whatever that phase, and random samples about ``M / sqrt(P)``, so at the
+reset ``P`` of 64 they fail it, while with a few pilots the test tells little. The register
+``frame_coherent`` in ``eq_fll`` holds the result from the cycle after the last pilot's sum, within the
+``TAPS_PER_LANE`` cycles before the next slot.
+
+No estimate is formed, and ``F`` keeps its value, when the pilots of this or the previous superframe
+fail the coherence test, when any pilot slot of this or the previous superframe
 was not a valid symbol, when the own staging dropped a pair at an edge after the one that staged either
 superframe's ``sof`` sample and before its last pilot slot started, when either superframe held fewer
 than ``P + 48`` slots (restore slots included) or 65,535 or more, when the previous superframe had
@@ -407,7 +433,9 @@ always ends before the next superframe's first pilot. ``F`` resets to zero and i
 With the FLL on, the search waits for the FLL: the FLL pulls in from reset and enable until an estimate
 that it applies moves ``F`` by 64 or less, and again after any applied estimate that moves it by more.
 The register ``pulling_in`` in ``eq_fll`` holds this, and the lock monitor reads it at each window end,
-after the superframe start in the window's last slot has moved ``F``.
+after the superframe start in the window's last slot has moved ``F``. Misses count meanwhile, up to 15,
+and once the FLL has settled a miss holds the LMS step and restarts the loop (section Carrier search).
+While the search runs no estimate is formed, so ``F`` keeps the value at which the FLL settled.
 
 Lock monitor and reacquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,14 +644,15 @@ In both test modes the reset synchronizers are bypassed by ``scan_mode``.
 Floorplan
 ---------
 
-The core is sized at 54.9% starting utilization, counting standard cells (flops at their scan size)
-and macros over the core area, with an aspect of about 2:1 and the long edge south. 54.9% is the
+The core is sized at 55.5% starting utilization, counting standard cells (flops at their scan size)
+and macros over the core area, with an aspect of about 2:1 and the long edge south. 55.5% is the
 lowest utilization, in tenths of a percent, at which the die stays within the specification's area
-goal of 2,180,000 to 2,200,000 um2. At three lanes the synthesized cells take 804,634 um2 and the five
+goal of 2,180,000 to 2,200,000 um2. At three lanes the synthesized cells take 818,815 um2 and the five
 macros 387,777 um2 (three tap banks of 702.83 x 136.97 um and two pilot buffers of 416.64 x
-118.78 um), so the core is (804,634 + 387,777) / 0.549 = 2,171,969 um2, drawn as 2081.76 x
+118.78 um), so the core is (818,815 + 387,777) / 0.555 = 2,174,040 um2, drawn as 2083.68 x
 1043.28 um in 276 rows of 3.78 um. The die adds 4.80 um on the west and east and one row on the south
-and north, 2091.36 x 1050.84 um (2,197,685 um2).
+and north, 2093.28 x 1050.84 um (2,199,702 um2). At 55.4% it would be 2097.12 x 1050.84 um
+(2,203,737 um2).
 
 .. list-table::
    :header-rows: 1
@@ -925,7 +954,7 @@ floorplan counted 825,866 um2 of cells and 484,043 um2 for the six macros, so
 - die with 4.80 um on the west and east and one row (3.78 um) on the south and north:
   2253.60 x 1130.22 um, 2,547,064 um2.
 
-The mended RTL's cells take 888,987 um2 at four lanes, so the frozen core now starts at 54.5%.
+The cells of the RTL take 898,607 um2 at four lanes, so the frozen core starts at 54.9%.
 
 The outline is frozen. The flow takes the core size from its settings instead of the netlist, the
 floorplan check fails any other size, and the specification's limits for the level hold the die

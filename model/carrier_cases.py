@@ -87,6 +87,16 @@ def echo_fll_setup(echo, symbols, frequency=0.0, seed=13):
     return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
 
 
+def whole_receiver_setup(phase_deg, symbols, seed, bursts=(), burst_pairs=1500):
+    """The receiver as it is run: ADAPT, CARRIER, FLL and REACQ on, MU_SHIFT 8, KP_SHIFT 4, KI_SHIFT 10,
+    FLL_SHIFT 12, superframes of 400 pairs whose first 64 carry pilots, the lock settings at reset, noise
+    of one sample unit per axis, no echo and no offset."""
+    settings = CarrierSettings(seed=seed, symbols=symbols, phase_deg=phase_deg, noise=NOISE_UNIT, superframe=400,
+                               pilot_len=64, bursts=list(bursts), burst_length=burst_pairs)
+    eq_cfg = stimulus.eq_cfg(enable=1, adapt=1, carrier=1, fll=1, reacq=1, mu_shift=8)
+    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
+
+
 def echo_receiver_setup(echo, symbols, frequency=0.0, fll=1, seed=14):
     settings = CarrierSettings(seed=seed, symbols=symbols, noise=2.8, superframe=400, pilot_len=64,
                                frequency=frequency, echo=echo)
@@ -214,6 +224,22 @@ class OneWaySearchLockMonitor(LockMonitor):
             self.step_size = 1
             return "step"
         return command
+
+
+class UntestedFll(Fll):
+    """The FLL before the coherence test: random samples in the pilot slots give estimates too."""
+    test_coherence = False
+
+
+class UnheldMissLockMonitor(LockMonitor):
+    """The lock monitor before the hold after a settled miss, whose misses clear while the FLL pulls in."""
+    miss_hold = False
+    count_while_pulling_in = False
+
+
+def before_whole_receiver_mend():
+    """The model as it stood before the mends of the whole receiver with the FLL on."""
+    return model_with(fll=UntestedFll, lock_monitor=UnheldMissLockMonitor)
 
 
 def correlate_lag_one(pilots, patterns):

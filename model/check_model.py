@@ -1,10 +1,12 @@
+import concurrent.futures
 import math
+import os
 import sys
 import tempfile
 from pathlib import Path
 
 from model import carrier_cases, make_cases, stimulus
-from model.fyne_eq_model import (EQ_CFG, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, REGISTER_RESET, SEARCH_MISSES,
+from model.fyne_eq_model import (EQ_CFG, FLL_SETTLED, LOCK_CFG, LOCK_LEVEL, LOCKED, LOOP_CFG, REGISTER_RESET, SEARCH_MISSES,
                                  SEARCH_POSITIONS, SEARCH_REACH, SEARCH_STEP, SF_CFG, SINE_TABLE, ZERO_PAIR, ZERO_SAMPLE, Config, DelayLine, Fll, FyneEq,
                                  LockMonitor, MacLane, Pair, Sample, Slot, SlotTimer, correlate, cosine_sine, decide, search_offset,
                                  lane_adder, lms_step, pack_tap, pilot_patterns, rotate, saturate, wrap)
@@ -617,10 +619,134 @@ def check_reacq_with_offset(expect_old_miss=False, **model_arguments):
     return before, recoveries
 
 
+# THE WHOLE RECEIVER WITH THE FLL ON
+# The receiver as it is run (adaptation, carrier loop, FLL and reacquisition on, pilots in superframes of
+# 400 pairs, noise of one sample unit per axis, no echo and no offset), on many data sequences. From a static
+# phase of -40 or +40 degrees the decisions must be right within the acquisition bound, and after a burst
+# of 1,500 pairs of random samples in a locked receiver within the pull-in allowance of the three windows
+# in which the search returns to its start; F must stay within FLL_SETTLED of 0 throughout, since there is
+# no offset. The model before the mends (misses cleared while the FLL pulls in, no hold after a settled
+# miss, estimates from any pilots) fails both on some of these sequences: its FLL took the adapting
+# equalizer's turn and the random pilots for a frequency.
+WHOLE_SYMBOLS = 20000
+WHOLE_SEEDS = range(1, 49)              # the form before fails on about one in six at +40 degrees
+WHOLE_BURST_START = 5000
+WHOLE_BURST_PAIRS = 1500
+WHOLE_BURST_SEEDS = range(1, 51)        # and on two in fifty after the burst
+WHOLE_JOBS = int(os.environ.get("MODEL_JOBS", "4"))
+
+
+def whole_receiver_outcome(arguments):
+    """(symbol from which every block of 500 decisions has at most 1% wrong, largest |F|), for one data
+    sequence; after a burst the decisions are counted from the burst's end."""
+    before, phase, seed, burst, model_arguments = arguments
+    variant = carrier_cases.before_whole_receiver_mend() if before else FyneEq
+    bursts = (WHOLE_BURST_START,) if burst else ()
+    symbols = WHOLE_BURST_START + WHOLE_BURST_PAIRS + 14000 if burst else WHOLE_SYMBOLS
+    settings, registers = carrier_cases.whole_receiver_setup(phase, symbols, seed, bursts, WHOLE_BURST_PAIRS)
+    data, _, _, model = carrier_cases.run(settings, 3, registers, variant, **model_arguments)
+    results = carrier_cases.decision_errors(model, data)
+    first = WHOLE_BURST_START + WHOLE_BURST_PAIRS if burst else 0
+    largest = max(abs(update["frequency"]) for update in model.fll.updates if not update["first"])
+    locked_before = carrier_cases.error_rate(results, WHOLE_BURST_START // 2, WHOLE_BURST_START) if burst else 0.0
+    return carrier_cases.settled_from(results[first:], block=250), largest, locked_before
+
+
+def whole_receiver_runs_of(function, jobs):
+    with concurrent.futures.ProcessPoolExecutor(max(1, WHOLE_JOBS)) as pool:
+        return list(pool.map(function, jobs))
+
+
+def whole_receiver_runs(jobs):
+    return whole_receiver_runs_of(whole_receiver_outcome, jobs)
+
+
+def check_receiver_static_phase(seeds=WHOLE_SEEDS, **model_arguments):
+    bound = acquisition_bound(Config(REGISTER_RESET).lock_window)
+    jobs = [(before, phase, seed, False, model_arguments) for before in (False, True) for phase in (-40, 40)
+            for seed in seeds]
+    outcomes = whole_receiver_runs(jobs)
+    late = []
+    for phase in (-40, 40):
+        for seed in seeds:
+            settled, largest, _ = outcomes[jobs.index((False, phase, seed, False, model_arguments))]
+            assert settled is not None and settled <= bound, \
+                f"phase {phase} degrees, data sequence {seed}: decisions right from {settled}, bound {bound}"
+            assert largest <= FLL_SETTLED, f"phase {phase} degrees, data sequence {seed}: F reaches {largest}"
+            settled, largest, _ = outcomes[jobs.index((True, phase, seed, False, model_arguments))]
+            if settled is None or settled > bound:
+                late.append((phase, seed))
+    assert late, "the form before the mends acquires on every data sequence, so this check shows nothing"
+    return late
+
+
+def check_receiver_burst(seeds=WHOLE_BURST_SEEDS, **model_arguments):
+    window = (1 << Config(REGISTER_RESET).lock_window) + 4
+    bound = 3 * window + 1000
+    jobs = [(before, 0, seed, True, model_arguments) for before in (False, True) for seed in seeds]
+    outcomes = whole_receiver_runs(jobs)
+    lost = []
+    for seed in seeds:
+        settled, largest, locked_before = outcomes[jobs.index((False, 0, seed, True, model_arguments))]
+        assert locked_before <= 0.01, f"data sequence {seed}: {locked_before:.3f} wrong before the burst"
+        assert settled is not None and settled <= bound, \
+            f"data sequence {seed}: decisions right from {settled} symbols after the burst, bound {bound}"
+        assert largest <= FLL_SETTLED, f"data sequence {seed}: F reaches {largest}"
+        settled, largest, _ = outcomes[jobs.index((True, 0, seed, True, model_arguments))]
+        if settled is None or settled > bound:
+            lost.append(seed)
+    assert lost, "the form before the mends comes back after every burst, so this check shows nothing"
+    return lost
+
+
+def receiver_case_outcome(arguments):
+    """(symbol from which every block of 250 decisions has at most 1% wrong, largest |F|) of one of the
+    whole receiver's carrier cases, at three or four lanes, in the mended model or the form before."""
+    before, name, lanes, model_arguments = arguments
+    case = {make().name: make() for make in make_cases.CASES}[name]
+    variant = carrier_cases.before_whole_receiver_mend() if before else FyneEq
+    if name == "receiver_burst":
+        seed, start, pairs, symbols = make_cases.RECEIVER_BURST_CASE
+        settings, registers = carrier_cases.whole_receiver_setup(0, symbols, seed, (start,), pairs)
+        first = start + pairs
+    else:
+        phase, seed = [item for item in make_cases.RECEIVER_PHASE_CASES
+                       if make_cases.receiver_phase_case(*item)().name == name][0]
+        settings, registers = carrier_cases.whole_receiver_setup(phase, 8000, seed)
+        first = 0
+    assert registers == case.registers
+    data, _, _, model = carrier_cases.run(settings, lanes, registers, variant, **model_arguments)
+    results = carrier_cases.decision_errors(model, data)
+    largest = max(abs(update["frequency"]) for update in model.fll.updates if not update["first"])
+    return carrier_cases.settled_from(results[first:], block=250), largest
+
+
+def check_receiver_cases(**model_arguments):
+    """The whole receiver's carrier cases that the RTL runs: decisions right within 4,000 symbols from the
+    static phase and within three windows and the pull-in allowance of the burst's end, F within
+    FLL_SETTLED of 0, at both lane counts; the form before the mends fails each."""
+    window = (1 << Config(REGISTER_RESET).lock_window) + 4
+    bounds = {"receiver_burst": 3 * window + 1000}
+    names = [make_cases.receiver_phase_case(*item)().name for item in make_cases.RECEIVER_PHASE_CASES]
+    names.append("receiver_burst")
+    jobs = [(before, name, lanes, model_arguments) for before in (False, True) for name in names for lanes in (3, 4)]
+    outcomes = whole_receiver_runs_of(receiver_case_outcome, jobs)
+    for name in names:
+        bound = bounds.get(name, 4000)
+        for lanes in (3, 4):
+            settled, largest = outcomes[jobs.index((False, name, lanes, model_arguments))]
+            assert settled is not None and settled <= bound and largest <= FLL_SETTLED, \
+                f"{name}, {lanes} lanes: decisions right from {settled} (bound {bound}), F reaches {largest}"
+            settled, largest = outcomes[jobs.index((True, name, lanes, model_arguments))]
+            assert settled is None or settled > bound or largest > FLL_SETTLED, \
+                f"{name}, {lanes} lanes: the form before the mends passes ({settled}, F {largest})"
+
+
 CHECKS = [check_sine_table, check_saturation, check_staging_drop, check_step_in_slot_m_plus_3, check_pilot_sequence,
           check_fll_discard, check_lock_monitor, check_lanes_agree, check_workload_converges, check_reacq_relocks,
           check_clean_carrier_held, check_fll_with_carrier, check_carrier_acquired, check_reacq_with_offset,
-          check_burst_recovery, check_fll_with_echo, check_receiver_with_echo, check_cases_current]
+          check_burst_recovery, check_fll_with_echo, check_receiver_with_echo, check_receiver_static_phase,
+          check_receiver_burst, check_receiver_cases, check_cases_current]
 
 
 # LISTED MISSES

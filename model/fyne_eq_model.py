@@ -531,9 +531,22 @@ LENGTH_LIMIT = 0xFFFF                   # superframes of this many slots or more
 FLL_SETTLED = 64                        # a larger move of F at a superframe start holds off the carrier search
 
 
+COHERENCE_SHIFT = 6                     # the coherence test takes z >> 6, floored
+
+
+def coherent(total, magnitude):
+    """The pilots of a superframe are coherent when 4 * (|Re A| + |Im A|) >= 3 * M, A the sum of the
+    derotated pilots r_i = (z_i >> 6) * conj(c_i) and M the sum of |Re r_i| + |Im r_i|: pilots that share
+    one phase within a quadrant give A's norm equal to M, and random samples in the pilot slots about
+    M / sqrt(P)."""
+    return 4 * (abs(total[0]) + abs(total[1])) >= 3 * magnitude
+
+
 class Fll:
     """The estimate compares each pilot with the same pilot of the superframe before: a distortion
     that the two superframes share, such as an echo of the known sequence, turns both alike."""
+
+    test_coherence = True               # False: every superframe's pilots count as coherent, as before
 
     def __init__(self, pilot_buffers):
         self.frequency = 0
@@ -571,6 +584,9 @@ class Fll:
             self.pilot_weighted = 0             # W: V summed over pilots 1 .. P-1
             self.stepped = False                # a search step slot in the superframe so far
             self.gap = False
+            self.coherence_sum = [0, 0]         # A: the sum of r_i over the pilots so far
+            self.coherence_magnitude = 0        # M: the sum of |Re r_i| + |Im r_i|
+            self.coherent = False
         if not self.in_superframe:
             return
 
@@ -582,10 +598,16 @@ class Fll:
         if self.position < pilot_len:
             if valid:
                 self.buffers[self.buffer][self.position] = pack_tap(z[0], z[1])
+                coarse = (z[0] >> COHERENCE_SHIFT, z[1] >> COHERENCE_SHIFT)
+                (q_i, q_q), = derotate([coarse], [self.patterns[self.position]])
+                self.coherence_sum[0] += q_i
+                self.coherence_sum[1] += q_q
+                self.coherence_magnitude += abs(q_i) + abs(q_q)
             else:
                 self.pilots_valid = False
             if self.position == pilot_len - 1:
                 self.gap = slot.gap
+                self.coherent = coherent(self.coherence_sum, self.coherence_magnitude) or not self.test_coherence
             if self.position == pilot_len - 1 and self.pilots_valid and not self.gap and self.comparable():
                 previous = self.previous
                 pilots = [unpack_tap(self.buffers[self.buffer][n]) for n in range(pilot_len)]
@@ -599,21 +621,21 @@ class Fll:
         self.position += 1
 
     def comparable(self):
-        """The superframe before gave its pilots, was as long as this one needs and had as many
-        pilots, F kept its value at this superframe's start, and no search step fell between the two
-        superframes' pilots: the correction sum adds a step as a linear term, which D only follows for
-        small turns."""
+        """Both superframes' pilots are coherent, the superframe before gave its pilots, was as long as
+        this one needs and had as many pilots, F kept its value at this superframe's start, and no search
+        step fell between the two superframes' pilots: the correction sum adds a step as a linear term,
+        which D only follows for small turns."""
         previous = self.previous
-        return (previous is not None and previous["usable"] and previous["pilot_len"] == self.pilot_len
+        return (self.coherent and previous is not None and previous["usable"] and previous["pilot_len"] == self.pilot_len
                 and not self.frequency_changed and not previous["stepped"] and not self.stepped)
 
     def close_superframe(self, slot_index, config):
         length = slot_index - self.superframe_start
         long_enough = self.pilot_len + 48 <= length < LENGTH_LIMIT
-        usable = self.pilots_valid and not self.gap and long_enough
+        usable = self.pilots_valid and not self.gap and long_enough and self.coherent
         record = {"slot": slot_index, "first": False, "length": length, "estimate": self.estimate, "applied": False,
                   "correlation": self.correlation, "correction_sum": self.correction_sum,
-                  "pilots_valid": self.pilots_valid, "gap": self.gap}
+                  "pilots_valid": self.pilots_valid, "gap": self.gap, "coherent": self.coherent}
         old = self.frequency
         if self.estimate is not None and long_enough and config.fll:
             self.frequency = saturate(self.frequency - round_shift(self.estimate, self.shift), 24)
@@ -653,6 +675,8 @@ def search_offset(position):
 
 class LockMonitor:
     search = True                       # the carrier search of the specification; False for the form before it
+    miss_hold = True                    # the hold after a settled miss; False for the form before it
+    count_while_pulling_in = True       # misses count while the FLL pulls in; False: they clear, as before
 
     def __init__(self):
         self.lock_loss_count = 0
@@ -665,6 +689,9 @@ class LockMonitor:
         self.searching = False
         self.position = 0
         self.step_size = 0
+        self.missed = False                 # the last window ended below UNLOCK with CARRIER on
+        self.settled_miss = False           # and the FLL did not pull in at its end
+        self.fll = 0
         self.restart_window()
 
     def restart_window(self):
@@ -672,7 +699,10 @@ class LockMonitor:
         self.good_count = 0
 
     def holds_adaptation(self):
-        return self.searching
+        """The LMS step is zero while the search runs and, with the FLL on, after a miss at whose end the
+        FLL had settled: F then holds the frequency, and taps adapting on wrong decisions would turn the
+        pilots from one superframe to the next, which the FLL takes for a frequency."""
+        return self.searching or (bool(self.fll) and self.settled_miss)
 
     def end_search(self):
         self.misses = 0
@@ -682,7 +712,8 @@ class LockMonitor:
     def symbol(self, magnitude, config, pulling_in=False):
         """One valid symbol; at a window end, the command for slot m + 4 or None. A search command leaves
         its step, in SEARCH_STEP units, in step_size. pulling_in: the FLL moved F by more than FLL_SETTLED
-        at the latest superframe start, which clears the misses, since the search would stop the FLL."""
+        at the latest superframe start; a miss then counts, up to SEARCH_MISSES - 1, but starts no search,
+        since the search would stop the FLL's estimates."""
         self.window_ended = False
         self.window_count += 1
         if magnitude < config.lock_threshold:
@@ -694,6 +725,10 @@ class LockMonitor:
         good = self.good_count
         self.restart_window()
         self.window_ended = True
+        self.fll = config.fll
+        gained = self.state != LOCKED and good >= config.lock_level
+        self.missed = bool(config.carrier) and good < config.unlock_level and not gained
+        self.settled_miss = self.missed and not pulling_in and self.miss_hold
         if self.state in (ACQUIRE, REACQUIRE):
             if good >= config.lock_level:
                 self.state = LOCKED
@@ -706,7 +741,7 @@ class LockMonitor:
                 self.end_search()
                 return None
             if pulling_in and config.fll and not self.searching:
-                self.misses = 0
+                self.misses = min(self.misses + 1, SEARCH_MISSES - 1) if self.count_while_pulling_in else 0
                 return None
             if self.searching:
                 if self.position == SEARCH_POSITIONS:
@@ -849,8 +884,10 @@ class FyneEq:
             mac_lane.accept_step(slot.index, step)
         self.last_step = step
 
-        # carrier loop; with the FLL on, the last slot of a window that loses the lock restarts it too
-        lost = command == "restore" and bool(config.fll)
+        # carrier loop; with the FLL on, the last slot of a window that loses the lock, or that misses
+        # with the FLL settled, restarts it too
+        lost = bool(config.fll) and (command == "restore" or (self.lock_monitor.window_ended
+                                                              and self.lock_monitor.settled_miss))
         loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore or lost, slot.step,
                                               config.fll)
         if window_locked:

@@ -317,9 +317,40 @@ def receiver_echo_case():
                 stream=carrier_stream(settings))
 
 
+# THE WHOLE RECEIVER WITH THE FLL ON
+# The receiver as it is run, on data sequences on which the model before the mends of the whole receiver
+# is still wrong at the end of the case: its FLL took the adapting equalizer's turn or the random pilots
+# of a burst for a frequency. The model's check of these cases judges decisions and F.
+RECEIVER_PHASE_CASES = ((40, 4), (-40, 7))           # (degrees, data sequence), 8,000 symbols each
+RECEIVER_BURST_CASE = (32, 5000, 1500, 9000)           # data sequence, burst start, burst pairs, symbols
+
+
+def receiver_phase_case(phase, seed):
+    def make():
+        settings, shadow = carrier_cases.whole_receiver_setup(phase, 8000, seed)
+        name = "receiver_phase_%s%d" % ("minus" if phase < 0 else "plus", abs(phase))
+        return Case(name, None, shadow, carrier_cases.cursor_taps(),
+                    f"The whole receiver with the FLL on and pilots, from a static carrier phase of {phase} degrees: "
+                    "the search starts once the FLL has settled, the LMS is held after each miss, and F stays near "
+                    "0 while the search finds the phase.",
+                    stream=carrier_stream(settings))
+    make.__name__ = "receiver_phase_case_%d" % phase
+    return make
+
+
+def receiver_burst_case():
+    seed, start, pairs, symbols = RECEIVER_BURST_CASE
+    settings, shadow = carrier_cases.whole_receiver_setup(0, symbols, seed, (start,), pairs)
+    return Case("receiver_burst", None, shadow, carrier_cases.cursor_taps(),
+                "The whole receiver with the FLL on, locked, then 1,500 pairs of random samples over the pilot "
+                "slots too: those pilots fail the coherence test, F stays near 0, and the receiver is back "
+                "within three windows of the burst's end.",
+                stream=carrier_stream(settings))
+
+
 CASES = [workload_case, jitter_case, reacq_case, midframe_case, stress_case, fll_case, loop_case, carrier_hold_case,
          fll_carrier_case, acquire_case, reacq_offset_case, acquire_adapt_case, burst_case, fll_echo_case,
-         receiver_echo_case]
+         receiver_echo_case] + [receiver_phase_case(*case) for case in RECEIVER_PHASE_CASES] + [receiver_burst_case]
 
 
 # BUILD

@@ -5,7 +5,7 @@ module eq_error (
   input  logic        test_enable,
   input  logic        cfg_adapt,
   input  logic [3:0]  cfg_mu_shift,
-  input  logic        searching,
+  input  logic        adapt_hold,
   input  logic        z_valid,
   input  logic        z_restore,
   input  logic        z_step,
@@ -178,7 +178,7 @@ module eq_error (
       sum_q_low <= 25'sd0;
     end else begin
       product_symbol <= error_symbol;
-      product_held <= searching;
+      product_held <= adapt_hold;
       product_tag <= error_tag;
       sum_i_high <= 24'(i_cos_high) + 24'(q_sin_high);
       sum_i_low <= 25'(i_cos_low) + 25'(q_sin_low);
@@ -189,8 +189,9 @@ module eq_error (
 
   // STEP REGISTER
   // The second de-rotation stage joins both halves, rounds, scales and saturates, and its register
-  // feeds the lanes directly. The carrier search holds adaptation: product_held takes the search flag
-  // in the same edge as the phase detector's enable, so the window end that starts the search still
+  // feeds the lanes directly. The lock monitor's adaptation hold (the carrier search, or with the FLL on
+  // a miss while the FLL has settled) holds adaptation: product_held takes the hold flag in the same edge
+  // as the phase detector's enable takes the search flag, so the window end that starts the hold still
   // adapts and the symbol after it does not.
   // u = sat_16((g + 2**(14 + MU_SHIFT)) >>> (15 + MU_SHIFT)), taken as sat_16(((g >>> (14 + MU_SHIFT)) + 1) >>> 1)
   function automatic logic [15:0] scale_step(input logic signed [31:0] value, input logic [3:0] shift);
@@ -250,7 +251,7 @@ module eq_error (
     step_valid |-> $past(z_valid, 3));
 
   // SEARCH HOLD TIMING
-  // The search flag changes in the edge after err_valid. The product stage must take it for the next
+  // The hold flag changes in the edge after err_valid. The product stage must take it for the next
   // slot after that edge, not in it, or the slot would adapt on the flag of the window before.
   hold_after_window_end: assert property (@(posedge clk) disable iff (checks_off)
     error_valid |-> !err_valid);

@@ -203,8 +203,8 @@ module eq_fll (
 
   // PREVIOUS SUPERFRAME
   // A sof keeps 24 * C and 24 * W of the closing superframe and the bit length L of its length N.
-  // The new superframe is compared with it only if it was usable, had the same P, had no step slot,
-  // and F keeps its value.
+  // The new superframe is compared with it only if it was usable, its pilots coherent, had the same P,
+  // had no step slot, and F keeps its value.
   logic [4:0]         length_bits;
   logic [4:0]         previous_length_bits;
   logic signed [45:0] previous_correction_scaled;
@@ -233,7 +233,8 @@ module eq_fll (
       previous_length_bits <= length_bits;
       previous_correction_scaled <= (46'(correction_total) <<< 4) + (46'(correction_total) <<< 3);
       previous_weighted_scaled <= (47'(pilot_weighted) <<< 4) + (47'(pilot_weighted) <<< 3);
-      frame_comparable <= sof_seen & ~pilot_fault & frame_long_enough & (pilot_length == frame_pilot_length)
+      frame_comparable <= sof_seen & ~pilot_fault & frame_long_enough & frame_coherent
+                          & (pilot_length == frame_pilot_length)
                           & ~frame_stepped & (freq_next == freq);
     end
   end
@@ -244,6 +245,122 @@ module eq_fll (
       estimate_shift <= 5'd0;
     end else if (slot_last_pilot) begin
       estimate_shift <= 5'(cfg_fll_shift) + previous_length_bits;
+    end
+  end
+
+  // COHERENCE
+  // Random samples in the pilot slots are valid symbols, so each superframe's pilots are tested before
+  // the FLL may use them: with r_i = (z_i >>> 6) * conj(c_i), A the sum of r_i and M the sum of
+  // |Re r_i| + |Im r_i| over the pilots, they are coherent when 4 * (|Re A| + |Im A|) >= 3 * M. Pilots
+  // that share one phase within a quadrant give |Re A| + |Im A| = M; random samples give about
+  // M / sqrt(P). The code of pilot i comes from an LFSR of its own that steps at every pilot slot, the
+  // sums take r in the edge that writes the pilot's word, and the flag is set in the cycle after the
+  // last pilot's sum, all within the TAPS_PER_LANE cycles before the next slot.
+  logic [8:0]         coherence_lfsr;
+  logic [1:0]         slot_code;
+  logic [1:0]         capture_code;
+  logic               capture_pilot_last;
+  logic [1:0]         write_code;
+  logic               write_pilot_last;
+  logic signed [7:0]  coarse_i;
+  logic signed [7:0]  coarse_q;
+  logic signed [9:0]  coherence_r_i_next;
+  logic signed [9:0]  coherence_r_q_next;
+  logic               coherence_last;
+  logic signed [17:0] coherence_sum_i;
+  logic signed [17:0] coherence_sum_q;
+  logic [17:0]        coherence_magnitude;
+  logic [8:0]         r_i_abs;
+  logic [8:0]         r_q_abs;
+  logic [17:0]        sum_i_abs;
+  logic [17:0]        sum_q_abs;
+  logic [20:0]        coherence_norm_scaled;
+  logic [19:0]        coherence_magnitude_scaled;
+  logic               frame_coherent;
+
+  assign slot_code = frame_start ? 2'b11 : coherence_lfsr[8:7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coherence_lfsr <= 9'h1ff;
+    end else if (slot_pilot) begin
+      // from all ones, two shifts give 9'h1fc
+      coherence_lfsr <= frame_start ? 9'h1fc
+                                    : {coherence_lfsr[6:0], coherence_lfsr[8] ^ coherence_lfsr[4],
+                                       coherence_lfsr[7] ^ coherence_lfsr[3]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_code <= 2'd0;
+      capture_pilot_last <= 1'b0;
+      write_code <= 2'd0;
+      write_pilot_last <= 1'b0;
+    end else begin
+      capture_code <= slot_code;
+      capture_pilot_last <= slot_last_pilot & ~datapath_start;
+      write_code <= capture_code;
+      write_pilot_last <= capture_pilot_last;
+    end
+  end
+
+  assign coarse_i = 8'(signed'(z_i) >>> 6);
+  assign coarse_q = 8'(signed'(z_q) >>> 6);
+
+  // r = p * conj(c) on the coarse symbol, as derotate below does on the full one
+  always_comb begin
+    logic signed [8:0]  term_i;
+    logic signed [8:0]  term_q;
+    term_i = write_code[1] ? -9'(coarse_i) : 9'(coarse_i);
+    term_q = write_code[1] ? -9'(coarse_q) : 9'(coarse_q);
+    if (write_code[0]) begin
+      coherence_r_i_next = 10'(term_i) - 10'(coarse_q);
+      coherence_r_q_next = 10'(term_q) + 10'(coarse_i);
+    end else begin
+      coherence_r_i_next = 10'(term_i) + 10'(coarse_q);
+      coherence_r_q_next = 10'(term_q) - 10'(coarse_i);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coherence_last <= 1'b0;
+    end else begin
+      coherence_last <= write_pilot_last & ~datapath_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coherence_sum_i <= 18'sd0;
+      coherence_sum_q <= 18'sd0;
+      coherence_magnitude <= 18'd0;
+    end else if (frame_start || datapath_start) begin
+      coherence_sum_i <= 18'sd0;
+      coherence_sum_q <= 18'sd0;
+      coherence_magnitude <= 18'd0;
+    end else if (write_valid) begin
+      coherence_sum_i <= coherence_sum_i + 18'(coherence_r_i_next);
+      coherence_sum_q <= coherence_sum_q + 18'(coherence_r_q_next);
+      coherence_magnitude <= coherence_magnitude + 18'(r_i_abs) + 18'(r_q_abs);
+    end
+  end
+
+  assign r_i_abs = coherence_r_i_next[9] ? 9'(-coherence_r_i_next) : 9'(coherence_r_i_next);
+  assign r_q_abs = coherence_r_q_next[9] ? 9'(-coherence_r_q_next) : 9'(coherence_r_q_next);
+  assign sum_i_abs = coherence_sum_i[17] ? 18'(-coherence_sum_i) : 18'(coherence_sum_i);
+  assign sum_q_abs = coherence_sum_q[17] ? 18'(-coherence_sum_q) : 18'(coherence_sum_q);
+  assign coherence_norm_scaled = (21'(sum_i_abs) + 21'(sum_q_abs)) << 2;
+  assign coherence_magnitude_scaled = (20'(coherence_magnitude) << 1) + 20'(coherence_magnitude);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_coherent <= 1'b0;
+    end else if (frame_start || datapath_start) begin
+      frame_coherent <= 1'b0;
+    end else if (coherence_last) begin
+      frame_coherent <= coherence_norm_scaled >= 21'(coherence_magnitude_scaled);
     end
   end
 
@@ -580,12 +697,12 @@ module eq_fll (
 
   // FREQUENCY WORD
   // F takes the estimate at the next superframe start if that superframe held PILOT_LEN + 48 slots and
-  // fewer than 65535; the NCO also rotates that start with it.
+  // fewer than 65535 and its pilots were coherent; the NCO also rotates that start with it.
   logic               estimate_ready;
   logic signed [27:0] frequency_difference;
   logic [23:0]        frequency_candidate;
 
-  assign estimate_ready = estimate_done & frame_long_enough;
+  assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;
   assign frequency_difference = 28'(signed'(freq)) - 28'(estimate_term) - 28'(estimate_round);
 
   always_comb begin
@@ -766,5 +883,12 @@ module eq_fll (
 
   no_comparison_after_change: assert property (@(posedge clk) disable iff (checks_off)
     frame_start && freq_next != freq |=> !frame_comparable);
+
+  // The coherence sums of a superframe's last pilot and its flag are done before the next slot.
+  coherence_before_frame: assert property (@(posedge clk) disable iff (checks_off)
+    coherence_last |-> !y_valid);
+
+  estimate_only_when_coherent: assert property (@(posedge clk) disable iff (checks_off)
+    frame_start && freq_next != freq |-> frame_coherent);
 
 endmodule

@@ -25,6 +25,7 @@ module eq_lock_monitor (
   output logic        locked,
   output logic        reacquiring,
   output logic        searching,
+  output logic        adapt_hold,
   output logic signed [6:0] search_step,
   output logic        hold_integrator,
   output logic        restart_integrator,
@@ -115,8 +116,9 @@ module eq_lock_monitor (
   // Outside LOCKED, with the carrier loop on, a window that ends below UNLOCK is a miss. The 16th miss
   // in a row starts the search at position 1, and each further miss moves it one position on, up to
   // SEARCH_POSITIONS. A window at UNLOCK or above, a lock, or a miss at the last position ends it.
-  // With the FLL on, a miss while the FLL pulls in clears the misses, since the search would stop the
-  // FLL's estimates; the FLL moves the flag at a superframe start, before that slot's window end.
+  // With the FLL on, a miss while the FLL pulls in counts up to 15 but starts no search, since the
+  // search would stop the FLL's estimates; the first miss after the FLL has settled then starts it.
+  // The FLL moves its flag at a superframe start, before that slot's window end.
   localparam int SEARCH_MISSES = 16;
   localparam logic [6:0] SEARCH_POSITIONS = 7'd126;
 
@@ -134,6 +136,7 @@ module eq_lock_monitor (
   assign search_miss = window_end & ~locked & ~lock_gained & window_below_unlock & cfg_carrier;
   assign search_clear = window_end & ~locked & ~search_miss;
   assign search_pull_in = search_miss & ~searching & cfg_fll & fll_pulling_in;
+  // search_pull_in only keeps the search from starting; the count saturates at 15 below
   assign search_start = search_miss & ~searching & ~search_pull_in & (misses == 4'(SEARCH_MISSES - 1));
   assign search_move = search_miss & searching & (search_position != SEARCH_POSITIONS);
   assign search_round_end = search_miss & searching & (search_position == SEARCH_POSITIONS);
@@ -153,12 +156,52 @@ module eq_lock_monitor (
       search_position <= 7'd1;
     end else if (search_move) begin
       search_position <= search_position + 7'd1;
-    end else if (search_clear || search_round_end || search_pull_in) begin
+    end else if (search_clear || search_round_end) begin
       misses <= 4'd0;
       searching <= 1'b0;
       search_position <= 7'd0;
-    end else if (search_miss) begin
+    end else if (search_miss && misses != 4'(SEARCH_MISSES - 1)) begin
       misses <= misses + 4'd1;
+    end
+  end
+
+  // ADAPTATION HOLD
+  // The LMS step is held while the search runs and, with the FLL on, after a window that ends below
+  // UNLOCK with the carrier loop on while the FLL has settled, until the next window end: F then holds
+  // the frequency, and taps adapting on wrong decisions would turn the pilots from one superframe to
+  // the next, which the FLL would take for a frequency. That window end also restarts the loop (below).
+  // adapt_hold is a register that changes at the same edges as searching.
+  logic window_missed;
+  logic settled_miss;
+  logic miss_hold;
+  logic searching_next;
+  logic miss_hold_next;
+
+  assign window_missed = window_end & window_below_unlock & cfg_carrier & ~lock_gained;
+  assign settled_miss = window_missed & cfg_fll & ~fll_pulling_in;
+
+  always_comb begin
+    searching_next = searching;
+    if (datapath_start || search_clear || search_round_end) begin
+      searching_next = 1'b0;
+    end else if (search_start) begin
+      searching_next = 1'b1;
+    end
+    miss_hold_next = miss_hold;
+    if (datapath_start) begin
+      miss_hold_next = 1'b0;
+    end else if (window_end) begin
+      miss_hold_next = settled_miss;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_hold <= 1'b0;
+      adapt_hold <= 1'b0;
+    end else begin
+      miss_hold <= miss_hold_next;
+      adapt_hold <= searching_next | miss_hold_next;
     end
   end
 
@@ -187,9 +230,10 @@ module eq_lock_monitor (
   // The loop filter keeps the integrator of each slot whose window ends with the monitor LOCKED.
   assign hold_integrator = lock_gained | (window_end & locked & ~lock_lost);
 
-  // With the FLL on, F holds the frequency offset, and a loss of lock restarts the loop from 0 in the
-  // window's last slot whatever REACQ, so that an integrator caught at a false frequency lets go.
-  assign restart_integrator = lock_lost & cfg_fll;
+  // With the FLL on, F holds the frequency offset, and a loss of lock, or a miss while the FLL has
+  // settled, restarts the loop from 0 in the window's last slot whatever REACQ, so that an integrator
+  // caught at a false frequency lets go.
+  assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;
 
   // COMMANDS
   // The slot timer applies a command four slots after the slot named by its tag. Snapshot and restore
@@ -320,5 +364,14 @@ module eq_lock_monitor (
   // The error unit and the phase detector take the flag of slot n + 1 after this edge of slot n.
   search_change_after_symbol: assert property (@(posedge clk) disable iff (checks_off)
     !$stable(searching) |-> $past(err_valid || datapath_start));
+
+  hold_change_after_symbol: assert property (@(posedge clk) disable iff (checks_off)
+    !$stable(adapt_hold) |-> $past(err_valid || datapath_start));
+
+  hold_is_search_or_miss: assert property (@(posedge clk) disable iff (checks_off)
+    adapt_hold == (searching || miss_hold));
+
+  miss_hold_outside_lock: assert property (@(posedge clk) disable iff (checks_off)
+    miss_hold |-> !locked);
 
 endmodule

@@ -558,6 +558,7 @@ module fyne_eq #(
   logic [2:0]  err_tag;
   logic [14:0] err_magnitude;
   logic        searching;
+  logic        adapt_hold;
 
   eq_slicer u_slicer (
     .clk            (mclk),
@@ -583,7 +584,7 @@ module fyne_eq #(
     .test_enable   (scan_en),
     .cfg_adapt     (cfg_adapt),
     .cfg_mu_shift  (cfg_mu_shift),
-    .searching     (searching),
+    .adapt_hold  (adapt_hold),
     .z_valid       (z_valid),
     .z_restore     (z_restore),
     .z_step        (z_step),
@@ -709,6 +710,7 @@ module fyne_eq #(
     .locked             (locked),
     .reacquiring        (reacquiring),
     .searching          (searching),
+    .adapt_hold       (adapt_hold),
     .search_step        (search_step),
     .hold_integrator    (hold_integrator),
     .restart_integrator (restart_integrator),

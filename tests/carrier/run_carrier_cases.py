@@ -22,7 +22,9 @@ MODELS = [
 RUNS = ["+test=midframe +case=carrier_hold +seed=1", "+test=midframe +case=fll_carrier +seed=1",
         "+test=midframe +case=acquire +seed=1", "+test=midframe +case=reacq_offset +seed=1",
         "+test=midframe +case=acquire_adapt +seed=1", "+test=midframe +case=burst +seed=1",
-        "+test=midframe +case=fll_echo +seed=1", "+test=midframe +case=receiver_echo +seed=1"]
+        "+test=midframe +case=fll_echo +seed=1", "+test=midframe +case=receiver_echo +seed=1",
+        "+test=midframe +case=receiver_phase_plus40 +seed=1", "+test=midframe +case=receiver_phase_minus40 +seed=1",
+        "+test=midframe +case=receiver_burst +seed=1"]
 
 # BAD CASES
 # Each takes mended rules back to their earlier form, or breaks one rule as a mutant that the sign-off
@@ -58,6 +60,18 @@ BAD_CASES = {
     "lag_one_fll_receiver": ("the FLL's phase steps from pilot to pilot within a superframe", LAG_ONE_FLL, RUNS[7]),
     "step_flag_dropped": ("the error unit never passes a step slot's flag to the lock monitor", [
         ("rtl/eq_error.sv", "err_step <= error_valid & error_symbol & error_step;", "err_step <= 1'b0;")], RUNS[4]),
+    "pull_in_clears_misses": ("a miss while the FLL pulls in clears the misses, as before", [
+        ("rtl/eq_lock_monitor.sv", "end else if (search_clear || search_round_end) begin\n      misses <= 4'd0;",
+         "end else if (search_clear || search_round_end || search_pull_in) begin\n      misses <= 4'd0;")], RUNS[8]),
+    "no_miss_hold": ("a miss while the FLL has settled does not hold the LMS step", [
+        ("rtl/eq_lock_monitor.sv", "      miss_hold_next = settled_miss;", "      miss_hold_next = 1'b0;")], RUNS[9]),
+    "no_miss_restart": ("a miss while the FLL has settled does not restart the loop", [
+        ("rtl/eq_lock_monitor.sv", "assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;",
+         "assign restart_integrator = lock_lost & cfg_fll;")], RUNS[8]),
+    "untested_pilots": ("the FLL applies estimates from pilots that fail the coherence test", [
+        ("rtl/eq_fll.sv", "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;",
+         "assign estimate_ready = estimate_done & frame_long_enough;"),
+        ("rtl/eq_fll.sv", "frame_long_enough & frame_coherent\n", "frame_long_enough\n")], RUNS[10]),
 }
 
 

@@ -50,6 +50,7 @@ module carrier_harness (
   output logic        locked,
   output logic        reacquiring,
   output logic        searching,
+  output logic        adapt_hold,
   output logic signed [6:0] search_step,
   output logic        hold_integrator,
   output logic [15:0] lock_loss_count,
@@ -104,7 +105,7 @@ module carrier_harness (
   );
 
   eq_error error (
-    .clk, .rst_n, .test_enable, .cfg_adapt, .cfg_mu_shift, .searching, .z_valid, .z_restore, .z_step, .z_tag, .z_i,
+    .clk, .rst_n, .test_enable, .cfg_adapt, .cfg_mu_shift, .adapt_hold, .z_valid, .z_restore, .z_step, .z_tag, .z_i,
     .z_q, .z_cos, .z_sin, .step_valid, .step_tag, .step_i, .step_q, .err_valid, .err_restore, .err_step,
     .err_tag, .err_magnitude
   );
@@ -134,7 +135,7 @@ module carrier_harness (
     .clk, .rst_n, .datapath_start, .cfg_carrier, .cfg_fll, .fll_pulling_in, .cfg_reacq, .cfg_lock_threshold, .cfg_lock_window,
     .cfg_lock_level, .cfg_unlock_level, .err_valid, .err_restore, .err_step, .err_tag, .err_magnitude,
     .cmd_valid, .cmd_restore, .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag,
-    .locked, .reacquiring, .searching, .search_step, .hold_integrator, .restart_integrator, .lock_loss_count,
+    .locked, .reacquiring, .searching, .adapt_hold, .search_step, .hold_integrator, .restart_integrator, .lock_loss_count,
     .snapshot_count,
     .symbol_count, .lock_loss_event, .snapshot_event
   );

@@ -140,6 +140,7 @@ class CarrierModel:
         self.snapshot_taken = False
         self.misses = 0
         self.searching = False
+        self.miss_hold = False
         self.search_position = 0
         self.position = 0
         self.good = 0
@@ -162,7 +163,8 @@ class CarrierModel:
                              fll_formed=0, fll_applied=0, fll_previous_spoiled=0, fll_pilots_changed=0,
                              fll_frequency_changed=0, fll_step_between=0,
                              search_starts=0, search_cold=0, search_negative=0, search_rounds=0,
-                             search_last_position=0, adapt_held=0, search_pull_in=0, loss_restart=0)
+                             search_last_position=0, adapt_held=0, search_pull_in=0, loss_restart=0,
+                             miss_held=0, miss_restart=0, fll_incoherent=0, pull_in_saturated=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
@@ -191,9 +193,15 @@ class CarrierModel:
         self.snapshot_taken = False
         self.misses = 0
         self.searching = False
+        self.miss_hold = False
         self.search_position = 0
         self.position = 0
         self.good = 0
+
+    def held_adaptation(self):
+        """The search, and with the FLL on a miss at whose window end the FLL had settled, hold the LMS
+        step from the next slot; the detector is held by the search alone."""
+        return self.searching or self.miss_hold
 
     def correlate(self, buffer, earlier, count):
         """D: Im(q_i * conj(q'_i)) summed over the pilots, q' from the superframe before."""
@@ -246,7 +254,8 @@ class CarrierModel:
             if self.sof_seen:
                 length = self.frame_count
                 long_enough = self.frame_pilot_len + 48 <= length < LENGTH_LIMIT
-                applied = self.estimate is not None and long_enough and bool(config.fll)
+                # an estimate is formed whatever this superframe's coherence, and applied only if coherent
+                applied = self.estimate is not None and long_enough and bool(config.fll) and self.coherent
                 old = self.freq
                 if applied:
                     self.freq = sat(self.freq - rnd(self.estimate, self.shift), 24)
@@ -257,10 +266,13 @@ class CarrierModel:
                 if applied:
                     self.pulling_in = abs(self.freq - old) > FLL_SETTLED
                 self.frames.append((m, applied, self.estimate, long_enough))
-                self.previous = dict(usable=not self.pilot_fault and long_enough, pilot_len=self.frame_pilot_len,
+                self.previous = dict(usable=not self.pilot_fault and long_enough and self.coherent,
+                                     pilot_len=self.frame_pilot_len,
                                      length=length, correction=self.correction_sum, weighted=self.pilot_weighted,
                                      stepped=self.stepped)
             self.estimate = None
+            self.coherence = [0, 0, 0]
+            self.coherent = False
             self.correction_sum = 0
             self.pilot_correction = 0
             self.pilot_weighted = 0
@@ -300,9 +312,18 @@ class CarrierModel:
                     self.buffers[self.fill_buffer][index] = ((z_i & 0xFFFF) << 16) | (z_q & 0xFFFF)
                     self.pilot_writes.append((self.index, self.fill_buffer, index,
                                               self.buffers[self.fill_buffer][index]))
+                    # coherence: r = (z >> 6) * conj(c), summed, and |Re r| + |Im r| summed
+                    c_r, c_q = pilot_codes(index + 1)[index]
+                    p_r, p_q = z_i >> 6, z_q >> 6
+                    r_r, r_q = p_r * c_r + p_q * c_q, p_q * c_r - p_r * c_q
+                    self.coherence[0] += r_r
+                    self.coherence[1] += r_q
+                    self.coherence[2] += abs(r_r) + abs(r_q)
                 if index == self.frame_pilot_len - 1:
                     if gap:
                         self.pilot_fault = True
+                    self.coherent = 4 * (abs(self.coherence[0]) + abs(self.coherence[1])) >= 3 * self.coherence[2]
+                    self.coverage['fll_incoherent'] += not self.coherent
                     if not self.pilot_fault and self.comparable():
                         previous = self.previous
                         self.frame_correction = (self.frame_pilot_len * previous['correction']
@@ -335,9 +356,11 @@ class CarrierModel:
             self.coverage['integral_rounded'] += rnd(pe, config.ki_shift) != pe >> config.ki_shift
             self.coverage['proportional_rounded'] += rnd(pe, config.kp_shift) != pe >> config.kp_shift
 
-        # step, held by the search as the detector is
+        # step, held by the search and by a settled miss
+        held = self.held_adaptation()
         self.coverage['adapt_held'] += valid and config.adapt and self.searching
-        if valid and config.adapt and not self.searching:
+        self.coverage['miss_held'] += valid and config.adapt and self.miss_hold and not self.searching
+        if valid and config.adapt and not held:
             g_i = e_i * cos + e_q * sin
             g_q = e_q * cos - e_i * sin
             shift = config.mu_shift
@@ -368,6 +391,10 @@ class CarrierModel:
             self.position += 1
             if self.position == 1 << max(4, min(config.lock_window, 10)):
                 command = None
+                gained = not self.locked and self.good >= config.lock_level
+                settled_miss = (bool(config.fll) and bool(config.carrier) and self.good < config.unlock_level
+                                and not gained and not self.pulling_in)
+                self.miss_hold = settled_miss
                 if not self.locked:
                     if self.good >= config.lock_level:
                         self.locked = True
@@ -393,7 +420,9 @@ class CarrierModel:
                             self.coverage['search_last_position'] = max(self.coverage['search_last_position'],
                                                                         self.search_position)
                         elif config.fll and self.pulling_in:
-                            self.misses = 0
+                            # the miss counts, up to 15, but starts no search
+                            self.coverage['pull_in_saturated'] += self.misses == SEARCH_MISSES - 1
+                            self.misses = min(self.misses + 1, SEARCH_MISSES - 1)
                             self.coverage['search_pull_in'] += 1
                         else:
                             self.misses += 1
@@ -429,6 +458,11 @@ class CarrierModel:
                             self.integrator = 0
                             self.correction = 0
                             self.coverage['loss_restart'] += 1
+                if settled_miss:
+                    # with the FLL settled a miss restarts the loop too
+                    self.coverage['miss_restart'] += self.integrator != 0 or self.correction != 0
+                    self.integrator = 0
+                    self.correction = 0
                 reacq = config.reacq
                 if config.reacq_switch and self.index >= config.reacq_switch:
                     reacq = 1 - reacq
@@ -453,8 +487,9 @@ class CarrierModel:
 
 
 def make_stimulus(count, seed, frequency=2.0e-5, phase=0.005, noise=20.0, frame_lengths=(), pilot_len=64,
-                  jumps=(), gap_rate=0.0, extra_starts=(), pilot_level=21):
-    """Filter outputs of `count` slots: QAM symbols at 512 per level unit, pilots at the start of superframes."""
+                  jumps=(), gap_rate=0.0, extra_starts=(), pilot_level=21, bursts=()):
+    """Filter outputs of `count` slots: QAM symbols at 512 per level unit, pilots at the start of superframes;
+    bursts: (first slot, slot count) ranges of random samples, pilot slots included."""
     import random
 
     generator = random.Random(seed)
@@ -486,6 +521,8 @@ def make_stimulus(count, seed, frequency=2.0e-5, phase=0.005, noise=20.0, frame_
         angle = phase + 2 * math.pi * frequency * n + jump
         value = symbol * 512 * complex(math.cos(angle), math.sin(angle))
         value += complex(generator.gauss(0, noise), generator.gauss(0, noise))
+        if any(first <= n < first + length for first, length in bursts):
+            value = complex(generator.randrange(-16000, 16001), generator.randrange(-16000, 16001))
         y_i = sat(int(round(value.real)), 18)
         y_q = sat(int(round(value.imag)), 18)
         # own staging dropped a pair since the latest sof

@@ -60,7 +60,7 @@ CASES = {
     'lanes3_fll': dict(slots=2400, gap='tight8', frames=(180,), config=dict(LOCKING), freq=-3.0e-5, window=1),
     'gaps': dict(slots=3000, gap='random', frames=(150, 90, 210, 210, 40), config=dict(LOCKING, mu_shift=2),
                  freq=2.0e-5, jumps={900: 0.07}, window=1, covers=REACQUIRING),
-    'reacquire': dict(slots=2400, gap='tight6', frames=(220,), config=dict(LOCKING, kp_shift=2, ki_shift=8,
+    'reacquire': dict(slots=4800, gap='tight6', frames=(220,), config=dict(LOCKING, kp_shift=2, ki_shift=8,
                       lock_window=5, lock_level=28, unlock_level=20), freq=2.0e-5,
                       jumps={700: 0.06, 1400: -0.08}, window=1, covers=REACQUIRING),
     'reacquire_lanes3': dict(slots=2000, gap='tight8', frames=(150,), config=dict(LOCKING, kp_shift=2,
@@ -118,6 +118,15 @@ CASES = {
     'fll_with_loop': dict(slots=6000, gap='tight6', frames=(400,), config=dict(kp_shift=4, ki_shift=10, fll_shift=11,
                           lock_window=5, lock_level=24, unlock_level=16), freq=2.0e-4, phase=0.3, pilot_level=31,
                           window=1, covers=('fll_rounded', 'fll_corrected', 'search_pull_in'), settles=0.1),
+    # With the FLL on and no offset F settles at its first estimate, and a static phase of 0.7 rad keeps the
+    # windows below UNLOCK: the misses saturate while the FLL pulls in, then each miss holds the LMS step and
+    # restarts the loop until the search starts.
+    'settled_miss': dict(slots=3000, gap='tight6', frames=(200,), config=dict(kp_shift=4, ki_shift=10, fll_shift=12,
+                         lock_window=4, lock_level=14, unlock_level=10), freq=0.0, phase=0.7, window=0,
+                         covers=('pull_in_saturated', 'miss_held', 'miss_restart', 'search_starts')),
+    # Random samples over two superframes' pilots: those pilots fail the coherence test and give no estimate.
+    'noise_pilots': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5,
+                         bursts=((1000, 80), (1400, 80)), window=1, covers=FLL_APPLIED + ('fll_incoherent',)),
     # PILOT_LEN moves from 64 to 40 mid-run; window traffic stays off, since its writes above the pilots
     # would land on pilots of the longer superframes.
     'pilot_change': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING, pilot_switch=1100,
@@ -208,6 +217,22 @@ BAD_CASES = {
     'detector_not_held': ('the phase detector runs while the search steps', [
         ('rtl/eq_phase_detector.sv', "decision_valid & cfg_carrier & ~searching", "decision_valid & cfg_carrier"),
     ]),
+    'pull_in_clears_misses': ('a miss while the FLL pulls in clears the misses, as before', [
+        ('rtl/eq_lock_monitor.sv', "end else if (search_clear || search_round_end) begin\n      misses <= 4'd0;",
+         "end else if (search_clear || search_round_end || search_pull_in) begin\n      misses <= 4'd0;"),
+    ]),
+    'no_miss_hold': ('a miss while the FLL has settled does not hold the LMS step', [
+        ('rtl/eq_lock_monitor.sv', "      miss_hold_next = settled_miss;", "      miss_hold_next = 1'b0;"),
+    ]),
+    'no_miss_restart': ('a miss while the FLL has settled does not restart the loop', [
+        ('rtl/eq_lock_monitor.sv', "assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;",
+         "assign restart_integrator = lock_lost & cfg_fll;"),
+    ]),
+    'fll_untested_pilots': ('the FLL applies estimates from pilots that fail the coherence test', [
+        ('rtl/eq_fll.sv', "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;",
+         "assign estimate_ready = estimate_done & frame_long_enough;"),
+        ('rtl/eq_fll.sv', "frame_long_enough & frame_coherent\n", "frame_long_enough\n"),
+    ]),
     'restart_from_zero': ('restores and steps restart the loop from 0 with the FLL off', [
         ('rtl/eq_loop_filter.sv', "assign restart = cfg_fll ? 32'sd0 : held;", "assign restart = 32'sd0;"),
     ]),
@@ -255,7 +280,7 @@ def write_case(name, case, folder, seed):
                           noise=case.get('noise', 20.0),
                           frame_lengths=case['frames'], pilot_len=config.pilot_len, jumps=case.get('jumps', {}),
                           gap_rate=case.get('gap_rate', 0.0), extra_starts=case.get('extra_starts', ()),
-                          pilot_level=case.get('pilot_level', 21))
+                          pilot_level=case.get('pilot_level', 21), bursts=case.get('bursts', ()))
     if 'gain' in case:
         slots = [(max(-(1 << 17), min((1 << 17) - 1, y_i * case['gain'])),
                   max(-(1 << 17), min((1 << 17) - 1, y_q * case['gain'])), sof, gap) for y_i, y_q, sof, gap in slots]

@@ -83,7 +83,7 @@ module tb_units;
   );
 
   eq_error error (
-    .clk, .rst_n, .test_enable (1'b0), .cfg_adapt (1'b1), .cfg_mu_shift (mu_shift), .searching (error_searching),
+    .clk, .rst_n, .test_enable (1'b0), .cfg_adapt (1'b1), .cfg_mu_shift (mu_shift), .adapt_hold (error_searching),
     .z_valid, .z_restore,
     .z_step, .z_tag, .z_i, .z_q, .z_cos, .z_sin, .step_valid, .step_tag, .step_i, .step_q, .err_valid,
     .err_restore, .err_step, .err_tag, .err_magnitude
@@ -130,7 +130,7 @@ module tb_units;
     .cfg_lock_threshold (monitor_threshold), .cfg_lock_window (monitor_window), .cfg_lock_level (monitor_lock),
     .cfg_unlock_level (monitor_unlock), .err_valid (monitor_valid), .err_restore (monitor_restore),
     .err_step (monitor_step), .err_tag (monitor_tag), .err_magnitude (monitor_magnitude), .cmd_valid, .cmd_restore,
-    .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag, .locked, .reacquiring, .searching, .search_step, .hold_integrator,
+    .cmd_snapshot, .cmd_cold, .cmd_step, .cmd_tag, .locked, .reacquiring, .searching, .adapt_hold (), .search_step, .hold_integrator,
     .restart_integrator, .lock_loss_count, .snapshot_count, .symbol_count, .lock_loss_event, .snapshot_event
   );
 
