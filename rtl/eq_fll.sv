@@ -210,6 +210,7 @@ module eq_fll (
   logic signed [45:0] previous_correction_scaled;
   logic signed [46:0] previous_weighted_scaled;
   logic               frame_comparable;
+  logic               frame_coherent;     // this superframe's pilots, below (COHERENCE)
   logic [4:0]         estimate_shift;
 
   always_comb begin
@@ -248,6 +249,45 @@ module eq_fll (
     end
   end
 
+  // PILOT CAPTURE
+  // The rotated symbol leaves the rotator two cycles after the filter output. A pilot slot without a
+  // symbol writes nothing, and a spoiled superframe, or one that the previous cannot be compared with,
+  // is not correlated.
+  logic       capture_valid;
+  logic       capture_last;
+  logic       capture_buffer;
+  logic [7:0] capture_address;
+  logic       write_valid;
+  logic       write_last;
+  logic       write_buffer;
+  logic [7:0] write_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_last <= 1'b0;
+      capture_buffer <= 1'b0;
+      capture_address <= 8'd0;
+      write_valid <= 1'b0;
+      write_last <= 1'b0;
+      write_buffer <= 1'b0;
+      write_address <= 8'd0;
+    end else begin
+      capture_valid <= slot_pilot & ~y_restore & ~datapath_start;
+      capture_last <= slot_last_pilot & ~pilot_fault & ~y_gap & frame_comparable & ~frame_stepped & ~y_step;
+      capture_buffer <= slot_buffer;
+      capture_address <= slot_index[7:0];
+      write_valid <= capture_valid;
+      write_last <= capture_last;
+      write_buffer <= capture_buffer;
+      write_address <= capture_address;
+    end
+  end
+
+  logic [31:0] pilot_word;
+
+  assign pilot_word = {{2{z_i[13]}}, z_i, {2{z_q[13]}}, z_q};
+
   // COHERENCE
   // Random samples in the pilot slots are valid symbols, so each superframe's pilots are tested before
   // the FLL may use them: with r_i = (z_i >>> 6) * conj(c_i), A the sum of r_i and M the sum of
@@ -276,7 +316,6 @@ module eq_fll (
   logic [17:0]        sum_q_abs;
   logic [20:0]        coherence_norm_scaled;
   logic [19:0]        coherence_magnitude_scaled;
-  logic               frame_coherent;
 
   assign slot_code = frame_start ? 2'b11 : coherence_lfsr[8:7];
 
@@ -363,45 +402,6 @@ module eq_fll (
       frame_coherent <= coherence_norm_scaled >= 21'(coherence_magnitude_scaled);
     end
   end
-
-  // PILOT CAPTURE
-  // The rotated symbol leaves the rotator two cycles after the filter output. A pilot slot without a
-  // symbol writes nothing, and a spoiled superframe, or one that the previous cannot be compared with,
-  // is not correlated.
-  logic       capture_valid;
-  logic       capture_last;
-  logic       capture_buffer;
-  logic [7:0] capture_address;
-  logic       write_valid;
-  logic       write_last;
-  logic       write_buffer;
-  logic [7:0] write_address;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-      capture_last <= 1'b0;
-      capture_buffer <= 1'b0;
-      capture_address <= 8'd0;
-      write_valid <= 1'b0;
-      write_last <= 1'b0;
-      write_buffer <= 1'b0;
-      write_address <= 8'd0;
-    end else begin
-      capture_valid <= slot_pilot & ~y_restore & ~datapath_start;
-      capture_last <= slot_last_pilot & ~pilot_fault & ~y_gap & frame_comparable & ~frame_stepped & ~y_step;
-      capture_buffer <= slot_buffer;
-      capture_address <= slot_index[7:0];
-      write_valid <= capture_valid;
-      write_last <= capture_last;
-      write_buffer <= capture_buffer;
-      write_address <= capture_address;
-    end
-  end
-
-  logic [31:0] pilot_word;
-
-  assign pilot_word = {{2{z_i[13]}}, z_i, {2{z_q[13]}}, z_q};
 
   // CORRELATION CONTROL
   // Word i of both buffers is read in one cycle, back to back after the last pilot, so window accesses
