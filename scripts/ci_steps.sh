@@ -39,7 +39,7 @@ plan flow                  a0     8        synthesis
 plan l4-flow               l4     8        l4-synthesis
 plan a1-synthesis          a1     8        -
 plan l4-a1-synthesis       l4-a1  8        -
-plan l4-a1-model           l4-a1  1        l4-a1-synthesis
+plan l4-a1-model           l4-a1  4        l4-a1-synthesis
 plan l4-a1-late-slot       l4-a1  1        l4-a1-model
 plan l4-function           l4     3        -
 plan function              a0     3        -
@@ -55,9 +55,10 @@ plan l4-early              l4     3        l4-flow
 plan early                 a0     3        flow
 plan a1-early              a1     3        a1-synthesis
 plan l4-a1-early           l4-a1  3        l4-a1-synthesis
-plan model                 a0     1        -
+# The model checks of the whole receiver run four processes (MODEL_JOBS, 4 unless set).
+plan model                 a0     4        -
 plan sram-reset-paths      a0     1        -
-plan a1-model              a1     1        a1-synthesis
+plan a1-model              a1     4        a1-synthesis
 plan l4-late-slot          l4     4        -
 plan carrier-cases         a0     4        synthesis
 plan l4-carrier-cases      l4     4        l4-synthesis

@@ -64,10 +64,13 @@ BAD_CASES = {
         ("rtl/eq_lock_monitor.sv", "end else if (search_clear || search_round_end) begin\n      misses <= 4'd0;",
          "end else if (search_clear || search_round_end || search_pull_in) begin\n      misses <= 4'd0;")], RUNS[8]),
     "no_miss_hold": ("a miss while the FLL has settled does not hold the LMS step", [
-        ("rtl/eq_lock_monitor.sv", "      miss_hold_next = settled_miss;", "      miss_hold_next = 1'b0;")], RUNS[9]),
+        ("rtl/eq_lock_monitor.sv", "      miss_hold_next = settled_miss;", "      miss_hold_next = 1'b0;")], RUNS[10]),
     "no_miss_restart": ("a miss while the FLL has settled does not restart the loop", [
         ("rtl/eq_lock_monitor.sv", "assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;",
          "assign restart_integrator = lock_lost & cfg_fll;")], RUNS[8]),
+    "miss_hold_every_cycle": ("miss_hold takes its next value in every cycle but the window end (sign-off mutant)", [
+        ("rtl/eq_lock_monitor.sv", "    end else if (window_end) begin\n      miss_hold_next = settled_miss;",
+         "    end else if (!window_end) begin\n      miss_hold_next = settled_miss;")], RUNS[10]),
     "untested_pilots": ("the FLL applies estimates from pilots that fail the coherence test", [
         ("rtl/eq_fll.sv", "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;",
          "assign estimate_ready = estimate_done & frame_long_enough;"),

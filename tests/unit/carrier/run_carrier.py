@@ -228,6 +228,14 @@ BAD_CASES = {
         ('rtl/eq_lock_monitor.sv', "assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;",
          "assign restart_integrator = lock_lost & cfg_fll;"),
     ]),
+    'miss_hold_every_cycle': ('miss_hold takes its next value in every cycle but the window end (sign-off mutant)', [
+        ('rtl/eq_lock_monitor.sv', "    end else if (window_end) begin\n      miss_hold_next = settled_miss;",
+         "    end else if (!window_end) begin\n      miss_hold_next = settled_miss;"),
+    ]),
+    'pilot_fault_only_at_start': ('only pilot 0 can spoil the pilots, later restore and gap slots do not (sign-off mutant)', [
+        ('rtl/eq_fll.sv', "      if ((slot_pilot && y_restore) || (slot_last_pilot && y_gap)) begin\n        pilot_fault <= 1'b1;",
+         "      if ((slot_pilot && y_restore) || (slot_last_pilot && y_gap)) begin\n        pilot_fault <= 1'b0;"),
+    ]),
     'fll_untested_pilots': ('the FLL applies estimates from pilots that fail the coherence test', [
         ('rtl/eq_fll.sv', "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;",
          "assign estimate_ready = estimate_done & frame_long_enough;"),
