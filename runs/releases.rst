@@ -303,9 +303,30 @@ Open items
   whose cold-start set is a single cursor against echoes and cross-polarization leakage, 14 seeds of
   16 acquire from the channel's own 0.6 degrees and none from 17 or 40 degrees (run record of the
   search and FLL mends, section Not reproduced).
+- A static carrier phase takes up to 9,724 symbols to acquire by the specification's bound (section
+  Carrier search; 9,904 with the FLL on and superframes of 400 pairs), against 5,508 before the
+  search's order was changed to return to its start after each offset. With ``ADAPT``, ``FLL`` and
+  ``REACQ`` off the model is right from symbol 9,500 at +44.5 degrees, 8,750 at -43.5 and 6,750 at
+  +36.5 (``python3 runs/acquisition_times.py``, blocks of 250 decisions under 2% wrong), within the
+  bound but beyond the earlier 5,508 plus the 1,000 that the model's acquisition check allows for the
+  pull-in. This slower acquisition is a miss against the earlier figure, kept for the return to the
+  start after a burst.
 - With the FLL on, the carrier search waits until the FLL has settled, since the FLL forms no estimate
-  across a search step. Without pilots the FLL never settles, so a static phase beyond the detector's
-  range is then acquired only with the FLL off.
+  across a search step; misses count meanwhile, up to 15. Without pilots the FLL never settles, so a
+  static phase beyond the detector's range is then acquired only with the FLL off. While the search
+  runs ``F`` keeps the value at which the FLL settled, so an ``F`` that settled wrong is not corrected
+  until a window passes.
+- The hold after a miss starts only once the FLL has settled. While the FLL pulls in, a loop running
+  at a false lock still turns the pilots, and with faster loop gains it moves ``F``: in the carrier
+  unit model at ``KP_SHIFT`` 2, ``KI_SHIFT`` 8 and ``FLL_SHIFT`` 10, from a static phase of 0.7 rad
+  with no offset, ``F`` reaches 1,726 within 3,000 slots and no search starts (at 4, 10 and 12, the
+  gains of the model's whole-receiver checks, ``F`` stays within 26). Restarting the loop at every
+  miss, the FLL's pull-in included, was tried in the model and loses the FLL check at 4e-4 rad per
+  symbol (17.5% of the decisions wrong), so it was not taken.
+- The coherence test of the pilots tells little with few pilots: random samples give
+  ``|Re A| + |Im A|`` of about ``M / sqrt(P)``, so at ``P`` of 16 or less they may pass. A burst that
+  starts or ends inside a superframe's pilots leaves them partly random, and such pilots pass while
+  about three quarters of them are right, so an estimate from them can still move ``F`` somewhat.
 - On A1 and the grade's A1 stepping a mutant that drops the error unit's step flag to the lock
   monitor survives the sign-off bench: the bench may run twelve runs, A1's twelve include the
   ``slip`` run, and none enters the carrier search. On A0 and the grade the carrier case
@@ -315,10 +336,13 @@ Open items
   FLL correction register, section Sign-off bench).
 - The FLL applies an estimate at most every second superframe, so it pulls in about half as fast as
   the earlier estimate. At 2e-3 rad per symbol with the loop on, A0 is right within 20,000 symbols and
-  A1 only from about 19,000. The estimate follows a residual offset of up to a quarter turn a
+  A1 only from about 19,000. With the whole receiver as it is run, a static phase and 1e-4 rad per
+  symbol, 7 of 96 runs (12 phases, 8 data sequences) are right later than the model's acquisition
+  bound, the latest from symbol 16,750 (10 of 96 before the mends of the whole receiver), and none of
+  96 with no offset (7 before); ``python3 runs/acquisition_times.py --whole``. The estimate follows a residual offset of up to a quarter turn a
   superframe (3.9e-3 rad per symbol at 400 slots), where the earlier one followed up to a quarter turn
   a symbol.
-- ``eq_fll`` holds about 8,100 cells (8,120 with the registered correction term, 675 of them flops),
+- ``eq_fll`` holds about 9,200 cells (9,159 with the coherence test, 746 of them flops; 8,120 before it),
   against the architecture's 2,200 (5,228 before the comparison with the previous superframe).
 - A third reported input (the FLL and reacquisition on, short superframes, alternating clean and random
   phases) gave no lock with any form of the loop in our model, so the mends are not shown on it (run
@@ -326,9 +350,10 @@ Open items
 - The FLL's correction weight (24) is the detector's gain at the nominal pilot, ``31 + 31j`` times
   ``c_i``. With the loop locked ``F`` settles on the offset at any pilot level, but while the loop
   is not tracking, pilots of another level leave part of the loop's correction in the estimate.
-- The floorplan starts at 54.9% utilization, not the statement of work's 52%, since at 52% the
+- The floorplan starts at 55.5% utilization, not the statement of work's 52%, since at 52% the
   mended cells give a die above the specification's area goal (2,294,600 um2 at 52.4% before the
-  correction register, 2,205,755 um2 at 54.7% with it). The grade's frozen core starts at 54.5%.
+  correction register, 2,205,755 um2 at 54.7% with it, 2,203,737 um2 at 55.4% with the coherence test
+  and the hold after a miss). The grade's frozen core starts at 54.9%.
 - A base check for the new layouts. The release records hold the bases before the mends, so the
   steppings' ECOs run on the bases of the same build without a comparison (design review R41).
 - The ring gate's purpose is not shown by our model. Under the phase noise tried, A1 slipped as
