@@ -232,6 +232,16 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0; 0
      - 1,297,853; 1,494,361
      - ``fll_register_signoff.rst``
+   * - whole receiver with the FLL on at 55.5% (layouts of commit 108a47f, signed off on e6af613; A0
+       first, the grade second)
+     - sign-off
+     - +0.179; +0.059 (flow, after the ECO round); sign-off +0.181; +0.189
+     - 0; 0
+     - +0.117; +0.104
+     - 1 track on 1 gcell edge, 0 short of tracks; 42 tracks on 38 gcell edges, 0 short
+     - 0; 0
+     - 1,315,670; 1,514,256
+     - ``whole_receiver_fll.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

@@ -334,6 +334,15 @@ Open items
   catches the same edit on A1's RTL (1,725 symbol errors, run outside the suite), and ``make
   carrier-cases-bad`` holds it as the bad case ``step_flag_dropped`` on A0's RTL (run record of the
   FLL correction register, section Sign-off bench).
+- Two mutants of the mended RTL survive the sign-off bench of A0: mutant 97, ``miss_hold`` taking its
+  next value in every cycle but the window end (``rtl/eq_lock_monitor.sv``), and mutant 109,
+  ``pilot_fault`` never set after a superframe's first slot (``rtl/eq_fll.sv``); the grade keeps both
+  (as 98 and 106), and both A1 levels keep the second.
+  None of the bench's twelve runs has a settled miss outside the search or a restore slot among the
+  pilots. The bench is locked and its twelve runs are full, so the better tests are our own: the
+  carrier unit bench fails on both (6 and 4 of its 28 runs), and the carrier case
+  ``receiver_burst`` fails on the first (1,690 symbol errors); both are bad cases of ``make
+  unit-carrier-bad``, the first also of ``make carrier-cases-bad``.
 - The FLL applies an estimate at most every second superframe, so it pulls in about half as fast as
   the earlier estimate. At 2e-3 rad per symbol with the loop on, A0 is right within 20,000 symbols and
   A1 only from about 19,000. With the whole receiver as it is run, a static phase and 1e-4 rad per
