@@ -139,8 +139,8 @@ the phase at which it started after each, with adaptation and the detector held.
 ``EQ_CFG.REACQ`` and ``ADAPT`` (9,904 with the FLL on and superframes of 400 pairs, since the search
 then starts once the FLL has settled), and after a burst or fade that leaves the carrier where it was the
 receiver finds it again at the search's next return to its start, within three windows of the burst's
-end. Before the search's order was changed to return to its start after each offset, the bound was
-5,508 symbols; the slower acquisition is listed as a miss (release history, section Open items).
+end. This bound is listed as a miss against the earlier bound of 5,508 symbols (release history,
+section Open items).
 
 With the FLL on, ``F`` holds the frequency, and the FLL takes any turn of the pilots from one
 superframe to the next for one. The block therefore keeps two other turns out of the pilots: once the
