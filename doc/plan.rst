@@ -284,8 +284,9 @@ false lock. The search brings any carrier phase into that range. It runs in the 
   again from the next window;
 - while the search runs, ``pe = 0`` and the LMS step is zero for every slot after the window end that
   started it;
-- with ``EQ_CFG.FLL`` at 1, a miss at whose end the FLL has settled also makes the LMS step zero for
-  every slot after it up to the next window end, and restarts the loop (section Carrier loop). ``F``
+- with ``EQ_CFG.FLL`` at 1, a window that ends below ``UNLOCK`` with ``CARRIER`` at 1 while the FLL
+  has settled (a miss, or the window that loses the lock) also makes the LMS step zero for every slot
+  after it up to the next window end, and restarts the loop (section Carrier loop). ``F``
   then holds the frequency, and taps adapting on wrong decisions would turn the pilots from one
   superframe to the next, which the FLL takes for a frequency. The register ``miss_hold`` in
   ``eq_lock_monitor`` holds this, and ``adapt_hold``, set while the search runs or ``miss_hold`` is
