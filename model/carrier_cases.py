@@ -87,14 +87,14 @@ def echo_fll_setup(echo, symbols, frequency=0.0, seed=13):
     return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
 
 
-def whole_receiver_setup(phase_deg, symbols, seed, bursts=(), burst_pairs=1500):
+def whole_receiver_setup(phase_deg, symbols, seed, bursts=(), burst_pairs=1500, fll_shift=12):
     """The receiver as it is run: ADAPT, CARRIER, FLL and REACQ on, MU_SHIFT 8, KP_SHIFT 4, KI_SHIFT 10,
-    FLL_SHIFT 12, superframes of 400 pairs whose first 64 carry pilots, the lock settings at reset, noise
-    of one sample unit per axis, no echo and no offset."""
+    FLL_SHIFT 12 (or the one given), superframes of 400 pairs whose first 64 carry pilots, the lock settings
+    at reset, noise of one sample unit per axis, no echo and no offset."""
     settings = CarrierSettings(seed=seed, symbols=symbols, phase_deg=phase_deg, noise=NOISE_UNIT, superframe=400,
                                pilot_len=64, bursts=list(bursts), burst_length=burst_pairs)
     eq_cfg = stimulus.eq_cfg(enable=1, adapt=1, carrier=1, fll=1, reacq=1, mu_shift=8)
-    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=12)
+    return settings, carrier_registers(eq_cfg, kp_shift=4, ki_shift=10, fll_shift=fll_shift)
 
 
 def echo_receiver_setup(echo, symbols, frequency=0.0, fll=1, seed=14):
@@ -229,6 +229,12 @@ class OneWaySearchLockMonitor(LockMonitor):
 class UntestedFll(Fll):
     """The FLL before the coherence test: random samples in the pilot slots give estimates too."""
     test_coherence = False
+    test_consistency = False
+
+
+class UncheckedFll(Fll):
+    """The FLL before the consistency test: an estimate in which D takes back the loop's own turn moves F."""
+    test_consistency = False
 
 
 class UnheldMissLockMonitor(LockMonitor):
@@ -240,6 +246,17 @@ class UnheldMissLockMonitor(LockMonitor):
 def before_whole_receiver_mend():
     """The model as it stood before the mends of the whole receiver with the FLL on."""
     return model_with(fll=UntestedFll, lock_monitor=UnheldMissLockMonitor)
+
+
+class SettledMissLockMonitor(LockMonitor):
+    """The lock monitor before the hold of the 16th and later misses while the FLL pulls in: only a miss
+    after the FLL has settled holds the LMS step and restarts the loop."""
+    hold_while_pulling_in = False
+
+
+def before_false_lock_mend():
+    """The model as it stood before the mends of a loop at a false lock while the FLL pulls in."""
+    return model_with(fll=UncheckedFll, lock_monitor=SettledMissLockMonitor)
 
 
 def correlate_lag_one(pilots, patterns):

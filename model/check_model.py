@@ -446,10 +446,12 @@ def check_fll_with_carrier(offsets=FLL_OFFSETS, judge_decisions=True, **model_ar
             mean, target, rate = fll_outcome(FyneEq, frequency, lanes, **model_arguments)
             assert fll_settled(mean, target), f"offset {frequency}, {lanes} lanes: F {mean:.0f} against {target:.0f}"
             assert rate <= 0.01 or not judge_decisions, f"offset {frequency}, {lanes} lanes: {rate:.3f} of the decisions wrong"
-        # with no offset the uncorrected F drifts too slowly to judge in this run
+        # with no offset the uncorrected F drifts too slowly to judge in this run; the uncorrected FLL must
+        # fail the pass condition above (on A1 at 4e-4 its F lands within 10% while most decisions are wrong)
         if frequency:
-            mean, target, _ = fll_outcome(uncorrected, frequency, 3, **model_arguments)
-            assert not fll_settled(mean, target), f"offset {frequency}: the FLL without the correction sum settles ({mean:.0f})"
+            mean, target, rate = fll_outcome(uncorrected, frequency, 3, **model_arguments)
+            passes = fll_settled(mean, target) and (rate <= 0.01 or not judge_decisions)
+            assert not passes, f"offset {frequency}: the FLL without the correction sum passes (F {mean:.0f}, {rate:.3f} wrong)"
 
 
 # CARRIER ACQUISITION
@@ -699,6 +701,52 @@ def check_receiver_burst(seeds=WHOLE_BURST_SEEDS, **model_arguments):
     return lost
 
 
+# THE WHOLE RECEIVER AT A FAST FLL GAIN
+# The same receiver at LOOP_CFG 0x000A0A04 (FLL_SHIFT 10, a stable gain of 0.74 to 1.47 at 64 pilots), from
+# static phases of -40, -30, +30 and +40 degrees on many data sequences. While the FLL pulls in, a loop at a
+# false lock turns the pilots by its own correction, which the FLL's estimate adds back linearly while D
+# follows it with its sine, and the adapting equalizer turns them too. Decisions must be right within the
+# acquisition bound with the FLL's wait of 180 symbols (specification, Carrier search), and F within
+# FLL_SETTLED of 0 throughout. The model before the mends of a loop at a false lock (only a miss after the
+# FLL has settled held, every estimate applied) moves F by several hundred and is late on most of them.
+FAST_FLL_SHIFT = 10
+FAST_FLL_PHASES = (-40, -30, 30, 40)
+FAST_FLL_SEEDS = range(1, 13)
+
+
+def fast_fll_outcome(arguments):
+    """(symbol from which every block of 250 decisions has at most 1% wrong, largest |F|) for one data
+    sequence, in the mended model or the form before."""
+    before, phase, seed, model_arguments = arguments
+    variant = carrier_cases.before_false_lock_mend() if before else FyneEq
+    settings, registers = carrier_cases.whole_receiver_setup(phase, WHOLE_SYMBOLS, seed, fll_shift=FAST_FLL_SHIFT)
+    assert registers[LOOP_CFG] == 0x000A0A04
+    data, _, _, model = carrier_cases.run(settings, 3, registers, variant, **model_arguments)
+    results = carrier_cases.decision_errors(model, data)
+    largest = max(abs(update["frequency"]) for update in model.fll.updates if not update["first"])
+    return carrier_cases.settled_from(results, block=250), largest
+
+
+def check_receiver_fast_fll(seeds=FAST_FLL_SEEDS, **model_arguments):
+    bound = acquisition_bound(Config(REGISTER_RESET).lock_window) + 180
+    jobs = [(before, phase, seed, model_arguments) for before in (False, True) for phase in FAST_FLL_PHASES
+            for seed in seeds]
+    outcomes = whole_receiver_runs_of(fast_fll_outcome, jobs)
+    failing = []
+    for phase in FAST_FLL_PHASES:
+        for seed in seeds:
+            settled, largest = outcomes[jobs.index((False, phase, seed, model_arguments))]
+            assert settled is not None and settled <= bound, \
+                f"phase {phase} degrees, data sequence {seed}: decisions right from {settled}, bound {bound}"
+            assert largest <= FLL_SETTLED, f"phase {phase} degrees, data sequence {seed}: F reaches {largest}"
+            settled, largest = outcomes[jobs.index((True, phase, seed, model_arguments))]
+            if settled is None or settled > bound or largest > FLL_SETTLED:
+                failing.append((phase, seed))
+    assert len(failing) * 2 > len(jobs) // 2, \
+        f"the form before the mends fails on {len(failing)} of {len(jobs) // 2} runs only, so this check shows little"
+    return failing
+
+
 def receiver_case_outcome(arguments):
     """(symbol from which every block of 250 decisions has at most 1% wrong, largest |F|) of one of the
     whole receiver's carrier cases, at three or four lanes, in the mended model or the form before."""
@@ -709,6 +757,11 @@ def receiver_case_outcome(arguments):
         seed, start, pairs, symbols = make_cases.RECEIVER_BURST_CASE
         settings, registers = carrier_cases.whole_receiver_setup(0, symbols, seed, (start,), pairs)
         first = start + pairs
+    elif name.startswith("fast_fll_"):
+        variant = carrier_cases.before_false_lock_mend() if before else FyneEq
+        phase, seed = [item for item in make_cases.FAST_FLL_CASES if make_cases.fast_fll_case(*item)().name == name][0]
+        settings, registers = carrier_cases.whole_receiver_setup(phase, 8000, seed, fll_shift=FAST_FLL_SHIFT)
+        first = 0
     else:
         phase, seed = [item for item in make_cases.RECEIVER_PHASE_CASES
                        if make_cases.receiver_phase_case(*item)().name == name][0]
@@ -724,11 +777,13 @@ def receiver_case_outcome(arguments):
 def check_receiver_cases(**model_arguments):
     """The whole receiver's carrier cases that the RTL runs: decisions right within 4,000 symbols from the
     static phase and within three windows and the pull-in allowance of the burst's end, F within
-    FLL_SETTLED of 0, at both lane counts; the form before the mends fails each."""
+    FLL_SETTLED of 0, at both lane counts; the form before the mends fails each (for the cases at a fast
+    FLL gain, the form before the mends of a loop at a false lock)."""
     window = (1 << Config(REGISTER_RESET).lock_window) + 4
     bounds = {"receiver_burst": 3 * window + 1000}
     names = [make_cases.receiver_phase_case(*item)().name for item in make_cases.RECEIVER_PHASE_CASES]
     names.append("receiver_burst")
+    names += [make_cases.fast_fll_case(*item)().name for item in make_cases.FAST_FLL_CASES]
     jobs = [(before, name, lanes, model_arguments) for before in (False, True) for name in names for lanes in (3, 4)]
     outcomes = whole_receiver_runs_of(receiver_case_outcome, jobs)
     for name in names:
@@ -746,7 +801,7 @@ CHECKS = [check_sine_table, check_saturation, check_staging_drop, check_step_in_
           check_fll_discard, check_lock_monitor, check_lanes_agree, check_workload_converges, check_reacq_relocks,
           check_clean_carrier_held, check_fll_with_carrier, check_carrier_acquired, check_reacq_with_offset,
           check_burst_recovery, check_fll_with_echo, check_receiver_with_echo, check_receiver_static_phase,
-          check_receiver_burst, check_receiver_cases, check_cases_current]
+          check_receiver_burst, check_receiver_fast_fll, check_receiver_cases, check_cases_current]
 
 
 # LISTED MISSES

@@ -534,6 +534,15 @@ FLL_SETTLED = 64                        # a larger move of F at a superframe sta
 COHERENCE_SHIFT = 6                     # the coherence test takes z >> 6, floored
 
 
+def consistent(estimate, correction):
+    """An estimate D' = D + 24 * S is applied only when 2 * |D'| >= |24 * S|, S the loop's correction sum
+    between the two superframes' pilots. A loop running at a false frequency turns the pilots by its own
+    correction, which D then takes back, so D' is a small remainder of two large terms: the sine that D
+    follows against the linear sum and the equalizer's turn while it adapts on wrong decisions. Where the
+    loop carries a real offset, D' is at least half of 24 * S."""
+    return 2 * abs(estimate) >= abs(correction)
+
+
 def coherent(total, magnitude):
     """The pilots of a superframe are coherent when 4 * (|Re A| + |Im A|) >= 3 * M, A the sum of the
     derotated pilots r_i = (z_i >> 6) * conj(c_i) and M the sum of |Re r_i| + |Im r_i|: pilots that share
@@ -547,6 +556,7 @@ class Fll:
     that the two superframes share, such as an echo of the known sequence, turns both alike."""
 
     test_coherence = True               # False: every superframe's pilots count as coherent, as before
+    test_consistency = True             # False: an estimate is applied whatever its correction part, as before
 
     def __init__(self, pilot_buffers):
         self.frequency = 0
@@ -578,6 +588,7 @@ class Fll:
             self.patterns = pilot_patterns(pilot_len)
             self.pilots_valid = True
             self.estimate = None
+            self.consistent = False
             self.correlation = None
             self.correction_sum = 0             # C: all slots of the superframe
             self.pilot_correction = 0           # V: pilot slots 0 .. i-1
@@ -617,6 +628,7 @@ class Fll:
                                   - previous["pilot_weighted"])
                 self.estimate = self.correlation + CORRECTION_WEIGHT * self.pilot_sum
                 assert fits(self.estimate, 56)
+                self.consistent = consistent(self.estimate, CORRECTION_WEIGHT * self.pilot_sum) or not self.test_consistency
                 self.shift = config.fll_shift + previous["length"].bit_length()
         self.position += 1
 
@@ -635,9 +647,11 @@ class Fll:
         usable = self.pilots_valid and not self.gap and long_enough and self.coherent
         record = {"slot": slot_index, "first": False, "length": length, "estimate": self.estimate, "applied": False,
                   "correlation": self.correlation, "correction_sum": self.correction_sum,
-                  "pilots_valid": self.pilots_valid, "gap": self.gap, "coherent": self.coherent}
+                  "pilots_valid": self.pilots_valid, "gap": self.gap, "coherent": self.coherent,
+                  "consistent": self.consistent}
         old = self.frequency
-        if self.estimate is not None and long_enough and config.fll:
+        small = self.estimate is not None and abs(round_shift(self.estimate, self.shift)) <= FLL_SETTLED
+        if self.estimate is not None and (self.consistent or small) and long_enough and config.fll:
             self.frequency = saturate(self.frequency - round_shift(self.estimate, self.shift), 24)
             record["applied"] = True
         self.frequency_changed = self.frequency != old
@@ -677,6 +691,8 @@ class LockMonitor:
     search = True                       # the carrier search of the specification; False for the form before it
     miss_hold = True                    # the hold after a settled miss; False for the form before it
     count_while_pulling_in = True       # misses count while the FLL pulls in; False: they clear, as before
+    hold_while_pulling_in = True        # the 16th miss in a row and later ones are held while the FLL pulls in;
+                                        # False: only misses after the FLL has settled, as before
 
     def __init__(self):
         self.lock_loss_count = 0
@@ -690,7 +706,7 @@ class LockMonitor:
         self.position = 0
         self.step_size = 0
         self.missed = False                 # the last window ended below UNLOCK with CARRIER on
-        self.settled_miss = False           # and the FLL did not pull in at its end
+        self.held_miss = False              # and holds the LMS step and restarts the loop (FLL on)
         self.fll = 0
         self.restart_window()
 
@@ -699,10 +715,11 @@ class LockMonitor:
         self.good_count = 0
 
     def holds_adaptation(self):
-        """The LMS step is zero while the search runs and, with the FLL on, after a miss at whose end the
-        FLL had settled: F then holds the frequency, and taps adapting on wrong decisions would turn the
-        pilots from one superframe to the next, which the FLL takes for a frequency."""
-        return self.searching or (bool(self.fll) and self.settled_miss)
+        """The LMS step is zero while the search runs and, with the FLL on, after a held miss: a miss at whose
+        end the FLL had settled, or the 16th miss in a row or a later one while the FLL pulls in. Taps
+        adapting on wrong decisions would turn the pilots from one superframe to the next, which the FLL
+        takes for a frequency."""
+        return self.searching or (bool(self.fll) and self.held_miss)
 
     def end_search(self):
         self.misses = 0
@@ -728,7 +745,9 @@ class LockMonitor:
         self.fll = config.fll
         gained = self.state != LOCKED and good >= config.lock_level
         self.missed = bool(config.carrier) and good < config.unlock_level and not gained
-        self.settled_miss = self.missed and not pulling_in and self.miss_hold
+        # self.misses still counts the misses before this window
+        many = self.misses == SEARCH_MISSES - 1 and self.hold_while_pulling_in
+        self.held_miss = self.missed and (not pulling_in or many) and self.miss_hold
         if self.state in (ACQUIRE, REACQUIRE):
             if good >= config.lock_level:
                 self.state = LOCKED
@@ -884,10 +903,10 @@ class FyneEq:
             mac_lane.accept_step(slot.index, step)
         self.last_step = step
 
-        # carrier loop; with the FLL on, the last slot of a window that loses the lock, or that misses
-        # with the FLL settled, restarts it too
+        # carrier loop; with the FLL on, the last slot of a window that loses the lock, or of a held miss,
+        # restarts it too
         lost = bool(config.fll) and (command == "restore" or (self.lock_monitor.window_ended
-                                                              and self.lock_monitor.settled_miss))
+                                                              and self.lock_monitor.held_miss))
         loop_output = self.loop_filter.update(error, config.kp_shift, config.ki_shift, restore or lost, slot.step,
                                               config.fll)
         if window_locked:

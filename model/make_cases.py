@@ -348,9 +348,31 @@ def receiver_burst_case():
                 stream=carrier_stream(settings))
 
 
+# THE WHOLE RECEIVER AT A FAST FLL GAIN
+# The same receiver at LOOP_CFG 0x000A0A04 (FLL_SHIFT 10), from static phases of +-30 and +-40 degrees, on a
+# data sequence on which the model before the mends of a loop at a false lock is still wrong at the end of
+# each case, with F several hundred from 0. The model's check of these cases judges decisions and F.
+FAST_FLL_CASES = ((40, 2), (-40, 2), (30, 2), (-30, 2))   # (degrees, data sequence), 8,000 symbols each
+
+
+def fast_fll_case(phase, seed):
+    def make():
+        settings, shadow = carrier_cases.whole_receiver_setup(phase, 8000, seed, fll_shift=10)
+        name = "fast_fll_%s%d" % ("minus" if phase < 0 else "plus", abs(phase))
+        return Case(name, None, shadow, carrier_cases.cursor_taps(),
+                    f"The whole receiver at FLL_SHIFT 10 from a static carrier phase of {phase} degrees: the 16th "
+                    "miss while the FLL pulls in and later ones hold the LMS step and restart the loop, an "
+                    "inconsistent estimate that would move F by more than 64 is not applied, F stays near 0, and "
+                    "the search finds the phase.",
+                    stream=carrier_stream(settings))
+    make.__name__ = "fast_fll_case_%d" % phase
+    return make
+
+
 CASES = [workload_case, jitter_case, reacq_case, midframe_case, stress_case, fll_case, loop_case, carrier_hold_case,
          fll_carrier_case, acquire_case, reacq_offset_case, acquire_adapt_case, burst_case, fll_echo_case,
-         receiver_echo_case] + [receiver_phase_case(*case) for case in RECEIVER_PHASE_CASES] + [receiver_burst_case]
+         receiver_echo_case] + [receiver_phase_case(*case) for case in RECEIVER_PHASE_CASES] + [receiver_burst_case] \
+        + [fast_fll_case(*case) for case in FAST_FLL_CASES]
 
 
 # BUILD

@@ -629,19 +629,24 @@ module eq_fll (
   end
 
   // ACCUMULATE
-  // D' = D + 24 * (P * C' + W - W') starts from 24 * (W - W'), complete since pilot P-2.
+  // D' = D + 24 * (P * C' + W - W') starts from 24 * (W - W'), complete since pilot P-2. The correction
+  // part 24 * (P * C' + W - W') is also summed alone, for the consistency test below.
   logic signed [47:0] weighted_scaled;
   logic signed [55:0] accumulator;
+  logic signed [55:0] correction_accumulator;
 
   assign weighted_scaled = (48'(pilot_weighted) <<< 4) + (48'(pilot_weighted) <<< 3);
 
   always_ff @(posedge correlation_clock or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= 56'sd0;
+      correction_accumulator <= 56'sd0;
     end else if (correlation_start) begin
       accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);
+      correction_accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);
     end else if (term_valid) begin
       accumulator <= accumulator + 56'(pilot_term);
+      correction_accumulator <= correction_accumulator + 56'(previous_correction_scaled);
     end
   end
 
@@ -658,16 +663,34 @@ module eq_fll (
   // ROUNDED ESTIMATE
   // rnd(D', FLL_SHIFT + L) is kept as the shifted value and the bit below it, which F - rnd subtracts
   // as a borrow. The shifted value is clamped to 26 bits, beyond which F saturates alike.
+  // CONSISTENCY: the estimate is consistent when 2 * |D'| >= |24 * (P * C' + W - W')|. A loop running at
+  // a false frequency turns the pilots by its own correction, which D then takes back, so D' is the
+  // small remainder of two large terms (D follows the turn with its sine, and an adapting equalizer
+  // turns too); a loop that carries up to twice a real residual offset leaves D' at least half its part.
   logic signed [56:0] accumulator_extended;
   logic signed [56:0] accumulator_half;
   logic signed [55:0] accumulator_term;
+  logic [55:0]        accumulator_magnitude;
+  logic [55:0]        correction_magnitude;
   logic signed [25:0] estimate_term;
   logic               estimate_round;
+  logic               estimate_consistent;
   logic               estimate_done;
 
   assign accumulator_extended = {accumulator, 1'b0};
   assign accumulator_half = accumulator_extended >>> estimate_shift;
   assign accumulator_term = accumulator_half[56:1];
+  assign accumulator_magnitude = accumulator[55] ? 56'(-accumulator) : 56'(accumulator);
+  assign correction_magnitude = correction_accumulator[55] ? 56'(-correction_accumulator)
+                                                           : 56'(correction_accumulator);
+
+  always_ff @(posedge correlation_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_consistent <= 1'b0;
+    end else if (accumulate_done) begin
+      estimate_consistent <= {accumulator_magnitude, 1'b0} >= 57'(correction_magnitude);
+    end
+  end
 
   always_ff @(posedge correlation_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -697,12 +720,20 @@ module eq_fll (
 
   // FREQUENCY WORD
   // F takes the estimate at the next superframe start if that superframe held PILOT_LEN + 48 slots and
-  // fewer than 65535 and its pilots were coherent; the NCO also rotates that start with it.
+  // fewer than 65535, its pilots were coherent, and the estimate is consistent or moves F by SETTLED_MOVE
+  // or less; the NCO also rotates that start with it.
+  localparam logic signed [24:0] SETTLED_MOVE = 25'sd64;
+
   logic               estimate_ready;
+  logic signed [26:0] estimate_rounded;
+  logic               estimate_small;
   logic signed [27:0] frequency_difference;
   logic [23:0]        frequency_candidate;
 
-  assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;
+  assign estimate_rounded = 27'(estimate_term) + 27'(estimate_round);
+  assign estimate_small = (estimate_rounded <= 27'(SETTLED_MOVE)) & (estimate_rounded >= -27'(SETTLED_MOVE));
+  assign estimate_ready = estimate_done & frame_long_enough & frame_coherent
+                          & (estimate_consistent | estimate_small);
   assign frequency_difference = 28'(signed'(freq)) - 28'(estimate_term) - 28'(estimate_round);
 
   always_comb begin
@@ -735,9 +766,10 @@ module eq_fll (
   end
 
   // PULL-IN
-  // Until an applied estimate moves F by 64 or less, the lock monitor counts no misses with the FLL on,
-  // because the carrier search would stop the FLL's estimates while it steps.
-  localparam logic signed [24:0] SETTLED_MOVE = 25'sd64;
+  // From reset or enable until an applied estimate moves F by SETTLED_MOVE or less, the FLL pulls in:
+  // with the FLL on, the lock monitor then counts misses up to 15 but starts no carrier search, because
+  // the search would stop the FLL's estimates while it steps, and holds only the 16th miss in a row and
+  // later ones.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -890,5 +922,8 @@ module eq_fll (
 
   estimate_only_when_coherent: assert property (@(posedge clk) disable iff (checks_off)
     frame_start && freq_next != freq |-> frame_coherent);
+
+  estimate_only_when_consistent_or_small: assert property (@(posedge clk) disable iff (checks_off)
+    frame_start && freq_next != freq |-> estimate_consistent || estimate_small);
 
 endmodule

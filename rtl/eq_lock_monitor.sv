@@ -166,19 +166,23 @@ module eq_lock_monitor (
   end
 
   // ADAPTATION HOLD
-  // The LMS step is held while the search runs and, with the FLL on, after a window that ends below
-  // UNLOCK with the carrier loop on while the FLL has settled, until the next window end: F then holds
-  // the frequency, and taps adapting on wrong decisions would turn the pilots from one superframe to
-  // the next, which the FLL would take for a frequency. That window end also restarts the loop (below).
+  // The LMS step is held while the search runs and, with the FLL on, after a held miss until the next
+  // window end. A held miss is a window that ends below UNLOCK with the carrier loop on while the FLL
+  // has settled, or, while it pulls in, the 16th such window in a row or a later one (misses then
+  // stands at 15). Taps adapting on wrong decisions, and a loop running at a false frequency, turn the
+  // pilots from one superframe to the next, which the FLL would take for a frequency; the loop gets 15
+  // windows to pull in a real offset by itself first. A held miss also restarts the loop (below).
   // adapt_hold is a register that changes at the same edges as searching.
   logic window_missed;
-  logic settled_miss;
+  logic misses_full;
+  logic held_miss;
   logic miss_hold;
   logic searching_next;
   logic miss_hold_next;
 
   assign window_missed = window_end & window_below_unlock & cfg_carrier & ~lock_gained;
-  assign settled_miss = window_missed & cfg_fll & ~fll_pulling_in;
+  assign misses_full = misses == 4'(SEARCH_MISSES - 1);
+  assign held_miss = window_missed & cfg_fll & (~fll_pulling_in | misses_full);
 
   always_comb begin
     searching_next = searching;
@@ -191,7 +195,7 @@ module eq_lock_monitor (
     if (datapath_start) begin
       miss_hold_next = 1'b0;
     end else if (window_end) begin
-      miss_hold_next = settled_miss;
+      miss_hold_next = held_miss;
     end
   end
 
@@ -230,10 +234,10 @@ module eq_lock_monitor (
   // The loop filter keeps the integrator of each slot whose window ends with the monitor LOCKED.
   assign hold_integrator = lock_gained | (window_end & locked & ~lock_lost);
 
-  // With the FLL on, F holds the frequency offset, and a loss of lock, or a miss while the FLL has
-  // settled, restarts the loop from 0 in the window's last slot whatever REACQ, so that an integrator
-  // caught at a false frequency lets go.
-  assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;
+  // With the FLL on, F holds the frequency offset, and a loss of lock or a held miss restarts the loop
+  // from 0 in the window's last slot whatever REACQ, so that an integrator caught at a false frequency
+  // lets go.
+  assign restart_integrator = (lock_lost & cfg_fll) | held_miss;
 
   // COMMANDS
   // The slot timer applies a command four slots after the slot named by its tag. Snapshot and restore

@@ -24,7 +24,9 @@ RUNS = ["+test=midframe +case=carrier_hold +seed=1", "+test=midframe +case=fll_c
         "+test=midframe +case=acquire_adapt +seed=1", "+test=midframe +case=burst +seed=1",
         "+test=midframe +case=fll_echo +seed=1", "+test=midframe +case=receiver_echo +seed=1",
         "+test=midframe +case=receiver_phase_plus40 +seed=1", "+test=midframe +case=receiver_phase_minus40 +seed=1",
-        "+test=midframe +case=receiver_burst +seed=1"]
+        "+test=midframe +case=receiver_burst +seed=1", "+test=midframe +case=fast_fll_plus40 +seed=1",
+        "+test=midframe +case=fast_fll_minus40 +seed=1", "+test=midframe +case=fast_fll_plus30 +seed=1",
+        "+test=midframe +case=fast_fll_minus30 +seed=1"]
 
 # BAD CASES
 # Each takes mended rules back to their earlier form, or breaks one rule as a mutant that the sign-off
@@ -44,7 +46,7 @@ BAD_CASES = {
         ("rtl/eq_loop_filter.sv", "assign integral_term = integral_half[21:1] + 21'(integral_half[0]);",
          "assign integral_term = integral_half[21:1];")], RUNS[0]),
     "fll_no_correction": ("the FLL without the loop's correction sums", [
-        ("rtl/eq_fll.sv", "accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);", "accumulator <= 56'sd0;"),
+        ("rtl/eq_fll.sv", "      accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);", "      accumulator <= 56'sd0;"),
         ("rtl/eq_fll.sv", " + 47'(product_low) + 47'(previous_correction_scaled);", " + 47'(product_low);")], RUNS[1]),
     "no_search": ("the lock monitor without the carrier search", [
         ("rtl/eq_lock_monitor.sv",
@@ -63,18 +65,25 @@ BAD_CASES = {
     "pull_in_clears_misses": ("a miss while the FLL pulls in clears the misses, as before", [
         ("rtl/eq_lock_monitor.sv", "end else if (search_clear || search_round_end) begin\n      misses <= 4'd0;",
          "end else if (search_clear || search_round_end || search_pull_in) begin\n      misses <= 4'd0;")], RUNS[8]),
-    "no_miss_hold": ("a miss while the FLL has settled does not hold the LMS step", [
-        ("rtl/eq_lock_monitor.sv", "      miss_hold_next = settled_miss;", "      miss_hold_next = 1'b0;")], RUNS[10]),
-    "no_miss_restart": ("a miss while the FLL has settled does not restart the loop", [
-        ("rtl/eq_lock_monitor.sv", "assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;",
+    "no_miss_hold": ("a held miss does not hold the LMS step", [
+        ("rtl/eq_lock_monitor.sv", "      miss_hold_next = held_miss;", "      miss_hold_next = 1'b0;")], RUNS[10]),
+    "no_miss_restart": ("a held miss does not restart the loop", [
+        ("rtl/eq_lock_monitor.sv", "assign restart_integrator = (lock_lost & cfg_fll) | held_miss;",
          "assign restart_integrator = lock_lost & cfg_fll;")], RUNS[8]),
     "miss_hold_every_cycle": ("miss_hold takes its next value in every cycle but the window end (sign-off mutant)", [
-        ("rtl/eq_lock_monitor.sv", "    end else if (window_end) begin\n      miss_hold_next = settled_miss;",
-         "    end else if (!window_end) begin\n      miss_hold_next = settled_miss;")], RUNS[10]),
+        ("rtl/eq_lock_monitor.sv", "    end else if (window_end) begin\n      miss_hold_next = held_miss;",
+         "    end else if (!window_end) begin\n      miss_hold_next = held_miss;")], RUNS[10]),
     "untested_pilots": ("the FLL applies estimates from pilots that fail the coherence test", [
-        ("rtl/eq_fll.sv", "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;",
-         "assign estimate_ready = estimate_done & frame_long_enough;"),
+        ("rtl/eq_fll.sv", "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent\n",
+         "assign estimate_ready = estimate_done & frame_long_enough\n"),
         ("rtl/eq_fll.sv", "frame_long_enough & frame_coherent\n", "frame_long_enough\n")], RUNS[10]),
+    "pull_in_not_held": ("only a miss after the FLL has settled holds the LMS step and restarts the loop, as before", [
+        ("rtl/eq_lock_monitor.sv", "assign held_miss = window_missed & cfg_fll & (~fll_pulling_in | misses_full);",
+         "assign held_miss = window_missed & cfg_fll & ~fll_pulling_in;")], RUNS[11]),
+    "inconsistent_applied": ("the FLL applies estimates whatever their consistency, as before", [
+        ("rtl/eq_fll.sv", "\n                          & (estimate_consistent | estimate_small);", ";")], RUNS[12]),
+    "small_rejected": ("an inconsistent estimate is not applied even when it moves F by 64 or less", [
+        ("rtl/eq_fll.sv", "& (estimate_consistent | estimate_small);", "& estimate_consistent;")], RUNS[13]),
 }
 
 

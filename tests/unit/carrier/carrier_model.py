@@ -124,6 +124,7 @@ class CarrierModel:
         self.fill_buffer = 0
         self.pilot_fault = False
         self.estimate = None
+        self.consistent = False
         self.shift = 0
         self.correction_sum = 0
         self.pilot_correction = 0
@@ -164,7 +165,8 @@ class CarrierModel:
                              fll_frequency_changed=0, fll_step_between=0,
                              search_starts=0, search_cold=0, search_negative=0, search_rounds=0,
                              search_last_position=0, adapt_held=0, search_pull_in=0, loss_restart=0,
-                             miss_held=0, miss_restart=0, fll_incoherent=0, pull_in_saturated=0)
+                             miss_held=0, miss_restart=0, fll_incoherent=0, pull_in_saturated=0,
+                             pull_in_held=0, fll_rejected=0, fll_inconsistent_small=0)
 
     def restart(self):
         """ENABLE rising: loops, lock monitor and superframe state clear; F and the counters stay."""
@@ -181,6 +183,7 @@ class CarrierModel:
         self.frame_count = 0
         self.pilot_fault = False
         self.estimate = None
+        self.consistent = False
         self.correction_sum = 0
         self.pilot_correction = 0
         self.pilot_weighted = 0
@@ -199,8 +202,9 @@ class CarrierModel:
         self.good = 0
 
     def held_adaptation(self):
-        """The search, and with the FLL on a miss at whose window end the FLL had settled, hold the LMS
-        step from the next slot; the detector is held by the search alone."""
+        """The search, and with the FLL on a held miss (a miss at whose window end the FLL had settled, or
+        the 16th miss in a row or a later one while it pulls in), hold the LMS step from the next slot; the
+        detector is held by the search alone."""
         return self.searching or self.miss_hold
 
     def correlate(self, buffer, earlier, count):
@@ -254,8 +258,14 @@ class CarrierModel:
             if self.sof_seen:
                 length = self.frame_count
                 long_enough = self.frame_pilot_len + 48 <= length < LENGTH_LIMIT
-                # an estimate is formed whatever this superframe's coherence, and applied only if coherent
-                applied = self.estimate is not None and long_enough and bool(config.fll) and self.coherent
+                # an estimate is formed whatever this superframe's coherence, and applied only if coherent,
+                # and consistent or moving F by FLL_SETTLED or less
+                small = self.estimate is not None and abs(rnd(self.estimate, self.shift)) <= FLL_SETTLED
+                applied = (self.estimate is not None and long_enough and bool(config.fll) and self.coherent
+                           and (self.consistent or small))
+                if self.estimate is not None and long_enough and bool(config.fll) and self.coherent:
+                    self.coverage['fll_rejected'] += not self.consistent and not small
+                    self.coverage['fll_inconsistent_small'] += not self.consistent and small
                 old = self.freq
                 if applied:
                     self.freq = sat(self.freq - rnd(self.estimate, self.shift), 24)
@@ -271,6 +281,7 @@ class CarrierModel:
                                      length=length, correction=self.correction_sum, weighted=self.pilot_weighted,
                                      stepped=self.stepped)
             self.estimate = None
+            self.consistent = False
             self.coherence = [0, 0, 0]
             self.coherent = False
             self.correction_sum = 0
@@ -331,6 +342,9 @@ class CarrierModel:
                         self.estimate = wrap(self.correlate(self.fill_buffer, 1 - self.fill_buffer,
                                                             self.frame_pilot_len)
                                              + CORRECTION_WEIGHT * self.frame_correction, 56)
+                        # consistent: 2 * |D'| >= |24 * (P * C' + W - W')|
+                        self.consistent = (2 * abs(self.estimate)
+                                           >= abs(wrap(CORRECTION_WEIGHT * self.frame_correction, 56)))
                         self.shift = config.fll_shift + previous['length'].bit_length()
                         self.coverage['fll_formed'] += 1
             self.frame_count = min(self.frame_count + 1, LENGTH_LIMIT)
@@ -392,9 +406,11 @@ class CarrierModel:
             if self.position == 1 << max(4, min(config.lock_window, 10)):
                 command = None
                 gained = not self.locked and self.good >= config.lock_level
-                settled_miss = (bool(config.fll) and bool(config.carrier) and self.good < config.unlock_level
-                                and not gained and not self.pulling_in)
-                self.miss_hold = settled_miss
+                # a held miss: the FLL settled, or the 16th miss in a row or a later one while it pulls in
+                held_miss = (bool(config.fll) and bool(config.carrier) and self.good < config.unlock_level
+                             and not gained and (not self.pulling_in or self.misses == SEARCH_MISSES - 1))
+                self.coverage['pull_in_held'] += held_miss and self.pulling_in
+                self.miss_hold = held_miss
                 if not self.locked:
                     if self.good >= config.lock_level:
                         self.locked = True
@@ -458,8 +474,8 @@ class CarrierModel:
                             self.integrator = 0
                             self.correction = 0
                             self.coverage['loss_restart'] += 1
-                if settled_miss:
-                    # with the FLL settled a miss restarts the loop too
+                if held_miss:
+                    # a held miss restarts the loop too
                     self.coverage['miss_restart'] += self.integrator != 0 or self.correction != 0
                     self.integrator = 0
                     self.correction = 0

@@ -124,6 +124,13 @@ CASES = {
     'settled_miss': dict(slots=3000, gap='tight6', frames=(200,), config=dict(kp_shift=4, ki_shift=10, fll_shift=12,
                          lock_window=4, lock_level=14, unlock_level=10), freq=0.0, phase=0.7, window=0,
                          covers=('pull_in_saturated', 'miss_held', 'miss_restart', 'search_starts')),
+    # The loop at a false lock while the FLL pulls in: at KP_SHIFT 2, KI_SHIFT 8 and FLL_SHIFT 10, with pilots at
+    # the nominal level and no offset, a static phase of 0.7 rad keeps the windows below UNLOCK. The 16th miss
+    # and later ones hold the LMS step and restart the loop while the FLL pulls in, an inconsistent estimate
+    # that would move F by more than 64 is not applied, and a small one is.
+    'false_lock': dict(slots=3000, gap='tight6', frames=(200,), config=dict(kp_shift=2, ki_shift=8, fll_shift=10,
+                       lock_window=4, lock_level=14, unlock_level=10), freq=0.0, phase=0.7, pilot_level=31, window=0,
+                       covers=('pull_in_held', 'fll_rejected', 'fll_inconsistent_small', 'search_starts')),
     # Random samples over two superframes' pilots: those pilots fail the coherence test and give no estimate.
     'noise_pilots': dict(slots=2400, gap='tight6', frames=(200,), config=dict(LOCKING), freq=3.0e-5,
                          bursts=((1000, 80), (1400, 80)), window=1, covers=FLL_APPLIED + ('fll_incoherent',)),
@@ -147,8 +154,8 @@ BAD_CASES = {
          "assign proportional_term = proportional_half[21:1];"),
     ]),
     'fll_no_correction': ('the FLL takes D alone, without the loop correction sums', [
-        ('rtl/eq_fll.sv', "accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);",
-         "accumulator <= 56'sd0;"),
+        ('rtl/eq_fll.sv', "      accumulator <= 56'(weighted_scaled) - 56'(previous_weighted_scaled);",
+         "      accumulator <= 56'sd0;"),
         ('rtl/eq_fll.sv', " + 47'(product_low) + 47'(previous_correction_scaled);", " + 47'(product_low);"),
     ]),
     'fll_floor': ('the FLL subtracts D\' >>> (FLL_SHIFT + L), floored', [
@@ -222,24 +229,34 @@ BAD_CASES = {
          "end else if (search_clear || search_round_end || search_pull_in) begin\n      misses <= 4'd0;"),
     ]),
     'no_miss_hold': ('a miss while the FLL has settled does not hold the LMS step', [
-        ('rtl/eq_lock_monitor.sv', "      miss_hold_next = settled_miss;", "      miss_hold_next = 1'b0;"),
+        ('rtl/eq_lock_monitor.sv', "      miss_hold_next = held_miss;", "      miss_hold_next = 1'b0;"),
     ]),
     'no_miss_restart': ('a miss while the FLL has settled does not restart the loop', [
-        ('rtl/eq_lock_monitor.sv', "assign restart_integrator = (lock_lost & cfg_fll) | settled_miss;",
+        ('rtl/eq_lock_monitor.sv', "assign restart_integrator = (lock_lost & cfg_fll) | held_miss;",
          "assign restart_integrator = lock_lost & cfg_fll;"),
     ]),
     'miss_hold_every_cycle': ('miss_hold takes its next value in every cycle but the window end (sign-off mutant)', [
-        ('rtl/eq_lock_monitor.sv', "    end else if (window_end) begin\n      miss_hold_next = settled_miss;",
-         "    end else if (!window_end) begin\n      miss_hold_next = settled_miss;"),
+        ('rtl/eq_lock_monitor.sv', "    end else if (window_end) begin\n      miss_hold_next = held_miss;",
+         "    end else if (!window_end) begin\n      miss_hold_next = held_miss;"),
     ]),
     'pilot_fault_only_at_start': ('only pilot 0 can spoil the pilots, later restore and gap slots do not (sign-off mutant)', [
         ('rtl/eq_fll.sv', "      if ((slot_pilot && y_restore) || (slot_last_pilot && y_gap)) begin\n        pilot_fault <= 1'b1;",
          "      if ((slot_pilot && y_restore) || (slot_last_pilot && y_gap)) begin\n        pilot_fault <= 1'b0;"),
     ]),
     'fll_untested_pilots': ('the FLL applies estimates from pilots that fail the coherence test', [
-        ('rtl/eq_fll.sv', "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent;",
-         "assign estimate_ready = estimate_done & frame_long_enough;"),
+        ('rtl/eq_fll.sv', "assign estimate_ready = estimate_done & frame_long_enough & frame_coherent\n",
+         "assign estimate_ready = estimate_done & frame_long_enough\n"),
         ('rtl/eq_fll.sv', "frame_long_enough & frame_coherent\n", "frame_long_enough\n"),
+    ]),
+    'pull_in_not_held': ('only a miss after the FLL has settled holds the LMS step and restarts the loop, as before', [
+        ('rtl/eq_lock_monitor.sv', "assign held_miss = window_missed & cfg_fll & (~fll_pulling_in | misses_full);",
+         "assign held_miss = window_missed & cfg_fll & ~fll_pulling_in;"),
+    ]),
+    'fll_inconsistent_applied': ('the FLL applies estimates whatever their consistency, as before', [
+        ('rtl/eq_fll.sv', "\n                          & (estimate_consistent | estimate_small);", ";"),
+    ]),
+    'fll_small_rejected': ('an inconsistent estimate is not applied even when it moves F by 64 or less', [
+        ('rtl/eq_fll.sv', "& (estimate_consistent | estimate_small);", "& estimate_consistent;"),
     ]),
     'restart_from_zero': ('restores and steps restart the loop from 0 with the FLL off', [
         ('rtl/eq_loop_filter.sv', "assign restart = cfg_fll ? 32'sd0 : held;", "assign restart = 32'sd0;"),
