@@ -14,7 +14,7 @@ set constraints $::env(FLOW_SDC)
 set top fyne_eq
 
 # FLOORPLAN
-set core_utilization 0.555 ;# the lowest that keeps the die within the specification's area goal
+set core_utilization 0.559 ;# the lowest that keeps the die within the specification's area goal
 set core_aspect 2.0 ;# width over height
 # Frozen cores, width and height in um, by the number of tap banks. The three-lane build is
 # sized from its netlist at every run.
