@@ -471,3 +471,19 @@ ECO stage, and the rows continue the numbering above.
      - model checks ``check_fll_with_echo`` and ``check_receiver_with_echo`` (the earlier estimate as
        their failing case), A0 and A1; ``make carrier-cases`` (cases ``fll_echo`` and ``receiver_echo``)
        and their bad cases
+   * - R52
+     - With the FLL on at a fast gain (``FLL_SHIFT`` 10, stable at 64 pilots) and a static carrier phase
+       beyond the detector's range, the loop runs at a false lock while the FLL pulls in: its integrator
+       and the equalizer adapting on wrong decisions turn the pilots, each estimate moves ``F`` by more
+       than 64 with no offset present, so the FLL never settles, the search never starts, and ``F``
+       reaches several hundred (at ``KP_SHIFT`` 2 and ``KI_SHIFT`` 8 over 100,000). In the model, 32 of 48
+       runs from +-30 and +-40 degrees are right only later than the acquisition bound, and in 46 ``F``
+       passes 64.
+     - high
+     - While the FLL pulls in, the sixteenth miss in a row and later ones hold the LMS step and restart
+       the loop, as every miss does once the FLL has settled; the first 15 leave the loop to pull in a
+       real offset. An estimate is applied only if consistent (``2 * |D'| >= |24 * S|``) or if it moves
+       ``F`` by 64 or less.
+     - model check ``check_receiver_fast_fll`` (48 runs, the form before as its failing case), A0 and A1;
+       ``make carrier-cases`` (cases ``fast_fll_plus40``, ``fast_fll_minus40``, ``fast_fll_plus30``,
+       ``fast_fll_minus30``) and their bad cases; carrier unit case ``false_lock`` and its bad cases

@@ -136,19 +136,23 @@ anywhere into that range: after 16 lock windows in a row below ``LOCK_LEVEL.UNLO
 it restores the taps and tries offsets of up to a quarter turn in steps of 1.406 degrees, returning to
 the phase at which it started after each, with adaptation and the detector held. With the reset
 ``LOCK_CFG`` a static phase is acquired within 9,724 symbols plus the loop's pull-in, whatever
-``EQ_CFG.REACQ`` and ``ADAPT`` (9,904 with the FLL on and superframes of 400 pairs, since the search
-then starts once the FLL has settled), and after a burst or fade that leaves the carrier where it was the
+``EQ_CFG.REACQ`` and ``ADAPT`` (with the FLL on and superframes of 400 pairs, 9,904, since the search
+then starts once the FLL has settled, and 10,992 where the loop runs at a false frequency over the
+first pilots, since the FLL then settles only on pilots that follow the 16th miss), and after a burst or fade that leaves the carrier where it was the
 receiver finds it again at the search's next return to its start, within three windows of the burst's
 end. This bound is listed as a miss against the earlier bound of 5,508 symbols (release history,
 section Open items).
 
 With the FLL on, ``F`` holds the frequency, and the FLL takes any turn of the pilots from one
 superframe to the next for one. The block therefore keeps two other turns out of the pilots: once the
-FLL has settled, each window below ``UNLOCK`` holds the LMS step up to the next window end and
-restarts the loop, so that neither taps adapting on wrong decisions nor an integrator running at a
-false lock turns the equalizer's output; and pilots that fail the coherence test (specification,
-section Frequency-locked loop), such as random samples of a burst over the pilot slots, give no
-estimate. ``UNLOCK`` must stay below the count
+FLL has settled each window below ``UNLOCK``, and while it pulls in the 16th such window in a row and
+later ones, hold the LMS step up to the next window end and restart the loop, so that neither taps
+adapting on wrong decisions nor an integrator running at a false lock turns the equalizer's output;
+and pilots that fail the coherence test (specification, section Frequency-locked loop), such as
+random samples of a burst over the pilot slots, give no estimate. An estimate in which the pilots' turn
+takes back most of the loop's own correction is inconsistent, and moves ``F`` only by 64 or less, so a
+loop at a false lock during the first 15 windows cannot move ``F`` far; this holds at every
+``FLL_SHIFT`` of 10 or more at 64 pilots, the gains that the specification gives as stable. ``UNLOCK`` must stay below the count
 that a right carrier gives at the link's signal-to-noise ratio, or the search turns a good carrier away.
 
 The search judges a phase by the equalizer's output with the restored taps, so it acquires only where

@@ -254,8 +254,7 @@ window that gains the lock included), and is cleared at reset and enable. A loss
 pull-in or after a burst of noise therefore restarts the loop from the last locked frequency and not
 from zero.
 
-With the FLL on, the last slot ``m`` of a window that loses the lock, or of a window outside ``LOCKED``
-that ends below ``UNLOCK`` with ``EQ_CFG.CARRIER`` at 1 while the FLL has settled (section Carrier
+With the FLL on, the last slot ``m`` of a window that loses the lock, or of a held miss (section Carrier
 search), also restarts the loop, whatever ``EQ_CFG.REACQ``: ``I(m) = 0`` and ``v(m) = 0`` in place of
 the update with ``pe(m)``. ``F`` holds the offset, so an integrator that holds a frequency of its own
 when the windows miss has most likely been caught at a false lock, in which the phase turns slowly past
@@ -284,13 +283,15 @@ false lock. The search brings any carrier phase into that range. It runs in the 
   again from the next window;
 - while the search runs, ``pe = 0`` and the LMS step is zero for every slot after the window end that
   started it;
-- with ``EQ_CFG.FLL`` at 1, a window that ends below ``UNLOCK`` with ``CARRIER`` at 1 while the FLL
-  has settled (a miss, or the window that loses the lock) also makes the LMS step zero for every slot
-  after it up to the next window end, and restarts the loop (section Carrier loop). ``F``
-  then holds the frequency, and taps adapting on wrong decisions would turn the pilots from one
-  superframe to the next, which the FLL takes for a frequency. The register ``miss_hold`` in
-  ``eq_lock_monitor`` holds this, and ``adapt_hold``, set while the search runs or ``miss_hold`` is
-  set, is the hold that the error unit takes.
+- with ``EQ_CFG.FLL`` at 1, a held miss also makes the LMS step zero for every slot after it up to the
+  next window end, and restarts the loop (section Carrier loop). A held miss is a window that ends
+  below ``UNLOCK`` with ``CARRIER`` at 1 while the FLL has settled (a miss, or the window that loses
+  the lock), or, while the FLL pulls in, the sixteenth miss in a row or a later one (the misses then
+  stand at 15). Taps adapting on wrong decisions, and a loop running at a false frequency, turn the
+  pilots from one superframe to the next, which the FLL would take for a frequency; the first 15
+  misses leave the loop to pull in a real offset by itself while the FLL pulls in. The register
+  ``miss_hold`` in ``eq_lock_monitor`` holds the hold, and ``adapt_hold``, set while the search runs or
+  ``miss_hold`` is set, is the hold that the error unit takes.
 
 The positions alternate between an offset and the phase at which the search started. Odd position
 ``p`` holds offset ``o_k`` with ``k = (p - 1) / 2`` from the list +1, -1, +2, -2, .. +31, -31, +32 (in
@@ -321,8 +322,14 @@ valid symbols and 4 slots each, 9,724 symbols at the reset ``WINDOW`` of 6. With
 the 16 misses before the search are counted while the FLL pulls in, so the search starts at the later of
 the 16th miss and the first miss after the FLL has settled. From reset or enable with ``F`` already on
 the offset, the FLL settles at the third superframe start at the latest, within ``3N`` slots for
-superframes of ``N`` slots, and the window then in progress ends within ``2**W + 4`` slots; at ``N`` of
-400 that is at most 180 symbols after the 16th miss, and the bound is 9,904 symbols. After a burst or fade that
+superframes of ``N`` slots, where that start applies its estimate; the window then in progress ends
+within ``2**W + 4`` slots. At ``N`` of 400 that is at most 180 symbols after the 16th miss, and the
+bound is 9,904 symbols. Where the loop runs at a false frequency over the first pilots, the estimate
+at that start is inconsistent and not applied (section Frequency-locked loop); from the 16th miss the
+held misses restart the loop at every window end, so the estimate from the first two superframes whose
+pilots follow the 16th miss settles the FLL, within ``3N`` slots of that miss. The search then starts
+within ``3N + 2**W + 4`` slots of the 16th miss, 1,268 symbols at ``N`` of 400, and the bound is 10,992
+symbols. After a burst or fade that
 leaves the carrier where it was, the search is back at its start within three windows of the burst's
 end. The model's acquisition check allows 1,000 symbols more for the loop to pull in. The ``UNLOCK`` level decides what
 counts as a miss: it must lie below the count that the signal gives when the carrier is right (at the
@@ -419,6 +426,16 @@ reset ``P`` of 64 they fail it, while with a few pilots the test tells little. T
 ``frame_coherent`` in ``eq_fll`` holds the result from the cycle after the last pilot's sum, within the
 ``TAPS_PER_LANE`` cycles before the next slot.
 
+A loop that runs at a false frequency turns the pilots from one superframe to the next by its own
+correction, which ``24 * S`` adds back linearly while ``D`` takes it back with its sine, and an
+equalizer adapting on wrong decisions turns them further; ``D'`` is then the small remainder of two
+large terms and no measure of the offset. The estimate is consistent when
+``2 * |D'| >= |24 * S|``: a loop whose correction carries a real residual offset, up to twice over,
+passes. An estimate that is not consistent is applied only if it moves ``F`` by 64 or less
+(``|rnd(D', FLL_SHIFT + L)| <= 64``); otherwise ``F`` keeps its value and the FLL goes on pulling in.
+The register ``estimate_consistent`` in ``eq_fll`` holds the test, from a second sum of the
+correction part alone beside ``D'``.
+
 No estimate is formed, and ``F`` keeps its value, when the pilots of this or the previous superframe
 fail the coherence test, when any pilot slot of this or the previous superframe
 was not a valid symbol, when the own staging dropped a pair at an edge after the one that staged either
@@ -434,8 +451,9 @@ always ends before the next superframe's first pilot. ``F`` resets to zero and i
 With the FLL on, the search waits for the FLL: the FLL pulls in from reset and enable until an estimate
 that it applies moves ``F`` by 64 or less, and again after any applied estimate that moves it by more.
 The register ``pulling_in`` in ``eq_fll`` holds this, and the lock monitor reads it at each window end,
-after the superframe start in the window's last slot has moved ``F``. Misses count meanwhile, up to 15,
-and once the FLL has settled a miss holds the LMS step and restarts the loop (section Carrier search).
+after the superframe start in the window's last slot has moved ``F``. Misses count meanwhile, up to 15;
+the sixteenth miss in a row and later ones hold the LMS step and restart the loop, and once the FLL has
+settled every miss does (section Carrier search).
 While the search runs no estimate is formed, so ``F`` keeps the value at which the FLL settled.
 
 Lock monitor and reacquisition
