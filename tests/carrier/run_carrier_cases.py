@@ -81,7 +81,8 @@ BAD_CASES = {
         ("rtl/eq_lock_monitor.sv", "assign held_miss = window_missed & cfg_fll & (~fll_pulling_in | misses_full);",
          "assign held_miss = window_missed & cfg_fll & ~fll_pulling_in;")], RUNS[11]),
     "inconsistent_applied": ("the FLL applies estimates whatever their consistency, as before", [
-        ("rtl/eq_fll.sv", "\n                          & (estimate_consistent | estimate_small);", ";")], RUNS[12]),
+        ("rtl/eq_fll.sv", "\n                          & (estimate_consistent | estimate_small);", ";"),
+        ("rtl/eq_fll.sv", "|-> estimate_consistent || estimate_small);", "|-> 1'b1);")], RUNS[12]),
     "small_rejected": ("an inconsistent estimate is not applied even when it moves F by 64 or less", [
         ("rtl/eq_fll.sv", "& (estimate_consistent | estimate_small);", "& estimate_consistent;")], RUNS[13]),
 }

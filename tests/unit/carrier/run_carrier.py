@@ -254,6 +254,7 @@ BAD_CASES = {
     ]),
     'fll_inconsistent_applied': ('the FLL applies estimates whatever their consistency, as before', [
         ('rtl/eq_fll.sv', "\n                          & (estimate_consistent | estimate_small);", ";"),
+        ('rtl/eq_fll.sv', "|-> estimate_consistent || estimate_small);", "|-> 1'b1);"),
     ]),
     'fll_small_rejected': ('an inconsistent estimate is not applied even when it moves F by 64 or less', [
         ('rtl/eq_fll.sv', "& (estimate_consistent | estimate_small);", "& estimate_consistent;"),
