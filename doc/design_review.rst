@@ -476,7 +476,7 @@ ECO stage, and the rows continue the numbering above.
        beyond the detector's range, the loop runs at a false lock while the FLL pulls in: its integrator
        and the equalizer adapting on wrong decisions turn the pilots, each estimate moves ``F`` by more
        than 64 with no offset present, so the FLL never settles, the search never starts, and ``F``
-       reaches several hundred (at ``KP_SHIFT`` 2 and ``KI_SHIFT`` 8 over 100,000). In the model, 32 of 48
+       reaches several hundred (at ``KP_SHIFT`` 2 and ``KI_SHIFT`` 8 over 100,000). In the model, 31 of 48
        runs from +-30 and +-40 degrees are right only later than the acquisition bound, and in 46 ``F``
        passes 64.
      - high

@@ -304,7 +304,9 @@ Open items
   16 acquire from the channel's own 0.6 degrees and none from 17 or 40 degrees (run record of the
   search and FLL mends, section Not reproduced).
 - A static carrier phase takes up to 9,724 symbols to acquire by the specification's bound (section
-  Carrier search; 9,904 with the FLL on and superframes of 400 pairs), against 5,508 before the
+  Carrier search; 9,904 with the FLL on and superframes of 400 pairs, and 10,992 where the loop runs at
+  a false frequency over the first pilots, since the FLL then settles only on pilots that follow the
+  16th miss), against 5,508 before the
   search's order was changed to return to its start after each offset. With ``ADAPT``, ``FLL`` and
   ``REACQ`` off the model is right from symbol 9,500 at +44.5 degrees, 8,750 at -43.5 and 6,750 at
   +36.5 (``python3 runs/acquisition_times.py``, blocks of 250 decisions under 2% wrong), within the
@@ -316,13 +318,21 @@ Open items
   static phase beyond the detector's range is then acquired only with the FLL off. While the search
   runs ``F`` keeps the value at which the FLL settled, so an ``F`` that settled wrong is not corrected
   until a window passes.
-- The hold after a miss starts only once the FLL has settled. While the FLL pulls in, a loop running
-  at a false lock still turns the pilots, and with faster loop gains it moves ``F``: in the carrier
-  unit model at ``KP_SHIFT`` 2, ``KI_SHIFT`` 8 and ``FLL_SHIFT`` 10, from a static phase of 0.7 rad
-  with no offset, ``F`` reaches 1,726 within 3,000 slots and no search starts (at 4, 10 and 12, the
-  gains of the model's whole-receiver checks, ``F`` stays within 26). Restarting the loop at every
-  miss, the FLL's pull-in included, was tried in the model and loses the FLL check at 4e-4 rad per
-  symbol (17.5% of the decisions wrong), so it was not taken.
+- While the FLL pulls in, the hold and the restart after a miss start at the 16th miss in a row, so
+  that the loop can pull in a real offset by itself first (at 4e-4 rad per symbol it needs about 19
+  windows; holding from the first, fourth or eighth miss loses the model's FLL check there). During
+  those 15 windows a loop at a false lock still turns the pilots; the consistency test keeps such an
+  estimate from moving ``F`` by more than 64, and ``F`` stayed within 63 of 0 in every run of the
+  whole receiver from +-30 and +-40 degrees at ``FLL_SHIFT`` 10 to 14 and within 62 at ``KP_SHIFT`` 2,
+  ``KI_SHIFT`` 8 and ``FLL_SHIFT`` 10 (``python3 runs/fast_fll_gains.py``, run record of a loop at a
+  false lock while the FLL pulls in). A small inconsistent estimate is applied and settles the FLL.
+- The consistency test passes a loop whose correction carries up to twice the real residual offset.
+  A loop that overshoots the offset by more while the FLL pulls in gives estimates that are not
+  applied if they move ``F`` by more than 64; from the 16th miss the restarts end the overshoot.
+- The FLL counts as settled when an applied estimate moves ``F`` by 64 or less. At 64 pilots the move
+  is 0.5 to 1 times ``P * 23.6 / 2**FLL_SHIFT`` of the residual offset, so at ``FLL_SHIFT`` 12 the
+  FLL can settle with up to about 350 NCO units of residual (1.3e-4 rad per symbol), which the search
+  then meets with ``F`` held.
 - The coherence test of the pilots tells little with few pilots: random samples give
   ``|Re A| + |Im A|`` of about ``M / sqrt(P)``, so at ``P`` of 16 or less they may pass. A burst that
   starts or ends inside a superframe's pilots leaves them partly random, and such pilots pass while
@@ -351,18 +361,20 @@ Open items
   96 with no offset (7 before); ``python3 runs/acquisition_times.py --whole``. The estimate follows a residual offset of up to a quarter turn a
   superframe (3.9e-3 rad per symbol at 400 slots), where the earlier one followed up to a quarter turn
   a symbol.
-- ``eq_fll`` holds about 9,200 cells (9,159 with the coherence test, 746 of them flops; 8,120 before it),
-  against the architecture's 2,200 (5,228 before the comparison with the previous superframe).
+- ``eq_fll`` holds about 10,200 cells (10,193 with the consistency test, 803 of them flops; 9,159 with
+  the coherence test alone, 8,120 before it), against the architecture's 2,200 (5,228 before the
+  comparison with the previous superframe).
 - A third reported input (the FLL and reacquisition on, short superframes, alternating clean and random
   phases) gave no lock with any form of the loop in our model, so the mends are not shown on it (run
   record of the search and FLL mends, section Not reproduced).
 - The FLL's correction weight (24) is the detector's gain at the nominal pilot, ``31 + 31j`` times
   ``c_i``. With the loop locked ``F`` settles on the offset at any pilot level, but while the loop
   is not tracking, pilots of another level leave part of the loop's correction in the estimate.
-- The floorplan starts at 55.5% utilization, not the statement of work's 52%, since at 52% the
+- The floorplan starts at 55.9% utilization, not the statement of work's 52%, since at 52% the
   mended cells give a die above the specification's area goal (2,294,600 um2 at 52.4% before the
   correction register, 2,205,755 um2 at 54.7% with it, 2,203,737 um2 at 55.4% with the coherence test
-  and the hold after a miss). The grade's frozen core starts at 54.9%.
+  and the hold after a miss, 2,200,207 um2 at 55.8% with the consistency test). The grade's frozen core
+  starts at 55.2%.
 - A base check for the new layouts. The release records hold the bases before the mends, so the
   steppings' ECOs run on the bases of the same build without a comparison (design review R41).
 - The ring gate's purpose is not shown by our model. Under the phase noise tried, A1 slipped as
