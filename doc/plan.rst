@@ -325,9 +325,10 @@ the offset, the FLL settles at the third superframe start at the latest, within 
 superframes of ``N`` slots, where that start applies its estimate; the window then in progress ends
 within ``2**W + 4`` slots. At ``N`` of 400 that is at most 180 symbols after the 16th miss, and the
 bound is 9,904 symbols. Where the loop runs at a false frequency over the first pilots, the estimate
-at that start is inconsistent and not applied (section Frequency-locked loop); from the 16th miss the
-held misses restart the loop at every window end, so the estimate from the first two superframes whose
-pilots follow the 16th miss settles the FLL, within ``3N`` slots of that miss. The search then starts
+at that start may be inconsistent and, where it would move ``F`` by more than 64, is not applied
+(section Frequency-locked loop); from the 16th miss the held misses restart the loop at every window
+end, so the estimate from the first two superframes whose pilots follow the 16th miss settles the FLL,
+within ``3N`` slots of that miss. The search then starts
 within ``3N + 2**W + 4`` slots of the 16th miss, 1,268 symbols at ``N`` of 400, and the bound is 10,992
 symbols. After a burst or fade that
 leaves the carrier where it was, the search is back at its start within three windows of the burst's
