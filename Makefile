@@ -765,6 +765,7 @@ reset-x:
 
 reset-x-bad:
 	$(PYTHON) scripts/reset_x_check.py --design $(DESIGN) --build $(CHECKS_DIR)/reset_x_bad --simulate '$(reset_x_simulate)' --bad
+	$(PYTHON) scripts/reset_x_check.py --design $(DESIGN) --build $(CHECKS_DIR)/reset_x_bad_sram --simulate '$(reset_x_simulate)' --bad-sram
 
 # SRAM INPUTS AGAINST THE MODEM RESET
 # Every flop behind an SRAM input, at both lane counts, must take a reset that changes only at mclk

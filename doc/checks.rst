@@ -19,7 +19,8 @@ under ``build/checks/``.
      - every chain shifts data through in exactly as many cycles as it has flops
      - ``make scan-flush-broken``
    * - ``make reset-x``
-     - no control output is unknown after both resets, in a four-state simulation of the RTL
+     - no control output and no SRAM enable, strobe or address is unknown after both resets, in a
+       four-state simulation of the RTL
      - ``make reset-x-bad``
    * - ``make check-spares``
      - spare area, reach, chains, clocks and clock leaves of the spare flops
@@ -144,11 +145,17 @@ and 8 ``hclk`` cycles), then rise together. Control inputs are idle and data inp
 until two cycles of each clock into the reset, because their ``disable iff`` does not act on an
 unknown reset, and the modem's internal reset asserts only at the second ``mclk`` edge.
 
-The testbench samples ``fwd_valid``, ``sym_valid``, ``hreadyout``, ``hresp``, ``irq`` and ``scan_out`` at
-every falling edge of either clock, from two cycles of each clock after assertion until 200 ``mclk``
-cycles after release, and prints one verdict line::
+The testbench samples ``fwd_valid``, ``sym_valid``, ``hreadyout``, ``hresp``, ``irq`` and ``scan_out``,
+and the enables, write and read strobes and addresses of every SRAM port (both ports of each tap bank,
+the port of each pilot buffer), at every falling edge of either clock, from two cycles of each clock
+after assertion until 200 ``mclk`` cycles after release, and prints one verdict line::
 
-    RESET X CHECK PASS: fwd_valid sym_valid hreadyout hresp irq scan_out known from two cycles after assertion to 200 mclk cycles after release
+    RESET X CHECK PASS: fwd_valid sym_valid hreadyout hresp irq scan_out and the SRAM enables, strobes and addresses known from two cycles after assertion to 200 mclk cycles after release
+
+An unknown SRAM address is harmless while its port is disabled, but a flop behind one that becomes
+known only at the first slot lacks a reset: the sign-off bench let the mutant that removes the reset
+of a lane's held restore flag (``held_restore`` in ``eq_mac_lane``, which drives port B's address
+between slots) survive, since no symbol shows it. The SRAM inputs were added to the check for it.
 
 The bad case (``--bad``, plusarg ``+no_reset``) takes both resets from unknown straight to released.
 It must end with the FAIL verdict, and did. The script labels the simulation's lines in the bad case,
@@ -156,8 +163,16 @@ so that the log cannot be read as a failing check, and only its last line gives 
 
     bad case without reset, failure expected: unknown sym_valid at 29.088 ns (after release)
     bad case without reset, failure expected: unknown irq at 29.088 ns (after release)
-    bad case without reset, failure expected: RESET X CHECK FAIL: unknown sym_valid irq
+    bad case without reset, failure expected: unknown SRAM inputs at 29.088 ns (after release)
+    bad case without reset, failure expected: RESET X CHECK FAIL: unknown sym_valid irq SRAM inputs
     RESET X BAD CASE PASS: without a reset the check fails
+
+A second bad case (``--bad-sram``) runs a copy of the RTL in which ``held_restore`` has no reset, and
+must fail on the SRAM inputs alone; it did, at three and four lanes::
+
+    bad case with an unreset flop behind an SRAM address, failure expected: unknown SRAM inputs at 50.000 ns (in reset)
+    bad case with an unreset flop behind an SRAM address, failure expected: RESET X CHECK FAIL: unknown SRAM inputs
+    RESET X BAD CASE PASS: with the unreset flop the check fails on the SRAM inputs
 
 We also released the resets 1 ns after assertion, before either synchronizer had seen a clock edge
 (``+reset_cycles=0``). That run passes, because every register behind a control output is cleared

@@ -1,4 +1,5 @@
-// Four-state reset testbench: both resets asserted from unknown, and no control output unknown after.
+// Four-state reset testbench: both resets asserted from unknown, and no control output and no SRAM
+// enable, strobe or address unknown after.
 `timescale 1ns / 1ps
 
 module reset_x_tb;
@@ -8,7 +9,8 @@ module reset_x_tb;
   localparam int START_CYCLES = 4; // mclk cycles with both resets unknown
   localparam int SETTLE_CYCLES = 2; // cycles of each clock before the check starts in reset
   localparam int RUN_CYCLES = 200; // mclk cycles checked after the release
-  localparam int OUTPUTS = 6;
+  localparam int OUTPUTS = 7;
+  localparam int LANES = `FYNE_EQ_LANES;
 
   // PORTS
   // Control inputs idle, data inputs left unknown.
@@ -74,9 +76,29 @@ module reset_x_tb;
   always #(MCLK_PERIOD_NS / 2) mclk = ~mclk;
   always #(HCLK_PERIOD_NS / 2) hclk = ~hclk;
 
+  // SRAM INPUTS
+  // The enables, write and read strobes and addresses of every SRAM port, each tap bank's two ports
+  // and each pilot buffer's one. An unknown address is harmless while its port is disabled, but a flop
+  // behind one that becomes known only at the first slot is a reset that the design lacks.
+  logic [LANES+1:0] sram_unknown;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
+    assign sram_unknown[lane] = $isunknown({
+        dut.g_lane[lane].u_lane.bank.memory.A_MEN, dut.g_lane[lane].u_lane.bank.memory.A_WEN,
+        dut.g_lane[lane].u_lane.bank.memory.A_REN, dut.g_lane[lane].u_lane.bank.memory.A_ADDR,
+        dut.g_lane[lane].u_lane.bank.memory.B_MEN, dut.g_lane[lane].u_lane.bank.memory.B_WEN,
+        dut.g_lane[lane].u_lane.bank.memory.B_REN, dut.g_lane[lane].u_lane.bank.memory.B_ADDR});
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_pilot
+    assign sram_unknown[LANES + buffer] = $isunknown({
+        dut.u_fll.buffers[buffer].pilot_buffer.memory.A_MEN, dut.u_fll.buffers[buffer].pilot_buffer.memory.A_WEN,
+        dut.u_fll.buffers[buffer].pilot_buffer.memory.A_REN, dut.u_fll.buffers[buffer].pilot_buffer.memory.A_ADDR});
+  end
+
   // CHECK
   // Sampled at every falling edge of either clock while checking is on.
-  string names [OUTPUTS] = '{"fwd_valid", "sym_valid", "hreadyout", "hresp", "irq", "scan_out"};
+  string names [OUTPUTS] = '{"fwd_valid", "sym_valid", "hreadyout", "hresp", "irq", "scan_out", "SRAM inputs"};
   int unknown_count [OUTPUTS];
   realtime first_unknown [OUTPUTS];
   bit checking = 1'b0;
@@ -84,7 +106,7 @@ module reset_x_tb;
   string phase = "";
 
   function automatic logic [OUTPUTS-1:0] unknown_outputs();
-    return {$isunknown(scan_out), $isunknown(irq), $isunknown(hresp), $isunknown(hreadyout),
+    return {|sram_unknown, $isunknown(scan_out), $isunknown(irq), $isunknown(hresp), $isunknown(hreadyout),
             $isunknown(sym_valid), $isunknown(fwd_valid)};
   endfunction
 
@@ -188,11 +210,11 @@ module reset_x_tb;
       end
     end
     if (failed == "") begin
-      $display("RESET X CHECK PASS: fwd_valid sym_valid hreadyout hresp irq scan_out known %s %0d mclk cycles after release",
+      $display("RESET X CHECK PASS: fwd_valid sym_valid hreadyout hresp irq scan_out and the SRAM enables, strobes and addresses known %s %0d mclk cycles after release",
                checked_in_reset ? "from two cycles after assertion to" : "for", RUN_CYCLES);
     end else begin
       $display("RESET X CHECK FAIL: unknown%s", failed);
-      $error("control outputs unknown after reset");
+      $error("control outputs or SRAM inputs unknown after reset");
     end
   endtask
 
