@@ -20,6 +20,7 @@ if {[llength [tap_bank_boxes]] == 4} {
     set units [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set halo_x [expr {round(($halo_short_edge + $fence_inset) * $units)}]
+    set fll_west [expr {round($fll_fence_west * $units)}]
     set halo_y [expr {round($halo_long_edge * $units)}]
     set pilot_top 0
     foreach inst [$block getInsts] {
@@ -29,8 +30,8 @@ if {[llength [tap_bank_boxes]] == 4} {
     }
     set boxes [dict create \
         centre [list [expr {[lindex $north_west 2] + $halo_x}] [expr {[$core yMin] + round($fence_south_strip * $units)}] \
-            [expr {[lindex $north_east 0] - $halo_x}] [expr {[lindex $north_west 1] - $halo_y}]] \
-        fll [list [expr {[lindex $lower_east 0] - round($halo_short_edge * $units)}] [expr {$pilot_top + $halo_y}] \
+            [expr {[lindex $north_east 0] - $halo_x - $fll_west}] [expr {[lindex $north_west 1] - $halo_y}]] \
+        fll [list [expr {[lindex $lower_east 0] - round($halo_short_edge * $units) - $fll_west}] [expr {$pilot_top + $halo_y}] \
             [$core xMax] [expr {[lindex $lower_east 1] - $halo_y}]]]
     dict for {name box} $boxes {
         set region [odb::dbRegion_create $block $name]

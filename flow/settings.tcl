@@ -61,6 +61,7 @@ set spare_fabric_flops 4
 # PLACEMENT
 set place_density 0.60
 set fence_inset 50.0 ;# centre fence from a tap bank's short-edge halo, room left to the lanes
+set fll_fence_west 150.0 ;# the FLL fence reaches this far west of the lower east bank's halo, the centre fence's east edge with it
 set fence_south_strip 150.0 ;# south-middle under the centre fence, for the boundary registers
 set port_buffer sg13g2_buf_2
 set asynchronous_inputs {mrst_n hresetn}
