@@ -57,7 +57,9 @@ foreach axis {i q} {
 }
 
 # The reacquiring bit is the second stage of the synchronizer from the lock monitor, which A0
-# already reads into STATUS bit 9: its fan-out cone reaches the hrdata[9] register within a few gates.
+# already reads into STATUS bit 9: its fan-out cone reaches the hrdata[9] register within a few gates,
+# and the buffers that timing repair puts on the way count as gates too (the grade's layout after the
+# consistency test needs more than six levels), so the trace follows up to twelve.
 set reacquiring [find_net u_cdc_bridge.reacquiring_sync.stage2]
 set first_stage [[[flop_driving $reacquiring] findITerm D] getNet]
 if {[[[flop_driving $first_stage] findITerm D] getNet] ne [find_net u_lock_monitor.reacquiring]} {
@@ -65,7 +67,7 @@ if {[[[flop_driving $first_stage] findITerm D] getNet] ne [find_net u_lock_monit
 }
 set front [list $reacquiring]
 set reached {}
-for {set level 0} {$level < 6 && [llength $front]} {incr level} {
+for {set level 0} {$level < 12 && [llength $front]} {incr level} {
     set next {}
     foreach net $front {
         foreach iterm [$net getITerms] {
