@@ -95,11 +95,20 @@ $(FLOW_DIR)/1_floorplan.sha: $(SYNTH_DIR)/fyne_eq.v FORCE
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
 	$(call layout_stage,flow/$(SCRIPT_$*).tcl,$(FLOW_DIR)/$*.log)
 
+# The stage-12 ECO, and its limit round where the repair round leaves a net over a limit.
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sha
+	$(call layout_stage,flow/eco.tcl,$(FLOW_DIR)/12_eco.log)
+	if ! grep -q "^eco: .*, 0 limit violations after the repair round" $(FLOW_DIR)/12_eco.log \
+		&& grep -q "limit violations after the repair round" $(FLOW_DIR)/12_eco.log; then \
+		$(call layout_stage,flow/eco_limits.tcl,$(FLOW_DIR)/12_eco_limits.log); \
+	fi
+
 define later_stage
 $(FLOW_DIR)/$(2).sha: $(FLOW_DIR)/$(1).odb FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1).odb $(FLOW_SDC) flow/reset_budget.sdc flow/settings.tcl flow/$(SCRIPT_$(2)).tcl $(EXTRA_$(2)))
 endef
 EXTRA_6_place := flow/picture_groups.py
+EXTRA_12_eco := flow/eco_limits.tcl
 $(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call later_stage,$(word $(index),x $(STAGES)),$(word $(index),$(STAGES)))))
 
 # EQUIVALENCE OF THE PLACED DESIGN
