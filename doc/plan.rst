@@ -706,8 +706,10 @@ grid uses Metal1 rails, Metal5 straps over the macros (crossing their Metal4 sup
 TopMetal1 straps over the block, which are its supply pins. TopMetal2 belongs to the chip.
 
 Spare groups (two NAND2, two NOR2, two inverters, a mux and a scan flop each, inputs tied) are spread
-so that no core point, macro footprints included, lies farther than 80 um from one, and their area is
-at least 2% of the standard-cell area. A group in the first row beside a tap bank is 74.2 um from the
+so that no core point, macro footprints included, lies farther than 80 um from a spare gate or flop
+(the tie cells at a group's end do not count), and their area is at least 2% of the standard-cell
+area. The spare stage measures the reach again after legalization, every 4 um, and gives a point
+beyond 77 um a group of its own in the nearest free place. A group in the first row beside a tap bank is 74.2 um from the
 bank's midline (half of 136.97 um, one row of halo and half a row), so it covers about 30 um either
 way along the midline, and a group every 55 um along each long edge reaches all of it. Each spare
 flop takes the clock of its region (``hclk`` in the register file's region, at least four there as a
@@ -1058,12 +1060,15 @@ pair at x 2217.12.
 
 Global placement alone runs with two fences:
 
-- ``centre``, x 809.31 to 1444.40 and y 153.78 to 970.57, holds the delay lines, slot timer, lane
-  adder and carrier loop. Its sides are 70 um inside the banks' short edges (the 20 um halo and
-  50 um kept for the lanes), its bottom 150 um above the core's south edge, which leaves the
-  south-middle to the boundary registers, and its top at TB0's and TB1's halo.
-- ``fll``, x 1494.40 to 2248.80 and y 141.46 to 336.42, holds the FLL between the pilot buffers'
-  halo and TB3's.
+- ``centre``, x 809.31 to 1294.40 and y 153.78 to 970.57, holds the delay lines, slot timer, lane
+  adder and carrier loop. Its west side is 70 um inside TB0's short edge (the 20 um halo and 50 um
+  kept for the lanes) and its east side 150 um further from TB1's, its bottom 150 um above the core's
+  south edge, which leaves the south-middle to the boundary registers, and its top at TB0's and
+  TB1's halo.
+- ``fll``, x 1344.40 to 2248.80 and y 141.46 to 336.42, holds the FLL between the pilot buffers'
+  halo and TB3's, and reaches 150 um west of TB3's halo (``fll_fence_west``): with the consistency
+  test the FLL's 10,273 cells filled the narrower box to about 87%, and global routing failed around
+  it.
 
 The lanes and the AHB slave are not fenced. The fences are removed before repair and legalization,
 so the placed design does not depend on them. We added them because the lower east bank splits the
