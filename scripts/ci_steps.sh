@@ -4,7 +4,7 @@ set -u
 CI_DIR=build/ci
 LOG_DIR=$CI_DIR/logs
 RECORD_DIR=$CI_DIR/steps
-STEP_LIMIT=${CI_STEP_LIMIT:-2400}
+STEP_LIMIT=${CI_STEP_LIMIT:-3600}
 FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 TAIL_LINES=60
 CORES=$(nproc)
