@@ -242,6 +242,25 @@ with sign-off's capacitance scaling. Sign-off figures are in the run records and
      - 0; 0
      - 1,315,670; 1,514,256
      - ``whole_receiver_fll.rst``
+   * - l4 at 55.6%, FLL fence 754 um wide (commit 67accf9)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 6,402 to 8,143 tracks on about 4,000 gcell edges, up to 2,875 short; stopped (GRT-0116)
+     - n/a
+     - n/a
+     - ``fast_fll_false_lock.rst``
+   * - a loop at a false lock while the FLL pulls in, at 55.9% (A0 on commit 67accf9, the grade with the
+       FLL fence 904 um wide and the limit round on commit 292c757; A0 first, the grade second)
+     - sign-off
+     - +0.230; +0.172 (flow, after the ECO round); sign-off +0.280; +0.133
+     - 0; 0
+     - +0.139; +0.136
+     - 4 tracks on 4 gcell edges, 0 short of tracks; 2 tracks on 2 gcell edges, 0 short
+     - 0; 0
+     - 1,326,867; 1,526,014
+     - ``fast_fll_false_lock.rst``
 
 The overflow column counts gcell edges whose use passes the capacity that the layer adjustments
 leave (Metal2 0.65, Metal3 0.50, Metal4 and Metal5 0.15). Each such edge still had free tracks, and

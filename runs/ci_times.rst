@@ -13,7 +13,7 @@ passed in 1,213 s.
 On commit f05ae08, with the four fast-FLL carrier cases and seventeen bad copies, a trial on seven
 cores beside the grade's layout and sign-off (not alone on the machine) passed all 31 steps in 7,125 s;
 the bad copies took 2,182 s. Since that step grows with each bad case, the step limit is now 3,600 s
-(commit after c5e12ef). No run alone on the machine was made on this RTL.
+(commit eb480ab). No run alone on the machine was made on this RTL.
 
 The four levels run side by side. Each step holds a pinned thread count, and a step starts in the
 plan's order once the steps that it follows have ended and while the running steps' threads fit

@@ -374,7 +374,7 @@ Open items
   mended cells give a die above the specification's area goal (2,294,600 um2 at 52.4% before the
   correction register, 2,205,755 um2 at 54.7% with it, 2,203,737 um2 at 55.4% with the coherence test
   and the hold after a miss, 2,200,207 um2 at 55.8% with the consistency test). The grade's frozen core
-  starts at 55.2%.
+  starts at 55.6%.
 - A base check for the new layouts. The release records hold the bases before the mends, so the
   steppings' ECOs run on the bases of the same build without a comparison (design review R41).
 - The ring gate's purpose is not shown by our model. Under the phase noise tried, A1 slipped as
